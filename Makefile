@@ -33,7 +33,7 @@ CACHED  = $(PYTHON) scripts/cached.py --salt $(SALT)
 SYNTH  := $(BUILD)/$(TOP)
 ROUTED := $(PNR_DIR)/$(TOP)
 
-.PHONY: all tools constraints pins lint test sim synth netlist pack-check pnr pnr-run pnr-seeds bitstream \
+.PHONY: all tools constraints pins lint test sim synth netlist area pack-check pnr pnr-run pnr-seeds bitstream \
         ooc-flatten ooc-stroke ooc model mutate ci probe
 
 all: ci
@@ -84,6 +84,12 @@ netlist: tools
 	    env TOP=$(TOP) OUTPUT=$(SYNTH) SOURCES="$(SOURCES)" INCLUDES="$(INCLUDES)" DEFINES="$(DEFINES)" \
 	    yosys -q -l $(SYNTH).synth.log -c flow/synth.tcl
 	@$(PYTHON) scripts/pnr_netlist.py $(SYNTH).json $(SYNTH).pnr.json
+
+# Positions and flops of each unit against the specification's area plan
+LANES ?= 8
+
+area: netlist
+	@$(PYTHON) scripts/unit_area.py $(SYNTH).json --lanes $(LANES) --csv $(SYNTH).area.csv
 
 # Packing for the device, with the pin and clock checks
 pack-check: netlist pins

@@ -210,3 +210,73 @@ reviewed in the same way. The reviewer simulated the whole engine domain at 4,
      - minor
      - ``LANES`` works from 1 to 8, and the documents state the parameter.
      - engine unit testbench at 4 and 8 lanes
+
+Area revision
+-------------
+
+The return to eight lane pairs, protection by read port, the chord buffer and
+the registered interfaces were reviewed against the requirements and the
+first build's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The cap of 61,000 positions needs about 31,500 removed. Removing every
+       memory's protection entirely would still leave about 74,500 (89%),
+       because each memory keeps its encoder and write-back multiplexer, the
+       links stay near 4,200 and 3,600 against 2,300 and 2,000, the
+       registered interfaces add about 1,700 flops while the flops must fall
+       by about 8,300, and the later stroker change may add 2,080. The first
+       build's figures are LUT4 before packing, so the gaps are larger.
+     - serious
+     - A bottom-up area plan per unit from the first build's netlist, with
+       every saving named and sized, a flop budget per unit and 2,100
+       positions kept for the later change (specification, section "Area
+       plan"). It does not reach 75% and says what limits it.
+     - runs/area_plan.rst (measured figure beside budget per unit);
+       ``make area``
+   * - V2
+     - Registering the interfaces puts plain flops on control paths. An upset
+       that sets the write valid of a lane buffer or chord buffer for one
+       cycle stores the held edge twice as a valid codeword, and the
+       rasterizer fills a streak. One that clears it drops an edge or an
+       end-of-piece record. A netlist check that looks only at block RAM
+       ports passes.
+     - serious
+     - The control fields of every interface register are ``tmr_reg``,
+       voted at the receiver (specification, section "Registered
+       interfaces"). The netlist check covers every flop that feeds protected
+       state.
+     - ``check_tmr.py`` on the synthesized netlist (CI); fault-injection
+       campaign
+   * - V3
+     - A scrub read that meets a functional write to the same address returns
+       an undefined word, and about 183 of the 255 nonzero syndromes decode
+       as uncorrectable. At 3 M lane-buffer writes per second and a 100 ms
+       sweep, about three false errors a second would mark frames invalid.
+     - serious
+     - The walker voids a scrub read that meets a write to the same address
+       before its syndrome is known, and a scrub error is counted but never
+       invalidates a frame (specification, section "Protection by read
+       port").
+     - ``tb_ram72`` collision test with the array model returning a
+       corrupted word, which fails with the void rule removed
+   * - V4
+     - An upset in the SRAM address or ``WE#`` output register during a list
+       write puts a valid codeword at the wrong address, while the intended
+       word keeps an older list's valid codeword, so the fetch reads stale
+       geometry without an error.
+     - moderate
+     - The SRAM address and control pins are driven from a voter of three
+       fabric flops, so an upset of one copy is outvoted before the pin
+       register samples it. The pin registers stay single (specification,
+       section "Single flops").
+     - SRAM controller unit test that flips one address copy during a list
+       write

@@ -67,10 +67,12 @@ Every unit is built from the blocks below, which live in ``rtl/common``.
      - Combinational decoder, ``code[71:0]`` to ``data[63:0]``,
        ``corrected`` and ``uncorrectable``.
    * - ``ram72``
-     - Block RAM of ``DEPTH`` 72-bit codewords with one write port and one
-       read port in one clock. Encodes on write, registers the EBR output,
-       decodes in its own stage and runs the background scrubber. Read
-       latency is three cycles.
+     - Block RAM of ``DEPTH`` entries of ``WORDS`` 72-bit codewords, in
+       ``BANKS`` arrays that each have their own write port and share one
+       read port. Encodes at each write port, checks the syndrome after the
+       shared read multiplexer, corrects in one shared corrector and runs one
+       scrub walker over every bank. Read latency is three cycles while no
+       error is found (section `Protection by read port`_).
    * - ``fifo_async``
      - Flop-based dual-clock FIFO with Gray pointers. Each pointer is
        triplicated, each copy is synchronized on its own and the three are
@@ -114,27 +116,56 @@ check bits recomputed from the received data.
 Every column has odd weight, so every double error gives a nonzero even
 syndrome and is flagged uncorrectable.
 
-Scrubbing
-~~~~~~~~~
+Protection by read port
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Each ``ram72`` has a scrub address counter that steps through every word. In a
-cycle with no functional read the scrubber reads the word at its address. If
-the decoder corrected a bit, the scrubber writes the corrected codeword back
-in the next cycle with no functional write. It writes back nothing when the
-word was clean or uncorrectable, and an uncorrectable word is counted.
+A memory's protection is organized around its read port, because the
+corrector is the costly part and reads that never coincide can share one. A
+``ram72`` instance holds one or more arrays (banks) behind one read port. The
+merge's eight lane buffers are one instance with eight banks, since the merge
+only ever reads the buffer of the lane at the head of the order queue.
 
-Two rules keep a write-back from doing harm.
+* Every bank has its own encoder at its write port, so a writer is never
+  stalled and its address and write enable go straight to its array.
+* The read path multiplexes the addressed bank's codewords into one register
+  and computes the syndrome of each word only. A word with a zero syndrome
+  leaves as received, with no correction logic on the path.
+* A word with a nonzero syndrome stalls the reader. ``rd_ready`` falls, the
+  words already in flight behind it are held, and the shared corrector
+  decodes the word. A corrected word is written back to its bank and handed
+  on with ``rd_corrected``, and an uncorrectable one is handed on as received
+  with ``rd_uncorrectable``. The stall lasts a few cycles, results leave in
+  the order the reads were issued, and none is lost or repeated.
+* One scrub walker per instance steps through every bank and address in
+  cycles with no functional read, and sends every word with a nonzero
+  syndrome through the same corrector.
 
+The walker follows four rules.
+
+* A scrub read whose bank and address equal those of a functional write in
+  the same cycle, or in any cycle before the scrub word's syndrome is known,
+  is void. A block RAM read that meets a write to its own address returns an
+  undefined word, and about 183 of the 255 nonzero syndromes would then
+  decode as uncorrectable.
 * A functional write to the scrub address in any cycle from the scrub read up
   to and including the write-back cycle cancels the write-back, because the
-  word the scrubber holds is then stale.
-* The write-back is postponed in any cycle in which a functional read is
-  issued to the same address, because a read that meets a write to the same
-  address returns an undefined word.
+  word the walker holds is then stale.
+* The write-back is postponed in any cycle in which the bank's write port is
+  busy, or a functional read is issued to the same address.
+* A word that the walker finds corrected or uncorrectable is counted in the
+  unit's scrub counters. It never marks a frame invalid, because the word may
+  lie in free space. The functional read of a word in use still reports its
+  own error.
 
-The simulation model of the block RAM returns an inverted word on every read
+The corrector writes back a functional word under the same cancel rule, so a
+writer that refills the address in the meantime keeps its own word.
+
+The simulation model of the array returns an inverted word on every read
 that meets a write to the same address, so a test sees any collision that the
-rules miss.
+rules miss. Simulation-only variables in each instance (``inject_request``,
+``inject_bank``, ``inject_address``, ``inject_word``, ``inject_mask``) flip
+chosen bits of a stored codeword for the fault-injection campaign, and none
+of them is synthesized.
 
 Link physical layer
 -------------------
@@ -845,6 +876,35 @@ tail, an end-of-piece record into its lane buffer.
      - 16
      - end-of-piece record; its sequence number is in bits 47:32
 
+Chord buffer and dash chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stroker lane takes its chord records through a chord buffer, a FIFO of
+512 entries in a ``ram72`` with two words per entry. A chord record never
+uses the head fields and the normal and length fields at once, so an entry
+packs the 165-bit record into 128 bits. The flattening lane therefore runs
+ahead of its stroker by up to a whole piece and emits the piece's tail as soon
+as it has flattened the last segment.
+
+The dash chain takes a dashed piece's length sum from the tail at the
+flattening lane's output, not from the stroker. The chain then waits on
+flattening only, which runs in parallel in every lane, and the stroker lanes
+of consecutive pieces of one subpath stroke at the same time. A dashed tail
+is held at the flattening lane's output only while the chain has no room for
+its length.
+
+Dispatch bounds each piece so that its chords fit the chord buffer. A line
+counts one chord. A quadratic or cubic counts ``2^d`` chords, where ``d`` is
+the smallest depth from 0 to 10 with ``floor(m / 4^d) + 1 + 12 d <= T``
+(``m`` and ``T`` as in the flatness test, ``T = 3072`` for a quadratic and
+``1024`` for a cubic), or 10 if there is none. The bound holds because the
+second differences of a node at depth ``d`` are at most ``m / 4^d + 12 d``
+(section `Flatness bound`_). A piece also counts five records for its head,
+lead-in chord, first chord, closing line and tail. A piece ends before the
+segment that would take its count above 512, and a segment whose own count is
+above 512 is a piece of its own, which stalls its flattening lane until its
+stroker has drained part of the buffer. The eight-segment limit stays.
+
 Frame sequencing
 ----------------
 
@@ -1041,6 +1101,20 @@ three ``tmr_copy`` instances with the same number of flops; no flop outside a
 ``tmr_copy`` drives a block RAM address or write enable through logic; and
 after routing, the three copies of every protected bit sit in three different
 region sets.
+
+Registered interfaces
+~~~~~~~~~~~~~~~~~~~~~
+
+Every interface between units, and every crossing FIFO output, is registered
+before the receiving unit decodes it, so no combinational path joins two
+units and the routed delays of a crossing end in one register. Where a ready
+signal would otherwise pass through a register stage combinationally, a
+two-entry skid buffer is used. The control fields of these registers (valid,
+ready, address, write enable and sequence number) are ``tmr_reg`` and are
+voted at the receiver, because a one-cycle upset of a plain write valid would
+store a held edge twice as a valid codeword, and one of a plain ready would
+drop an edge or an end-of-piece record. Only SECDED-coded data, and datapath
+values that reach no memory's control, stay in plain flops.
 
 Regions
 ~~~~~~~
@@ -1243,18 +1317,12 @@ subpath of one or two pieces cannot spread over the lanes and runs slower.
 Lane count
 ~~~~~~~~~~
 
-The plan and the requirements count eight lane pairs, which gives each lane 25
-cycles per edge. Built to this specification, a flattening lane needs about
-4,500 and a stroker lane about 3,900 LUT positions, and the whole design with
-eight lane pairs needs 92,497 of the device's 83,640 (pack of the synthesized
-design, recorded in runs/full_design.rst), so it cannot be placed. The lane
-count is therefore a parameter ``LANES`` of ``sarria_top``, set to 4, with
-lane buffers of 1,024 entries (``LANE_BUFFER_DEPTH``) instead of 512. Four
-lanes leave each lane ``75 MHz x 4 / 24 M = 12.5`` cycles per edge.
-
-The budget that matters is the cycles per edge of a whole lane pair in the
-engine, not of the stroker alone. A simulation of the engine domain at 4, 5, 6
-and 8 lanes (no stalls, output always ready) gave these results.
+The engine has eight lane pairs (``LANES = 8`` in ``sarria_top``), which
+gives each lane 25 engine cycles per edge at 24 M edges/s, and lane buffers of
+1,024 entries (``LANE_BUFFER_DEPTH``). A first build with the lanes as first
+written needed 92,497 of the device's 83,640 LUT positions at eight lanes, so
+it was built and measured with four. A simulation of the engine domain (no
+stalls, output always ready) then gave these rates.
 
 .. list-table::
    :header-rows: 1
@@ -1278,11 +1346,205 @@ and 8 lanes (no stalls, output always ready) gave these results.
      - 67.7 M edges/s
      - 67.7 M edges/s
 
+Four lanes cannot hide the stroker's dash walk on dotted circles (about 16
+cycles per edge of a lane pair), and the dashed subpaths of several pieces
+were bound by the dash chain at every lane count, because a piece's length
+reached the chain only when its stroker took the tail. The chord buffer
+(section `Chord buffer and dash chain`_) removes that bound, and the area plan
+below finds the room for eight lanes.
+
 While one lane is at the head of the merge, each other lane can park at most
-one lane buffer of edges, ``(LANES - 1) x (LANE_BUFFER_DEPTH - 1)``. The
-cockpit frame's dashed range ring is one piece of 1,364 edges, so with four
-lanes and 512-entry buffers the other lanes run dry, and the deeper buffers fix
-that. The dotted circles are bound by the stroker's dash walk at about 16
-cycles per edge of a lane pair, which four lanes cannot hide, and the dashed
-subpaths of several pieces are bound by the dash chain at every lane count.
-Both are open and listed in the README.
+one lane buffer of edges, ``(LANES - 1) x (LANE_BUFFER_DEPTH - 1)``. A single
+dashed piece of more than 1,024 edges therefore lets the other lanes run dry,
+which the range split of long dashed segments prevents.
+
+Area plan
+~~~~~~~~~
+
+The eight-lane design must fit in 75% of the LUT positions (62,700) and 75% of
+the flops of the device, because three separated copies of the protected
+state and 75 MHz routes need free sites. About 2,100 positions are kept for
+the later change to the stroker lanes (a dash phase offset and stroke
+alignment, at most a tenth of each stroker lane), so the units share 60,600.
+
+The plan is built bottom-up from the first build's netlist (four lanes,
+synthesized with ``synth_ecp5 -nowidelut``). A unit's positions are its
+LUT4 cells plus two per CCU2C and four per 16x4 LUT RAM, counted by
+hierarchical name, with the flops of its ``tmr_copy`` instances included.
+Packing adds about 5% to the sum, which the totals include. Figures are per
+instance, and the eight-lane column multiplies the lanes and grows the merge,
+dispatch and dash chain.
+
+.. list-table:: First build
+   :header-rows: 1
+
+   * - Unit
+     - Budget
+     - Positions
+     - Flops
+     - Causes found in the netlist
+   * - flattening lane
+     - 2,800
+     - 3,221
+     - 3,413
+     - fully pipelined normalizer (1,015 positions, 2,054 flops) for a chord
+       rate far below one per cycle; the stack's own encoder, decoder and
+       scrubber (434); a triplicated stack write register (162)
+   * - stroker lane
+     - 2,600
+     - 3,579
+     - 2,935
+     - one-hot 73-state sequencer, triplicated (204 positions, 219 flops);
+       the style RAM's own decoder and scrubber (425); triplicated datapath
+       values (dash period 138, style 116); datapath around six multipliers
+       (2,475)
+   * - merge, eight lanes
+     - 4,000
+     - about 9,400
+     - 8,000 projected
+     - two complete ``ram72`` per lane buffer (about 930 per lane); order
+       queue's own decoder (353); control (380)
+   * - fetch, dispatch, dash chain, eight lanes
+     - 3,000
+     - about 5,900
+     - 3,300 projected
+     - triplicated wide fetch registers (744), a response buffer in flops
+       (445), one LUT-RAM FIFO and dash slot per lane (about 150 each)
+   * - SRAM controller
+     - 2,500
+     - 1,793
+     - 2,225
+     - within budget
+   * - input link
+     - 2,300
+     - 5,153
+     - 2,879
+     - crossing FIFO storage in flops (1,217 positions, 1,264 flops); eight
+       8b/10b receivers with their own decoders (about 312 each); parser
+       (1,011)
+   * - output link
+     - 2,000
+     - 3,944
+     - 2,331
+     - triplicated wide sender and packer state; the buffer's own decoder
+       and scrubber (416); disparity state (171)
+   * - register port, frame control, counters, resets
+     - 4,000
+     - 6,368
+     - 5,115
+     - eleven triplicated 32-bit health counters with their own incrementers
+       (100 to 180 each); shadow table's own decoder and scrubber; wide
+       triplicated copies of quasi-static values
+
+At eight lanes the first build sums to about 87,000 positions before packing
+and 92,497 after, and to 71,065 flops. The savings below are named and sized
+before the RTL changes. Their sizes are estimates, and runs/area_plan.rst sets
+the measured figure of every unit beside its budget.
+
+.. list-table:: Savings
+   :header-rows: 1
+
+   * - Unit
+     - Saving
+     - Positions
+     - Flops
+   * - every unit
+     - protection by read port: one corrector per ``ram72`` instance instead
+       of a decoder per memory, syndrome-only fast path, one walker
+     - 150 to 250 per single memory
+     - 100 per memory
+   * - merge
+     - one eight-bank ``ram72`` for the lane buffers
+     - 5,200
+     - 2,000
+   * - flattening lane
+     - normalizer iterated over fewer multiplier stages and fewer pipeline
+       registers
+     - 500
+     - 1,500
+   * - stroker lane
+     - binary-encoded sequencer state; datapath values held in plain flops
+       where they are not control
+     - 350
+     - 300
+   * - input link
+     - crossing FIFO storage in LUT RAM; 8b/10b decoders shared between
+       lanes at 0.4 symbols per cycle each
+     - 1,400
+     - 1,200
+   * - output link
+     - binary state, shared encoder tables, buffer on the read-port scheme
+     - 1,000
+     - 600
+   * - register port, frame control, counters
+     - health counters as words of a ``ram72`` with one incrementer
+     - 1,100
+     - 1,000
+   * - fetch and dispatch
+     - response buffer in LUT RAM, plain datapath registers
+     - 700
+     - 600
+   * - every unit
+     - registered interfaces (section `Registered interfaces`_)
+     - plus 300
+     - plus 1,700
+   * - stroker lanes
+     - chord buffer, two encoders and two syndrome checks per lane
+     - plus 2,800
+     - plus 800
+
+.. list-table:: Plan, eight lanes
+   :header-rows: 1
+
+   * - Unit
+     - Budget
+     - Plan
+     - Flop budget
+   * - flattening lane, eight
+     - 22,400
+     - 21,000
+     - 14,000
+   * - stroker lane, eight, with chord buffers
+     - 20,800
+     - 26,000
+     - 21,000
+   * - merge
+     - 4,000
+     - 3,600
+     - 1,800
+   * - fetch, dispatch, dash chain
+     - 3,000
+     - 3,400
+     - 2,500
+   * - SRAM controller
+     - 2,500
+     - 1,800
+     - 2,300
+   * - input link
+     - 2,300
+     - 3,000
+     - 1,700
+   * - output link
+     - 2,000
+     - 2,400
+     - 1,700
+   * - register port, frame control, counters, resets
+     - 4,000
+     - 4,800
+     - 4,000
+   * - sum before packing
+     - 61,000
+     - 66,000
+     - 49,000
+   * - after packing, share of the device
+     - 75%
+     - about 69,300, 83%
+     - 59%
+
+The plan does not reach 75% of the LUT positions. It is limited by the
+stroker lane, whose datapath around six multipliers (about 2,500 positions)
+is larger than its whole budget once the chord buffer is added, and by the
+links, whose eight-lane receivers and transmitters keep per-lane state. The
+flops reach their budget. The design goes to eight lanes at the best figure
+that the measured savings give, and runs/area_plan.rst records it.
+
