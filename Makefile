@@ -77,12 +77,39 @@ model:
 synth: netlist
 	@$(PYTHON) scripts/check_tmr.py $(SYNTH).json $(if $(filter sarria_top,$(TOP)),--known tests/known/check_tmr.txt)
 
+# The lanes are synthesized once each and joined to the top, which sees them as blackboxes
+PARTS       ?= $(if $(filter sarria_top,$(TOP)),flatten_lane stroke_lane)
+PART_DIR     = $(BUILD)/parts
+PART_FILES   = $(foreach part,$(PARTS),$(filter %/$(part).sv,$(SOURCES)))
+SHELL_SOURCES = $(filter-out $(PART_FILES),$(SOURCES)) $(PART_DIR)/stubs.v
+SYNTH_ENV    = SOURCES="$(SOURCES)" INCLUDES="$(INCLUDES)" DEFINES="$(DEFINES)"
+
 netlist: tools
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BUILD) $(PART_DIR)
+ifeq ($(strip $(PARTS)),)
 	@$(CACHED) --stamps $(BUILD)/stamps synth --inputs $(SOURCES) $(HEADERS) flow/synth.tcl \
 	    --outputs $(SYNTH).json $(SYNTH).netlist.v $(SYNTH).stat.txt -- \
-	    env TOP=$(TOP) OUTPUT=$(SYNTH) SOURCES="$(SOURCES)" INCLUDES="$(INCLUDES)" DEFINES="$(DEFINES)" \
-	    yosys -q -l $(SYNTH).synth.log -c flow/synth.tcl
+	    env TOP=$(TOP) OUTPUT=$(SYNTH) $(SYNTH_ENV) yosys -q -l $(SYNTH).synth.log -c flow/synth.tcl
+else
+	@status=0; pids=; for part in $(PARTS); do \
+	    $(CACHED) --stamps $(BUILD)/stamps synth-$$part --inputs $(SOURCES) $(HEADERS) flow/synth.tcl \
+	        --outputs $(PART_DIR)/$$part.json -- \
+	        env TOP=$$part OUTPUT=$(PART_DIR)/$$part $(SYNTH_ENV) yosys -q -l $(PART_DIR)/$$part.log \
+	        -c flow/synth.tcl & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	@$(PYTHON) scripts/lane_stub.py $(foreach part,$(PARTS),$(PART_DIR)/$(part).json) --output $(PART_DIR)/stubs.v
+	@$(CACHED) --stamps $(BUILD)/stamps synth-shell --inputs $(SHELL_SOURCES) $(HEADERS) flow/synth.tcl \
+	    --outputs $(PART_DIR)/shell.json -- \
+	    env TOP=$(TOP) OUTPUT=$(PART_DIR)/shell SOURCES="$(SHELL_SOURCES)" INCLUDES="$(INCLUDES)" \
+	    DEFINES="$(DEFINES)" yosys -q -l $(PART_DIR)/shell.log -c flow/synth.tcl
+	@$(CACHED) --stamps $(BUILD)/stamps synth --inputs $(PART_DIR)/shell.json \
+	    $(foreach part,$(PARTS),$(PART_DIR)/$(part).json) flow/stitch.tcl scripts/join_parts.py \
+	    --outputs $(SYNTH).json $(SYNTH).netlist.v $(SYNTH).stat.txt -- \
+	    sh -c '$(PYTHON) scripts/join_parts.py $(PART_DIR)/shell.json \
+	        $(foreach part,$(PARTS),$(PART_DIR)/$(part).json) --output $(PART_DIR)/joined.json && \
+	        env TOP=$(TOP) OUTPUT=$(SYNTH) JOINED_JSON=$(PART_DIR)/joined.json \
+	        yosys -q -l $(SYNTH).synth.log -c flow/stitch.tcl'
+endif
 	@$(PYTHON) scripts/pnr_netlist.py $(SYNTH).json $(SYNTH).pnr.json
 
 # Positions and flops of each unit against the specification's area plan
@@ -173,17 +200,28 @@ ooc:
 mutate: tools
 	@$(PYTHON) scripts/mutate.py run --table tests/mutations/table.csv --build $(BUILD)/mutants
 
-# Continuous integration
-CI_STAGES := lint test sim synth pack-check mutate
+# CI runs its stage chains side by side; each chain stops at its first failing stage
+CI_CHAINS ?= lint,test sim synth,pack-check mutate
 
 ci:
-	@mkdir -p $(BUILD); rm -f $(BUILD)/ci.txt; status=0; \
-	for stage in $(CI_STAGES); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$stage; then result=pass; else result=FAIL; status=1; fi; \
-	    echo "$$stage $$result $$(( $$(date +%s) - start )) s" >> $(BUILD)/ci.txt; \
+	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/*; \
+	for chain in $(CI_CHAINS); do \
+	    ( for stage in $$(echo $$chain | tr , ' '); do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$stage > $(BUILD)/ci/$$stage.log 2>&1; then result=pass; \
+	        else result=FAIL; fi; \
+	        echo "$$stage $$result $$(( $$(date +%s) - start )) s" > $(BUILD)/ci/$$stage.result; \
+	        echo "ci: $$stage $$result"; \
+	        [ $$result = pass ] || break; \
+	    done ) & \
+	done; wait; status=0; \
+	for stage in $$(echo $(CI_CHAINS) | tr , ' '); do \
+	    echo "===== $$stage"; cat $(BUILD)/ci/$$stage.log 2>/dev/null; \
+	    [ -f $(BUILD)/ci/$$stage.result ] || echo "$$stage NOT RUN" > $(BUILD)/ci/$$stage.result; \
+	    grep -q " pass " $(BUILD)/ci/$$stage.result || status=1; \
 	done; \
-	echo "ci: stage, result, time"; cat $(BUILD)/ci.txt; exit $$status
+	echo "ci: stage, result, time"; cat $$(for stage in $$(echo $(CI_CHAINS) | tr , ' '); do \
+	    echo $(BUILD)/ci/$$stage.result; done); exit $$status
 
 # Flow probe
 PROBE_SETTINGS = TOP=flow_probe BUILD=$(PROBE_BUILD) SOURCES="$(sort $(wildcard rtl/common/*.sv)) \

@@ -60,8 +60,14 @@ Targets
    * - ``make mutate``
      - The planted-bug harness.
    * - ``make ci``
-     - lint, test, sim, synth, pack-check and mutate, each run even when an
-       earlier one fails. The stage times go to ``build/flow/ci.txt``.
+     - lint, test, sim, synth, pack-check and mutate, in the chains of
+       ``CI_CHAINS`` run side by side (lint then test, sim, synth then
+       pack-check, mutate). A chain stops at its first failing stage, and a
+       stage that did not run counts as failed. Each stage's log and result
+       go to ``build/flow/ci/``.
+   * - ``make area``
+     - Positions and flops of every unit against the specification's area
+       plan, from the synthesized netlist (``scripts/unit_area.py``).
    * - ``make constraints``
      - Regenerates ``constraints/sarria_top.lpf`` from the pin tables (see
        the pin and bank plan, doc/pins.rst).
@@ -102,6 +108,19 @@ about 0.23 ns per level, which is less than the routed LUT4 level that the
 decomposition would otherwise need. Out of context at 100 MHz, a stroker lane
 reached 104.5 MHz with wide LUTs and 96.9 MHz without them, and used 5,677
 against 5,825 LUT4 sites.
+
+The lanes are synthesized once each rather than once per instance. For
+``sarria_top``, ``make netlist`` first synthesizes ``flatten_lane`` and
+``stroke_lane`` alone, side by side. ``scripts/lane_stub.py`` writes a
+blackbox module with the ports of each, and the top is synthesized with those
+stubs in place of the lane sources. ``scripts/join_parts.py`` puts the lanes'
+netlists in place of the stubs, and ``flow/stitch.tcl`` flattens them into the
+top, keeping every ``tmr_copy`` as synthesis did. The eight instances of a
+lane then share one set of ``tmr_copy`` modules, and every tool downstream
+sees the same flat names as before. No optimization crosses a lane's ports,
+which cost about 1,000 positions (1.8%) on the four-lane design (56,016
+against 55,039 before packing). Out of context, and for any other top, the
+whole design is synthesized in one run.
 
 Before nextpnr, ``scripts/pnr_netlist.py`` moves the data input of every flop
 inside a ``tmr_copy`` from DI to M. Both are inputs of the same flop, but the
