@@ -5,8 +5,9 @@ Two Murphi models in ``model/murphi`` check the protocols whose ordering is
 the main job of their blocks. ``frame_handoff.m`` holds the messages between
 the input link, the SRAM write path, the engine, the register port and the
 output link that hand a display list and a style set to a frame.
-``piece_order.m`` holds the piece pipeline from dispatch through the lanes, the
-dash chain and the merge, cycle by cycle. Both are checked with rumur, and each
+``piece_order.m`` holds the piece pipeline from dispatch through the
+flattening lanes, chord buffers and stroker lanes, the dash chain and the
+merge, cycle by cycle. Both are checked with rumur, and each
 rule they fix is listed below as a rule for the RTL.
 
 Running the models
@@ -19,11 +20,11 @@ missing. Rumur translates each model to C, which is compiled with
 ``cc -std=c11 -O2 -mcx16`` and run on four threads (``THREADS``). A
 configuration passes only when the verifier exits with zero and prints
 ``No error found``. Every invariant, assertion and cover must hold, rumur's
-stuttering deadlock check is on, and a model whose configurations take longer
-than 300 s together (``MODEL_TIME_LIMIT``) fails. The target prints one line
-of states, rules and time for each configuration.
+stuttering deadlock check is on, and a configuration that runs longer than
+300 s (``MODEL_TIME_LIMIT``) fails. The target prints one line of states,
+rules and time for each configuration and the total for each model.
 
-``make -C model/murphi planted`` builds five copies of the models, each with
+``make -C model/murphi planted`` builds eight copies of the models, each with
 one bug, and fails unless every copy fails its check.
 
 .. list-table:: Planted bugs
@@ -39,16 +40,26 @@ one bug, and fails unless every copy fails its check.
      - the engine grants a glyph load during a frame
      - a glyph load excludes a frame
    * - ``stroke_without_start``
-     - a dashed piece goes to its stroker without its start state
-     - the start state check at the first entry
+     - a stroker lane strokes a dashed piece without taking its start
+     - the drain check, because the start is left in the lane's start queue
    * - ``merge_no_stall``
      - the merge's select stage does not stall behind an end record
      - an end record out of step with the order queue
    * - ``dropped_read_frees``
      - the speculative merge frees the entry of a dropped read
      - a lane buffer entry freed twice
+   * - ``range_counted_twice``
+     - a range before the last of its segment reports its length
+     - the start position check of the next dashed piece
+   * - ``start_before_lengths``
+     - the dash chain hands out a later piece's start without waiting for the
+       earlier lengths
+     - the start position check
+   * - ``tail_without_room``
+     - a dashed tail leaves the flattening lane while its length queue is full
+     - a length taken out of sequence order
 
-.. list-table:: Results (rumur 2025.02.02, four threads)
+.. list-table:: Results (rumur 2025.02.02, two threads per configuration)
    :header-rows: 1
 
    * - Model
@@ -58,31 +69,31 @@ one bug, and fails unless every copy fails its check.
    * - frame handoff
      - ``frames``
      - 3,088,476
-     - 64 s
+     - 96 s
    * - frame handoff
      - ``loads``
      - 4,113,390
-     - 91 s
+     - 135 s
    * - piece order
      - ``b1q2``
-     - 7,664
-     - 1 s
+     - 66,572
+     - 4 s
    * - piece order
-     - ``b2q2``
-     - 6,458
-     - 2 s
+     - ``b2q2s``
+     - 456,416
+     - 39 s
    * - piece order
      - ``b1q3``
-     - 162,540
-     - 40 s
+     - 876,156
+     - 81 s
    * - piece order
      - ``b2q3``
-     - 144,020
-     - 35 s
+     - 355,800
+     - 38 s
    * - piece order
      - ``b2q3s``
-     - 314,916
-     - 85 s
+     - 698,220
+     - 71 s
 
 A counterexample is printed in the configuration's log,
 ``build/murphi/<model>_<configuration>.log``, as the rules fired from the
@@ -274,30 +285,57 @@ Piece order
 The model is one rule for one engine clock, in which every unit reads the
 registered state and writes the next state, with no bypass from one unit's
 write to another unit's read. The choices made in each clock are whether
-dispatch offers a piece (its edge count, whether it is dashed and the lane),
-ends the frame or does nothing, whether a flattener finishes and whether the
-output link takes an edge. Between clocks an abort can arrive from outside, or
-an upset can change the sequence number of one end-of-piece record, once in
-each run.
+dispatch offers a piece (its chord count, whether it is dashed, whether it is
+the first piece of its subpath, whether it is a range before the last of its
+segment, and its lane), ends the frame or does nothing, whether each
+flattening lane sends its next record, and whether the output link takes an
+edge. Between clocks an abort can arrive from outside, or an upset can change
+the sequence number of one end-of-piece record, once in each run.
 
-Each lane has an input FIFO of one entry, a flattener, a stroker and a lane
-buffer. The flattener holds one piece until it finishes. For a dashed piece
-it then waits for the dash chain, which takes the piece's length and returns
-its start state in one step when this piece is the chain's next dashed piece.
-The stroker writes one entry per clock, the edges and then the end-of-piece
-record, and stalls while the lane buffer is full. The merge has a select stage
-that reads the order queue head and the next entry of that lane's buffer, and
-a check stage that forwards an edge or compares an end record with the queue
-head and pops the queue. A mismatch aborts the frame. An abort empties every
-unit in one clock, and the next frame starts from sequence number 0.
+Each lane has an input FIFO of one piece, a flattening lane, a chord buffer, a
+stroker lane and a lane buffer. The flattening lane takes a piece from its
+input FIFO and sends its head into the chord buffer in the same clock, then
+its chords and its tail, one record a clock, in the clocks it chooses and
+while the chord buffer had room at the start of the clock. The stroker lane
+takes one record a clock. After a dashed head it waits for its start
+position, which it takes from its lane's start queue in a later clock. Each
+chord then writes one edge and the tail writes the end-of-piece record. The
+stroker stalls while the lane buffer is full, and takes a new head in the
+clock after it wrote the previous piece's end record.
 
-The merge comes in two forms. In the stalling merge an entry leaves the lane
-buffer when the select stage reads it, and the select stage waits while the
-check stage holds an end record. The speculative merge
-(``SPECULATIVE_MERGE``) is the form of the merge in the engine data plane
-document. Its select stage reads on past an end record from an issue pointer,
-an entry leaves the buffer only when the check stage takes it, and a read made
-past an end record carries the old generation and is dropped.
+The dash chain is the queue form of the engine data plane document, section
+`Dash chain`. Dispatch enters every dashed piece (its lane and whether it is a
+first piece) into the chain's order queue in the clock in which it sends the
+head, and stalls while that queue is full. Each lane has a start queue and a
+length queue of one entry. A dashed tail puts its length into its lane's
+length queue as it leaves the flattening lane, and waits at the flattening
+lane while that queue is full. The start cursor hands out starts in sequence
+order into the lanes' start queues, a first piece's start of zero at once and
+a later piece's only when the length cursor has taken every earlier length.
+The length cursor takes the lengths in sequence order, only for pieces whose
+start has been handed out, and adds them to the running position, which
+restarts at every first piece.
+
+A position is a count of lengths modulo 2. Every dashed piece reports a
+length of 1, except a range before the last of its segment, which reports 0,
+so that the ranges of a segment share its start and its length is counted
+once. Dispatch also computes, as an observer, the start of each dashed piece
+in the uncut subpath, and the stroker lane checks the start that it receives
+against it. Modulo 2 catches every error of one length, which is what a lost,
+doubled or early length gives.
+
+The merge has a select stage that reads the order queue head and the next
+entry of that lane's buffer, and a check stage that forwards an edge or
+compares an end record with the queue head and pops the queue. A mismatch
+aborts the frame. An abort empties every unit in one clock, and the next frame
+starts from sequence number 0. The merge comes in two forms. In the stalling
+merge an entry leaves the lane buffer when the select stage reads it, and the
+select stage waits while the check stage holds an end record. The speculative
+merge (``SPECULATIVE_MERGE``) is the form of the merge in the engine data
+plane document, which the RTL uses. Its select stage reads on past an end
+record from an issue pointer, an entry leaves the buffer only when the check
+stage takes it, and a read made past an end record carries the old generation
+and is dropped.
 
 .. list-table:: Size
    :header-rows: 1
@@ -307,20 +345,73 @@ past an end record carries the old generation and is dropped.
    * - Lanes
      - 2
    * - Lane input FIFO
-     - 1 entry
+     - 1 piece
+   * - Chord buffer
+     - 2 records
    * - Lane buffer
      - 1 or 2 entries
-   * - Order queue
-     - 2 or 3 entries
+   * - Order queue and the dash chain's order queue
+     - 2 or 3 entries each
+   * - Start queue and length queue of each lane
+     - 1 entry each
    * - Piece
-     - 0, 1 or 2 edges, dashed or not
-   * - Sequence and dash numbers
-     - modulo 4
+     - 0 or 1 chord (up to 2 with a two-entry lane buffer), dashed or not,
+       first or not, range before the last or not
+   * - Sequence numbers
+     - modulo 8
+   * - Positions
+     - modulo 2
 
-Four configurations run the stalling merge with every pair of buffer and
-queue size, and ``b2q3s`` runs the speculative merge with the larger sizes.
-Each configuration holds pieces that are larger than a lane buffer. Sequence
-and dash numbers are renumbered after every pop and every chain step, so the
+.. list-table:: Configurations
+   :header-rows: 1
+
+   * - Name
+     - Lane buffer
+     - Order queue
+     - Chords
+     - Merge
+     - First pieces and ranges
+     - Flattening lane waits
+   * - ``b1q2``
+     - 1
+     - 2
+     - 0 or 1
+     - stalling
+     - yes
+     - before every record
+   * - ``b2q2s``
+     - 2
+     - 2
+     - 0 to 2
+     - speculative
+     - yes
+     - before every record
+   * - ``b1q3``
+     - 1
+     - 3
+     - 0 or 1
+     - stalling
+     - yes
+     - before the tail
+   * - ``b2q3``
+     - 2
+     - 3
+     - 0 to 2
+     - stalling
+     - no
+     - before the tail
+   * - ``b2q3s``
+     - 2
+     - 3
+     - 0 to 2
+     - speculative
+     - no
+     - before the tail
+
+Where the flattening lane waits only before the tail, it sends its head and
+chords as soon as the chord buffer has room. Each configuration holds pieces
+that are larger than the chord buffer and pieces larger than the lane buffer.
+Sequence numbers are renumbered after every pop of the order queue, so the
 piece at the output is always number 0. Every comparison in the design is
 between two numbers or with a number plus one, so this merges copies of the
 same state and changes nothing else.
@@ -330,32 +421,57 @@ The model checks these properties.
 * Edges leave in dispatch order, each piece's edges in order, with none lost
   or duplicated, and every end-of-piece record matches the order queue unless
   it was changed by an upset.
-* A dashed piece is stroked with the start state that follows every earlier
-  dashed piece.
-* A lane holds only pieces that have an order queue entry, and the queue
-  entries are consecutive from the output.
+* The stroker lane receives each piece's head, chords and tail in order, and
+  the pieces of its lane in sequence order.
+* A dashed piece is stroked only after it has taken the start that the chain
+  handed out for it, and that start equals its start in the uncut subpath.
+  Lengths are taken in sequence order, each from the piece it belongs to.
+* A lane holds only pieces that have an order queue entry, the queue entries
+  are consecutive from the output, and the start cursor never runs behind the
+  length cursor.
 * After an abort every unit is empty, and the following frames pass every
   check. Each run has one fault, so the states after it show the next frames.
-* Deadlock: from every state, with no new piece and every flattener finishing
-  at once, the pipeline drains. The drain is simulated inside the model and
-  bounded by 24 clocks. The longest drains of the stalling merge are 16, 12,
-  22 and 16 clocks in ``b1q2``, ``b2q2``, ``b1q3`` and ``b2q3``. The
-  speculative merge drains within the bound in ``b2q3s``. With a one-entry
-  buffer and a three-entry queue it needs more than 24 clocks, and within 100
-  clocks it drains. Rumur's own liveness check passes on ``b1q2`` but does not
-  finish ``b1q3`` in 290 s, so the bounded drain replaces it.
+* Deadlock: from every state, with no new piece, every flattening lane sending
+  a record in every clock and the output link always ready, the pipeline
+  drains. The drain is simulated inside the model and bounded by 24 clocks.
+  Every configuration fails with a bound of 12 clocks and passes with 16,
+  except ``b2q3s``, which fails with 16 and passes with 18. Rumur's own
+  liveness check does not finish the larger configurations in time, so the
+  bounded drain replaces it.
+
+Covers show that the runs reach the races that the chord buffer and the dash
+chain were built for: a stroker lane stroking a dashed piece that its
+flattening lane has not finished, consecutive pieces of one dashed subpath
+stroked at the same time in both lanes, a stroker waiting for an earlier
+piece's length, a dashed tail waiting for room in its length queue, the start
+cursor waiting for room in a start queue, two starts handed out ahead of the
+lengths, a range without a length, the chord buffer holding the tail of one
+piece and the head of the next, and a piece larger than the chord buffer
+waiting on it. The merge covers of the earlier model are kept. A cover that
+needs three pieces in flight, or first pieces and ranges, holds trivially in
+the configurations without them.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Geometry, lead-ins and the position ranges of long dashed segments. A
-  piece is only an edge count and a dashed flag.
-* More than two lanes, a flattener that takes a variable time per curve
-  inside a piece, and a stroker slower than one entry per clock.
-* One dash chain runs through all dashed pieces, as if all belonged to one
-  subpath, which couples the lanes the most. The chain is the one-step
-  exchange of rule 2, not the start and length queues of the engine data
-  plane document.
+* Geometry, lead-ins and the positions themselves. A piece is a chord count
+  and its flags, and every chord gives exactly one edge, so a chord that
+  gives no edge (in a dash gap, or a range's chord outside its positions) is
+  not modelled. A range is a piece that reports no length, and the ranges of
+  one segment need not follow one another or have the same chord count,
+  which allows more orders than dispatch makes.
+* More than two lanes, queues of more than one entry where the RTL has two
+  (start and length queues), a chord buffer of more than two records, the
+  chain's order queue deeper than the order queue, and the clock that the
+  RTL's length cursor waits after a length shows up. The piece bound of the
+  chord buffer is modelled only as pieces larger than the buffer, which stall
+  their flattening lane.
+* The chord buffer's read latency and the stalls of its SECDED corrector.
+* First pieces and ranges in the configurations with a two-entry lane buffer
+  and a three-entry order queue, and a flattening lane that waits before its
+  head or its chords in the configurations with a three-entry order queue.
+  Both were cut for time (document Murphi model runs, section `Cutting the
+  piece order model`).
 * Faults other than one external abort or one changed end-of-piece record
   in each run.
 
@@ -369,17 +485,24 @@ Rules for the RTL
    the lane's issue pointer returns to its read pointer when the end record is
    taken, and an entry leaves the buffer only when the check stage takes it
    for its own piece.
-2. Dispatch numbers dashed pieces in their own sequence. The lane reports a
-   dashed piece's length and receives its start state in one exchange, when
-   the chain's next number is the piece's number, and keeps the start state
-   with the piece. A stroker starts a dashed piece only with its start state.
-3. An abort clears the input FIFOs, flatteners, strokers, lane buffers, order
-   queue, both merge stages, the dash chain position and the sequence and
-   dash counters in the same clock.
-4. A stroker takes a new piece in the clock after it wrote the previous
+2. A dashed piece's length enters the dash chain from its tail as the tail
+   leaves the flattening lane, and the tail waits there only while the lane's
+   length queue is full. The stroker lane never holds a length back.
+3. The start cursor hands a first piece its start at once and a later piece
+   its start only after the length cursor has taken every earlier length. The
+   length cursor takes a length only for a piece whose start has been handed
+   out. A stroker lane takes one start for each dashed head, in its own order,
+   and strokes no chord of a dashed piece before it has it.
+4. A range before the last of its segment reports a length of zero.
+5. An abort clears the input FIFOs, flattening lanes, chord buffers, strokers,
+   lane buffers, order queue, both merge stages, the dash chain's order queue,
+   start and length queues and position, and the sequence counter in the same
+   clock.
+6. A stroker takes a new piece in the clock after it wrote the previous
    piece's end record, and checks the space in its lane buffer against the
-   count at the start of the clock.
-5. The check stage takes an end-of-piece record without the output link, and
+   count at the start of the clock. A flattening lane checks the room in its
+   chord buffer against the count at the start of the clock.
+7. The check stage takes an end-of-piece record without the output link, and
    holds an edge until the output link takes it.
 
 Counterexamples found
@@ -407,7 +530,30 @@ Counterexamples found
        when piece 2 ends
      - stall the output link so that the merge reads past an end record,
        and check that the next piece of that lane arrives whole
-   * - abort keeps the dash chain position (rule 3)
+   * - dashed tail sent while the length queue is full (rule 2)
+     - piece 0 (dashed) is still flattening in lane 1. Pieces 1 (a first
+       piece) and 2 go to lane 0, and piece 2's tail overwrites piece 1's
+       length in lane 0's full length queue. The chain then takes piece 2's
+       length for piece 1
+     - three dashed pieces, the first of them slow to flatten in one lane and
+       the next two in the other, with the second a first piece
+   * - later start handed out before the earlier lengths (rule 3)
+     - pieces 0 and 1 are dashed pieces of one subpath in lanes 1 and 0.
+       Piece 1 gets its start before piece 0's length is added and is
+       stroked one length early
+     - two dashed pieces of one subpath in different lanes, the first slow to
+       flatten
+   * - stroker strokes a dashed piece without its start (rule 3)
+     - the start of piece 0 stays in its lane's start queue, the start cursor
+       can hand out no further start to that lane, and the pipeline does not
+       drain
+     - a dashed subpath of several pieces in one lane
+   * - every range reports its length (rule 4)
+     - pieces 0 and 1 are ranges of one dashed segment in lanes 1 and 0.
+       Piece 0 reports its length, so piece 1 starts one length late
+     - a dashed segment split into ranges over several lanes, with every
+       range's start compared with the segment's start (``dash.hex``)
+   * - abort keeps the dash chain position (rule 5)
      - an upset aborts a frame after one dashed piece, and the first dashed
        piece of the next frame waits for the chain forever
      - force a sequence mismatch in a dashed frame, then send a dashed frame

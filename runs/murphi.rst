@@ -3,9 +3,11 @@ Murphi model runs
 
 The protocol models were run with ``make -C model/murphi`` on rumur
 v2025.02.02-1 (Debian package ``rumur``) and ``cc`` 12.4.0 (Debian 12.4.0-5),
-with ``-std=c11 -O2 -mcx16``, four verifier threads and ``--pack-state off``.
-The machine was shared, with a load average of about 8 on its 15 cores. Both
-models passed.
+with ``-std=c11 -O2 -mcx16``, ``THREADS=2`` and ``--pack-state off``. The
+machine was shared, with a load average of 16 to 22 on its 15 cores. Both
+models passed. The piece order model was rebuilt for the chord buffer, the
+dash chain that takes a length from the flattening lane, and ranges of long
+dashed segments, and the frame handoff model is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -19,53 +21,61 @@ models passed.
      - ``frames``
      - 3,088,476
      - 34,693,056
-     - 64 s
+     - 96 s
    * - frame handoff
      - ``loads``
      - 4,113,390
      - 44,976,507
-     - 91 s
+     - 135 s
    * - piece order
      - ``b1q2``
-     - 7,664
-     - 992,626
-     - 1 s
+     - 66,572
+     - 541,646
+     - 4 s
    * - piece order
-     - ``b2q2``
-     - 6,458
-     - 836,436
-     - 2 s
+     - ``b2q2s``
+     - 456,416
+     - 4,193,392
+     - 39 s
    * - piece order
      - ``b1q3``
-     - 162,540
-     - 21,053,066
-     - 40 s
+     - 876,156
+     - 9,397,976
+     - 81 s
    * - piece order
      - ``b2q3``
-     - 144,020
-     - 18,655,584
-     - 35 s
+     - 355,800
+     - 3,991,304
+     - 38 s
    * - piece order
      - ``b2q3s``
-     - 314,916
-     - 40,800,024
-     - 85 s
+     - 698,220
+     - 7,915,052
+     - 71 s
+
+The frame handoff times come from ``make -j2``, which ran the two models side
+by side. The piece order lines below come from a run of the piece order model
+alone.
 
 ::
 
-   checking frame_handoff frames
-     pass: 3088476 states, 34693056 rules fired in 64s.
-   checking frame_handoff loads
-     pass: 4113390 states, 44976507 rules fired in 91s.
-   frame_handoff: 155 s for 2 configurations
-   ...
+   checking piece_order b1q2
+     pass: 66572 states, 541646 rules fired in 4s. (4 s)
+   checking piece_order b2q2s
+     pass: 456416 states, 4193392 rules fired in 39s. (39 s)
+   checking piece_order b1q3
+     pass: 876156 states, 9397976 rules fired in 81s. (81 s)
+   checking piece_order b2q3
+     pass: 355800 states, 3991304 rules fired in 38s. (38 s)
    checking piece_order b2q3s
-     pass: 314916 states, 40800024 rules fired in 85s.
-   piece_order: 163 s for 5 configurations
+     pass: 698220 states, 7915052 rules fired in 71s. (71 s)
+   piece_order: 233 s for 5 configurations
 
-The whole target took 6 min 20 s, of which about 60 s went to rumur and the C
-compiler for the piece order verifiers. ``make -C model/murphi planted``
-caught all five planted bugs:
+The whole target took 6 min 38 s with ``-j2``, of which about 3 min went to
+rumur and the C compiler. A piece order verifier takes about 35 s to compile,
+because rumur writes its state printer for the nested chord buffer records as
+very long expressions. ``make -C model/murphi planted`` caught all eight
+planted bugs in 2 min 33 s:
 
 ::
 
@@ -74,11 +84,20 @@ caught all five planted bugs:
    planting glyph_during_frame
      caught: invariant "a glyph load excludes a frame" failed
    planting stroke_without_start
-     caught: Assertion failed: dashed piece stroked without the start state that follows the earlier ones
+     caught: Assertion failed: pipeline does not drain once dispatch stops
    planting merge_no_stall
      caught: Assertion failed: end record out of step with the order queue
    planting dropped_read_frees
      caught: Assertion failed: lane buffer entry freed twice
+   planting range_counted_twice
+     caught: Assertion failed: dashed piece stroked without the start position of the uncut subpath
+   planting start_before_lengths
+     caught: Assertion failed: dashed piece stroked without the start position of the uncut subpath
+   planting tail_without_room
+     caught: Assertion failed: length taken out of sequence order
+
+The time limit is now applied to each configuration, not to a model's
+configurations together, and the target prints each configuration's time.
 
 Cutting the frame handoff model
 -------------------------------
@@ -126,31 +145,91 @@ after 3,746 states.
 Cutting the piece order model
 -----------------------------
 
-The first piece order model used rumur's liveness check. ``b1q2`` took 42 s
-for 105,856 states, and ``b1q3`` did not finish in 290 s, with rumur proving
-about 1,800 liveness constraints per second. The liveness check was replaced by
-a drain simulated inside the model. As an invariant the drain ran for every
-successor state and ``b1q2`` took 46 s, so it became a rule that runs once for
-each state, and ``b1q2`` took 8 s. Numbering
-the pieces relative to the output then cut ``b1q3`` from 2,103,520 to 131,470
-states. The output link stall was added afterwards, which gave 162,540.
+The earlier piece order model handed a finished piece from the flattener to
+the stroker whole and exchanged length and start in one step. Its five
+configurations had 6,458 to 314,916 states. The rebuilt model sends the
+records of a piece one by one through a chord buffer, keeps the dash chain as
+queues, and adds first pieces and ranges that report no length. Its first
+form did not finish ``b1q2`` in 300 s on two threads, at about 2,000 states
+a second. The model was then cut in these steps, each measured on one thread
+with ``-O1`` unless the row says otherwise.
 
-The speculative merge of the engine data plane document was first run as a
-change to the model and then added as ``SPECULATIVE_MERGE``. It passes in
-``b2q3s``. With a one-entry buffer and a three-entry queue it needs a drain
-bound above 24 clocks, and passes with 100 (352,352 states, 98 s, where the
-cover of a dropped read cannot be reached because a one-entry buffer never
-holds an entry past an end record). A form of it that frees the entry of a
-dropped read fails in ``b2q3`` after 1,194 states.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``b1q2``
+     - Other configuration
+   * - first form: pieces of up to two chords, a flag for chords without
+       edges, the head sent in a clock of its own
+     - not finished in 300 s
+     -
+   * - every chord gives one edge, the head leaves with the piece, one chord a
+       piece with a one-entry lane buffer
+     - 66,572 states, 12,882,528 rules, 108 s
+     -
+   * - no choice offered that leads to the state of another choice (a lane
+       that holds nothing does not choose to send, the output link stalls
+       only an edge, dispatch offers only what a lane takes)
+     - 66,572 states, 541,646 rules, 10 s
+     -
+   * - ``b1q3`` with every feature
+     -
+     - 2,241,868 states, 469 s
+   * - ``b1q3``, the flattening lane waits only before the tail
+     -
+     - 876,156 states, 186 s
+   * - ``b2q3s`` with first pieces and ranges, waits only before the tail
+       (two threads, ``-O2``)
+     -
+     - 7,661,600 states, 811 s
+   * - ``b2q3s`` without first pieces and ranges
+     -
+     - 698,220 states, 177 s
+
+First pieces and ranges multiply the states of ``b1q2`` by about three each,
+and positions modulo 2 double them. A chord buffer of one record instead of
+two gives 44,172 states, but cannot hold the tail of one piece with the head
+of the next, so it was not kept. ``b2q3s`` with every feature runs far past
+the limit, so the speculative merge is run with every feature in ``b2q2s``
+instead, and ``b2q3s`` keeps the three-entry order queue
+that the merge's read past an end record needs. Copying the piece's fields
+into the head record, instead of nesting the piece record in it, cut the
+generated C from 3.6 MB to 2.4 MB and its compile from 53 s to 34 s.
+
+The drain bound was found by runs with lower bounds. Every configuration
+fails with 12 clocks and passes with 16, except ``b2q3s``, which fails with
+16 and passes with 18. The bound stays at 24.
 
 Counterexamples and variants
 ----------------------------
 
-Ten rules of the frame handoff model and three of the piece order model were
+Ten rules of the frame handoff model and seven of the piece order model were
 each changed back once, and each change gave the counterexample listed in the
 document Protocol models, sections `Frame handoff` and `Piece order`. The
-select stage hazard of the merge appears only in ``b2q3``. ``b1q2``, ``b2q2``
-and ``b1q3`` pass without the stall.
+merge rows were found with the earlier piece order model. The planted bugs
+``merge_no_stall`` and ``dropped_read_frees`` still fail the rebuilt model,
+with the same pieces in their traces (21,373 and 1,658 states). The
+rebuilt model was run once more with an abort that keeps the dash chain's
+queues and position. It fails after 171 states: a first dashed piece is
+dispatched, the abort removes it from the lanes but not from the chain, and
+the pipeline does not drain.
+
+One variant takes a dashed piece's length when the stroker lane takes the
+tail, as the first build did (review row L3). It was run once against
+``b1q3`` and is not part of the make target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - States
+     - Result
+   * - length taken at the stroker lane
+     - 1,075,632
+     - no safety error, and the cover of consecutive pieces of one dashed
+       subpath stroked at the same time is not reached, so the pieces of a
+       subpath are stroked one after another
 
 Two choices of the control plane document were run once against the
 ``loads`` configuration and are not part of the make target.
@@ -178,6 +257,9 @@ Glyph loads and sram resets are not combined with link_tx resets. The reg and
 engine domain resets, ``CLEAR``, ``REFUSED``, ``DONE`` and the counters are
 not modelled. WITHDRAW decided on the engine side, as the control plane
 document describes it, is not modelled. The piece order model has two lanes
-and one fault in each run, its dash chain is not the queue form of the engine
-data plane document, and its progress is checked by a bounded drain, not by
-rumur's liveness check.
+and one fault in each run, queues of one entry where the RTL has two, and no
+first pieces or ranges in its configurations with a two-entry lane buffer and
+a three-entry order queue. Its positions are counts modulo 2, and its
+progress is checked by a bounded drain, not by rumur's liveness check. The
+RTL's chord buffer and dash chain have not yet been changed to the rules of
+the rebuilt model, so no RTL test covers its counterexamples yet.

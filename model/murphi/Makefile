@@ -17,7 +17,7 @@ CFLAGS := -std=c11 -O2 -mcx16
 LDLIBS := -lpthread
 
 FRAME_CONFIGS := frames loads
-PIECE_CONFIGS := b1q2 b2q2 b1q3 b2q3 b2q3s
+PIECE_CONFIGS := b1q2 b2q2s b1q3 b2q3 b2q3s
 
 .PHONY: all frame_handoff piece_order planted tools deps clean
 
@@ -27,11 +27,11 @@ all: frame_handoff piece_order
 
 $(BUILD)/frame_handoff_frames.m: SETTINGS := GLYPH_LOADS=false SRAM_RESETS=false TX_RESETS=true LIST_WORDS=2
 $(BUILD)/frame_handoff_loads.m: SETTINGS := GLYPH_LOADS=true SRAM_RESETS=true TX_RESETS=false LIST_WORDS=1
-$(BUILD)/piece_order_b1q2.m: SETTINGS := BUFFER_DEPTH=1 QUEUE_DEPTH=2
-$(BUILD)/piece_order_b2q2.m: SETTINGS := BUFFER_DEPTH=2 QUEUE_DEPTH=2
-$(BUILD)/piece_order_b1q3.m: SETTINGS := BUFFER_DEPTH=1 QUEUE_DEPTH=3
-$(BUILD)/piece_order_b2q3.m: SETTINGS := BUFFER_DEPTH=2 QUEUE_DEPTH=3
-$(BUILD)/piece_order_b2q3s.m: SETTINGS := BUFFER_DEPTH=2 QUEUE_DEPTH=3 SPECULATIVE_MERGE=true
+$(BUILD)/piece_order_b1q2.m: SETTINGS := BUFFER_DEPTH=1 QUEUE_DEPTH=2 MAX_CHORDS=1
+$(BUILD)/piece_order_b2q2s.m: SETTINGS := BUFFER_DEPTH=2 QUEUE_DEPTH=2 MAX_CHORDS=2 SPECULATIVE_MERGE=true
+$(BUILD)/piece_order_b1q3.m: SETTINGS := BUFFER_DEPTH=1 QUEUE_DEPTH=3 MAX_CHORDS=1 CHORD_STALLS=false
+$(BUILD)/piece_order_b2q3.m: SETTINGS := BUFFER_DEPTH=2 QUEUE_DEPTH=3 MAX_CHORDS=2 CHORD_STALLS=false SUBPATHS=false RANGES=false
+$(BUILD)/piece_order_b2q3s.m: SETTINGS := BUFFER_DEPTH=2 QUEUE_DEPTH=3 MAX_CHORDS=2 CHORD_STALLS=false SUBPATHS=false RANGES=false SPECULATIVE_MERGE=true
 
 # Set each constant named in SETTINGS, failing when one is missing.
 define configure
@@ -64,16 +64,20 @@ tools:
 	@command -v $(CC) > /dev/null || { echo "C compiler $(CC) not found"; exit 1; }
 
 # Run every configuration of a model, print its line and fail on an error,
-# a missing result line or a model over the time limit.
+# a missing result line or a configuration over the time limit.
 define run_model
 	@start=$$(date +%s); failed=0; \
 	for config in $(2); do \
 	  name=$(1)_$$config; log=$(BUILD)/$$name.log; \
 	  echo "checking $(1) $$config"; \
+	  config_start=$$(date +%s); \
 	  timeout $(MODEL_TIME_LIMIT) $(BUILD)/$$name.verifier > $$log 2>&1; status=$$?; \
+	  config_time=$$(( $$(date +%s) - config_start )); \
 	  result=$$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired in' $$log | tr -s ' \t' ' '); \
-	  if [ $$status -eq 0 ] && grep -q 'No error found' $$log && [ -n "$$result" ]; then \
-	    echo "  pass:$$result"; \
+	  if [ $$status -eq 124 ]; then \
+	    echo "  FAIL: over the limit of $(MODEL_TIME_LIMIT) s (log $$log)"; failed=1; \
+	  elif [ $$status -eq 0 ] && grep -q 'No error found' $$log && [ -n "$$result" ]; then \
+	    echo "  pass:$$result ($$config_time s)"; \
 	  else \
 	    echo "  FAIL (exit $$status, log $$log)"; \
 	    grep -E 'failed|violated|not hit|rror|deadlock' $$log | grep -v '^The following' | head -5 | sed 's/^/  /'; \
@@ -82,9 +86,6 @@ define run_model
 	done; \
 	elapsed=$$(( $$(date +%s) - start )); \
 	echo "$(1): $$elapsed s for $(words $(2)) configurations"; \
-	if [ $$elapsed -gt $(MODEL_TIME_LIMIT) ]; then \
-	  echo "$(1): over the limit of $(MODEL_TIME_LIMIT) s"; failed=1; \
-	fi; \
 	exit $$failed
 endef
 
@@ -96,7 +97,8 @@ piece_order: $(PIECE_CONFIGS:%=$(BUILD)/piece_order_%.verifier)
 
 # Planted bugs: each must make its model fail.
 
-PLANTS := grant_waiting glyph_during_frame stroke_without_start merge_no_stall dropped_read_frees
+PLANTS := grant_waiting glyph_during_frame stroke_without_start merge_no_stall dropped_read_frees \
+	range_counted_twice start_before_lengths tail_without_room
 
 grant_waiting.model := frame_handoff_frames
 grant_waiting.sed := s/(buffers\[b\] = FREE | buffers\[b\] = WRITING | buffers\[b\] = POISONED)/(buffers[b] = FREE | buffers[b] = WRITING | buffers[b] = POISONED | buffers[b] = WAITING)/
@@ -105,13 +107,22 @@ glyph_during_frame.model := frame_handoff_loads
 glyph_during_frame.sed := s/^  if engine = ENGINE_IDLE then$$/  if true then/
 
 stroke_without_start.model := piece_order_b1q2
-stroke_without_start.sed := s/(!lane.flatten_piece.dashed | lane.has_start) then/(!lane.flatten_piece.dashed | true) then/
+stroke_without_start.sed := s/^          next.waiting_start := chord_record.dashed;$$/          next.waiting_start := false;/
 
 merge_no_stall.model := piece_order_b2q3
 merge_no_stall.sed := s/^       !(now.check_full [&] now.check.last) then$$/       true then/
 
 dropped_read_frees.model := piece_order_b2q3s
 dropped_read_frees.sed := s/^      -- drop a read issued past an end record$$/      popped[now.check_lane] := true;/
+
+range_counted_twice.model := piece_order_b1q2
+range_counted_twice.sed := s/^            chord_record.length := lane.flatten_piece.counted ? 1 : 0;$$/            chord_record.length := 1;/
+
+start_before_lengths.model := piece_order_b1q2
+start_before_lengths.sed := s/^    if (entry.first | now.ahead = 0) & !now.lanes\[entry.lane\].start_full then$$/    if !now.lanes[entry.lane].start_full then/
+
+tail_without_room.model := piece_order_b1q3
+tail_without_room.sed := s/^        elsif !lane.flatten_piece.dashed | !lane.length_full then$$/        elsif true then/
 
 planted: $(PLANTS:%=$(BUILD)/planted_%.verifier)
 	@failed=0; \

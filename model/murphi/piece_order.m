@@ -4,57 +4,99 @@ const
   LANES: 2;
   BUFFER_DEPTH: 1;
   QUEUE_DEPTH: 2;
-  MAX_EDGES: 2;
-  SEQS: 4;
+  CHORD_DEPTH: 2;
+  MAX_CHORDS: 1;
+  SEQS: 8;
+  POSITIONS: 2;
   DRAIN_BOUND: 24;
 
-  -- configuration
+  -- configuration: merge form, first pieces, ranges that report no length,
+  -- and a flattening lane that can wait before any record, not just the tail
   SPECULATIVE_MERGE: false;
+  SUBPATHS: true;
+  RANGES: true;
+  CHORD_STALLS: true;
 
 type
   Lane: scalarset(LANES);
   Seq: 0..SEQS-1;
-  EdgeCount: 0..MAX_EDGES;
+  Position: 0..POSITIONS-1;
+  ChordCount: 0..MAX_CHORDS;
+  RecordCount: 0..MAX_CHORDS+1;
   QueueIndex: 0..QUEUE_DEPTH-1;
   BufferIndex: 0..BUFFER_DEPTH-1;
+  ChordIndex: 0..CHORD_DEPTH-1;
+  Length: 0..1;
 
   -- inputs of one cycle
   Offer: enum { OFFER_NONE, OFFER_PIECE, OFFER_FRAME_END };
-  Finish: enum { FINISH_NONE, FINISH_ONE, FINISH_BOTH };
+  Emit: enum { EMIT_NONE, EMIT_ONE, EMIT_BOTH };
 
-  -- A dashed piece's start state is represented by the chain position it
-  -- was taken at.
+  -- A position counts the lengths that a subpath's pieces report, modulo
+  -- POSITIONS. Every dashed piece reports 1, except a range of a split
+  -- segment before the segment's last range, which reports 0.
   Piece: record
     seq: Seq;
-    edges: EdgeCount;
+    chords: ChordCount;
     dashed: boolean;
-    dash: Seq;
-    start: Seq;
+    first: boolean;
+    counted: boolean;
+    expect: Position;
   end;
 
-  FlattenState: enum { FLATTEN_EMPTY, FLATTEN_BUSY, FLATTEN_DONE };
+  -- A chord record carries seq and index for the checks only. The head
+  -- carries the piece and the tail its length, as in the RTL.
+  RecordKind: enum { RECORD_HEAD, RECORD_CHORD, RECORD_TAIL };
+  ChordRecord: record
+    kind: RecordKind;
+    seq: Seq;
+    index: ChordCount;
+    chords: ChordCount;
+    dashed: boolean;
+    first: boolean;
+    counted: boolean;
+    expect: Position;
+    length: Length;
+  end;
 
   -- An edge entry carries seq and index for the checks only. The RTL edge
   -- has neither, and the end-of-piece entry carries seq.
   BufferEntry: record
     last: boolean;
     seq: Seq;
-    index: EdgeCount;
+    index: ChordCount;
     corrupted: boolean;
   end;
 
   LaneState: record
     input_full: boolean;
     input: Piece;
-    flatten: FlattenState;
+
+    -- flattening lane, with the records of its piece sent so far
+    flatten_full: boolean;
     flatten_piece: Piece;
-    has_start: boolean;
+    emitted: RecordCount;
+
+    chord: array [ChordIndex] of ChordRecord;
+    chord_count: 0..CHORD_DEPTH;
+
+    -- stroker lane
     stroke_full: boolean;
     stroke_piece: Piece;
-    written: EdgeCount;
+    waiting_start: boolean;
+    taken: ChordCount;
+
     buffer: array [BufferIndex] of BufferEntry;
     buffer_count: 0..BUFFER_DEPTH;
     issued: 0..BUFFER_DEPTH;
+
+    -- dash chain queues of this lane, one entry each
+    start_full: boolean;
+    start_value: Position;
+    start_seq: Seq;
+    length_full: boolean;
+    length_value: Length;
+    length_seq: Seq;
   end;
 
   QueueEntry: record
@@ -62,18 +104,29 @@ type
     seq: Seq;
   end;
 
+  ChainEntry: record
+    lane: Lane;
+    first: boolean;
+    seq: Seq;
+  end;
+
   Pipeline: record
     -- dispatch
     draining: boolean;
     next_seq: Seq;
-    next_dash: Seq;
 
     -- order queue
     queue: array [QueueIndex] of QueueEntry;
     queue_count: 0..QUEUE_DEPTH;
 
     lanes: array [Lane] of LaneState;
-    chain_next: Seq;
+
+    -- dash chain: dashed pieces in sequence order, the starts handed out
+    -- ahead of the lengths taken, and the running position
+    chain: array [QueueIndex] of ChainEntry;
+    chain_count: 0..QUEUE_DEPTH;
+    ahead: 0..QUEUE_DEPTH;
+    position: Position;
 
     -- merge check stage
     check_full: boolean;
@@ -84,7 +137,8 @@ type
 
     -- observers, never read by the design
     out_seq: Seq;
-    out_index: EdgeCount;
+    out_index: ChordCount;
+    subpath_position: Position;
     fault_used: boolean;
   end;
 
@@ -97,40 +151,54 @@ procedure clear_lane(var l: LaneState);
 begin
   l.input_full := false;
   undefine l.input;
-  l.flatten := FLATTEN_EMPTY;
+  l.flatten_full := false;
   undefine l.flatten_piece;
-  undefine l.has_start;
+  undefine l.emitted;
+  undefine l.chord;
+  l.chord_count := 0;
   l.stroke_full := false;
   undefine l.stroke_piece;
-  undefine l.written;
+  undefine l.waiting_start;
+  undefine l.taken;
   undefine l.buffer;
   l.buffer_count := 0;
   l.issued := 0;
+  l.start_full := false;
+  undefine l.start_value;
+  undefine l.start_seq;
+  l.length_full := false;
+  undefine l.length_value;
+  undefine l.length_seq;
 end;
 
-function lane_empty(var l: LaneState): boolean;
+function lane_holds_piece(var l: LaneState): boolean;
 begin
-  return !l.input_full & l.flatten = FLATTEN_EMPTY & !l.stroke_full &
-         l.buffer_count = 0;
+  return l.input_full | l.flatten_full | l.chord_count > 0 | l.stroke_full |
+         l.buffer_count > 0;
 end;
 
 function empty(var p: Pipeline): boolean;
 begin
-  return p.queue_count = 0 & !p.check_full &
-         forall l: Lane do lane_empty(p.lanes[l]) end;
+  return p.queue_count = 0 & !p.check_full & p.chain_count = 0 &
+         forall l: Lane do
+           !lane_holds_piece(p.lanes[l]) & !p.lanes[l].start_full &
+           !p.lanes[l].length_full
+         end;
 end;
 
 procedure start_frame(var p: Pipeline);
 begin
   p.draining := false;
   p.next_seq := 0;
-  p.next_dash := 0;
   undefine p.queue;
   p.queue_count := 0;
   for l: Lane do
     clear_lane(p.lanes[l]);
   end;
-  p.chain_next := 0;
+  undefine p.chain;
+  p.chain_count := 0;
+  p.ahead := 0;
+  p.position := 0;
   p.check_full := false;
   undefine p.check;
   undefine p.check_lane;
@@ -138,9 +206,11 @@ begin
   p.generation := false;
   p.out_seq := 0;
   p.out_index := 0;
+  p.subpath_position := 0;
 end;
 
--- Abort flushes lanes, buffers, dash chain, order queue and merge.
+-- Abort flushes lanes, chord and lane buffers, dash chain, order queue and
+-- merge.
 procedure abort_frame(var p: Pipeline);
 begin
   start_frame(p);
@@ -148,60 +218,82 @@ begin
   assert empty(p) "state left over after an abort";
 end;
 
--- Renumber after each pop and each chain step, so that the piece at the
--- output is always seq 0 and the chain's next dashed piece is always dash 0.
--- Every comparison in the design is between two numbers or with a number
--- plus one, so the renumbering removes copies of states and nothing else.
-procedure renumber_piece(var x: Piece; seq_step: 0..1; dash_step: 0..1);
+-- Renumber after each pop of the order queue, so that the piece at the
+-- output is always seq 0. Every comparison in the design is between two
+-- numbers or with a number plus one, so the renumbering removes copies of
+-- states and nothing else.
+procedure renumber_seq(var s: Seq; step: 0..1);
 begin
-  x.seq := (x.seq + SEQS - seq_step) % SEQS;
-  if x.dashed then
-    x.dash := (x.dash + SEQS - dash_step) % SEQS;
-  end;
-  if !isundefined(x.start) then
-    x.start := (x.start + SEQS - dash_step) % SEQS;
-  end;
+  s := (s + SEQS - step) % SEQS;
 end;
 
-procedure renumber(var p: Pipeline; seq_step: 0..1; dash_step: 0..1);
+procedure renumber(var p: Pipeline; step: 0..1);
 begin
+  if step = 0 then
+    return;
+  end;
   for i: QueueIndex do
     if i < p.queue_count then
-      p.queue[i].seq := (p.queue[i].seq + SEQS - seq_step) % SEQS;
+      renumber_seq(p.queue[i].seq, step);
+    end;
+    if i < p.chain_count then
+      renumber_seq(p.chain[i].seq, step);
     end;
   end;
   for l: Lane do
     alias lane: p.lanes[l] do
       if lane.input_full then
-        renumber_piece(lane.input, seq_step, dash_step);
+        renumber_seq(lane.input.seq, step);
       end;
-      if lane.flatten != FLATTEN_EMPTY then
-        renumber_piece(lane.flatten_piece, seq_step, dash_step);
+      if lane.flatten_full then
+        renumber_seq(lane.flatten_piece.seq, step);
+      end;
+      for i: ChordIndex do
+        if i < lane.chord_count then
+          renumber_seq(lane.chord[i].seq, step);
+        end;
       end;
       if lane.stroke_full then
-        renumber_piece(lane.stroke_piece, seq_step, dash_step);
+        renumber_seq(lane.stroke_piece.seq, step);
       end;
       for i: BufferIndex do
         if i < lane.buffer_count then
-          lane.buffer[i].seq := (lane.buffer[i].seq + SEQS - seq_step) % SEQS;
+          renumber_seq(lane.buffer[i].seq, step);
         end;
+      end;
+      if lane.start_full then
+        renumber_seq(lane.start_seq, step);
+      end;
+      if lane.length_full then
+        renumber_seq(lane.length_seq, step);
       end;
     end;
   end;
   if p.check_full then
-    p.check.seq := (p.check.seq + SEQS - seq_step) % SEQS;
+    renumber_seq(p.check.seq, step);
   end;
-  p.next_seq := (p.next_seq + SEQS - seq_step) % SEQS;
-  p.out_seq := (p.out_seq + SEQS - seq_step) % SEQS;
-  p.next_dash := (p.next_dash + SEQS - dash_step) % SEQS;
-  p.chain_next := (p.chain_next + SEQS - dash_step) % SEQS;
+  renumber_seq(p.next_seq, step);
+  renumber_seq(p.out_seq, step);
+end;
+
+procedure head_record(var r: ChordRecord; x: Piece);
+begin
+  undefine r;
+  r.kind := RECORD_HEAD;
+  r.seq := x.seq;
+  r.chords := x.chords;
+  r.dashed := x.dashed;
+  r.first := x.first;
+  r.counted := x.counted;
+  r.expect := x.expect;
 end;
 
 -- One engine clock cycle. Every unit reads the registered state and writes
 -- the next state, with no bypass from one unit's write to another's read.
-procedure cycle(var p: Pipeline; offer: Offer; edges: EdgeCount;
-                dashed: boolean; target: Lane; finish: Finish;
-                finisher: Lane; output_ready: boolean);
+procedure cycle(var p: Pipeline; offer: Offer; chords: ChordCount;
+                dashed: boolean; first: boolean;
+                counted: boolean; target: Lane; emit: Emit; emitter: Lane;
+                output_ready: boolean);
 var
   now: Pipeline;
   popped: array [Lane] of boolean;
@@ -211,9 +303,13 @@ var
   mismatch: boolean;
   leaving: boolean;
   queue_step: 0..1;
-  chain_step: 0..1;
   slot: 0..BUFFER_DEPTH;
+  taking: boolean;
+  started: boolean;
+  added: boolean;
   piece: Piece;
+  chord_record: ChordRecord;
+  entry: ChainEntry;
 begin
   now := p;
   p.check_full := false;
@@ -222,7 +318,6 @@ begin
   undefine p.check_generation;
   mismatch := false;
   queue_step := 0;
-  chain_step := 0;
   for l: Lane do
     popped[l] := false;
     issue[l] := false;
@@ -311,6 +406,44 @@ begin
     end;
   end;
 
+  -- dash chain start cursor: a first piece starts at 0 at once, a later
+  -- piece waits until the length of every earlier piece has been added
+  started := false;
+  if now.ahead < now.chain_count then
+    entry := now.chain[now.ahead];
+    if (entry.first | now.ahead = 0) & !now.lanes[entry.lane].start_full then
+      p.lanes[entry.lane].start_full := true;
+      p.lanes[entry.lane].start_value := entry.first ? 0 : now.position;
+      p.lanes[entry.lane].start_seq := entry.seq;
+      started := true;
+    end;
+  end;
+
+  -- dash chain length cursor: add the lengths in sequence order
+  added := false;
+  if now.ahead > 0 then
+    entry := now.chain[0];
+    if now.lanes[entry.lane].length_full then
+      assert now.lanes[entry.lane].length_seq = entry.seq
+        "length taken out of sequence order";
+      p.position := ((entry.first ? 0 : now.position) +
+                     now.lanes[entry.lane].length_value) % POSITIONS;
+      p.lanes[entry.lane].length_full := false;
+      undefine p.lanes[entry.lane].length_value;
+      undefine p.lanes[entry.lane].length_seq;
+      for i: QueueIndex do
+        if i + 1 < QUEUE_DEPTH then
+          p.chain[i] := now.chain[i + 1];
+        else
+          undefine p.chain[i];
+        end;
+      end;
+      p.chain_count := now.chain_count - 1;
+      added := true;
+    end;
+  end;
+  p.ahead := now.ahead + (started ? 1 : 0) - (added ? 1 : 0);
+
   -- lanes
   for l: Lane do
     alias
@@ -341,65 +474,127 @@ begin
         end;
       end;
 
-      -- stroker writes one entry, stalling on a full buffer
-      if lane.stroke_full & lane.buffer_count < BUFFER_DEPTH then
-        if lane.written = 0 & lane.stroke_piece.dashed then
-          assert !isundefined(lane.stroke_piece.start) &
-                 lane.stroke_piece.start = lane.stroke_piece.dash
-            "dashed piece stroked without the start state that follows the earlier ones";
+      -- stroker takes the start of a dashed piece from its start queue
+      if lane.stroke_full & lane.waiting_start then
+        if lane.start_full then
+          assert lane.start_seq = lane.stroke_piece.seq
+            "start position handed to another piece";
+          assert lane.start_value = lane.stroke_piece.expect
+            "dashed piece stroked without the start position of the uncut subpath";
+          next.waiting_start := false;
+          next.start_full := false;
+          undefine next.start_value;
+          undefine next.start_seq;
         end;
-        slot := next.buffer_count;
-        next.buffer[slot].seq := lane.stroke_piece.seq;
-        next.buffer[slot].corrupted := false;
-        if lane.written < lane.stroke_piece.edges then
-          next.buffer[slot].last := false;
-          next.buffer[slot].index := lane.written;
-          next.written := lane.written + 1;
+
+      -- stroker takes one chord record, stalling on a full lane buffer
+      elsif lane.chord_count > 0 then
+        chord_record := lane.chord[0];
+        taking := false;
+        if !lane.stroke_full then
+          assert chord_record.kind = RECORD_HEAD "chord record outside a piece";
+          next.stroke_full := true;
+          next.stroke_piece.seq := chord_record.seq;
+          next.stroke_piece.chords := chord_record.chords;
+          next.stroke_piece.dashed := chord_record.dashed;
+          next.stroke_piece.first := chord_record.first;
+          next.stroke_piece.counted := chord_record.counted;
+          next.stroke_piece.expect := chord_record.expect;
+          next.waiting_start := chord_record.dashed;
+          next.taken := 0;
+          taking := true;
+        elsif chord_record.kind = RECORD_CHORD then
+          assert chord_record.seq = lane.stroke_piece.seq & chord_record.index = lane.taken
+            "chord record out of order";
+          if lane.buffer_count < BUFFER_DEPTH then
+            slot := next.buffer_count;
+            next.buffer[slot].last := false;
+            next.buffer[slot].seq := lane.stroke_piece.seq;
+            next.buffer[slot].index := lane.taken;
+            next.buffer[slot].corrupted := false;
+            next.buffer_count := next.buffer_count + 1;
+            next.taken := lane.taken + 1;
+            taking := true;
+          end;
         else
-          next.buffer[slot].last := true;
-          next.buffer[slot].index := lane.stroke_piece.edges;
-          next.stroke_full := false;
-          undefine next.stroke_piece;
-          undefine next.written;
+          assert chord_record.kind = RECORD_TAIL & chord_record.seq = lane.stroke_piece.seq &
+                 lane.taken = lane.stroke_piece.chords
+            "tail record out of order";
+          if lane.buffer_count < BUFFER_DEPTH then
+            slot := next.buffer_count;
+            next.buffer[slot].last := true;
+            next.buffer[slot].seq := lane.stroke_piece.seq;
+            next.buffer[slot].index := lane.stroke_piece.chords;
+            next.buffer[slot].corrupted := false;
+            next.buffer_count := next.buffer_count + 1;
+            next.stroke_full := false;
+            undefine next.stroke_piece;
+            undefine next.waiting_start;
+            undefine next.taken;
+            taking := true;
+          end;
         end;
-        next.buffer_count := next.buffer_count + 1;
-      end;
-
-      -- flattener hands a finished piece to an empty stroker
-      if lane.flatten = FLATTEN_DONE & !lane.stroke_full &
-         (!lane.flatten_piece.dashed | lane.has_start) then
-        next.stroke_full := true;
-        next.stroke_piece := lane.flatten_piece;
-        next.written := 0;
-        next.flatten := FLATTEN_EMPTY;
-        undefine next.flatten_piece;
-        undefine next.has_start;
-      end;
-
-      -- dash chain takes the length and returns the start state
-      if lane.flatten = FLATTEN_DONE & lane.flatten_piece.dashed &
-         !lane.has_start & lane.flatten_piece.dash = now.chain_next then
-        next.has_start := true;
-        next.flatten_piece.start := now.chain_next;
-        p.chain_next := (now.chain_next + 1) % SEQS;
-        chain_step := 1;
-      end;
-
-      -- flattening ends after a variable time
-      if lane.flatten = FLATTEN_BUSY &
-         (finish = FINISH_BOTH | (finish = FINISH_ONE & finisher = l)) then
-        next.flatten := FLATTEN_DONE;
-        if lane.flatten_piece.dashed then
-          next.has_start := false;
+        if taking then
+          for i: ChordIndex do
+            if i + 1 < CHORD_DEPTH then
+              next.chord[i] := lane.chord[i + 1];
+            else
+              undefine next.chord[i];
+            end;
+          end;
+          next.chord_count := lane.chord_count - 1;
         end;
       end;
 
-      -- flattener takes the next piece
-      if lane.flatten = FLATTEN_EMPTY & lane.input_full then
-        next.flatten := FLATTEN_BUSY;
+      -- flattening lane sends one record when it is ready and the chord
+      -- buffer has room
+      if lane.flatten_full & lane.chord_count < CHORD_DEPTH &
+         ((!CHORD_STALLS & lane.emitted <= lane.flatten_piece.chords) |
+          emit = EMIT_BOTH | (emit = EMIT_ONE & emitter = l)) then
+        undefine chord_record;
+        chord_record.seq := lane.flatten_piece.seq;
+        if lane.emitted = 0 then
+          head_record(chord_record, lane.flatten_piece);
+          next.emitted := 1;
+        elsif lane.emitted <= lane.flatten_piece.chords then
+          chord_record.kind := RECORD_CHORD;
+          chord_record.index := lane.emitted - 1;
+          next.emitted := lane.emitted + 1;
+        elsif !lane.flatten_piece.dashed | !lane.length_full then
+          -- The length enters the dash chain as the tail leaves the
+          -- flattening lane. A dashed tail waits while the lane's length
+          -- queue is full.
+          chord_record.kind := RECORD_TAIL;
+          if lane.flatten_piece.dashed then
+            chord_record.length := lane.flatten_piece.counted ? 1 : 0;
+            next.length_full := true;
+            next.length_value := chord_record.length;
+            next.length_seq := lane.flatten_piece.seq;
+          end;
+          next.flatten_full := false;
+          undefine next.flatten_piece;
+          undefine next.emitted;
+        end;
+        if !isundefined(chord_record.kind) then
+          next.chord[next.chord_count] := chord_record;
+          next.chord_count := next.chord_count + 1;
+        end;
+      end;
+
+      -- flattening lane takes the next piece and sends its head when the
+      -- chord buffer has room
+      if !lane.flatten_full & lane.input_full then
+        next.flatten_full := true;
         next.flatten_piece := lane.input;
+        next.emitted := 0;
         next.input_full := false;
         undefine next.input;
+        if lane.chord_count < CHORD_DEPTH then
+          head_record(chord_record, lane.input);
+          next.chord[next.chord_count] := chord_record;
+          next.chord_count := next.chord_count + 1;
+          next.emitted := 1;
+        end;
       end;
     end;
   end;
@@ -408,17 +603,27 @@ begin
   if !now.draining then
     switch offer
     case OFFER_PIECE:
-      if now.queue_count < QUEUE_DEPTH & !now.lanes[target].input_full then
+      if now.queue_count < QUEUE_DEPTH & !now.lanes[target].input_full &
+         (!dashed | now.chain_count < QUEUE_DEPTH) then
+        undefine piece;
         piece.seq := now.next_seq;
-        piece.edges := edges;
+        piece.chords := chords;
         piece.dashed := dashed;
         if dashed then
-          piece.dash := now.next_dash;
-          p.next_dash := (now.next_dash + 1) % SEQS;
+          -- The uncut subpath's start position of this piece
+          piece.first := first;
+          piece.counted := counted;
+          piece.expect := first ? 0 : now.subpath_position;
+          p.subpath_position := (piece.expect + (counted ? 1 : 0)) % POSITIONS;
+          p.chain[p.chain_count].lane := target;
+          p.chain[p.chain_count].first := first;
+          p.chain[p.chain_count].seq := now.next_seq;
+          p.chain_count := p.chain_count + 1;
         else
-          undefine piece.dash;
+          piece.first := false;
+          piece.counted := true;
+          piece.expect := 0;
         end;
-        undefine piece.start;
         p.lanes[target].input_full := true;
         p.lanes[target].input := piece;
         p.queue[p.queue_count].lane := target;
@@ -438,12 +643,13 @@ begin
     -- a drained frame ends and the next one starts
     start_frame(p);
   else
-    renumber(p, queue_step, chain_step);
+    renumber(p, queue_step);
   end;
 end;
 
--- Bounded drain: with no new piece and every flattener finishing at once,
--- the pipeline empties within DRAIN_BOUND cycles.
+-- Bounded drain: with no new piece, every flattening lane sending a record
+-- in every cycle and the output link always ready, the pipeline empties
+-- within DRAIN_BOUND cycles.
 function drains(): boolean;
 var
   copy: Pipeline;
@@ -456,7 +662,7 @@ begin
   copy := pipe;
   cycles := 0;
   while !empty(copy) & cycles < DRAIN_BOUND do
-    cycle(copy, OFFER_NONE, 0, false, lane, FINISH_BOTH, lane, true);
+    cycle(copy, OFFER_NONE, 0, false, false, true, lane, EMIT_BOTH, lane, true);
     cycles := cycles + 1;
   end;
   return empty(copy);
@@ -468,16 +674,58 @@ begin
   pipe.fault_used := false;
 end;
 
+-- A flattening lane chooses to send a record only while it holds a piece,
+-- and the output link stalls only an edge, so that no two choices lead to
+-- the same state.
+function emits(emit: Emit; emitter: Lane): boolean;
+begin
+  switch emit
+  case EMIT_NONE:
+    return true;
+  case EMIT_ONE:
+    return pipe.lanes[emitter].flatten_full;
+  case EMIT_BOTH:
+    return forall l: Lane do pipe.lanes[l].flatten_full end;
+  end;
+end;
+
+function stalls(output_ready: boolean): boolean;
+begin
+  return output_ready | (pipe.check_full & !pipe.check.last);
+end;
+
+-- Dispatch offers a piece only when a lane takes it. Solid pieces are
+-- neither first nor uncounted, and SUBPATHS and RANGES allow first pieces
+-- and uncounted ranges.
 ruleset
-  offer: Offer; edges: EdgeCount; dashed: boolean; target: Lane;
-  finish: Finish; finisher: Lane; output_ready: boolean
+  chords: ChordCount; dashed: boolean; first: boolean; counted: boolean;
+  target: Lane; emit: Emit; emitter: Lane; output_ready: boolean
 do
-  rule "clock"
-    (offer = OFFER_PIECE | (edges = 0 & !dashed)) &
-    (finish = FINISH_ONE | finisher = target)
+  rule "clock with a new piece"
+    !pipe.draining & pipe.queue_count < QUEUE_DEPTH &
+    !pipe.lanes[target].input_full &
+    (!dashed | pipe.chain_count < QUEUE_DEPTH) &
+    (dashed | (!first & counted)) &
+    (SUBPATHS | !first) &
+    (RANGES | counted) &
+    emits(emit, emitter) & stalls(output_ready)
   ==>
   begin
-    cycle(pipe, offer, edges, dashed, target, finish, finisher, output_ready);
+    cycle(pipe, OFFER_PIECE, chords, dashed, first, counted, target, emit,
+          emitter, output_ready);
+  end;
+end;
+
+ruleset
+  offer: Offer; emit: Emit; emitter: Lane; output_ready: boolean
+do
+  rule "clock"
+    (offer = OFFER_NONE | (offer = OFFER_FRAME_END & !pipe.draining)) &
+    emits(emit, emitter) & stalls(output_ready)
+  ==>
+  begin
+    cycle(pipe, offer, 0, false, false, true, emitter, emit, emitter,
+          output_ready);
   end;
 end;
 
@@ -508,12 +756,15 @@ end;
 -- Safety
 
 invariant "a lane holds only pieces with an order queue entry"
-  pipe.queue_count = 0 -> forall l: Lane do lane_empty(pipe.lanes[l]) end;
+  pipe.queue_count = 0 -> forall l: Lane do !lane_holds_piece(pipe.lanes[l]) end;
 
 invariant "order queue entries are consecutive from the output"
   forall i: QueueIndex do
     i < pipe.queue_count -> pipe.queue[i].seq = (pipe.out_seq + i) % SEQS
   end;
+
+invariant "the start cursor never runs behind the length cursor"
+  pipe.ahead <= pipe.chain_count;
 
 -- Progress
 
@@ -531,17 +782,78 @@ end;
 cover "a piece larger than the lane buffer waits on a full buffer"
   exists l: Lane do
     pipe.lanes[l].stroke_full & pipe.lanes[l].buffer_count = BUFFER_DEPTH &
-    pipe.lanes[l].stroke_piece.edges + 1 > BUFFER_DEPTH
+    pipe.lanes[l].stroke_piece.chords + 1 > BUFFER_DEPTH
   end;
 
-cover "both flatteners hold finished pieces"
-  forall l: Lane do pipe.lanes[l].flatten = FLATTEN_DONE end;
-
-cover "a dashed piece waits for an earlier one in the other lane"
+cover "a piece larger than the chord buffer waits on a full chord buffer"
   exists l: Lane do
-    pipe.lanes[l].flatten = FLATTEN_DONE & pipe.lanes[l].flatten_piece.dashed &
-    !pipe.lanes[l].has_start & pipe.lanes[l].flatten_piece.dash != pipe.chain_next
+    pipe.lanes[l].flatten_full & pipe.lanes[l].chord_count = CHORD_DEPTH &
+    pipe.lanes[l].flatten_piece.chords + 2 > CHORD_DEPTH &
+    pipe.lanes[l].emitted > 0
   end;
+
+cover "the chord buffer holds the tail of one piece and the head of the next"
+  exists l: Lane do
+    exists i: ChordIndex do
+      i + 1 < pipe.lanes[l].chord_count &
+      pipe.lanes[l].chord[i].kind = RECORD_TAIL &
+      pipe.lanes[l].chord[i + 1].kind = RECORD_HEAD
+    end
+  end;
+
+cover "a stroker strokes a dashed piece that its flattening lane has not finished"
+  exists l: Lane do
+    pipe.lanes[l].stroke_full & pipe.lanes[l].stroke_piece.dashed &
+    !pipe.lanes[l].waiting_start & pipe.lanes[l].flatten_full &
+    pipe.lanes[l].flatten_piece.seq = pipe.lanes[l].stroke_piece.seq
+  end;
+
+-- Covers that need three pieces in flight hold trivially with a two-entry
+-- order queue.
+cover "consecutive pieces of one dashed subpath are stroked at the same time"
+  QUEUE_DEPTH < 3 |
+  exists l: Lane do
+    exists m: Lane do
+      l != m &
+      pipe.lanes[l].stroke_full & pipe.lanes[m].stroke_full &
+      pipe.lanes[l].stroke_piece.dashed & pipe.lanes[m].stroke_piece.dashed &
+      !pipe.lanes[l].waiting_start & !pipe.lanes[m].waiting_start &
+      !pipe.lanes[m].stroke_piece.first &
+      pipe.lanes[m].stroke_piece.seq = (pipe.lanes[l].stroke_piece.seq + 1) % SEQS
+    end
+  end;
+
+cover "a dashed tail waits for room in its length queue"
+  !SUBPATHS | QUEUE_DEPTH < 3 |
+  exists l: Lane do
+    pipe.lanes[l].flatten_full & pipe.lanes[l].flatten_piece.dashed &
+    pipe.lanes[l].emitted = pipe.lanes[l].flatten_piece.chords + 1 &
+    pipe.lanes[l].length_full & pipe.lanes[l].chord_count < CHORD_DEPTH
+  end;
+
+cover "the start cursor waits for room in a start queue"
+  !SUBPATHS |
+  pipe.ahead < pipe.chain_count &
+  (pipe.chain[pipe.ahead].first | pipe.ahead = 0) &
+  pipe.lanes[pipe.chain[pipe.ahead].lane].start_full;
+
+cover "a stroker waits for the length of an earlier piece"
+  exists l: Lane do
+    pipe.lanes[l].stroke_full & pipe.lanes[l].waiting_start &
+    !pipe.lanes[l].start_full & pipe.ahead > 0
+  end;
+
+cover "two starts are handed out ahead of the lengths"
+  !SUBPATHS | pipe.ahead = 2;
+
+cover "a range without a length reaches the dash chain"
+  !RANGES |
+  exists l: Lane do
+    pipe.lanes[l].length_full & pipe.lanes[l].length_value = 0
+  end;
+
+cover "both flattening lanes hold pieces"
+  forall l: Lane do pipe.lanes[l].flatten_full end;
 
 cover "the order queue is full"
   pipe.queue_count = QUEUE_DEPTH;
@@ -559,5 +871,5 @@ cover "a frame is one cycle from its end after an abort"
   pipe.check_generation = pipe.generation;
 
 cover "a read past an end record is dropped"
-  !SPECULATIVE_MERGE |
+  !SPECULATIVE_MERGE | QUEUE_DEPTH < 3 |
   (pipe.check_full & pipe.check_generation != pipe.generation);
