@@ -280,3 +280,68 @@ first build's figures.
        section "Single flops").
      - SRAM controller unit test that flips one address copy during a list
        write
+
+A second review of the revised specification, before the RTL changes, found
+the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Protection by read port saves nothing on a memory of one bank, because
+       a syndrome check and a shared corrector replace its decoder. The
+       rebuilt ``ram72`` of 512 words measured 467 positions and 163 flops
+       against 416 and 222 before, and a two-word chord buffer 775 positions.
+       With the saving claimed on about 20 single-bank memories and the
+       chord buffers costed at 350 positions each, the plan of 83% becomes
+       about 94% of the device.
+     - serious
+     - The plan is rebased on measured ``ram72`` figures. The single-bank
+       cost is cut where it can be (no write-back on a functional read,
+       fewer voted bits), and memories whose reads never coincide share an
+       instance (stroker style table and chord buffer as two banks).
+     - runs/area_plan.rst; ``tb_ram72`` per shape
+   * - W2
+     - The cubic ``P0 = P2 = (-2048, -2048)``, ``P1 = P3 = (2047, 2047)``
+       counts 512 chords, so with the five records of a piece it never fits,
+       and the rule as first written let no piece take it, so dispatch would
+       stall until the frame timer aborted the frame.
+     - moderate
+     - A segment whose count plus five is above 512 starts a piece of its
+       own (section "Chord buffer and dash chain").
+     - ``piece_bound`` case in the model tests and the fetch and dispatch
+       unit testbench
+   * - W3
+     - The array model inverted the whole word on a read that meets a write,
+       which for this code always gives syndrome 0x27 (uncorrectable). A
+       missed collision on a scrub read was then only counted, whereas in a
+       device about 72 of 255 such words decode as corrected and the walker
+       writes a wrong valid codeword back into a word in use.
+     - moderate
+     - The array model returns a word that decodes as corrected to wrong
+       data (three flipped bits whose syndrome is a fourth bit's column), so
+       a missed collision writes back a wrong word and a test sees it. Tests
+       without injection fail on any nonzero scrub counter.
+     - ``tb_ram72`` collision test with the void rule removed
+   * - W4
+     - The unit budgets sum to 61,000, which with the 2,100 kept for the
+       later change is 63,100, above the 62,700 of 75%, and the first build
+       grew by 6.3% in packing, not 5%.
+     - moderate
+     - The specification takes every figure after packing, with a ratio of
+       1.063, and leaves 60,600 to the units.
+     - ``make area``; runs/area_plan.rst
+   * - W5
+     - An uncorrectable chord buffer word had no reporting path, so the
+       stroker would stroke a wrong chord in a frame that ends valid.
+     - minor
+     - The chord buffer's uncorrectable flag joins the lane's, and abort
+       cause 2 names the chord buffer.
+     - stroker lane unit testbench with a double error in a chord buffer
+       entry in use

@@ -18,7 +18,8 @@ The model produces a frame's edges in two independent ways.
   the closing chord and walks the chords with their joins, caps and dash
   intervals in position order (``reference.py``).
 * The pipeline follows the hardware. Dispatch cuts subpaths into pieces of at
-  most eight segments and writes 140-bit piece records, a flattening lane
+  most eight segments whose chords fit the chord buffer, splits long dashed
+  segments into ranges and writes 140-bit piece records, a flattening lane
   turns them into 165-bit chord records, the dash chain hands every dashed
   piece its start position, a stroker lane writes lane buffer entries and the
   merge reads them in sequence order (``pipeline.py``). The stroker lane
@@ -27,9 +28,12 @@ The model produces a frame's edges in two independent ways.
 
 The two share only the arithmetic of single steps (``flatten.py``,
 ``normal.py``, ``geometry.py``). The tests run both on every case and on
-random subpaths with piece sizes from 1 to 40 segments, so the cut rules are
-checked against the whole-subpath meaning. The expected output of a frame is
-the pipeline's, with eight segments per piece.
+random subpaths with piece sizes from 1 to 40 segments and range lengths from
+1 to 64 pixels, so the cut rules are checked against the whole-subpath
+meaning. The expected output of a frame is the pipeline's, with the hardware's
+cut: eight segments a piece, the chord buffer bound of 512 records and ranges
+of 64 pixels. The cut does not change the edges, so only the lane vectors
+below depend on it.
 
 The package also holds the SECDED code (``secded.py``) and the link packets
 with their CRC (``packets.py``) for testbenches that build input streams.
@@ -207,8 +211,9 @@ occupancy.
 
 Every record file is written with the most significant digit first and
 zero-padded on the left. A chord record has 165 bits, so the first of its 42
-digits holds only bit 164 and is 0 or 1. A lead-in chord, chord or first chord
-line carries the chord's ``L`` in bits 164:148, ``nx`` in 147:130 and ``ny``
+digits holds only bit 164 and is 0 or 1. A lead-in chord, chord, first chord
+or closing chord line carries the chord's ``L`` in bits 164:148, ``nx`` in
+147:130 and ``ny``
 in 129:112 (both two's complement), and a head or tail line has these bits
 zero. For example, the chord record below (kind 2, from the case
 ``long_subpath``) goes from (-4800, -4000) to (-4589, -3936) with
@@ -339,12 +344,26 @@ whole range, normal and length bounds, the angle index, flatness and depth on
 random and extreme curves, the decoder and the styles), the integrity of the
 committed cases and of the command line, and the comparison of pipeline and
 reference on every case, on random subpaths and at dash boundaries that fall
-on chord ends. The chord record tests check the field positions, the zero
-fields of heads and tails, and that the stroker lane rejects a record whose
-``nx``, ``ny`` or ``L`` is off by one. A further test cuts random subpaths
-full of vanishing curves and degenerate segments and requires every difference
-from the reference to come from one of the three constructions of section
-`Cut-dependent outlines`_.
+on chord ends. The chord record tests check the field positions, the range
+fields of both heads, the zero fields of heads and tails, and that the stroker
+lane rejects a record whose ``nx``, ``ny`` or ``L`` is off by one. A further
+test cuts random subpaths full of vanishing curves and degenerate segments and
+requires every difference from the reference to come from one of the three
+constructions of section `Cut-dependent outlines`_.
+
+The piece bound is tested on 3,000 extreme curves, none of which gives more
+chords than its bound, and on random subpaths whose pieces each end exactly
+where the next segment would not fit. The range tests split random dashed
+subpaths of long lines and curves at range lengths of 100 and 1,024 units,
+whole-pixel subpaths at range lengths of 1 to 4 pixels so that range
+boundaries meet chord ends and dash ends, and a short curve with far control
+points whose last ranges lie beyond its end. Every output equals the
+reference and the pipeline without ranges edge for edge. The main range test
+counts the situations it reaches (a range without edges, a last range beyond
+the segment end, and a held cap settled by each kind of following record) and
+fails when one is missing. Three planted faults in the range rules (a range
+that owns every position, a cap at the segment end emitted by every range,
+and a length reported by every range) each make a comparison fail.
 The judge runs on every case and on random frames, and every one of its checks
 rejects a deliberately broken output. Planted faults in the model (a lost
 lead-in, a loose flatness limit, a stale table file, a damaged case file) are
@@ -356,9 +375,9 @@ caught by the tests that guard against them.
    python3 -m pytest -q tests
    python3 -m pytest -q -m long tests
 
-The first run takes under a minute on one core and skips the three long
-cases, which the second run covers in about half a minute. A skipped long
-case is not a pass.
+The first run takes about a minute on one core and skips the long cases,
+which the second run covers in about three minutes. A skipped long case is
+not a pass.
 
 Readings of the specification
 -----------------------------
@@ -393,19 +412,22 @@ Pieces and records
   the first chord record only in a piece that is not the first of its
   subpath; a piece that is also first uses its own first chord.
 * The closing line of a closed subpath is made by the flattening lane of the
-  last piece as an ordinary chord record (kind 2) after the chords of the
-  last segment and before the first chord record. Its length counts in the
-  tail's length sum, so the last piece's total gives ``S``.
+  last piece as a closing chord record (kind 5) after the chords of the last
+  segment and before the first chord record. Its length counts in the tail's
+  length sum, so the last piece's total gives ``S``.
 * The flattening lane computes ``nx``, ``ny`` and ``L`` for every lead-in
   chord, chord and first chord, also for a first chord that the stroker lane
   of a first piece does not use. The stroker lane takes them from the record,
   and the model recomputes them from the chord's end points and stops with an
   error when a record disagrees.
-* The tail's length sum is zero for a piece that is not dashed.
-* Ranges of position within one dashed segment (range length ``R``) are not
-  modelled. The records have no field for a range, and the specification
-  does not say how the control-polygon length is measured, so a piece always
-  strokes its whole segments.
+* The tail's length sum is zero for a piece that is not dashed and for a
+  range before the last of its segment.
+* The chord buffer bound counts the root node of each curve only. A segment
+  that opens a piece always goes in, so a segment whose bound alone exceeds
+  the buffer is a piece of its own.
+* A split segment's ranges are consecutive pieces. A range whose positions
+  all lie beyond the segment's end is still sent, and it ends with an
+  end-of-piece record and no edges.
 
 Stroking
 ~~~~~~~~

@@ -131,38 +131,45 @@ only ever reads the buffer of the lane at the head of the order queue.
   and computes the syndrome of each word only. A word with a zero syndrome
   leaves as received, with no correction logic on the path.
 * A word with a nonzero syndrome stalls the reader. ``rd_ready`` falls, the
-  words already in flight behind it are held, and the shared corrector
-  decodes the word. A corrected word is written back to its bank and handed
-  on with ``rd_corrected``, and an uncorrectable one is handed on as received
-  with ``rd_uncorrectable``. The stall lasts a few cycles, results leave in
-  the order the reads were issued, and none is lost or repeated.
+  reads already in flight behind it are held, and the shared corrector
+  decodes the entry one word at a time. A corrected word is handed on with
+  ``rd_corrected``, and an uncorrectable one as received with
+  ``rd_uncorrectable``. The stall lasts ``WORDS`` cycles more than a clean
+  read, results leave in the order the reads were issued, and none is lost
+  or repeated. The word in the array is not rewritten, and stays for the
+  walker or the next write.
 * One scrub walker per instance steps through every bank and address in
-  cycles with no functional read, and sends every word with a nonzero
+  cycles with no functional read, and sends every entry with a nonzero
   syndrome through the same corrector.
+
+The read latency is three cycles, or four in an instance of more than four
+banks, where a register gathers the banks four at a time.
 
 The walker follows four rules.
 
-* A scrub read whose bank and address equal those of a functional write in
-  the same cycle, or in any cycle before the scrub word's syndrome is known,
-  is void. A block RAM read that meets a write to its own address returns an
-  undefined word, and about 183 of the 255 nonzero syndromes would then
-  decode as uncorrectable.
-* A functional write to the scrub address in any cycle from the scrub read up
-  to and including the write-back cycle cancels the write-back, because the
-  word the walker holds is then stale.
-* The write-back is postponed in any cycle in which the bank's write port is
-  busy, or a functional read is issued to the same address.
-* A word that the walker finds corrected or uncorrectable is counted in the
-  unit's scrub counters. It never marks a frame invalid, because the word may
+* A scrub read is void if its bank and address are written in the read
+  cycle or in any cycle up to and including its syndrome check. A void read
+  is neither corrected, written back nor reported. A block RAM read that
+  meets a write to its own address returns an undefined word, and about 72
+  of the 255 nonzero syndromes would then decode as a corrected word with
+  wrong data.
+* A scrub entry whose words are all correctable is written back while the
+  reader is held. An array of more than 512 entries takes the write-back on
+  its second port at once. A smaller array has one port, and the write-back
+  waits while the bank's write port is busy. The writers of such memories
+  pause while their reader is held, so the wait ends.
+* A write to the scrub address in any cycle from the scrub read up to and
+  including the write-back cancels the write-back, because the entry the
+  walker holds is then stale.
+* An entry that the walker finds corrected or uncorrectable is counted in
+  the unit's scrub counters. It never marks a frame invalid, because it may
   lie in free space. The functional read of a word in use still reports its
   own error.
 
-The corrector writes back a functional word under the same cancel rule, so a
-writer that refills the address in the meantime keeps its own word.
-
-The simulation model of the array returns an inverted word on every read
-that meets a write to the same address, so a test sees any collision that the
-rules miss. Simulation-only variables in each instance (``inject_request``,
+The simulation model of the array flips data bits 0 to 2 on every read that
+meets a write to the same address. Their columns sum to the column of check
+bit 0, so the word decodes as corrected with wrong data, which is the harmful
+case, and a test sees any collision that the rules miss. Simulation-only variables in each instance (``inject_request``,
 ``inject_bank``, ``inject_address``, ``inject_word``, ``inject_mask``) flip
 chosen bits of a stored codeword for the fault-injection campaign, and none
 of them is synthesized.
@@ -739,11 +746,13 @@ Pieces and lanes
 
 Dispatch cuts every subpath into pieces and sends each piece to one lane. A
 piece holds at most eight segments of one subpath. It ends after its eighth
-segment, at a ``CLOSE``, or when the next command ends the subpath. Dispatch
-looks one command ahead, so every piece but one kind holds at least one
-segment: a subpath made of a ``MOVE`` and a ``CLOSE`` is a piece with no
-segment, which strokes as a dot. A ``MOVE`` with nothing after it makes no
-piece.
+segment, at a ``CLOSE``, when the next command ends the subpath, or before a
+segment that would not fit its chord buffer (section `Chord buffer and dash
+chain`_). A long dashed segment is split into pieces of its own (section
+`Ranges of long dashed segments`_). Dispatch looks one command ahead, so every
+piece but one kind holds at least one segment: a subpath made of a ``MOVE``
+and a ``CLOSE`` is a piece with no segment, which strokes as a dot. A ``MOVE``
+with nothing after it makes no piece.
 
 A segment is degenerate when all its points equal its start point. Each piece
 carries what its lane needs to stroke it exactly as in the uncut subpath.
@@ -774,8 +783,10 @@ The ``cut_dependent`` case holds one of each, and the model's test shows that
 every difference between cut and uncut output comes from one of them.
 
 The flattening lane also makes the closing line of a closed subpath. It sends
-it as an ordinary chord after the piece's last segment, before the first
-chord, and counts its length in the piece's length sum.
+it as a closing chord after the piece's last segment, before the first chord,
+and counts its length in the piece's length sum. The stroker lane strokes a
+closing chord like any other chord, and only the range rules below tell the
+two apart.
 
 A dashed piece also needs its start position along the subpath. The flattening
 lane sums the lengths ``L`` of the piece's chords and reports the sum to the
@@ -783,17 +794,91 @@ dash chain, which hands each dashed piece, in sequence order, the sum of the
 lengths of the subpath's earlier pieces. The last piece's own total then gives
 the subpath length ``S``.
 
-A segment can also be split into ranges of position when it is dashed and its
-control-polygon length exceeds the range length ``R = 64`` pixels. Each range
-is a piece that flattens the whole segment but strokes only the on-intervals
-that start inside its range, and the join at the segment's end belongs to the
-range that holds the end. This bounds the edges of one piece by the dash
-pattern instead of the segment length.
-
 The order queue records the lane of every piece in sequence order. Dispatch
 sends a piece to the lane whose input FIFO has the most free entries (the
 lowest-numbered lane on a tie) and stalls when every input FIFO is full or the
 order queue is full.
+
+Ranges of long dashed segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A long segment in a dashed style is split into ranges of position, and each
+range is a piece of its own. The edges of one piece are then bounded by the
+dash pattern and the range length instead of by the length of the segment.
+Dispatch estimates the length of the segment's control polygon from above, in
+1/16 pixel, as
+
+``E = sum over the legs P(i) P(i+1) of max(|dx|, |dy|) + ((min(|dx|, |dy|) + 1) >> 1)``
+
+with one leg for a line, two for a quadratic and three for a cubic. When the
+style is dashed and ``E > R``, with the range length ``R = 1024`` (64 pixels),
+the segment is split into ``n = ceil(E / R)`` ranges. A segment inside the
+coordinate range has ``E`` of at most 294,909, so ``n`` is at most 288.
+Dispatch ends the open piece before the segment, sends ``n`` pieces that each
+hold only this segment, with range index ``i`` from 0 to ``n - 1``, and starts
+a new piece with the next segment. A piece that is not a range has range index
+0 and is a final range, so the rules below give it every position.
+
+* Every range flattens the whole segment.
+* Range 0 carries the lead-in, and the later ranges carry none. Only range 0
+  can be the first piece of its subpath, and only range ``n - 1`` can be the
+  last, which carries the first segment and makes the closing line.
+* The tail of a range before the last reports a length sum of zero, and the
+  tail of range ``n - 1`` reports the sum of all its chords. Every range of a
+  segment therefore receives the segment's start position ``s`` from the dash
+  chain, and the segment's length is counted once.
+
+Range ``i`` owns the positions from ``s + i R`` up to, but not including,
+``s + (i + 1) R``. The last range owns every position from ``s + (n - 1) R``
+on. The stroker lane walks the dash pattern over every chord of the segment,
+as in any piece, and emits an item only when its range owns the item's
+anchor.
+
+.. list-table:: Anchors of the items of a dashed stroke
+   :header-rows: 1
+
+   * - Item
+     - Anchor
+   * - join at a chord start
+     - the position of the chord start
+   * - start cap and body of an on-piece
+     - the position where the on-piece starts on its chord
+   * - end cap
+     - the position where its on-interval ends
+
+In the order of section `Dashes`_ no item has an anchor below that of the item
+before it, so the ranges, taken in sequence order, emit exactly the edges of
+the uncut segment. The end of the segment is the exception. Its end cap, and
+in a last piece the join with the closing chord and every item on the closing
+chord, belong to the last range whatever their anchor. Because ``E`` is an
+upper bound, the last range can lie wholly beyond the end of the segment, and
+the items there must still come from the piece that holds the closing chord
+and ends the subpath.
+
+A stroker lane learns that a chord was the last of the segment only from the
+record that follows it. It therefore holds an end cap that falls exactly on a
+chord end, other than the end of a closing chord, until the next record
+arrives.
+
+* A range before the last holds the caps that it owns. It emits a held cap
+  when a chord follows and drops it when the tail follows.
+* The last range holds the caps whose anchor lies before its own positions. It
+  drops a held cap when a chord follows. When a closing chord, the first chord
+  or the tail follows, the cap lies at the end of the segment and is the last
+  range's own cap at a chord end. It is then emitted, or held for the closing
+  join as in any closed subpath's last piece (section `Dashes`_).
+
+A split segment always gives at least one chord. Its end point differs from
+its start point, or its control points lie far enough out that the curve
+leaves a 1/32 pixel neighbourhood of its start point, so the later ranges do
+not need the lead-in.
+
+Note that the range split bounds a piece's work only if the stroker lane does
+not walk the dash pattern over positions that its range does not own. A chord
+that ends before ``s + i R`` only adds its length. The walk can start at the
+dash entry that holds ``s + i R``, found by the same division as a dashed
+piece's start position, and stop at ``s + (i + 1) R``. The last range needs
+the entry at the segment's end only to settle a held cap.
 
 Internal records
 ~~~~~~~~~~~~~~~~
@@ -822,7 +907,7 @@ lead-in, the segments, an optional first segment, and a tail.
        points are zero. ``P0`` is the segment's start point.
    * - 127:0
      - head: sequence number 15:0, style 21:16, attribute 33:22, dashed 34,
-       subpath start point 127:96
+       range index 43:35, final range 44, subpath start point 127:96
 
 The flattening lane sends its stroker lane 165-bit chord records. It computes
 the normal and length of every chord once (section `Normal and length`) and
@@ -840,7 +925,8 @@ passes them on, so the stroker lane needs no normalizer of its own.
    * - 129:112
      - chords: ``ny``, signed
    * - 111:109
-     - kind: 0 head, 1 lead-in chord, 2 chord, 3 first chord, 4 tail
+     - kind: 0 head, 1 lead-in chord, 2 chord, 3 first chord, 4 tail,
+       5 closing chord
    * - 108:105
      - head: first 108, last 107, closed 106, dashed 105
    * - 104:99
@@ -851,14 +937,17 @@ passes them on, so the stroker lane needs no normalizer of its own.
      - head: sequence number
    * - 63:0
      - chords: start point 63:32, end point 31:0; head: subpath start point
-       63:32 (last pieces); tail: length sum of the piece's chords in 31:0
-       (dashed pieces)
+       63:32 (last pieces), final range 9, range index 8:0; tail: length sum
+       of the piece's chords in 31:0 (dashed pieces that are final ranges)
 
-Fields that a kind does not use are zero.
+Fields that a kind does not use are zero. "Chords" are the kinds 1, 2, 3 and
+5. A piece that is not split has range index 0 and the final range bit set in
+both heads.
 
 A head is followed by at most one lead-in chord, the piece's chords, at most
-one first chord, and a tail. The stroker lane writes each edge and, at the
-tail, an end-of-piece record into its lane buffer.
+one closing chord, at most one first chord, and a tail. The stroker lane
+writes each edge and, at the tail, an end-of-piece record into its lane
+buffer.
 
 .. list-table:: Lane buffer entries (two codewords)
    :header-rows: 1
@@ -901,9 +990,15 @@ the smallest depth from 0 to 10 with ``floor(m / 4^d) + 1 + 12 d <= T``
 second differences of a node at depth ``d`` are at most ``m / 4^d + 12 d``
 (section `Flatness bound`_). A piece also counts five records for its head,
 lead-in chord, first chord, closing line and tail. A piece ends before the
-segment that would take its count above 512, and a segment whose own count is
-above 512 is a piece of its own, which stalls its flattening lane until its
-stroker has drained part of the buffer. The eight-segment limit stays.
+segment that would take its count above 512, and a segment whose own count
+plus five is above 512 starts a piece of its own, which can stall its
+flattening lane until its stroker has drained part of the buffer. The
+eight-segment limit stays. For example, the cubic with ``P0 = P2 = (-2048,
+-2048)`` and ``P1 = P3 = (2047, 2047)`` pixels has ``m = 67,092,480`` and
+counts ``2^9 = 512`` chords, so it is always a piece of its own.
+
+An uncorrectable chord buffer word in a piece that the frame uses aborts the
+frame with cause 2, as a stack or lane buffer word does.
 
 Frame sequencing
 ----------------
@@ -982,9 +1077,11 @@ progress, and refuses it otherwise; a refused load is discarded and counted.
 No frame starts while a granted load is in progress. A completed load makes
 the library valid. A poisoned load leaves the library invalid until the next
 completed load. A refused load writes nothing and leaves the library as it
-was. The library
-survives a reset of any domain other than a device reset, and is never filled
-again after power-up.
+was, valid or not. The library's words survive a reset of any domain other
+than a device reset, and are never filled again after power-up. Its valid
+flag is engine state, so an engine reset makes the library invalid until the
+next completed load, while a reset of another domain leaves the flag as it
+was unless it cuts a load in progress.
 
 Abort
 ~~~~~
@@ -1003,7 +1100,8 @@ cause, frees the rendered buffer, sets ``DONE`` and returns to idle.
      - input link lost
    * - 2
      - uncorrectable error in data the frame uses (SRAM list or glyph word,
-       subdivision stack, style copy, lane buffer, order queue)
+       subdivision stack, chord buffer, style copy, lane buffer, order
+       queue)
    * - 3
      - end-of-piece sequence number does not match the order queue
    * - 4
@@ -1068,9 +1166,13 @@ below, which the RTL follows unless the note says otherwise.
   end-of-piece record, or it reads on speculatively, in which case a dropped
   read frees nothing and an entry leaves a lane buffer only when it is taken
   for its own piece. The RTL reads on speculatively.
-* A lane reports a dashed piece's length and receives its start position in
-  one exchange, in sequence order. An abort clears every unit, the dash chain
-  and the sequence counters in the same clock.
+* A dashed piece's length enters the dash chain as its tail leaves the
+  flattening lane, which holds the tail only while its lane's length queue is
+  full. The chain adds the lengths in sequence order and hands each stroker
+  lane its piece's start, a first piece's at once and a later piece's once
+  every earlier length has been added. A range before the last of its segment
+  reports zero. An abort clears every unit, the dash chain and the sequence
+  counters in the same clock.
 
 Protection
 ----------
@@ -1096,11 +1198,119 @@ come from a voter through combinational logic only, so an upset flop can never
 write a valid codeword to a wrong address. Datapath registers (points,
 products, edge words, FIFO storage) are plain flops.
 
-Three checks enforce this on the synthesized netlist: each ``tmr_reg`` has
-three ``tmr_copy`` instances with the same number of flops; no flop outside a
-``tmr_copy`` drives a block RAM address or write enable through logic; and
-after routing, the three copies of every protected bit sit in three different
-region sets.
+Synchronizers and resets are triplicated too. A ``reset_sync`` holds three
+synchronizer chains and drives its domain's reset from their voter, and a
+level that crosses into control logic passes three chains and a voter
+(``tmr_sync``). An upset in one chain therefore neither resets a domain, nor
+ends its reset early, nor changes a synchronized level. The chains are
+separate ``sync_copy`` instances, so synthesis cannot merge them, and they are
+placed in the three region sets like the copies of a ``tmr_reg``.
+
+The protection check reads the synthesized netlist and fails on any of the
+following.
+
+.. list-table:: Protection check
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Rule
+     - Fails when
+   * - copies
+     - a ``tmr_reg`` or synchronizer lacks one of ``copy0`` to ``copy2``, its
+       copies differ in size, a register copy holds anything but one flop per
+       bit or a synchronizer copy anything but two, or a bit reaches its voter
+       from only one or two copies
+   * - memory control
+     - a flop outside the copies, or the output of a block RAM or LUT RAM,
+       reaches through combinational logic a block RAM address, byte enable,
+       write enable, chip select, clock enable, output enable or reset, or a
+       LUT RAM write address, write enable or read address
+   * - resets
+     - such a source reaches the reset of a ``tmr_copy`` or ``sync_copy``, or
+       the asynchronous reset of any flop
+   * - SRAM pins
+     - such a source reaches ``sram_a``, ``sram_ce_n``, ``sram_we_n``,
+       ``sram_oe_n`` or ``sram_adv_ld_n``
+   * - synchronizers
+     - a synchronizer flop lies outside a ``sync_copy``, or two chains were
+       merged into one flop
+
+Copy outputs, device pins, constants and PLL lock outputs are accepted
+sources. A synchronous clear that synthesis folds into the reset pin of a
+datapath flop is datapath logic and is not traced. The three chains of a
+``fifo_async`` pointer, each carrying one copy of the pointer, count as one
+synchronizer. The flow lists the findings that are still open, and a finding
+that is not listed, or a listed one that is gone, fails the check. After
+routing, a second check confirms that the three copies of every protected bit
+and every synchronizer sit in three different region sets.
+
+Single flops
+~~~~~~~~~~~~
+
+A few flops between the pins and the protected logic stay single. They are
+either hard I/O cells, of which a pin has exactly one, or flops that carry one
+bit of a SECDED codeword, where an upset gives a single-bit error that is
+corrected anyway. Each is listed below with the effect of an upset in it.
+
+.. list-table:: Single flops at the pins
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Flops
+     - Effect of an upset
+     - Why single
+   * - SRAM write data output (``sram_dq_out``, 72 flops) and the three
+       write data stages before it
+     - one bit of one written codeword is wrong; every read and the scrubber
+       correct it and count it
+     - a SECDED codeword bit
+   * - SRAM data output enables (``sram_dq_oe``, one per pin)
+     - one data pin is left undriven during a write, or drives against the
+       SRAM for one cycle during a read; either way one bit of one word is
+       wrong, and SECDED corrects it
+     - one enable per pin, so an upset reaches one codeword bit
+   * - SRAM read capture (``dq_capture``, ``dq_word``, 72 flops each)
+     - one bit of one read word is wrong; the decoder corrects it and counts
+       it, and a word that already held a single error becomes
+       uncorrectable, which a frame that uses it treats as such
+     - a SECDED codeword bit
+   * - input link gearing (``IDDRX2F``, one per lane)
+     - one bit of one received symbol is wrong, which gives a code error or
+       a wrong byte; a packet that holds the symbol fails its CRC, is counted
+       in ``CRC_ERRORS`` and poisons the list or load being received
+     - a hard I/O cell per pin
+   * - output link gearing (``ODDRX2F``, one per lane and one for the
+       forwarded clock)
+     - one bit of one sent symbol is wrong, or one forwarded clock cycle is
+       distorted; the receiver on the next board drops the packet on its CRC
+     - a hard I/O cell per pin
+   * - SRAM clock output (``ODDRX1F``)
+     - one SRAM clock pulse is lost or distorted, which shifts the SRAM
+       pipeline against the controller; a write in progress can store
+       another write's valid codeword at its address, and a read in progress
+       can return another address's valid codeword, and neither is detected
+     - a hard I/O cell per pin; its inputs are constants, so the upset lasts
+       one cycle
+
+The SRAM clock output is the one single flop whose upset can pass
+undetected. An upset in it is as likely as one in any single flop, and a
+check code that covers the word's address would be needed to detect it.
+
+The other pins are not in the list. Each SRAM address and control pin
+(``sram_a``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
+``sram_adv_ld_n``) is driven from a voter of three fabric flops, because an
+upset in a single address or ``sram_we_n`` register during a list write
+would store a valid codeword at a wrong address while the intended word kept
+an older list's valid codeword. The voter adds a LUT and fabric routing
+between the flops and the pin, which the SRAM timing budget of the interface
+document must allow for. The flop that enables all 72 data outputs two cycles
+after a write command is triplicated for the same reason, since an upset in
+it lets a whole word float during a write or drives the bus against the SRAM
+during a read. The QSPI pins are sampled by fabric flops, not I/O registers,
+so each pin is sampled by three chains and voted like any other asynchronous
+level (``tmr_sync``), and the edge detector behind them is a ``tmr_reg``.
+An upset in a single sample would otherwise add or hide an edge of
+``qspi_sck`` and shift a register write to a wrong address or value.
 
 Registered interfaces
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1113,23 +1323,28 @@ two-entry skid buffer is used. The control fields of these registers (valid,
 ready, address, write enable and sequence number) are ``tmr_reg`` and are
 voted at the receiver, because a one-cycle upset of a plain write valid would
 store a held edge twice as a valid codeword, and one of a plain ready would
-drop an edge or an end-of-piece record. Only SECDED-coded data, and datapath
-values that reach no memory's control, stay in plain flops.
+drop an edge or an end-of-piece record. Data fields stay in plain flops.
+They are datapath values, which the upset model leaves unprotected, and each
+memory's encoder sits at its write port in the receiving unit, so an upset
+in a held edge before that port stores a wrong edge as a valid codeword.
+Only the control fields decide whether and where a word is stored.
 
 Regions
 ~~~~~~~
 
 The fabric is divided into column stripes, and stripe ``i`` belongs to region
-set ``i mod 3``. Copy 0, 1 and 2 of every ``tmr_reg`` are placed in sets 0, 1
-and 2, so every area of the device holds all three sets and the routes from
-the copies to their voter stay short.
+set ``i mod 3``. Copy 0, 1 and 2 of every ``tmr_reg`` and synchronizer are
+placed in sets 0, 1 and 2, so every area of the device holds all three sets
+and the routes from the copies to their voter stay short.
 
 SRAM
 ~~~~
 
 The SRAM holds 1,048,576 codewords. After a device reset the SRAM controller
 fills it with zero codewords, which takes about 10.5 ms at one word per cycle,
-and the input link accepts no packet until the fill is done. The scrubber walks
+and the input link accepts no packet until the fill is done. A list or glyph
+load that arrives before then is poisoned and counted once in
+``LISTS_POISONED``, whatever its length. The scrubber walks
 the whole SRAM in the background. Its read, correction and write-back form one
 locked sequence in the controller's single command queue, so no write can fall
 between its read and its write-back. A reset of the sram domain alone does not

@@ -45,18 +45,35 @@ def test_case_names_are_unique_frames():
     assert all(len(names) == 1 for names in frames.values()), frames
 
 
-def test_committed_cases_are_current(tmp_path):
-    result = subprocess.run([sys.executable, "scripts/gen_cases.py", "--out", str(tmp_path)],
+RATE_PREFIX = "rate_"
+
+
+def generated_cases(script, out):
+    """Run a case generator into a folder and compare its cases with the committed ones"""
+    result = subprocess.run([sys.executable, script, "--out", str(out)],
                             cwd=ROOT, capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
-    for name in os.listdir(tmp_path):
-        generated = tmp_path / name
+    print(result.stdout)
+    for name in os.listdir(out):
+        generated = out / name
         committed = os.path.join(CASES, name)
         files = sorted(os.listdir(generated))
         assert sorted(os.listdir(committed)) == files, name
         match, mismatch, errors = filecmp.cmpfiles(generated, committed, files, shallow=False)
         assert not mismatch and not errors, f"{name}: {mismatch + errors} differ"
-    assert sorted(os.listdir(tmp_path)) == case_names()
+    return sorted(os.listdir(out))
+
+
+def test_committed_cases_are_current(tmp_path):
+    names = generated_cases("scripts/gen_cases.py", tmp_path)
+    rate = [name for name in case_names() if name.startswith(RATE_PREFIX)]
+    assert sorted(names + rate) == case_names()
+
+
+@pytest.mark.long
+def test_committed_rate_cases_are_current(tmp_path):
+    names = generated_cases("scripts/gen_rate_cases.py", tmp_path)
+    assert names == [name for name in case_names() if name.startswith(RATE_PREFIX)]
 
 
 def test_command_line(tmp_path):

@@ -11,13 +11,15 @@ from conftest import CASES, ROOT
 
 from sarria_model import build, records, secded
 from sarria_model.case import load_case
-from sarria_model.displaylist import GlyphLibrary, Segment, decode
+from sarria_model.displaylist import DisplayList, GlyphLibrary, Path, Segment, Subpath, decode
 from sarria_model.flatten import leaf_ends, segment_chords
 from sarria_model.geometry import ARC_X, ARC_Y, angle_index, arc_step
 from sarria_model.normal import chord_norm
 from sarria_model.packets import crc32, list_packets, packet
-from sarria_model.pipeline import StrokerLane, run_pipeline
-from sarria_model.styles import decode_style
+from sarria_model.pipeline import (CHORD_BUFFER_ENTRIES, PIECE_OVERHEAD, StrokerLane,
+                                   chord_bound, dispatch, flatten_lane, polygon_length,
+                                   range_count, run_pipeline)
+from sarria_model.styles import decode_style, decode_table
 from sarria_model.tables import RSQRT
 from sarria_judge.curves import hausdorff
 
@@ -267,6 +269,142 @@ def test_chord_record_fields():
     assert (fields["nx"], fields["ny"], fields["length"]) == (-5, 65536, 100000)
 
 
+def test_range_fields_of_heads():
+    piece = records.piece_head(1, 0, 0, 0x1234, 5, 0xABC, 1, (-7, 9), 287, 0)
+    assert (piece >> 35) & 0x1FF == 287 and (piece >> 44) & 1 == 0
+    fields = records.decode_piece(piece)
+    assert (fields["range"], fields["final"], fields["sequence"], fields["start"]) == \
+        (287, 0, 0x1234, (-7, 9))
+    assert records.decode_piece(records.piece_head(0, 1, 1, 3, 0, 0, 0, (0, 0)))["final"] == 1
+    chord = records.chord_head(fields)
+    assert chord & 0x3FF == 287 and chord >> 112 == 0
+    assert records.decode_chord(chord)["range"] == 287
+    assert records.decode_chord(chord | 1 << 9)["final"] == 1
+    try:
+        records.piece_head(0, 0, 0, 0, 0, 0, 1, (0, 0), 512, 0)
+    except ValueError as error:
+        print(f"range index 512: {error}")
+    else:
+        raise AssertionError("a range index of 512 was accepted")
+
+
+def test_closing_chord_has_its_own_kind():
+    case = load_case(os.path.join(CASES, "dashes_closed"))
+    closing = 0
+    for piece in dispatch(case.display_list(), case.styles):
+        kinds = [(record >> 109) & 7 for record in flatten_lane(piece)]
+        if records.CHORD_CLOSING in kinds:
+            closing += 1
+            after = kinds[kinds.index(records.CHORD_CLOSING) + 1:]
+            assert after in ([records.CHORD_FIRST, records.CHORD_TAIL], [records.CHORD_TAIL])
+    print(f"dashes_closed: {closing} closing chords")
+    assert closing
+
+
+# Piece bound of the chord buffer
+ZIGZAG = Segment(3, ((-32768, -32768), (32767, 32767), (-32768, -32768), (32767, 32767)))
+
+
+def extreme_curves(rng, count):
+    """Curves from tiny to screen-sized, cusps and loops included"""
+    for _ in range(count):
+        kind = rng.choice((2, 3))
+        scale = rng.choice((2, 40, 400, 4000, 32767))
+        points = []
+        for _ in range(kind + 1):
+            points.append((max(-32768, min(32767, rng.randint(-scale, scale))),
+                           max(-32768, min(32767, rng.randint(-scale, scale)))))
+        if rng.random() < 0.2:
+            points[-1] = points[0]
+        yield ZIGZAG if rng.random() < 0.02 else Segment(kind, tuple(points))
+
+
+def test_chord_bound_holds():
+    rng = random.Random(31)
+    tight = 0
+    for segment in extreme_curves(rng, 3000):
+        chords = len(list(leaf_ends(segment)))
+        bound = chord_bound(segment)
+        assert chords <= bound, (segment, chords, bound)
+        tight += chords == bound
+    assert chord_bound(Segment(1, ((0, 0), (30000, -30000)))) == 1
+    assert chord_bound(ZIGZAG) == 512 and len(segment_chords(ZIGZAG)) <= 512
+    print(f"3000 curves within their bound, {tight} exactly at it")
+
+
+def test_pieces_fit_the_chord_buffer():
+    rng = random.Random(32)
+    words = build.style_words(40, 0, 0, 64, ()) + build.style_words(40, 0, 0, 64, (48, 16))
+    styles = decode_table(words + [0] * (256 - len(words)))
+    limited = alone = 0
+    for trial in range(30):
+        dashed = styles[trial & 1].dashed
+        segments, x, y = [], 0, 0
+        for segment in extreme_curves(rng, rng.randint(1, 24)):
+            segment = Segment(segment.kind, ((x, y),) + segment.points[1:])
+            segments.append(segment)
+            x, y = segment.end
+        subpath = Subpath(start=(0, 0), segments=segments, closed=rng.random() < 0.5)
+        display_list = DisplayList(paths=[Path(trial & 1, 1, [subpath])])
+        position = 0
+        for piece in dispatch(display_list, styles):
+            head = records.decode_piece(piece[0])
+            held = [records.decode_piece(r) for r in piece if r >> 137 == records.PIECE_SEGMENT]
+            held = [Segment(f["segment_kind"], f["points"]) for f in held]
+            count = PIECE_OVERHEAD + sum(chord_bound(s) for s in held)
+            assert len(flatten_lane(piece)) <= count
+            if not head["final"] or head["range"]:
+                # A range of a split segment holds that segment alone
+                assert held == [segments[position]]
+                position += head["final"]
+                continue
+            assert held == segments[position:position + len(held)]
+            position += len(held)
+            if count > CHORD_BUFFER_ENTRIES:
+                assert len(held) == 1
+                alone += 1
+
+            # A piece ends early only when the next segment would not fit
+            if len(held) < 8 and position < len(segments) and \
+                    range_count(segments[position], dashed, 1024) == 1:
+                assert count + chord_bound(segments[position]) > CHORD_BUFFER_ENTRIES
+                limited += 1
+        assert position == len(segments)
+    print(f"{limited} pieces ended by the chord buffer bound, {alone} segments alone")
+    assert limited and alone
+
+
+def test_range_count_from_the_control_polygon():
+    line = Segment(1, ((0, 0), (1024, 0)))
+    assert polygon_length(line) == 1024 and range_count(line, True, 1024) == 1
+    longer = Segment(1, ((0, 0), (1024, 1)))
+    assert polygon_length(longer) == 1025 and range_count(longer, True, 1024) == 2
+    assert range_count(longer, False, 1024) == 1
+    assert polygon_length(ZIGZAG) == 3 * 98303 and range_count(ZIGZAG, True, 1024) == 288
+    rng = random.Random(33)
+    for segment in extreme_curves(rng, 500):
+        chords = segment_chords(segment)
+        exact = sum(math.hypot(b[0] - a[0], b[1] - a[1]) for a, b in chords)
+        assert exact <= polygon_length(segment) + 1, segment
+
+
+def test_split_segments_give_a_chord():
+    # A closed curve whose control polygon is just longer than a range still
+    # leaves the neighbourhood of its start point
+    rng = random.Random(34)
+    checked = 0
+    while checked < 2000:
+        kind = rng.choice((2, 3))
+        scale = rng.choice((200, 400, 800))
+        points = [(0, 0)] + [(rng.randint(-scale, scale), rng.randint(-scale, scale))
+                             for _ in range(kind - 1)] + [(0, 0)]
+        segment = Segment(kind, tuple(points))
+        if range_count(segment, True, 1024) < 2:
+            continue
+        assert segment_chords(segment), segment
+        checked += 1
+
+
 def test_chord_heads_and_tails_leave_normal_zero():
     tail = records.chord_tail(12345)
     assert records.decode_chord(tail) == {"kind": records.CHORD_TAIL, "length": 12345}
@@ -300,7 +438,8 @@ def test_chord_records_carry_chord_norm():
                 assert norm == chord_norm(b[0] - a[0], b[1] - a[1]), (name, a, b)
                 kinds[fields["kind"]] = kinds.get(fields["kind"], 0) + 1
     print(f"checked chord records by kind {sorted(kinds.items())}")
-    assert set(kinds) == {records.CHORD_LEAD_IN, records.CHORD_CHORD, records.CHORD_FIRST}
+    assert set(kinds) == {records.CHORD_LEAD_IN, records.CHORD_CHORD, records.CHORD_FIRST,
+                          records.CHORD_CLOSING}
 
 
 def test_stroker_lane_rejects_wrong_normal():

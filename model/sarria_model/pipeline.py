@@ -1,39 +1,107 @@
 """Record-level model of dispatch, lanes, dash chain and merge"""
 
-from .displaylist import Segment
+from .displaylist import SEGMENT_LINE, Segment
 from .edges import polygon_edges
-from .flatten import segment_chords
+from .flatten import (CUBIC_LIMIT, DEPTH_LIMIT, QUAD_LIMIT, second_difference,
+                      segment_chords, widen)
 from .geometry import (Chord, body_polygon, dot_polygon, end_cap, join_polygon,
                        start_cap)
 from .normal import chord_norm
-from .records import (CHORD_CHORD, CHORD_FIRST, CHORD_HEAD, CHORD_LEAD_IN, CHORD_TAIL,
-                      PIECE_FIRST, PIECE_HEAD, PIECE_LEAD_IN, PIECE_SEGMENT, PIECE_TAIL,
+from .records import (CHORD_CHORD, CHORD_CLOSING, CHORD_FIRST, CHORD_HEAD, CHORD_LEAD_IN,
+                      CHORD_TAIL, PIECE_FIRST, PIECE_HEAD, PIECE_LEAD_IN, PIECE_SEGMENT,
+                      PIECE_TAIL, STROKED_KINDS,
                       buffer_edge, buffer_end_of_piece, chord_head, chord_record,
                       chord_tail, decode_chord, decode_piece, piece_head, piece_segment,
                       piece_tail)
 
 HARDWARE_PIECE_SEGMENTS = 8
+CHORD_BUFFER_ENTRIES = 512
+PIECE_OVERHEAD = 5
+RANGE_LENGTH = 1024
 
 
 # Dispatch
-def dispatch(display_list, styles, piece_segments=HARDWARE_PIECE_SEGMENTS):
+def chord_bound(segment):
+    """Chords that a segment can give at most, from its root node alone"""
+    if segment.kind == SEGMENT_LINE:
+        return 1
+    points = [widen(point) for point in segment.points]
+    if len(points) == 3:
+        m, limit = second_difference(*points), QUAD_LIMIT
+    else:
+        m = max(second_difference(*points[0:3]), second_difference(*points[1:4]))
+        limit = CUBIC_LIMIT
+    for depth in range(DEPTH_LIMIT + 1):
+        if (m >> (2 * depth)) + 1 + 12 * depth <= limit:
+            return 1 << depth
+    return 1 << DEPTH_LIMIT
+
+
+def polygon_length(segment):
+    """Control-polygon length from above, in 1/16 pixel"""
+    total = 0
+    for (x0, y0), (x1, y1) in zip(segment.points, segment.points[1:]):
+        dx, dy = abs(x1 - x0), abs(y1 - y0)
+        total += max(dx, dy) + (min(dx, dy) + 1) // 2
+    return total
+
+
+def range_count(segment, dashed, range_length):
+    """Number of ranges a dashed segment is split into, 1 when it is not split"""
+    if not dashed or range_length is None:
+        return 1
+    estimate = polygon_length(segment)
+    if estimate <= range_length:
+        return 1
+    return -(-estimate // range_length)
+
+
+def cut_subpath(segments, dashed, piece_segments, chord_limit, range_length):
+    """Pieces of a subpath as (segments, range index, final range)"""
+    chunks = []
+    current, count = [], PIECE_OVERHEAD
+    for segment in segments:
+        ranges = range_count(segment, dashed, range_length)
+        if ranges > 1:
+            if current:
+                chunks.append((current, 0, True))
+                current, count = [], PIECE_OVERHEAD
+            chunks.extend(([segment], index, index == ranges - 1) for index in range(ranges))
+            continue
+        bound = chord_bound(segment)
+        full = len(current) == piece_segments or (
+            chord_limit is not None and count + bound > chord_limit)
+        if current and full:
+            chunks.append((current, 0, True))
+            current, count = [], PIECE_OVERHEAD
+        current.append(segment)
+        count += bound
+    if current or not chunks:
+        chunks.append((current, 0, True))
+    return chunks
+
+
+def dispatch(display_list, styles, piece_segments=HARDWARE_PIECE_SEGMENTS,
+             chord_limit=CHORD_BUFFER_ENTRIES, range_length=RANGE_LENGTH):
     """Pieces in sequence order, each a list of 140-bit records"""
     pieces = []
     for path in display_list.paths:
         dashed = styles[path.style].dashed
         for subpath in path.subpaths:
             segments = subpath.segments
-            chunks = [segments[n:n + piece_segments]
-                      for n in range(0, len(segments), piece_segments)] or [[]]
+            chunks = cut_subpath(segments, dashed, piece_segments, chord_limit, range_length)
             first_real = next((s for s in segments if not s.degenerate), None)
             lead_in = None
-            for number, chunk in enumerate(chunks):
+            for number, (chunk, range_index, final) in enumerate(chunks):
                 first = number == 0
                 last = number == len(chunks) - 1
                 sequence = len(pieces) & 0xFFFF
                 records = [piece_head(first, last, last and subpath.closed, sequence,
-                                      path.style, path.attribute, dashed, subpath.start)]
-                if lead_in is not None:
+                                      path.style, path.attribute, dashed, subpath.start,
+                                      range_index, final)]
+
+                # Only the first range of a split segment needs the lead-in
+                if lead_in is not None and range_index == 0:
                     records.append(piece_segment(PIECE_LEAD_IN, lead_in))
                 records.extend(piece_segment(PIECE_SEGMENT, s) for s in chunk)
                 if last and first_real is not None:
@@ -71,7 +139,7 @@ def flatten_lane(records):
             return
         closing_done = True
         if head["last"] and head["closed"] and end_point is not None and end_point != head["start"]:
-            total += send_chord(CHORD_CHORD, end_point, head["start"])
+            total += send_chord(CHORD_CLOSING, end_point, head["start"])
 
     for record in records:
         fields = decode_piece(record)
@@ -95,7 +163,8 @@ def flatten_lane(records):
                 send_chord(CHORD_FIRST, *chords[0])
         elif kind == PIECE_TAIL:
             close_subpath()
-            output.append(chord_tail(total if head["dashed"] else 0))
+            # A range before the last one of its segment reports no length
+            output.append(chord_tail(total if head["dashed"] and head["final"] else 0))
     return output
 
 
@@ -131,8 +200,9 @@ def record_chord(fields, width):
 
 
 class StrokerLane:
-    def __init__(self, styles):
+    def __init__(self, styles, range_length=RANGE_LENGTH):
         self.styles = styles
+        self.range_length = range_length
 
     def stroke_piece(self, records, dash_start=0):
         """Lane buffer entries (word0, word1) of one piece and its tail length"""
@@ -148,20 +218,28 @@ class StrokerLane:
         self.first = None
         self.own_chords = 0
         self.pending_cap = None
+        self.held_cap = None
+
+        # Positions that this range owns, the whole piece unless it is split
+        self.final = bool(head["final"])
+        self.low = dash_start + head["range"] * (self.range_length or 0)
+        self.high = None if self.final else self.low + self.range_length
         tail_length = 0
 
         for record in records[1:]:
             fields = decode_chord(record)
             kind = fields["kind"]
+            if kind != CHORD_LEAD_IN:
+                self.settle_held_cap(kind)
             if kind == CHORD_LEAD_IN:
                 self.previous = record_chord(fields, style.width)
-            elif kind == CHORD_CHORD:
+            elif kind in STROKED_KINDS:
                 chord = record_chord(fields, style.width)
                 if head["first"] and self.first is None:
                     self.first = chord
                 self.own_chords += 1
                 if style.width:
-                    self.stroke_chord(chord)
+                    self.stroke_chord(chord, kind == CHORD_CLOSING)
                 self.position += chord.length
                 self.previous = chord
             elif kind == CHORD_FIRST:
@@ -188,7 +266,29 @@ class StrokerLane:
             self.emit(self.pending_cap)
             self.pending_cap = None
 
-    def stroke_chord(self, chord):
+    def owns(self, position, closing):
+        """Whether an item anchored at a position belongs to this range"""
+        if closing and self.final:
+            return True
+        return position >= self.low and (self.high is None or position < self.high)
+
+    def settle_held_cap(self, kind):
+        """Emit or drop a cap held at a chord end, now that the next record shows
+        whether that chord end was the end of the split segment"""
+        if self.held_cap is None:
+            return
+        cap, owned_inside = self.held_cap
+        self.held_cap = None
+        at_segment_end = kind != CHORD_CHORD
+        if owned_inside and not at_segment_end:
+            self.emit(cap)
+        elif not owned_inside and at_segment_end:
+            if kind != CHORD_CLOSING and self.head["last"] and self.head["closed"]:
+                self.pending_cap = cap
+            else:
+                self.emit(cap)
+
+    def stroke_chord(self, chord, closing=False):
         style = self.style
         if self.dashes is None:
             if self.previous is not None:
@@ -200,26 +300,40 @@ class StrokerLane:
         self.flush_pending()
         start, end = self.position, self.position + chord.length
         on, entry_start, entry_end = self.dashes.entry_at(start)
-        if self.previous is not None and on and entry_start < start:
+        if self.previous is not None and on and entry_start < start and \
+                self.owns(start, closing):
             self.emit(join_polygon(self.previous, chord, style))
         here = start
         while here < end:
             on, entry_start, entry_end = self.dashes.entry_at(here)
             step = min(entry_end, end)
             if on:
-                if entry_start == here and here != 0:
-                    self.emit(start_cap(chord, chord.point_at(here - start), style))
-                self.emit(body_polygon(chord, chord.point_at(here - start),
-                                       chord.point_at(step - start)))
+                if self.owns(here, closing):
+                    if entry_start == here and here != 0:
+                        self.emit(start_cap(chord, chord.point_at(here - start), style))
+                    self.emit(body_polygon(chord, chord.point_at(here - start),
+                                           chord.point_at(step - start)))
                 if entry_end <= end:
-                    cap = end_cap(chord, chord.point_at(step - start), style)
-                    # Hold a cap at the chord end of a closed subpath's last piece,
-                    # because a closing join replaces it when this chord is the last.
-                    if entry_end == end and self.head["last"] and self.head["closed"]:
-                        self.pending_cap = cap
-                    else:
-                        self.emit(cap)
+                    self.end_dash(chord, step, step == end, closing)
             here = step
+
+    def end_dash(self, chord, position, at_chord_end, closing):
+        """End cap of an on-interval at a position on the chord"""
+        cap = end_cap(chord, chord.point_at(position - self.position), self.style)
+        owned = self.owns(position, closing)
+        if at_chord_end and not closing and not (owned and self.final):
+            # A cap at the end of a split segment belongs to the segment's last
+            # range, and only the next record shows whether this chord ends it
+            if owned or self.final:
+                self.held_cap = (cap, owned)
+        elif not owned:
+            return
+        elif at_chord_end and self.head["last"] and self.head["closed"]:
+            # Hold a cap at the chord end of a closed subpath's last piece,
+            # because a closing join replaces it when this chord is the last.
+            self.pending_cap = cap
+        else:
+            self.emit(cap)
 
     def finish_subpath(self):
         style = self.style
@@ -257,9 +371,10 @@ class StrokerLane:
 
 
 # Whole frame through dispatch, lanes, dash chain and merge
-def run_pipeline(display_list, styles, piece_segments=HARDWARE_PIECE_SEGMENTS, trace=None):
-    pieces = dispatch(display_list, styles, piece_segments)
-    lane = StrokerLane(styles)
+def run_pipeline(display_list, styles, piece_segments=HARDWARE_PIECE_SEGMENTS, trace=None,
+                 chord_limit=CHORD_BUFFER_ENTRIES, range_length=RANGE_LENGTH):
+    pieces = dispatch(display_list, styles, piece_segments, chord_limit, range_length)
+    lane = StrokerLane(styles, range_length)
     edges = []
     subpath_position = 0
     for sequence, records in enumerate(pieces):
