@@ -4,7 +4,8 @@ import json
 import re
 from pathlib import Path
 
-COPY_MODULE = re.compile(r"^(tmr_copy($|\$)|\$paramod\\tmr_copy\\)")
+COPY_MODULE = re.compile(r"^((tmr|sync)_copy($|\$)|\$paramod\\(tmr|sync)_copy\\)")
+SYNC_MODULE = re.compile(r"^(sync_copy($|\$)|\$paramod\\sync_copy\\)")
 COPY_INSTANCE = re.compile(r"^(?:(.*)\.)?copy([012])$")
 COMBINATIONAL = {
     "LUT4": ["A", "B", "C", "D"],
@@ -63,7 +64,7 @@ class Module:
 
 
 def load(path):
-    """Return (all modules, top module) of a JSON netlist, with kept modules other than tmr_copy flattened."""
+    """Return (all modules, top module) of a JSON netlist, with kept modules other than the copies flattened."""
     data = json.loads(Path(path).read_text())
     modules = data["modules"]
     tops = [name for name, body in modules.items() if str(body.get("attributes", {}).get("top", "0")).strip("0") != ""]
@@ -75,7 +76,7 @@ def load(path):
 
 
 def flatten(modules, top):
-    """Expand every instance of a non-blackbox module except tmr_copy, naming its cells instance.cell."""
+    """Expand every instance of a non-blackbox module except the copies, naming its cells instance.cell."""
     body = modules[top]
     counter = [1 + max((bit for module in modules.values() for info in module.get("netnames", {}).values()
                         for bit in info["bits"] if not isinstance(bit, str)), default=0)]
@@ -117,7 +118,7 @@ def flatten(modules, top):
 
 
 def copy_instances(modules, top):
-    """Yield (instance name, parent path, copy index, module name) for every tmr_copy instance in the top."""
+    """Yield (instance name, parent path, copy index, module name) for every tmr_copy and sync_copy instance."""
     for cell_name, cell in top.cells.items():
         if COPY_MODULE.match(cell["type"]) and cell["type"] in modules:
             match = COPY_INSTANCE.match(cell_name)

@@ -60,8 +60,37 @@ flop ``state`` carries ``keep``. ``tmr_vote`` is the voter on its own, with
 inputs ``a``, ``b``, ``c`` and output ``q``. Use it where the three copies must
 be handled one by one, as in ``fifo_async``.
 
-To upset a copy in simulation, write the hierarchical signal
-``<register>.copy<n>.state``. The next clock edge repairs it.
+Upsets in simulation
+~~~~~~~~~~~~~~~~~~~~
+
+Every ``tmr_copy`` and ``sync_copy`` has a simulation-only variable
+``upset_mask``, declared under ```ifndef SYNTHESIS``, so synthesis sees none
+of it. When a testbench writes a nonzero value to
+``<register>.copy<n>.upset_mask``, the copy loads its next value with the
+masked bits inverted at the next rising edge of ``clk``, as if the upset had
+struck just after that edge, and the mask returns to zero at the same edge.
+The next edge after that reloads the copy from ``d``, so a register whose
+``d`` is computed from its voted ``q`` is repaired one cycle later. A reset
+that is asserted at that edge wins, and the upset is lost.
+
+.. list-table:: ``upset_mask``
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Module
+     - Width
+     - Bit ``i`` flips
+   * - ``tmr_copy``
+     - ``WIDTH``
+     - bit ``i`` of ``state``
+   * - ``sync_copy``
+     - ``2 * WIDTH``
+     - bit ``i`` of ``meta_async_reg`` for ``i`` below ``WIDTH``, otherwise
+       bit ``i - WIDTH`` of ``sync_async_reg``
+
+Write the mask between clock edges (the testbenches use the falling edge),
+because a write in the same time step as the rising edge races with it. To
+upset every triplicated flop once, set one bit of one mask at a time.
 
 SECDED code
 -----------
@@ -112,27 +141,65 @@ The decoder classifies the syndrome by weight. Every value of weight one or
 three is a column, and only eight values of weight five are, so the decoder
 needs no 72-way comparison.
 
-Block RAM with scrubber
------------------------
+Protected block RAM
+-------------------
 
-``ram72`` stores ``DEPTH`` codewords of 72 bits with one write port and one
-read port in one clock. Data is encoded on the way in, and the read path has
-three stages.
+``ram72`` holds ``BANKS`` arrays of ``DEPTH`` entries, and an entry is
+``WORDS`` codewords of 72 bits. Every bank has its own write port, and all
+banks share one read port, so the memories behind one reader share one
+syndrome check and one corrector. Each bank and word has its own encoder at
+the write port. The read path has three stages.
 
-1. The block RAM reads the word on the edge after ``rd_en``.
-2. A fabric register holds the block RAM output.
-3. The decoder corrects the word, and its result is registered.
+1. The block RAM of the addressed bank reads the entry on the edge after the
+   read is taken. The banks not read clear their outputs, so the read
+   multiplexer is an OR of the banks.
+2. A fabric register holds the multiplexer output, and the syndrome of every
+   word is computed from it. No correction takes place on this path.
+3. The entry is registered and leaves on ``rd_data``.
 
-``rd_valid``, ``rd_data``, ``rd_corrected`` and ``rd_uncorrectable`` are
-therefore valid exactly three cycles after the cycle in which ``rd_en`` was
-high. A write is visible to a read made in the next cycle. A read and a
-write to the same address in the same cycle return an undefined word, so you
-must never make both. The simulation model returns the inverse of the stored
-word in that case, so a test sees the mistake.
+With more than four banks a gather register sits between the first two
+stages and holds the OR of each group of four banks. The block RAM output
+arrives about 5 ns after the clock edge, and the rest of a 10 ns cycle is too
+short to gather eight banks spread over the device. Such an instance has a
+read latency of four cycles instead of three.
+
+A read is taken in a cycle in which ``rd_en`` and ``rd_ready`` are both high.
+Reads can be taken in every cycle, and without errors ``rd_valid`` and
+``rd_data`` follow exactly three cycles (four with more than four banks)
+after the cycle in which the read was taken. The latency grows whenever an
+entry is corrected, so count results with ``rd_valid`` rather than cycles. A
+write is visible to a read taken in the next cycle, and the writer is never
+held. A read and a write to the same address of one bank in the same cycle
+return an undefined word, so you must never make both. The simulation model
+returns the inverse of the stored word in that case, so a test sees the
+mistake.
+
+.. list-table:: ``ram72`` parameters
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Parameter
+     - Default
+     - Function
+   * - ``DEPTH``
+     - 512
+     - entries per bank
+   * - ``AW``
+     - 9
+     - address width
+   * - ``WORDS``
+     - 1
+     - codewords per entry, 64 data bits each
+   * - ``BANKS``
+     - 1
+     - arrays with their own write port behind the shared read port
+   * - ``BW``
+     - derived
+     - bank number width, ``$clog2(BANKS)`` or 1 for one bank
 
 .. list-table:: ``ram72`` ports
    :header-rows: 1
-   :widths: 24 8 10 58
+   :widths: 22 8 16 54
 
    * - Port
      - Dir
@@ -145,96 +212,232 @@ word in that case, so a test sees the mistake.
    * - ``scrub_enable``
      - in
      - 1
-     - lets the scrubber start a new word
+     - lets the walker start a new read
    * - ``wr_en``
      - in
-     - 1
-     - write, from a voter
+     - ``BANKS``
+     - write of each bank, from a voter
    * - ``wr_addr``
      - in
-     - ``AW``
-     - write address, from a voter
+     - ``BANKS`` x ``AW``
+     - write address of each bank, from a voter
    * - ``wr_data``
      - in
-     - 64
-     - write data
+     - ``BANKS`` x ``64 WORDS``
+     - write data of each bank, word ``w`` in bits ``64 w + 63`` to ``64 w``
    * - ``rd_en``
      - in
      - 1
-     - read, from a voter
+     - read request, from a voter, taken only with ``rd_ready``
+   * - ``rd_bank``
+     - in
+     - ``BW``
+     - bank of the read
    * - ``rd_addr``
      - in
      - ``AW``
      - read address, from a voter
+   * - ``rd_ready``
+     - out
+     - 1
+     - low while an entry is corrected or written back, and in reset
    * - ``rd_valid``
      - out
      - 1
-     - read result valid, three cycles after ``rd_en``
+     - one cycle for each taken read, in the order of the reads
    * - ``rd_data``
      - out
-     - 64
-     - corrected read data
+     - ``64 WORDS``
+     - read data, corrected where it could be
    * - ``rd_corrected``
      - out
      - 1
-     - the read word had a corrected single-bit error
+     - a word of the entry had a single-bit error, which was corrected
    * - ``rd_uncorrectable``
      - out
      - 1
-     - the read word is uncorrectable
+     - a word of the entry is uncorrectable and is given as received
    * - ``scrub_corrected``
      - out
      - 1
-     - one-cycle pulse for each word the scrubber found with one bit wrong
+     - one-cycle pulse for each entry the walker found with single-bit errors
    * - ``scrub_uncorrectable``
      - out
      - 1
-     - one-cycle pulse for each uncorrectable word the scrubber found
+     - one-cycle pulse for each uncorrectable entry the walker found
 
-The parameters are ``DEPTH`` (default 512) and ``AW`` (default 9). The write
-enable, write address and read address reach the array through multiplexers
-only, with the scrub address as the other input, so every one of them comes
-straight from a voter. For the same reason ``rst`` does not gate ``wr_en`` or
-``rd_en``. Keep them low while your domain is in reset, which a ``tmr_reg`` in
-reset does. The write data is encoded in the write cycle.
+The write enables and addresses and the read address reach the arrays through
+multiplexers only, with the walker address as the other input, so every one
+of them comes straight from a voter. ``rst`` does not gate ``wr_en``. Keep it
+low while your domain is in reset, which a ``tmr_reg`` in reset does. To
+carry SECDED through a later crossing, encode ``rd_data`` again with
+``secded_enc``.
+
+Correction
+~~~~~~~~~~
+
+When a word of the entry in the second stage has a nonzero syndrome,
+``rd_ready`` goes low in the next cycle and the reader is held.
+
+1. The entry moves to the third stage. Its words then pass through the shared
+   corrector one per cycle, ``WORDS`` cycles in all, and return to their
+   places. The corrector is a ``secded_dec`` that is given the syndrome
+   stored with the word, so it computes none itself.
+2. ``rd_ready`` rises again and the entry leaves with ``rd_valid`` and its
+   flags.
+
+A functional read writes nothing back. The stored word keeps its error until
+the walker repairs it on its next pass or the writer stores the address
+again, and a read of it in the meantime is corrected again.
+
+Reads that were taken before ``rd_ready`` fell stay in the stages before the
+third, and they follow the corrected entry in order. If one of them also has
+an error, it is corrected in the same way when it reaches the second stage.
+For a read with an error the reader is held ``WORDS`` cycles, and its entry
+leaves ``WORDS + 3`` cycles after the read was taken (``WORDS + 4`` with the
+gather register).
+
+.. list-table:: Read results
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Words of the entry
+     - ``rd_data``
+     - Flags
+   * - all clean
+     - as stored
+     - none
+   * - single-bit errors, none uncorrectable
+     - corrected
+     - ``rd_corrected``
+   * - at least one uncorrectable
+     - uncorrectable words as received, others corrected
+     - ``rd_uncorrectable``, and ``rd_corrected`` if a word was corrected
 
 Scrubbing
 ~~~~~~~~~
 
-The scrub address counter, the scrub phase, the cancel flag and the pipeline
-tags are triplicated. The scrubber handles one word at a time.
+The walker steps through every address of bank 0, then of bank 1 and so on,
+and it has one read in flight at a time. It reads in a cycle with
+``scrub_enable``, no ``rd_en`` and ``rd_ready`` high. The read goes through
+the same stages as a functional read, and an error holds the reader and is
+corrected in the same way. A clean entry takes four cycles (five with the
+gather register), so 512 entries are swept in about 2,050 cycles (27 us at
+75 MHz) and eight banks of 1,024 entries in about 41,000 cycles when the port
+is idle. A caller that reads in every cycle stops the walker.
 
-1. In a cycle with ``scrub_enable``, no ``rd_en`` and no write to the scrub
-   address, it reads the word at the scrub address.
-2. Three cycles later the decoded word comes back. A clean or uncorrectable
-   word ends the step, and an uncorrectable one pulses
-   ``scrub_uncorrectable``. A corrected word pulses ``scrub_corrected`` and
-   waits for write-back.
-3. The corrected codeword is written back in the first cycle with no
-   ``wr_en`` and no ``rd_en`` to the scrub address.
-4. The address steps on, wrapping at ``DEPTH - 1``.
+A write to the walker's bank and address in the cycle of its read, or in any
+later cycle up to and including its check in the second stage, voids the
+read (review row V3), because a read that meets a write to its own address
+returns an undefined word. A voided read gives no pulse and no write-back,
+and the walker moves on, since the word was just written.
 
-A write to the scrub address in any cycle from the scrub read up to and
-including the write-back cycle cancels the write-back, because the held word
-is then stale. A read of the scrub address postpones the write-back by a
-cycle. A clean word takes four cycles, so a memory of 512 words is swept in
-about 2,050 cycles when the ports are idle. The scrubber needs idle read
-cycles, and a caller that reads in every cycle stops it.
+An entry whose words are all correctable is written back in the cycle after
+its last word leaves the corrector, and the reader is held until the
+write-back is done or dropped. Every word of the entry is written back. An
+entry with an uncorrectable word is left as it is.
 
-Wide entries
-~~~~~~~~~~~~
+* With ``DEPTH`` above 512 each array is a true dual port block RAM of 1024
+  by 18 bits, and the write-back uses its second port, so it needs no fabric
+  multiplexer. It is dropped if the walker's address was written after the
+  scrub read, up to and including the write-back cycle.
+* A shallower array keeps the simple dual port form of 512 by 36 bits, which
+  takes half the block RAMs, and the write-back goes through the write port
+  with a multiplexer in front of the encoder. It waits for a cycle without a
+  write to its bank, and the reader waits with it. It is dropped if the
+  walker's address was written after the scrub read, up to and including the
+  last cycle of waiting. Every caller's writer stops when its reader is held,
+  for example because a FIFO fills.
 
-``ram72_wide`` places ``WORDS`` ``ram72`` side by side with shared addresses
-and enables, which gives entries of ``64 * WORDS`` data bits (use
-``WORDS = 2`` for 128 bits). Each word has its own scrubber. ``rd_corrected``
-and ``rd_uncorrectable`` are the OR over the words, and ``scrub_corrected`` and
-``scrub_uncorrectable`` are ``WORDS`` bits wide, one per word.
+No read can meet a write-back, because the reader and the walker are held
+while it takes place. Each entry that went through the corrector gives one
+pulse on ``scrub_corrected`` or ``scrub_uncorrectable``, in the cycle after
+its write-back was done or dropped, or after it left the corrector if it is
+not written back. The pulses are counted, and they never mark a read.
 
-To carry SECDED through a later crossing, encode ``rd_data`` again with
-``secded_enc``.
+Protected state
+~~~~~~~~~~~~~~~
+
+Only the state that steers the arrays and the reader is triplicated. The
+write-back address is the walker's own address, so no stage carries an
+address or a bank.
+
+.. list-table:: ``ram72`` registers
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Register
+     - Width
+     - Contents
+   * - ``state_reg``
+     - 2
+     - run, correcting, writing back, or handing on a corrected entry
+   * - ``multiword.word_reg``
+     - ``$clog2(WORDS)``, only with ``WORDS`` above 1
+     - word in the corrector
+   * - ``valid_reg``
+     - 3, or 4 with the gather register
+     - a functional read in each stage
+   * - ``walker_reg``
+     - ``AW + 3``, or ``AW + 4`` with the gather register
+     - stage of the walker's read, void flag and walker address
+   * - ``banked.bank_reg``
+     - ``BW``, only with ``BANKS`` above 1
+     - walker bank
+
+That is 17 triplicated bits for one bank of 512 single-word entries and 24
+for eight banks of 1,024 two-word entries. The data registers of every stage,
+the stored syndromes and the result flags of the corrector are plain flops.
+An upset in them can change one result, or the word that a write-back
+stores, but never the order of the results or the address that a write-back
+goes to. A reset drops the reads in flight and starts the walker again at
+bank 0, address 0.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+In simulation each ``ram72`` has the variables below, which a testbench sets
+by hierarchical reference between two clock edges. On the next rising edge
+the stored codeword is XORed with ``inject_mask`` and ``inject_request``
+clears. A functional write to the same word on that edge wins. Synthesis sees
+none of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Variable
+     - Type
+     - Function
+   * - ``inject_request``
+     - ``bit``
+     - set to upset one codeword on the next edge
+   * - ``inject_bank``
+     - ``int``
+     - bank
+   * - ``inject_address``
+     - ``int``
+     - address
+   * - ``inject_word``
+     - ``int``
+     - word of the entry, 0 to ``WORDS - 1``
+   * - ``inject_mask``
+     - 72 bits
+     - bits to flip, data in bits 63 to 0 and check bits above
 
 Clock crossings
 ---------------
+
+Every synchronizer into control logic has three chains, one per copy, and
+votes their outputs. The chains are ``sync_copy`` instances named ``copy0``,
+``copy1`` and ``copy2``, which carry ``keep_hierarchy`` like ``tmr_copy``.
+Without it, synthesis would merge three chains that sample the same input into
+one, since their flops have the same input. The region flow places the
+``sync_copy`` instances in region sets 0, 1 and 2 by their names, as it does
+with ``tmr_copy``. The output of ``sync_copy`` is called ``sync_async_reg``
+rather than ``q`` because Yosys names a flop after the shortest name on its
+output net, and the crossing check recognizes synchronizer flops by the
+``async_reg`` in their names.
 
 .. list-table:: Synchronizers
    :header-rows: 1
@@ -243,19 +446,41 @@ Clock crossings
    * - Module
      - Ports
      - Behaviour
-   * - ``sync_bit``
+   * - ``sync_copy``
+     - ``clk``, ``rst``, ``d[WIDTH-1:0]``, ``sync_async_reg[WIDTH-1:0]``
+     - one chain of two flops per bit (``meta_async_reg`` and the output)
+       with the ``async_reg`` attribute; ``rst`` sets both to ``RESET`` at
+       once, and both start at ``RESET``
+   * - ``tmr_sync``
      - ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
-     - two flops per bit (``meta_async_reg``, ``sync_async_reg``) with the
-       ``async_reg`` attribute, no reset
+     - level synchronizer of three ``sync_copy`` chains and a voter, so ``q``
+       follows ``d`` after two or three edges of ``clk``
    * - ``reset_sync``
      - ``clk``, ``rst_in``, ``rst_out``
-     - asserts ``rst_out`` as soon as ``rst_in`` rises and releases it on the
-       second rising edge of ``clk`` after ``rst_in`` falls; both flops start
-       at one, so the domain starts in reset
+     - three ``sync_copy`` chains with ``RESET`` at one and ``d`` at zero,
+       and a voter; asserts ``rst_out`` as soon as ``rst_in`` rises and
+       releases it on the second rising edge of ``clk`` after ``rst_in``
+       falls; the domain starts in reset
    * - ``toggle_sync``
      - ``clk``, ``rst``, ``toggle``, ``pulse``
      - turns each change of ``toggle`` into a one-cycle ``pulse`` in ``clk``,
-       through three synchronizer chains and a voter
+       through three ``sync_copy`` chains and a voter
+   * - ``sync_bit``
+     - ``clk``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
+     - one plain chain of two flops per bit, no reset
+
+Use ``tmr_sync`` for a level that reaches control logic and ``reset_sync``
+for every reset. ``sync_bit`` is a single chain, so one upset in it passes to
+its output, and the netlist check reports every ``sync_bit`` that is not one of
+three chains named ``<name>sync0`` to ``<name>sync2``, each carrying one copy
+of a triplicated source. Never give one ``sync_bit`` three copies of the same
+input to vote afterwards, because synthesis merges them into a single chain.
+
+Because each copy of ``reset_sync`` resolves metastability on its own, the
+copies can release one edge apart, and the voter releases with the second of
+them. An upset in one chain during reset releases that chain early, and one
+after release asserts it for a cycle. The voter masks both, so a single upset
+neither resets a domain nor ends its reset early.
 
 ``toggle_sync`` ignores the first cycle after its reset, so a toggle that
 differs from zero at that time gives no pulse. Changes of ``toggle`` must be
@@ -266,11 +491,18 @@ Dual-clock FIFO
 
 ``fifo_async`` is a first-word-fall-through FIFO of ``DEPTH`` words (a power
 of two, default 8) of ``WIDTH`` bits, with valid and ready handshakes on both
-sides. The storage is plain flops. The write and read pointers are Gray coded
-with one wrap bit, and each is held as three ``tmr_copy`` instances
-(``wr_copy0`` to ``wr_copy2`` and ``rd_copy0`` to ``rd_copy2``). Each copy
-crosses in its own ``sync_bit`` chain, and the three results are voted in the
-receiving domain.
+sides. The storage is distributed RAM (``TRELLIS_DPR16X4``, 16 words each),
+written on the write clock and read without a clock, and it is datapath. The
+oldest word is moved from the storage straight into the output register
+``rd_data`` on the read clock, so ``rd_data`` and ``rd_valid`` are register
+outputs and the reader never decodes a word that the write clock launched. The
+write and read pointers are Gray coded with one wrap bit, and each is held as
+three ``tmr_copy`` instances (``wr_pointer.copy0`` to ``copy2`` and
+``rd_pointer.copy0`` to ``copy2``). The read pointer counts the words moved
+into the output register. Each copy crosses in its own ``sync_bit`` chain
+(``wr_sync<n>`` and ``rd_sync<n>``), and the three results are voted in the
+receiving domain. The storage address and write enable come from the voted
+pointers through logic only.
 
 .. list-table:: ``fifo_async`` ports
    :header-rows: 1
@@ -331,8 +563,12 @@ a write offered in the first cycle after the reset is held off for two
 cycles.
 
 A written word appears at the read side after the write edge plus at most
-three read-clock edges, and a freed entry reaches the write side after at most
-three write-clock edges.
+four read-clock edges, one more than with a combinational output. An entry is
+freed when its word moves into the output register, and the write side sees
+it after at most three write-clock edges, so the FIFO holds up to ``DEPTH``
+plus one words. With the reader always ready, one word passes per read cycle.
+``rd_ready`` reaches the read pointer and the enable of the output register in
+the same cycle, but no further.
 
 .. list-table:: Crossings inside ``fifo_async``
    :header-rows: 1
@@ -347,7 +583,7 @@ three write-clock edges.
    * - ``rd_copy<n>`` to ``rd_sync<n>`` of the write side
      - two flops
      - skew between bits at most one write period
-   * - ``storage`` to the read side (``rd_data``)
+   * - ``storage`` to the output register ``rd_data``
      - none, protected by the pointer
      - at most one read period, since a word is read no earlier than two read
        edges after it was written
@@ -361,7 +597,9 @@ Single-clock FIFO
 ``fifo_sync`` has the ports of ``fifo_async`` with a single ``clk`` and
 ``rst``. Its two binary pointers are ``tmr_reg`` instances with one wrap bit.
 ``wr_ready`` and ``rd_valid`` are low during ``rst``. Synthesis places the
-storage in distributed RAM (``TRELLIS_DPR16X4``), which is datapath.
+storage in distributed RAM (``TRELLIS_DPR16X4``), which is datapath. Its
+output is read without a register, so a word can be taken in the cycle after
+it is written.
 
 Link blocks
 -----------
@@ -384,26 +622,35 @@ Link blocks
      - ``code[9:0]``, ``data[7:0]``, ``k``
      - character of a code group, combinational
    * - ``dec8b10b_check``
-     - ``code[9:0]``, ``data[7:0]``, ``k``, ``rd_in``, ``code_error``,
-       ``disparity_error``, ``rd_out``
-     - code group check and running disparity, combinational
+     - ``code[9:0]``, ``valid_minus``, ``valid_plus``, ``rd_fixed``,
+       ``rd_value``
+     - whether the code group is valid at each incoming disparity, and the
+       disparity it leaves (``rd_value`` when ``rd_fixed``, else the incoming
+       one), combinational
    * - ``crc32_d64``
      - ``crc_in[31:0]``, ``data[63:0]``, ``crc_out[31:0]``,
        ``crc_final[31:0]``
      - one 64-bit step of the packet CRC, combinational
+   * - ``crc32_d32``
+     - ``crc_in[31:0]``, ``data[31:0]``, ``crc_out[31:0]``
+     - one 32-bit step of the packet CRC, combinational; two steps, low half
+       first, give the 64-bit step
 
 Bit ``a`` of a code group, the first bit on the line, is ``code[0]``, and bit
 ``j`` is ``code[9]``. A running disparity of 0 means negative. Keep ``rd_out``
 in a register per lane and feed it back as ``rd_in``. ``k`` must name one of
 the twelve control characters (K28.0 to K28.7, K23.7, K27.7, K29.7, K30.7).
 
-The decoder reverses each sub-block, then compares the code group with the
-encoder's output for the decoded character under the current disparity and
-under the opposite one. Use the two halves on their own when you want a
-register between them, as the input link does. A code group that matches the other disparity only
-raises ``disparity_error``, and one that matches neither raises
-``code_error``. ``rd_out`` follows the disparity of the received sub-blocks
-even when the code group is in error, as the standard prescribes.
+The decoder reverses each sub-block, and the check sorts the 6b and 4b
+sub-blocks by weight and by the form of y 7 they allow, which gives whether
+the group is valid at each incoming disparity without encoding it again. A
+code group valid only at the other disparity raises ``disparity_error``, and
+one valid at neither raises ``code_error``. ``rd_out`` follows the disparity
+of the received sub-blocks even when the code group is in error, as the
+standard prescribes. Use the lookup and the check on their own when several
+lanes share them, as the input link does. The encoder looks both 4b
+sub-blocks up before the disparity is known, so the running disparity enters
+only its last selects.
 
 For the CRC, start with ``crc_in`` at 0xFFFFFFFF, pass ``crc_out`` back as the
 next ``crc_in`` for every word, and take ``crc_final`` of the last word as the
@@ -424,10 +671,15 @@ The figures below come from ``synth_ecp5`` in the unit synthesis check.
      - Flops
      - Other
    * - ``ram72``, ``DEPTH`` 512
-     - 519
-     - 123
-     - 204 plus 54 in copies
-     - 2 DP16KD
+     - 554
+     - 142
+     - 146 plus 51 in copies
+     - 2 DP16KD, 7 CCU2C
+   * - ``ram72``, ``DEPTH`` 1024, ``WORDS`` 2, ``BANKS`` 8
+     - 2,439
+     - 335
+     - 594 plus 72 in copies
+     - 64 DP16KD, 7 CCU2C
    * - ``secded_dec``
      - 274
      - 90
@@ -443,33 +695,53 @@ The figures below come from ``synth_ecp5`` in the unit synthesis check.
      - 34
      - 0
      -
+   * - ``crc32_d32``
+     - 323
+     - 63
+     - 0
+     -
    * - ``enc8b10b``
-     - 69
-     - 39
+     - 76
+     - 46
      - 0
      -
    * - ``dec8b10b``
-     - 298
-     - 186
+     - 88
+     - 55
      - 0
-     -
+     - 2 CCU2C
    * - ``fifo_async``, 146 bits, ``DEPTH`` 8
-     - 1,032
-     - 236
-     - 1,220
-     -
+     - 67
+     - 22
+     - 233 (146 in ``rd_data``)
+     - 37 TRELLIS_DPR16X4
+   * - ``fifo_async``, 81 bits, ``DEPTH`` 16
+     - 65
+     - 15
+     - 186 (81 in ``rd_data``)
+     - 21 TRELLIS_DPR16X4, 6 CCU2C
    * - ``fifo_sync``, 64 bits, ``DEPTH`` 16
      - 20
      - 2
      - 30 in copies
      - 16 TRELLIS_DPR16X4, 6 CCU2C
 
-Yosys maps the array of ``ram72`` to two DP16KD of 512 by 36 bits without the
-block RAM output register, so the second read stage is a fabric register.
-The array carries the ``no_rw_check`` attribute. Without it Yosys adds a
-bypass of about 150 flops and 150 LUTs per memory to give a defined result
-for a read that meets a write to the same address, which the callers never
-make.
+Yosys maps an array of ``ram72`` of up to 512 entries to two DP16KD of 512 by
+36 bits, and an array of 1,024 entries to four DP16KD of 1024 by 18 bits in
+true dual port mode. It uses no block RAM output register, so the second read
+stage is a fabric register, and the clearing of the banks not read maps to the
+synchronous reset of the block RAM output. The array carries the
+``no_rw_check`` attribute. Without it Yosys adds a bypass of about 150 flops
+and 150 LUTs per memory to give a defined result for a read that meets a
+write to the same address, which the callers never make.
+
+Out of context, with ``synth_ecp5`` and nextpnr at seed 1, ``ram72`` reaches
+143 MHz with ``DEPTH`` 512 and 135 MHz with ``DEPTH`` 512 and ``WORDS`` 2,
+both above the 133 MHz target. With ``DEPTH`` 1024, ``WORDS`` 2 and
+``BANKS`` 8 it reaches 107 MHz, above the 100 MHz target of the engine units.
+There the gather register takes the block RAM outputs, and the critical path
+runs from the walker's voter through the write-back enable to the clock
+enable of a block RAM on the far side of the device.
 
 Tests
 -----
@@ -477,8 +749,8 @@ Tests
 Run ``make -f tb/unit/common/Makefile`` from the repository root. Results go
 to ``build/common``. The targets are ``lint``, ``cases`` (regenerates the CRC
 cases from ``zlib`` and compares them with the committed file), ``test``,
-``synth`` (checks the DP16KD mapping of ``ram72`` and counts the flops in each
-copy of a ``tmr_reg``) and ``mutants``.
+``synth`` (checks the DP16KD mapping of ``ram72``, counts the flops in each
+copy of a ``tmr_reg`` and the triplicated bits of ``ram72``) and ``mutants``.
 
 .. list-table::
    :header-rows: 1
@@ -498,27 +770,47 @@ copy of a ``tmr_reg``) and ``mutants``.
        classified, comma only in K28.1, K28.5 and K28.7, run length and
        running sum of a random stream, single-bit errors
    * - ``tb_ram72``
-     - read latency of exactly three cycles, random traffic with upsets
-       against a model, a functional read in each
-       of the seven cycles after a scrub read, a functional write in each of
-       them, writes during a held write-back, scrub disable, reset in
-       mid-traffic and a read in the first cycle after it
-   * - ``tb_ram72_wide``
-     - two words side by side, random traffic with upsets in either word,
-       read latency
+     - built for five shapes (``DEPTH`` 512 with one and two words, 1024 with
+       two words, and eight banks of 256 by one word and of 1024 by two
+       words); every single-bit error in every bit of every word corrected and
+       every double-bit error flagged, on reads (three at a time back to back,
+       so each later error is found while the reader is held) and by the
+       walker; the words corrected on reads left in the array and repaired
+       by the walker; errors found by the walker while the reader is held and
+       the reverse; a write to the walker's address in the cycle of its read
+       and in each cycle up to its check; a write in each of the eight cycles
+       after a scrub read that finds an error and in each of the seven after
+       a read that finds one; reads after a scrub read; writes to the bank
+       during a scrub write-back; 60,000 cycles of random traffic with upsets
+       checked in issue order, with the latency (three cycles, four with
+       eight banks) and ``rd_ready``; the injection hook; scrub disable;
+       reset in mid-traffic and a read in the first cycle after it
    * - ``tb_fifo_async``
      - two unrelated clocks in both speed orders, random stalls, 120 resets
        of one side at a time in mid-traffic, accesses held through each reset
-       and into the first cycle after it, order and emptying checked
+       and into the first cycle after it, order and emptying checked, an
+       offered word held until it is taken
    * - ``tb_fifo_sync``
      - random traffic against a queue with resets
    * - ``tb_tmr``
-     - upsets in each copy, toggle synchronizer with upsets in one chain,
-       reset synchronizer timing
+     - 300 upsets through ``upset_mask``, 100 in each copy of a ``tmr_reg``,
+       each seen in its copy and masked at the voter; 200 toggles with an
+       upset in either stage of one chain every seventh toggle; 240 level
+       changes through ``tmr_sync`` with an upset in every flop of every
+       chain, each seen in its chain and masked at the voter; reset release
+       after exactly two edges, assertion without a clock edge, 60 upsets in
+       both stages of each ``reset_sync`` chain after release with no reset
+       pulse, and an upset in each chain during release with the release on
+       time
 
 The ``mutants`` target copies one block, breaks one rule with a fixed edit,
-and expects its testbench to fail. The edits remove the write-back
-postponement, remove the cancel, let the scrubber read in a cycle with a write
-to its address, drop the cross reset and the reset gating of ``wr_ready`` in
-``fifo_async``, move one SECDED column, change one 8b/10b table entry and
-change the CRC polynomial. All eight are caught.
+and expects its testbench to fail. In ``ram72`` the edits remove the void
+rule of the walker, the cancel of a scrub write-back, the wait for a free
+write port and the stall of the reader, and let a read write its corrected
+entry back. Two more remove the cancel and the same-cycle address check of a
+write-back through the second port (built with ``DEPTH`` 1024 and ``WORDS``
+2), and one lets the gather register run on while the reader is held (built
+with eight banks of 256 entries). The others drop the cross reset and the
+reset gating of ``wr_ready`` in ``fifo_async``, move one SECDED column,
+change one 8b/10b table entry and change the CRC polynomial. The target
+fails unless every edit is caught.

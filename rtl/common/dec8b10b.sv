@@ -10,9 +10,17 @@ module dec8b10b (
     output logic       rd_out
 );
 
-    // Look the character up, then check the code group against it
+    // Look the character up, and judge the code group under both disparities
+    logic valid_minus, valid_plus, rd_fixed, rd_value, valid_here, valid_there;
+
     dec8b10b_lookup lookup (.code, .data, .k);
 
-    dec8b10b_check check (.code, .data, .k, .rd_in, .code_error, .disparity_error, .rd_out);
+    dec8b10b_check check (.code, .valid_minus, .valid_plus, .rd_fixed, .rd_value);
+
+    assign valid_here      = rd_in ? valid_plus : valid_minus;
+    assign valid_there     = rd_in ? valid_minus : valid_plus;
+    assign code_error      = !valid_here && !valid_there;
+    assign disparity_error = !valid_here && valid_there;
+    assign rd_out          = rd_fixed ? rd_value : rd_in;
 
 endmodule

@@ -50,75 +50,49 @@ module dec8b10b_lookup (
         endcase
     endfunction
 
-    // Look up fghj of a control character for running disparity minus
-    function automatic logic [3:0] control4_minus(input int y);
-        case (y)
-            0: return 4'b1011;
-            1: return 4'b0110;
-            2: return 4'b1010;
-            3: return 4'b1100;
-            4: return 4'b1101;
-            5: return 4'b0101;
-            6: return 4'b1001;
-            default: return 4'b0111;
-        endcase
-    endfunction
-
-    // Look up fghj of a data character for running disparity minus
-    function automatic logic [3:0] data4_minus(input int y);
-        case (y)
-            0: return 4'b1011;
-            1: return 4'b1001;
-            2: return 4'b0101;
-            3: return 4'b1100;
-            4: return 4'b1101;
-            5: return 4'b1010;
-            default: return 4'b0110;
-        endcase
-    endfunction
-
-    // Complement the unbalanced entries and the two alternates for plus
+    // Complement the unbalanced entries and the alternate of D.7 for plus
     function automatic logic [5:0] code6_plus(input int x);
         logic [5:0] minus;
         minus = code6_minus(x);
         return ($countones(minus) != 3 || x == 7) ? ~minus : minus;
     endfunction
 
-    function automatic logic [3:0] data4_plus(input int y);
-        logic [3:0] minus;
-        minus = data4_minus(y);
-        return ($countones(minus) != 2 || y == 3) ? ~minus : minus;
-    endfunction
-
+    // Reverse the 6b sub-block from either column; only valid code groups need a defined result
     logic [4:0] x;
-    logic [2:0] y;
-    logic       k28, seven_alternate;
+    logic       k28, k28_plus;
 
-    // Reverse the 6b sub-block from either column
     always_comb begin
-        x   = 5'd0;
-        k28 = (abcdei == 6'b001111) || (abcdei == 6'b110000);
+        x = 5'd0;
         for (int i = 0; i < 32; i++)
             if (abcdei == code6_minus(i) || abcdei == code6_plus(i)) x = 5'(i);
+        k28      = abcdei == 6'b001111 || abcdei == 6'b110000;
+        k28_plus = abcdei == 6'b110000;
         if (k28) x = 5'd28;
     end
 
-    // Reverse the 4b sub-block from either column
-    always_comb begin
-        y               = 3'd0;
-        seven_alternate = (fghj == 4'b0111) || (fghj == 4'b1000);
-        if (k28) begin
-            // Pick the column from the 6b sub-block, because K28.1 and K28.6 share fghj values
-            for (int i = 0; i < 8; i++)
-                if (fghj == (abcdei == 6'b001111 ? ~control4_minus(i) : control4_minus(i))) y = 3'(i);
-        end else begin
-            for (int i = 0; i < 7; i++)
-                if (fghj == data4_minus(i) || fghj == data4_plus(i)) y = 3'(i);
-            if (seven_alternate || fghj == 4'b1110 || fghj == 4'b0001) y = 3'd7;
-        end
-    end
+    // Reverse the 4b sub-block. K28 at plus sends the balanced sub-blocks of y 1, 2, 5 and 6 inverted, so
+    // invert fghj there and read every character from the data column.
+    logic [3:0] group;
+    logic [2:0] y;
+    logic       alternate;
 
+    assign group     = k28_plus ? ~fghj : fghj;
+    assign alternate = group == 4'b0111 || group == 4'b1000;
+
+    always_comb
+        case (group)
+            4'b1011, 4'b0100: y = 3'd0;
+            4'b1001:          y = 3'd1;
+            4'b0101:          y = 3'd2;
+            4'b1100, 4'b0011: y = 3'd3;
+            4'b1101, 4'b0010: y = 3'd4;
+            4'b1010:          y = 3'd5;
+            4'b0110:          y = 3'd6;
+            default:          y = 3'd7;
+        endcase
+
+    // Mark K28 and the alternate y 7 after x 23, 27, 29 and 30, which only control characters use there
     assign data = {y, x};
-    assign k    = k28 || (seven_alternate && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
+    assign k    = k28 || (alternate && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30));
 
 endmodule

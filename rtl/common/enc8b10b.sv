@@ -74,35 +74,49 @@ module enc8b10b (
     logic [4:0] x;
     logic [2:0] y;
     logic       k28;
-    logic [5:0] abcdei_minus, abcdei;
-    logic [3:0] fghj_minus, fghj;
-    logic       rd_middle, alternate;
 
     assign x   = data[4:0];
     assign y   = data[7:5];
     assign k28 = k && (x == 5'd28);
 
-    // Select the 6b sub-block
+    // Look up the 6b sub-block for minus, and whether plus inverts it and whether it moves the disparity
+    logic [5:0] abcdei_minus, abcdei;
+    logic       invert6, swing6;
+
     always_comb begin
         abcdei_minus = k28 ? 6'b001111 : code6_minus(x);
-        if (rd_in && ($countones(abcdei_minus) != 3 || x == 5'd7))
-            abcdei = ~abcdei_minus;
-        else
-            abcdei = abcdei_minus;
-        rd_middle = ($countones(abcdei) == 3) ? rd_in : ~rd_in;
+        swing6       = $countones(abcdei_minus) != 3;
+        invert6      = swing6 || x == 5'd7;
     end
 
-    // Select the 4b sub-block
-    always_comb begin
-        alternate = (!rd_middle && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
-                    ( rd_middle && (x == 5'd11 || x == 5'd13 || x == 5'd14));
-        fghj_minus = code4_minus(y, k, alternate);
-        if (rd_middle && ($countones(fghj_minus) != 2 || y == 3'd3 || k))
-            fghj = ~fghj_minus;
-        else
-            fghj = fghj_minus;
-        rd_out = ($countones(fghj) == 2) ? rd_middle : ~rd_middle;
-    end
+    // Look up the 4b sub-block for both middle disparities before the disparity is known, so the running
+    // disparity enters only the last selects
+    function automatic logic [3:0] code4_at(input logic [2:0] y_in, input logic control, input logic [4:0] x_in,
+                                            input logic middle);
+        logic       alternate;
+        logic [3:0] minus, code4;
+        alternate = (!middle && (x_in == 5'd17 || x_in == 5'd18 || x_in == 5'd20)) ||
+                    ( middle && (x_in == 5'd11 || x_in == 5'd13 || x_in == 5'd14));
+        minus     = code4_minus(y_in, control, alternate);
+        code4     = (middle && ($countones(minus) != 2 || y_in == 3'd3 || control)) ? ~minus : minus;
+        return code4;
+    endfunction
+
+    logic [3:0] four_minus, four_plus;
+
+    assign four_minus = code4_at(y, k, x, 1'b0);
+    assign four_plus  = code4_at(y, k, x, 1'b1);
+
+    // Apply the running disparity. Neither the inversion nor the choice of y 7 form changes whether the 4b
+    // sub-block is balanced, so the outgoing disparity follows from the weights of the looked-up sub-blocks.
+    logic       rd_middle, swing4;
+    logic [3:0] fghj;
+
+    assign abcdei    = (rd_in && invert6) ? ~abcdei_minus : abcdei_minus;
+    assign rd_middle = swing6 ? !rd_in : rd_in;
+    assign fghj      = rd_middle ? four_plus : four_minus;
+    assign swing4    = $countones(four_minus) != 2;
+    assign rd_out    = rd_in ^ swing6 ^ swing4;
 
     // Send bit a first, so a is bit 0
     assign code = {fghj[0], fghj[1], fghj[2], fghj[3],

@@ -46,7 +46,7 @@ module fifo_async #(
     end
     tmr_vote #(.WIDTH(AW + 1)) wr_vote  (.a(wr_gray0), .b(wr_gray1), .c(wr_gray2), .q(wr_gray));
 
-    // Read pointer, three copies
+    // Read pointer, three copies; it counts the words moved into the output register
     logic [AW:0] rd_gray_next, rd_gray0, rd_gray1, rd_gray2, rd_gray, rd_binary;
 
     if (1) begin : rd_pointer
@@ -60,18 +60,22 @@ module fifo_async #(
     logic [AW:0] rd_seen0, rd_seen1, rd_seen2, rd_seen;
     logic [AW:0] wr_seen0, wr_seen1, wr_seen2, wr_seen;
 
-    sync_bit #(.WIDTH(AW + 1)) rd_sync0 (.clk(wr_clk), .d(rd_gray0), .q(rd_seen0));
-    sync_bit #(.WIDTH(AW + 1)) rd_sync1 (.clk(wr_clk), .d(rd_gray1), .q(rd_seen1));
-    sync_bit #(.WIDTH(AW + 1)) rd_sync2 (.clk(wr_clk), .d(rd_gray2), .q(rd_seen2));
+    if (1) begin : rd_sync
+        sync_copy #(.WIDTH(AW + 1)) copy0 (.clk(wr_clk), .rst(1'b0), .d(rd_gray0), .sync_async_reg(rd_seen0));
+        sync_copy #(.WIDTH(AW + 1)) copy1 (.clk(wr_clk), .rst(1'b0), .d(rd_gray1), .sync_async_reg(rd_seen1));
+        sync_copy #(.WIDTH(AW + 1)) copy2 (.clk(wr_clk), .rst(1'b0), .d(rd_gray2), .sync_async_reg(rd_seen2));
+    end
     tmr_vote #(.WIDTH(AW + 1)) rd_seen_vote (.a(rd_seen0), .b(rd_seen1), .c(rd_seen2), .q(rd_seen));
 
-    sync_bit #(.WIDTH(AW + 1)) wr_sync0 (.clk(rd_clk), .d(wr_gray0), .q(wr_seen0));
-    sync_bit #(.WIDTH(AW + 1)) wr_sync1 (.clk(rd_clk), .d(wr_gray1), .q(wr_seen1));
-    sync_bit #(.WIDTH(AW + 1)) wr_sync2 (.clk(rd_clk), .d(wr_gray2), .q(wr_seen2));
+    if (1) begin : wr_sync
+        sync_copy #(.WIDTH(AW + 1)) copy0 (.clk(rd_clk), .rst(1'b0), .d(wr_gray0), .sync_async_reg(wr_seen0));
+        sync_copy #(.WIDTH(AW + 1)) copy1 (.clk(rd_clk), .rst(1'b0), .d(wr_gray1), .sync_async_reg(wr_seen1));
+        sync_copy #(.WIDTH(AW + 1)) copy2 (.clk(rd_clk), .rst(1'b0), .d(wr_gray2), .sync_async_reg(wr_seen2));
+    end
     tmr_vote #(.WIDTH(AW + 1)) wr_seen_vote (.a(wr_seen0), .b(wr_seen1), .c(wr_seen2), .q(wr_seen));
 
-    // Storage in flops, so the read side never depends on a distributed RAM clocked by the write side
-    (* ram_style = "logic" *) logic [WIDTH-1:0] storage [DEPTH];
+    // Storage in distributed RAM, written on the write clock and read without a clock
+    (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
 
     // Write side
     logic [AW:0] rd_seen_binary;
@@ -87,13 +91,20 @@ module fifo_async #(
     always_ff @(posedge wr_clk)
         if (push) storage[wr_binary[AW-1:0]] <= wr_data;
 
-    // Read side
-    logic pop;
+    // Read side: move the oldest word into the output register whenever that register is free or being taken.
+    // The storage read goes straight into the register, so nothing decodes a word the write clock launched.
+    logic stored, load, held, held_next;
+
+    tmr_reg #(.WIDTH(1)) held_reg (.clk(rd_clk), .rst(rd_side_rst), .d(held_next), .q(held));
 
     assign rd_binary    = to_binary(rd_gray);
-    assign rd_valid     = !rd_side_rst && rd_gray != wr_seen;
-    assign pop          = rd_valid && rd_ready;
-    assign rd_gray_next = pop ? to_gray(rd_binary + 1'b1) : rd_gray;
-    assign rd_data      = storage[rd_binary[AW-1:0]];
+    assign stored       = rd_gray != wr_seen;
+    assign load         = !rd_side_rst && stored && (!held || rd_ready);
+    assign held_next    = load || (held && !rd_ready);
+    assign rd_gray_next = load ? to_gray(rd_binary + 1'b1) : rd_gray;
+    assign rd_valid     = held;
+
+    always_ff @(posedge rd_clk)
+        if (load) rd_data <= storage[rd_binary[AW-1:0]];
 
 endmodule

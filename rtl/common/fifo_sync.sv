@@ -18,16 +18,21 @@ module fifo_sync #(
 
     localparam int AW = $clog2(DEPTH);
 
-    // Pointers carry one wrap bit above the index
-    logic [AW:0] wr_pointer, wr_pointer_next, rd_pointer, rd_pointer_next;
+    // Pointers carry one wrap bit above the index. The full and empty flags are registered and stepped from
+    // the pointer distance, so the compares stay out of the push and pop paths.
+    logic [AW:0] wr_pointer, wr_pointer_next, rd_pointer, rd_pointer_next, used;
+    logic        full, empty, full_next, empty_next, push, pop;
 
     tmr_reg #(.WIDTH(AW + 1)) wr_pointer_reg (.clk, .rst, .d(wr_pointer_next), .q(wr_pointer));
     tmr_reg #(.WIDTH(AW + 1)) rd_pointer_reg (.clk, .rst, .d(rd_pointer_next), .q(rd_pointer));
+    tmr_reg #(.WIDTH(2), .RESET(2'b01)) flag_reg (.clk, .rst, .d({full_next, empty_next}), .q({full, empty}));
 
-    logic push, pop;
+    assign used       = wr_pointer - rd_pointer;
+    assign full_next  = full ? !pop : push && !pop && used == (AW + 1)'(DEPTH - 1);
+    assign empty_next = empty ? !push : pop && !push && used == (AW + 1)'(1);
 
-    assign wr_ready = !rst && (wr_pointer ^ rd_pointer) != {1'b1, {AW{1'b0}}};
-    assign rd_valid = !rst && wr_pointer != rd_pointer;
+    assign wr_ready = !rst && !full;
+    assign rd_valid = !rst && !empty;
     assign push     = wr_valid && wr_ready;
     assign pop      = rd_valid && rd_ready;
 

@@ -1,4 +1,4 @@
-// Reset synchronizer
+// Triplicated reset synchronizer
 
 module reset_sync (
     input  logic clk,
@@ -6,23 +6,14 @@ module reset_sync (
     output logic rst_out
 );
 
-    // Start in reset, as the device does after configuration, so that four-state simulation never misses a
-    // reset that is already high at time zero
-    /* verilator lint_off PROCASSINIT */
-    (* async_reg = "true" *) logic meta_async_reg = 1'b1;
-    (* async_reg = "true" *) logic sync_async_reg = 1'b1;
-    /* verilator lint_on PROCASSINIT */
-
     // Assert at once, release on the second edge after rst_in falls
-    always_ff @(posedge clk or posedge rst_in)
-        if (rst_in) begin
-            meta_async_reg <= 1'b1;
-            sync_async_reg <= 1'b1;
-        end else begin
-            meta_async_reg <= 1'b0;
-            sync_async_reg <= meta_async_reg;
-        end
+    logic [2:0] held;
 
-    assign rst_out = sync_async_reg;
+    sync_copy #(.RESET(1'b1)) copy0 (.clk, .rst(rst_in), .d(1'b0), .sync_async_reg(held[0]));
+    sync_copy #(.RESET(1'b1)) copy1 (.clk, .rst(rst_in), .d(1'b0), .sync_async_reg(held[1]));
+    sync_copy #(.RESET(1'b1)) copy2 (.clk, .rst(rst_in), .d(1'b0), .sync_async_reg(held[2]));
+
+    // Vote the three chains, so an upset in one neither resets the domain nor releases it
+    tmr_vote #(.WIDTH(1)) vote (.a(held[0]), .b(held[1]), .c(held[2]), .q(rst_out));
 
 endmodule

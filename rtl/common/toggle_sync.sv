@@ -7,11 +7,13 @@ module toggle_sync (
     output logic pulse
 );
 
-    // Synchronize three copies so that an upset in one chain is voted out
+    // Synchronize three chains so that an upset in one is voted out
     logic [2:0] synced;
     logic       voted, last, armed;
 
-    sync_bit #(.WIDTH(3)) chains (.clk, .d({3{toggle}}), .q(synced));
+    sync_copy copy0 (.clk, .rst(1'b0), .d(toggle), .sync_async_reg(synced[0]));
+    sync_copy copy1 (.clk, .rst(1'b0), .d(toggle), .sync_async_reg(synced[1]));
+    sync_copy copy2 (.clk, .rst(1'b0), .d(toggle), .sync_async_reg(synced[2]));
 
     tmr_vote #(.WIDTH(1)) vote (.a(synced[0]), .b(synced[1]), .c(synced[2]), .q(voted));
 

@@ -7,6 +7,7 @@ rtl=rtl/common
 tb=tb/unit/common
 caught=0
 missed=0
+params=""
 
 # mutant name, file, testbench, sed expression, other sources
 run_mutant() {
@@ -23,7 +24,7 @@ run_mutant() {
     fi
     sources=""
     for s in "$@"; do sources="$sources $rtl/$s.sv"; done
-    if ! verilator --binary --timing -Wno-fatal -j 1 -I$tb -Mdir "$dir/obj" -o tb "$tb/$bench.sv" "$dir/$file.sv" \
+    if ! verilator --binary --timing -Wno-fatal -j 1 -I$tb -Mdir "$dir/obj" -o tb $params "$tb/$bench.sv" "$dir/$file.sv" \
             $sources --top-module "$bench" > "$dir/build.log" 2>&1; then
         echo "mutant $name: does not build, counted as missed"
         missed=$((missed + 1))
@@ -39,12 +40,22 @@ run_mutant() {
 }
 
 ram_sources="secded_enc secded_dec tmr_reg tmr_copy tmr_vote"
-fifo_sources="reset_sync sync_bit tmr_copy tmr_vote"
+fifo_sources="reset_sync sync_copy sync_bit tmr_reg tmr_copy tmr_vote"
 
-# Scrubber rules
-run_mutant no_postpone ram72 tb_ram72 's/ && !wr_en && !read_hit;/ \&\& !wr_en;/' $ram_sources
-run_mutant no_cancel ram72 tb_ram72 "s/cancel_next     = cancel || write_hit;/cancel_next     = 1'b0;/" $ram_sources
-run_mutant scrub_read_on_write ram72 tb_ram72 's/ && !rd_en && !write_hit;/ \&\& !rd_en;/' $ram_sources
+# Scrubber and corrector rules
+run_mutant no_void ram72 tb_ram72 's/scrub_check \&\& !scrub_void \&\& !scrub_hit);/scrub_check);/' $ram_sources
+run_mutant no_cancel ram72 tb_ram72 's/= state == WRITE \&\& !scrub_void \&\& !wr_en\[b\]$/= state == WRITE \&\& !wr_en[b]/' $ram_sources
+run_mutant no_wait ram72 tb_ram72 "s/assign write_wait = !DUAL_PORT \&\& !scrub_void \&\& bank_written(scrub_bank);/assign write_wait = 1'b0;/" $ram_sources
+run_mutant no_stall ram72 tb_ram72 's/assign rd_ready    = run \&\& !rst;/assign rd_ready    = !rst;/' $ram_sources
+run_mutant read_write_back ram72 tb_ram72 's/state_next = scrub_last \&\& !found_uncorrectable/state_next = !found_uncorrectable/' $ram_sources
+params="-GDEPTH=256 -GAW=8 -GBANKS=8"
+run_mutant no_gather_hold ram72 tb_ram72 's/if (run) group_reg <= group_code;/group_reg <= group_code;/' $ram_sources
+params="-GDEPTH=1024 -GAW=10 -GWORDS=2"
+run_mutant no_cancel_second_port ram72 tb_ram72 \
+    's/assign bank_write_back = state == WRITE \&\& !scrub_void \&\& !(wr_en/assign bank_write_back = state == WRITE \&\& !(wr_en/' \
+    $ram_sources
+run_mutant no_hit_second_port ram72 tb_ram72 's/ \&\& !(wr_en\[b\] \&\& wr_addr\[b\] == scrub_addr)$//' $ram_sources
+params=""
 
 # FIFO reset rules
 run_mutant no_cross_reset fifo_async tb_fifo_async 's/\.rst_in(rd_rst || wr_rst)/.rst_in(rd_rst)/' $fifo_sources

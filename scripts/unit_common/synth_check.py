@@ -45,6 +45,12 @@ def copies(modules, register):
     return found
 
 
+def copy_bits(modules, prefix):
+    # Count the flops of copy 0 over every register of one instance
+    return sum(data.get("num_cells_by_type", {}).get("TRELLIS_FF", 0) for name, data in modules.items()
+               if name.startswith(f"\\tmr_copy${prefix}.") and name.endswith(".copy0"))
+
+
 def main():
     build = Path(sys.argv[1]) if len(sys.argv) > 1 else Path("build/common/synth")
     tmr_sources = ["tmr_copy", "tmr_vote", "tmr_reg"]
@@ -54,16 +60,35 @@ def main():
     found = copies(modules, "tmr_reg")
     report(found == {0: 8, 1: 8, 2: 8}, f"tmr_reg WIDTH 8 keeps copies 0 to 2 with 8 flops each: {found}")
 
-    # Check the block RAM mapping and the scrubber registers
+    # Check the block RAM mapping and the corrector and walker registers
     modules = synthesize("ram72", "ram72", tmr_sources + ["secded_enc", "secded_dec", "ram72"],
                          {"DEPTH": 512, "AW": 9}, build)
     top = modules.get("\\ram72", {}).get("num_cells_by_type", {})
     report(top.get("DP16KD", 0) == 2, f"ram72 DEPTH 512 maps to two DP16KD: {top.get('DP16KD', 0)}")
-    for register, width in (("scrub_addr_reg", 9), ("phase_reg", 2), ("cancel_reg", 1), ("tag_reg", 6)):
+    for register, width in (("state_reg", 2), ("valid_reg", 3), ("walker_reg", 12)):
         found = copies(modules, f"ram72.{register}")
         report(found == {0: width, 1: width, 2: width},
                f"ram72 {register} keeps three copies of {width} flops: {found}")
+    bits = copy_bits(modules, "ram72")
+    report(bits == 17, f"ram72 DEPTH 512 triplicates 17 bits: {bits}")
     print(f"ram72 cells: {top}")
+
+    # Check that eight banks of 1024 entries use the second port and four DP16KD per bank and word
+    modules = synthesize("ram72_banks", "ram72", tmr_sources + ["secded_enc", "secded_dec", "ram72"],
+                         {"DEPTH": 1024, "AW": 10, "WORDS": 2, "BANKS": 8}, build)
+    top = modules.get("\\ram72", {}).get("num_cells_by_type", {})
+    report(top.get("DP16KD", 0) == 64, f"ram72 DEPTH 1024 WORDS 2 BANKS 8 maps to 64 DP16KD: {top.get('DP16KD', 0)}")
+    # A write-back port merged with the write port would add a multiplexer of about 75 LUT4 per array
+    report(top.get("LUT4", 0) < 3000, f"ram72 DEPTH 1024 WORDS 2 BANKS 8 keeps two write ports, under 3,000 LUT4: "
+           f"{top.get('LUT4', 0)}")
+    for register, width in (("state_reg", 2), ("valid_reg", 4), ("walker_reg", 14), ("multiword.word_reg", 1),
+                            ("banked.bank_reg", 3)):
+        found = copies(modules, f"ram72.{register}")
+        report(found == {0: width, 1: width, 2: width},
+               f"ram72 banks {register} keeps three copies of {width} flops: {found}")
+    bits = copy_bits(modules, "ram72")
+    report(bits == 24, f"ram72 DEPTH 1024 WORDS 2 BANKS 8 triplicates 24 bits: {bits}")
+    print(f"ram72 banks cells: {top}")
 
     print(f"{failures} failed checks")
     sys.exit(1 if failures else 0)

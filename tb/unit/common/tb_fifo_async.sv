@@ -52,10 +52,16 @@ module tb_fifo_async;
     end
 
     // Reader with random stalls
-    int read_count = 0, last_read = -1, drops = 0;
-    bit reset_since_read = 0;
+    int               read_count = 0, last_read = -1, drops = 0;
+    bit               reset_since_read = 0, waiting = 0;
+    logic [WIDTH-1:0] waiting_data;
 
     always @(posedge rd_clk) begin
+        // Check that an offered word stays until it is taken, unless a reset empties the FIFO
+        if (waiting && !wr_rst && !rd_rst)
+            check(rd_valid && rd_data == waiting_data, "offered word held until taken");
+        waiting      <= rd_valid && !rd_ready;
+        waiting_data <= rd_data;
         if (rd_valid && rd_ready) begin
             int number;
             number = int'(rd_data[31:16]);

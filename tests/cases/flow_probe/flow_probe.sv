@@ -72,13 +72,13 @@ module flow_probe (
   );
 
   logic link_toggle_reg, link_sum_sram;
-  sync_bit u_link_toggle_sync (.clk(clk_reg), .d(link_toggle), .q(link_toggle_reg));
+  tmr_sync u_link_toggle_sync (.clk(clk_reg), .d(link_toggle), .q(link_toggle_reg));
 
 `ifdef PROBE_RAW_CROSSING
   // Planted fault: a link bit reaches the sram domain without a synchronizer
   always_ff @(posedge clk_sram) link_sum_sram <= link_sum[0];
 `else
-  sync_bit u_link_sum_sync (.clk(clk_sram), .d(link_sum[0]), .q(link_sum_sram));
+  tmr_sync u_link_sum_sync (.clk(clk_sram), .d(link_sum[0]), .q(link_sum_sram));
 `endif
 
   // Block RAM in the sram domain
@@ -113,8 +113,17 @@ module flow_probe (
 
   // Engine checksum
   logic [15:0] engine_sum;
+  logic rst_engine_used;
+
+`ifdef PROBE_PLAIN_RESET
+  // Planted fault: the checksum reset passes a plain flop
+  always_ff @(posedge clk_engine) rst_engine_used <= rst_engine;
+`else
+  assign rst_engine_used = rst_engine;
+`endif
+
   tmr_reg #(.WIDTH(16)) u_engine_sum (
-    .clk(clk_engine), .rst(rst_engine), .d(engine_valid ? engine_sum + engine_data : engine_sum), .q(engine_sum)
+    .clk(clk_engine), .rst(rst_engine_used), .d(engine_valid ? engine_sum + engine_data : engine_sum), .q(engine_sum)
   );
 
   // Heartbeat in the reg domain
@@ -122,8 +131,17 @@ module flow_probe (
   tmr_reg #(.WIDTH(24)) u_heartbeat (.clk(clk_reg), .rst(rst_reg), .d(heartbeat + 24'd1), .q(heartbeat));
 
   logic engine_bit, fifo_ready_reg;
-  sync_bit u_engine_bit_sync (.clk(clk_reg), .d(^engine_sum), .q(engine_bit));
-  sync_bit u_fifo_ready_sync (.clk(clk_reg), .d(fifo_ready), .q(fifo_ready_reg));
+  tmr_sync u_engine_bit_sync (.clk(clk_reg), .d(^engine_sum), .q(engine_bit));
+
+`ifdef PROBE_MERGED_SYNC
+  // Planted fault: three voted chains in one sync_bit sample the same input, so synthesis merges them
+  logic [2:0] fifo_ready_chains;
+  sync_bit #(.WIDTH(3)) u_fifo_ready_sync (.clk(clk_reg), .d({3{fifo_ready}}), .q(fifo_ready_chains));
+  tmr_vote u_fifo_ready_vote (.a(fifo_ready_chains[0]), .b(fifo_ready_chains[1]), .c(fifo_ready_chains[2]),
+                              .q(fifo_ready_reg));
+`else
+  tmr_sync u_fifo_ready_sync (.clk(clk_reg), .d(fifo_ready), .q(fifo_ready_reg));
+`endif
 
   always_ff @(posedge clk_reg) status <= {heartbeat[23], link_toggle_reg, engine_bit, fifo_ready_reg};
   assign tx_data = link_sum[7];
