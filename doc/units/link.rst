@@ -9,6 +9,13 @@ per lane with 4:1 gearing, 8b/10b symbols sent bit ``a`` first and byte ``i``
 of each column on lane ``i``. The fabric side of each link runs at 100 MHz on
 the divided edge clock of its own PLL.
 
+Each link is split in two. The top (``link_rx``, ``link_tx``) holds the PLL,
+the clock buffers, the gearing and the domain reset, and the core
+(``link_rx_core``, ``link_tx_core``) holds the fabric logic. The core takes
+and gives four bits per lane and cycle (``lane_bits``, lane ``i`` in bits
+``4i+3`` to ``4i``, the earliest bit in ``4i``), and it is the unit that is
+timed out of context.
+
 Clocking
 --------
 
@@ -151,8 +158,8 @@ Input link
      - link_rx
      - flips once for each list or load that is poisoned
 
-The parameter ``FIFO_DEPTH`` (default 16) sets the depth of the record FIFO.
-Synchronize the levels with ``sync_bit`` and turn the toggles into pulses
+The parameter ``FIFO_DEPTH`` (default 16) sets the depth of the record FIFO,
+whose output register holds one more record. Synchronize the levels with ``sync_bit`` and turn the toggles into pulses
 with ``toggle_sync`` in the receiving domain. Toggle flips are at least ten
 link_rx cycles apart. Events that come closer are merged into one flip.
 ``alive_toggle`` stops when the forwarded clock stops, because the link_rx
@@ -208,28 +215,50 @@ Receive path
 
 Each lane keeps the last 14 received bits and cuts a 10-bit symbol at its
 current start. While the lane hunts it moves the start one bit per symbol
-until the symbol begins with a comma (K28.1, K28.5 or K28.7). It is aligned
-after three more commas with no invalid symbol in between. An aligned lane
-drops back to hunting after four invalid symbols, where each run of four
-valid symbols forgives one. Each lane keeps its own running disparity.
+until the symbol begins with a comma (K28.1, K28.5 or K28.7). The comma is
+noted when the symbol is cut and acted on in the next cycle, in which no
+symbol is cut. The lane is aligned after three more commas with no invalid
+symbol in between. An aligned lane drops back to hunting after four invalid
+symbols, where each run of four valid symbols forgives one. Each lane keeps
+its own running disparity. A symbol is cut only at starts 6 to 10 of the
+20-bit window, so the selector reads only the low three bits of the start,
+and a simulation assertion in ``link_rx_lane`` checks the range.
 
-A symbol is looked up in the cycle after it is cut, checked against its code
-group and the running disparity in the next, and judged by the alignment
-state in the one after. Symbols arrive two or three cycles apart, so each of
-these stages holds at most one. A symbol is cut only at starts 6 to 10 of the
-20-bit window, and a simulation assertion in ``link_rx_lane`` checks this.
+The two lanes of a pair (0 and 1, 2 and 3, 4 and 5, 6 and 7) share one 8b/10b
+decoder. A voted turn bit gives it to the even lane in one cycle and to the
+odd lane in the next. In its turn a lane hands its held symbol to the
+decoder's input register. The decoder looks the character up and judges the
+code group under both disparities in the next cycle, and the lane judges the
+symbol against its own running disparity and steps its alignment state in the
+cycle after. Symbols arrive two or three cycles apart, so a symbol waits at
+most one cycle for its turn and each stage holds at most one. Symbols passed
+over while hunting are not decoded.
 
-Aligned lanes write their symbols into queues of four, with a flag that marks
-an ``/A/`` symbol. The deskew holds each
-lane at an ``/A/`` symbol until every lane shows one, then takes one symbol
-from every lane per column. An ``/A/`` on some lanes but not all, a queue
-overflow or a lane that loses alignment drops the deskew. This tolerates one
-symbol of skew between lanes.
+The decoder checks a code group without encoding it again. It sorts the 6b and
+4b sub-blocks by weight and by the form of y 7 they allow, and so finds
+whether the group is valid at each incoming disparity. A group valid at
+neither is a code error, and a group valid only at the other disparity is a
+disparity error. Both count as invalid.
+
+Aligned lanes write their symbols into queues of four in distributed RAM,
+each with a flag that marks an ``/A/`` symbol. The flag is voted in the lane,
+because the queues are written on it. Before the deskew a lane writes nothing
+until its first ``/A/``, so every queue then starts with one. The deskew takes
+a column when every queue holds a symbol, at most every other cycle, and
+registers it with its class (start, terminate or payload). An ``/A/`` on some
+lanes but not all, a queue overflow or a lane that loses alignment empties the
+queues and drops the deskew. The first is judged on the registered column and
+the other two a cycle late, which keeps them out of the queue pointers. This
+tolerates one symbol of skew between lanes.
 
 The parser follows the packet format of the specification, section
-`Packets`, and the list and glyph-load headers of section `Display list`.
-The CRC is checked when the CRC word arrives, and the sequence number when
-the ``/T/`` column arrives.
+`Packets`, and the list and glyph-load headers of section `Display list`. It
+checks the header fields and the sequence number of a column in the cycle the
+column arrives and steps its state in the next, while the deskew still holds
+the column. The CRC takes the low half of a column in its first cycle and the
+high half in the second, which is why the deskew offers a column at most every
+other cycle. The CRC is checked when the CRC word arrives, and the sequence
+number when the ``/T/`` column arrives.
 
 .. list-table:: Failures and their effect on the open list or load
    :header-rows: 1
@@ -266,9 +295,10 @@ as the FIFO accepts it. A record that would overtake a waiting ``POISON`` is
 dropped, and its list or load is poisoned too.
 
 From the pins to the record FIFO a word takes one symbol time (25 ns) to
-arrive, then about eight link_rx cycles through the gearing, the four lane
-stages, the deskew queue, the column register and the push register, and then
-up to three sram cycles through the FIFO.
+arrive, then nine to eleven link_rx cycles through the gearing, the lane's
+cut, turn, decode and judgement, the deskew queue and column register, the
+parser's step and the push register, and then up to four sram cycles through
+the FIFO.
 
 Reset
 ~~~~~
@@ -387,9 +417,14 @@ the frame on it.
      - in ``code0`` data: frame number 15:0, valid 16, abort cause 23:20,
        edge count of the frame 63:32
 
-Both codewords are corrected on the link_tx side. If a codeword of an edge
-or of the frame end is uncorrectable, the valid bit of that frame's end
-record is cleared on the way out.
+Both codewords are corrected on the link_tx side in two registered stages
+after the output register of the record FIFO. The first forms both syndromes,
+and the second flips the bit each syndrome points to and holds the record for
+the packer. The first stage moves on only into an empty second stage, so the
+packer's ready never reaches the FIFO, and a record every other cycle is well
+above the link's edge rate. If a codeword of an edge or of the frame end is
+uncorrectable, the valid bit of that frame's end record is cleared on the way
+out.
 
 Packets
 ~~~~~~~
@@ -418,7 +453,15 @@ sequence number starts at zero after each link_tx reset and counts every
 packet.
 
 Edges are packed into a block RAM (``ram72``, 256 words) in two halves of 128
-words, so one packet is sent from one half while the next is filled. A packet
+words, so one packet is sent from one half while the next is filled. An edge
+is five units of 16 bits. It first completes the word of the units carried
+from the edge before, which is written at once, and its remaining units are
+carried. Four carried units are written as a word of their own, and the
+carried units of a closing packet as its last word, padded with zeros. The
+write towards the block RAM is registered. The sender holds the control
+fields of the head packet in voted registers, because they address the block
+RAM reads. A payload word that the block RAM reports as uncorrectable clears
+the valid bit of the next ``FRAME_END`` packet. A packet
 is closed when it holds 64 edges, when the next record is not an edge, or
 when no edge has arrived for 160 link_tx cycles (64 columns). A closed packet
 and each ``FRAME_START`` and ``FRAME_END`` wait in a queue of four for the
@@ -438,6 +481,14 @@ sender chooses in this order:
 
 A packet is at most 84 columns long, so ``/Q/`` and ``/A/`` come at least
 every 245 columns.
+
+Four encoders serve the eight lanes in turns. The sender loads a column one
+cycle before a column is sent. Lanes 4 to 7 of it are encoded in the next
+cycle and lanes 0 to 3 in the cycle before it is sent, each half into a
+register, and the serializers take the symbols from there. Lanes 0 to 3 go
+last because the sender writes the CRC into them in the cycle after it loads
+the CRC column. After a loss of lock the symbol registers start at D21.5, a
+balanced data symbol that the far end ignores outside a packet.
 
 .. list-table:: Status column ``/Q/``
    :header-rows: 1
@@ -462,7 +513,7 @@ through three synchronizer chains each and are voted.
 
 With the record queue full the link sends about 30 M edges per second (64
 edges in 84 columns at 40 M columns per second, less the status columns),
-which the testbench measures as 30.0 M edges per second.
+which the testbench measures as 29.8 M edges per second.
 
 Reset
 ~~~~~
@@ -488,7 +539,8 @@ Clock crossings
      - Method
      - Bound
    * - link_rx to sram, records
-     - ``fifo_async``, 16 entries of 81 bits
+     - ``fifo_async``, 16 entries of 81 bits in distributed RAM and an output
+       register
      - as in the building blocks document
    * - sram reset into link_rx
      - ``reset_sync``
@@ -497,10 +549,11 @@ Clock crossings
      - ``sync_bit`` and ``toggle_sync`` at the receiver
      - toggles at least ten link_rx cycles apart
    * - engine to link_tx, records
-     - ``fifo_async``, 8 entries of 150 bits
+     - ``fifo_async``, 8 entries of 150 bits in distributed RAM and an output
+       register
      - as in the building blocks document
    * - ``out_valid``, ``frame_active``, ``input_up`` into link_tx
-     - three ``sync_bit`` chains each, voted
+     - ``tmr_sync``
      - levels, no bound
    * - ``tx_down`` to the engine
      - ``sync_bit`` at the receiver
@@ -509,68 +562,82 @@ Clock crossings
 Resources
 ---------
 
-The figures come from ``synth_ecp5`` in the link synthesis check.
+The figures are LUT positions after packing (``TRELLIS_COMB`` cells, so a
+``CCU2C`` counts two and a ``TRELLIS_DPR16X4`` six) and flops, from the
+synthesis of each core with ``make synth`` and ``nextpnr-ecp5 --pack-only
+--out-of-context``. The budgets are the area plan's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - LUT4
-     - PFUMX and L6MUX21
+   * - Core
+     - Positions
      - Flops
      - Distributed RAM
      - DP16KD
-   * - ``link_rx``
-     - 5,189
-     - 927
-     - 2,879
-     - 24
+     - Budget
+   * - ``link_rx_core``
+     - 2,997
+     - 1,531
+     - 45
      - 0
-   * - ``link_tx``
-     - 4,610
-     - 1,472
-     - 2,331
-     - 37
+     - 2,300
+   * - ``link_tx_core``
+     - 3,070
+     - 1,547
+     - 75
      - 2
+     - 2,000
 
-Both are about three times the estimates of the plan (1,800 and 1,500 LUTs).
-The largest parts of ``link_rx`` are the eight lanes with their decoders
-(about 3,000 LUT4), the flop storage of the record FIFO (about 1,200) and the
-CRC (465). In ``link_tx`` they are the record FIFO (about 980), the three
-SECDED decoders (820), the eight encoders and serializers (about 1,300) and
-the CRC (465). The decoder checks each code group by encoding the looked-up
-character under both disparities, which costs two encoders per lane.
+Both miss their budgets. In ``link_rx_core`` the eight lanes with their four
+shared decoders take 1,380 positions, the parser 937 (of which the CRC is
+about 320 and the SECDED encoder about 80), the deskew 343 and the record FIFO
+185. In ``link_tx_core`` the sender takes about 800 (CRC about 320, prefetch
+queue about 120), the packer about 730 (packet queue about 180), the block
+RAM 493, the record FIFO 268, the two decode stages about 300 and the four
+encoders with the eight serializers about 380. The figure of the block RAM
+depends on ``ram72``.
 
 Timing
 ------
 
-Each submodule was placed and routed on its own with ``nextpnr-ecp5
---out-of-context`` at the 133 MHz target of the plan.
+Each core was placed and routed on its own with ``nextpnr-ecp5
+--out-of-context`` at 133 MHz, seed 1, with both of its clocks constrained:
+
+.. code-block:: sh
+
+   OOC_CLOCKS="clk sram_clk" make ooc OOC_TOP=link_rx_core OOC_MHZ=133 BUILD=build/link/link_rx_core
+   OOC_CLOCKS="clk engine_clk" make ooc OOC_TOP=link_tx_core OOC_MHZ=133 BUILD=build/link/link_tx_core
 
 .. list-table::
    :header-rows: 1
 
-   * - Module
+   * - Core
+     - Clock
      - Fmax (MHz)
      - Longest path
-   * - ``link_rx_lane``
-     - 142.1
-     -
-   * - ``link_rx_deskew``
-     - 123.4
-     - queue heads, align test over all lanes, queue pointers
-   * - ``link_rx_parser``
-     - 125.6
-     - column class, packet state, poison decision
-   * - ``link_tx_packer``
-     - 175.7
-     -
-   * - ``link_tx_sender``
-     - 134.5
-     -
+   * - ``link_rx_core``
+     - ``clk``
+     - 136.4
+     - deskew read pointer, queue heads, column class
+   * - ``link_rx_core``
+     - ``sram_clk``
+     - 144.2
+     - FIFO read pointer increment
+   * - ``link_tx_core``
+     - ``clk``
+     - 116.9
+     - packer write register, ``ram72`` write multiplexer and encoder, block
+       RAM data
+   * - ``link_tx_core``
+     - ``engine_clk``
+     - 153.5
+     - FIFO write pointer increment
 
-The deskew and the parser meet the 100 MHz clock but not the 133 MHz target.
-The top levels hold the I/O gearing and were not run on their own.
+The output link misses the 133 MHz target on a path inside ``ram72``, whose
+write port encodes the data in the cycle it writes it. The timing check of
+``make ooc`` reports a failure for every run, because the clock table of the
+out-of-context runs names only ``clk`` at 100 MHz.
 
 Tests
 -----
@@ -599,9 +666,11 @@ Run ``make -f tb/unit/link/Makefile`` from the repository root. Results go to
        receiver that checks framing, CRC, sequence, the status and align
        spacing and the packet contents against the records sent; frames of 0
        to 200 edges, packets closed by the idle rule, single-bit errors
-       corrected, a double-bit error marking the frame invalid, the rate with
-       a full queue, the loop clock stopped and restarted, link_tx, engine and
-       link_rx resets in mid-traffic
+       corrected, a double-bit error marking the frame invalid, a double-bit
+       upset of a block RAM word (by the ``ram72`` injection hook) marking the
+       frame invalid, the rate with
+       a full queue (29.8 M edges per second), the loop clock stopped and
+       restarted, link_tx, engine and link_rx resets in mid-traffic
 
 The ``xcheck`` target runs both links looped together in Icarus, four-state,
 and checks that no output of either link is unknown once they are up. It
@@ -612,5 +681,6 @@ The ``mutants`` target breaks one rule at a time in a copy of the RTL and
 expects a testbench or the synthesis check to fail. The edits ignore the CRC,
 ignore the sequence, drop the sram reset from the poison rules, skip the
 deskew, keep the output link synchronized after a reset, send the status
-column late, put a wrong edge count in the header and take an IDDRX2F
-``SCLK`` from the PLL.
+column late, put a wrong edge count in the header, ignore an uncorrectable
+block RAM read and take an IDDRX2F ``SCLK`` from the PLL. All nine are
+caught.

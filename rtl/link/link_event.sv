@@ -9,18 +9,19 @@ module link_event #(
     output logic toggle
 );
 
-    // Merge events closer than HOLDOFF cycles so that a slower receiver sees every flip
-    logic       pending, pending_next, toggle_next;
+    // Merge events closer than HOLDOFF cycles so that a slower receiver sees every flip; the event is
+    // registered first, to keep the sender's logic out of this one's
+    logic       seen, pending, pending_next, toggle_next;
     logic [3:0] wait_count, wait_next;
 
-    tmr_reg #(.WIDTH(6)) state_reg (
+    tmr_reg #(.WIDTH(7)) state_reg (
         .clk, .rst,
-        .d({pending_next, toggle_next, wait_next}),
-        .q({pending, toggle, wait_count})
+        .d({event_in, pending_next, toggle_next, wait_next}),
+        .q({seen, pending, toggle, wait_count})
     );
 
     always_comb begin
-        pending_next = pending || event_in;
+        pending_next = pending || seen;
         toggle_next  = toggle;
         wait_next    = (wait_count != 4'd0) ? wait_count - 4'd1 : 4'd0;
         if (pending_next && wait_count == 4'd0) begin

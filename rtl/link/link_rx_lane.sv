@@ -1,10 +1,24 @@
-// Input link lane: gearbox, comma alignment and 8b/10b decode
+// Input link lane: gearbox, comma alignment and disparity
 
 module link_rx_lane (
     input  logic       clk,
     input  logic       rst,
     input  logic [3:0] bits,
+
+    // Decoder shared with the other lane of the pair. The lanes take turns cycle by cycle to hand their held
+    // symbol to it, and its results for a turn arrive in the next cycle.
+    output logic [9:0] held_code,
+    input  logic       decode_turn,
+    input  logic [7:0] decoded_data,
+    input  logic       decoded_k,
+    input  logic       decoded_valid_minus,
+    input  logic       decoded_valid_plus,
+    input  logic       decoded_rd_fixed,
+    input  logic       decoded_rd_value,
+    input  logic       decoded_comma,
+
     output logic       symbol_valid,
+    output logic       symbol_align,
     output logic [7:0] symbol_data,
     output logic       symbol_k,
     output logic       symbol_error,
@@ -21,7 +35,7 @@ module link_rx_lane (
 
     assign recent = {bits, older};
 
-    // Clear the history in reset, since the hunt decides on it before any symbol is checked
+    // Clear the history in reset, so that four-state simulation sees no unknown symbol during the hunt
     always_ff @(posedge clk or posedge rst)
         if (rst) older <= '0;
         else     older <= recent[13:4];
@@ -37,16 +51,12 @@ module link_rx_lane (
     // Cut the symbol out
     logic [9:0] code;
 
-    // A symbol is taken only at starts 6 to 10, since the start begins at 6 and moves by 6 or 7 after a take and
-    // by minus 4 otherwise, so the selector needs five inputs
+    // A symbol is taken only at starts 6 to 10, since the start begins at 6 and moves by 6 after a take and by
+    // minus 4 or minus 3 otherwise. Their low three bits differ, so the selector reads only those.
     always_comb
-        case (start)
-            5'd6:    code = recent[0 +: 10];
-            5'd7:    code = recent[1 +: 10];
-            5'd8:    code = recent[2 +: 10];
-            5'd9:    code = recent[3 +: 10];
-            default: code = recent[4 +: 10];
-        endcase
+        for (int i = 0; i < 10; i++)
+            code[i] = start[2] ? (start[0] ? recent[i + 1] : recent[i])
+                               : (start[1] ? recent[i + 4] : start[0] ? recent[i + 3] : recent[i + 2]);
 
 `ifndef SYNTHESIS
     // Check the start range that the selector relies on; the check reads rst as data, which lint flags
@@ -56,128 +66,120 @@ module link_rx_lane (
     /* verilator lint_on SYNCASYNCNET */
 `endif
 
+    // Hold every taken symbol and whether it starts with a comma; symbols are two or three cycles apart, so
+    // each stage below holds at most one
+    logic comma;
+
+    always_ff @(posedge clk)
+        if (take) begin
+            held_code <= code;
+            comma     <= code[6:0] == 7'b1111100 || code[6:0] == 7'b0000011;
+        end
+
+    // Symbol flags: taken in the last cycle, waiting for its turn, in the decoder, decoded in the last cycle
+    logic taken, waiting, decoding, decoded, taken_next, waiting_next, decoding_next;
+
+    tmr_reg #(.WIDTH(4)) flag_reg (
+        .clk, .rst,
+        .d({taken_next, waiting_next, decoding_next, decoding}),
+        .q({taken, waiting, decoding, decoded})
+    );
+
     // Alignment state
     logic [1:0] state, state_next;
-    logic [2:0] count, count_next;
+    logic [1:0] count, count_next;
     logic [1:0] good_run, good_run_next;
 
-    tmr_reg #(.WIDTH(7)) align_reg (
+    tmr_reg #(.WIDTH(6)) align_reg (
         .clk, .rst,
         .d({state_next, count_next, good_run_next}),
         .q({state, count, good_run})
     );
 
-    // Hunt on the raw symbol: stay on a comma, otherwise move one bit. The comma is found at every start at
-    // once and then selected, which keeps the selector out of the start loop.
-    logic [4:0] comma_at;
-    logic       comma_now, keep;
+    // Hunt on the held symbol a cycle after the take: stay on a comma, otherwise move one bit. No symbol is
+    // taken in that cycle, because the start has just moved past 10.
+    logic hunting, keep;
 
-    always_comb
-        for (int p = 0; p < 5; p++)
-            comma_at[p] = recent[p +: 7] == 7'b1111100 || recent[p +: 7] == 7'b0000011;
+    assign hunting    = taken && state == HUNT;
+    assign slip       = hunting && !comma;
+    assign keep       = taken && (state != HUNT || comma);
 
-    always_comb
-        case (start)
-            5'd6:    comma_now = comma_at[0];
-            5'd7:    comma_now = comma_at[1];
-            5'd8:    comma_now = comma_at[2];
-            5'd9:    comma_now = comma_at[3];
-            default: comma_now = comma_at[4];
-        endcase
+    assign start_next    = take ? start + 5'd6 : slip ? start - 5'd3 : start - 5'd4;
+    assign taken_next    = take;
+    assign waiting_next  = keep && !decode_turn;
+    assign decoding_next = decode_turn && (keep || waiting);
 
-    assign slip = take && state == HUNT && !comma_now;
-    assign keep = take && (state != HUNT || comma_now);
+    // Take the decoder's results; the next symbol's turn is at least two cycles later
+    logic judged_minus, judged_plus, judged_fixed, judged_value, judged_comma;
 
-    assign start_next = !take ? start - 5'd4 : slip ? start + 5'd7 : start + 5'd6;
+    always_ff @(posedge clk)
+        if (decoding) begin
+            symbol_data  <= decoded_data;
+            symbol_k     <= decoded_k;
+            judged_minus <= decoded_valid_minus;
+            judged_plus  <= decoded_valid_plus;
+            judged_fixed <= decoded_rd_fixed;
+            judged_value <= decoded_rd_value;
+            judged_comma <= decoded_comma;
+        end
 
-    // Decode over three more cycles; symbols are two or three cycles apart, so each stage holds at most one.
-    // Symbols passed over while hunting are not kept.
-    logic [9:0] code1, code2;
-    logic [7:0] data2;
-    logic       k2, kept1, kept2;
+    // Follow the running disparity; a code group is invalid when it is not valid at the current one
+    logic rd, invalid;
 
-    always_ff @(posedge clk) begin
-        code1 <= code;
-        code2 <= code1;
-    end
+    assign invalid = rd ? !judged_plus : !judged_minus;
 
-    logic [7:0] data2_next;
-    logic       k2_next;
+    tmr_reg #(.WIDTH(1)) rd_reg (.clk, .rst, .d((decoded && judged_fixed) ? judged_value : rd), .q(rd));
 
-    dec8b10b_lookup lookup (.code(code1), .data(data2_next), .k(k2_next));
-
-    always_ff @(posedge clk) begin
-        data2 <= data2_next;
-        k2    <= k2_next;
-    end
-
-    tmr_reg #(.WIDTH(2)) kept_reg (.clk, .rst, .d({keep, kept1}), .q({kept1, kept2}));
-
-    // Check the code group and follow the disparity
-    logic rd, rd_next, code_error, disparity_error;
-
-    dec8b10b_check check (
-        .code(code2), .data(data2), .k(k2), .rd_in(rd),
-        .code_error, .disparity_error, .rd_out(rd_next)
-    );
-
-    tmr_reg #(.WIDTH(1)) rd_reg (.clk, .rst, .d(kept2 ? rd_next : rd), .q(rd));
-
-    // Register the judgement, so the alignment state moves one cycle later
-    logic [7:0] data3;
-    logic       k3, invalid, comma, kept3;
-
-    always_ff @(posedge clk) begin
-        data3   <= data2;
-        k3      <= k2;
-        invalid <= code_error || disparity_error;
-        comma   <= code2[6:0] == 7'b1111100 || code2[6:0] == 7'b0000011;
-    end
-
-    tmr_reg #(.WIDTH(1)) kept3_reg (.clk, .rst, .d(kept2), .q(kept3));
-
-    // Step the alignment state: leave the hunt when a comma is taken, judge the symbols after the decode
+    // Step the alignment state: leave the hunt on a comma, judge each kept symbol after its decode
     always_comb begin
         state_next    = state;
         count_next    = count;
         good_run_next = good_run;
-        if (take && state == HUNT && comma_now) begin
-            state_next = ACQUIRE;
-            count_next = 3'd0;
-        end else if (kept3)
+        if (hunting) begin
+            if (comma) begin
+                state_next = ACQUIRE;
+                count_next = 2'd0;
+            end
+        end else if (decoded)
             case (state)
                 HUNT: ;
                 ACQUIRE:
                     if (invalid) begin
                         state_next = HUNT;
-                    end else if (comma) begin
-                        count_next = count + 3'd1;
-                        if (count == 3'd3) begin
+                    end else if (judged_comma) begin
+                        count_next = count + 2'd1;
+                        if (count == 2'd3) begin
                             state_next    = LOCKED;
-                            count_next    = 3'd0;
+                            count_next    = 2'd0;
                             good_run_next = 2'd0;
                         end
                     end
                 default:
                     if (invalid) begin
                         good_run_next = 2'd0;
-                        count_next    = count + 3'd1;
-                        if (count == 3'd3) state_next = HUNT;
+                        count_next    = count + 2'd1;
+                        if (count == 2'd3) state_next = HUNT;
                     end else begin
                         good_run_next = good_run + 2'd1;
-                        if (good_run == 2'd3 && count != 3'd0) count_next = count - 3'd1;
+                        if (good_run == 2'd3 && count != 2'd0) count_next = count - 2'd1;
                     end
             endcase
     end
 
-    // Register the decoded symbol
-    always_ff @(posedge clk) begin
-        symbol_data  <= data3;
-        symbol_k     <= k3;
-        symbol_error <= invalid;
-    end
+    // Offer the symbol a cycle after its judgement, while the data registers still hold it. The align flag
+    // is voted, because the deskew writes its queues on it.
+    logic align;
 
-    tmr_reg #(.WIDTH(1)) valid_reg (.clk, .rst, .d(kept3 && state == LOCKED), .q(symbol_valid));
+    assign align = symbol_k && !invalid && symbol_data == 8'h7C;
+
+    always_ff @(posedge clk)
+        if (decoded) symbol_error <= invalid;
+
+    tmr_reg #(.WIDTH(2)) valid_reg (
+        .clk, .rst,
+        .d({decoded && state == LOCKED, decoded && align}),
+        .q({symbol_valid, symbol_align})
+    );
 
     assign aligned = state == LOCKED;
 

@@ -6,8 +6,9 @@ module link_rx_parser (
 
     input  logic        column_valid,
     input  logic [63:0] column_data,
-    input  logic [7:0]  column_k,
-    input  logic        column_error,
+    input  logic        column_start,
+    input  logic        column_end,
+    input  logic        column_payload,
     input  logic        link_up,
     input  logic        sram_in_reset,
 
@@ -42,24 +43,20 @@ module link_rx_parser (
     localparam logic [1:0] LIST  = 2'd1;
     localparam logic [1:0] GLYPH = 2'd2;
 
-    // Classify the column
-    function automatic logic every_byte(input logic [63:0] data, input logic [7:0] value);
-        for (int i = 0; i < 8; i++) if (data[8*i +: 8] != value) return 1'b0;
-        return 1'b1;
-    endfunction
+    // Take the column class from the deskew, and step the state a cycle after the column arrives; the deskew
+    // holds a column for at least two cycles
+    logic is_start, is_end, is_data, stepping;
 
-    logic is_start, is_end, is_data, all_k;
+    assign is_start = column_start;
+    assign is_end   = column_end;
+    assign is_data  = column_payload;
 
-    assign all_k    = &column_k;
-    assign is_start = !column_error && all_k && every_byte(column_data, 8'hFB);
-    assign is_end   = !column_error && all_k && every_byte(column_data, 8'hFD);
-    assign is_data  = !column_error && column_k == 8'h00;
+    tmr_reg #(.WIDTH(1)) stepping_reg (.clk, .rst, .d(column_valid), .q(stepping));
 
     // Protected state
     logic [2:0]  state, state_next;
     logic [7:0]  words_left, words_left_next;
-    logic [7:0]  packet_type, packet_type_next;
-    logic [15:0] packet_sequence, packet_sequence_next;
+    logic        starts, starts_next, lists, lists_next, glyphs, glyphs_next;
     logic        first_word, first_word_next;
     logic        crc_good, crc_good_next;
     logic        sequence_match, sequence_match_next;
@@ -70,11 +67,12 @@ module link_rx_parser (
     logic        sequence_known, sequence_known_next;
     logic        poison_pending, poison_pending_next;
 
-    tmr_reg #(.WIDTH(3 + 8 + 8 + 16 + 1 + 1 + 1)) packet_reg (
+    // The packet type is kept as three flags: a start packet, a list packet, a glyph-load packet
+    tmr_reg #(.WIDTH(3 + 8 + 3 + 1 + 1 + 1)) packet_reg (
         .clk, .rst,
-        .d({state_next, words_left_next, packet_type_next, packet_sequence_next, first_word_next, crc_good_next,
+        .d({state_next, words_left_next, starts_next, lists_next, glyphs_next, first_word_next, crc_good_next,
             sequence_match_next}),
-        .q({state, words_left, packet_type, packet_sequence, first_word, crc_good, sequence_match})
+        .q({state, words_left, starts, lists, glyphs, first_word, crc_good, sequence_match})
     );
 
     // Start with a poison so that whatever the sram side holds open is dropped after a reset
@@ -84,33 +82,49 @@ module link_rx_parser (
         .q({expected, sequence_known, poison_pending})
     );
 
-    // Running CRC, datapath
-    logic [31:0] crc, crc_updated, crc_start;
+    // Running CRC, datapath. It starts over on every start column, takes the low half of each header and
+    // payload column in the cycle the column arrives and the high half in the next, while the deskew still
+    // holds the column.
+    logic [31:0] crc, crc_updated;
+    logic        crc_low, crc_high, crc_restart;
 
-    assign crc_start = (state == HEADER) ? 32'hFFFFFFFF : crc;
+    assign crc_low     = column_valid && is_data && (state == HEADER || state == PAYLOAD);
+    assign crc_restart = stepping && is_start;
 
-    // The final value is taken from the register, so this instance's own final output is not used
-    /* verilator lint_off PINCONNECTEMPTY */
-    crc32_d64 packet_crc (.crc_in(crc_start), .data(column_data), .crc_out(crc_updated), .crc_final());
-    /* verilator lint_on PINCONNECTEMPTY */
+    // Keep the CRC a block of its own; flattened, synthesis merges its XOR trees with the encoder's into a
+    // larger whole
+    logic [31:0] crc_data;
+
+    assign crc_data = crc_high ? column_data[63:32] : column_data[31:0];
+
+    (* keep_hierarchy *) crc32_d32 packet_crc (.crc_in(crc), .data(crc_data), .crc_out(crc_updated));
+
+    always_ff @(posedge clk) begin
+        crc_high <= crc_low;
+        if (crc_restart)              crc <= 32'hFFFFFFFF;
+        else if (crc_low || crc_high) crc <= crc_updated;
+    end
+
+    // Check the list and glyph-load headers, the sequence number and the packet type in the cycle the column
+    // arrives
+    logic list_header_good, glyph_header_good, sequence_equal, type_starts, type_lists, type_glyphs;
 
     always_ff @(posedge clk)
-        if (column_valid && is_data && (state == HEADER || state == PAYLOAD)) crc <= crc_updated;
-
-    // Check the list and glyph-load headers
-    logic list_header_good, glyph_header_good;
-
-    always_comb begin
-        logic [19:0] length;
-        logic [18:0] count;
-        length            = column_data[35:16];
-        count             = column_data[36:18];
-        list_header_good  = column_data[63:56] == 8'h4C && column_data[55:36] == '0 &&
-                            length != '0 && length <= 20'd262143;
-        glyph_header_good = column_data[63:56] == 8'h47 && column_data[55:37] == '0 &&
-                            count != '0 && count <= 19'd262144 &&
-                            {2'b0, column_data[17:0]} + {1'b0, count} <= 20'd262144;
-    end
+        if (column_valid) begin
+            logic [19:0] length;
+            logic [18:0] count;
+            length            = column_data[35:16];
+            count             = column_data[36:18];
+            list_header_good  <= column_data[63:56] == 8'h4C && column_data[55:36] == '0 &&
+                                 length != '0 && length <= 20'd262143;
+            glyph_header_good <= column_data[63:56] == 8'h47 && column_data[55:37] == '0 &&
+                                 count != '0 && count <= 19'd262144 &&
+                                 {2'b0, column_data[17:0]} + {1'b0, count} <= 20'd262144;
+            sequence_equal    <= column_data[31:16] == expected;
+            type_starts       <= column_data[7:0] == 8'h01 || column_data[7:0] == 8'h03;
+            type_lists        <= column_data[7:0] == 8'h01 || column_data[7:0] == 8'h02;
+            type_glyphs       <= column_data[7:0] == 8'h03 || column_data[7:0] == 8'h04;
+        end
 
     // Step the packet and stream state for each column
     logic       want_push, poison_now, packet_failed, gap;
@@ -119,8 +133,9 @@ module link_rx_parser (
     always_comb begin
         state_next           = state;
         words_left_next      = words_left;
-        packet_type_next     = packet_type;
-        packet_sequence_next = packet_sequence;
+        starts_next          = starts;
+        lists_next           = lists;
+        glyphs_next          = glyphs;
         first_word_next      = first_word;
         crc_good_next        = crc_good;
         sequence_match_next  = sequence_match;
@@ -135,25 +150,26 @@ module link_rx_parser (
         packet_failed        = 1'b0;
         gap                  = 1'b0;
 
-        if (column_valid)
+        if (stepping)
             case (state)
                 OUTSIDE:
                     if (is_start) state_next = HEADER;
                 HEADER:
                     if (is_data) begin
-                        packet_type_next     = column_data[7:0];
+                        starts_next          = type_starts;
+                        lists_next           = type_lists;
+                        glyphs_next          = type_glyphs;
                         words_left_next      = column_data[15:8];
-                        packet_sequence_next = column_data[31:16];
-                        // Compare the sequence now, since the expected number holds until the packet ends
-                        sequence_match_next  = column_data[31:16] == expected;
+                        // Compare the sequence now and expect the next number at once; a packet that fails
+                        // later forgets the sequence, so the early step is never used then
+                        sequence_match_next  = sequence_equal;
+                        expected_next        = column_data[31:16] + 16'd1;
                         first_word_next      = 1'b1;
                         last_seen_next       = 1'b0;
                         state_next           = PAYLOAD;
                         // A start packet ends the open stream, a data packet must match it
                         if (stream != NONE &&
-                            (column_data[7:0] == 8'h01 || column_data[7:0] == 8'h03 ||
-                             (column_data[7:0] == 8'h02 && stream != LIST) ||
-                             (column_data[7:0] == 8'h04 && stream != GLYPH)))
+                            (type_starts || (type_lists && stream != LIST) || (type_glyphs && stream != GLYPH)))
                             poison_now = 1'b1;
                     end else begin
                         packet_failed = 1'b1;
@@ -163,22 +179,21 @@ module link_rx_parser (
                         first_word_next = 1'b0;
                         if (words_left == 8'd0) state_next = CHECK;
                         else words_left_next = words_left - 8'd1;
-                        if (first_word && packet_type == 8'h01) begin
+                        if (first_word && starts && lists) begin
                             if (list_header_good) begin
                                 want_push      = 1'b1;
                                 want_tag       = LIST_HDR;
                                 stream_next    = LIST;
                                 remaining_next = column_data[34:16];
                             end
-                        end else if (first_word && packet_type == 8'h03) begin
+                        end else if (first_word && starts && glyphs) begin
                             if (glyph_header_good) begin
                                 want_push      = 1'b1;
                                 want_tag       = GLYPH_HDR;
                                 stream_next    = GLYPH;
                                 remaining_next = column_data[36:18];
                             end
-                        end else if ((stream == LIST && (packet_type == 8'h01 || packet_type == 8'h02)) ||
-                                     (stream == GLYPH && (packet_type == 8'h03 || packet_type == 8'h04))) begin
+                        end else if ((stream == LIST && lists) || (stream == GLYPH && glyphs)) begin
                             if (remaining == '0) begin
                                 poison_now = 1'b1;
                             end else begin
@@ -204,10 +219,8 @@ module link_rx_parser (
                         if (!crc_good) begin
                             packet_failed = 1'b1;
                         end else if (sequence_known && !sequence_match) begin
-                            gap           = 1'b1;
-                            expected_next = packet_sequence + 16'd1;
-                        end else if (sequence_known || packet_type == 8'h01 || packet_type == 8'h03) begin
-                            expected_next       = packet_sequence + 16'd1;
+                            gap = 1'b1;
+                        end else if (sequence_known || starts) begin
                             sequence_known_next = 1'b1;
                             if (last_seen && stream != NONE) begin
                                 want_push   = 1'b1;
@@ -266,7 +279,7 @@ module link_rx_parser (
     // Register the push towards the FIFO, encoding the payload
     logic [71:0] encoded;
 
-    secded_enc encoder (.data(column_data), .code(encoded));
+    (* keep_hierarchy *) secded_enc encoder (.data(column_data), .code(encoded));
 
     // Load the record every cycle, since only push_valid says whether it counts; done and poison records carry
     // the zero codeword, which is selected after the encoder to keep it off the late poison decision

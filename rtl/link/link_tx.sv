@@ -68,144 +68,21 @@ module link_tx #(
         .D3(1'b0), .D2(1'b1), .D1(1'b0), .D0(1'b1), .Q(tx_clk)
     );
 
-    // Cross the engine records with three copies of the tag
-    logic        head_valid, head_ready;
-    logic [1:0]  tag0, tag1, tag2, head_tag;
-    logic [71:0] head_code0, head_code1;
+    // Pack, schedule and encode the columns
+    logic [31:0] lane_bits;
 
-    fifo_async #(.WIDTH(6 + 144), .DEPTH(FIFO_DEPTH)) crossing (
-        .wr_clk(engine_clk), .wr_rst(engine_rst),
-        .wr_valid(record_valid), .wr_ready(record_ready),
-        .wr_data({record_tag, record_tag, record_tag, record_code0, record_code1}),
-        .rd_clk(clk), .rd_rst(rst),
-        .rd_valid(head_valid), .rd_ready(head_ready), .rd_data({tag0, tag1, tag2, head_code0, head_code1})
+    link_tx_core #(.FIFO_DEPTH(FIFO_DEPTH)) core (
+        .clk, .rst, .serial_rst, .lane_bits,
+        .engine_clk, .engine_rst, .record_valid, .record_ready, .record_tag, .record_code0, .record_code1,
+        .out_valid, .frame_active, .input_up
     );
 
-    tmr_vote #(.WIDTH(2)) tag_vote (.a(tag0), .b(tag1), .c(tag2), .q(head_tag));
-
-    // Correct the record; only the low 16 data bits of the second codeword and neither syndrome are used
-    logic [63:0] data0;
-    logic        uncorrectable0, uncorrectable1;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [63:0] data1;
-    logic        corrected0, corrected1;
-    logic [7:0]  syndrome0, syndrome1;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    secded_dec decode0 (.code(head_code0), .data(data0), .corrected(corrected0), .uncorrectable(uncorrectable0), .syndrome(syndrome0));
-    secded_dec decode1 (.code(head_code1), .data(data1), .corrected(corrected1), .uncorrectable(uncorrectable1), .syndrome(syndrome1));
-
-    // Hold the corrected record in a register, so the decoders stay out of the FIFO pointer loop
-    logic        stage_valid, stage_ready, stage_uncorrectable;
-    logic [1:0]  stage_tag;
-    logic [63:0] stage_data0;
-    logic [15:0] stage_data1;
-
-    assign head_ready = !stage_valid || stage_ready;
-
-    tmr_reg #(.WIDTH(3)) stage_reg (
-        .clk, .rst,
-        .d(head_ready ? {head_valid, head_tag} : {stage_valid, stage_tag}),
-        .q({stage_valid, stage_tag})
-    );
-
-    always_ff @(posedge clk)
-        if (head_ready) begin
-            stage_data0         <= data0;
-            stage_data1         <= data1[15:0];
-            stage_uncorrectable <= uncorrectable0 || (uncorrectable1 && head_tag == 2'd0);
-        end
-
-    // Bring the engine levels over, three chains each
-    logic [8:0] level_chains;
-    logic [2:0] levels;
-
-    sync_bit #(.WIDTH(9)) level_sync (.clk, .d({3{out_valid, frame_active, input_up}}), .q(level_chains));
-
-    tmr_vote #(.WIDTH(3)) level_vote (.a(level_chains[2:0]), .b(level_chains[5:3]), .c(level_chains[8:6]), .q(levels));
-
-    // Pack records into packets
-    logic        ram_wr_en, ram_rd_en, ram_rd_valid;
-    logic [7:0]  ram_wr_addr, ram_rd_addr;
-    logic [63:0] ram_wr_data, ram_rd_data;
-    logic        packet_valid, packet_ready, packet_half, half_free, half_free_which, valid_enable;
-    logic [1:0]  packet_kind;
-    logic [6:0]  packet_edges, packet_words;
-    logic [63:0] packet_payload;
-    logic [15:0] last_frame;
-
-    link_tx_packer packer (
-        .clk, .rst,
-        .record_valid(stage_valid), .record_ready(stage_ready), .record_tag(stage_tag),
-        .record_data0(stage_data0), .record_data1(stage_data1), .record_uncorrectable(stage_uncorrectable),
-        .ram_wr_en, .ram_wr_addr, .ram_wr_data,
-        .packet_valid, .packet_ready, .packet_kind, .packet_half, .packet_edges, .packet_words, .packet_payload,
-        .half_free, .half_free_which,
-        .valid_enable, .last_frame
-    );
-
-    // Build edge packets in block RAM so that the header can carry the count
-    /* verilator lint_off PINCONNECTEMPTY */
-    ram72 #(.DEPTH(256), .AW(8)) buffer (
-        .clk, .rst, .scrub_enable(1'b1),
-        .wr_en(ram_wr_en), .wr_addr(ram_wr_addr), .wr_data(ram_wr_data),
-        .rd_en(ram_rd_en), .rd_addr(ram_rd_addr),
-        .rd_valid(ram_rd_valid), .rd_data(ram_rd_data), .rd_corrected(), .rd_uncorrectable(),
-        .scrub_corrected(), .scrub_uncorrectable()
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
-    // Schedule columns
-    logic        column_taken;
-    logic [63:0] column_data;
-    logic [7:0]  column_k;
-
-    link_tx_sender sender (
-        .clk, .rst,
-        .packet_valid, .packet_ready, .packet_kind, .packet_half, .packet_edges, .packet_words, .packet_payload,
-        .half_free, .half_free_which,
-        .ram_rd_en, .ram_rd_addr, .ram_rd_valid, .ram_rd_data,
-        .status_valid(levels[2] && valid_enable), .status_frame_active(levels[1]), .status_input_up(levels[0]),
-        .status_frame(last_frame),
-        .column_taken, .column_data, .column_k
-    );
-
-    // Take a column whenever fewer than four bits are left, two columns in five cycles
-    logic [3:0] fill, fill_next;
-
-    tmr_reg #(.WIDTH(4)) fill_reg (.clk, .rst(serial_rst), .d(fill_next), .q(fill));
-
-    assign column_taken = fill < 4'd4;
-    assign fill_next    = (column_taken ? fill + 4'd10 : fill) - 4'd4;
-
-    // Encode and serialize each lane
-    logic [7:0] rd, rd_next;
-
-    tmr_reg #(.WIDTH(8)) disparity_reg (.clk, .rst(serial_rst), .d(column_taken ? rd_next : rd), .q(rd));
-
+    // Serialize each lane
     for (genvar i = 0; i < 8; i++) begin : lane
-        logic [9:0]  symbol;
-        logic [11:0] pending;
-        logic [15:0] merged;
-        logic [3:0]  bits;
-
-        enc8b10b encoder (.data(column_data[8*i +: 8]), .k(column_k[i]), .rd_in(rd[i]), .code(symbol), .rd_out(rd_next[i]));
-
-        assign merged = column_taken ? 16'(pending) | (16'(symbol) << fill) : 16'(pending);
-
-        // Clear the serializer with the lanes, so that the pins carry no unknown bits after a reset
-        always_ff @(posedge clk or posedge serial_rst)
-            if (serial_rst) begin
-                pending <= '0;
-                bits    <= '0;
-            end else begin
-                pending <= merged[15:4];
-                bits    <= merged[3:0];
-            end
-
         ODDRX2F gearing (
             .SCLK(clk), .ECLK(edge_clk), .RST(serial_rst),
-            .D3(bits[3]), .D2(bits[2]), .D1(bits[1]), .D0(bits[0]), .Q(tx_data[i])
+            .D3(lane_bits[4*i + 3]), .D2(lane_bits[4*i + 2]), .D1(lane_bits[4*i + 1]), .D0(lane_bits[4*i]),
+            .Q(tx_data[i])
         );
     end
 

@@ -37,19 +37,19 @@ module link_tx_packer (
     // Close an open packet after 64 columns without an edge
     localparam logic [7:0] IDLE_CYCLES = 8'd160;
 
-    // Protected state
+    // Protected state; carried counts the 16-bit units of edge data waiting for their word
     logic       open, open_next, closing, closing_next, half, half_next;
     logic [6:0] edges, edges_next, words, words_next;
-    logic [3:0] fill, fill_next;
+    logic [2:0] carried, carried_next;
     logic [7:0] idle_count, idle_next;
     logic [1:0] half_busy, half_busy_next;
     logic       synced, synced_next, valid_enable_next, corrupt, corrupt_next;
     logic [15:0] last_frame_next;
 
-    tmr_reg #(.WIDTH(1 + 1 + 1 + 7 + 7 + 4 + 8 + 2)) packet_reg (
+    tmr_reg #(.WIDTH(1 + 1 + 1 + 7 + 7 + 3 + 8 + 2)) packet_reg (
         .clk, .rst,
-        .d({open_next, closing_next, half_next, edges_next, words_next, fill_next, idle_next, half_busy_next}),
-        .q({open, closing, half, edges, words, fill, idle_count, half_busy})
+        .d({open_next, closing_next, half_next, edges_next, words_next, carried_next, idle_next, half_busy_next}),
+        .q({open, closing, half, edges, words, carried, idle_count, half_busy})
     );
 
     tmr_reg #(.WIDTH(1 + 1 + 1 + 16)) frame_reg (
@@ -58,16 +58,48 @@ module link_tx_packer (
         .q({synced, valid_enable, corrupt, last_frame})
     );
 
-    // Accumulate edges ten bytes at a time, datapath
-    logic [143:0] accumulator, accumulator_next;
+    // Register what the next cycle must do first, from the next state, to keep the compares of the carried
+    // count out of the record path: write the carried units, or hand a closed packet on
+    logic flush, flush_next, handing, handing_next;
 
-    always_ff @(posedge clk) accumulator <= accumulator_next;
+    tmr_reg #(.WIDTH(2)) mode_reg (.clk, .rst, .d({flush_next, handing_next}), .q({flush, handing}));
 
-    // Keep only the filled part when an edge is added, so stale bits left by a reset never reach a packet
-    logic [143:0] kept_bits;
+    assign flush_next   = carried_next == 3'd4 || (closing_next && carried_next != 3'd0);
+    assign handing_next = closing_next && carried_next == 3'd0;
+
+    // Split an edge at the carried units: the first 4 - carried units complete the carried word, the rest are
+    // carried on, datapath. Units beyond the carried ones stay zero, so the last word of a packet is padded.
+    logic [79:0] edge_bits;
+    logic [63:0] carry, carry_next, shifted;
+    logic [3:0]  from_carry;
+
+    assign edge_bits = {record_data0, record_data1};
 
     always_comb
-        for (int i = 0; i < 9; i++) kept_bits[16*i +: 16] = (4'(i) < fill) ? 16'hFFFF : 16'h0000;
+        case (carried[1:0])
+            2'd0: begin
+                shifted    = edge_bits[63:0];
+                carry_next = {48'd0, edge_bits[79:64]};
+            end
+            2'd1: begin
+                shifted    = {edge_bits[47:0], 16'd0};
+                carry_next = {32'd0, edge_bits[79:48]};
+            end
+            2'd2: begin
+                shifted    = {edge_bits[31:0], 32'd0};
+                carry_next = {16'd0, edge_bits[79:32]};
+            end
+            default: begin
+                shifted    = {edge_bits[15:0], 48'd0};
+                carry_next = edge_bits[79:16];
+            end
+        endcase
+
+    logic load_carry, clear_carry;
+
+    always_ff @(posedge clk)
+        if (clear_carry)     carry <= '0;
+        else if (load_carry) carry <= carry_next;
 
     // Queue finished packets for the sender
     logic        queue_valid, queue_ready;
@@ -83,22 +115,26 @@ module link_tx_packer (
     );
 
     // Step the packer
+    logic write, write_carry;
+
     always_comb begin
         open_next         = open;
         closing_next      = closing;
         half_next         = half;
         edges_next        = edges;
         words_next        = words;
-        fill_next         = fill;
+        carried_next      = carried;
         idle_next         = idle_count;
         half_busy_next    = half_busy;
         synced_next       = synced;
         valid_enable_next = valid_enable;
         corrupt_next      = corrupt;
         last_frame_next   = last_frame;
-        accumulator_next  = accumulator;
         record_ready      = 1'b0;
-        ram_wr_en         = 1'b0;
+        write             = 1'b0;
+        write_carry       = 1'b0;
+        load_carry        = 1'b0;
+        clear_carry       = 1'b0;
         queue_valid       = 1'b0;
         queue_kind        = EDGE;
         queue_payload     = record_data0;
@@ -110,13 +146,14 @@ module link_tx_packer (
             if (idle_count == IDLE_CYCLES - 8'd1) closing_next = 1'b1;
         end
 
-        if (fill >= 4'd4 || (closing && fill != 4'd0)) begin
-            // Write one full word, or the padded last word of a closing packet
-            ram_wr_en        = 1'b1;
-            accumulator_next = accumulator >> 64;
-            fill_next        = (fill >= 4'd4) ? fill - 4'd4 : 4'd0;
-            words_next       = words + 7'd1;
-        end else if (closing) begin
+        if (flush) begin
+            // Write four carried units, or the padded last word of a closing packet
+            write        = 1'b1;
+            write_carry  = 1'b1;
+            clear_carry  = 1'b1;
+            carried_next = 3'd0;
+            words_next   = words + 7'd1;
+        end else if (handing) begin
             // Hand the packet to the sender and switch halves
             queue_valid = 1'b1;
             if (queue_ready) begin
@@ -133,12 +170,15 @@ module link_tx_packer (
                     if (!synced) begin
                         record_ready = 1'b1;
                     end else if (open || !half_busy[half]) begin
-                        record_ready     = 1'b1;
-                        open_next        = 1'b1;
-                        idle_next        = 8'd0;
-                        accumulator_next = (accumulator & kept_bits) | (144'({record_data0, record_data1}) << (16 * fill));
-                        fill_next        = fill + 4'd5;
-                        edges_next       = edges + 7'd1;
+                        // Complete one word at once and carry the rest
+                        record_ready = 1'b1;
+                        write        = 1'b1;
+                        load_carry   = 1'b1;
+                        open_next    = 1'b1;
+                        idle_next    = 8'd0;
+                        carried_next = carried + 3'd1;
+                        words_next   = words + 7'd1;
+                        edges_next   = edges + 7'd1;
                         if (edges == 7'd63) closing_next = 1'b1;
                     end
                 default:
@@ -169,7 +209,14 @@ module link_tx_packer (
             corrupt_next = 1'b1;
     end
 
-    assign ram_wr_addr = {half, words};
-    assign ram_wr_data = accumulator[63:0];
+    // Register the write towards the block RAM: the carried units and the shifted edge above them, or the
+    // carried word alone
+    always_comb
+        for (int j = 0; j < 4; j++) from_carry[j] = write_carry || carried > 3'(j);
+
+    always_ff @(posedge clk)
+        for (int j = 0; j < 4; j++) ram_wr_data[16*j +: 16] <= from_carry[j] ? carry[16*j +: 16] : shifted[16*j +: 16];
+
+    tmr_reg #(.WIDTH(1 + 8)) write_reg (.clk, .rst, .d({write, half, words}), .q({ram_wr_en, ram_wr_addr}));
 
 endmodule

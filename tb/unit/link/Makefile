@@ -7,7 +7,7 @@ BUILD := $(ROOT)/build/link
 SEARCH := -y $(ROOT)/rtl/common -y $(ROOT)/rtl/link -y $(ROOT)/tb/ecp5 -y $(ROOT)/tb/unit/link
 VERILATOR_TB := verilator --binary --timing --assert -Wno-fatal -j 1 --timescale 1ns/1ps -I$(ROOT)/tb/unit/common $(SEARCH)
 
-MODULES := link_rx link_rx_lane link_rx_deskew link_rx_parser link_event link_tx link_tx_packer link_tx_sender
+MODULES := link_rx link_rx_core link_rx_lane link_rx_deskew link_rx_parser link_event link_tx link_tx_core link_tx_packer link_tx_sender
 TESTS   := tb_ecp5 tb_link_rx tb_link_tx
 
 # Run the input link testbench a second time with other lane skews and another clock offset

@@ -246,6 +246,29 @@ module tb_link_tx;
         wait_drained();
         check(frames_checked == 10, "corrupt frame checked");
 
+        // Flip two bits of the first payload word in the block RAM right after it is written, so the sender
+        // reads it uncorrectable; only edge 0 lies in that word
+        $display("uncorrectable block RAM word marks the frame invalid");
+        fork
+            queue_frame(frame, 30);
+            begin
+                int address;
+                @(posedge dut.clk iff dut.core.ram_wr_en && dut.core.ram_wr_addr[6:0] == 7'd0);
+                address = int'(dut.core.ram_wr_addr);
+                @(negedge dut.clk);
+                dut.core.buffer.inject_bank    = 0;
+                dut.core.buffer.inject_address = address;
+                dut.core.buffer.inject_word    = 0;
+                dut.core.buffer.inject_mask    = 72'h3;
+                dut.core.buffer.inject_request = 1'b1;
+            end
+        join
+        sent_end[frame]     = sent_end[frame] & ~64'h10000;
+        corrupt_edge[frame] = 0;
+        frame++;
+        wait_drained();
+        check(frames_checked == 11, "frame with a spoiled block RAM word checked");
+
         $display("rate with no gaps");
         gap_percent = 0;
         before_edges = edges_checked;
