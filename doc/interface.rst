@@ -293,6 +293,36 @@ zero and ignore writes. Reads of unmapped addresses return zero.
 
 Counters are 32 bits and wrap. A write of any value to a counter clears it.
 
+The counters from ``FRAMES_VALID`` to ``WATCHDOG_EXPIRIES`` and ``STATUS``
+bits 3 to 9 are engine state. ``LAST_FRAME_EDGES``, the other ``STATUS``
+fields, the registers from ``CONTROL`` to ``FRAME_TIME_LIMIT`` and the shadow
+style table are reg state. A reset of one domain returns only its own state
+to the reset values, as the table below gives it. A loss of the system PLL
+lock resets the sram, engine and reg domains together.
+
+.. list-table:: Registers after a reset of one domain
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Domain
+     - Returns to its reset value
+     - Keeps its value
+   * - engine
+     - the eleven event counters; ``STATUS`` bits 3 to 9, so the library
+       reads invalid and the input link reads down until its first sign of
+       life
+     - ``LAST_FRAME_EDGES``, ``DONE``, ``REFUSED``, last frame valid, abort
+       cause and every reg register
+   * - reg
+     - ``CONTROL``, ``FRAME_NUMBER``, ``WATCHDOG_PERIOD``,
+       ``FRAME_TIME_LIMIT``, the shadow style table, ``DONE``, ``REFUSED``,
+       last frame valid, abort cause and ``LAST_FRAME_EDGES``
+     - the event counters
+   * - link_rx, link_tx, sram
+     - nothing
+     - every register and counter; the events that the reset causes are
+       counted (a link_rx reset counts one link loss)
+
 Style table
 ~~~~~~~~~~~
 
@@ -367,8 +397,12 @@ active in bit 1 and input link up in bit 2. Lanes 2 and 3 carry the last frame
 number, low byte first. Lanes 4 to 7 are zero.
 
 The rasterizer must treat a frame as good only when its ``FRAME_END`` packet
-has the valid bit set and the status columns since its ``FRAME_START`` showed
-the valid flag. Edges of a frame that ends invalid must be discarded.
+has the valid bit set and the first status column after that packet shows the
+valid flag. The engine sets the flag when it sends a valid ``FRAME_END``, so
+the first frame after a reset or a link loss passes the rule, while a loss,
+watchdog expiry or link_tx reset that clears the flag before that column makes
+the rasterizer discard the frame. Edges of a frame that ends invalid must be
+discarded.
 
 SRAM interface
 --------------

@@ -24,9 +24,9 @@ The make file first runs ``tb/top/prepare.py``, which calls
 medium case ``cockpit`` that the long-frame scenarios use and, with
 ``--method reference``, for ``long_subpath``. The expected streams and the
 case manifest ``cases.txt`` go to ``build/tb``. It then verilates
-``tb_top`` (about two minutes on three cores), runs the self-test of the link
-models and starts three simulation runs in parallel. Each run makes a device
-reset, waits out the SRAM fill and then runs its share of the tests. The make
+``tb_top`` with its eight lane pairs, runs the self-test of the link models
+and starts three simulation runs in parallel. Each run makes a device reset,
+goes through the SRAM fill and then runs its share of the tests. The make
 file uses three cores on its own.
 
 Every test prints ``PASS name`` or ``FAIL name: reason`` as it ends, and the
@@ -36,6 +36,14 @@ that crashes, times out or prints no summary counts as a failed test, and
 make exits non-zero on any failure. The logs are ``build/tb/run_a.log``,
 ``run_b.log``, ``run_c.log`` and ``selftest.log``.
 
+The SRAM fill takes 10.5 ms of simulated time, which is between two and three
+minutes of wall time, while the tests of all three runs together take about
+14 ms.
+Only ``run_a`` therefore waits out the whole fill, and checks the start-up
+behaviour against it. ``run_b`` and ``run_c`` shorten the fill
+(``+fast_fill``, section `Board model`_) and carry most of the tests, so the
+three runs end at about the same time.
+
 .. list-table:: Runs
    :header-rows: 1
    :widths: 15 85
@@ -44,28 +52,37 @@ make exits non-zero on any failure. The logs are ``build/tb/run_a.log``,
      - Content
    * - ``selftest``
      - The link transmitter against the receiver and checker: the 8b/10b
-       code, the CRC, alignment with skewed lanes, a good frame and four bad
+       code, the CRC, alignment with skewed lanes, a good frame and five bad
        ones that must be caught.
    * - ``run_a``
-     - Start-up, half of the short cases, ``bad_crc``, ``sequence_gap``,
-       ``stalls``, ``cut_equals_uncut``, ``cut_lists``,
-       ``copy_list_complete``, ``withdraw_race``.
+     - The whole SRAM fill: ``startup``, ``fill_list``, then
+       ``glyph_before_load`` and ``health_counters``.
    * - ``run_b``
-     - Start-up, the other half of the short cases, ``frame_match``,
+     - Shortened fill: ``startup``, ``fill_list_short``, half of the short
+       cases, ``stalls``, ``bad_crc``, ``sequence_gap``, ``frame_match``,
        ``refused_writes``, ``withdraw``, ``newest_list``,
        ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
-       ``sram_reset_at_header``.
+       ``sram_reset_at_header``, ``cut_equals_uncut``, ``cut_lists``,
+       ``copy_list_complete``, ``withdraw_race``, ``watchdog``,
+       ``frame_time_limit``, ``sequence_mismatch``.
    * - ``run_c``
-     - Start-up, ``glyph_before_load``, ``glyph_load_during_frame``,
-       ``clock_stop``, ``copy_link_loss``, ``loss_last_word``,
-       ``long_loss_no_list``, ``loss_at_frame_end``, the reset scenarios and
-       ``link_tx_reset_at_trailer``.
+     - Shortened fill: ``startup``, ``fill_list``, the other half of the
+       short cases, ``glyph_load_during_frame``, ``clock_stop``,
+       ``copy_link_loss``, ``loss_last_word``, ``long_loss_no_list``,
+       ``loss_at_frame_end``, the reset scenarios,
+       ``link_tx_reset_at_trailer``, ``reset_reg_in_copy``,
+       ``tx_pll_loss``, ``sys_pll_loss``.
 
-The whole target took 5 minutes 24 seconds of wall time on three cores with
-the current RTL, of which about two minutes are the build. The SRAM fill takes
-10.5 ms of simulated time and about two minutes of wall time in each run, so
-the runs cannot be much shorter. A time-out bounds every frame, and each run
-has a limit of simulated time.
+The whole target, the build included, took 4 minutes 40 seconds and 5 minutes
+31 seconds of wall time in two runs on a shared machine (load average 11 to
+18), of which about two minutes are the build of the eight-lane design.
+``run_a`` took 160 s and 187 s, ``run_c`` 131 s and 147 s, and ``run_b``
+ended at about the same time as ``run_c``. Before the fill was
+shortened, the three runs alone took 4 minutes 44 seconds for 74 tests
+against 85 now, and the build 1 minute 34 seconds, on the eight-lane RTL of
+an hour earlier.
+A time-out bounds every frame, and each run has a limit of
+simulated time.
 
 You can run the binary yourself with the options below.
 
@@ -96,6 +113,10 @@ You can run the binary yourself with the options below.
      - change the SRAM model's output hold time, for diagnosis only
    * - ``+qspi_half_period=T``
      - change the QSPI clock's half period from 50 ns, for diagnosis only
+   * - ``+fast_fill``
+     - shorten the SRAM fill to its last 30,000 words
+   * - ``+fill_list=short``
+     - send a list of four words during the fill in place of ``tiny``
 
 Board model
 -----------
@@ -121,11 +142,26 @@ so the mean frequency is exact and the jitter is under 1 ps.
      - 200 MHz forwarded, 400 Mb/s data
      - +310 ppm
 
+A test can stop ``sys_refclk`` or ``tx_refclk``, which then stays low and
+starts again with a whole pulse, and the input link's forwarded clock with
+its data.
+
 ``reset_n`` is held low for 2 us. The input link's clock is stopped from
 power-up until 200 us before the SRAM fill ends, because simulating the idle
-link through the fill doubles its wall time. The start-up test uses this
-period to check that the link is down without its clock and that a list sent
-before the fill ends is not taken.
+link through the fill doubles its wall time, and the output link receiver
+sleeps from 50 us after reset to the same point and aligns again when it
+wakes. The start-up tests use this period to check that the input link is
+down without its clock and that a list sent before the fill ends is not
+taken.
+
+With ``+fast_fill`` the testbench shortens the fill after the first start-up
+checks. It writes the zero codeword into every word of the SRAM model, as the
+fill would, and moves the controller's fill address to the last 30,000 words
+through the simulation-only upset hook of its triplicated register
+(``upset_mask`` of the three copies in ``sram.fill_addr_reg``). The last words
+and the end of the fill still take the controller's own path, and the input
+link is held off until then, but the fill no longer takes 10.5 ms, so the
+start-up timing of a real fill is checked in ``run_a`` only.
 
 Models
 ------
@@ -149,15 +185,20 @@ Models
        pacing of three columns per payload word (106.7 MB/s, under the
        108 MB/s of the requirements), random stalls, a bad CRC in a chosen
        packet, a sequence gap before a chosen packet and a stopped clock.
+       For the self-test it can also send a status column as the output
+       link does.
    * - ``link_receiver.sv``
      - Output link receiver. Samples ``tx_data`` on both edges of ``tx_clk``,
        aligns each lane on K28.5, deskews the lanes on ``/A/``, decodes with
        running-disparity checking and parses packets. It hands frame starts,
        edges, frame ends and link changes to the checker, and it keeps the
-       status columns.
+       status columns, the times at which the valid flag rose and fell, and
+       for every ``FRAME_END`` the valid flag of the first status column
+       after it.
    * - ``sram_device.sv``
      - Pipelined synchronous SRAM of 1M words of 72 bits with random
-       contents at time zero, a write log and a task that flips a bit.
+       contents at time zero, a write log, a count of the commands it takes
+       and a task that flips a bit.
    * - ``register_host.sv``
      - QSPI host at 10 MHz, mode 0, all phases on four lines, four dummy
        clocks on reads, read data sampled on the rising edge.
@@ -207,7 +248,9 @@ test in which it happens.
        edges received; valid bit and abort cause; reserved bits zero. For a
        list with an error only the invalid end and cause 7 are checked, as
        the model document says. The edges of an aborted frame must be a
-       prefix of the expected stream.
+       prefix of the expected stream. A frame that must end valid must also
+       pass the rasterizer rule of the interface document: the first status
+       column after its ``FRAME_END`` shows the valid flag.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -269,6 +312,36 @@ Figures used by the checks
    * - Frame time-out
      - 0.6 ms, 3 ms
      - short frames, and the 3,622-edge ``cockpit`` frame
+   * - PLL lock loss to ``output_invalid``
+     - 0.5 us
+     - the PLL model drops its lock three reference periods (120 ns) after
+       the last edge, and the domain reset is asserted at once. The engine
+       sees a link_tx reset through two flops and a voter and registers the
+       flag once (40 ns). The rest is margin, since no document gives a
+       figure.
+   * - PLL restart to a working register port
+     - 3 us
+     - the PLL model runs after 8 and locks after 32 reference cycles
+       (1.28 us), then the resets are released in two cycles
+   * - Watchdog expiry
+     - from ``WATCHDOG_PERIOD`` x 10 us x (1 - 160 ppm) to that period plus
+       9.5 us after ``RUN``
+     - the watchdog counts 750 engine cycles per unit from the frame start,
+       and the fastest ``sys_refclk`` is 160 ppm high. The start follows
+       ``RUN`` by well under 1 us, and the next status column comes within
+       8.5 us.
+   * - Frame time limit
+     - ``FRAME_END`` from ``FRAME_TIME_LIMIT`` x 10 us x (1 - 160 ppm) to
+       that limit plus 5 us after ``RUN``
+     - the timer counts from the frame start as the watchdog does, and the
+       abort, the flush of eight cycles and the ``FRAME_END`` packet take a
+       few microseconds
+   * - Quiet SRAM in an sram reset
+     - 120 to 340 ns after the last rising edge of the write
+     - the reset is asserted by 80 ns (40 ns to see the edge, 20 ns to
+       register the write, 20 ns to start the pulse), and the pulse lasts
+       16 reg cycles from then, so the window is one in which the domain is
+       surely in reset
 
 Scenarios
 ---------
@@ -285,7 +358,10 @@ and checks ``DONE``, the last-frame-valid bit and the abort cause in
 counted. Cases marked ``stall_input`` are sent in packets of at most 32 words
 with stalls of up to 400 columns. Every other test starts by withdrawing a
 leftover ``RUN``, waiting for the engine to be idle and clearing ``DONE``,
-``REFUSED`` and the uncorrectable flag.
+``REFUSED`` and the uncorrectable flag, and it restores ``WATCHDOG_PERIOD``
+and ``FRAME_TIME_LIMIT`` when the test before changed them. A test that
+watches the valid flag fall first renders a short frame when the flag is
+clear.
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +371,17 @@ leftover ``RUN``, waiting for the engine to be idle and clearing ``DONE``,
      - What it checks
    * - ``startup``
      - ``ID``, reset values of the registers and style table, unmapped
-       reads, ``output_invalid`` set, the output link aligned with status
-       columns showing valid clear, every counter zero, input link down
-       without its clock, up after the fill, a list sent during the fill not
-       waiting, no uncorrectable error after the fill.
+       reads, ``output_invalid`` set and every status pin low, the output
+       link aligned with status columns showing valid clear, every counter
+       zero and the input link down without its clock, 200 us before the
+       fill ends.
+   * - ``fill_list``, ``fill_list_short``
+     - The input link starts 200 us before the fill ends and ``tiny`` (29
+       words, more than the crossing FIFO holds) or a list of its first four
+       words (which fits it) is sent 100 us later. After the fill the link is
+       up, no uncorrectable error is flagged, the list is not waiting and
+       ``LISTS_POISONED`` reads exactly 1, as the specification's section
+       `SRAM` requires.
    * - ``stalls_*``
      - Three cases in packets of 1 to 4, 1 to 2 and 200 to 256 words with
        stalls of up to 600, 50 and 1,500 columns.
@@ -308,7 +391,7 @@ leftover ``RUN``, waiting for the engine to be idle and clearing ``DONE``,
        and ``CRC_ERRORS`` or ``SEQUENCE_GAPS`` up by one; the list sent again
        renders.
    * - ``clock_stop``
-     - With the valid flag set by the previous frame, a long frame renders
+     - Loss of the RX PLL lock. With the valid flag set, a long frame renders
        while the next list is being sent; ``rx_clk`` stops for 20 us after
        two packets of that list. The valid flag clears within 12.9 us,
        ``output_invalid`` rises, the frame ends invalid with cause 1, the
@@ -317,28 +400,40 @@ leftover ``RUN``, waiting for the engine to be idle and clearing ``DONE``,
        the list sent again renders with the valid flag set.
    * - ``reset_link_rx``
      - ``RESET_CONTROL`` link_rx during a long frame and a list: the frame
-       ends invalid with cause 1, the list is poisoned and the loss counted.
-       One ``/I/`` and one ``/A/`` column after the end of the reset, a list
-       follows at once and renders.
+       ends invalid with cause 1, the list is poisoned and the loss counted,
+       the valid flag clears within 12.9 us of the end of the reset pulse,
+       and no counter is cleared. The input link carries columns through the
+       whole reset; 16 ``/I/`` columns and one ``/A/`` after the end of the
+       reset, a list follows at once and renders.
    * - ``reset_link_tx``, ``reset_sram``
      - A long frame renders while the next list waits with ``RUN`` armed.
        The reset ends the frame invalid with cause 6 or 4 (for link_tx its
        ``FRAME_END`` may be lost and output link errors are tolerated until
        the link is back); the waiting frame starts right after the reset and
        renders; for link_tx the valid flag never rises between the reset and
-       that frame start.
+       that frame start. No counter is cleared. For sram, the SRAM takes no
+       command while the domain is surely in reset.
    * - ``reset_sram_list_after``
      - A list sent as a further sram reset ends renders, with the glyph
        library loaded before both resets.
    * - ``reset_engine``
-     - An engine reset during a long frame: the valid flag clears in the
-       next status column, the library becomes invalid, ``FRAMES_VALID`` and
-       ``FRAMES_ABORTED`` read zero, the cut frame does not end valid, and a
-       list sent as the reset ends renders.
+     - An engine reset during a long frame. A list is sent and the counters
+       are read as the reset ends: the eleven event counters read zero and
+       ``LAST_FRAME_EDGES`` keeps the last frame's count. The valid flag
+       clears in the next status column, ``output_invalid`` rises, the
+       library becomes invalid, the cut frame does not end valid, and the
+       list renders as the first frame counted since the reset.
    * - ``reset_reg``
-     - A reg reset during a long frame: the frame finishes valid, ``ID``
-       reads right after the reset, ``FRAME_NUMBER``, ``CONTROL`` and the
-       style table read zero.
+     - A reg reset during a long frame, with ``RUN`` armed for another frame,
+       ``REFUSED`` set and both timer registers changed: the frame finishes
+       valid; ``ID`` reads right after the reset; ``CONTROL``,
+       ``FRAME_NUMBER``, the style table, ``WATCHDOG_PERIOD``,
+       ``FRAME_TIME_LIMIT``, ``STATUS`` and ``LAST_FRAME_EDGES`` read their
+       reset values, and no event counter is cleared.
+   * - ``reset_reg_in_copy``
+     - A reg reset written right after ``RUN``, while the style copy runs:
+       the frame is aborted by the copy time-out (cause 5), and with the
+       styles written again the list sent again renders.
    * - ``reset_reg_first_access``
      - A register read starting every 20 ns from 200 to 560 ns after a reg
        reset write either works whole or is ignored whole (the lines stay
@@ -362,17 +457,103 @@ leftover ``RUN``, waiting for the engine to be idle and clearing ``DONE``,
      - ``long_subpath``, whose subpaths are cut into several pieces, against
        the model's whole-subpath reference output.
    * - ``glyph_before_load``
-     - ``error_glyph`` before any glyph load since power-up: invalid, cause 7.
+     - Before any glyph load since power-up, a whole library sent while a
+       frame renders is refused and counted, and the library stays invalid;
+       ``error_glyph`` then ends invalid with cause 7.
    * - ``glyph_load_during_frame``
-     - A glyph load during a long frame is refused and counted, the frame
-       ends valid and the library stays valid.
+     - A glyph load whose directory is all invalid, sent during a long frame
+       with the library valid, is refused and counted, the frame ends valid
+       and the library stays valid; ``cockpit_short`` then renders its glyph
+       calls from the library in place, so the refused load wrote nothing.
    * - ``sram_single_upset``
      - One bit flipped in a stored list word before ``RUN``: the frame
        renders unchanged and ``CORRECTED_ERRORS`` counts.
    * - ``sram_double_upset``
      - Two bits flipped in one stored list word: the frame ends invalid with
        cause 2, ``UNCORRECTABLE_ERRORS`` counts, the ``STATUS`` flag and
-       status pin 2 are set.
+       status pin 2 are set, and writing 1 to the flag clears both.
+   * - ``health_counters``
+     - Status pin 1 and ``STATUS`` bit 3 high while a frame runs and low
+       after it; output valid and input link up on ``STATUS``, the pins and
+       ``output_invalid``; status pin 3 low before the heartbeat's first
+       toggle. A burst write to all twelve counter addresses clears the
+       eleven event counters and leaves ``LAST_FRAME_EDGES``.
+   * - ``watchdog``
+     - ``WATCHDOG_PERIOD`` set to 10 (100 us). Two frames started less than
+       a period apart keep the valid flag; the flag then clears one period
+       after the last start (figure above), ``output_invalid`` rises,
+       ``STATUS`` shows output valid clear and ``WATCHDOG_EXPIRIES`` counts
+       one. With the period at zero the next frame sets the flag again and
+       it stays set for a period and 20 us.
+   * - ``frame_time_limit``
+     - ``FRAME_TIME_LIMIT`` set to 5 (50 us) for the ``cockpit`` frame: it
+       ends invalid with cause 5 after a prefix of its edges, in the window
+       above, ``FRAMES_ABORTED`` counts it and ``LAST_FRAME_EDGES`` holds
+       the edges sent. With the limit at zero a frame renders.
+   * - ``sequence_mismatch``
+     - During a long frame, with at least three entries in the merge's order
+       queue, the sequence number of the third is changed through the
+       simulation-only injection hook of the queue's ``ram72``: the stored
+       codeword is XORed with the codeword of data bit 0, which gives the
+       valid codeword of the next sequence number, so no ECC error is seen.
+       The frame ends invalid with cause 3, no ECC error is counted, and the
+       next frame renders.
+   * - ``tx_pll_loss``
+     - ``tx_refclk`` stops for 20 us while a long frame renders and the next
+       list waits armed: ``output_invalid`` rises within 0.5 us, the frame
+       ends invalid with cause 6 or loses its ``FRAME_END`` (output link
+       errors are tolerated until the link is back), the waiting frame
+       renders after the relock, the valid flag never rises before that
+       frame starts, and no input link loss is counted.
+   * - ``sys_pll_loss``
+     - ``sys_refclk`` stops for 20 us during a long frame, so the sram,
+       engine and reg domains are in reset together: ``output_invalid``
+       rises and status pins 0 and 1 fall within 0.5 us, the status columns
+       show the valid flag clear, and 3 us after the restart every register
+       and counter reads its reset value and the input link comes up. A list
+       sent then renders at once, so the fill is not repeated, and the cut
+       frame does not end valid.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+Every domain has its own reset test in mid-traffic. The first access after
+the reset is made as early as the pins allow it, and the table says how
+close to the first cycle that is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Domain
+     - Traffic when the reset hits
+     - First access after it
+   * - link_rx
+     - a long frame renders and a list is halfway through the input link
+     - the link carries columns in every cycle of the reset; the list
+       follows 16 ``/I/`` and one ``/A/`` after the end of the pulse, which
+       is as soon as the lanes can align (``reset_link_rx``)
+   * - link_tx
+     - a long frame is on the output link and the next frame waits armed
+     - the lanes keep sending idles through the reset; the first record is
+       the waiting frame's ``FRAME_START``, about 21 us after the reset,
+       because the engine starts no frame while the reset is reported and
+       then copies the styles first (``reset_link_tx``,
+       ``link_tx_reset_at_trailer``)
+   * - sram
+     - a long frame reads its list and the next list waits
+     - a list header reaches the sram side in the clocks around the end of
+       the pulse, in four trials 400 ns apart (``sram_reset_at_header``), and
+       a list sent as the pulse ends (``reset_sram_list_after``)
+   * - engine
+     - a long frame renders
+     - a list sent and a counter read started as the pulse ends; the read
+       reaches the engine about 2 us later, after the QSPI address phase
+       (``reset_engine``)
+   * - reg
+     - a long frame renders, ``RUN`` is armed, or the style copy runs
+     - a register read started in each reg cycle from 200 to 560 ns after
+       the write, across the end of the pulse (``reset_reg_first_access``)
 
 The protocol models list counterexamples that need a top-level test, and
 each has one below.
@@ -422,13 +603,58 @@ each has one below.
        dashed frame, which must render. This reaches the piece-order
        counterexample (the dash chain position kept across an abort) with an
        abort of cause 2 in place of the sequence mismatch, which the pins
-       cannot force.
+       cannot force (``sequence_mismatch`` forces one through a hook, in an
+       undashed frame).
 
 Results on the current RTL
 --------------------------
 
-The CI run of commit 3abcd12 gave 74 passed and 0 failed: the link-model
-self-test (10), every short case, and every scenario of the three runs.
+The CI run on the eight-lane RTL as it stood while it was being rebuilt gave
+84 passed and 1 failed.
+
+``fill_list_short`` fails. A list of four words sent during the SRAM fill
+fits the link_rx crossing FIFO, waits there until the fill ends, and is then
+written and left waiting, so it is neither poisoned nor counted, against the
+specification's section `SRAM`. A list longer than the FIFO (``fill_list``)
+overflows it and is poisoned and counted once, as required. The fix belongs
+in the SRAM controller, which must discard and poison whatever arrives before
+the fill ends rather than hold it.
+
+.. list-table:: Figures measured in the run
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Measured
+     - Bound
+   * - watchdog, valid flag clear after ``RUN``
+     - 100.91 us
+     - 99.98 to 109.5 us
+   * - time limit, ``FRAME_END`` after ``RUN``
+     - 51.35 us, after 659 edges
+     - 49.99 to 55 us
+   * - TX PLL, ``output_invalid`` after ``tx_refclk`` stops
+     - 160 ns
+     - 0.5 us
+   * - system PLL, ``output_invalid`` after ``sys_refclk`` stops
+     - 100 ns
+     - 0.5 us
+   * - waiting frame start after a link_tx or sram reset
+     - 20.9 us, 21.0 us
+     - not bounded
+   * - waiting frame start after the TX PLL relocks
+     - 22.3 us
+     - not bounded
+
+Each check that these tests added was seen to fail on a copy of the RTL with
+one bug planted for it: the watchdog not clearing the valid flag, the frame
+timer not aborting, the merge's sequence compare removed, a refused glyph load
+written anyway, ``LAST_FRAME_EDGES`` kept through a reg reset, the engine
+reset not following the system PLL lock, the link_tx reset not following the
+TX PLL lock, status pins 0 and 1 swapped, counter clears dropped, and the
+counter RAM not zeroed by a reset. The rasterizer rule fails the self-test's
+frame whose next status column shows the valid flag clear
+(``invalid_status_caught``).
 
 Earlier runs failed for causes that are now fixed. The SRAM model first
 returned read data without the output delay and flight that the I/O budget
@@ -500,20 +726,360 @@ What is not covered
   no flow control pin, so the rasterizer cannot hold it. The piece-order
   counterexample that needs a stalled output link is reachable only in a
   unit testbench.
-* A sequence mismatch at the merge and upsets in block RAMs and triplicated
-  flops need hooks inside the RTL; the testbench flips SRAM bits only.
-* The watchdog and the frame time limit are not exercised.
-* The interface document does not say which counters an engine reset
-  clears, so only ``FRAMES_VALID`` and ``FRAMES_ABORTED`` are checked. It
-  does not say whether the list sent during the SRAM fill is counted; the
-  start-up test prints the count without judging it (the RTL counts one
-  poisoned list).
-* The specification says that a glyph load refused after the library was
-  valid leaves the library invalid, while the interface document says that
-  a refused load leaves the library in its state. The test follows the
-  interface document.
-* The rasterizer rule of the interface document (a frame is good only when
-  the status columns since its ``FRAME_START`` showed the valid flag)
-  discards the first frame after reset, because the flag is set only at the
-  end of a valid frame. The testbench does not apply the rule.
+* The sequence mismatch is forced through a simulation hook in the order
+  queue, not from the pins, and only in an undashed frame. Upsets in block
+  RAMs and triplicated flops are left to the fault-injection campaign
+  (section `Fault-injection campaign`_); this testbench flips SRAM bits only.
+* The heartbeat (status pin 3) toggles every 2^24 engine cycles, 224 ms,
+  which no run reaches, so only its low level before the first toggle is
+  checked.
+* Only the watchdog's first expiry is checked. Whether it counts again in
+  every further period without a frame start is neither specified nor
+  checked.
+* ``run_b`` and ``run_c`` shorten the SRAM fill through a hook, so the
+  start-up timing against a whole fill is checked in ``run_a`` only.
+* The first access after a link_tx, sram or engine reset comes some cycles
+  after the reset, as the table of section `Resets of one domain`_ gives it,
+  because the pins reach these domains only through a link or a crossing.
 * Coverage is not collected.
+
+Full-length rate runs
+---------------------
+
+The rate testbench ``tb/rate/tb_rate.sv`` measures the edge rate and the
+latency at the pins on frames of full length. It has its own top module around
+``sarria_top`` and takes the board models of the top-level testbench by file:
+the same oscillators with their offsets and wander, the input link sender, the
+output link receiver, the SRAM model and the QSPI host. Every clock runs at its
+frequency with the board model's offset, the SRAM scrubber runs as it does in
+operation, and the next list arrives over the input link while the measured
+frame renders. The runs are too long for CI.
+
+Run them from the repository root. ``make rate`` runs every load, one
+simulation per load on ``RATE_JOBS`` cores (6 by default), and prints a table
+at the end. You can also run single loads.
+
+.. code-block:: sh
+
+   make rate
+   make -f tb/rate/Makefile -j 2 dashed_lines rate_cockpit
+
+``tb/rate/prepare.py`` first writes the model's edge stream of each load
+(``python3 -m sarria_model run``) and its simulation arguments to
+``build/rate``. The logs are ``build/rate/<load>.log``, each line led by the
+wall time of the run in seconds, and ``tb/rate/summary.py`` makes the table
+from them. A load without a log, a result line or a pass counts as failed,
+and make then exits non-zero.
+
+A run simulates 60 to 100 us per second of wall time (4,600 to 7,400 engine
+cycles per second), much the same in the fill as in the frame, because the
+link and SRAM models work at the bit and clock level. A load therefore takes
+2 to 6.5 minutes and ``make rate`` 6.5 to 7.5 minutes on six cores, of which
+the build is under a minute.
+
+Sequence of a run
+~~~~~~~~~~~~~~~~~
+
+#. Device reset and the whole SRAM zero fill. Nothing before the measured
+   frame is shortened in the RTL: the frame starts after the fill, which is
+   simulated in full. As in the top-level testbench, the input link's clock
+   is stopped until 200 us before the fill ends.
+#. The glyph library, when the load has one.
+#. ``CLEAR`` and the load's styles, ``FRAME_TIME_LIMIT`` set to 8000 (80 ms)
+   so that a slow frame runs to its end and is measured rather than aborted,
+   ``FRAME_NUMBER`` and ``RUN``.
+#. The list, in packets of 256 words. Each packet is followed by idles so
+   that the words arrive at 108 MB/s on average at the fastest ``rx_clk`` of
+   the board model (+350 ppm), which is 2.964 columns per word.
+#. Straight behind it, the next list with the next frame number: the load's
+   own list body repeated to about 189,000 words, which is 14 ms of list
+   traffic at the same pace. Its words are written into the SRAM for the
+   whole frame. It is never rendered.
+#. The frame on the output link, compared edge by edge with the model.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Figure
+     - Definition
+   * - list complete
+     - end of the last column (``/T/``) of the list's last packet at
+       ``rx_data``
+   * - frame start
+     - end of the ``FRAME_START`` packet at ``tx_data``, as the receiver model
+       decodes it
+   * - last edge
+     - end of the ``EDGES`` packet that carries the frame's last edge at
+       ``tx_data``; the rasterizer can use an edge only once its packet's CRC
+       has arrived
+   * - rate
+     - edges of the frame / (last edge - frame start)
+   * - latency
+     - last edge - list complete
+
+The rate window starts at the frame start because the specification's
+largest frame, (14 ms - 50 us - 5 us) x 24 M edges/s, gives the style copy
+and the list header fetch their own 50 us before it. The latency includes
+everything from the list's arrival at the pins, its path through the input
+link and the SRAM, and the style copy.
+
+A load passes when every edge equals the model's, ``FRAME_END`` is valid and
+counts the edges received, ``DONE`` and last frame valid are set,
+``LAST_FRAME_EDGES`` matches, no poisoned list, CRC error, sequence gap, link
+loss, corrected or uncorrectable error is counted, no model reports a
+protocol error, at least one SRAM scrub read is made and list words are
+written into the SRAM at 90% of 108 MB/s or more while the frame is active,
+the rate is at least 24 M edges/s and the latency at most 14 ms.
+
+The testbench also counts, in every engine cycle of the frame, the handshakes
+between the engine's units and the states of the SRAM controller, and prints
+them as shares of the frame's cycles. These lines show which unit holds a slow
+frame back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line item
+     - Counted in ``engine_top`` (``sram_ctrl`` for the SRAM)
+   * - records sent, held by the output link
+     - ``tx_rec_valid`` with ``tx_rec_ready``, and without it
+   * - merge empty, with a lane buffer full
+     - ``edge_valid`` low, and low while some lane writes into a full lane
+       buffer (the merge waits on the head lane)
+   * - fetch empty, dispatch blocked
+     - ``ev_valid`` low, and ``ev_valid`` without ``ev_ready``
+   * - SRAM read request waiting
+     - ``rd_req_valid`` without ``rd_req_ready``
+   * - every lane busy
+     - every lane either holds a piece record that its flattening lane has
+       not taken or has no room for one
+   * - per lane: piece waiting, chord waiting, tail held, lane buffer full,
+       edges
+     - per lane and cycle: piece record not taken, chord record not taken by
+       the stroker, dashed tail held by the dash chain, write into a full lane
+       buffer, write into the lane buffer
+   * - waiting for the dash start
+     - ``dash_req_valid`` without ``dash_start_valid``
+   * - pieces, lane buffer writes
+     - piece records and lane buffer writes of each lane over the frame
+   * - input link, SRAM
+     - list packets sent during the frame, and list writes, reads and scrub
+       reads of the controller while the frame is active
+
+The line items read signals inside ``engine_top`` and ``sram_ctrl`` by
+hierarchical name, so the testbench must be updated when those are renamed.
+
+Loads
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Case
+     - Content
+     - Edges
+   * - ``rate_cockpit``
+     - the ``cockpit`` scene, 92 copies and the largest paths of another
+       that fit, up to the specification's largest frame of 334,680 edges
+     - 334,664
+   * - ``rate_dotted_circles``
+     - 200 closed circles of 20 pixel radius, 1 pixel wide, round caps, dash
+       1 on 11 off
+     - 35,200
+   * - ``dashed_lines``
+     - eight lines of 2,000 pixels dashed 2 on 2 off
+     - 16,000
+   * - ``rate_dashed_arcs``
+     - 60 dashed range rings and arcs of 40 to 400 pixel radius in three
+       patterns
+     - 107,521
+   * - ``rate_dashed_subpaths``
+     - 160 dashed wavy subpaths of 40 segments (five pieces each) with lines
+       and quadratics in three patterns
+     - 107,011
+   * - ``long_paths``
+     - eight paths of about 40,000 edges
+     - 319,960
+   * - ``dashed_arcs``
+     - sixteen dashed arcs of about 2,000 edges
+     - 31,504
+
+``scripts/gen_rate_cases.py`` writes the ``rate_`` cases, and
+``scripts/gen_cases.py`` the others. The results and their causes are kept in
+the run record of the rate runs.
+
+Fault-injection campaign
+------------------------
+
+The campaign upsets every triplicated flop of the synthesized netlist once,
+and every bit position of a word in use in every ``ram72`` instance and in the
+SRAM, while the engine renders frames, and it requires that the output does
+not change. Its testbench ``tb/inject/tb_inject.sv`` drives ``sarria_top``
+with the board models of ``tb/top`` and judges every frame with the same
+checker against the bit-exact model. ``scripts/inject.py`` reads the
+netlist, builds the testbench in Verilator, runs the simulations and adds up
+the results.
+
+.. code-block:: sh
+
+   make inject BUILD=build/inject       # the whole campaign, eight runs at a time
+   make inject-sample                   # 300 flops and one bit of every RAM
+   make inject-sample INJECT_PLANT=engine.control.buffer_state_reg
+
+Both targets depend on ``netlist``, so they synthesize first when the netlist
+is out of date. ``INJECT_JOBS`` (8) and ``INJECT_SAMPLE_JOBS`` (4) set the
+simulations run at a time, and ``INJECT_SAMPLE`` and ``INJECT_SEED`` the
+sample. The results go to ``build/inject/full/summary.txt`` (or
+``sample/``), one log per simulation run next to it. The script exits
+non-zero when an upset is not masked, a frame fails or a part of the
+campaign cannot run.
+
+Every run starts with a device reset and then skips most of the SRAM fill:
+the SRAM model is cleared to zero codewords, as the fill leaves it, and the
+fill address of all three copies of ``fill_addr_reg`` is moved to 64 words
+before the end through their upset hooks. A run then takes 10 to 20 s instead
+of more than three minutes.
+
+Flops
+~~~~~
+
+The script lists the flops with the enumeration of ``check_tmr.py``: every
+``tmr_copy`` and ``sync_copy`` instance of the netlist and every
+``TRELLIS_FF`` in it. Each flop is mapped to the bit of the copy's
+``upset_mask`` that its ``Q`` net holds in the copy's ``state`` (in
+``meta_async_reg`` and ``second`` for a synchronizer copy, whose mask covers
+both stages). The script also runs ``check_tmr.py`` and stops when its counts
+of flops in register and synchronizer copies differ from its own. The netlist
+names are the RTL hierarchy, so ``engine.merge.pointer[2].pointer_reg.copy1``
+is upset through ``tb_inject.dut.engine.merge.pointer[2].pointer_reg.copy1.upset_mask``.
+The include ``build/inject/gen/upset_table.svh`` holds one such reference for
+every copy, and the build fails when a copy of the netlist has no RTL
+counterpart.
+
+The flops are shuffled with a fixed seed and dealt into one run per frame
+case. Each run starts its frame sequence at a case of its own, so the upsets
+meet every case, and upsets one flop in every slot of four engine cycles
+(53 ns). A slot is longer than a cycle of the slowest clock (reg, 20 ns), and
+``tmr_reg`` writes ``d`` into every copy in every cycle, so each upset lasts
+one cycle and never overlaps another. A run spreads its flops over at least
+1,600 slots, about one short frame, and renders one more frame after the last
+upset.
+
+Each run is compared with a run of the same frames without upsets, edge for
+edge and cycle for cycle. The testbench folds every change of the output pins
+into a 64-bit signature: the output link lanes at both edges of ``tx_clk``,
+the SRAM address, control and data lines at each edge of ``sram_clk``, and
+``status``, ``output_invalid`` and the QSPI lines with their time. It
+compares the signature every 32 slots with the one the run without upsets
+recorded, and stops at the first difference. Every frame is also judged
+against the model and the registers as in the top-level testbench, and every
+upset must have been taken by its copy, which clears the mask, by the next
+slot.
+
+A run that fails names the slot of its first difference. Its upsets after
+that slot go to a new run, and those up to it are split into up to eight runs,
+until single upsets remain. Upsets that fail together but pass in every
+smaller run are reported as such. A repeat of one run without upsets against
+its own signature shows that the comparison is exact.
+
+Block RAMs
+~~~~~~~~~~
+
+``tb/inject/ram_injector.sv`` is bound into every ``ram72`` instance. It
+follows the instance's ports and walker (``state``, ``phase``,
+``scrub_void``, ``scrub_bank``, ``scrub_addr``) and drives its injection hook.
+The script checks that the bound instances are the 22 ``ram72`` instances of
+the netlist.
+
+An upset only counts as in use when a read takes the word before a write
+replaces it. A first run without upsets therefore records, for every write to
+every instance, whether a read takes the word two or more edges later. A read
+at the next edge sees the array before an upset placed after the write lands,
+so such words cannot be reached. The upset runs aim at the words of the
+recorded writes, which keeps their meaning across the stalls that
+corrections cause, because a writer is never stalled.
+
+The single-bit run places bit positions 0 to 71, each once, into such words
+of every instance, at least four cycles apart, and three more upsets: one
+while the shared corrector stalls the reader (``rd_ready`` low), one into the
+walker's word while its scrub read is in flight, and one into the walker's
+word while it waits to be written back. When no write-back comes within 2,000
+cycles, a lead upset is placed three words ahead of the walker to give it
+one. Each upset is followed until a read or the walker reports it corrected,
+a write replaces the word or the write-back rewrites it. A single upset that
+is reported uncorrectable, or read without a flag, fails, and so does any
+frame that differs from the model.
+
+The double upset runs take one RAM each. Two bits of a word in use are
+flipped in the first frame that writes one, and the frame and the next are
+judged as the documents require.
+
+.. list-table:: Expected result of a double upset that a read meets
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RAM
+     - Result
+   * - subdivision stacks, stroker memories (chord buffer and styles), lane
+       queues, lane buffers, order queue, shadow style table
+     - the frame ends invalid with cause 2; its edges are not judged, since
+       the rasterizer discards them
+   * - counter RAM (``engine.control.counters.words``)
+     - the frame ends valid with every edge; the counter in the word may be
+       lost
+   * - output link buffer (``output_link.core.buffer``)
+     - the frame's ``FRAME_END`` has the valid bit clear; ``STATUS`` and the
+       frame counters are not judged, because the engine does not see the
+       error
+
+In every case ``UNCORRECTABLE_ERRORS`` must count, and the ``STATUS`` flag
+and status pin 2 must be set. A double upset that no read meets leaves the
+frame valid with every edge.
+
+SRAM
+~~~~
+
+Bit positions 0 to 71 are flipped in 72 different words of the stored
+``many_paths`` list before ``RUN``. The frame must render with every edge,
+and ``CORRECTED_ERRORS`` must rise by at least 72. A second list then has two
+bits of one word flipped and must end invalid with cause 2.
+
+Frames
+~~~~~~
+
+The flop runs take the short cases without list errors or glyphs, and the
+four medium cases ``curves_large``, ``degenerate_large``, ``screen_sized``
+and ``long_subpath_large``. The block RAM runs take the medium cases alone,
+because the short ones leave lanes 4 to 7 idle and their stacks unwritten.
+
+.. list-table:: Figures of the campaign
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Value
+     - Reason
+   * - Slot
+     - 4 engine cycles
+     - longer than one cycle of every clock
+   * - Signature comparison
+     - every 32 slots
+     - locates the first difference within 1.7 us
+   * - Least span of a flop run
+     - 1,600 slots
+     - about one short frame
+   * - Runs at a time
+     - 8 (``make inject``), 4 (sample)
+     - at most eight cores
+   * - Wait for a stall, scrub read or write-back
+     - 60,000 cycles
+     - after that the upset is reported as not reached
+   * - Frames of a block RAM run
+     - at most 45
+     - about 7 ms of simulated time

@@ -23,19 +23,20 @@ VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wn
 EXTRA_CASES     := cockpit
 REFERENCE_CASES := long_subpath
 
-# Every run starts with a device reset and the SRAM fill, so the work is split into three runs of about
-# equal length that go in parallel
+# Every run starts with a device reset and the SRAM fill of 10.5 ms. Only run_a waits out the whole fill; the
+# others shorten it (+fast_fill) and carry most of the tests, so the three runs end at about the same time.
 RUNS := run_a run_b run_c
 
-ARGS_run_a := +cases +part=0 +parts=2 +verilator+seed+11 +limit_ms=40 \
-              +scenarios=bad_crc,sequence_gap,stalls,cut_equals_uncut,cut_lists,copy_list_complete,withdraw_race
-ARGS_run_b := +cases +part=1 +parts=2 +verilator+seed+12 +limit_ms=40 \
-              +scenarios=frame_match,refused_writes,withdraw,newest_list,sram_double_upset,sram_single_upset,$\
-              dashed_abort,sram_reset_at_header
-ARGS_run_c := +verilator+seed+13 +limit_ms=50 \
-              +scenarios=glyph_before_load,glyph_load_during_frame,clock_stop,copy_link_loss,loss_last_word,$\
-              long_loss_no_list,loss_at_frame_end,reset_link_rx,reset_link_tx,link_tx_reset_at_trailer,reset_sram,$\
-              reset_engine,reset_reg
+ARGS_run_a := +verilator+seed+11 +limit_ms=20 \
+              +scenarios=glyph_before_load,health_counters
+ARGS_run_b := +fast_fill +fill_list=short +cases +part=0 +parts=2 +verilator+seed+12 +limit_ms=15 \
+              +scenarios=stalls,bad_crc,sequence_gap,frame_match,refused_writes,withdraw,newest_list,$\
+              sram_double_upset,sram_single_upset,dashed_abort,sram_reset_at_header,cut_equals_uncut,cut_lists,$\
+              copy_list_complete,withdraw_race,watchdog,frame_time_limit,sequence_mismatch
+ARGS_run_c := +fast_fill +cases +part=1 +parts=2 +verilator+seed+13 +limit_ms=15 \
+              +scenarios=glyph_load_during_frame,clock_stop,copy_link_loss,loss_last_word,long_loss_no_list,$\
+              loss_at_frame_end,reset_link_rx,reset_link_tx,link_tx_reset_at_trailer,reset_sram,reset_engine,$\
+              reset_reg,reset_reg_in_copy,tx_pll_loss,sys_pll_loss
 
 .PHONY: all build expected selftest smoke-icarus smoke-verilator $(RUNS) clean
 

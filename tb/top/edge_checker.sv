@@ -12,6 +12,7 @@ module edge_checker;
     logic [63:0] end_word;
     int          received = 0;
     bit          frame_seen = 1'b0, end_seen = 1'b0;
+    bit          end_status_seen = 1'b0, end_status_valid = 1'b0;
     realtime     start_time = 0.0, end_time = 0.0;
     longint      frames_checked = 0;
 
@@ -105,6 +106,8 @@ module edge_checker;
         frame_seen = 1'b0;
         end_seen   = 1'b0;
         end_word   = '0;
+        end_status_seen  = 1'b0;
+        end_status_valid = 1'b0;
         forever begin
             next_item(deadline, got, item);
             if (!got) begin
@@ -181,6 +184,13 @@ module edge_checker;
                                                 received);
                             else if (received != expected.size() || !expected_valid)
                                 why = $sformatf("%0d edges, expected %0d", received, expected.size());
+                            else begin
+                                wait_end_status(int'(value[79:64]));
+                                if (!end_status_seen)
+                                    why = "no status column after FRAME_END, so the rasterizer cannot take the frame";
+                                else if (!end_status_valid)
+                                    why = "the first status column after FRAME_END shows the valid flag clear";
+                            end
                         end
                         FRAME_LIST_ERROR:
                             if (end_word[16] || end_word[23:20] != 7)
@@ -204,6 +214,15 @@ module edge_checker;
                 default: ;
             endcase
         end
+    endtask
+
+    // Wait for the first status column after a FRAME_END, which comes within 8.5 us unless the link fails
+    task automatic wait_end_status(input int index);
+        realtime deadline;
+        deadline = $realtime + 20000.0;
+        while (!receiver.end_status.exists(index) && $realtime < deadline) #100;
+        end_status_seen  = receiver.end_status.exists(index) && receiver.end_status[index][1];
+        end_status_valid = receiver.end_status.exists(index) && receiver.end_status[index][0];
     endtask
 
     // Drop whatever the output link has delivered so far

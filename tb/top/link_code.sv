@@ -24,6 +24,7 @@ package link_code;
     localparam logic [1:0] COLUMN_PACKET = 2'd0;
     localparam logic [1:0] COLUMN_FILL   = 2'd1;
     localparam logic [1:0] COLUMN_ALIGN  = 2'd2;
+    localparam logic [1:0] COLUMN_STATUS = 2'd3;
 
     function automatic column_t make_column(input logic [1:0] kind, input logic [9:0] length,
                                             input logic [7:0] control, input logic [63:0] data);

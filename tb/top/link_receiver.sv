@@ -48,12 +48,16 @@ module link_receiver (
 
     initial foreach (last_data_change[lane]) last_data_change[lane] = -100.0;
 
+    // Sleep through long idle stretches, which saves simulation time; waking starts a new alignment
+    bit asleep = 1'b0;
+
     for (genvar lane = 0; lane < 8; lane++) begin : eye
-        always @(tx_data[lane]) begin
-            if ($realtime > 0.0 && $realtime - last_clock_edge < setup_hold)
-                eye_violation(lane, "after", $realtime - last_clock_edge);
-            last_data_change[lane] = $realtime;
-        end
+        always @(tx_data[lane])
+            if (!asleep) begin
+                if ($realtime > 0.0 && $realtime - last_clock_edge < setup_hold)
+                    eye_violation(lane, "after", $realtime - last_clock_edge);
+                last_data_change[lane] = $realtime;
+            end
     end
 
     // Link state
@@ -115,7 +119,7 @@ module link_receiver (
             ring_count[lane]  = 0;
         end
 
-    always @(tx_clk) begin
+    always @(tx_clk) if (!asleep) begin
         clock_edges++;
         for (int lane = 0; lane < 8; lane++) begin
             if ($realtime > 0.0 && $realtime - last_data_change[lane] < setup_hold)
@@ -140,6 +144,20 @@ module link_receiver (
         last_clock_edge = $realtime;
         process_columns();
     end
+
+    function automatic void wake();
+        asleep = 1'b0;
+        for (int lane = 0; lane < 8; lane++) begin
+            locked[lane]     = 1'b0;
+            ring_count[lane] = 0;
+        end
+        link_up        = 1'b0;
+        in_packet      = 1'b0;
+        sequence_known = 1'b0;
+        expect_align   = 1'b0;
+        last_status    = $realtime;
+        $display("%t receiver: awake", $realtime);
+    endfunction
 
     // Decode a symbol; four bad symbols in a row drop the lane's alignment
     task automatic push_symbol(input int lane);
@@ -169,7 +187,18 @@ module link_receiver (
         items.push_back({kind, value, stamp});
     endfunction
 
+    // The rasterizer judges each frame by the first status column after its FRAME_END; a loss of the link
+    // before that column counts as a column without the valid flag
+    int       ends_waiting[$];
+    bit [1:0] end_status[int];
+
+    function automatic void judge_ends(input bit [1:0] outcome);
+        foreach (ends_waiting[i]) end_status[ends_waiting[i]] = outcome;
+        ends_waiting.delete();
+    endfunction
+
     function automatic void link_down(input string why);
+        judge_ends(2'b00);
         if (link_up) begin
             $display("%t receiver: link down, %s", $realtime, why);
             emit(ITEM_LINK_DOWN, '0);
@@ -297,7 +326,7 @@ module link_receiver (
         words.delete();
     endtask
 
-    realtime valid_rises[$];
+    realtime valid_rises[$], valid_falls[$];
 
     function automatic bit valid_rose_between(input realtime first, input realtime last);
         for (int i = 0; i < valid_rises.size(); i++)
@@ -305,9 +334,17 @@ module link_receiver (
         return 0;
     endfunction
 
+    function automatic bit valid_fell_between(input realtime first, input realtime last);
+        for (int i = 0; i < valid_falls.size(); i++)
+            if (valid_falls[i] > first && valid_falls[i] < last) return 1;
+        return 0;
+    endfunction
+
     task automatic take_status(input logic [63:0] data);
         if (data[63:32] != 32'h0) error($sformatf("/Q/ lanes 4 to 7 carry %h", data[63:32]));
         if (data[8] && !status_valid) valid_rises.push_back($realtime);
+        if (!data[8] && status_valid) valid_falls.push_back($realtime);
+        judge_ends({1'b1, data[8]});
         status_valid        = data[8];
         status_frame_active = data[9];
         status_input_up     = data[10];
@@ -358,13 +395,15 @@ module link_receiver (
             PACKET_FRAME_START, PACKET_FRAME_END: begin
                 if (count != 1) error($sformatf("packet type %02h with %0d words", kind, count));
                 if (header[63:32] != 0) error($sformatf("packet type %02h with header %h", kind, header));
-                emit(kind == PACKET_FRAME_START ? ITEM_FRAME_START : ITEM_FRAME_END, {16'h0, words[1]});
                 if (kind == PACKET_FRAME_START) begin
+                    emit(ITEM_FRAME_START, {16'h0, words[1]});
                     frame_starts++;
                     last_frame_start = $realtime;
                 end else begin
                     frame_ends++;
                     last_frame_end = $realtime;
+                    ends_waiting.push_back(int'(frame_ends % 65536));
+                    emit(ITEM_FRAME_END, {16'(frame_ends), words[1]});
                 end
             end
             PACKET_EDGES: begin

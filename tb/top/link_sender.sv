@@ -75,6 +75,9 @@ module link_sender (
             column      = ordered_set(K28_3);
             since_align = 0;
             aligns_sent++;
+        end else if (columns.size() > 0 && head_kind == COLUMN_STATUS) begin
+            column = columns.pop_front();
+            since_align++;
         end else if (columns.size() > 0 && head_kind == COLUMN_FILL) begin
             column = columns.pop_front();
             column = ordered_set(K28_5);
@@ -158,6 +161,12 @@ module link_sender (
 
     task automatic push_align();
         columns.push_back(make_column(COLUMN_ALIGN, 10'd0, 8'hFF, {8{K28_3}}));
+    endtask
+
+    // A status column as the output link sends it, followed by its /A/
+    task automatic push_status(input bit valid, input logic [15:0] frame);
+        columns.push_back(make_column(COLUMN_STATUS, 10'd0, 8'h01, {32'h0, frame, 7'h0, valid, K28_1}));
+        push_align();
     endtask
 
     // Cut the words into packets of random size, paced and with random stalls between them

@@ -56,7 +56,7 @@ module sram_device (
     logic        issued_write[2] = '{1'b0, 1'b0};
     logic [19:0] issued_address[2];
 
-    longint reads = 0, writes = 0, violations = 0;
+    longint reads = 0, writes = 0, commands = 0, violations = 0;
     bit     log_enable = 1'b0, trace = 1'b0;
     int     write_log[$];
     logic [71:0] write_data_log[$];
@@ -124,6 +124,7 @@ module sram_device (
         issued_valid[1]   = issued_valid[0];
         issued_write[1]   = issued_write[0];
         issued_address[1] = issued_address[0];
+        if (!ce_n) commands++;
         issued_valid[0]   = !ce_n;
         issued_write[0]   = !we_n;
         issued_address[0] = a;

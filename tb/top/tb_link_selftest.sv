@@ -112,7 +112,8 @@ module tb_link_selftest;
         end
     endtask
 
-    // Send a frame as the engine would; faults: 1 wrong edge, 2 bad CRC, 3 sequence gap, 4 wrong count
+    // Send a frame as the engine would; faults: 1 wrong edge, 2 bad CRC, 3 sequence gap, 4 wrong count,
+    // 5 valid flag clear in the status column after FRAME_END
     logic [7:0] bytes[$];
 
     task automatic send_frame(input logic [15:0] frame, input int fault);
@@ -145,6 +146,8 @@ module tb_link_selftest;
         sender.words.delete();
         sender.words.push_back({32'(fault == 4 ? total + 1 : total), 15'h0, 1'b1, frame});
         sender.send_packet(PACKET_FRAME_END, 0, 1, 32'h0, 1'b0);
+        sender.push_fill(4);
+        sender.push_status(fault != 5, frame);
     endtask
 
     task automatic test_frame(input string name, input int fault);
@@ -188,6 +191,7 @@ module tb_link_selftest;
         test_frame("sequence_gap_caught", 3);
         receiver.restart_sequence();
         test_frame("wrong_count_caught", 4);
+        test_frame("invalid_status_caught", 5);
         test_frame("good_frame_again", 0);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed > 0) $fatal(1, "link model self-test failed");

@@ -47,6 +47,15 @@ module tb_top;
     localparam real LOSS_TO_INVALID    = 256 * 1000.0 / 75.0 + 1000.0 + 8500.0;
     localparam real FRAME_TIMEOUT      = 600000.0;
     localparam real LONG_FRAME_TIMEOUT = 3.0e6;
+    localparam real PLL_LOSS_TO_PIN    = 500.0;
+    localparam real PLL_RESTART        = 3000.0;
+    localparam real STATUS_INTERVAL    = 8500.0 * (1.0 + 270.0e-6);
+
+    // Register reset values and the settings the timer tests use (units of 10 us)
+    localparam int WATCHDOG_RESET   = 2000;
+    localparam int LIMIT_RESET      = 1400;
+    localparam int WATCHDOG_TEST    = 10;
+    localparam int LIMIT_TEST       = 5;
 
     // Board oscillators: a fixed offset and a slow wander each
     real sys_ppm = 120.0, tx_ppm = -230.0, rx_ppm = 310.0;
@@ -54,27 +63,38 @@ module tb_top;
 
     logic sys_refclk = 1'b0, tx_refclk = 1'b0;
 
+    // A stopped oscillator holds its output low and restarts with a whole pulse
+    bit sys_stopped = 1'b0, tx_stopped = 1'b0;
+
     function automatic real offset_ppm(input real base, input real phase);
         return base + wander_ppm * $sin(6.283185307179586 * $realtime / wander_period + phase);
     endfunction
 
     initial begin : sys_oscillator
         realtime edge_time;
+        bit      phase;
         edge_time = 0.0;
+        phase     = 1'b0;
         forever begin
             edge_time += 20.0 / (1.0 + offset_ppm(sys_ppm, 0.0) * 1.0e-6);
             #(edge_time - $realtime);
-            sys_refclk = !sys_refclk;
+            phase = !phase;
+            if (!phase) sys_refclk = 1'b0;
+            else if (!sys_stopped) sys_refclk = 1'b1;
         end
     end
 
     initial begin : tx_oscillator
         realtime edge_time;
+        bit      phase;
         edge_time = 7.0;
+        phase     = 1'b0;
         forever begin
             edge_time += 20.0 / (1.0 + offset_ppm(tx_ppm, 2.0) * 1.0e-6);
             #(edge_time - $realtime);
-            tx_refclk = !tx_refclk;
+            phase = !phase;
+            if (!phase) tx_refclk = 1'b0;
+            else if (!tx_stopped) tx_refclk = 1'b1;
         end
     end
 
@@ -125,6 +145,7 @@ module tb_top;
     string   test_why = "";
     realtime test_start = 0.0;
     longint  mark_receiver, mark_sram, mark_timing, mark_drive, mark_eye;
+    bit      timers_changed = 1'b0;
 
     task automatic begin_test(input string name);
         test_name     = name;
@@ -153,6 +174,11 @@ module tb_top;
         #2000;
         comparison.discard();
         reg_write(REG_STATUS, bit_mask(STATUS_DONE) | bit_mask(STATUS_REFUSED) | bit_mask(STATUS_UNCORRECTED));
+        if (timers_changed) begin
+            reg_write(REG_WATCHDOG_PERIOD, WATCHDOG_RESET);
+            reg_write(REG_FRAME_TIME_LIMIT, LIMIT_RESET);
+            timers_changed = 1'b0;
+        end
     endtask
 
     task automatic check(input bit condition, input string what);
@@ -203,6 +229,25 @@ module tb_top;
         for (int i = 0; i < COUNTERS; i++) values[i] = host.burst[i];
     endtask
 
+    string counter_names[COUNTERS] = '{
+        "FRAMES_VALID", "FRAMES_ABORTED", "LISTS_DROPPED", "LISTS_POISONED", "GLYPH_LOADS_REFUSED",
+        "CORRECTED_ERRORS", "UNCORRECTABLE_ERRORS", "LINK_LOSSES", "CRC_ERRORS", "SEQUENCE_GAPS",
+        "WATCHDOG_EXPIRIES", "LAST_FRAME_EDGES"
+    };
+
+    // Event counters only count up between clears, so a reset that keeps them leaves none lower
+    task automatic check_counters_kept(input logic [31:0] earlier[COUNTERS], input logic [31:0] later[COUNTERS],
+                                       input string reset_name);
+        for (int i = 0; i < LAST_FRAME_EDGES; i++)
+            check(later[i] >= earlier[i], $sformatf("%s went from %0d to %0d over the %s reset", counter_names[i],
+                                                   earlier[i], later[i], reset_name));
+    endtask
+
+    task automatic check_counters_zero(input logic [31:0] values[COUNTERS], input string event_name);
+        for (int i = 0; i < LAST_FRAME_EDGES; i++)
+            check(values[i] == 0, $sformatf("%s reads %0d after the %s", counter_names[i], values[i], event_name));
+    endtask
+
     // Poll STATUS until the masked bits match, one read every few microseconds
     task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input realtime timeout,
                                output bit ok, output logic [31:0] last);
@@ -246,9 +291,10 @@ module tb_top;
     logic [63:0] list_body[$];
     logic [63:0] style_table[256];
     logic [63:0] glyph_body[$];
+    logic [63:0] library_body[$];
     bit          has_glyphs = 1'b0, library_loaded = 1'b0;
-    string       library_file = "";
     realtime     reset_release = 0.0;
+    realtime     fill_end = FILL_TIME;
 
     task automatic read_manifest(input string path, output bit ok);
         int    handle, frame, stall, list_error, fields;
@@ -402,7 +448,7 @@ module tb_top;
         wait_status(bit_mask(STATUS_LIBRARY), bit_mask(STATUS_LIBRARY), 300000.0, ok, value);
         check(ok, $sformatf("glyph library not valid after its load, STATUS %h", value));
         library_loaded = ok;
-        library_file   = case_glyphs[loaded_case];
+        library_body   = glyph_body;
     endtask
 
     task automatic poison_library();
@@ -425,8 +471,16 @@ module tb_top;
         library_loaded = 1'b0;
     endtask
 
+    // Load the case's library unless the same words are loaded already
+    function automatic bit library_matches();
+        if (!library_loaded || library_body.size() != glyph_body.size()) return 0;
+        foreach (glyph_body[i])
+            if (glyph_body[i] != library_body[i]) return 0;
+        return 1;
+    endfunction
+
     task automatic setup_library();
-        if (has_glyphs && !(library_loaded && library_file == case_glyphs[loaded_case])) load_library();
+        if (has_glyphs && !library_matches()) load_library();
         else if (!has_glyphs && library_loaded && uses_glyph_calls()) poison_library();
     endtask
 
@@ -527,9 +581,9 @@ module tb_top;
         reg_read(REG_ID, value);
         check(value == ENGINE_ID, $sformatf("ID reads %h", value));
         reg_read(REG_WATCHDOG_PERIOD, value);
-        check(value == 2000, $sformatf("WATCHDOG_PERIOD resets to %0d", value));
+        check(value == WATCHDOG_RESET, $sformatf("WATCHDOG_PERIOD resets to %0d", value));
         reg_read(REG_FRAME_TIME_LIMIT, value);
-        check(value == 1400, $sformatf("FRAME_TIME_LIMIT resets to %0d", value));
+        check(value == LIMIT_RESET, $sformatf("FRAME_TIME_LIMIT resets to %0d", value));
         reg_read(REG_FRAME_NUMBER, value);
         check(value == 0, $sformatf("FRAME_NUMBER resets to %0d", value));
         reg_read(REG_CONTROL, value);
@@ -542,24 +596,67 @@ module tb_top;
         #50000;
         check(receiver.link_up, "output link not aligned 50 us after reset");
         check(receiver.status_columns > 0 && !receiver.status_valid, "no status column showing valid clear");
+        check(status === 4'b0000, $sformatf("status pins %b after reset", status));
+
+        // Leave the idle output link unwatched through most of the fill
+        fill_end = reset_release + FILL_TIME * (1.0 + 1.0e-3);
+        if ($test$plusargs("fast_fill")) shorten_fill();
+        receiver.asleep = 1'b1;
+        wait_until(fill_end - 200000.0);
+        receiver.wake();
 
         // Nothing is counted before the input link starts
-        wait_until(reset_release + FILL_TIME - 200000.0);
         reg_read(REG_STATUS, value);
         check(!value[STATUS_INPUT_UP], $sformatf("input link up with its clock stopped, STATUS %h", value));
         read_counters(counters);
         for (int i = 0; i < COUNTERS; i++)
-            check(counters[i] == 0, $sformatf("counter %0d reads %0d after reset", i, counters[i]));
+            check(counters[i] == 0, $sformatf("%s reads %0d after reset", counter_names[i], counters[i]));
+        end_test();
+    endtask
 
-        // Start the input link before the fill ends and send a list that must be ignored
+    // Skip most of the SRAM fill. The model's words are zeroed as the fill would leave them, and the controller's
+    // fill address is moved near the end through the upset hook of its triplicated register, so the last words
+    // and the end of the fill still take the controller's own path.
+    localparam int FILL_LEFT = 30000;
+
+    task automatic shorten_fill();
+        logic [19:0] target, mask;
+        for (int address = 0; address < (1 << 20); address++) sram.memory[address] = '0;
+        target = 20'((1 << 20) - FILL_LEFT);
+        @(posedge dut.clk_sram);
+        #0.001;
+        mask = (dut.sram.fill_addr + 20'd1) ^ target;
+        dut.sram.fill_addr_reg.copy0.upset_mask = mask;
+        dut.sram.fill_addr_reg.copy1.upset_mask = mask;
+        dut.sram.fill_addr_reg.copy2.upset_mask = mask;
+        @(posedge dut.clk_sram);
+        #0.001;
+        check(dut.sram.fill_addr - target <= 20'd2, $sformatf("SRAM fill address %h after the jump", dut.sram.fill_addr));
+        fill_end = $realtime + FILL_LEFT * 10.0 * (1.0 + 1.0e-3);
+        $display("%t   SRAM fill shortened, %0d words left", $realtime, FILL_LEFT);
+    endtask
+
+    // A list sent before the SRAM fill ends is poisoned and counted; the short one fits the crossing FIFO
+    task automatic fill_list(input bit short_list);
+        logic [31:0] value, counters[COUNTERS];
+        logic [63:0] words[$];
+        bit          ok;
+        begin_test(short_list ? "fill_list_short" : "fill_list");
+
+        // Start the input link before the fill ends and send the list
         sender.paused = 1'b0;
         -> sender.resumed;
         #100000;
         load_case(find_case("tiny"), ok);
-        if (ok) send_list(16'd1, list_body);
+        if (ok) begin
+            words = list_body;
+            if (short_list) words = words[0:3];
+            stream_shape(1, 256, 0);
+            send_list(16'd1, words);
+        end
 
         // After the fill the link is up and the early list is not waiting
-        wait_until(reset_release + FILL_TIME * (1.0 + 1.0e-3) + 20000.0);
+        wait_until(fill_end + 20000.0);
         wait_status(bit_mask(STATUS_INPUT_UP), bit_mask(STATUS_INPUT_UP), 200000.0, ok, value);
         check(ok, $sformatf("input link not up after the SRAM fill, STATUS %h", value));
         check(status[0] === 1'b1, "status pin 0 (input link up) low");
@@ -568,7 +665,9 @@ module tb_top;
         read_counters(counters);
         check(counters[LINK_LOSSES] == 0 && counters[CRC_ERRORS] == 0 && counters[SEQUENCE_GAPS] == 0 &&
               counters[UNCORRECTABLE] == 0, "link, CRC, sequence or uncorrectable errors counted at start-up");
-        $display("%t   the list sent during the fill counts %0d poisoned lists", $realtime, counters[LISTS_POISONED]);
+        check(counters[LISTS_POISONED] == 1,
+              $sformatf("LISTS_POISONED reads %0d, expected 1 for the list sent during the fill", counters[LISTS_POISONED]));
+        check(receiver.link_up && receiver.status_columns > 0, "output link not aligned after the fill");
         end_test();
     endtask
 
@@ -638,6 +737,17 @@ module tb_top;
         sender.wait_sent();
     endtask
 
+    // Render a short frame when the valid flag is clear, so that a test can watch it fall
+    task automatic ensure_valid_flag();
+        bit ok;
+        if (receiver.status_valid) return;
+        start_case(find_case("joins"), 2299, 1'b1, ok);
+        if (!ok) return;
+        expect_frame(2299, FRAME_VALID, 0, FRAME_TIMEOUT);
+        check_done(1'b1, 0);
+        check_valid_flag(1'b1);
+    endtask
+
     // Measure how long the valid flag takes to clear in the status columns after an event
     task automatic wait_valid_clear(input realtime since, input realtime limit, output realtime took);
         while (receiver.status_valid && $realtime < since + limit + 10000.0) #50;
@@ -652,7 +762,7 @@ module tb_top;
         int          next;
         longint      first, starts;
         begin_test("clock_stop");
-        check(receiver.status_valid, "valid flag not set before the loss (the previous frame must end valid)");
+        ensure_valid_flag();
         read_counters(counts_before);
         start_long_frame(2200, ok);
         if (ok) begin
@@ -719,10 +829,11 @@ module tb_top;
     task automatic scenario_reset_link_rx();
         bit          ok;
         logic [31:0] counts_before[COUNTERS], counts_after[COUNTERS];
-        realtime     reset_end;
+        realtime     reset_end, reset_write;
         int          next;
         longint      first;
         begin_test("reset_link_rx");
+        ensure_valid_flag();
         read_counters(counts_before);
         start_long_frame(2300, ok);
         if (ok) begin
@@ -733,6 +844,7 @@ module tb_top;
             send_list(16'd2301, list_body);
             while (sender.packets_started < first + 2) #100;
             pulse_reset(0, reset_end);
+            reset_write = host.last_rise;
 
             // Send 16 /I/ and one /A/, then the list straight after the reset. A lane may pass over nine idles
             // while it hunts and locks on the third comma after the one it finds, so it needs up to 13.
@@ -756,6 +868,11 @@ module tb_top;
                   $sformatf("LISTS_POISONED went from %0d to %0d", counts_before[LISTS_POISONED], counts_after[LISTS_POISONED]));
             check(counts_after[LINK_LOSSES] == counts_before[LINK_LOSSES] + 1,
                   $sformatf("LINK_LOSSES went from %0d to %0d", counts_before[LINK_LOSSES], counts_after[LINK_LOSSES]));
+            check_counters_kept(counts_before, counts_after, "link_rx");
+
+            // Check that the valid flag cleared
+            check(receiver.valid_fell_between(reset_write, reset_write + RESET_END + LOSS_TO_INVALID),
+                  $sformatf("valid flag not cleared within %.0f ns of the link_rx reset", RESET_END + LOSS_TO_INVALID));
         end
         end_test();
     endtask
@@ -767,6 +884,7 @@ module tb_top;
         logic [31:0] value, counts_before[COUNTERS], counts_after[COUNTERS];
         realtime     reset_end, took;
         int          next;
+        longint      commands;
         begin_test(name);
         read_counters(counts_before);
         start_long_frame(frame, ok);
@@ -786,6 +904,15 @@ module tb_top;
                 receiver.restart_sequence();
             end
             pulse_reset(domain, reset_end);
+
+            // Count SRAM commands inside the reset
+            if (domain == 2) begin
+                wait_until(host.last_rise + 120.0);
+                commands = sram.commands;
+                wait_until(host.last_rise + 340.0);
+                check(sram.commands == commands, $sformatf("%0d SRAM commands while the sram domain was in reset",
+                                                           sram.commands - commands));
+            end
 
             // The first frame ends invalid, or for link_tx may lose its FRAME_END
             load_case(find_case("cockpit"), ok);
@@ -807,11 +934,14 @@ module tb_top;
             if (domain == 1)
                 check(!receiver.valid_rose_between(reset_end - RESET_END, comparison.start_time),
                       "valid set between the link_tx reset and the next frame start");
+            $display("%t   the waiting frame started %.1f us after the end of the reset", $realtime,
+                     (comparison.start_time - reset_end) / 1000.0);
             check_done(1'b1, 0);
             check_valid_flag(1'b1);
             read_counters(counts_after);
             check(counts_after[FRAMES_ABORTED] == counts_before[FRAMES_ABORTED] + 1, "the aborted frame was not counted");
             check(counts_after[FRAMES_VALID] == counts_before[FRAMES_VALID] + 1, "the second frame was not counted");
+            check_counters_kept(counts_before, counts_after, domain == 1 ? "link_tx" : "sram");
         end
         end_test();
     endtask
@@ -845,28 +975,32 @@ module tb_top;
     task automatic scenario_reset_engine();
         bit          ok, pass;
         string       why;
-        logic [31:0] value, counters[COUNTERS];
+        logic [31:0] value, counts_before[COUNTERS], counters[COUNTERS];
         realtime     reset_end, took;
         begin_test("reset_engine");
+        ensure_valid_flag();
+        read_counters(counts_before);
         start_long_frame(2600, ok);
         if (ok) begin
             check(receiver.status_valid, "valid flag not set before the reset");
             load_case(find_case("many_paths"), ok);
             pulse_reset(3, reset_end);
 
-            // A list straight after the reset renders
+            // Send a list and read the counters as the reset ends
             wait_until(reset_end);
             stream_shape(1, 256, 0);
             send_list(16'd2601, list_body);
-            wait_valid_clear(reset_end - RESET_END, RESET_END + 8500.0 + 1000.0, took);
+            read_counters(counters);
+            check_counters_zero(counters, "engine reset");
+            check(counters[LAST_FRAME_EDGES] == counts_before[LAST_FRAME_EDGES],
+                  $sformatf("LAST_FRAME_EDGES went from %0d to %0d over the engine reset",
+                            counts_before[LAST_FRAME_EDGES], counters[LAST_FRAME_EDGES]));
+            wait_valid_clear(reset_end - RESET_END, RESET_END + STATUS_INTERVAL + 1000.0, took);
             check(took >= 0.0, "valid flag not cleared after the engine reset");
+            check(output_invalid === 1'b1, "output_invalid not set after the engine reset");
             reg_read(REG_STATUS, value);
             check(!value[STATUS_LIBRARY], "glyph library still valid after the engine reset");
             library_loaded = 1'b0;
-            read_counters(counters);
-            check(counters[FRAMES_VALID] == 0 && counters[FRAMES_ABORTED] == 0,
-                  $sformatf("frame counters %0d and %0d after the engine reset", counters[FRAMES_VALID],
-                            counters[FRAMES_ABORTED]));
             write_styles();
             arm(2601);
 
@@ -877,18 +1011,32 @@ module tb_top;
             load_case(find_case("many_paths"), ok);
             expect_frame(2601, FRAME_VALID, 0, FRAME_TIMEOUT);
             check_done(1'b1, 0);
+            read_counters(counters);
+            check(counters[FRAMES_VALID] == 1 && counters[FRAMES_ABORTED] == 0,
+                  $sformatf("FRAMES_VALID %0d and FRAMES_ABORTED %0d after the first frame since the engine reset",
+                            counters[FRAMES_VALID], counters[FRAMES_ABORTED]));
         end
         end_test();
     endtask
 
     task automatic scenario_reset_reg();
         bit          ok;
-        logic [31:0] value;
+        logic [31:0] value, counts_before[COUNTERS], counts_after[COUNTERS];
         realtime     reset_end, start;
         int          working;
         begin_test("reset_reg");
         start_long_frame(2700, ok);
         if (ok) begin
+            // Leave values for the reset to clear
+            reg_write(REG_WATCHDOG_PERIOD, WATCHDOG_RESET - 1);
+            reg_write(REG_FRAME_TIME_LIMIT, LIMIT_RESET - 1);
+            timers_changed = 1'b1;
+            arm(2701);
+            reg_write(REG_FRAME_NUMBER, 32'd5);
+            read_counters(counts_before);
+            check(counts_before[LAST_FRAME_EDGES] != 0, "LAST_FRAME_EDGES zero before the reg reset");
+            reg_read(REG_STATUS, value);
+            check(value[STATUS_LAST_VALID] && value[STATUS_REFUSED], $sformatf("STATUS %h before the reg reset", value));
             pulse_reset(4, reset_end);
             wait_until(reset_end);
             reg_read(REG_ID, value);
@@ -899,9 +1047,24 @@ module tb_top;
             check(value == 0, $sformatf("shadow style word 0 reads %h after the reg reset", value));
             reg_read(REG_CONTROL, value);
             check(value == 0, $sformatf("CONTROL reads %h after the reg reset", value));
+            reg_read(REG_WATCHDOG_PERIOD, value);
+            check(value == WATCHDOG_RESET, $sformatf("WATCHDOG_PERIOD reads %0d after the reg reset", value));
+            reg_read(REG_FRAME_TIME_LIMIT, value);
+            check(value == LIMIT_RESET, $sformatf("FRAME_TIME_LIMIT reads %0d after the reg reset", value));
+            timers_changed = 1'b0;
+            reg_read(REG_STATUS, value);
+            check(!value[STATUS_DONE] && !value[STATUS_LAST_VALID] && !value[STATUS_REFUSED] && value[15:12] == 0,
+                  $sformatf("STATUS %h after the reg reset", value));
+
+            // Compare the counters
+            read_counters(counts_after);
+            check_counters_kept(counts_before, counts_after, "reg");
+            check(counts_after[LAST_FRAME_EDGES] == 0,
+                  $sformatf("LAST_FRAME_EDGES reads %0d after the reg reset", counts_after[LAST_FRAME_EDGES]));
 
             // The frame in progress finishes
             expect_frame(2700, FRAME_VALID, 0, LONG_FRAME_TIMEOUT);
+            check_done(1'b1, 0);
         end
         end_test();
 
@@ -1088,11 +1251,38 @@ module tb_top;
         end_test();
     endtask
 
-    // A glyph call before any glyph load since power-up
+    // A glyph load refused before any load since power-up leaves the library invalid, so a glyph call fails
     task automatic scenario_glyph_before_load();
-        bit ok;
+        bit          ok;
+        logic [31:0] counts_before[COUNTERS], counts_after[COUNTERS], value;
+        longint      starts;
         begin_test("glyph_before_load");
         check(!library_loaded, "a glyph load was already sent in this run");
+        read_counters(counts_before);
+        start_case(find_case("long_paths_short"), 3298, 1'b0, ok);
+        if (ok) begin
+            starts = receiver.frame_starts;
+            stream_shape(1, 256, 0);
+            send_list(16'd3298, list_body);
+            wait_receiver_frame_start(starts, FRAME_TIMEOUT, ok);
+            check(ok, "frame did not start");
+
+            // Send a whole library in small packets while the frame renders
+            read_glyphs(case_glyphs[find_case("cockpit_short")], ok);
+            check(ok, "cannot read the glyph library of cockpit_short");
+            stream_shape(4, 8, 0);
+            send_glyphs(glyph_body);
+            expect_frame(3298, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
+            sender.wait_sent();
+            #20000;
+            read_counters(counts_after);
+            check(counts_after[GLYPH_LOADS_REFUSED] == counts_before[GLYPH_LOADS_REFUSED] + 1,
+                  $sformatf("GLYPH_LOADS_REFUSED went from %0d to %0d", counts_before[GLYPH_LOADS_REFUSED],
+                            counts_after[GLYPH_LOADS_REFUSED]));
+            reg_read(REG_STATUS, value);
+            check(!value[STATUS_LIBRARY], "a glyph load refused during a frame made the library valid");
+        end
         start_case(find_case("error_glyph"), 3300, 1'b1, ok);
         if (ok) begin
             expect_frame(3300, FRAME_LIST_ERROR, 7, FRAME_TIMEOUT);
@@ -1101,7 +1291,7 @@ module tb_top;
         end_test();
     endtask
 
-    // A glyph load during a frame is refused and counted, and the frame is unharmed
+    // A glyph load during a frame is refused, counted and writes nothing, and the frame is unharmed
     task automatic scenario_glyph_during_frame();
         bit          ok;
         logic [31:0] counts_before[COUNTERS], counts_after[COUNTERS], value;
@@ -1111,17 +1301,29 @@ module tb_top;
         start_long_frame(3400, ok);
         if (ok) begin
             check(receiver.frame_ends < receiver.frame_starts, "long frame ended too soon");
+
+            // Send a library whose directory is all invalid, so any word of it written would fail the next frame
             words = glyph_body;
+            for (int i = 0; i < words.size() && i < 4096; i++) words[i][63:60] = 4'h0;
             stream_shape(1, 256, 0);
             send_glyphs(words);
             expect_frame(3400, FRAME_VALID, 0, LONG_FRAME_TIMEOUT);
             check_done(1'b1, 0);
+            sender.wait_sent();
+            #20000;
             read_counters(counts_after);
             check(counts_after[GLYPH_LOADS_REFUSED] == counts_before[GLYPH_LOADS_REFUSED] + 1,
                   $sformatf("GLYPH_LOADS_REFUSED went from %0d to %0d", counts_before[GLYPH_LOADS_REFUSED],
                             counts_after[GLYPH_LOADS_REFUSED]));
             reg_read(REG_STATUS, value);
             check(value[STATUS_LIBRARY], "a refused glyph load changed the library state");
+
+            // Render glyph calls from the library in place
+            read_glyphs(case_glyphs[find_case("cockpit_short")], ok);
+            check(ok && library_matches(), "cockpit_short needs another library than cockpit");
+            start_case(find_case("cockpit_short"), 3401, 1'b1, ok);
+            expect_frame(3401, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
         end
         end_test();
     endtask
@@ -1164,6 +1366,10 @@ module tb_top;
                     check(value[STATUS_UNCORRECTED], "STATUS uncorrectable error not set");
                     check(status[2] === 1'b1, "status pin 2 (uncorrectable error) low");
                     reg_write(REG_STATUS, bit_mask(STATUS_UNCORRECTED));
+                    #2000;
+                    reg_read(REG_STATUS, value);
+                    check(!value[STATUS_UNCORRECTED] && status[2] === 1'b0,
+                          $sformatf("uncorrectable error flag not cleared: STATUS %h, pin %b", value, status[2]));
                 end else begin
                     check(counts_after[CORRECTED_ERRORS] > counts_before[CORRECTED_ERRORS], "CORRECTED_ERRORS did not count");
                     $display("%t   CORRECTED_ERRORS went from %0d to %0d", $realtime, counts_before[CORRECTED_ERRORS],
@@ -1510,6 +1716,362 @@ module tb_top;
         end_test();
     endtask
 
+    // Frame watchdog: frames less than a period apart keep the valid flag, a longer gap clears it
+    task automatic scenario_watchdog();
+        bit          ok;
+        logic [31:0] value, counts_before[COUNTERS], counts_after[COUNTERS];
+        realtime     period, armed_at, first_armed, took;
+        int          frame;
+        begin_test("watchdog");
+        period = WATCHDOG_TEST * 10000.0;
+        load_case(find_case("joins"), ok);
+        if (ok) begin
+            reg_write(REG_WATCHDOG_PERIOD, WATCHDOG_TEST);
+            timers_changed = 1'b1;
+            write_styles();
+            read_counters(counts_before);
+
+            // Start two frames less than a period apart
+            for (int i = 0; i < 2; i++) begin
+                frame = 5000 + i;
+                stream_shape(1, 256, 0);
+                send_list(16'(frame), list_body);
+                sender.wait_sent();
+                wait_status(bit_mask(STATUS_LIST_WAITING), bit_mask(STATUS_LIST_WAITING), 50000.0, ok, value);
+                check(ok, "list not waiting");
+                arm(frame);
+                armed_at = host.last_rise;
+                if (i == 0) first_armed = armed_at;
+                expect_frame(frame, FRAME_VALID, 0, FRAME_TIMEOUT);
+                check_done(1'b1, 0);
+            end
+            check(armed_at - first_armed < period - 10000.0,
+                  $sformatf("frames armed %.1f us apart, the test needs less than a period", (armed_at - first_armed) / 1000.0));
+            check(!receiver.valid_fell_between(first_armed, $realtime), "valid flag cleared between frames");
+
+            // Wait for the flag to clear one period after the last start
+            wait_valid_clear(armed_at, period + STATUS_INTERVAL + 1000.0, took);
+            check(took >= period * (1.0 - 160.0e-6) && took <= period + STATUS_INTERVAL + 1000.0,
+                  took < 0.0 ? "valid flag not cleared by the watchdog" :
+                  $sformatf("valid flag cleared %.2f us after the frame was armed, period %.0f us", took / 1000.0,
+                            period / 1000.0));
+            $display("%t   valid flag cleared %.2f us after the frame was armed", $realtime, took / 1000.0);
+            check(output_invalid === 1'b1, "output_invalid not set by the watchdog");
+            read_counters(counts_after);
+            check(counts_after[WATCHDOG_EXPIRIES] == counts_before[WATCHDOG_EXPIRIES] + 1,
+                  $sformatf("WATCHDOG_EXPIRIES went from %0d to %0d", counts_before[WATCHDOG_EXPIRIES],
+                            counts_after[WATCHDOG_EXPIRIES]));
+            reg_read(REG_STATUS, value);
+            check(!value[STATUS_OUTPUT_VALID], "STATUS output valid set after the watchdog expired");
+
+            // Set the flag again, then disable the watchdog
+            reg_write(REG_WATCHDOG_PERIOD, 0);
+            frame = 5002;
+            stream_shape(1, 256, 0);
+            send_list(16'(frame), list_body);
+            arm(frame);
+            expect_frame(frame, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
+            read_counters(counts_before);
+            #(period + 20000.0);
+            check(receiver.status_valid && output_invalid === 1'b0, "valid flag cleared with the watchdog disabled");
+            read_counters(counts_after);
+            check(counts_after[WATCHDOG_EXPIRIES] == counts_before[WATCHDOG_EXPIRIES],
+                  "watchdog expired with WATCHDOG_PERIOD zero");
+        end
+        end_test();
+    endtask
+
+    // Frame time limit: a frame that runs longer is aborted for cause 5, and zero disables the limit
+    task automatic scenario_frame_time_limit();
+        bit          ok;
+        logic [31:0] value, counts_before[COUNTERS], counts_after[COUNTERS];
+        realtime     limit, armed_at, took;
+        begin_test("frame_time_limit");
+        limit = LIMIT_TEST * 10000.0;
+        load_case(find_case("cockpit"), ok);
+        if (ok) begin
+            setup_library();
+            write_styles();
+            stream_shape(1, 256, 0);
+            send_list(16'd5100, list_body);
+            sender.wait_sent();
+            wait_status(bit_mask(STATUS_LIST_WAITING), bit_mask(STATUS_LIST_WAITING), 50000.0, ok, value);
+            check(ok, "list not waiting");
+            reg_write(REG_FRAME_TIME_LIMIT, LIMIT_TEST);
+            timers_changed = 1'b1;
+            read_counters(counts_before);
+            arm(5100);
+            armed_at = host.last_rise;
+            expect_frame(5100, FRAME_ABORTED, 5, LONG_FRAME_TIMEOUT);
+            took = comparison.end_time - armed_at;
+            check(comparison.received > 0, "no edge left before the time limit, so the abort did not cut a frame");
+            check(took >= limit * (1.0 - 160.0e-6) && took <= limit + 5000.0,
+                  $sformatf("FRAME_END %.2f us after RUN, limit %.0f us", took / 1000.0, limit / 1000.0));
+            $display("%t   FRAME_END %.2f us after RUN, after %0d edges", $realtime, took / 1000.0, comparison.received);
+            check_done(1'b0, 5);
+            read_counters(counts_after);
+            check(counts_after[FRAMES_ABORTED] == counts_before[FRAMES_ABORTED] + 1, "the aborted frame was not counted");
+            check(counts_after[LAST_FRAME_EDGES] == comparison.received,
+                  $sformatf("LAST_FRAME_EDGES %0d, %0d edges received", counts_after[LAST_FRAME_EDGES], comparison.received));
+
+            // Disable the limit
+            reg_write(REG_FRAME_TIME_LIMIT, 0);
+            start_case(find_case("joins"), 5101, 1'b1, ok);
+            expect_frame(5101, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
+        end
+        end_test();
+    endtask
+
+    // Sequence mismatch at the merge. The order queue entry of a piece not yet merged is turned into another
+    // valid codeword, so the engine sees a wrong sequence number with no ECC error; the code is linear, so
+    // XORing the codeword of a single data bit does that.
+    logic [71:0] sequence_flip;
+
+    secded_enc sequence_flip_code (.data(64'h1), .code(sequence_flip));
+
+    task automatic scenario_sequence_mismatch();
+        bit          ok;
+        logic [31:0] counts_before[COUNTERS], counts_after[COUNTERS];
+        int          depth, address;
+        realtime     deadline;
+        begin_test("sequence_mismatch");
+        read_counters(counts_before);
+        start_long_frame(5200, ok);
+        if (ok) begin
+            deadline = $realtime + 200000.0;
+            depth    = 0;
+            while (depth < 3 && $realtime < deadline && receiver.frame_ends < receiver.frame_starts) begin
+                #13;
+                depth = int'(10'(dut.engine.merge.c.oq_wr_pointer - dut.engine.merge.c.oq_rd_pointer));
+            end
+            check(depth >= 3, "the order queue never held three entries");
+            if (depth >= 3) begin
+                address = int'(9'(dut.engine.merge.c.oq_rd_pointer + 10'd2));
+                dut.engine.merge.order_queue.inject_bank    = 0;
+                dut.engine.merge.order_queue.inject_word    = 0;
+                dut.engine.merge.order_queue.inject_address = address;
+                dut.engine.merge.order_queue.inject_mask    = sequence_flip;
+                dut.engine.merge.order_queue.inject_request = 1'b1;
+                $display("%t   sequence number of order queue entry %0d flipped with %0d entries queued", $realtime,
+                         address, depth);
+                expect_frame(5200, FRAME_ABORTED, 3, LONG_FRAME_TIMEOUT);
+                check_done(1'b0, 3);
+                read_counters(counts_after);
+                check(counts_after[FRAMES_ABORTED] == counts_before[FRAMES_ABORTED] + 1, "the aborted frame was not counted");
+                check(counts_after[CORRECTED_ERRORS] == counts_before[CORRECTED_ERRORS] &&
+                      counts_after[UNCORRECTABLE] == counts_before[UNCORRECTABLE],
+                      "the changed entry was seen as an ECC error");
+
+                // Render the next frame
+                start_case(find_case("many_paths"), 5201, 1'b1, ok);
+                expect_frame(5201, FRAME_VALID, 0, FRAME_TIMEOUT);
+                check_done(1'b1, 0);
+            end
+        end
+        end_test();
+    endtask
+
+    // Loss of the TX PLL lock: the frame on the output link is aborted, the waiting frame follows the relock
+    task automatic scenario_tx_pll_loss();
+        bit          ok, pass;
+        string       why;
+        logic [31:0] value, counts_before[COUNTERS], counts_after[COUNTERS];
+        realtime     stopped, restarted;
+        int          next;
+        begin_test("tx_pll_loss");
+        ensure_valid_flag();
+        read_counters(counts_before);
+        start_long_frame(5300, ok);
+        if (ok) begin
+            next = find_case("cockpit_short");
+            load_case(next, ok);
+            write_styles();
+            arm(5301);
+            stream_shape(1, 256, 0);
+            send_list(16'd5301, list_body);
+            sender.wait_sent();
+            wait_status(bit_mask(STATUS_LIST_WAITING), bit_mask(STATUS_LIST_WAITING), 50000.0, ok, value);
+            check(ok, $sformatf("second list not waiting, STATUS %h", value));
+            check(receiver.frame_ends < receiver.frame_starts, "long frame ended before the loss");
+
+            // Stop tx_refclk for 20 us
+            check(output_invalid === 1'b0, "output_invalid set before the loss");
+            receiver.tolerate = 1'b1;
+            receiver.restart_sequence();
+            stopped    = $realtime;
+            tx_stopped = 1'b1;
+            while (output_invalid !== 1'b1 && $realtime < stopped + PLL_LOSS_TO_PIN) #10;
+            check(output_invalid === 1'b1, $sformatf("output_invalid not set %.0f ns after tx_refclk stopped",
+                                                     PLL_LOSS_TO_PIN));
+            $display("%t   output_invalid set %.0f ns after tx_refclk stopped", $realtime, $realtime - stopped);
+            #20000;
+            tx_stopped = 1'b0;
+            restarted  = $realtime;
+
+            // Judge the cut frame, which may lose its FRAME_END
+            load_case(find_case("cockpit"), ok);
+            comparison.check_frame(16'd5300, FRAME_ANY, 0, LONG_FRAME_TIMEOUT, pass, why);
+            if (comparison.end_seen)
+                check(!comparison.end_word[16] && comparison.end_word[23:20] == 6,
+                      $sformatf("frame 5300 ended with valid %0d cause %0d, expected invalid cause 6",
+                                comparison.end_word[16], comparison.end_word[23:20]));
+            else if (!comparison.frame_seen)
+                check(1'b0, $sformatf("frame 5300: %s", why));
+            receiver.tolerate = 1'b0;
+
+            // Render the waiting frame after the relock
+            load_case(next, ok);
+            expect_frame(5301, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check(!receiver.valid_rose_between(stopped, comparison.start_time),
+                  "valid flag set between the loss of the TX PLL lock and the next frame start");
+            $display("%t   the waiting frame started %.1f us after tx_refclk restarted", $realtime,
+                     (comparison.start_time - restarted) / 1000.0);
+            check_done(1'b1, 0);
+            check_valid_flag(1'b1);
+            read_counters(counts_after);
+            check(counts_after[FRAMES_ABORTED] == counts_before[FRAMES_ABORTED] + 1, "the aborted frame was not counted");
+            check(counts_after[FRAMES_VALID] == counts_before[FRAMES_VALID] + 1, "the second frame was not counted");
+            check(counts_after[LINK_LOSSES] == counts_before[LINK_LOSSES], "the output link loss counted as an input link loss");
+            check_counters_kept(counts_before, counts_after, "link_tx");
+        end
+        end_test();
+    endtask
+
+    // Loss of the system PLL lock resets the sram, engine and reg domains together
+    task automatic scenario_sys_pll_loss();
+        bit          ok, pass;
+        string       why;
+        logic [31:0] value, counters[COUNTERS];
+        realtime     stopped, restarted, took;
+        begin_test("sys_pll_loss");
+        ensure_valid_flag();
+        start_long_frame(5400, ok);
+        if (ok) begin
+            check(output_invalid === 1'b0 && status[0] === 1'b1 && status[1] === 1'b1,
+                  $sformatf("output_invalid %b, status %b before the loss", output_invalid, status));
+            stopped     = $realtime;
+            sys_stopped = 1'b1;
+            while (output_invalid !== 1'b1 && $realtime < stopped + PLL_LOSS_TO_PIN) #10;
+            check(output_invalid === 1'b1 && status[1] === 1'b0 && status[0] === 1'b0,
+                  $sformatf("output_invalid %b, status %b %.0f ns after sys_refclk stopped", output_invalid, status,
+                            $realtime - stopped));
+            $display("%t   output_invalid set %.0f ns after sys_refclk stopped", $realtime, $realtime - stopped);
+            wait_valid_clear(stopped, STATUS_INTERVAL + 1000.0, took);
+            check(took >= 0.0, "status columns still show the valid flag with the system PLL unlocked");
+            #20000;
+            sys_stopped = 1'b0;
+            restarted   = $realtime;
+
+            // Read the reset values of the three domains
+            wait_until(restarted + PLL_RESTART);
+            reg_read(REG_ID, value);
+            check(value == ENGINE_ID, $sformatf("ID reads %h after the relock", value));
+            reg_read(REG_CONTROL, value);
+            check(value == 0, $sformatf("CONTROL reads %h after the relock", value));
+            reg_read(REG_FRAME_NUMBER, value);
+            check(value == 0, $sformatf("FRAME_NUMBER reads %0d after the relock", value));
+            reg_read(REG_WATCHDOG_PERIOD, value);
+            check(value == WATCHDOG_RESET, $sformatf("WATCHDOG_PERIOD reads %0d after the relock", value));
+            reg_read(REG_FRAME_TIME_LIMIT, value);
+            check(value == LIMIT_RESET, $sformatf("FRAME_TIME_LIMIT reads %0d after the relock", value));
+            reg_read(REG_STYLES + 16'd7, value);
+            check(value == 0, $sformatf("shadow style word reads %h after the relock", value));
+            read_counters(counters);
+            check_counters_zero(counters, "loss of the system PLL lock");
+            check(counters[LAST_FRAME_EDGES] == 0,
+                  $sformatf("LAST_FRAME_EDGES reads %0d after the relock", counters[LAST_FRAME_EDGES]));
+            wait_status(bit_mask(STATUS_INPUT_UP), bit_mask(STATUS_INPUT_UP), 200000.0, ok, value);
+            check(ok, $sformatf("input link not up after the relock, STATUS %h", value));
+            check((value & 32'hF2FF) == bit_mask(STATUS_INPUT_UP),
+                  $sformatf("STATUS %h after the relock, expected only input link up", value));
+            library_loaded = 1'b0;
+
+            // Render a list at once, so the fill is not repeated
+            start_case(find_case("many_paths"), 5401, 1'b1, ok);
+            load_case(find_case("cockpit"), ok);
+            comparison.check_frame(16'd5400, FRAME_ANY, 0, LONG_FRAME_TIMEOUT, pass, why);
+            if (comparison.end_seen) check(!comparison.end_word[16], "frame cut by the PLL loss ended valid");
+            load_case(find_case("many_paths"), ok);
+            expect_frame(5401, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
+            check_valid_flag(1'b1);
+        end
+        end_test();
+    endtask
+
+    // Counter clears, the read-only edge count and the status pins
+    task automatic scenario_health_counters();
+        bit          ok;
+        logic [31:0] value, counts_before[COUNTERS], counts_after[COUNTERS];
+        longint      starts;
+        bit          active_seen;
+        begin_test("health_counters");
+
+        // Watch frame active during a frame
+        start_case(find_case("long_paths_short"), 5500, 1'b0, ok);
+        if (ok) begin
+            check(status[1] === 1'b0, "status pin 1 (frame active) high before the frame");
+            starts = receiver.frame_starts;
+            stream_shape(1, 256, 0);
+            send_list(16'd5500, list_body);
+            wait_receiver_frame_start(starts, FRAME_TIMEOUT, ok);
+            active_seen = status[1] === 1'b1;
+            reg_read(REG_STATUS, value);
+            check(active_seen && value[STATUS_ACTIVE],
+                  $sformatf("frame active not shown during the frame: pin %b, STATUS %h", active_seen, value));
+            expect_frame(5500, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
+            reg_read(REG_STATUS, value);
+            check(status[1] === 1'b0 && !value[STATUS_ACTIVE], $sformatf("frame active after the frame, STATUS %h", value));
+            check(value[STATUS_OUTPUT_VALID] && output_invalid === 1'b0, $sformatf("output valid not shown, STATUS %h", value));
+            check(value[STATUS_INPUT_UP] && status[0] === 1'b1, $sformatf("input link up not shown, STATUS %h", value));
+            check(status[3] === 1'b0, "status pin 3 (heartbeat) not low before its first toggle");
+        end
+
+        // Clear the counters with one burst write
+        read_counters(counts_before);
+        check(counts_before[FRAMES_VALID] != 0 && counts_before[LAST_FRAME_EDGES] != 0, "nothing counted before the clear");
+        host.burst.delete();
+        for (int i = 0; i < COUNTERS; i++) host.burst.push_back(32'hA5A5_0000 + 32'(i));
+        host.write_burst(REG_COUNTERS);
+        read_counters(counts_after);
+        check_counters_zero(counts_after, "counter write");
+        check(counts_after[LAST_FRAME_EDGES] == counts_before[LAST_FRAME_EDGES],
+              $sformatf("a write changed LAST_FRAME_EDGES from %0d to %0d", counts_before[LAST_FRAME_EDGES], counts_after[LAST_FRAME_EDGES]));
+        end_test();
+    endtask
+
+    // A reg reset while the style copy runs: the frame is aborted by the copy time-out
+    task automatic scenario_reset_reg_copy();
+        bit          ok;
+        logic [31:0] value;
+        realtime     reset_end;
+        begin_test("reset_reg_in_copy");
+        load_case(find_case("caps"), ok);
+        if (ok) begin
+            write_styles();
+            stream_shape(1, 256, 0);
+            send_list(16'd5600, list_body);
+            sender.wait_sent();
+            wait_status(bit_mask(STATUS_LIST_WAITING), bit_mask(STATUS_LIST_WAITING), 50000.0, ok, value);
+            check(ok, "list not waiting");
+            arm(5600);
+            pulse_reset(4, reset_end);
+            expect_frame(5600, FRAME_ABORTED, 5, FRAME_TIMEOUT);
+            check_done(1'b0, 5);
+
+            // Write the styles and send the list again
+            write_styles();
+            arm(5601);
+            send_list(16'd5601, list_body);
+            expect_frame(5601, FRAME_VALID, 0, FRAME_TIMEOUT);
+            check_done(1'b1, 0);
+        end
+        end_test();
+    endtask
+
     // Plan of the run from plusargs
     string manifest = "build/tb/cases.txt";
     string scenario_list = "";
@@ -1529,7 +2091,8 @@ module tb_top;
         "cut_equals_uncut", "glyph_before_load", "glyph_load_during_frame", "sram_single_upset",
         "sram_double_upset", "copy_list_complete", "copy_link_loss", "withdraw_race", "loss_last_word",
         "long_loss_no_list", "cut_lists", "sram_reset_at_header", "loss_at_frame_end", "link_tx_reset_at_trailer",
-        "dashed_abort"
+        "dashed_abort", "watchdog", "frame_time_limit", "sequence_mismatch", "tx_pll_loss", "sys_pll_loss",
+        "health_counters", "reset_reg_in_copy", "fill_list", "fill_list_short"
     };
     int    step = STEP_IDLE;
     event  step_start, step_done;
@@ -1805,6 +2368,87 @@ module tb_top;
         end
     end
 
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 28) begin
+            scenario_watchdog();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 29) begin
+            scenario_frame_time_limit();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 30) begin
+            scenario_sequence_mismatch();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 31) begin
+            scenario_tx_pll_loss();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 32) begin
+            scenario_sys_pll_loss();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 33) begin
+            scenario_health_counters();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 34) begin
+            scenario_reset_reg_copy();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 35) begin
+            fill_list(1'b0);
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 36) begin
+            fill_list(1'b1);
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
     task automatic run_step(input int which);
         step = which;
         -> step_start;
@@ -1869,6 +2513,7 @@ module tb_top;
 
         // Plan the steps, so a run cut by its time limit can name what it did not reach
         planned.push_back("startup");
+        planned.push_back($test$plusargs("fill_list=short") ? "fill_list_short" : "fill_list");
         if (run_cases)
             for (int i = 0; i < case_name.size(); i++)
                 if (case_size[i] == "short" && i % parts == part) planned.push_back(case_name[i]);
