@@ -8,10 +8,14 @@ glyph library state and the frame sequence, and runs in the engine domain.
 Each unit that talks to another clock domain contains the crossing, so every
 engine-side port listed here is synchronous to the engine clock.
 
-All control state, configuration, counters, RAM addresses, write enables and
-FIFO pointers are ``tmr_reg``. Data words, FIFO storage and the I/O registers
-are plain flops. Where a crossing carries an address or a buffer number, the
-value is sent three times through the FIFO storage and voted on the far side.
+All control state, configuration, RAM addresses, write enables and FIFO
+pointers are ``tmr_reg``. The health counters are words of a SECDED RAM with
+small voted accumulators in front of it. Data words, FIFO storage and the I/O
+registers are plain flops. Where a crossing carries an address or a buffer
+number, the value is sent three times through the FIFO storage and voted on the
+far side. A word that leaves a crossing FIFO is decoded only after a register:
+the FIFO's own output register, or a voted register of the receiving unit
+where the pop must not wait for a decision.
 
 SRAM controller
 ---------------
@@ -26,31 +30,45 @@ taken from the link_rx FIFO and no read is issued. The flag behind
 ``fill_done`` is reset only by ``rst_device``, so an sram reset alone does not
 repeat the fill. An sram reset during the fill restarts it from word 0.
 
+The link_rx FIFO is emptied into a two-entry word buffer, and the FIFO's
+ready depends on the buffer's voted flags alone. Each entry keeps its tag as
+one flag per record kind. The write path works on the head of the buffer. A
+write is decided one clock ahead into a voted flag while the head word waits,
+so at most one list or glyph word is written every two clocks (50 M words/s,
+against the input link's 39 M words/s).
+
 One command is issued per clock from a single queue, with this priority:
 
 1. zero fill;
 2. the scrubber's write-back;
-3. the scrubber's read, when its timer has expired;
-4. a list or glyph write from the link_rx FIFO;
+3. the scrubber's read, when its timer has expired and neither of the two
+   commands before it was a write;
+4. a list or glyph write from the word buffer;
 5. a read for the fetch.
 
 The scrubber reads one word every 1,024 clocks plus its own pipeline, about
-one word per 10.3 us (0.1% of the SRAM cycles, 0.78 MB/s), so a walk of the
-whole SRAM takes about 10.8 s. From the cycle its timer expires up to and
-including its write-back, no list or glyph write is issued, so the read,
-correction and write-back form one locked sequence (8 clocks without a
-write-back, 9 with one). It writes back only a corrected word, and each
-corrected or uncorrectable word gives one pulse on ``scrub_corrected_evt`` or
-``scrub_uncorrectable_evt`` in the engine domain. The scrub read waits while a
-write to the same word is in the SRAM pipeline (the two commands before it).
+one word per 10.4 us (0.1% of the SRAM cycles, 0.77 MB/s), so a walk of the
+whole SRAM takes about 10.9 s. The word it reads is checked over three
+clocks: the word is held, its syndrome is registered, and the corrected
+codeword is formed by flipping the bit that the syndrome names, with no new
+encoding. From the cycle its timer expires up to and including its write-back,
+no list or glyph write is issued, so the read, check and write-back form one
+locked sequence (10 clocks from the read without a write-back, 11 with one).
+It writes back only a corrected word, and each corrected or uncorrectable word
+gives one pulse on ``scrub_corrected_evt`` or ``scrub_uncorrectable_evt`` in
+the engine domain.
 
 Fetch reads are held for two clocks after a write-back. They are not compared
 with list writes, because a buffer that is being rendered is never written.
 Reads are issued only against credits for an 8-entry response queue, so a
-response is never dropped. With the 6-clock read pipeline, up to 7 reads are
-in flight, which sustains about one read per clock on the SRAM side; the
-engine side takes at most one per engine clock. Responses return in request
-order and carry the raw codeword.
+response is never dropped. A voted counter holds the credits, and a credit
+comes back one clock after its word leaves the queue. Words leave the queue
+through a two-entry buffer into the response FIFO, so neither the queue nor
+the credits wait on the FIFO's ready. Up to 7 reads are in flight, which
+sustains about one read per clock on the SRAM side; the engine side takes at
+most one per engine clock. Responses return in request order and carry the
+raw codeword. A single read is answered about 175 ns after its request is
+taken.
 
 The write path handles the tags of link_rx as follows.
 
@@ -58,12 +76,13 @@ The write path handles the tags of link_rx as follows.
    :header-rows: 1
    :widths: 30 70
 
-   * - Record at the FIFO head
+   * - Record at the buffer head
      - Action
    * - ``LIST_HDR``
-     - Decode the header into registers, send ``LIST_REQ`` with the frame
-       number, and wait for the grant with the header still at the head.
-       Write the header at the buffer base, the body from base + 1.
+     - Register the header's syndrome, correct the header into registers a
+       clock later, send ``LIST_REQ`` with the frame number, and wait for the
+       grant with the header held in the word buffer. Write the header at the
+       buffer base, the body from base + 1.
    * - ``GLYPH_HDR``
      - Send ``GLYPH_REQ`` and wait. On a grant, write the load at
        0xC0000 + first word (18-bit wrap inside the library). On a refusal,
@@ -78,9 +97,15 @@ The write path handles the tags of link_rx as follows.
      - Discard it.
 
 A header that decodes as uncorrectable is still granted and then poisoned at
-once. A header that has changed while its grant was on the way (after a
-link_rx reset) poisons the granted load. A list word beyond the 262,144 words
-of a buffer poisons the list.
+once. A header held in the word buffer across a link_rx reset is written when
+its grant arrives, and the first header of the next list then poisons the
+granted load. A list word beyond the 262,144 words of a buffer poisons the
+list.
+
+Buffer messages and grants cross in ``fifo_async`` instances of two entries.
+On each side the word leaves the FIFO into a voted register that is popped
+only while it is empty, so a message or a grant is taken at most every two
+clocks, which is far above their rate.
 
 Resets
 ~~~~~~
@@ -91,24 +116,31 @@ registers that have no reset, so an asynchronous reset can never change an
 address or a write enable in the middle of a clock. A write already launched
 when the sram reset arrives completes with its own data, since the write data
 pipeline is not reset either. In an sram reset the write path forgets the open
-load, the read pipeline is cleared and both crossing FIFOs empty, so pending
-reads are dropped. ``sram_rst_evt`` rises at most three engine clocks after the
-sram reset is asserted and falls at least four engine clocks after the FIFOs
-on the engine side are usable again.
+load and the word buffer, the read pipeline is cleared and both crossing FIFOs
+empty, so pending reads are dropped. While ``sram_rst_evt`` is high the
+engine-side message register takes nothing and drops a message it holds,
+since the reset has emptied the FIFO behind it. ``sram_rst_evt`` rises at most
+three engine clocks after the sram reset is asserted and falls at least four
+engine clocks after the FIFOs on the engine side are usable again.
 
 When the engine domain is reset, the sram side sees it through its own
-``reset_sync``, drops the open load and any message waiting to be sent,
-clears the responses in flight and takes no new record until the engine reset
-has been gone for two sram clocks. The engine then starts with every buffer
-free, so no message about the abandoned load is ever sent.
+``reset_sync``, drops the open load, any message waiting to be sent and a
+grant it holds, and clears the responses in flight (response queue, outgoing
+buffer and credits). It takes no new record from the link_rx FIFO until the
+engine reset has been gone for two sram clocks, apart from one word in the
+first clock it sees the reset, and words already in the word buffer stay
+there. The engine then starts with every buffer free, so no message about the
+abandoned load is ever sent.
 
 SRAM pins and timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The controller gives the top registered pin signals, meant to be packed into
-the I/O cells: ``sram_a``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
-``sram_adv_ld_n``, ``sram_dq_out`` and ``sram_dq_oe`` (72 enables, one per
-pad). ``sram_dq_in`` goes straight into a capture flop. Counting from the
+the I/O cells: ``sram_a``, ``sram_ce_n``, ``sram_we_n``, ``sram_dq_out`` and
+``sram_dq_oe`` (72 enables, one per pad). Each address and control flop is
+loaded every clock from the voter of a triplicated command register
+(``last_cmd_reg``), and the enables from a voted write-pipeline flag.
+``sram_dq_in`` goes straight into a capture flop. Counting from the
 clock edge E0 on which the output flops launch a command, the controller
 assumes:
 
@@ -120,13 +152,69 @@ assumes:
 The top is expected to forward ``sram_clk`` from the system PLL's CLKOS3
 through an ODDRX1F (D0 high, D1 low), with the phase set by the SRAM timing
 budget so that both the command setup and the read capture are met.
-``sram_oe_n`` is held low after the device reset and ``sram_adv_ld_n`` is
-always low. The bus has no turnaround cycle, since a read and a following
-write drive it in different clocks.
+``sram_oe_n`` follows ``rst_device``, so it is low after the device reset,
+and ``sram_adv_ld_n`` is tied low. Neither has a flop. The bus has no
+turnaround cycle, since a read and a following write drive it in different
+clocks.
 
-The pin flops on ``sram_a`` and ``sram_we_n`` are single flops, because a pin
-cannot be triplicated. They are the only unprotected flops between a voter and
-an SRAM address or write enable.
+Single flops at the SRAM and QSPI pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pin has one output register, so the flops in this table are not
+triplicated. Each is loaded every clock from a voted value or from SECDED
+data, so an upset lasts one clock. The unit testbench flips one bit of one
+copy of the command register in six list writes (address bits, the write bit
+and the valid bit) and checks that every word lands at its own address and
+nothing else is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Flops
+     - Width
+     - Effect of an upset
+   * - ``sram_a``
+     - 20
+     - The SRAM takes one command at a wrong address. A write puts a valid
+       codeword there and leaves the intended word with its old contents,
+       which the fetch later reads without an error. A read returns another
+       word's codeword, which the fetch takes as valid.
+   * - ``sram_we_n``
+     - 1
+     - A write becomes a read: the word keeps its old contents, and the SRAM
+       and the controller drive the bus in the same clock. A read becomes a
+       write of the undriven bus, which leaves a word that decodes as an
+       error.
+   * - ``sram_ce_n``
+     - 1
+     - A command is dropped, with the effects of a lost write or of a read of
+       the undriven bus, or an idle clock becomes a read whose data nobody
+       takes but which can meet the data of a write on the bus.
+   * - ``sram_dq_oe``
+     - 72
+     - One bit is left undriven in a write, or driven in a read's data clock.
+       The written or captured word has one wrong bit, which SECDED corrects.
+   * - ``sram_dq_out``, capture flops
+     - 72 each
+     - One bit of a codeword is wrong, and SECDED corrects it.
+   * - QSPI inputs (``sck``, ``cs_n``, ``io``, two stages)
+     - 6 each
+     - One sample is wrong. On SCK or CS# this adds or loses a clock edge or
+       ends the transaction, so a write can store a shifted value or a read
+       return shifted data. On IO one nibble of that transaction is wrong.
+   * - ``qspi_io_out``
+     - 4
+     - The host reads one wrong nibble.
+   * - ``qspi_io_oe``
+     - 4
+     - The pad drives for one reg clock while the host drives, which can
+       corrupt one command, address or data bit, or stops driving for one
+       clock of a read.
+
+An upset in ``sram_a`` or ``sram_we_n`` during a list write is therefore not
+masked and not detected. Folding the address and a list generation number
+into the check bits would make it detected, which this design does not do.
 
 Ports
 ~~~~~
@@ -147,12 +235,15 @@ Ports
      - in
      - 1
      - device reset synchronized to ``clk``; clears the fill flag and the pin
-       flops
-   * - ``sram_a``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
-       ``sram_adv_ld_n``
+       flops, and drives ``sram_oe_n``
+   * - ``sram_a``, ``sram_ce_n``, ``sram_we_n``
      - out
-     - 20, 1
+     - 20, 1, 1
      - registered SRAM command pins
+   * - ``sram_oe_n``, ``sram_adv_ld_n``
+     - out
+     - 1
+     - ``rst_device`` and a constant low, without a flop
    * - ``sram_dq_out``, ``sram_dq_oe``, ``sram_dq_in``
      - out, out, in
      - 72
@@ -221,8 +312,9 @@ found, so it reaches the pin between 40 and 60 ns after the SCK rising edge
 that the host sampled the previous nibble on, and ``qspi_io_oe`` rises with
 the first nibble. The request for register n + 1 is made when register n is
 loaded, 800 ns before it is needed. A register that is not ready in time is
-sent as zero; at 10 MHz the slowest register, an engine counter, is ready
-well before its first nibble (see `Tests`_).
+sent as zero. At 10 MHz the slowest register, an engine counter, is ready
+before its first nibble, in 15 of the 20 reg clocks that the first word of a
+read has (see `Tests`_).
 
 Register file
 ~~~~~~~~~~~~~
@@ -238,15 +330,20 @@ The rules that the interface document leaves to the design are these.
   ``DONE``. A frame-done record sets ``DONE``, the last-frame-valid bit, the
   abort cause and ``LAST_FRAME_EDGES``, which live in the reg domain.
 * Writing 1 to ``STATUS`` bit 9 clears the engine's sticky error flag.
-* A counter read that gets no answer in 14 reg clocks returns zero, which
-  happens while the engine domain is in reset.
+* A counter read that gets no answer in 19 reg clocks returns zero, which
+  happens while the engine domain is in reset. The engine answers within 14
+  engine clocks, and at 10 MHz the first word of a read is needed 20 reg
+  clocks after its request.
 
 The shadow style table is a ``ram72`` of 256 words. A 32-bit write reads the
 word and writes it back with the new half. ``CLEAR`` and a reset mark all 64
 styles as cleared in a triplicated 64-bit flag register instead of writing
 the RAM. A cleared style reads as zero and is copied as zero, and the first
 write to it writes all four of its words. A host read and a host write never
-meet, since the QSPI protocol spaces them by at least 600 ns.
+meet, since the QSPI protocol spaces them by at least 600 ns. One table read
+is in flight at a time, a host access goes ahead of the copy, and a read is
+issued only in a clock with ``rd_ready``, so a word that the RAM's corrector
+holds up delays the next access and nothing else.
 
 Arming and WITHDRAW
 ~~~~~~~~~~~~~~~~~~~
@@ -282,13 +379,15 @@ its reset and the copy starts afresh. A reg reset clears ``RUN`` and drops
 Style copy
 ~~~~~~~~~~
 
-On the copy request the reg side reads the 256 words in order, in cycles that
-no host read needs, against credits for an 8-entry queue, and sends each as
-address and codeword through a ``fifo_async``. A word that was uncorrectable
+On the copy request the reg side reads the 256 words in order, one at a time
+in clocks that no host access needs, each while the crossing FIFO has room,
+and sends each as address and codeword through a ``fifo_async``. A word takes
+4 reg clocks, so the copy takes about 21 us. A word that was uncorrectable
 in the shadow RAM is sent with two check bits inverted, so it stays
 uncorrectable. The engine side decodes each word and gives ``cw_data`` and
 ``cw_uncorrectable`` with ``cw_valid``. ``copy_taken`` clears ``RUN`` on the
-reg side. An engine reset during the copy stops it and empties the queue.
+reg side. An engine reset during the copy stops it, and a copy read still in
+flight when the next copy starts is dropped.
 
 Counters and resets
 ~~~~~~~~~~~~~~~~~~~
@@ -298,9 +397,11 @@ A counter read or clear crosses as a request with a 2-bit tag through a
 ``ctr_req`` or ``ctr_clear`` and returns ``ctr_resp_data`` with the tag, and
 the reg side ignores an answer with a stale tag.
 
-A write to ``RESET_CONTROL`` sets ``rst_req[i]`` for 16 reg clocks. The pulse
-counters are reset only by ``rst_device``, so a reg domain reset asked for by
-bit 4 still ends after exactly 16 clocks.
+A write to ``RESET_CONTROL`` sets ``rst_req[i]`` for 16 reg clocks. One voted
+counter times all five requests, which is exact because two writes are at
+least 40 reg clocks apart at 10 MHz. The counter is reset only by
+``rst_device``, so a reg domain reset asked for by bit 4 still ends after
+exactly 16 clocks.
 
 Ports
 ~~~~~
@@ -320,7 +421,7 @@ Ports
    * - ``rst_device``
      - in
      - 1
-     - device reset synchronized to ``clk``; clears the reset pulse counters
+     - device reset synchronized to ``clk``; clears the reset pulse counter
    * - ``qspi_sck``, ``qspi_cs_n``, ``qspi_io_in``
      - in
      - 1, 1, 4
@@ -364,7 +465,7 @@ Ports
    * - ``ctr_req``, ``ctr_index``, ``ctr_resp_valid``, ``ctr_resp_data``
      - out, out, in, in
      - 1, 5, 1, 32
-     - counter read, answered in the next engine clock
+     - counter read, one at a time, answered within 14 engine clocks
    * - ``ctr_clear``, ``ctr_clear_index``
      - out
      - 1, 5
@@ -426,9 +527,12 @@ the lowest free buffer after freeing a list still being written.
 Frames
 ~~~~~~
 
-A frame starts when the engine is idle, ``armed`` is high, a list waits whose
-frame number equals ``armed_frame``, the input link is up and no glyph load is
-in progress. In that clock ``copy_req`` is high and no buffer message is
+A frame starts when the engine is idle, ``armed`` is high and was high in the
+clock before, a list waits whose frame number equals ``armed_frame``, the
+input link is up and no glyph load is in progress. Each buffer's frame number
+is compared with ``armed_frame`` a clock ahead into a voted flag. A buffer's
+number is fixed from its grant on, and ``armed_frame`` is fixed while armed,
+which is why ``armed`` must hold for two clocks. In that clock ``copy_req`` is high and no buffer message is
 taken. In the next clock the waiting buffer becomes the rendered one, so a
 list that completes at the same time becomes the waiting list instead of
 dropping the taken one.
@@ -479,12 +583,32 @@ Counters
 ~~~~~~~~
 
 The 11 counters of the register map (index 0 ``FRAMES_VALID`` to 10
-``WATCHDOG_EXPIRIES``) are 32-bit triplicated registers. An event is added one
-clock after it occurs, through a triplicated increment register, and a clear
-in the clock the increment lands wins. ``CORRECTED_ERRORS`` adds every bit of
-``corrected_evt``. ``UNCORRECTABLE_ERRORS`` adds every bit of
-``uncorrectable_evt`` plus ``fetch_uncorrectable``, ``lane_uncorrectable`` and
-an uncorrectable copy word, and any of these sets ``uncorrectable_seen``.
+``WATCHDOG_EXPIRIES``) are 32-bit words of a 16-word ``ram72``
+(``frame_counters``). In front of the RAM every counter has a voted
+accumulator for its events: 8 bits, saturating, for ``LISTS_DROPPED``,
+``LISTS_POISONED``, ``CORRECTED_ERRORS``, ``UNCORRECTABLE_ERRORS``,
+``CRC_ERRORS`` and ``SEQUENCE_GAPS``, and 4 bits for the others, which see at
+most one event a clock and never 16 between two updates.
+
+One read-modify-write sequence visits the counters in turn, whether or not
+they have events. It reads a word, takes the counter's accumulator a clock
+later, adds it to the word that comes back and writes the sum, five clocks in
+all, so every counter is updated at least every 60 engine clocks. A counter
+loses events only if more than 255 (or 15) arrive in that time. A counter read
+goes ahead of the next update and is answered with the sum as it is written,
+within 14 engine clocks. A clear zeroes the accumulator at once and writes
+zero to the word after the update in flight. After a reset the sequence first
+writes zero to all 11 words, so reads wait up to 11 more clocks. The sum waits
+one clock in plain flops between the read and the write, as the RAM's own read
+data does.
+
+An event is added one clock after it occurs, through a voted increment
+register, and a clear in the clock the increment lands wins.
+``CORRECTED_ERRORS`` adds every bit of ``corrected_evt`` and the counter RAM's
+own corrected words. ``UNCORRECTABLE_ERRORS`` adds every bit of
+``uncorrectable_evt`` plus ``fetch_uncorrectable``, ``lane_uncorrectable``, an
+uncorrectable copy word and the counter RAM's own uncorrectable words, and any
+of these sets ``uncorrectable_seen``.
 ``LISTS_POISONED`` counts poisoned loads as the buffer protocol sees them;
 ``rx_evt_poison_toggle`` is not used, because counting it too would count the
 same load twice. ``heartbeat`` toggles every 2^24 engine clocks.
@@ -532,11 +656,12 @@ Crossings
    * - sram
      - engine
      - buffer messages, read responses
-     - ``fifo_async`` (messages sent three times)
+     - ``fifo_async`` (messages sent three times, then a voted register)
    * - engine
      - sram
      - grants, read requests
-     - ``fifo_async`` (grant and address sent three times)
+     - ``fifo_async`` (grant and address sent three times, then a voted
+       register and a two-entry queue)
    * - sram
      - engine
      - sram reset
@@ -607,68 +732,83 @@ sram side has not forgotten through a reset.
 Resources and timing
 --------------------
 
-Each unit was synthesized alone with ``synth_ecp5`` (``read_slang
---best-effort-hierarchy``) and placed and routed with ``nextpnr-ecp5
---out-of-context`` on two seeds at the out-of-context targets of the clock
-plan.
+Each unit was synthesized alone with ``make netlist`` (``synth_ecp5`` after
+``read_slang --best-effort-hierarchy``) and placed and routed with
+``nextpnr-ecp5 --out-of-context --placer heap`` at the out-of-context targets
+of the clock plan, with the command of ``make ooc`` (``OOC_MHZ`` 133 for
+``sram_ctrl``, 100 for ``frame_ctrl``, 67 for ``reg_port``). Positions are the
+``TRELLIS_COMB`` cells after packing. The first figure of each pair is the
+first build of these units, the second the present one. Both were built
+against the shared blocks of their own time; the shared blocks that changed in
+between (``fifo_async`` with distributed storage and registered outputs, the
+new ``ram72``, triplicated reset synchronizers) account for part of the
+difference, and the first build's units built against the present shared
+blocks take 2,481 (``sram_ctrl``), 2,759 (``frame_ctrl``) and 2,932
+(``reg_port``) positions.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - LUT4
-     - CCU2C
+     - Positions
      - Flops
-     - Distributed RAM
+     - Distributed RAM cells
      - EBR
      - Fmax, seeds 1 and 2
      - Target
    * - ``sram_ctrl`` (sram clock)
-     - 2,544
-     - 40
-     - 2,248
-     - 33
-     - 0
-     - 119.2, 116.8 MHz
-     - 133 MHz (100 MHz in use)
+     - 2,848, 2,068
+     - 2,248, 2,213
+     - 33, 85
+     - 0, 0
+     - 116.6 and 117.3, now 143.8 and 137.2 MHz
+     - 133 MHz
    * - ``sram_ctrl`` (engine clock)
      -
      -
      -
      -
-     -
-     - 148.7, 156.8 MHz
+     - 144.2 and 151.3, now 137.5 and 140.2 MHz
      - 100 MHz
    * - ``frame_ctrl``
-     - 2,189
-     - 246
-     - 2,245
-     - 0
-     - 0
-     - 104.5, 108.0 MHz
+     - 2,707, 2,315
+     - 2,251, 1,562
+     - 0, 18
+     - 0, 0
+     - 109.3 and 102.3, now 104.8 and 104.4 MHz
      - 100 MHz
    * - ``reg_port`` (reg clock)
-     - 3,464
-     - 37
-     - 2,835
-     - 20
-     - 2
-     - 84.9, 75.6 MHz
+     - 4,185, 2,938
+     - 2,835, 2,085
+     - 20, 47
+     - 2, 2
+     - 84.2 and 81.7, now 94.9 and 96.1 MHz
      - 67 MHz
    * - ``reg_port`` (engine clock)
      -
      -
      -
      -
-     -
-     - 153.0, 153.7 MHz
+     - 156.8 and 146.1, now 155.7 and 152.9 MHz
      - 100 MHz
 
-``sram_ctrl`` misses its out-of-context target of 133 MHz by 12%. Its worst
-paths are the read credit count (response queue fill and the six read tags)
-and the write side of the response ``fifo_async`` (pointer compare driving the
-enable of 72 storage flops), with about 8.5 ns each, two thirds of it routing.
-It meets the 100 MHz that the sram domain runs at.
+``sram_ctrl`` meets 133 MHz on seeds 1 to 3 (seed 3 gives 137.3 MHz). Its
+worst paths now run from the write path's state to the word buffer's flags and
+from the header syndrome to the header registers, five to six logic levels
+with about two thirds of the delay in routing. ``frame_ctrl`` meets 100 MHz
+with 4% to spare; its worst paths are inside the counter RAM's corrector and
+from the start rule to the buffer state.
+
+The register port, frame control and counters take 5,253 positions
+(``reg_port`` and ``frame_ctrl``), against 4,000 in the area plan. The parts
+that remain large, in positions before packing, are the two SECDED RAMs (the
+256-word style table 500 to 900 in place, as synthesis merges its write
+encoder with the read-modify-write in varying ways, and the 16-word counter RAM
+490), the 64 triplicated cleared-style flags (310, with 192 flops), the QSPI
+target (270), the read multiplexer with ``LAST_FRAME_EDGES`` (160 to 220), the
+decoder of the style copy (240) and its encoder (130 to 150), and the
+triplicated configuration with its filtered crossing. Small changes move the
+packed figure of ``reg_port`` by up to 300 positions for the same reason.
 
 Tests
 -----
@@ -693,9 +833,13 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        list; a link_rx reset while a grant is on its way; an sram reset in
        mid-list with a header offered in the first clock after it; an engine
        reset in mid-list with reads in flight and a read in the first clock
-       after it; a device reset repeating the fill. A behavioural pipelined
-       SRAM (``sram_model.sv``) counts bus contention, undriven writes and
-       reads that meet a write in its pipeline.
+       after it; a device reset repeating the fill; six upsets, each in one
+       copy of the command register at the clock it takes a list write (two
+       address bits in the list, two that point outside it, the write bit
+       and the valid bit), with the list checked word by word and every
+       write on the pins checked to fall inside the list. A behavioural
+       pipelined SRAM (``sram_model.sv``) counts bus contention, undriven
+       writes and reads that meet a write in its pipeline.
    * - ``tb_reg_port``
      - Every register's reset value and access type; unmapped addresses;
        writes cut short and unknown commands; burst reads and writes; refused
@@ -704,7 +848,9 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        copy request, and a copy request in exactly the clock the WITHDRAW is
        decided; ``CLEAR``; ``RESET_CONTROL`` pulse widths, including the reg
        domain resetting itself; an engine reset during the copy; the read
-       timing of every read nibble at 10 MHz with a 15 ns output delay.
+       timing of every read nibble at 10 MHz with a 15 ns output delay;
+       single and burst counter reads with the engine answering 14 engine
+       clocks after the request.
    * - ``tb_frame_ctrl``
      - Accesses in the first clock after reset; the start rule; a normal
        frame with the style broadcast checked word by word; two lists before
@@ -714,7 +860,9 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        error); bad words and a stall in the style copy; link loss during a
        frame and during the copy; glyph loads granted, blocking a start,
        refused and poisoned; an sram reset cutting a list; the watchdog;
-       counter sums and clears; an engine reset in mid-frame.
+       counter sums and clears, three clears in consecutive clocks; 3,000
+       clocks of random error events and CRC errors with counter reads in
+       between, checked to the exact count; an engine reset in mid-frame.
 
 .. list-table:: Results
    :header-rows: 1
@@ -723,20 +871,25 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
      - Checks
      - Notable figures
    * - ``tb_sram_ctrl``
-     - 75 passed, 0 failed
-     - fill 10.49 ms; single read answered 133 ns after the request is
-       taken; 99 list writes issued right after a scrub read of the same word
+     - 81 passed, 0 failed
+     - fill 10.49 ms; single read answered 173 ns after the request is
+       taken; 11 list writes issued right after a scrub read of the same word
    * - ``tb_reg_port``
-     - 174 passed, 0 failed
+     - 186 passed, 0 failed
      - 1,248 read nibbles launched at most 59.0 ns after their edge, setup at
-       least 26.0 ns; slowest register answered in 5 reg clocks
+       least 26.0 ns; slowest register answered in 15 reg clocks, with the
+       engine's counter answers delayed to 14 engine clocks
    * - ``tb_frame_ctrl``
-     - 434 passed, 0 failed
-     - race sweep: 6 frames took the first list, 3 found it replaced, 1
-       completion arrived in the start clock
+     - 435 passed, 0 failed
+     - race sweep: 5 frames took the first list, 4 found it replaced, 1
+       completion arrived in the start clock; slowest counter read answered
+       14 engine clocks after the request
 
-``tb/unit/ctrl/mutants.sh`` plants six bugs in copies of the sources (no scrub
+``tb/unit/ctrl/mutants.sh`` plants nine bugs in copies of the sources (no scrub
 lock, the fill flag on the sram reset, a message taken in the start clock,
 WITHDRAW winning over a copy request in the same clock, read data launched one
-clock early, the reset pulse counter on the reg reset) and checks that the
-testbenches catch each one. All six are caught.
+clock early, the reset pulse counter on the reg reset, the SRAM address pins
+fed from one copy of the command register, a buffer message taken while the
+sram reset is reported, and an event lost in the clock its counter's
+accumulator is taken) and checks that the testbenches catch each one. All
+nine are caught.

@@ -180,10 +180,9 @@ module frame_ctrl #(
     tmr_reg #(.WIDTH(FLUSH_WIDTH)) flush_count_reg  (.clk, .rst, .d(flush_count_next),  .q(flush_count));
     tmr_reg #(.WIDTH(2))           output_flags_reg (.clk, .rst, .d({out_valid_next, seen_next}), .q({out_valid, uncorrectable_seen}));
 
-    // Keep the waiting list and its frame number in registers; only a completion makes a list wait
+    // Keep the waiting list in registers; only a completion makes a list wait
     logic        waiting_found, waiting_found_next;
     logic [1:0]  waiting_index, waiting_index_next;
-    logic [15:0] waiting_frame, waiting_frame_next;
 
     always_comb begin
         waiting_found_next = 1'b0;
@@ -195,11 +194,21 @@ module frame_ctrl #(
             end
     end
 
-    tmr_reg #(.WIDTH(19)) waiting_reg (
+    tmr_reg #(.WIDTH(3)) waiting_reg (
         .clk, .rst,
-        .d({waiting_found_next, waiting_index_next, waiting_frame_next}),
-        .q({waiting_found, waiting_index, waiting_frame})
+        .d({waiting_found_next, waiting_index_next}),
+        .q({waiting_found, waiting_index})
     );
+
+    // Compare each buffer's frame number with the armed one a clock ahead. A buffer's number is fixed from its
+    // grant on, and the armed number is fixed while armed, so the start also wants armed in the clock before.
+    logic [2:0] frame_match, frame_match_next;
+    logic       armed_before;
+
+    always_comb
+        for (int b = 0; b < 3; b++) frame_match_next[b] = buffer_frame[b] == armed_frame;
+
+    tmr_reg #(.WIDTH(4)) match_reg (.clk, .rst, .d({frame_match_next, armed}), .q({frame_match, armed_before}));
 
     assign list_waiting = waiting_found;
     assign glyphs_valid = library_valid;
@@ -216,8 +225,8 @@ module frame_ctrl #(
 
     assign reset_pending = sram_rst_evt || trigger[4] || tx_abort || trigger[6];
 
-    assign start = fsm == F_IDLE && armed && waiting_found && waiting_frame == armed_frame && input_up && !glyph_loading &&
-                   !reset_pending;
+    assign start = fsm == F_IDLE && armed && armed_before && waiting_found && frame_match[waiting_index] && input_up &&
+                   !glyph_loading && !reset_pending;
 
     assign copy_req = start;
 
@@ -306,7 +315,7 @@ module frame_ctrl #(
                 end else if (!copy_stalled) begin
                     copy_gap_next = copy_gap + 1'b1;
                 end
-                if (copy_count_next == 9'd256 || copy_stalled) begin
+                if ((cw_valid && copy_count == 9'd255) || copy_stalled) begin
                     copy_taken = 1'b1;
                     fsm_next   = F_START;
                 end
@@ -408,7 +417,6 @@ module frame_ctrl #(
         end
         free_found           = 1'b0;
         free_index           = '0;
-        waiting_frame_next   = waiting_frame;
         buffer_frame_next    = buffer_frame;
         writing_tainted_next = writing_tainted;
         library_valid_next   = library_valid;
@@ -495,7 +503,6 @@ module frame_ctrl #(
                                     dropped  = dropped + 1'b1;
                                 end
                             state[bufmsg_buffer] = WAITING;
-                            waiting_frame_next   = buffer_frame[bufmsg_buffer];
                         end
                     end
                 end
@@ -557,9 +564,11 @@ module frame_ctrl #(
     end
 
     // Output valid flag and the sticky error flag
-    logic any_uncorrectable, clear_seen;
+    logic       any_uncorrectable, clear_seen;
+    logic [1:0] counter_corrected, counter_uncorrectable;
 
-    assign any_uncorrectable = |uncorrectable_evt || fetch_uncorrectable || lane_uncorrectable || (copy_word && cw_uncorrectable);
+    assign any_uncorrectable = |uncorrectable_evt || fetch_uncorrectable || lane_uncorrectable ||
+                               (copy_word && cw_uncorrectable) || |counter_uncorrectable;
     assign clear_seen        = ctr_clear && ctr_clear_index == CLEAR_SEEN;
 
     always_comb begin
@@ -570,37 +579,61 @@ module frame_ctrl #(
 
     assign seen_next = (uncorrectable_seen || any_uncorrectable) && !clear_seen;
 
-    // Count events; the increments are registered, so a clear in the cycle they land wins
-    logic [COUNTERS-1:0][7:0] increment, increment_q;
+    // Count events, the counter RAM's own findings included; the increments are registered, so a clear in the
+    // cycle they land wins
+    localparam int SUM_WIDTH = $clog2(EVENTS + 6);
+
+    logic                 valid_event, aborted_event, link_event, crc_counted, seq_counted, watchdog_event;
+    logic [1:0]           dropped_q, poisoned_q, refused_q;
+    logic [SUM_WIDTH-1:0] corrected_next, uncorrectable_next, corrected_q, uncorrectable_q;
+    logic [COUNTERS-1:0][7:0] increment;
 
     always_comb begin
         int corrected_sum, uncorrectable_sum;
-        corrected_sum     = 0;
-        uncorrectable_sum = int'(fetch_uncorrectable) + int'(lane_uncorrectable) + int'(copy_word && cw_uncorrectable);
+        corrected_sum     = int'(counter_corrected[0]) + int'(counter_corrected[1]);
+        uncorrectable_sum = int'(fetch_uncorrectable) + int'(lane_uncorrectable) + int'(copy_word && cw_uncorrectable) +
+                            int'(counter_uncorrectable[0]) + int'(counter_uncorrectable[1]);
         for (int i = 0; i < EVENTS; i++) begin
             corrected_sum     += int'(corrected_evt[i]);
             uncorrectable_sum += int'(uncorrectable_evt[i]);
         end
-        increment                       = '0;
-        increment[FRAMES_VALID]         = 8'(finish && finish_valid);
-        increment[FRAMES_ABORTED]       = 8'(finish && !finish_valid);
-        increment[LISTS_DROPPED]        = 8'(dropped);
-        increment[LISTS_POISONED]       = 8'(poisoned);
-        increment[GLYPH_LOADS_REFUSED]  = 8'(refused);
-        increment[CORRECTED_ERRORS]     = 8'(corrected_sum);
-        increment[UNCORRECTABLE_ERRORS] = 8'(uncorrectable_sum);
-        increment[LINK_LOSSES]          = 8'(link_loss);
-        increment[CRC_ERRORS]           = 8'(crc_event);
-        increment[SEQUENCE_GAPS]        = 8'(seq_event);
-        increment[WATCHDOG_EXPIRIES]    = 8'(watchdog_expired);
+        corrected_next     = SUM_WIDTH'(corrected_sum);
+        uncorrectable_next = SUM_WIDTH'(uncorrectable_sum);
     end
 
-    tmr_reg #(.WIDTH(8 * COUNTERS)) increment_reg (.clk, .rst, .d(increment), .q(increment_q));
+    tmr_reg #(.WIDTH(12 + 2 * SUM_WIDTH)) increment_reg (
+        .clk, .rst,
+        .d({finish && finish_valid, finish && !finish_valid, link_loss, crc_event, seq_event, watchdog_expired,
+            dropped, poisoned, refused, corrected_next, uncorrectable_next}),
+        .q({valid_event, aborted_event, link_event, crc_counted, seq_counted, watchdog_event,
+            dropped_q, poisoned_q, refused_q, corrected_q, uncorrectable_q})
+    );
 
-    frame_counters #(.COUNT(COUNTERS)) counters (
-        .clk, .rst, .increment(increment_q),
+    always_comb begin
+        increment                       = '0;
+        increment[FRAMES_VALID]         = 8'(valid_event);
+        increment[FRAMES_ABORTED]       = 8'(aborted_event);
+        increment[LISTS_DROPPED]        = 8'(dropped_q);
+        increment[LISTS_POISONED]       = 8'(poisoned_q);
+        increment[GLYPH_LOADS_REFUSED]  = 8'(refused_q);
+        increment[CORRECTED_ERRORS]     = 8'(corrected_q);
+        increment[UNCORRECTABLE_ERRORS] = 8'(uncorrectable_q);
+        increment[LINK_LOSSES]          = 8'(link_event);
+        increment[CRC_ERRORS]           = 8'(crc_counted);
+        increment[SEQUENCE_GAPS]        = 8'(seq_counted);
+        increment[WATCHDOG_EXPIRIES]    = 8'(watchdog_event);
+    end
+
+    localparam logic [COUNTERS-1:0] WIDE_COUNTERS = (COUNTERS'(1) << LISTS_DROPPED) | (COUNTERS'(1) << LISTS_POISONED) |
+                                                    (COUNTERS'(1) << CORRECTED_ERRORS) |
+                                                    (COUNTERS'(1) << UNCORRECTABLE_ERRORS) |
+                                                    (COUNTERS'(1) << CRC_ERRORS) | (COUNTERS'(1) << SEQUENCE_GAPS);
+
+    frame_counters #(.COUNT(COUNTERS), .WIDE(WIDE_COUNTERS)) counters (
+        .clk, .rst, .increment,
         .read(ctr_req), .read_index(ctr_index), .read_valid(ctr_resp_valid), .read_data(ctr_resp_data),
-        .clear(ctr_clear), .clear_index(ctr_clear_index)
+        .clear(ctr_clear), .clear_index(ctr_clear_index),
+        .ram_corrected(counter_corrected), .ram_uncorrectable(counter_uncorrectable)
     );
 
     // Heartbeat

@@ -17,14 +17,10 @@ module frame_link_monitor #(
     localparam int CW = $clog2(ALIVE_TIMEOUT + 1);
 
     // Synchronize three copies of each level and vote
-    logic [2:0] locked_chains, aligned_chains;
-    logic       locked, aligned;
+    logic locked, aligned;
 
-    sync_bit #(.WIDTH(3)) locked_sync  (.clk, .d({3{rx_pll_locked}}), .q(locked_chains));
-    sync_bit #(.WIDTH(3)) aligned_sync (.clk, .d({3{rx_aligned}}),    .q(aligned_chains));
-
-    tmr_vote #(.WIDTH(1)) locked_vote  (.a(locked_chains[0]),  .b(locked_chains[1]),  .c(locked_chains[2]),  .q(locked));
-    tmr_vote #(.WIDTH(1)) aligned_vote (.a(aligned_chains[0]), .b(aligned_chains[1]), .c(aligned_chains[2]), .q(aligned));
+    tmr_sync locked_sync  (.clk, .d(rx_pll_locked), .q(locked));
+    tmr_sync aligned_sync (.clk, .d(rx_aligned),    .q(aligned));
 
     // Time the alive toggle
     logic          alive_pulse;

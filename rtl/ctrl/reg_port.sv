@@ -70,7 +70,8 @@ module reg_port (
     localparam logic [15:0] LIMIT_RESET    = 16'd1400;
 
     localparam logic [4:0]  CLEAR_SEEN      = 5'd31;
-    localparam int          COUNTER_TIMEOUT = 14;
+    localparam logic [4:0]  CLEAR_NOTHING   = 5'd30;
+    localparam int          COUNTER_TIMEOUT = 19;
 
     localparam logic [1:0]  R_IDLE    = 2'd0;
     localparam logic [1:0]  R_STYLE   = 2'd1;
@@ -80,9 +81,9 @@ module reg_port (
     logic engine_rst_async, engine_rst_seen, reg_rst_async, reg_rst_seen;
 
     reset_sync engine_reset_view (.clk,                 .rst_in(rst_engine), .rst_out(engine_rst_async));
-    sync_bit   engine_reset_sync (.clk,                 .d(engine_rst_async), .q(engine_rst_seen));
+    tmr_sync   engine_reset_sync (.clk,                 .d(engine_rst_async), .q(engine_rst_seen));
     reset_sync reg_reset_view    (.clk(clk_engine),     .rst_in(rst),        .rst_out(reg_rst_async));
-    sync_bit   reg_reset_sync    (.clk(clk_engine),     .d(reg_rst_async),   .q(reg_rst_seen));
+    tmr_sync   reg_reset_sync    (.clk(clk_engine),     .d(reg_rst_async),   .q(reg_rst_seen));
 
     // QSPI target
     logic        write_valid, read_valid, read_done;
@@ -383,29 +384,31 @@ module reg_port (
             end
         end
 
-        // Clear a counter or the error flag
-        if (write_valid && (is_counter(write_addr) || (write_addr == A_STATUS && write_data[9]))) begin
+        // Clear a counter or the error flag. Every STATUS write sends a clear, of an index that clears nothing
+        // unless bit 9 is set, so that the host's data never decides whether the FIFO is written.
+        if (write_valid && (is_counter(write_addr) || write_addr == A_STATUS)) begin
             request_push  = request_accepted;
             request_clear = 1'b1;
-            request_index = (write_addr == A_STATUS) ? CLEAR_SEEN : write_addr[4:0] - 5'h10;
+            request_index = write_addr[4:0] - 5'h10;
+            if (write_addr == A_STATUS) request_index = write_data[9] ? CLEAR_SEEN : CLEAR_NOTHING;
         end
     end
 
-    // Hold each domain reset for 16 reg cycles; only the device reset clears the counters
-    logic [4:0]       pulse_active, pulse_active_next;
-    logic [4:0][3:0]  pulse_count, pulse_count_next;
+    // Hold each domain reset for 16 reg cycles; only the device reset clears the counter. One counter times
+    // all five, since two RESET_CONTROL writes are at least 40 reg cycles apart.
+    logic [4:0] pulse_active, pulse_active_next;
+    logic [3:0] pulse_count, pulse_count_next;
 
-    always_comb
-        for (int i = 0; i < 5; i++) begin
-            pulse_active_next[i] = pulse_active[i] && pulse_count[i] != 4'd15;
-            pulse_count_next[i]  = pulse_active[i] ? pulse_count[i] + 1'b1 : 4'd0;
-            if (pulse_start[i]) begin
-                pulse_active_next[i] = 1'b1;
-                pulse_count_next[i]  = 4'd0;
-            end
+    always_comb begin
+        pulse_active_next = (pulse_count == 4'd15) ? '0 : pulse_active;
+        pulse_count_next  = (pulse_active != '0) ? pulse_count + 1'b1 : 4'd0;
+        if (pulse_start != '0) begin
+            pulse_active_next = pulse_active_next | pulse_start;
+            pulse_count_next  = 4'd0;
         end
+    end
 
-    tmr_reg #(.WIDTH(25)) pulse_reg (
+    tmr_reg #(.WIDTH(9)) pulse_reg (
         .clk, .rst(rst_device), .d({pulse_active_next, pulse_count_next}), .q({pulse_active, pulse_count})
     );
 

@@ -29,8 +29,6 @@ module reg_shadow (
     localparam logic [1:0] H_RMW  = 2'd2;
     localparam logic [1:0] H_ZERO = 2'd3;
 
-    localparam int QUEUE_DEPTH = 8;
-
     // Styles that read as zero until their first write; a reset or CLEAR marks all 64
     logic [63:0] cleared, cleared_next;
 
@@ -46,45 +44,36 @@ module reg_shadow (
     tmr_reg #(.WIDTH(9)) op_addr_reg    (.clk, .rst, .d(op_addr_next),    .q(op_addr));
     tmr_reg #(.WIDTH(2)) zero_count_reg (.clk, .rst, .d(zero_count_next), .q(zero_count));
 
-    always_ff @(posedge clk)
-        if (host_state == H_IDLE && host_write) op_data <= host_wdata;
-
-    // Copy state
+    // Copy state; one read is in flight at a time, and a copy read still in flight when a new copy starts
+    // is dropped. The word's index and whether its style reads as zero are kept from the issue.
     logic       copy_active, copy_active_next;
-    logic [8:0] issue_index, issue_index_next, result_index, result_index_next;
+    logic [8:0] copy_index, copy_index_next;
+    logic       busy, busy_next, for_copy, for_copy_next, stale, stale_next;
+    logic [7:0] result_index, result_index_next;
+    logic       result_zero, result_zero_next;
 
-    tmr_reg #(.WIDTH(19)) copy_reg (
+    tmr_reg #(.WIDTH(22)) copy_reg (
         .clk, .rst,
-        .d({copy_active_next, issue_index_next, result_index_next}),
-        .q({copy_active, issue_index, result_index})
+        .d({copy_active_next, copy_index_next, busy_next, for_copy_next, stale_next, result_index_next,
+            result_zero_next}),
+        .q({copy_active, copy_index, busy, for_copy, stale, result_index, result_zero})
     );
 
     // Table
-    logic        wr_en, rd_en, rd_uncorrectable;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    // The tag pipeline times the results, and a corrected read needs no action
-    logic        rd_valid, rd_corrected;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic        wr_en, rd_en, rd_ready, rd_valid, rd_uncorrectable;
     logic [7:0]  wr_addr, rd_addr;
     logic [63:0] wr_data, rd_data;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // A corrected read needs no action
+    logic        rd_corrected;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     ram72 #(.DEPTH(256), .AW(8)) table_ram (
         .clk, .rst, .scrub_enable(1'b1),
         .wr_en, .wr_addr, .wr_data,
-        .rd_en, .rd_addr, .rd_valid, .rd_data, .rd_corrected, .rd_uncorrectable,
+        .rd_en, .rd_bank(1'b0), .rd_addr, .rd_ready, .rd_valid, .rd_data, .rd_corrected, .rd_uncorrectable,
         .scrub_corrected, .scrub_uncorrectable
-    );
-
-    // Tag reads so results find their owner
-    logic [2:0] host_tag, copy_tag;
-    logic       host_issue, copy_issue;
-    logic [$clog2(QUEUE_DEPTH):0] queue_used;
-
-    tmr_reg #(.WIDTH(6)) tag_reg (
-        .clk, .rst,
-        .d({host_tag[1:0], host_issue, copy_tag[1:0], copy_issue && !copy_abort}),
-        .q({host_tag, copy_tag})
     );
 
     // Merge one half into a word
@@ -92,10 +81,15 @@ module reg_shadow (
         return upper ? {half, word[31:0]} : {word[63:32], half};
     endfunction
 
-    // Step host operations
-    logic host_hit_cleared;
+    // Keep the write data
+    always_ff @(posedge clk)
+        if (host_state == H_IDLE && host_write) op_data <= host_wdata;
 
-    assign host_hit_cleared = cleared[host_addr[8:3]];
+    // Step host operations; a host read of the table goes ahead of the copy
+    logic host_issue, host_result, copy_issue, copy_result;
+
+    assign host_result = rd_valid && !for_copy;
+    assign copy_result = rd_valid && for_copy;
 
     always_comb begin
         host_state_next = host_state;
@@ -113,35 +107,35 @@ module reg_shadow (
             H_IDLE:
                 if (host_read) begin
                     op_addr_next = host_addr;
-                    if (host_hit_cleared) begin
+                    if (cleared[host_addr[8:3]]) begin
                         host_done = 1'b1;
                     end else begin
-                        host_issue      = 1'b1;
                         host_state_next = H_READ;
                     end
                 end else if (host_write) begin
                     op_addr_next    = host_addr;
                     zero_count_next = '0;
-                    if (host_hit_cleared) begin
-                        host_state_next = H_ZERO;
-                    end else begin
-                        host_issue      = 1'b1;
-                        host_state_next = H_RMW;
-                    end
+                    host_state_next = cleared[host_addr[8:3]] ? H_ZERO : H_RMW;
                 end
 
-            H_READ:
-                if (host_tag[2]) begin
+            // Issue the read when the port is free, then wait for its word
+            H_READ: begin
+                host_issue = !busy && rd_ready;
+                if (host_result) begin
                     host_done       = 1'b1;
                     host_rdata      = op_addr[0] ? rd_data[63:32] : rd_data[31:0];
                     host_state_next = H_IDLE;
                 end
+            end
 
-            H_RMW:
-                if (host_tag[2]) begin
+            // Write the word back with the new half as it comes out of the RAM
+            H_RMW: begin
+                host_issue = !busy && rd_ready;
+                if (host_result) begin
                     wr_en           = 1'b1;
                     host_state_next = H_IDLE;
                 end
+            end
 
             // Write all four words of a cleared style, the addressed one merged into zero
             default: begin
@@ -159,52 +153,37 @@ module reg_shadow (
         if (clear) cleared_next = '1;
     end
 
-    assign host_uncorrectable = host_tag[2] && rd_uncorrectable;
+    assign host_uncorrectable = host_result && rd_uncorrectable;
 
-    // Issue copy reads in cycles the host leaves free, against queue credits
-    logic credit_free;
-
-    always_comb begin
-        int in_flight;
-        in_flight   = int'(copy_tag[0]) + int'(copy_tag[1]) + int'(copy_tag[2]);
-        credit_free = int'(queue_used) + in_flight < QUEUE_DEPTH;
-    end
-
-    assign copy_issue = copy_active && !host_issue && issue_index != 9'd256 && credit_free;
+    // Read the copy in cycles the host leaves free, while the crossing FIFO has room for the word
+    assign copy_issue = copy_active && copy_index != 9'd256 && !busy && rd_ready && !host_issue && copy_ready;
     assign rd_en      = host_issue || copy_issue;
-    assign rd_addr    = host_issue ? host_addr[8:1] : issue_index[7:0];
-
-    // Send an uncorrectable word as a codeword with two check bits flipped
-    logic        result_push;
-    logic [71:0] result_code, encoded;
-
-    secded_enc copy_encoder (.data(rd_data), .code(encoded));
-
-    assign result_push = copy_tag[2] && copy_active && !copy_abort;
+    assign rd_addr    = host_issue ? op_addr[8:1] : copy_index[7:0];
 
     always_comb begin
-        if (cleared[result_index[7:2]]) result_code = '0;
-        else                            result_code = encoded ^ {6'd0, rd_uncorrectable, rd_uncorrectable, 64'd0};
-    end
-
-    always_comb begin
-        copy_active_next  = copy_active;
-        issue_index_next  = issue_index + 9'(copy_issue);
-        result_index_next = result_index + 9'(result_push);
-        if (result_push && result_index == 9'd255) copy_active_next = 1'b0;
+        busy_next        = (busy && !rd_valid) || rd_en;
+        for_copy_next    = rd_en ? copy_issue : for_copy;
+        result_index_next = copy_issue ? copy_index[7:0] : result_index;
+        result_zero_next  = copy_issue ? cleared[copy_index[7:2]] : result_zero;
+        stale_next       = stale && !copy_result;
+        copy_active_next = copy_active;
+        copy_index_next  = copy_index + 9'(copy_issue);
+        if (copy_result && !stale && copy_index == 9'd256) copy_active_next = 1'b0;
         if (copy_start) begin
-            copy_active_next  = 1'b1;
-            issue_index_next  = '0;
-            result_index_next = '0;
+            copy_active_next = 1'b1;
+            copy_index_next  = '0;
+            stale_next       = busy && for_copy && !copy_result;
         end
         if (copy_abort) copy_active_next = 1'b0;
     end
 
-    sram_queue #(.WIDTH(80), .DEPTH(QUEUE_DEPTH)) copy_queue (
-        .clk, .rst, .flush(copy_abort || copy_start),
-        .wr_valid(result_push), .wr_data({result_index[7:0], result_code}),
-        .rd_valid(copy_valid), .rd_ready(copy_ready), .rd_data({copy_addr, copy_code}),
-        .used(queue_used)
-    );
+    // Send an uncorrectable word as a codeword with two check bits flipped, and a cleared style as zero
+    logic [71:0] encoded;
+
+    secded_enc copy_encoder (.data(rd_data), .code(encoded));
+
+    assign copy_valid = copy_result && copy_active && !stale && !copy_abort;
+    assign copy_addr  = result_index;
+    assign copy_code  = result_zero ? '0 : encoded ^ {6'd0, rd_uncorrectable, rd_uncorrectable, 64'd0};
 
 endmodule

@@ -74,6 +74,7 @@ module sram_ctrl #(
     localparam logic [2:0] WP_GLYPH       = 3'd4;
     localparam logic [2:0] WP_LIST_ASK    = 3'd5;
     localparam logic [2:0] WP_GLYPH_ASK   = 3'd6;
+    localparam logic [2:0] WP_HEADER      = 3'd7;
 
     localparam logic [1:0] SCRUB_IDLE      = 2'd0;
     localparam logic [1:0] SCRUB_DUE       = 2'd1;
@@ -88,7 +89,7 @@ module sram_ctrl #(
     logic engine_rst_async, engine_rst_seen;
 
     reset_sync engine_reset_view (.clk, .rst_in(rst_engine), .rst_out(engine_rst_async));
-    sync_bit   engine_reset_sync (.clk, .d(engine_rst_async), .q(engine_rst_seen));
+    tmr_sync   engine_reset_sync (.clk, .d(engine_rst_async), .q(engine_rst_seen));
 
     // Zero fill state
     logic        filled, filled_next;
@@ -99,44 +100,141 @@ module sram_ctrl #(
 
     assign fill_done = filled;
 
+    // Take link words into a two-entry buffer, so that the decode starts from a flop and the FIFO pop depends
+    // on registers alone. Each entry keeps its tag as one flag per kind, which keeps the write path shallow.
+    localparam int LIST_HDR_WORD  = 0;
+    localparam int GLYPH_HDR_WORD = 1;
+    localparam int LIST_BODY      = 2;
+    localparam int GLYPH_BODY     = 3;
+    localparam int LIST_END       = 4;
+    localparam int GLYPH_END      = 5;
+
+    function automatic logic [5:0] classify(input logic [2:0] tag);
+        classify                 = '0;
+        classify[LIST_HDR_WORD]  = tag == TAG_LIST_HDR;
+        classify[GLYPH_HDR_WORD] = tag == TAG_GLYPH_HDR;
+        classify[LIST_BODY]      = tag == TAG_LIST_WORD;
+        classify[GLYPH_BODY]     = tag == TAG_GLYPH_WORD;
+        classify[LIST_END]       = tag == TAG_LIST_DONE;
+        classify[GLYPH_END]      = tag == TAG_GLYPH_DONE;
+    endfunction
+
+    logic [1:0]       entry_full, entry_full_next;
+    logic [1:0][5:0]  entry_kind, entry_kind_next;
+    logic [1:0][7:0]  entry_syndrome, entry_syndrome_next;
+    logic [7:0]       word_syndrome;
+    logic [1:0][71:0] entry_code;
+    logic             entry_write, entry_read, word_load, head_pop, head_full;
+    logic [5:0]       head_kind;
+    logic [71:0]      head_code;
+
+    // Decide a clock ahead whether the buffer will have room; the pop in the first clock of an engine reset
+    // only adds a word to the buffer
+    logic accepting;
+
+    assign rx_word_ready = accepting && !rst;
+    assign word_load     = rx_word_valid && rx_word_ready;
+
+    // Form the syndrome of each word as it is taken, for the header decode
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only the syndrome is used
+    logic [63:0] word_data_unused;
+    logic        word_corrected_unused, word_uncorrectable_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    secded_dec word_check (
+        .code(rx_word_code), .data(word_data_unused),
+        .corrected(word_corrected_unused), .uncorrectable(word_uncorrectable_unused), .syndrome(word_syndrome)
+    );
+
+    always_comb begin
+        entry_full_next     = entry_full;
+        entry_kind_next     = entry_kind;
+        entry_syndrome_next = entry_syndrome;
+        if (head_pop) entry_full_next[entry_read] = 1'b0;
+        if (word_load) begin
+            entry_full_next[entry_write]     = 1'b1;
+            entry_kind_next[entry_write]     = classify(rx_word_tag);
+            entry_syndrome_next[entry_write] = word_syndrome;
+        end
+    end
+
+    // Leave the pop out of the room decision, so that it depends on no decision of the write path
+    logic [1:0] entry_taken;
+
+    assign entry_taken = entry_full | (word_load ? 2'(1 << entry_write) : 2'b00);
+
+    tmr_reg #(.WIDTH(33)) word_reg (
+        .clk, .rst,
+        .d({entry_full_next, entry_kind_next, entry_syndrome_next, entry_write ^ word_load, entry_read ^ head_pop,
+            !(&entry_taken) && filled_next && !engine_rst_seen}),
+        .q({entry_full, entry_kind, entry_syndrome, entry_write, entry_read, accepting})
+    );
+
+    always_ff @(posedge clk)
+        if (word_load) entry_code[entry_write] <= rx_word_code;
+
+    assign head_full = entry_full[entry_read];
+    assign head_kind = entry_kind[entry_read];
+    assign head_code = entry_code[entry_read];
+
     // Buffer protocol crossings
-    logic [62:0] message_copies;
-    logic        message_push, message_accepted;
+    logic [62:0] message_copies, message_arrived;
+    logic        message_push, message_accepted, message_here, message_take;
     logic [2:0]  message_kind, message_kind_next;
     logic        message_pending, message_pending_next;
+    logic [20:0] message_voted, message_held;
+    logic        message_full;
 
-    logic        grant_here, grant_pop, grant_seen_ok;
-    logic [8:0]  grant_copies;
-    logic [2:0]  grant_voted;
-    logic [1:0]  grant_seen_buffer;
-    logic [62:0] bufmsg_copies;
-    logic [20:0] bufmsg_voted;
-
-    fifo_async #(.WIDTH(63), .DEPTH(4)) message_fifo (
+    fifo_async #(.WIDTH(63), .DEPTH(2)) message_fifo (
         .wr_clk(clk), .wr_rst(rst),
         .wr_valid(message_push), .wr_ready(message_accepted), .wr_data(message_copies),
         .rd_clk(clk_engine), .rd_rst(rst_engine),
-        .rd_valid(bufmsg_valid), .rd_ready(bufmsg_ready), .rd_data(bufmsg_copies)
+        .rd_valid(message_here), .rd_ready(!message_full && !sram_rst_evt), .rd_data(message_arrived)
     );
 
-    tmr_vote #(.WIDTH(21)) bufmsg_vote (
-        .a(bufmsg_copies[20:0]), .b(bufmsg_copies[41:21]), .c(bufmsg_copies[62:42]), .q(bufmsg_voted)
+    tmr_vote #(.WIDTH(21)) message_vote (
+        .a(message_arrived[20:0]), .b(message_arrived[41:21]), .c(message_arrived[62:42]), .q(message_voted)
     );
 
-    assign {bufmsg_kind, bufmsg_buffer, bufmsg_frame} = bufmsg_voted;
+    // Hold each message in a voted register on the engine side. While the sram reset is reported, nothing is
+    // taken and a held message is dropped, since the reset has emptied the FIFO behind it.
+    assign message_take = message_here && !message_full && !sram_rst_evt;
 
-    fifo_async #(.WIDTH(9), .DEPTH(4)) grant_fifo (
+    tmr_reg #(.WIDTH(22)) message_reg (
+        .clk(clk_engine), .rst(rst_engine),
+        .d({message_take || (message_full && !bufmsg_ready && !sram_rst_evt),
+            message_take ? message_voted : message_held}),
+        .q({message_full, message_held})
+    );
+
+    assign bufmsg_valid = message_full;
+    assign {bufmsg_kind, bufmsg_buffer, bufmsg_frame} = message_held;
+
+    logic       grant_here, grant_take, grant_full, grant_use, grant_seen_ok;
+    logic [8:0] grant_copies;
+    logic [2:0] grant_voted;
+    logic [1:0] grant_seen_buffer;
+
+    fifo_async #(.WIDTH(9), .DEPTH(2)) grant_fifo (
         .wr_clk(clk_engine), .wr_rst(rst_engine),
         .wr_valid(grant_valid), .wr_ready(grant_ready), .wr_data({3{grant_ok, grant_buffer}}),
         .rd_clk(clk), .rd_rst(rst),
-        .rd_valid(grant_here), .rd_ready(grant_pop), .rd_data(grant_copies)
+        .rd_valid(grant_here), .rd_ready(!grant_full), .rd_data(grant_copies)
     );
 
     tmr_vote #(.WIDTH(3)) grant_vote (
         .a(grant_copies[2:0]), .b(grant_copies[5:3]), .c(grant_copies[8:6]), .q(grant_voted)
     );
 
-    assign {grant_seen_ok, grant_seen_buffer} = grant_voted;
+    assign grant_take = grant_here && !grant_full;
+
+    tmr_reg #(.WIDTH(4)) grant_reg (
+        .clk, .rst,
+        .d({(grant_take || (grant_full && !grant_use)) && !engine_rst_seen,
+            grant_take ? grant_voted : {grant_seen_ok, grant_seen_buffer}}),
+        .q({grant_full, grant_seen_ok, grant_seen_buffer})
+    );
 
     // Write path state
     logic [2:0]  wp_state, wp_state_next;
@@ -160,45 +258,52 @@ module sram_ctrl #(
     assign message_push   = message_pending;
     assign message_copies = {3{message_kind, wp_buffer, wp_frame}};
 
-    // Decode the header at the head of the link FIFO
-    logic        head_uncorrectable;
-    logic        head_valid;
+    // Decode the header from the syndrome kept with the head word, over two registered steps, while the write
+    // path waits two clocks; the state that asks for the buffer takes the corrected fields. A decoder fed with
+    // the syndrome alone gives the correction mask.
+    logic [7:0]  syndrome_held;
+    logic        head_uncorrectable, head_valid, header_bad_seen;
+    logic [17:0] head_data, header_seen;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    // Only the uncorrectable flag and the header fields are used
-    logic [63:0] head_data;
-    logic        head_corrected;
-    logic [7:0]  head_syndrome;
+    // Only the header bits of the mask are used
+    logic [63:0] flip_mask;
+    logic        mask_corrected_unused;
+    logic [7:0]  mask_syndrome_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    secded_dec header_decoder (
-        .code(rx_word_code), .data(head_data),
-        .corrected(head_corrected), .uncorrectable(head_uncorrectable), .syndrome(head_syndrome)
+    tmr_reg #(.WIDTH(8)) syndrome_reg (.clk, .rst, .d(entry_syndrome[entry_read]), .q(syndrome_held));
+
+    secded_dec header_correct (
+        .code({syndrome_held, 64'd0}), .data(flip_mask),
+        .corrected(mask_corrected_unused), .uncorrectable(head_uncorrectable), .syndrome(mask_syndrome_unused)
     );
 
-    assign head_valid = rx_word_valid && !rst && filled && !engine_rst_seen;
+    assign head_data  = head_code[17:0] ^ flip_mask[17:0];
+    assign head_valid = head_full;
 
-    logic        head_pop, write_wanted, write_go;
+    tmr_reg #(.WIDTH(19)) header_reg (.clk, .rst, .d({head_uncorrectable, head_data}), .q({header_bad_seen, header_seen}));
+
+    logic        write_wanted, write_go;
     logic [19:0] write_addr;
-    logic        header_match;
+    logic        head_is_header;
 
-    // Keep the header codeword, so that the granted header is recognized without decoding it again
-    logic [71:0] header_code;
+    assign write_addr     = (wp_state == WP_GLYPH) ? {2'b11, wp_offset} : {wp_buffer, wp_offset};
+    assign head_is_header = head_kind[LIST_HDR_WORD] || head_kind[GLYPH_HDR_WORD];
 
-    always_ff @(posedge clk)
-        if (wp_state == WP_IDLE) header_code <= rx_word_code;
+    // Say which head word the write path would write in this state
+    always_comb begin
+        write_wanted = 1'b0;
+        if (!engine_rst_seen && !message_pending && head_valid)
+            case (wp_state)
+                WP_LIST:  write_wanted = header_written ? head_kind[LIST_BODY] && !buffer_full
+                                                        : head_kind[LIST_HDR_WORD] && !header_bad;
+                WP_GLYPH: write_wanted = head_kind[GLYPH_BODY];
+                default:  write_wanted = 1'b0;
+            endcase
+    end
 
-    // Compare the head with the header a cycle ahead; a link_rx reset drops the head for longer than that
-    logic list_header_seen, glyph_header_seen, code_matches;
-
-    assign code_matches = rx_word_valid && rx_word_code == header_code && !head_pop;
-
-    tmr_reg #(.WIDTH(2)) header_seen_reg (
-        .clk, .rst,
-        .d({code_matches && rx_word_tag == TAG_LIST_HDR, code_matches && rx_word_tag == TAG_GLYPH_HDR}),
-        .q({list_header_seen, glyph_header_seen})
-    );
-
+    // Step the write path
     always_comb begin
         wp_state_next        = wp_state;
         wp_buffer_next       = wp_buffer;
@@ -210,57 +315,51 @@ module sram_ctrl #(
         message_pending_next = message_pending && !message_accepted;
         message_kind_next    = message_kind;
         head_pop             = 1'b0;
-        grant_pop            = 1'b0;
-        write_wanted         = 1'b0;
-        write_addr           = (wp_state == WP_GLYPH) ? {2'b11, wp_offset} : {wp_buffer, wp_offset};
-
-        // A granted header must still be the one that asked
-        header_match = head_valid && ((wp_state == WP_GLYPH_GRANT) ? glyph_header_seen : list_header_seen);
+        grant_use            = 1'b0;
 
         if (engine_rst_seen) begin
             wp_state_next        = WP_IDLE;
             message_pending_next = 1'b0;
         end else if (!message_pending) begin
             case (wp_state)
-                // Decode a header into registers, then ask for the buffer
+                // Wait two clocks for the corrected header, then take it into registers and ask
                 WP_IDLE:
                     if (head_valid) begin
-                        if (rx_word_tag == TAG_LIST_HDR) begin
-                            wp_frame_next   = head_data[15:0];
-                            header_bad_next = head_uncorrectable;
-                            wp_state_next   = WP_LIST_ASK;
-                        end else if (rx_word_tag == TAG_GLYPH_HDR) begin
-                            wp_offset_next  = head_data[17:0];
-                            header_bad_next = head_uncorrectable;
-                            wp_state_next   = WP_GLYPH_ASK;
-                        end else begin
-                            head_pop = 1'b1;
-                        end
+                        if (head_is_header) wp_state_next = WP_HEADER;
+                        else                head_pop      = 1'b1;
                     end
 
+                WP_HEADER:
+                    wp_state_next = head_kind[LIST_HDR_WORD] ? WP_LIST_ASK : WP_GLYPH_ASK;
+
                 WP_LIST_ASK: begin
+                    wp_frame_next        = header_seen[15:0];
+                    header_bad_next      = header_bad_seen;
                     message_pending_next = 1'b1;
                     message_kind_next    = LIST_REQ;
                     wp_state_next        = WP_LIST_GRANT;
                 end
 
                 WP_GLYPH_ASK: begin
+                    wp_offset_next       = header_seen;
+                    header_bad_next      = header_bad_seen;
                     message_pending_next = 1'b1;
                     message_kind_next    = GLYPH_REQ;
                     wp_state_next        = WP_GLYPH_GRANT;
                 end
 
+                // The header waits in the word buffer for its grant
                 WP_LIST_GRANT:
-                    if (grant_here) begin
-                        grant_pop           = 1'b1;
+                    if (grant_full) begin
+                        grant_use           = 1'b1;
                         wp_buffer_next      = grant_seen_buffer;
                         wp_offset_next      = '0;
                         header_written_next = 1'b0;
                         buffer_full_next    = 1'b0;
-                        if (grant_seen_ok && header_match && !header_bad) begin
+                        if (grant_seen_ok && !header_bad) begin
                             wp_state_next = WP_LIST;
                         end else begin
-                            head_pop      = header_match;
+                            head_pop      = 1'b1;
                             wp_state_next = WP_IDLE;
                             if (grant_seen_ok) begin
                                 message_pending_next = 1'b1;
@@ -270,88 +369,52 @@ module sram_ctrl #(
                     end
 
                 WP_LIST:
-                    if (head_valid) begin
-                        if (!header_written) begin
-                            if (header_match && !header_bad) begin
-                                write_wanted = 1'b1;
-                                if (write_go) begin
-                                    head_pop            = 1'b1;
-                                    header_written_next = 1'b1;
-                                    wp_offset_next      = 18'd1;
-                                end
-                            end else begin
-                                message_pending_next = 1'b1;
-                                message_kind_next    = LIST_POISON;
-                                wp_state_next        = WP_IDLE;
-                            end
-                        end else if (rx_word_tag == TAG_LIST_WORD && !buffer_full) begin
-                            write_wanted = 1'b1;
-                            if (write_go) begin
-                                head_pop         = 1'b1;
-                                wp_offset_next   = wp_offset + 1'b1;
-                                buffer_full_next = wp_offset == '1;
-                            end
-                        end else if (rx_word_tag == TAG_LIST_DONE) begin
-                            head_pop             = 1'b1;
-                            message_pending_next = 1'b1;
-                            message_kind_next    = LIST_DONE;
-                            wp_state_next        = WP_IDLE;
+                    if (head_valid && !write_wanted) begin
+                        message_pending_next = 1'b1;
+                        message_kind_next    = LIST_POISON;
+                        wp_state_next        = WP_IDLE;
+                        if (header_written && head_kind[LIST_END]) begin
+                            head_pop          = 1'b1;
+                            message_kind_next = LIST_DONE;
                         end else begin
                             // Leave a new header for the idle state to take
-                            head_pop             = rx_word_tag != TAG_LIST_HDR && rx_word_tag != TAG_GLYPH_HDR;
-                            message_pending_next = 1'b1;
-                            message_kind_next    = LIST_POISON;
-                            wp_state_next        = WP_IDLE;
+                            head_pop = header_written && !head_is_header;
                         end
                     end
 
                 WP_GLYPH_GRANT:
-                    if (grant_here) begin
-                        grant_pop = 1'b1;
-                        head_pop  = header_match;
-                        if (grant_seen_ok && header_match && !header_bad) begin
-                            wp_state_next = WP_GLYPH;
-                        end else begin
-                            wp_state_next = WP_IDLE;
-                            if (grant_seen_ok) begin
-                                message_pending_next = 1'b1;
-                                message_kind_next    = GLYPH_POISON;
-                            end
+                    if (grant_full) begin
+                        grant_use     = 1'b1;
+                        head_pop      = 1'b1;
+                        wp_state_next = (grant_seen_ok && !header_bad) ? WP_GLYPH : WP_IDLE;
+                        if (grant_seen_ok && header_bad) begin
+                            message_pending_next = 1'b1;
+                            message_kind_next    = GLYPH_POISON;
                         end
                     end
 
                 WP_GLYPH:
-                    if (head_valid) begin
-                        if (rx_word_tag == TAG_GLYPH_WORD) begin
-                            write_wanted = 1'b1;
-                            if (write_go) begin
-                                head_pop       = 1'b1;
-                                wp_offset_next = wp_offset + 1'b1;
-                            end
-                        end else if (rx_word_tag == TAG_GLYPH_DONE) begin
-                            head_pop             = 1'b1;
-                            message_pending_next = 1'b1;
-                            message_kind_next    = GLYPH_DONE;
-                            wp_state_next        = WP_IDLE;
-                        end else begin
-                            head_pop             = rx_word_tag != TAG_LIST_HDR && rx_word_tag != TAG_GLYPH_HDR;
-                            message_pending_next = 1'b1;
-                            message_kind_next    = GLYPH_POISON;
-                            wp_state_next        = WP_IDLE;
-                        end
+                    if (head_valid && !write_wanted) begin
+                        message_pending_next = 1'b1;
+                        message_kind_next    = head_kind[GLYPH_END] ? GLYPH_DONE : GLYPH_POISON;
+                        wp_state_next        = WP_IDLE;
+                        head_pop             = !head_is_header;
                     end
 
-                default:
-                    wp_state_next = WP_IDLE;
             endcase
         end
 
-        // Drop a grant that no request is waiting for
-        if (grant_here && wp_state != WP_LIST_GRANT && wp_state != WP_GLYPH_GRANT && !engine_rst_seen)
-            grant_pop = 1'b1;
-    end
+        // Take the word of a write, decided a clock ahead; the state above only waits in that clock
+        if (write_go) begin
+            head_pop            = 1'b1;
+            header_written_next = 1'b1;
+            wp_offset_next      = wp_offset + 1'b1;
+            buffer_full_next    = wp_state == WP_LIST && wp_offset == '1;
+        end
 
-    assign rx_word_ready = head_pop;
+        // Drop a grant that no request is waiting for
+        if (wp_state != WP_LIST_GRANT && wp_state != WP_GLYPH_GRANT) grant_use = 1'b1;
+    end
 
     // Read requests from the engine, address sent three times
     logic        request_arrived, request_take, request_valid, read_go;
@@ -386,7 +449,7 @@ module sram_ctrl #(
     logic [TIMER_WIDTH-1:0] scrub_timer, scrub_timer_next;
     logic                   result_valid, result_corrected, result_uncorrectable;
     logic                   corrected_toggle, uncorrectable_toggle;
-    logic [63:0]            scrub_data;
+    logic [71:0]            writeback_code;
 
     tmr_reg #(.WIDTH(2))           scrub_phase_reg (.clk, .rst, .d(scrub_phase_next), .q(scrub_phase));
     tmr_reg #(.WIDTH(20))          scrub_addr_reg  (.clk, .rst, .d(scrub_addr_next),  .q(scrub_addr));
@@ -397,71 +460,73 @@ module sram_ctrl #(
     logic [19:0] cmd_addr;
     logic [71:0] cmd_wdata;
     logic        last_valid, last_write, before_valid, before_write;
-    logic [19:0] last_addr, before_addr;
+    logic [19:0] last_addr;
 
     // Never reset, so that an asynchronous reset cannot reach the pins mid-cycle
     tmr_reg #(.WIDTH(22)) last_cmd_reg (
         .clk, .rst(1'b0), .d({cmd_valid, cmd_write, cmd_addr}), .q({last_valid, last_write, last_addr})
     );
-    tmr_reg #(.WIDTH(22)) before_cmd_reg (
-        .clk, .rst(1'b0), .d({last_valid, last_write, last_addr}), .q({before_valid, before_write, before_addr})
+    tmr_reg #(.WIDTH(2)) before_cmd_reg (
+        .clk, .rst(1'b0), .d({last_valid, last_write}), .q({before_valid, before_write})
     );
 
-    // Hold a scrub read until no list write to its word is still in the SRAM pipeline
-    function automatic logic hazard(input logic [19:0] addr);
-        return (last_valid && last_write && last_addr == addr) || (before_valid && before_write && before_addr == addr);
-    endfunction
-
-
-    // Count read credits against the response queue one cycle ahead, as if this cycle issued a read
-    logic                         do_fill, do_writeback, do_scrub, do_write, do_read, write_intent;
+    // Count read credits against the response queue, returning each one a clock after its word leaves
+    logic                         do_fill, do_writeback, do_scrub, do_write, do_read, recent_write;
     logic [STAGES-1:0]            fetch_tag, scrub_tag, fetch_tag_next, scrub_tag_next;
-    logic [$clog2(QUEUE_DEPTH):0] queue_used;
-    logic                         credit_free, credit_free_next;
+    logic [$clog2(QUEUE_DEPTH):0] credits, credits_next;
+    logic                         response_pop, credit_back;
 
     always_comb begin
-        int in_flight;
-        in_flight = 0;
-        for (int s = 0; s < STAGES; s++) in_flight += int'(fetch_tag[s]);
-        credit_free_next = int'(queue_used) + in_flight + 1 < QUEUE_DEPTH;
+        credits_next = credits - ($clog2(QUEUE_DEPTH) + 1)'(do_read) + ($clog2(QUEUE_DEPTH) + 1)'(credit_back);
+        if (engine_rst_seen) credits_next = ($clog2(QUEUE_DEPTH) + 1)'(QUEUE_DEPTH);
     end
 
-    tmr_reg #(.WIDTH(1)) credit_reg (.clk, .rst, .d(credit_free_next), .q(credit_free));
+    tmr_reg #(.WIDTH($clog2(QUEUE_DEPTH) + 2), .RESET({($clog2(QUEUE_DEPTH) + 1)'(QUEUE_DEPTH), 1'b0})) credit_reg (
+        .clk, .rst, .d({credits_next, response_pop && !engine_rst_seen}), .q({credits, credit_back})
+    );
 
     // Hold fetch reads for two cycles after a write-back; they never meet list writes, since a rendered buffer is never written
     logic [1:0] writeback_recent;
 
     tmr_reg #(.WIDTH(2)) writeback_recent_reg (.clk, .rst, .d({writeback_recent[0], do_writeback}), .q(writeback_recent));
 
-    // Choose one command per cycle; a read yields to any word the write path may want to write
-    assign write_intent = (wp_state == WP_LIST || wp_state == WP_GLYPH) && head_valid && !message_pending;
+    // Register the write decision, so the command choice starts from flops; the head word stays until it is written
+    logic write_ready;
+
+    tmr_reg #(.WIDTH(1)) write_ready_reg (.clk, .rst, .d(write_wanted && !write_go && !engine_rst_seen), .q(write_ready));
+
+    // Hold a scrub read while any write is in the SRAM pipeline
+    assign recent_write = (last_valid && last_write) || (before_valid && before_write);
+
+    // Choose one command per cycle; a read yields to a waiting write
+    logic pick_scrub_addr;
 
     assign do_fill      = !rst && !filled;
     assign do_writeback = !rst && filled && scrub_phase == SCRUB_WRITEBACK;
-    assign do_scrub     = !rst && filled && scrub_phase == SCRUB_DUE && !hazard(scrub_addr);
-    assign do_write     = !rst && filled && scrub_phase == SCRUB_IDLE && write_wanted;
-    assign do_read      = !rst && filled && !do_writeback && !do_scrub && !(write_intent && scrub_phase == SCRUB_IDLE) &&
-                          !engine_rst_seen && request_valid && credit_free && writeback_recent == 2'b00;
+    assign do_scrub     = !rst && filled && scrub_phase == SCRUB_DUE && !recent_write;
+    assign do_write     = !rst && filled && scrub_phase == SCRUB_IDLE && write_ready && !engine_rst_seen;
+    assign do_read      = !rst && filled && scrub_phase != SCRUB_WRITEBACK && !do_scrub &&
+                          !(write_ready && scrub_phase == SCRUB_IDLE) && !engine_rst_seen && request_valid &&
+                          credits != '0 && writeback_recent == 2'b00;
 
     assign write_go = do_write;
     assign read_go  = do_read;
 
-    logic [71:0] writeback_code;
-
-    secded_enc writeback_encoder (.data(scrub_data), .code(writeback_code));
-
     assign cmd_valid = do_fill || do_writeback || do_scrub || do_write || do_read;
     assign cmd_write = do_fill || do_writeback || do_write;
 
-    always_comb begin
-        if (do_fill)                     cmd_addr = fill_addr;
-        else if (do_writeback || do_scrub) cmd_addr = scrub_addr;
-        else if (do_write)               cmd_addr = write_addr;
-        else                             cmd_addr = request_addr;
+    // Select the address from flags that need no decision, since the command valid bit qualifies it
+    assign pick_scrub_addr = scrub_phase == SCRUB_WRITEBACK || (scrub_phase == SCRUB_DUE && !recent_write);
 
-        if (do_fill)           cmd_wdata = '0;
-        else if (do_writeback) cmd_wdata = writeback_code;
-        else                   cmd_wdata = rx_word_code;
+    always_comb begin
+        if (!filled)                                        cmd_addr = fill_addr;
+        else if (pick_scrub_addr)                           cmd_addr = scrub_addr;
+        else if (write_ready && scrub_phase == SCRUB_IDLE)  cmd_addr = write_addr;
+        else                                                cmd_addr = request_addr;
+
+        if (!filled)                                cmd_wdata = '0;
+        else if (scrub_phase == SCRUB_WRITEBACK)    cmd_wdata = writeback_code;
+        else                                        cmd_wdata = head_code;
     end
 
     // Step the fill
@@ -515,37 +580,36 @@ module sram_ctrl #(
         .clk, .rst, .d({fetch_tag_next, scrub_tag_next}), .q({fetch_tag, scrub_tag})
     );
 
-    // Output registers, meant for the I/O cells
+    // Pin registers, one flop each, loaded every clock from the voted command
     logic [71:0] wdata_issue, wdata_launch, wdata_hold;
-    logic        oe_pending;
+    logic        pin_write, oe_pending;
 
     // The sram reset gates the command as data, so the pins change only on a clock edge
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk or posedge rst_device)
         if (rst_device) begin
-            sram_a        <= '0;
-            sram_ce_n     <= 1'b1;
-            sram_we_n     <= 1'b1;
-            sram_oe_n     <= 1'b1;
-            sram_adv_ld_n <= 1'b0;
+            sram_a    <= '0;
+            sram_ce_n <= 1'b1;
+            sram_we_n <= 1'b1;
         end else begin
-            sram_a        <= last_addr;
-            sram_ce_n     <= !(last_valid && !rst);
-            sram_we_n     <= !(last_valid && last_write && !rst);
-            sram_oe_n     <= 1'b0;
-            sram_adv_ld_n <= 1'b0;
+            sram_a    <= last_addr;
+            sram_ce_n <= !(last_valid && !rst);
+            sram_we_n <= !(last_valid && last_write && !rst);
         end
+
+    // Follow the write on the pins with voted flags, and drive its data two clocks after the command
+    tmr_reg #(.WIDTH(2)) oe_reg (
+        .clk, .rst(rst_device), .d({last_valid && last_write && !rst, pin_write}), .q({pin_write, oe_pending})
+    );
     /* verilator lint_on SYNCASYNCNET */
 
-    // Drive write data two clocks after its command left the pins
     always_ff @(posedge clk or posedge rst_device)
-        if (rst_device) begin
-            oe_pending <= 1'b0;
-            sram_dq_oe <= '0;
-        end else begin
-            oe_pending <= !sram_ce_n && !sram_we_n;
-            sram_dq_oe <= {72{oe_pending}};
-        end
+        if (rst_device) sram_dq_oe <= '0;
+        else            sram_dq_oe <= {72{oe_pending}};
+
+    // Hold OE# with the device reset and ADV/LD# low without a flop, so an upset cannot reach either
+    assign sram_oe_n     = rst_device;
+    assign sram_adv_ld_n = 1'b0;
 
     always_ff @(posedge clk) begin
         wdata_issue  <= cmd_wdata;
@@ -562,28 +626,51 @@ module sram_ctrl #(
         dq_word    <= dq_capture;
     end
 
-    // Check the scrubbed word
-    logic [63:0] scrub_decoded;
-    logic        scrub_corrected, scrub_uncorrectable;
+    // Check the scrubbed word over three clocks: hold it, register its syndrome, then classify it and form the
+    // corrected codeword by flipping the bit that the syndrome names
+    logic [71:0] scrub_code;
+    logic [7:0]  scrub_syndrome, scrub_syndrome_held;
+    logic        scrub_loaded, scrub_checked, scrub_corrected, scrub_uncorrectable;
+    logic [63:0] scrub_flip;
+    logic [7:0]  check_flip;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    // The syndrome is not needed here
-    logic [7:0]  scrub_syndrome;
+    // The decoders give a syndrome and a correction mask
+    logic [63:0] scrub_data_unused;
+    logic        scrub_corrected_unused, scrub_uncorrectable_unused;
+    logic [7:0]  flip_syndrome_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    secded_dec scrub_decoder (
-        .code(dq_word), .data(scrub_decoded),
-        .corrected(scrub_corrected), .uncorrectable(scrub_uncorrectable), .syndrome(scrub_syndrome)
+    always_ff @(posedge clk)
+        if (scrub_tag[STAGES-1]) scrub_code <= dq_word;
+
+    secded_dec scrub_check (
+        .code(scrub_code), .data(scrub_data_unused),
+        .corrected(scrub_corrected_unused), .uncorrectable(scrub_uncorrectable_unused), .syndrome(scrub_syndrome)
     );
+
+    tmr_reg #(.WIDTH(10)) scrub_check_reg (
+        .clk, .rst,
+        .d({scrub_tag[STAGES-1], scrub_loaded, scrub_syndrome}),
+        .q({scrub_loaded, scrub_checked, scrub_syndrome_held})
+    );
+
+    secded_dec scrub_correct (
+        .code({scrub_syndrome_held, 64'd0}), .data(scrub_flip),
+        .corrected(scrub_corrected), .uncorrectable(scrub_uncorrectable), .syndrome(flip_syndrome_unused)
+    );
+
+    always_comb
+        for (int i = 0; i < 8; i++) check_flip[i] = scrub_syndrome_held == 8'(1 << i);
 
     tmr_reg #(.WIDTH(3)) result_reg (
         .clk, .rst,
-        .d({scrub_tag[STAGES-1], scrub_tag[STAGES-1] && scrub_corrected, scrub_tag[STAGES-1] && scrub_uncorrectable}),
+        .d({scrub_checked, scrub_checked && scrub_corrected, scrub_checked && scrub_uncorrectable}),
         .q({result_valid, result_corrected, result_uncorrectable})
     );
 
     always_ff @(posedge clk)
-        if (scrub_tag[STAGES-1]) scrub_data <= scrub_decoded;
+        if (scrub_checked) writeback_code <= scrub_code ^ {check_flip, scrub_flip};
 
     // Flip an event toggle per scrub finding; only the device reset clears them
     tmr_reg #(.WIDTH(2)) event_toggle_reg (
@@ -596,20 +683,50 @@ module sram_ctrl #(
     toggle_sync corrected_sync     (.clk(clk_engine), .rst(rst_engine), .toggle(corrected_toggle),     .pulse(scrub_corrected_evt));
     toggle_sync uncorrectable_sync (.clk(clk_engine), .rst(rst_engine), .toggle(uncorrectable_toggle), .pulse(scrub_uncorrectable_evt));
 
-    // Queue read responses, then cross
-    logic        queue_valid, response_ready;
+    // Queue read responses, then pass them through a two-entry buffer, so the queue pop depends on registers
+    // alone and the crossing FIFO's ready only steps that buffer
+    logic        queue_valid, queue_pop, response_push, response_ready;
     logic [71:0] queue_data;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The credit counter tracks the fill
+    logic [$clog2(QUEUE_DEPTH):0] queue_used;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     sram_queue #(.WIDTH(72), .DEPTH(QUEUE_DEPTH)) response_queue (
         .clk, .rst, .flush(engine_rst_seen),
         .wr_valid(fetch_tag[STAGES-1]), .wr_data(dq_word),
-        .rd_valid(queue_valid), .rd_ready(response_ready), .rd_data(queue_data),
+        .rd_valid(queue_valid), .rd_ready(queue_pop), .rd_data(queue_data),
         .used(queue_used)
     );
 
+    logic [1:0]       outgoing_full, outgoing_full_next;
+    logic [1:0][71:0] outgoing_code;
+    logic             outgoing_write, outgoing_read;
+
+    assign queue_pop     = queue_valid && !(&outgoing_full);
+    assign response_push = outgoing_full[outgoing_read] && response_ready;
+    assign response_pop  = queue_pop;
+
+    always_comb begin
+        outgoing_full_next = outgoing_full;
+        if (response_push) outgoing_full_next[outgoing_read] = 1'b0;
+        if (queue_pop)     outgoing_full_next[outgoing_write] = 1'b1;
+        if (engine_rst_seen) outgoing_full_next = '0;
+    end
+
+    tmr_reg #(.WIDTH(4)) outgoing_reg (
+        .clk, .rst,
+        .d({outgoing_full_next, engine_rst_seen ? 2'b00 : {outgoing_write ^ queue_pop, outgoing_read ^ response_push}}),
+        .q({outgoing_full, outgoing_write, outgoing_read})
+    );
+
+    always_ff @(posedge clk)
+        if (queue_pop) outgoing_code[outgoing_write] <= queue_data;
+
     fifo_async #(.WIDTH(72), .DEPTH(8)) response_fifo (
         .wr_clk(clk), .wr_rst(rst),
-        .wr_valid(queue_valid), .wr_ready(response_ready), .wr_data(queue_data),
+        .wr_valid(outgoing_full[outgoing_read]), .wr_ready(response_ready), .wr_data(outgoing_code[outgoing_read]),
         .rd_clk(clk_engine), .rd_rst(rst_engine),
         .rd_valid(rd_resp_valid), .rd_ready(rd_resp_ready), .rd_data(rd_resp_code)
     );
@@ -619,7 +736,7 @@ module sram_ctrl #(
     logic [2:0] stretch, stretch_next;
 
     reset_sync sram_reset_view (.clk(clk_engine), .rst_in(rst), .rst_out(sram_rst_async));
-    sync_bit   sram_reset_sync (.clk(clk_engine), .d(sram_rst_async), .q(sram_rst_synced));
+    tmr_sync   sram_reset_sync (.clk(clk_engine), .d(sram_rst_async), .q(sram_rst_synced));
 
     assign stretch_next = sram_rst_synced ? 3'd4 : (stretch != '0 ? stretch - 1'b1 : '0);
 

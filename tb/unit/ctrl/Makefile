@@ -5,8 +5,7 @@ SHELL       := /bin/bash
 
 ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD  := $(ROOT)/build/ctrl
-COMMON := $(addprefix $(ROOT)/rtl/common/, tmr_copy.sv tmr_vote.sv tmr_reg.sv sync_bit.sv reset_sync.sv \
-          toggle_sync.sv secded_enc.sv secded_dec.sv fifo_async.sv ram72.sv)
+COMMON := $(wildcard $(ROOT)/rtl/common/*.sv)
 CTRL   := $(wildcard $(ROOT)/rtl/ctrl/*.sv)
 TB     := $(ROOT)/tb/unit/ctrl
 MODELS := $(TB)/sram_model.sv $(TB)/qspi_host.sv
@@ -28,11 +27,11 @@ $(TESTS):
 	    $(COMMON) $(CTRL) $(MODELS) $(TB)/$@.sv > $(BUILD)/$@/build.log 2>&1 || (tail -30 $(BUILD)/$@/build.log; exit 1)
 	cd $(BUILD)/$@ && ./V$@ | tee run.log
 
-# Lint each unit on its own
+# Lint each unit on its own, taking only the shared blocks it uses
 lint:
 	for top in sram_ctrl frame_ctrl reg_port; do \
 	    echo "lint $$top"; \
-	    verilator --lint-only -Wall $(COMMON) $(CTRL) --top-module $$top || exit 1; \
+	    verilator --lint-only -Wall -y $(ROOT)/rtl/common $(CTRL) --top-module $$top || exit 1; \
 	done
 
 mutants:

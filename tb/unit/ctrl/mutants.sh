@@ -5,17 +5,19 @@
 set -u
 root=$(pwd)
 out=$root/build/ctrl/mutants
-common="tmr_copy tmr_vote tmr_reg sync_bit reset_sync toggle_sync secded_enc secded_dec fifo_async ram72"
 missed=0
 
 # name | file | testbench | text to find | replacement
 mutants=(
-    "scrub_lock|sram_ctrl.sv|tb_sram_ctrl|scrub_phase == SCRUB_IDLE && write_wanted|scrub_phase != SCRUB_WRITEBACK \&\& write_wanted"
+    "scrub_lock|sram_ctrl.sv|tb_sram_ctrl|scrub_phase == SCRUB_IDLE && write_ready|scrub_phase != SCRUB_WRITEBACK \&\& write_ready"
     "fill_flag_reset|sram_ctrl.sv|tb_sram_ctrl|filled_reg    (.clk, .rst(rst_device)|filled_reg    (.clk, .rst(rst)"
     "start_cycle_message|frame_ctrl.sv|tb_frame_ctrl|end else if (bufmsg_valid \&\& !start) begin|end else if (bufmsg_valid) begin"
     "copy_loses_race|reg_port.sv|tb_reg_port|withdraw_take \&\& !copy_req \&\& !consumed_match|withdraw_take \&\& !consumed_match"
     "early_launch|reg_qspi.sv|tb_reg_port|assign rise = sck_now \&\& !sck_before \&\& !cs_now;|assign rise = sck_pin \&\& !sck_now \&\& !cs_now;"
     "pulse_counter_reset|reg_port.sv|tb_reg_port|.clk, .rst(rst_device), .d({pulse_active_next|.clk, .rst(rst), .d({pulse_active_next"
+    "address_pins_from_one_copy|sram_ctrl.sv|tb_sram_ctrl|            sram_a    <= last_addr;|            sram_a    <= last_cmd_reg.q0[19:0];"
+    "message_taken_in_sram_reset|sram_ctrl.sv|tb_sram_ctrl|.rd_ready(!message_full \&\& !sram_rst_evt)|.rd_ready(!message_full)"
+    "event_lost_at_update|frame_counters.sv|tb_frame_ctrl|total      = (W + 1)'(taken[i] ? '0 : count) + (W + 1)'(increment[i]);|total      = taken[i] ? '0 : (W + 1)'(count) + (W + 1)'(increment[i]);"
 )
 
 for entry in "${mutants[@]}"; do
@@ -41,8 +43,7 @@ EOF
     fi
 
     # Build and run the testbench on the mutant
-    sources=""
-    for block in $common; do sources="$sources $root/rtl/common/$block.sv"; done
+    sources=$(ls "$root"/rtl/common/*.sv)
     if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I"$root/tb/unit/ctrl" \
             --top-module "$bench" --Mdir "$dir/obj" -o "V$bench" $sources "$dir"/*.sv \
             "$root/tb/unit/ctrl/sram_model.sv" "$root/tb/unit/ctrl/qspi_host.sv" "$root/tb/unit/ctrl/$bench.sv" \

@@ -15,6 +15,12 @@ module tb_frame_ctrl;
 
     localparam int EVENTS = 4;
 
+    // Engine clocks a counter read may take: the zero walk after a reset or one update in flight, then its own
+    // read of the counter RAM
+    localparam int COUNTER_WAIT = 24;
+
+    int slowest_counter = 0;
+
     // Clocks and resets
     logic clk = 1'b0, clk_link = 1'b0;
     logic rst = 1'b0;
@@ -321,13 +327,19 @@ module tb_frame_ctrl;
 
     // Counter access
     task automatic read_counter(input int index, output logic [31:0] value);
+        int waited = 0;
         // Events land in the counters one cycle after they occur
         step();
         ctr_req   = 1'b1;
         ctr_index = 5'(index);
         step();
         ctr_req = 1'b0;
+        while (!ctr_resp_valid && waited < COUNTER_WAIT) begin
+            step();
+            waited++;
+        end
         check(ctr_resp_valid, $sformatf("counter %0d answered", index));
+        if (waited > slowest_counter) slowest_counter = waited;
         value = ctr_resp_data;
     endtask
 
@@ -403,6 +415,13 @@ module tb_frame_ctrl;
         ctr_index     = 5'd0;
         step();
         ctr_req = 1'b0;
+        begin
+            int waited = 0;
+            while (!ctr_resp_valid && waited < COUNTER_WAIT) begin
+                step();
+                waited++;
+            end
+        end
         check(ctr_resp_valid && ctr_resp_data == 0, "counter read in the first cycle after reset");
         drain_messages();
         check(grant_count == 1 && last_grant_ok, "list request in the first cycle after reset granted");
@@ -665,6 +684,39 @@ module tb_frame_ctrl;
         expect_counter(8, 1, "CRC error counted");
         expect_counter(9, 1, "sequence gap counted");
 
+        $display("frame_ctrl: event counters under a stream of events and reads");
+        begin
+            int          corrected_total = 0, uncorrectable_total = 0, crc_total = 0;
+            logic [31:0] value;
+            clear_counter(5);
+            clear_counter(6);
+            clear_counter(8);
+            for (int c = 0; c < 3000; c++) begin
+                corrected_evt     = 4'($urandom());
+                uncorrectable_evt = ($urandom_range(3) == 0) ? 4'($urandom()) : 4'd0;
+                corrected_total     += $countones(corrected_evt);
+                uncorrectable_total += $countones(uncorrectable_evt);
+                if (c % 7 == 0) begin
+                    rx_evt_crc_toggle = !rx_evt_crc_toggle;
+                    crc_total++;
+                end
+                step();
+                // Read a counter now and then, with the events held off meanwhile
+                if (c % 500 == 250) begin
+                    corrected_evt     = '0;
+                    uncorrectable_evt = '0;
+                    read_counter(c % 11, value);
+                end
+            end
+            corrected_evt     = '0;
+            uncorrectable_evt = '0;
+            cycles(100);
+            expect_counter(5, corrected_total, "corrected events under load");
+            expect_counter(6, uncorrectable_total, "uncorrectable events under load");
+            expect_counter(8, crc_total, "CRC errors under load");
+            clear_counter(31);
+        end
+
         $display("frame_ctrl: engine reset in the middle of a frame");
         complete_list(16'd90, buffer_a);
         render_cycles = 3000;
@@ -687,6 +739,7 @@ module tb_frame_ctrl;
         expect_frame_end(1'b1, 4'd0, 16'd91, "frame after the engine reset");
 
         check(writes_in_render == 0, "style table written only during the copy");
+        $display("frame_ctrl: slowest counter read answered %0d engine clocks after the request", slowest_counter + 1);
         finish_test();
     end
 

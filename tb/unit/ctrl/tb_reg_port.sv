@@ -116,9 +116,25 @@ module tb_reg_port;
         clears[i]   = 0;
     end
 
+    // Answer a counter read after a set number of engine clocks; frame_ctrl takes up to 14
+    int          counter_delay = 1;
+    int          answer_in     = 0;
+    logic [4:0]  answer_index;
+
     always @(posedge clk_engine) begin
-        ctr_resp_valid <= ctr_req;
-        if (ctr_req) ctr_resp_data <= counters[ctr_index];
+        ctr_resp_valid <= 1'b0;
+        if (ctr_req) begin
+            answer_in    = counter_delay;
+            answer_index = ctr_index;
+        end
+        if (answer_in > 0) begin
+            answer_in--;
+            if (answer_in == 0) begin
+                ctr_resp_valid <= 1'b1;
+                ctr_resp_data  <= counters[answer_index];
+            end
+        end
+        if (rst_engine) answer_in = 0;
         if (ctr_clear) clears[ctr_clear_index]++;
     end
 
@@ -274,6 +290,17 @@ module tb_reg_port;
         end
         host.read(16'h0010, 3, words);
         check(words[0] == counters[0] && words[1] == counters[1] && words[2] == counters[2], "burst read of counters");
+
+        // The counter RAM answers a read up to 14 engine clocks after the request
+        counter_delay = 14;
+        for (int i = 0; i < 11; i++) expect_reg(16'h0010 + 16'(i), counters[i], $sformatf("slow counter %0d read", i));
+        host.read(16'h0010, 11, words);
+        begin
+            int bad = 0;
+            for (int i = 0; i < 11; i++) if (words[i] != counters[i]) bad++;
+            check(bad == 0, $sformatf("burst read of slow counters, %0d wrong", bad));
+        end
+        counter_delay = 1;
 
         $display("reg_port: RUN, refused writes and the style copy");
         host.write1(16'h0002, 32'h0000_0042);

@@ -261,6 +261,13 @@ module tb_sram_ctrl;
         if (dut.do_write) foreach (scrub_reads[i]) if (scrub_reads[i] == dut.write_addr) meetings++;
     end
 
+    // Count writes on the pins outside buffer 0's first 121 words while watched
+    logic watch_writes = 1'b0;
+    int   stray_writes = 0;
+
+    always @(posedge clk)
+        if (watch_writes && !sram_ce_n && !sram_we_n && sram_a > 20'd120) stray_writes++;
+
     // Measure the sram reset report
     int evt_after_release = 0;
     logic counting_evt = 1'b0;
@@ -313,6 +320,53 @@ module tb_sram_ctrl;
         check(link_queue.size() == 0, "whole list popped before completion");
         check_list_in_sram(2'd1, 16'd7, words_a, "list in buffer 1");
         remember_list(2'd1, 16'd7, words_a);
+
+        $display("sram_ctrl: upsets in single copies of the command register during a list write");
+        begin
+            logic [63:0] upset_words[$];
+            logic [19:0] wrong_addr[$];
+            logic [71:0] wrong_before[$];
+            int          bits[6] = '{17, 3, 20, 21, 0, 9};
+            int          flips = 0;
+            next_buffer  = 2'd0;
+            link_gap_max = 0;
+            stray_writes = 0;
+            queue_list(16'd30, 120, upset_words);
+            push_word(TAG_LIST_DONE, '0);
+            expect_message(LIST_REQ, 2000, seen, "list written under upsets");
+            watch_writes = 1'b1;
+            // Flip one bit of one copy at the edge that takes a list write into the command register
+            for (int k = 0; k < 6; k++) begin
+                logic [21:0] mask;
+                do begin
+                    @(posedge clk);
+                    #1;
+                end while (!(dut.do_write && dut.wp_offset >= 18'(15 + 18 * k)));
+                mask = 22'(1) << bits[k];
+                // An address inside the list is checked with the list itself
+                if (bits[k] < 20 && (dut.write_addr ^ 20'(mask)) > 20'd120) begin
+                    wrong_addr.push_back(dut.write_addr ^ 20'(mask));
+                    wrong_before.push_back(model.memory[dut.write_addr ^ 20'(mask)]);
+                end
+                case (k % 3)
+                    0:       dut.last_cmd_reg.copy0.upset_mask = mask;
+                    1:       dut.last_cmd_reg.copy1.upset_mask = mask;
+                    default: dut.last_cmd_reg.copy2.upset_mask = mask;
+                endcase
+                flips++;
+            end
+            expect_message(LIST_DONE, 5000, seen, "list written under upsets completes");
+            watch_writes = 1'b0;
+            check(flips == 6, $sformatf("%0d of 6 upsets planted", flips));
+            check_list_in_sram(2'd0, 16'd30, upset_words, "list written under upsets");
+            check(stray_writes == 0, $sformatf("%0d writes reached the pins outside the list", stray_writes));
+            begin
+                int changed = 0;
+                foreach (wrong_addr[i]) if (model.memory[wrong_addr[i]] != wrong_before[i]) changed++;
+                check(changed == 0, $sformatf("%0d words changed at the addresses the upsets pointed to", changed));
+            end
+            link_gap_max = 3;
+        end
 
         $display("sram_ctrl: latency of a single read");
         begin
