@@ -11,11 +11,8 @@ which forwards them to the output link in the order of the order queue.
 ``engine_top`` joins these units with ``frame_ctrl`` and multiplexes the frame
 records and the edges onto the record port of the output link.
 
-The device is built with four lanes and lane buffers of 1,024 entries. Eight
-lanes do not fit the LFE5U-85F (they need 92,497 of its 83,640 LUT
-positions), and four lanes with 512-entry buffers miss the 14 ms limit on
-the largest cockpit frame, while 1,024-entry buffers bring it to 12.55 ms.
-Two parameters set the size, and every unit below follows them.
+The device is built with eight lanes and lane buffers of 1,024 entries. Two
+parameters set the size, and every unit below follows them.
 
 .. list-table:: Size parameters
    :header-rows: 1
@@ -27,13 +24,14 @@ Two parameters set the size, and every unit below follows them.
      - Effect
    * - ``LANES``
      - 1 to 8
-     - 4
-     - lane pairs, lane input FIFOs, lane buffers, dash chain queues, width
-       of lane numbers (``LANE_BITS``, one bit for a single lane)
+     - 8
+     - lane pairs, lane queues and output registers of dispatch, banks of
+       the lane buffer RAM, dash chain registers, width of lane numbers
+       (``LANE_BITS``, one bit for a single lane)
    * - ``LANE_BUFFER_DEPTH``
      - 512, 1,024
      - 1,024
-     - entries per lane buffer, two EBRs per ``ram72`` at 512 and four at
+     - entries per lane buffer, four DP16KD per bank at 512 and eight at
        1,024
 
 .. list-table:: Units
@@ -46,19 +44,20 @@ Two parameters set the size, and every unit below follows them.
      - list header check, list and glyph reads, SECDED decode, command decode,
        path events
    * - ``dispatch``
-     - piece cutting, dashed flag from its own style table copy, lane choice,
-       lane input FIFOs, order queue and dash chain entries
+     - event skid buffer, piece cutting with the chord bound, dashed flag
+       from the style table, lane choice, lane queues in block RAM, lane
+       output registers, order queue and dash chain entries
    * - ``dispatch_dash_chain``
      - start position of every dashed piece in sequence order
    * - ``dispatch_fifo``
-     - single-clock FIFO with a flush input and an occupancy output, used by
-       the three units above
+     - single-clock FIFO with a flush input and an occupancy output, used for
+       the response buffer of ``list_fetch``
    * - ``lane_merge``
-     - one lane buffer per lane, the order queue, the in-order read and the
-       sequence check
+     - the lane buffers (one ``ram72`` with a bank per lane), the order
+       queue, the in-order read and the sequence check
    * - ``engine_top``
-     - the engine domain: ``frame_ctrl``, the units above, the lanes and
-       the output record multiplexer
+     - the engine domain: ``frame_ctrl``, the units above, the lanes, the
+       error event register and the output record register
 
 Every control state register, counter, pointer and RAM address in these units
 is a ``tmr_reg``, and every block RAM is a ``ram72`` with its scrubber
@@ -66,6 +65,46 @@ running. Points, segment words, edge words and FIFO storage are datapath
 registers. ``flush`` from ``frame_ctrl`` (at least four cycles, eight as
 built) empties every unit and returns it to idle. It is also asserted while
 the engine domain is in reset.
+
+Registered interfaces
+~~~~~~~~~~~~~~~~~~~~~
+
+No combinational path joins two of these units. Each interface leaves its
+sender from a register and is registered again where the receiver would
+otherwise decode it, with valid, ready, lane and sequence fields in
+``tmr_reg``.
+
+.. list-table:: Interfaces
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - Registers
+   * - ``list_fetch`` to ``dispatch``
+     - event register in the fetch, two-entry skid buffer in dispatch, whose
+       ready flag is a register that leaves room for the event of the
+       current cycle
+   * - ``dispatch`` to each flattening lane
+     - one 140-bit output register per lane, its valid flag triplicated
+   * - ``dispatch`` to ``lane_merge`` and the dash chain
+     - order queue and dash chain entries held in triplicated registers
+       until taken
+   * - flattening lane to stroker lane
+     - the record stays in the flattening lane's output register, while
+       ``engine_top`` holds its valid flag and kind in ``tmr_reg`` and drives
+       the lane's ready from a register
+   * - flattening lane to dash chain
+     - the length of a dashed tail is taken into a register of its lane
+   * - dash chain to each stroker lane
+     - start position register and triplicated valid flag per lane
+   * - stroker lanes to ``lane_merge``
+     - each lane buffer write is staged for a cycle, ``buf_ready`` is a
+       register
+   * - units to ``frame_ctrl``
+     - pulses and counts come from triplicated registers, and
+       ``engine_top`` registers the gathered error events once more
+   * - ``lane_merge`` and ``frame_ctrl`` to the output link
+     - one output record register in ``engine_top``
 
 List fetch
 ----------
@@ -107,7 +146,9 @@ Path events
 ~~~~~~~~~~~
 
 The fetch turns commands into events, one per word at most, and keeps the
-current point, the subpath start and the operands of curves.
+current point and the subpath start. Each point of a segment is written into
+its own slot of ``ev_data`` as its word arrives, so the event register needs
+no wide multiplexer. Bits that an event does not name are left as they were.
 
 .. list-table:: Path events (``ev_kind``)
    :header-rows: 1
@@ -118,8 +159,8 @@ current point, the subpath start and the operands of curves.
      - Meaning and ``ev_data``
    * - 0
      - ``PATH``
-     - ends the path and its subpath, begins a path; attribute in 11:0,
-       style in 17:12
+     - ends the path and its subpath, begins a path; attribute in 75:64,
+       style in 81:76
    * - 1
      - ``MOVE``
      - ends the subpath and begins one at the point in 31:0
@@ -206,7 +247,8 @@ idle. A ``frame_start`` that arrives before the fetch is idle waits.
    * - ``ev_valid``, ``ev_ready``
      - out, in
      - 1
-     - path event handshake
+     - path event handshake; ``ev_ready`` is the registered room flag of the
+       dispatch skid buffer
    * - ``ev_kind``, ``ev_segment``, ``ev_data``
      - out
      - 3, 2, 128
@@ -218,12 +260,25 @@ Dispatch
 Pieces
 ~~~~~~
 
-Dispatch collects the segments of a subpath into a piece of at most eight
-segments and sends the piece when the next event shows where it ends: a ninth
-segment makes it a piece that is not the last, ``CLOSE`` makes it the closed
-last piece, and ``MOVE``, ``PATH``, ``BREAK`` or ``END`` make it the open last
-piece. A ``MOVE`` followed by ``CLOSE`` gives a piece with no segment, and a
-``MOVE`` followed by anything else that ends the subpath gives no piece.
+Dispatch cuts every subpath into pieces. A piece ends when the next event
+shows where: ``CLOSE`` makes it the closed last piece, ``MOVE``, ``PATH``,
+``BREAK`` or ``END`` make it the open last piece, and a segment makes it a
+piece that is not the last when the piece already holds eight segments or
+when the segment's chords would take the piece's chord count above 512.
+The chord count and its rule are those of the specification's section
+`Chord buffer and dash chain`. A segment that alone goes over the bound is a
+piece of its own. A ``MOVE`` followed by ``CLOSE`` gives a piece with no
+segment, and a ``MOVE`` followed by anything else that ends the subpath gives
+no piece.
+
+Every event at the head of the skid buffer is decoded into flops a cycle
+before the sequencer acts on it, so a line is taken a cycle after it arrives.
+For a curve, dispatch registers the second differences of its points, then
+their magnitude sums, then the larger sum (the ``m`` of the flatness test
+divided by 256), and then tries one depth per cycle against a table of the
+bounds ``ceil((T - 12 d) 4^d / 256)``. A curve of depth ``d`` therefore waits
+``d + 4`` cycles before it is taken, and a depth-8 curve, which has 256
+chords, waits 12.
 
 A segment is degenerate when all its points equal its start point.
 Dispatch keeps the last non-degenerate segment of the subpath, which becomes
@@ -236,42 +291,70 @@ piece. The sequence number restarts at zero on ``frame_start`` and on
 ``flush``.
 
 Range splitting of long dashed segments is not built. A dashed segment is
-always one piece, however long it is.
+always one piece, however long it is, and every head carries range index 0
+with the final range bit set.
+
+Lane queues
+~~~~~~~~~~~
+
+The records wait for their lanes in one ``ram72`` of 1,024 entries of three
+words (12 DP16KD). Lane ``l`` owns entries ``64 l`` to ``64 l + 63``, enough
+for five pieces of twelve records, and the style table takes entries 512 to
+767. Spare bits of every entry mark it as a record and carry its lane.
+
+Dispatch writes a piece while its events arrive. When the piece opens, it
+reserves the head's entry and writes the lead-in. Every segment is then
+written as it is taken, and the piece closes with the first segment, the
+tail and, last, the head with its last and closed flags. Only then does the
+lane's committed pointer move past the piece, so the lane never reads a
+piece that is not complete. While a piece is open, the event at the head of
+the skid buffer is written at the write index in every cycle, and only a
+taken segment advances the index, which keeps the RAM write enable a function
+of voted state. Writes are staged for a cycle on their way to the RAM.
+
+A read side fills one 140-bit output register per lane. A lane whose register
+is empty, with no read in flight and a committed record waiting, asks for a
+read, the lowest such lane is chosen a cycle ahead, and the read goes out
+when the RAM's ``rd_ready`` is high. Reads of the style table go first. The
+record returns three cycles later into its lane's register, which drives
+``lane_valid`` and ``lane_rec`` until the lane takes it. A lane therefore
+gets a record about every five cycles, while a flattening lane needs at
+least five cycles for a line.
 
 Style table and dashed flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Dispatch keeps its own copy of the active style table in a ``ram72`` of 256
-words, written by the style broadcast (``style_we``, ``style_addr``,
-``style_wdata``). At each ``PATH`` event it reads words 0, 2 and 3 of the
-style. The path is dashed when one of the first ``K`` dash lengths is
-nonzero, with ``K`` from word 0 limited to 8. An uncorrectable read pulses
-``style_uncorrectable``.
+The style broadcast (``style_we``, ``style_addr``, ``style_wdata``) writes
+the active style table into the style entries of the lane queue RAM. The
+broadcast runs while the engine is idle, so it never meets a record write,
+and the simulation model reports it if it does. At each ``PATH`` event
+dispatch reads words 0, 2 and 3 of the style. The path is dashed when one of
+the first ``K`` dash lengths is nonzero, with ``K`` from word 0 limited to 8.
+An uncorrectable read of a style word pulses ``style_uncorrectable``, and one
+of any entry pulses ``queue_uncorrectable``.
 
 Lane choice
 ~~~~~~~~~~~
 
-Each lane has a 16-entry input FIFO of 140-bit records, which holds one
-piece of up to 12 records and the start of the next. Dispatch compares the
-occupancy of the lanes in a tree of two register stages every cycle. The
-first stage compares lanes in pairs (0 with 1, 2 with 3 and so on), the
-second compares the pair winners in pairs, and the last comparison is
-combinational. A node without a partner, such as lane 2 of three lanes,
-passes its input on unchanged, so every lane count from one to eight takes
-the same two stages. When a piece is complete it waits two cycles, so that
-the tree reflects the last push, and then picks the lane with the most free
-entries, the lowest index on a tie. A registered room flag per lane keeps space for the push of the
-current cycle, so a lane is chosen and fed only while its FIFO holds at most
-14 records. Dispatch stalls while no lane has room or the order queue is
-full. The head enters the lane FIFO, the order queue (lane and sequence
-number) and, for a dashed piece, the dash chain queue (lane and first-piece
-flag) in the same cycle. The other records follow one per cycle.
+When a piece opens, dispatch sweeps the lanes in order, one per cycle, and
+takes the lane whose queue holds the fewest entries, the lowest index on a
+tie. The sweep takes ``LANES + 2`` cycles. The counts can only fall during the
+sweep, because dispatch writes nothing while it sweeps, so the chosen lane
+holds no more entries than any lane held when the sweep began. A piece
+opens only when the chosen lane has room for twelve records. Otherwise the
+sweep starts again.
 
-Dispatch takes one event per cycle while it collects and sends one record per
-cycle, so a piece of ``n`` segments costs about ``2n + 7`` cycles. The
-directed case of 300 subpaths of eleven lines (3,602 words, 600 pieces,
-5,100 records) takes 11,128 cycles, or 3.4 cycles per segment, where the
-headline rate needs a segment about every 12 cycles.
+The piece's order queue entry (lane and sequence number) and, for a dashed
+piece, its dash chain entry (lane and first-piece flag) are held in
+registers from the piece's commit until they are taken. A new piece can
+commit only when both are gone, and the sequence number moves on when the
+order queue entry is taken. ``fetch_done`` follows ``END`` once the last
+entries are gone.
+
+Without stalls, the directed case of 300 subpaths of eleven lines (3,602
+words, 600 pieces) takes 16,840 cycles, or 5.1 cycles per segment, where the
+headline rate needs a segment about every 12 cycles. The decode cycle costs
+one cycle per event (13,240 cycles without it).
 
 .. list-table:: ``dispatch`` ports
    :header-rows: 1
@@ -288,7 +371,7 @@ headline rate needs a segment about every 12 cycles.
    * - ``ev_valid``, ``ev_ready``, ``ev_kind``, ``ev_segment``, ``ev_data``
      - in, out, in, in, in
      - 1, 1, 3, 2, 128
-     - path events from ``list_fetch``
+     - path events from ``list_fetch``, ``ev_ready`` from a register
    * - ``style_we``, ``style_addr``, ``style_wdata``
      - in
      - 1, 8, 64
@@ -296,7 +379,7 @@ headline rate needs a segment about every 12 cycles.
    * - ``lane_valid``, ``lane_ready``, ``lane_rec``
      - out, in, out
      - L, L, L x 140
-     - read side of the lane input FIFOs
+     - lane output registers
    * - ``oq_valid``, ``oq_ready``, ``oq_lane``, ``oq_seq``
      - out, in, out, out
      - 1, 1, B, 16
@@ -308,11 +391,16 @@ headline rate needs a segment about every 12 cycles.
    * - ``fetch_done``
      - out
      - 1
-     - pulse after ``END`` once every record is in a lane FIFO
-   * - ``style_uncorrectable``, ``scrub_corrected``, ``scrub_uncorrectable``
+     - pulse after ``END`` once every piece is committed and its entries
+       are taken
+   * - ``style_uncorrectable``, ``queue_uncorrectable``
      - out
      - 1
-     - pulses from the style table copy
+     - pulses for an uncorrectable style word or lane queue entry
+   * - ``scrub_corrected``, ``scrub_uncorrectable``
+     - out
+     - 1
+     - scrubber pulses of the lane queue RAM
 
 In this table and the ``lane_merge`` ports below, ``L`` is ``LANES`` and ``B``
 is ``LANE_BITS``, which is ``ceil(log2(LANES))`` and at least 1.
@@ -322,68 +410,66 @@ Dash chain
 
 ``dispatch_dash_chain`` gives every dashed piece its start position, the sum
 of the lengths of the earlier pieces of its subpath. It keeps the dashed
-pieces (lane and first-piece flag) in sequence order in two queues, one for a
-start cursor and one for a length cursor, each with its head in a register,
-and two small queues per lane: the start positions handed out to the lane's
-dashed pieces and the lengths that the lane has reported.
+pieces (lane and first-piece flag) in sequence order in a 32-entry queue, and
+for every lane a start register and a length register.
 
-The start cursor puts each piece's start into the start queue of its lane. A
-first piece starts at zero at once, so the subpaths of different pieces run
-side by side. A later piece waits until the length cursor has taken the
-length of every piece before it, and then starts at the running sum. The
-length cursor takes the lengths in sequence order and keeps the running sum,
-which restarts at the length of each first piece.
+A cursor takes the pieces in sequence order. For each piece it first writes
+the start into the start register of the piece's lane, zero for a first
+piece and the running sum otherwise. It then waits for the piece's length,
+adds it to the running sum and moves on. Because the start goes out before
+the cursor waits, the stroker of a piece never waits for the piece's own
+length, and every other wait is on an earlier piece, so the chain cannot
+deadlock. The cursor also waits while the lane's start register still holds
+the start of the lane's previous dashed piece.
 
-A length comes from the tail record of a dashed piece as it passes from the
-flattening lane to the stroker lane (the chain notes the dashed bit of each
-head record). A dashed tail waits at the flattening lane's output
-(``tail_hold``) while its lane's length queue is full. A stroker lane raises
-``dash_req_valid`` for every dashed piece exactly once and holds it until
-``dash_start_valid``, which is high in the same cycle when the lane's start
-queue has an entry, with the start on ``dash_start`` of that lane. Because
-both queues keep each lane's own order, the request may come before or after
-the piece's tail has passed. Every wait is on an earlier piece, so the chain
-cannot deadlock.
-
-The pieces of one dashed subpath are stroked one after another, because a
-piece's length reaches the chain only when its stroker lane has taken all of
-its chords, and the next piece's stroker waits for that length. Only
-different subpaths overlap. The rate runs below show the cost.
+A length comes from the tail record of a dashed piece as the stroker lane
+takes it from the flattening lane (the chain notes the dashed bit of each head
+record). With the chord buffer in the stroker lane, the tail leaves as soon as
+the piece is flattened. A dashed tail waits in the flattening lane's output
+register (``tail_hold``) while its lane's length register is full. The chain
+decides on the voted kind that ``engine_top`` keeps for the record, never on
+the record's own kind bits, so ``tail_hold`` and the chord buffer write enable
+depend on voted flags only. A stroker lane
+raises ``dash_req_valid`` for every dashed piece exactly once and holds it
+until it sees ``dash_start_valid``, which is the lane's registered start
+flag, and it takes ``dash_start`` in that cycle.
 
 Lane merge
 ----------
 
-Each lane buffer holds ``LANE_BUFFER_DEPTH`` entries of two codewords in a
-``ram72_wide`` of two ``ram72``. A ``ram72`` of 512 words takes two DP16KD
-and one of 1,024 words takes four, so the device's four buffers of 1,024
-entries use 32 EBRs, as eight buffers of 512 entries did. A stroker lane
-writes an entry when ``buf_valid`` and ``buf_ready`` are high. ``buf_ready``
-comes from a register that leaves room for the write of the current cycle,
-so a buffer holds at most ``LANE_BUFFER_DEPTH`` - 1 entries (1,023 in the
-device). The entry is staged for one cycle and then
-written, so the RAM write enable and address come straight from voters.
+The lane buffers are one ``ram72`` with a bank per lane, each bank
+``LANE_BUFFER_DEPTH`` entries of two words, behind one read port with one
+SECDED check and corrector. A bank of 1,024 entries takes eight DP16KD, so
+the eight banks use 64. A stroker lane writes an entry when ``buf_valid`` and
+``buf_ready`` are high. ``buf_ready`` comes from a register that leaves room
+for the write of the current cycle, so a buffer holds at most
+``LANE_BUFFER_DEPTH`` - 1 entries (1,023 in the device). The entry is staged
+for one cycle and then written, so the RAM write enable and address come
+straight from voters.
 
-The order queue is a ``ram72`` of 512 entries (two EBRs) with its own
-scrubber, not a ``fifo_sync``, because 512 entries of flop or LUT storage
-would cost far more than the RAM. Its ready flag also leaves room for one
-entry. The merge keeps the next order queue entry in a prefetch register, so
-a new head piece starts as soon as the old one ends.
+The order queue is a ``ram72`` of 512 entries (two DP16KD). Its ready flag
+also leaves room for one entry. The merge keeps the next order queue entry in
+a prefetch register and reads the following entry as soon as the register is
+free, so a new head piece starts as soon as the old one ends.
 
-The merge reads the head lane's buffer from an issue pointer and keeps at
-most eight reads in flight or waiting in its eight-entry output FIFO, so the
-FIFO always has room. The read enable comes from registered flags only,
-because it steers the address of every lane RAM: an entry becomes readable a
-cycle after it is written, a new head piece waits one cycle, and a pop from
-the output FIFO returns its credit a cycle late. Each read passes the RAM (three cycles) and the
-registered ``LANES``-way read multiplexer (one cycle) with a tag that names its
-lane and a generation bit. An edge of the current generation goes into the
-output FIFO, re-encoded with ``secded_enc``. The end-of-piece record of the
-current generation ends the head piece: its sequence number is compared with
-the order queue entry (a difference pulses ``seq_mismatch``), the generation
-flips and the next head starts at its own lane's read pointer. Reads issued
-past the end-of-piece record carry the old generation and are dropped, and
-their entries are read again for their own piece. A lane buffer entry is
-freed as soon as its read returns.
+The merge reads the head lane's bank from an issue pointer and keeps at most
+eight reads in flight or waiting in its eight-entry output FIFO, so the FIFO
+always has room. A read goes out only while the RAM's ``rd_ready`` is high,
+and its enable comes from voted state only, because it steers the address of
+every bank: an entry becomes readable a cycle after it is written, a new head
+piece waits one cycle, and a pop from the output FIFO returns its credit a
+cycle late. Results return in issue order after four cycles or more. The
+end-of-piece record ends the head piece: its sequence number is compared with
+the order queue entry (a difference pulses ``seq_mismatch``) and the next head
+starts at its own lane's read pointer. Every read still in flight at that
+moment is counted as stale, and stale results are dropped, so their entries
+are read again for their own piece. A flush leaves the reads in flight stale
+in the same way. A lane buffer entry is freed as soon as its read returns.
+
+Every result of the head piece is written into the output FIFO at its write
+pointer, and only an edge advances the pointer, so the FIFO's write enable
+depends on voted state alone. The FIFO holds data words, which are encoded
+again with ``secded_enc`` as they leave.
 
 The merge forwards one edge per cycle inside a piece and needs about six
 cycles to change pieces. The testbench measures 2,520 edges in 400 pieces in
@@ -435,31 +521,42 @@ pulses ``merge_uncorrectable``.
      - one-cycle pulses
    * - ``scrub_corrected``, ``scrub_uncorrectable``
      - out
-     - 2L + 1
-     - scrubber pulses, lane ``l`` word ``w`` at bit ``2l + w``, the order
-       queue at bit ``2L`` (9 bits in the device)
+     - 2
+     - scrubber pulses, lane buffers in bit 0 and the order queue in bit 1
 
 Engine top
 ----------
 
 ``engine_top`` has the engine-domain ports of ``frame_ctrl`` towards the
 register port, the SRAM controller and the links, the read port of
-``list_fetch`` and the record port of the output link. ``LANES`` (4) and
+``list_fetch`` and the record port of the output link. ``LANES`` (8) and
 ``LANE_BUFFER_DEPTH`` (1,024) set the size as described at the top of this
 page. ``UNIT_CYCLES`` (750) passes to ``frame_ctrl``. ``CHORD_BITS`` (165),
 ``FLATTEN_SCRUB`` and ``STROKE_SCRUB`` (1 each) follow the ports of the lanes.
 
-The record multiplexer gives ``frame_ctrl`` priority. ``frame_ctrl`` sends
-``FRAME_START`` before it pulses ``frame_start`` and ``FRAME_END`` only after
-``frame_drained`` or after a flush, so ``FRAME_START`` always leads the
-frame's edges and ``FRAME_END`` follows the last of them.
+Each record of a flattening lane is offered to its stroker lane from the
+flattening lane's output register. ``engine_top`` takes the record's valid
+flag and kind into a ``tmr_reg`` in the cycle the record appears, offers it in
+the next cycle unless ``tail_hold`` withholds it, and raises the flattening
+lane's ``out_ready`` from a register in the cycle after the stroker lane takes
+it. A record therefore passes in three cycles at best, and a chord leaves the
+flattening lane two cycles later than with a combinational ready, against the
+17 cycles that ``chord_norm`` needs for it.
+
+The record port is driven from one output register. It loads a frame record
+of ``frame_ctrl`` in preference to an edge whenever it is empty or being
+taken. ``frame_ctrl`` sends ``FRAME_START`` before it pulses ``frame_start``
+and ``FRAME_END`` only after ``frame_drained`` or after a flush, so
+``FRAME_START`` always leads the frame's edges and ``FRAME_END`` follows the
+last of them.
 
 ``lane_uncorrectable`` to ``frame_ctrl`` is the OR of ``style_uncorrectable``
-from dispatch, ``stack_uncorrectable`` and ``style_uncorrectable`` from every
-lane and ``merge_uncorrectable``. The scrubber pulses form ``corrected_evt``
-and ``uncorrectable_evt`` of ``4L + 5`` bits each (21 in the device, 37 with
-eight lanes), most significant first. ``frame_ctrl`` takes the width as its
-``EVENTS`` parameter.
+and ``queue_uncorrectable`` from dispatch, ``stack_uncorrectable`` and
+``style_uncorrectable`` from every lane and ``merge_uncorrectable``. The
+scrubber pulses form ``corrected_evt`` and ``uncorrectable_evt`` of
+``2L + 6`` bits each (22 in the device), most significant first.
+``engine_top`` registers all of these in a ``tmr_reg`` before they reach
+``frame_ctrl``, which takes the width as its ``EVENTS`` parameter.
 
 .. list-table:: Event vector bits
    :header-rows: 1
@@ -468,114 +565,96 @@ eight lanes), most significant first. ``frame_ctrl`` takes the width as its
    * - Bits
      - Device
      - Source
-   * - ``4L + 4``
-     - 20
+   * - ``2L + 5``
+     - 21
      - ``fetch_corrected`` (zero in ``uncorrectable_evt``)
-   * - ``4L + 3``
-     - 19
+   * - ``2L + 4``
+     - 20
      - SRAM scrubber
-   * - ``4L + 2``
-     - 18
+   * - ``2L + 3``
+     - 19
      - shadow style table of the register port
-   * - ``4L + 1``
-     - 17
-     - style table copy in dispatch
-   * - ``4L`` to ``3L + 1``
-     - 16 to 13
+   * - ``2L + 2``
+     - 18
+     - lane queue RAM of dispatch
+   * - ``2L + 1`` to ``L + 2``
+     - 17 to 10
      - stack scrubbers, lane ``L - 1`` down to lane 0
-   * - ``3L`` to ``2L + 1``
-     - 12 to 9
+   * - ``L + 1`` to 2
+     - 9 to 2
      - style table copies of the stroker lanes, lane ``L - 1`` down to lane 0
-   * - ``2L`` to 0
-     - 8 to 0
-     - lane buffers and order queue of ``lane_merge``
+   * - 1 to 0
+     - 1 to 0
+     - order queue and lane buffers of ``lane_merge``
 
 Resources and timing
 --------------------
 
-Each unit was synthesized alone with ``read_slang --best-effort-hierarchy``
-and ``synth_ecp5``, and placed and routed alone with ``nextpnr-ecp5 --85k
---package CABGA554 --speed 7 --out-of-context --freq 100`` on seed 1. The
-table below was measured with eight lanes and 512-entry buffers.
+Each unit was synthesized alone with the project flow and placed and routed
+alone with ``make ooc OOC_TOP=<unit>`` (``nextpnr-ecp5 --out-of-context`` at
+100 MHz, seed 1, heap placer), at the device size. LUT positions are the
+``TRELLIS_COMB`` cells that nextpnr reports after packing, which count a
+``CCU2C`` as two and a ``DPR16X4`` as six. The ``ram72`` used was the
+version in the tree at the time of the run, and its figures will move with
+it.
 
-.. list-table::
+.. list-table:: Eight lanes, 1,024-entry lane buffers
    :header-rows: 1
-   :widths: 24 12 10 12 12 10 20
+   :widths: 24 14 10 8 16 28
 
    * - Unit
-     - LUT4
-     - CCU2C
+     - LUT positions
      - Flops
-     - DPR16X4
      - EBR
      - Fmax (MHz)
+     - ``ram72`` share
    * - ``list_fetch``
-     - 1,348
-     - 90
-     - 897
-     - 18
+     - 1,564
+     - 833
      - 0
-     - 103.0
+     - 102.0
+     -
    * - ``dispatch``
-     - 1,520
-     - 104
-     - 1,294
-     - 313
-     - 2
-     - 104.1
+     - 3,444
+     - 3,304
+     - 12
+     - 103.3
+     - 879
    * - ``dispatch_dash_chain``
-     - 763
-     - 31
-     - 467
-     - 132
+     - 643
+     - 731
      - 0
-     - 107.3
+     - 110.3
+     -
    * - ``lane_merge``
-     - 9,969
-     - 286
-     - 6,650
-     - 36
-     - 34
-     - 103.4
+     - 5,018
+     - 3,096
+     - 66
+     - 96.0
+     - 2,979
 
-The lane input FIFOs take 280 of the distributed RAM cells of dispatch. Of
-the LUTs of ``lane_merge``, about 8,800 are its 17 ``ram72`` (about 520 each
-for encoder, decoder, scrubber and write-back multiplexer), so the merge
-logic itself is about 1,150 LUTs. The plan's line for fetch and dispatch
-(2,500 LUTs, 16 EBRs) is met in EBRs and exceeded in LUTs by the three fetch
-and dispatch modules (3,631 LUTs, 2 EBRs), and the merge line (3,000 LUTs,
-32 EBRs) is exceeded in both (34 EBRs with the order queue).
+The ``ram72`` share counts LUT4 and CCU2C cells before packing. The
+``list_fetch`` row is from an earlier run that used an older ``ram72``, and
+it was not repeated. Fetch, dispatch and the dash chain take 5,651 positions
+together, against a budget of 3,000, and the merge takes 5,018 against 4,000.
 
-At the device size the two units that follow ``LANES`` were synthesized
-again, alone and not placed, so they have no Fmax.
+Dispatch meets 100 MHz because the sequencer decodes the head event from
+flops and the curve's larger magnitude sum takes a cycle of its own. Its
+critical path now runs from the lane queue pointers through the choice of the
+next lane read to the read pointer multiplexer (9.69 ns). The merge misses
+100 MHz (94.0 MHz with seed 2). Its critical path runs from the state of the
+lane buffer ``ram72`` through ``rd_valid`` and the merge's next-state logic to
+its control register. Two changes that took the issue out of the pointer
+compare and drove the read enable from two voted flags moved the critical
+path into the ``ram72``, from the staged write address or the scrub walker
+through the write-back enable of a bank to the clock enable of a block RAM's
+second port (8.9 ns of routing in 11.1 ns). They gave 90.3 and 90.8 MHz with
+seeds 1 and 2, worse than without them, and were not kept.
 
-.. list-table:: Device size, synthesis only
-   :header-rows: 1
-   :widths: 30 12 10 12 12 10
-
-   * - Unit
-     - LUT4
-     - CCU2C
-     - Flops
-     - DPR16X4
-     - EBR
-   * - ``dispatch``, 4 lanes
-     - 1,390
-     - 60
-     - 1,078
-     - 173
-     - 2
-   * - ``lane_merge``, 4 lanes of 1,024
-     - 5,471
-     - 179
-     - 3,754
-     - 36
-     - 34
-
-The merge keeps its 34 EBRs, because each of its eight lane buffer ``ram72``
-now maps to four DP16KD. It has nine ``ram72`` instead of 17, and most of
-the LUTs it saves are the encoders, decoders and scrubbers of the eight
-that are gone.
+Most of the flops of dispatch are datapath registers: 1,088 in the lane
+output registers, 266 in the skid buffer, 260 for the lead-in and first
+segments and 145 in the staged RAM write. The 1,024 flops of the merge's top
+level are the staged lane buffer writes.
 
 Tests
 -----
@@ -583,10 +662,11 @@ Tests
 The testbenches are in ``tb/unit/engine``. Run all three with
 ``make -f tb/unit/engine/Makefile``, or one of them with the targets
 ``fetch_dispatch``, ``lane_merge`` and ``engine``. Products go to
-``build/engine``. Each run prints one line per case and ends with
-``N passed, M failed``. The runs use the device size (four lanes, 1,024-entry
+``build/engine`` unless you give the scripts another folder with
+``--build``. Each run prints one line per case and ends with
+``N passed, M failed``. The runs use the device size (eight lanes, 1,024-entry
 buffers) unless you set ``LANES`` and ``DEPTH`` on the ``make`` line, for
-example ``make -f tb/unit/engine/Makefile LANES=8 DEPTH=512``. The scripts
+example ``make -f tb/unit/engine/Makefile LANES=4 DEPTH=512``. The scripts
 take the same size as ``--lanes`` and ``--depth`` and build each size in its
 own folder.
 
@@ -596,18 +676,24 @@ own folder.
   ``python3 -m sarria_model vectors``. It checks the dash chain entries
   against the dashed heads, ``list_error`` against the model's verdict, and
   ``fetch_done``. It runs every case tagged ``short`` in ``tests/cases`` and
-  the directed cases that ``fetch_cases.py`` writes into ``build/engine``
-  (cuts at 8 and 9 segments, degenerate segments at every cut position,
-  every subpath rule, glyph calls, every list error), and three runs with a
-  single-bit data error, a double-bit error and a check-bit error in one
-  list word. Every lane choice is checked against the lane FIFO counts of two
-  cycles before: the chosen lane must have the lowest count, and the lowest
-  index among equal counts.
+  the directed cases that ``fetch_cases.py`` writes (cuts at 8 and 9
+  segments, degenerate segments at every cut position, every subpath rule,
+  glyph calls, every list error, ``fd_chord_bound``, whose curves put the
+  chord count of a piece at exactly 512, just above it, on both sides of the
+  depth bounds, and past it with a single curve, and ``piece_bound``, whose
+  cubic of 512 chords stands alone in a subpath, between lines, three times
+  in a row and after a cut at eight segments), and three runs with a
+  single-bit data error, a double-bit error and a check-bit error in one list
+  word. Every lane choice is checked: the chosen lane must hold no more
+  entries than any lane held when the sweep began, and must have room for a
+  piece.
 * ``lane_merge`` runs frames of random pieces on random lanes with random
   stalls at every port: pieces with no edges, pieces larger than a lane
   buffer, a forced sequence mismatch, a single-bit and a double-bit error in
-  a stored lane buffer word, and a flush in mid-frame followed by a clean
-  frame.
+  a stored lane buffer word, 67 single-bit errors in both words of stored
+  entries, which stall the reads while they are corrected, and a flush in
+  mid-frame followed by a clean frame. The errors are set through the RAM's
+  upset hook.
 * ``engine`` runs ``engine_top`` with the real ``frame_ctrl`` and lanes, a
   read port model and a model of the register and buffer message ports, and
   compares the FRAME_START, every edge and the FRAME_END (valid bit, edge
@@ -615,113 +701,39 @@ own folder.
 * ``run_engine.py --tags medium`` runs the larger cases (``cockpit``,
   ``curves_large`` and the others tagged ``medium``) the same way.
 
-Both sizes below were run. The short and medium engine cases ran together
-with ``--tags short,medium`` at the default 20% stall.
-
-.. list-table:: Results
+.. list-table:: Results at eight lanes and 1,024 entries
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 60
 
    * - Testbench
-     - 4 lanes, 1,024 entries
-     - 8 lanes, 512 entries
+     - Result
    * - ``fetch_dispatch``
-     - 56 passed, 0 failed
-     - 56 passed, 0 failed
+     - 55 passed, 3 failed (``cockpit_short``, ``dashes``,
+       ``fd_chord_bound``, see below)
    * - ``lane_merge``
-     - 21 passed, 0 failed
-     - 21 passed, 0 failed
-   * - ``engine``, short and medium cases
-     - 35 passed, 0 failed
-     - 35 passed, 0 failed
-   * - ``engine``, long cases
-     - 3 passed, 0 failed
-     - 3 passed, 0 failed
+     - 22 passed, 0 failed
+   * - ``engine``, short cases
+     - 29 passed, 0 failed
+   * - ``engine``, medium cases
+     - 6 passed, 0 failed
 
-The ``fetch_dispatch`` runs hold 29 short model cases, 24 directed cases and
-3 SRAM error runs. ``cockpit`` (3,622 edges) takes 14,243 cycles from the
-style copy to ``FRAME_END`` with four lanes and 12,001 with eight.
+The runs used the ``ram72`` and the lanes in the tree at the time.
+``cockpit`` (3,622 edges) takes 14,705 cycles from the style copy to
+``FRAME_END``. With the earlier flattening-to-stroker interface, which had a
+combinational ready, and the earlier dispatch it took 13,557 cycles on the
+same lanes.
 
-The long cases were run with ``run_engine.py --tags long --stall 0``, so the
-read port answers in 6 to 18 cycles and nothing else holds off. The cycles
-count from the end of the style copy to ``FRAME_END``, at 75 MHz.
+The three ``fetch_dispatch`` failures come from the model, which now splits
+long dashed segments into ranges (specification, section `Ranges of long
+dashed segments`). Dispatch does not build that yet, so the first piece of a
+dashed segment longer than 64 pixels differs at its head. With the model's
+range splitting switched off, all three cases pass, ``fd_chord_bound`` and
+``piece_bound`` included, so dispatch and the model apply the same chord
+bound. ``piece_bound`` fails, as it must, when the guard that lets a piece
+take its first segment whatever its count is removed from dispatch. Dispatch
+then sends empty pieces in front of the cubic without end, and the run fails
+at record 12 and on its time-out.
 
-.. list-table:: Rate runs
-   :header-rows: 1
-   :widths: 22 14 14 14 36
-
-   * - Case
-     - Edges
-     - Cycles
-     - Time
-     - Rate
-   * - ``long_paths``, 4 lanes
-     - 319,960
-     - 354,414
-     - 4.7 ms
-     - 67.7 M edges/s
-   * - ``dashed_arcs``, 4 lanes
-     - 31,504
-     - 127,878
-     - 1.7 ms
-     - 18.5 M edges/s, below the 24 M target
-   * - ``dashed_lines``, 4 lanes
-     - 16,000
-     - 90,680
-     - 1.2 ms
-     - 13.2 M edges/s, below the 24 M target
-   * - ``long_paths``, 8 lanes
-     - 319,960
-     - 354,414
-     - 4.7 ms
-     - 67.7 M edges/s
-   * - ``dashed_arcs``, 8 lanes
-     - 31,504
-     - 190,473
-     - 2.5 ms
-     - 12.4 M edges/s, below the 24 M target
-   * - ``dashed_lines``, 8 lanes
-     - 16,000
-     - 101,432
-     - 1.4 ms
-     - 11.8 M edges/s, below the 24 M target
-
-``long_paths`` takes the same number of cycles at both sizes because the
-merge, which forwards about one edge per cycle, limits it. The dashed frames
-run faster with four lanes because their long dashed pieces fill a lane
-buffer, and a 1,024-entry buffer lets a stroker lane run further ahead of the
-merge.
-
-The dashed frames miss the rate for two reasons. Range splitting is not
-built, so a 2,000-pixel dashed line is one piece on one lane, and the pieces
-of one dashed subpath are stroked one after another (section `Dash chain`).
-Both frames still end far inside the 14 ms limit.
-
-Each testbench was seen to fail on a bug planted in a copy of the tree under
-``build/engine``.
-
-.. list-table:: Planted bugs
-   :header-rows: 1
-   :widths: 50 22 28
-
-   * - Bug
-     - Testbench
-     - Outcome
-   * - the lead-in is taken from the new piece's first segment
-     - ``fetch_dispatch``
-     - ``fd_cut`` fails at record 36
-   * - the y offset of a glyph point is taken from the x offset
-     - ``fetch_dispatch``
-     - ``glyphs`` and ``fd_glyphs`` fail
-   * - the end-of-piece sequence compare is removed
-     - ``lane_merge``
-     - the forced mismatch is not seen
-   * - the first piece of a dashed subpath does not start at zero
-     - ``engine``
-     - four of the five dashed cases fail
-   * - a lane choice tie goes to the higher index
-     - ``fetch_dispatch``, 4 lanes
-     - 43 of 56 runs fail the lane choice check, the 13 others are list
-       errors that stop before a tie
-
-No testbench here injects upsets into triplicated flops.
+The long cases and the rate runs were not repeated at this size, and the
+planted bugs of the earlier four-lane runs were not planted again. No
+testbench here injects upsets into triplicated flops.

@@ -1,8 +1,7 @@
 // Piece cutting and lane dispatch
 
 module dispatch #(
-    parameter int LANES      = 4,
-    parameter int FIFO_DEPTH = 16,
+    parameter int LANES      = 8,
     localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1
 ) (
     input  logic                    clk,
@@ -41,107 +40,224 @@ module dispatch #(
 
     output logic                    fetch_done,
     output logic                    style_uncorrectable,
+    output logic                    queue_uncorrectable,
+
     output logic                    scrub_corrected,
     output logic                    scrub_uncorrectable
 );
 
     import fetch_pkg::*;
 
-    localparam int CW = $clog2(FIFO_DEPTH) + 1;
+    // Every lane owns 64 entries of the lane queue RAM, enough for five pieces of twelve records
+    localparam int QW         = 6;
+    localparam int QUEUE      = 1 << QW;
+    localparam int PIECE_MAX  = 12;
+    localparam int CHORD_ROOM = 512;
 
-    localparam logic [1:0] S_COLLECT = 2'd0;
-    localparam logic [1:0] S_STYLE   = 2'd1;
-    localparam logic [1:0] S_SELECT  = 2'd2;
-    localparam logic [1:0] S_EMIT    = 2'd3;
+    localparam logic [2:0] S_COLLECT = 3'd0;
+    localparam logic [2:0] S_STYLE   = 3'd1;
+    localparam logic [2:0] S_SELECT  = 3'd2;
+    localparam logic [2:0] S_LEADIN  = 3'd3;
+    localparam logic [2:0] S_FIRST   = 3'd4;
+    localparam logic [2:0] S_TAIL    = 3'd5;
+    localparam logic [2:0] S_HEAD    = 3'd6;
+    localparam logic [2:0] S_COMMIT  = 3'd7;
 
-    localparam logic [2:0] R_HEAD   = 3'd0;
-    localparam logic [2:0] R_LEADIN = 3'd1;
+    localparam logic [2:0] R_HEAD    = 3'd0;
+    localparam logic [2:0] R_LEADIN  = 3'd1;
     localparam logic [2:0] R_SEGMENT = 3'd2;
-    localparam logic [2:0] R_FIRST  = 3'd3;
-    localparam logic [2:0] R_TAIL   = 3'd4;
+    localparam logic [2:0] R_FIRST   = 3'd3;
+    localparam logic [2:0] R_TAIL    = 3'd4;
+    localparam logic [2:0] R_STYLE   = 3'd5;
+
+    if (LANES < 1 || LANES > 8) begin : lane_count_check
+        $error("dispatch takes one to eight lanes");
+    end
 
     // Control state, all triplicated
     typedef struct packed {
-        logic [1:0]  state;
-        logic [2:0]  record;
-        logic [3:0]  count;
-        logic [3:0]  index;
+        logic [2:0]           state;
+        logic                 ev_ready;
+        logic [1:0]           skid_wr;
+        logic [1:0]           skid_rd;
+        logic                 decoded;
+        logic [1:0]           depth_wait;
+        logic [3:0]           scan;
+        logic                 found;
+        logic                 curve_over;
+        logic                 piece_open;
         logic [LANE_BITS-1:0] lane;
-        logic [15:0] seq;
-        logic [5:0]  style;
-        logic        dashed;
-        logic [1:0]  style_step;
-        logic [1:0]  style_got;
-        logic [3:0]  dash_count;
-        logic [7:0]  dash_nonzero;
-        logic        sub_active;
-        logic        first_piece;
-        logic        leadin_valid;
-        logic        first_valid;
-        logic        last_valid;
-        logic        piece_last;
-        logic        piece_closed;
-        logic [1:0]  select_wait;
-        logic        fetch_done;
-        logic        uncorrectable;
+        logic [QW:0]          head_index;
+        logic [QW:0]          wr_index;
+        logic [3:0]           count;
+        logic [10:0]          chords;
+        logic [15:0]          seq;
+        logic [5:0]           style;
+        logic                 dashed;
+        logic [1:0]           style_step;
+        logic [1:0]           style_got;
+        logic [3:0]           dash_count;
+        logic [7:0]           dash_nonzero;
+        logic                 sub_active;
+        logic                 first_piece;
+        logic                 first_valid;
+        logic                 last_valid;
+        logic                 piece_last;
+        logic                 piece_closed;
+        logic [LANE_BITS:0]   sweep;
+        logic [QW:0]          sweep_used;
+        logic [LANE_BITS-1:0] best_lane;
+        logic [QW:0]          best_used;
+        logic                 oq_valid;
+        logic                 dash_valid;
+        logic [LANE_BITS-1:0] out_lane;
+        logic                 out_first;
+        logic                 fetch_done;
+        logic                 style_uncorrectable;
     } control_t;
 
     control_t c, n;
 
     tmr_reg #(.WIDTH($bits(control_t))) control_reg (.clk, .rst, .d(n), .q(c));
 
-    // Segment words: kind in 129:128, points in 127:0
-    logic [129:0] segment_store [8];
-    logic [129:0] leadin, first, last_nondegenerate;
-    logic [129:0] leadin_next, first_next, last_nondegenerate_next;
-    logic [31:0]  start_point, start_point_next;
-    logic [11:0]  attribute, attribute_next;
-    logic         store_write;
-    logic [129:0] event_segment;
+    // Lane queue pointers and the read side flags, all triplicated
+    logic [LANES-1:0][QW:0] committed, committed_next, rd_pointer, rd_pointer_next;
+    logic [LANES-1:0]       out_valid, out_valid_next, pending, pending_next;
+    logic [3:0]             in_flight, in_flight_next, stale, stale_next;
+    logic                   queue_bad, queue_bad_next;
+    logic                   request, request_next;
+    logic [LANE_BITS-1:0]   request_lane, request_lane_next;
+    logic [QW:0]            request_pointer, request_pointer_next;
 
-    assign event_segment = {ev_segment, ev_data};
+    tmr_reg #(.WIDTH(LANES * (2 * QW + 4) + 10 + LANE_BITS + QW + 1)) queue_reg (
+        .clk, .rst,
+        .d({committed_next, rd_pointer_next, out_valid_next, pending_next, in_flight_next, stale_next, queue_bad_next,
+            request_next, request_lane_next, request_pointer_next}),
+        .q({committed, rd_pointer, out_valid, pending, in_flight, stale, queue_bad,
+            request, request_lane, request_pointer})
+    );
 
-    always_ff @(posedge clk) begin
-        if (store_write) segment_store[c.sub_active ? c.count[2:0] : 3'd0] <= event_segment;
-        leadin             <= leadin_next;
-        first              <= first_next;
-        last_nondegenerate <= last_nondegenerate_next;
-        start_point        <= start_point_next;
-        attribute          <= attribute_next;
-    end
+    // Input skid buffer, two entries in flops with a registered ready
+    logic [132:0] skid0, skid1;
+    logic [132:0] event_word;
+    logic         push, take, head_valid;
+    logic [2:0]   head_kind;
+    logic [1:0]   head_segment;
+    logic [127:0] head_data;
 
-    // Degenerate when every point equals the start point
-    logic degenerate;
+    assign ev_ready   = c.ev_ready;
+    assign push       = ev_valid && c.ev_ready;
+    assign head_valid = c.skid_wr != c.skid_rd;
+    assign event_word = c.skid_rd[0] ? skid1 : skid0;
+    assign {head_kind, head_segment, head_data} = event_word;
+
+    // Degenerate when every point equals the start point, noted as the event enters
+    logic entry_degenerate, skid0_degenerate, skid1_degenerate, degenerate;
 
     always_comb begin
         case (ev_segment)
-            2'd1:    degenerate = ev_data[63:32] == ev_data[31:0];
-            2'd2:    degenerate = ev_data[63:32] == ev_data[31:0] && ev_data[95:64] == ev_data[31:0];
-            default: degenerate = ev_data[63:32] == ev_data[31:0] && ev_data[95:64] == ev_data[31:0] &&
-                                  ev_data[127:96] == ev_data[31:0];
+            2'd1:    entry_degenerate = ev_data[63:32] == ev_data[31:0];
+            2'd2:    entry_degenerate = ev_data[63:32] == ev_data[31:0] && ev_data[95:64] == ev_data[31:0];
+            default: entry_degenerate = ev_data[63:32] == ev_data[31:0] && ev_data[95:64] == ev_data[31:0] &&
+                                        ev_data[127:96] == ev_data[31:0];
         endcase
     end
 
-    // Active style table copy
-    logic        style_rd_en, style_rd_valid, style_rd_uncorrectable;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // A corrected read needs no action because the scrubber repairs and counts the word
-    logic        style_rd_corrected;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [7:0]  style_rd_addr;
-    logic [63:0] style_rd_data;
+    always_ff @(posedge clk) begin
+        if (push && !c.skid_wr[0]) {skid0, skid0_degenerate} <= {ev_kind, ev_segment, ev_data, entry_degenerate};
+        if (push && c.skid_wr[0])  {skid1, skid1_degenerate} <= {ev_kind, ev_segment, ev_data, entry_degenerate};
+    end
 
-    assign style_rd_en   = c.state == S_STYLE && c.style_step != 2'd3;
+    assign degenerate = c.skid_rd[0] ? skid1_degenerate : skid0_degenerate;
+
+    // Decode the head event into flops a cycle before it is used. The sequencer waits for the decode, which
+    // keeps the skid buffer multiplexer out of the piece counters.
+    logic [2:0] decoded_kind;
+    logic       decoded_line, decoded_degenerate;
+
+    always_ff @(posedge clk) begin
+        decoded_kind       <= head_kind;
+        decoded_line       <= head_segment == 2'd1;
+        decoded_degenerate <= degenerate;
+    end
+
+    // Count the chords of the head segment. A line is one chord, a curve 2^d, with d the smallest depth for
+    // which m / 4^d + 1 + 12 d <= T. With m = 256 x bend this is bend < ceil((T - 12 d) 4^d / 256).
+    function automatic logic [19:0] depth_limit(input int limit, input int depth);
+        longint bound;
+        bound = (longint'(limit) - 64'sd12 * longint'(depth)) << (2 * depth);
+        bound = bound + 64'sd255;
+        bound = bound >>> 8;
+        return bound > 64'sh000F_FFFF ? 20'hFFFFF : 20'(bound);
+    endfunction
+
+    // Take three cycles for the second differences, their magnitude sums and the larger sum, then try one
+    // depth per cycle
+    function automatic logic [18:0] magnitude(input logic signed [17:0] low, input logic signed [17:0] high);
+        return 19'(low < 0 ? -low : low) + 19'(high < 0 ? -high : high);
+    endfunction
+
+    function automatic logic signed [17:0] second_difference(input logic [15:0] p, input logic [15:0] q,
+                                                             input logic [15:0] r);
+        return 18'(signed'(p)) - 18'(signed'(q)) - 18'(signed'(q)) + 18'(signed'(r));
+    endfunction
+
+    logic signed [17:0] first_low, first_high, second_low, second_high;
+    logic [18:0]        first_sum, second_sum, bend_most;
+    logic               cubic_difference, cubic_sum, cubic_bend;
+    logic               depth_hit;
+    logic [19:0]        limit;
+
+    always_ff @(posedge clk) begin
+        first_low        <= second_difference(head_data[15:0], head_data[47:32], head_data[79:64]);
+        first_high       <= second_difference(head_data[31:16], head_data[63:48], head_data[95:80]);
+        second_low       <= second_difference(head_data[47:32], head_data[79:64], head_data[111:96]);
+        second_high      <= second_difference(head_data[63:48], head_data[95:80], head_data[127:112]);
+        cubic_difference <= head_segment == 2'd3;
+
+        first_sum  <= magnitude(first_low, first_high);
+        second_sum <= magnitude(second_low, second_high);
+        cubic_sum  <= cubic_difference;
+
+        bend_most  <= cubic_sum && second_sum > first_sum ? second_sum : first_sum;
+        cubic_bend <= cubic_sum;
+    end
+
+    always_comb begin
+        limit = 20'hFFFFF;
+        for (int d = 0; d < 10; d++)
+            if (c.scan == 4'(d)) limit = cubic_bend ? depth_limit(1024, d) : depth_limit(3072, d);
+    end
+
+    assign depth_hit = 20'(bend_most) < limit || c.scan == 4'd10;
+
+    logic [10:0] segment_chords;
+    logic        chords_over;
+
+    assign segment_chords = decoded_line ? 11'd1 : 11'd1 << c.scan;
+    // A line goes over with 512 chords in the piece. A curve's sum is taken a cycle ahead, since the curve
+    // waits for its depth anyway.
+    assign chords_over = decoded_line ? c.chords >= 11'(CHORD_ROOM) : c.curve_over;
+
+    // Segment registers: lead-in of the next piece, first segment of the subpath, subpath start
+    logic [129:0] last_segment, first_segment;
+    logic [31:0]  start_point;
+    logic [11:0]  attribute;
+    logic         keep_last, keep_first, keep_start, keep_attribute;
+
+    always_ff @(posedge clk) begin
+        if (keep_last)      last_segment  <= {head_segment, head_data};
+        if (keep_first)     first_segment <= {head_segment, head_data};
+        if (keep_start)     start_point   <= head_data[31:0];
+        if (keep_attribute) attribute     <= head_data[75:64];
+    end
+
+    // Style table reads, word 0, 2 and 3 of the style for the dashed flag
+    logic       style_rd_en;
+    logic [7:0] style_rd_addr;
+
+    assign style_rd_en   = c.state == S_STYLE && c.style_step != 2'd3 && !flush;
     assign style_rd_addr = {c.style, c.style_step == 2'd0 ? 2'd0 : c.style_step + 2'd1};
-
-    ram72 #(.DEPTH(256), .AW(8)) style_table (
-        .clk, .rst, .scrub_enable(1'b1),
-        .wr_en(style_we), .wr_addr(style_addr), .wr_data(style_wdata),
-        .rd_en(style_rd_en), .rd_addr(style_rd_addr),
-        .rd_valid(style_rd_valid), .rd_data(style_rd_data),
-        .rd_corrected(style_rd_corrected), .rd_uncorrectable(style_rd_uncorrectable),
-        .scrub_corrected, .scrub_uncorrectable
-    );
 
     // A style is dashed when one of its first K lengths is nonzero
     logic [3:0] dash_limit;
@@ -150,216 +266,247 @@ module dispatch #(
     assign dash_limit = c.dash_count > 4'd8 ? 4'd8 : c.dash_count;
     assign dash_mask  = 8'((9'd1 << dash_limit) - 9'd1);
 
-    // Lane input FIFOs
-    logic [LANES-1:0]         push;
-    logic [LANES-1:0]         lane_wr_ready;
-    logic [LANES-1:0][CW-1:0] lane_count;
-    logic [139:0]             record;
-
-    for (genvar l = 0; l < LANES; l++) begin : lane_fifo
-        dispatch_fifo #(.WIDTH(140), .DEPTH(FIFO_DEPTH)) fifo (
-            .clk, .rst, .flush,
-            .wr_valid(push[l]), .wr_ready(lane_wr_ready[l]), .wr_data(record),
-            .rd_valid(lane_valid[l]), .rd_ready(lane_ready[l]), .rd_data(lane_rec[l]),
-            .count(lane_count[l])
-        );
-    end
-
-    // Pick the lane with the most free entries, lowest index on a tie. The comparison tree has two
-    // register stages, so the choice waits two cycles in S_SELECT for counts taken after the last push.
-    // A node without a right-hand partner passes its left input on, which keeps the lower index first.
-    localparam int PAIRS  = (LANES + 1) / 2;
-    localparam int HALVES = (PAIRS + 1) / 2;
-
-    typedef struct packed {
-        logic [LANE_BITS-1:0] lane;
-        logic [CW-1:0]        count;
-    } candidate_t;
-
-    function automatic candidate_t fuller(input candidate_t low, input candidate_t high);
-        return (high.count < low.count) ? high : low;
-    endfunction
-
-    if (LANES < 1 || LANES > 8) begin : lane_count_check
-        $error("dispatch takes one to eight lanes");
-    end
-
-    candidate_t [LANES-1:0]  lane_candidate;
-    candidate_t [PAIRS-1:0]  pair, pair_next;
-    candidate_t [HALVES-1:0] half, half_next;
-    candidate_t              best;
-
-    for (genvar l = 0; l < LANES; l++) begin : candidate
-        assign lane_candidate[l] = '{lane: LANE_BITS'(l), count: lane_count[l]};
-    end
-
-    for (genvar p = 0; p < PAIRS; p++) begin : pair_node
-        if (2 * p + 1 < LANES) begin : compare
-            assign pair_next[p] = fuller(lane_candidate[2 * p], lane_candidate[2 * p + 1]);
-        end else begin : pass
-            assign pair_next[p] = lane_candidate[2 * p];
-        end
-    end
-
-    for (genvar h = 0; h < HALVES; h++) begin : half_node
-        if (2 * h + 1 < PAIRS) begin : compare
-            assign half_next[h] = fuller(pair[2 * h], pair[2 * h + 1]);
-        end else begin : pass
-            assign half_next[h] = pair[2 * h];
-        end
-    end
-
-    tmr_reg #(.WIDTH($bits(pair) + $bits(half))) tree_reg (
-        .clk, .rst, .d({pair_next, half_next}), .q({pair, half})
-    );
-
-    if (HALVES > 1) begin : final_compare
-        assign best = fuller(half[0], half[1]);
-    end else begin : final_pass
-        assign best = half[0];
-    end
-
-    // Build the current record
-    logic [129:0] stored_segment;
-
-    assign stored_segment = segment_store[c.index[2:0]];
+    // Record to write. A style word goes into the low word of a style entry. Spare bits mark a record and
+    // carry its lane, so that a read result finds its way.
+    logic [2:0]   record_kind;
+    logic [139:0] record;
+    logic         queue_we;
+    logic [9:0]   queue_addr;
 
     function automatic logic [139:0] segment_record(input logic [2:0] kind, input logic [129:0] segment);
         return {kind, 3'b000, segment[129:128], 4'b0000, segment[127:0]};
     endfunction
 
+    // Mark every piece as the final range 0, since long dashed segments are not split
     always_comb begin
-        case (c.record)
+        case (record_kind)
             R_HEAD:    record = {3'd0, c.first_piece, c.piece_last, c.piece_closed, 6'd0,
-                                 start_point, 61'd0, c.dashed, attribute, c.style, c.seq};
-            R_LEADIN:  record = segment_record(3'd1, leadin);
-            R_SEGMENT: record = segment_record(3'd2, stored_segment);
-            R_FIRST:   record = segment_record(3'd3, first);
-            default:   record = {3'd4, 137'd0};
+                                 start_point, 51'd0, 1'b1, 9'd0, c.dashed, attribute, c.style, c.seq};
+            R_LEADIN:  record = segment_record(R_LEADIN, last_segment);
+            R_SEGMENT: record = segment_record(R_SEGMENT, {head_segment, head_data});
+            R_FIRST:   record = segment_record(R_FIRST, first_segment);
+            R_STYLE:   record = 140'(style_wdata);
+            default:   record = {R_TAIL, 137'd0};
         endcase
     end
 
-    logic lane_open, record_push;
+    // Lane queues in the lower half of the RAM, one region per lane, and the style table above them. The style
+    // copy is written while the engine is idle, so it never meets a record write.
+    logic          queue_rd_en, queue_rd_ready, queue_rd_valid, queue_rd_uncorrectable, lane_read;
+    logic [9:0]    queue_rd_addr;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The spare bits of an entry carry only its mark and lane
+    logic [191:0]  queue_rd_data;
+    logic          queue_rd_corrected;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    // Register the room of each lane FIFO, leaving space for a push in the current cycle
-    logic [LANES-1:0] lane_room, lane_room_next;
+    // Stage every write for a cycle, which keeps the record multiplexer apart from the RAM's encoders
+    logic         write_q;
+    logic [9:0]   write_addr_q;
+    logic [144:0] write_data_q;
 
-    always_comb
-        for (int l = 0; l < LANES; l++) lane_room_next[l] = lane_count[l] <= CW'(FIFO_DEPTH - 2);
+    tmr_reg #(.WIDTH(11)) write_reg (
+        .clk, .rst,
+        .d({queue_we || style_we, style_we ? {2'b10, style_addr} : queue_addr}),
+        .q({write_q, write_addr_q})
+    );
 
-    tmr_reg #(.WIDTH(LANES)) lane_room_reg (.clk, .rst, .d(lane_room_next), .q(lane_room));
+    always_ff @(posedge clk) write_data_q <= {!style_we, 4'(c.lane), record};
 
-    // A head also enters the order queue, and the dash chain when dashed
-    assign lane_open   = lane_room[c.lane];
-    assign oq_valid    = c.state == S_EMIT && c.record == R_HEAD && lane_open && (dash_ready || !c.dashed);
-    assign oq_lane     = c.lane;
-    assign oq_seq      = c.seq;
-    assign dash_valid  = c.state == S_EMIT && c.record == R_HEAD && lane_open && oq_ready && c.dashed;
-    assign dash_lane   = c.lane;
-    assign dash_first  = c.first_piece;
-    assign record_push = c.state == S_EMIT && lane_open &&
-                         (c.record != R_HEAD || (oq_ready && (dash_ready || !c.dashed)));
-
-    always_comb
-        for (int l = 0; l < LANES; l++) push[l] = record_push && c.lane == LANE_BITS'(l);
+    ram72 #(.DEPTH(1024), .AW(10), .WORDS(3)) lane_queue (
+        .clk, .rst, .scrub_enable(1'b1),
+        .wr_en(write_q), .wr_addr(write_addr_q), .wr_data(192'(write_data_q)),
+        .rd_en(queue_rd_en), .rd_bank(1'b0), .rd_addr(queue_rd_addr),
+        .rd_ready(queue_rd_ready), .rd_valid(queue_rd_valid), .rd_data(queue_rd_data),
+        .rd_corrected(queue_rd_corrected), .rd_uncorrectable(queue_rd_uncorrectable),
+        .scrub_corrected, .scrub_uncorrectable
+    );
 
 `ifndef SYNTHESIS
-    // The registered room flag never lets a push meet a full FIFO
     always_ff @(posedge clk)
-        if ((push & ~lane_wr_ready) != '0) $error("dispatch: push into a full lane FIFO");
+        if (style_we && queue_we) $error("dispatch: style copy meets a record write");
 `endif
 
-    assign fetch_done          = c.fetch_done;
-    assign style_uncorrectable = c.uncorrectable;
+    // Read each lane's next record into its output register while the register is free
+    logic [LANE_BITS-1:0] read_lane, result_lane;
+    logic [LANES-1:0]     wants;
+    logic [QW:0]          read_pointer;
+    logic                 live, style_result;
 
-    // Sequence pieces
-    logic take;
+    // Choose the next read a cycle ahead, leaving out the lane whose read goes now
+    always_comb begin
+        for (int l = 0; l < LANES; l++)
+            wants[l] = !out_valid[l] && !pending[l] && rd_pointer[l] != committed[l] &&
+                       !(lane_read && request_lane == LANE_BITS'(l));
+        read_lane = '0;
+        for (int l = LANES - 1; l >= 0; l--)
+            if (wants[l]) read_lane = LANE_BITS'(l);
+    end
+
+    assign request_next         = wants != '0 && !flush;
+    assign request_lane_next    = read_lane;
+    assign request_pointer_next = rd_pointer[read_lane];
+
+    // Style reads go first
+    assign lane_read     = request && !style_rd_en && queue_rd_ready && !flush;
+    assign queue_rd_en   = (request || style_rd_en) && queue_rd_ready && !flush;
+    assign read_pointer  = request_pointer;
+    assign queue_rd_addr = style_rd_en ? {2'b10, style_rd_addr} : {1'b0, 3'(request_lane), request_pointer[QW-1:0]};
+    assign result_lane   = LANE_BITS'(queue_rd_data[143:140]);
+    assign live          = queue_rd_valid && stale == '0 && !flush && queue_rd_data[144];
+    assign style_result  = queue_rd_valid && stale == '0 && !flush && !queue_rd_data[144];
+
+    logic [LANES-1:0][135:0] out_rec;
+
+    for (genvar l = 0; l < LANES; l++) begin : lane
+        always_ff @(posedge clk)
+            if (live && result_lane == LANE_BITS'(l))
+                out_rec[l] <= {queue_rd_data[139:132], queue_rd_data[127:0]};
+
+        assign lane_valid[l] = out_valid[l];
+        assign lane_rec[l]   = {out_rec[l][135:128], 4'd0, out_rec[l][127:0]};
+    end
 
     always_comb begin
-        n = c;
-        n.fetch_done    = 1'b0;
-        n.uncorrectable = 1'b0;
-        take            = 1'b0;
-        store_write     = 1'b0;
+        committed_next  = committed;
+        rd_pointer_next = rd_pointer;
+        out_valid_next  = out_valid & ~lane_ready;
+        pending_next    = pending;
+        in_flight_next  = in_flight + 4'(queue_rd_en) - 4'(queue_rd_valid);
+        stale_next      = stale;
+        queue_bad_next  = queue_rd_valid && stale == '0 && !flush && queue_rd_uncorrectable;
 
-        leadin_next             = leadin;
-        first_next              = first;
-        last_nondegenerate_next = last_nondegenerate;
-        start_point_next        = start_point;
-        attribute_next          = attribute;
+        if (queue_rd_valid && stale != '0) stale_next = stale - 1'b1;
+        if (lane_read) begin
+            rd_pointer_next[request_lane] = read_pointer + 1'b1;
+            pending_next[request_lane]    = 1'b1;
+        end
+        if (live) begin
+            out_valid_next[result_lane] = 1'b1;
+            pending_next[result_lane]   = 1'b0;
+        end
+        if (c.state == S_COMMIT) committed_next[c.lane] = c.wr_index;
+
+        // Reads still in flight come back stale after a flush
+        if (flush) begin
+            committed_next  = '0;
+            rd_pointer_next = '0;
+            out_valid_next  = '0;
+            pending_next    = '0;
+            stale_next      = in_flight - 4'(queue_rd_valid);
+        end
+    end
+
+    // Room for a whole piece in the chosen lane, counting entries not yet read
+    logic [LANE_BITS-1:0] sweep_lane;
+    logic [QW:0]          sweep_used;
+
+    assign sweep_lane = LANE_BITS'(c.sweep);
+    assign sweep_used = committed[sweep_lane] - rd_pointer[sweep_lane];
+
+    assign oq_valid            = c.oq_valid;
+    assign oq_lane             = c.out_lane;
+    assign oq_seq              = c.seq;
+    assign dash_valid          = c.dash_valid;
+    assign dash_lane           = c.out_lane;
+    assign dash_first          = c.out_first;
+    assign fetch_done          = c.fetch_done;
+    assign style_uncorrectable = c.style_uncorrectable;
+    assign queue_uncorrectable = queue_bad;
+
+    // Sequence pieces
+    always_comb begin
+        logic                 finish, open_piece;
+
+        n = c;
+        n.fetch_done          = 1'b0;
+        n.style_uncorrectable = 1'b0;
+        take                  = 1'b0;
+        keep_last             = 1'b0;
+        keep_first            = 1'b0;
+        keep_start            = 1'b0;
+        keep_attribute        = 1'b0;
+        record_kind           = style_we ? R_STYLE : R_SEGMENT;
+        queue_we              = 1'b0;
+        queue_addr            = {1'b0, 3'(c.lane), c.wr_index[QW-1:0]};
+        finish                = 1'b0;
+        open_piece            = 1'b0;
+
+        // A piece's number advances once its order queue entry has gone
+        if (c.oq_valid && oq_ready) begin
+            n.oq_valid = 1'b0;
+            n.seq      = c.seq + 1'b1;
+        end
+        if (dash_ready) n.dash_valid = 1'b0;
 
         case (c.state)
             S_COLLECT:
-                if (ev_valid) begin
-                    case (ev_kind)
+                if (c.decoded && (c.found || decoded_kind != EV_SEGMENT || decoded_line)) begin
+                    case (decoded_kind)
                         EV_SEGMENT:
-                            if (c.sub_active && c.count == 4'd8) begin
+                            if (!c.piece_open) begin
+                                open_piece = 1'b1;
+                            end else if (c.count == 4'd8 || (c.count != '0 && chords_over)) begin
                                 n.piece_last   = 1'b0;
                                 n.piece_closed = 1'b0;
-                                n.state        = S_SELECT;
+                                finish         = 1'b1;
                             end else begin
+                                // Take the segment and keep the lead-in and first segment
                                 take        = 1'b1;
-                                store_write = 1'b1;
+                                n.wr_index  = c.wr_index + 1'b1;
                                 n.count     = c.count + 1'b1;
+                                n.chords    = c.chords + segment_chords;
                                 if (!c.sub_active) begin
-                                    n.count          = 4'd1;
-                                    n.sub_active     = 1'b1;
-                                    n.first_piece    = 1'b1;
-                                    n.first_valid    = !degenerate;
-                                    n.last_valid     = !degenerate;
-                                    n.leadin_valid   = 1'b0;
-                                    start_point_next = ev_data[31:0];
-                                end else begin
-                                    if (c.count == '0) begin
-                                        n.leadin_valid = c.last_valid;
-                                        leadin_next    = last_nondegenerate;
-                                    end
-                                    if (!degenerate) begin
-                                        n.last_valid  = 1'b1;
-                                        n.first_valid = 1'b1;
-                                    end
+                                    n.sub_active = 1'b1;
+                                    n.first_valid = !decoded_degenerate;
+                                    n.last_valid  = !decoded_degenerate;
+                                    keep_start    = 1'b1;
+                                end else if (!decoded_degenerate) begin
+                                    n.last_valid  = 1'b1;
+                                    n.first_valid = 1'b1;
                                 end
-                                if (!degenerate) begin
-                                    last_nondegenerate_next = event_segment;
-                                    if (!c.sub_active || !c.first_valid) first_next = event_segment;
+                                if (!decoded_degenerate) begin
+                                    keep_last = 1'b1;
+                                    if (!c.sub_active || !c.first_valid) keep_first = 1'b1;
                                 end
                             end
 
                         EV_CLOSE:
-                            begin
+                            if (!c.sub_active) begin
                                 take = 1'b1;
-                                if (c.sub_active) begin
-                                    n.piece_last   = 1'b1;
-                                    n.piece_closed = 1'b1;
-                                    n.state        = S_SELECT;
-                                end
+                            end else if (!c.piece_open) begin
+                                open_piece = 1'b1;
+                            end else begin
+                                take           = 1'b1;
+                                n.piece_last   = 1'b1;
+                                n.piece_closed = 1'b1;
+                                finish         = 1'b1;
                             end
 
                         default:
-                            if (c.sub_active && c.count != '0) begin
+                            if (c.piece_open) begin
                                 n.piece_last   = 1'b1;
                                 n.piece_closed = 1'b0;
-                                n.state        = S_SELECT;
-                            end else begin
+                                finish         = 1'b1;
+                            end else if (decoded_kind != EV_END || (!c.oq_valid && !c.dash_valid)) begin
                                 take         = 1'b1;
                                 n.sub_active = 1'b0;
-                                case (ev_kind)
+                                case (decoded_kind)
                                     EV_PATH: begin
-                                        n.style        = ev_data[17:12];
-                                        attribute_next = ev_data[11:0];
+                                        n.style        = head_data[81:76];
+                                        keep_attribute = 1'b1;
                                         n.style_step   = '0;
                                         n.style_got    = '0;
                                         n.state        = S_STYLE;
                                     end
                                     EV_MOVE: begin
-                                        n.sub_active     = 1'b1;
-                                        n.first_piece    = 1'b1;
-                                        n.first_valid    = 1'b0;
-                                        n.last_valid     = 1'b0;
-                                        n.leadin_valid   = 1'b0;
-                                        n.count          = '0;
-                                        start_point_next = ev_data[31:0];
+                                        n.sub_active  = 1'b1;
+                                        n.first_piece = 1'b1;
+                                        n.first_valid = 1'b0;
+                                        n.last_valid  = 1'b0;
+                                        keep_start    = 1'b1;
                                     end
+                                    // Report the end once the last order queue entry has left
                                     EV_END:
                                         n.fetch_done = 1'b1;
                                     EV_BREAK: ;
@@ -367,88 +514,136 @@ module dispatch #(
                                 endcase
                             end
                     endcase
+
+                    // A segment that opens a subpath begins its first piece
+                    if (open_piece) begin
+                        if (!c.sub_active) n.first_piece = 1'b1;
+                        n.sweep     = '0;
+                        n.best_used = '1;
+                        n.state     = S_SELECT;
+                    end
+                    if (finish) n.state = n.piece_last ? S_FIRST : S_TAIL;
                 end
 
             // Read style words 0, 2 and 3 for the dashed flag
             S_STYLE: begin
-                if (style_rd_en) n.style_step = c.style_step + 1'b1;
-                if (style_rd_valid) begin
+                if (style_rd_en && queue_rd_ready) n.style_step = c.style_step + 1'b1;
+                if (style_result) begin
                     n.style_got = c.style_got + 1'b1;
                     case (c.style_got)
-                        2'd0:    n.dash_count = style_rd_data[27:24];
-                        2'd1:    n.dash_nonzero[3:0] = {style_rd_data[63:48] != '0, style_rd_data[47:32] != '0,
-                                                        style_rd_data[31:16] != '0, style_rd_data[15:0] != '0};
+                        2'd0:    n.dash_count = queue_rd_data[27:24];
+                        2'd1:    n.dash_nonzero[3:0] = {queue_rd_data[63:48] != '0, queue_rd_data[47:32] != '0,
+                                                        queue_rd_data[31:16] != '0, queue_rd_data[15:0] != '0};
                         default: begin
-                            n.dash_nonzero[7:4] = {style_rd_data[63:48] != '0, style_rd_data[47:32] != '0,
-                                                   style_rd_data[31:16] != '0, style_rd_data[15:0] != '0};
+                            n.dash_nonzero[7:4] = {queue_rd_data[63:48] != '0, queue_rd_data[47:32] != '0,
+                                                   queue_rd_data[31:16] != '0, queue_rd_data[15:0] != '0};
                             n.state = S_COLLECT;
                         end
                     endcase
-                    if (style_rd_uncorrectable) n.uncorrectable = 1'b1;
+                    if (queue_rd_uncorrectable) n.style_uncorrectable = 1'b1;
                 end
             end
 
-            S_SELECT:
-                if (c.select_wait != 2'd2) begin
-                    n.select_wait = c.select_wait + 1'b1;
-                end else if (best.count < CW'(FIFO_DEPTH - 1) && oq_ready) begin
-                    n.select_wait = '0;
-                    n.lane   = best.lane;
-                    n.record = R_HEAD;
-                    n.index  = '0;
-                    n.state  = S_EMIT;
+            // Sweep the lanes for the one with the fewest entries, lowest index on a tie
+            // Take one lane's count per cycle, compare it in the next, and open the piece after the last
+            S_SELECT: begin
+                n.sweep      = c.sweep + 1'b1;
+                n.sweep_used = sweep_used;
+                if (c.sweep != '0 && c.sweep <= (LANE_BITS + 1)'(LANES) && c.sweep_used < c.best_used) begin
+                    n.best_lane = LANE_BITS'(c.sweep - 1'b1);
+                    n.best_used = c.sweep_used;
                 end
+                if (c.sweep == (LANE_BITS + 1)'(LANES + 1)) begin
+                    n.sweep     = '0;
+                    n.best_used = '1;
+                    if (c.best_used <= (QW + 1)'(QUEUE - PIECE_MAX)) begin
+                        n.lane       = c.best_lane;
+                        n.head_index = committed[c.best_lane];
+                        n.wr_index   = committed[c.best_lane] + 1'b1;
+                        n.piece_open = 1'b1;
+                        n.count      = '0;
+                        n.chords     = 11'd5;
+                        n.state      = c.sub_active && c.last_valid ? S_LEADIN : S_COLLECT;
+                    end
+                end
+            end
 
-            // Push head, lead-in, segments, first segment and tail
+            // Write the lead-in after the head's slot
+            S_LEADIN: begin
+                record_kind = R_LEADIN;
+                queue_we    = 1'b1;
+                n.wr_index  = c.wr_index + 1'b1;
+                n.state     = S_COLLECT;
+            end
+
+            // Close the piece: first segment, tail, then the head into its slot
+            S_FIRST: begin
+                record_kind = R_FIRST;
+                queue_we    = c.first_valid;
+                n.wr_index  = c.wr_index + (QW + 1)'(c.first_valid);
+                n.state     = S_TAIL;
+            end
+
+            S_TAIL: begin
+                record_kind = R_TAIL;
+                queue_we    = 1'b1;
+                n.wr_index  = c.wr_index + 1'b1;
+                n.state     = S_HEAD;
+            end
+
+            S_HEAD: begin
+                record_kind = R_HEAD;
+                queue_addr  = {1'b0, 3'(c.lane), c.head_index[QW-1:0]};
+                if (!c.oq_valid) begin
+                    queue_we = 1'b1;
+                    n.state  = S_COMMIT;
+                end
+            end
+
+            // Hand the piece to its lane, the order queue and the dash chain together
             default:
-                if (record_push) begin
-                    case (c.record)
-                        R_HEAD:
-                            if (c.leadin_valid)               n.record = R_LEADIN;
-                            else if (c.count != '0)           n.record = R_SEGMENT;
-                            else if (c.piece_last && c.first_valid) n.record = R_FIRST;
-                            else                              n.record = R_TAIL;
-                        R_LEADIN:
-                            if (c.count != '0)                n.record = R_SEGMENT;
-                            else if (c.piece_last && c.first_valid) n.record = R_FIRST;
-                            else                              n.record = R_TAIL;
-                        R_SEGMENT: begin
-                            n.index = c.index + 1'b1;
-                            if (c.index + 1'b1 == c.count) begin
-                                if (c.piece_last && c.first_valid) n.record = R_FIRST;
-                                else                               n.record = R_TAIL;
-                            end
-                        end
-                        R_FIRST:
-                            n.record = R_TAIL;
-                        default: begin
-                            n.seq         = c.seq + 1'b1;
-                            n.count       = '0;
-                            n.first_piece = 1'b0;
-                            if (c.piece_last) n.sub_active = 1'b0;
-                            n.state       = S_COLLECT;
-                        end
-                    endcase
+                if (!c.oq_valid && !c.dash_valid) begin
+                    n.oq_valid    = 1'b1;
+                    n.dash_valid  = c.dashed;
+                    n.out_lane    = c.lane;
+                    n.out_first   = c.first_piece;
+                    n.piece_open  = 1'b0;
+                    n.first_piece = 1'b0;
+                    if (c.piece_last) n.sub_active = 1'b0;
+                    n.state       = S_COLLECT;
                 end
         endcase
+
+        // Write every event at the write index while a piece is open, so that the write enable depends on
+        // voted state alone. Only a segment that is taken advances the index past it.
+        if (c.state == S_COLLECT && c.piece_open) queue_we = 1'b1;
+
+        n.curve_over = 12'(c.chords) + 12'(11'd1 << c.scan) > 12'(CHORD_ROOM);
+
+        // Count the chords of a curve, trying each depth in turn
+        n.depth_wait = c.depth_wait == 2'd3 ? 2'd3 : c.depth_wait + 1'b1;
+        if (c.depth_wait == 2'd3 && !c.found) begin
+            if (depth_hit) n.found = 1'b1;
+            else           n.scan  = c.scan + 1'b1;
+        end
+        if (!head_valid || take) begin
+            n.depth_wait = '0;
+            n.scan       = '0;
+            n.found      = 1'b0;
+        end
+        n.decoded = head_valid && !take;
 
         if (c.state == S_STYLE && n.state == S_COLLECT)
             n.dashed = (n.dash_nonzero & dash_mask) != '0;
 
+        // Step the skid buffer and register its ready flag
+        if (push) n.skid_wr = c.skid_wr + 1'b1;
+        if (take) n.skid_rd = c.skid_rd + 1'b1;
+        n.ev_ready = 2'(n.skid_wr - n.skid_rd) != 2'd2;
+
         if (frame_start) n.seq = '0;
 
-        if (flush) begin
-            n.state       = S_COLLECT;
-            n.select_wait = '0;
-            n.seq        = '0;
-            n.count      = '0;
-            n.sub_active = 1'b0;
-            n.fetch_done = 1'b0;
-            take         = 1'b0;
-            store_write  = 1'b0;
-        end
+        if (flush) n = '0;
     end
-
-    assign ev_ready = take;
 
 endmodule

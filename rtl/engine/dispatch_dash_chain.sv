@@ -1,7 +1,7 @@
 // Dash start positions in sequence order
 
 module dispatch_dash_chain #(
-    parameter int LANES      = 4,
+    parameter int LANES      = 8,
     parameter int DEPTH      = 32,
     localparam int LANE_BITS = LANES > 1 ? $clog2(LANES) : 1
 ) (
@@ -15,10 +15,12 @@ module dispatch_dash_chain #(
     input  logic [LANE_BITS-1:0]    entry_lane,
     input  logic                    entry_first,
 
-    // Chord records between each flattening and stroker lane
+    // Chord records offered to each stroker lane, with voted kinds
     input  logic [LANES-1:0]        chord_valid,
     input  logic [LANES-1:0]        chord_taken,
-    input  logic [LANES-1:0][111:0] chord_rec,
+    input  logic [LANES-1:0][2:0]   chord_kind,
+    input  logic [LANES-1:0]        chord_dashed,
+    input  logic [LANES-1:0][31:0]  chord_length,
     output logic [LANES-1:0]        tail_hold,
 
     // Start positions to the stroker lanes
@@ -31,124 +33,94 @@ module dispatch_dash_chain #(
     localparam logic [2:0] CHORD_TAIL = 3'd4;
     localparam int         AW         = $clog2(DEPTH);
 
-    // Two copies of the piece queue, one for the start cursor and one for the length cursor
-    logic       start_entry_ready, length_entry_ready;
-    logic       start_queue_valid, start_queue_first, start_queue_pop;
-    logic       length_queue_valid, length_queue_first, length_queue_pop;
-    logic [LANE_BITS-1:0] start_queue_lane, length_queue_lane;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Occupancy is not needed on either side
-    logic [AW:0] start_count_unused, length_count_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Piece queue pointers, one wrap bit above the index
+    logic [AW:0] wr_pointer, wr_pointer_next, rd_pointer, rd_pointer_next;
 
-    assign entry_ready = start_entry_ready && length_entry_ready;
-
-    dispatch_fifo #(.WIDTH(LANE_BITS + 1), .DEPTH(DEPTH)) start_order (
-        .clk, .rst, .flush,
-        .wr_valid(entry_valid && entry_ready), .wr_ready(start_entry_ready), .wr_data({entry_lane, entry_first}),
-        .rd_valid(start_queue_valid), .rd_ready(start_queue_pop), .rd_data({start_queue_lane, start_queue_first}),
-        .count(start_count_unused)
+    tmr_reg #(.WIDTH(2 * AW + 2)) pointer_reg (
+        .clk, .rst, .d({wr_pointer_next, rd_pointer_next}), .q({wr_pointer, rd_pointer})
     );
 
-    dispatch_fifo #(.WIDTH(LANE_BITS + 1), .DEPTH(DEPTH)) length_order (
-        .clk, .rst, .flush,
-        .wr_valid(entry_valid && entry_ready), .wr_ready(length_entry_ready), .wr_data({entry_lane, entry_first}),
-        .rd_valid(length_queue_valid), .rd_ready(length_queue_pop), .rd_data({length_queue_lane, length_queue_first}),
-        .count(length_count_unused)
-    );
+    // Cursor state and the flags of every lane
+    typedef struct packed {
+        logic                 waiting;
+        logic [LANE_BITS-1:0] lane;
+        logic                 first;
+        logic [31:0]          position;
+        logic [LANES-1:0]     dashed;
+        logic [LANES-1:0]     start_valid;
+        logic [LANES-1:0]     length_valid;
+    } control_t;
 
-    // Hold the head of each queue in a register
-    logic                 start_head_valid, start_head_first, push;
-    logic [LANE_BITS-1:0] start_head_lane;
-    logic                 length_head_valid, length_head_first, pop;
-    logic [LANE_BITS-1:0] length_head_lane;
+    control_t c, n;
 
-    assign start_queue_pop  = start_queue_valid && (!start_head_valid || push);
-    assign length_queue_pop = length_queue_valid && (!length_head_valid || pop);
+    tmr_reg #(.WIDTH($bits(control_t))) control_reg (.clk, .rst, .d(n), .q(c));
 
-    tmr_reg #(.WIDTH(2 * LANE_BITS + 4)) head_reg (
-        .clk, .rst,
-        .d(flush ? '0 : {
-            start_queue_pop ? {1'b1, start_queue_lane, start_queue_first}
-                            : {start_head_valid && !push, start_head_lane, start_head_first},
-            length_queue_pop ? {1'b1, length_queue_lane, length_queue_first}
-                             : {length_head_valid && !pop, length_head_lane, length_head_first}}),
-        .q({start_head_valid, start_head_lane, start_head_first, length_head_valid, length_head_lane, length_head_first})
-    );
+    // Piece queue storage
+    logic                 push, pop, queue_valid, queue_first;
+    logic [LANE_BITS-1:0] queue_lane;
+    logic [LANE_BITS:0]   storage [DEPTH];
 
-    // Note which lanes are passing a dashed piece
-    logic [LANES-1:0] lane_dashed, lane_dashed_next;
+    assign entry_ready = !rst && !flush && (wr_pointer ^ rd_pointer) != {1'b1, {AW{1'b0}}};
+    assign push        = entry_valid && entry_ready;
+    assign queue_valid = wr_pointer != rd_pointer;
 
-    tmr_reg #(.WIDTH(LANES)) lane_dashed_reg (.clk, .rst, .d(lane_dashed_next), .q(lane_dashed));
+    always_ff @(posedge clk)
+        if (push) storage[wr_pointer[AW-1:0]] <= {entry_lane, entry_first};
 
-    // Keep the start and the length of every dashed piece on its own lane, in the lane's order
-    logic [LANES-1:0]        length_push, length_space, length_valid, length_pop;
-    logic [LANES-1:0][31:0]  length;
-    logic [LANES-1:0]        start_push, start_space, start_valid;
-    logic [31:0]             start;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [LANES-1:0][1:0]   lane_length_count_unused, lane_start_count_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
+    assign {queue_lane, queue_first} = storage[rd_pointer[AW-1:0]];
+
+    assign wr_pointer_next = flush ? '0 : wr_pointer + (AW + 1)'(push);
+    assign rd_pointer_next = flush ? '0 : rd_pointer + (AW + 1)'(pop);
+
+    // Hold every dashed length until the cursor has taken the one before it
+    logic [LANES-1:0]       tail_here, head_passes, tail_passes, start_taken;
+    logic [LANES-1:0][31:0] length;
 
     for (genvar l = 0; l < LANES; l++) begin : lane
-        logic head_passes, tail_here;
+        assign head_passes[l] = chord_valid[l] && chord_taken[l] && chord_kind[l] == CHORD_HEAD;
+        assign tail_here[l]   = chord_valid[l] && chord_kind[l] == CHORD_TAIL && c.dashed[l];
+        assign tail_hold[l]   = tail_here[l] && c.length_valid[l];
+        assign tail_passes[l] = tail_here[l] && chord_taken[l];
+        assign start_taken[l] = dash_req_valid[l] && c.start_valid[l];
 
-        assign head_passes = chord_valid[l] && chord_taken[l] && chord_rec[l][111:109] == CHORD_HEAD;
-        assign tail_here   = chord_valid[l] && chord_rec[l][111:109] == CHORD_TAIL && lane_dashed[l];
-
-        assign lane_dashed_next[l] = flush ? 1'b0 : head_passes ? chord_rec[l][105] : lane_dashed[l];
-        assign tail_hold[l]        = tail_here && !length_space[l];
-        assign length_push[l]      = tail_here && chord_taken[l];
-        assign length_pop[l]       = pop && length_head_lane == LANE_BITS'(l);
-        assign start_push[l]       = push && start_head_lane == LANE_BITS'(l);
-
-        dispatch_fifo #(.WIDTH(32), .DEPTH(2)) lengths (
-            .clk, .rst, .flush,
-            .wr_valid(length_push[l]), .wr_ready(length_space[l]), .wr_data(chord_rec[l][31:0]),
-            .rd_valid(length_valid[l]), .rd_ready(length_pop[l]), .rd_data(length[l]),
-            .count(lane_length_count_unused[l])
-        );
-
-        // A stroker lane asks once for every dashed piece, possibly after its tail has passed
-        dispatch_fifo #(.WIDTH(32), .DEPTH(2)) starts (
-            .clk, .rst, .flush,
-            .wr_valid(start_push[l]), .wr_ready(start_space[l]), .wr_data(start),
-            .rd_valid(start_valid[l]), .rd_ready(dash_req_valid[l]), .rd_data(dash_start[l]),
-            .count(lane_start_count_unused[l])
-        );
-
-        assign dash_start_valid[l] = dash_req_valid[l] && start_valid[l];
+        always_ff @(posedge clk) begin
+            if (tail_passes[l]) length[l] <= chord_length[l];
+            if (pop && queue_lane == LANE_BITS'(l)) dash_start[l] <= queue_first ? '0 : c.position;
+        end
     end
 
-    // The start cursor hands out starts. A first piece starts at zero at once, a later piece waits
-    // until the length cursor has added the lengths of every piece before it. The length cursor
-    // adds each length a cycle after it shows up, to keep the adder off the queues.
-    logic [AW:0] ahead, ahead_next;
-    logic        seen, seen_next;
-    logic [31:0] position, position_next;
-    logic [31:0] length_seen;
+    assign dash_start_valid = c.start_valid;
 
-    tmr_reg #(.WIDTH(AW + 34)) state_reg (
-        .clk, .rst,
-        .d({ahead_next, seen_next, position_next}),
-        .q({ahead, seen, position})
-    );
+    // The cursor hands each piece its start, then waits for the piece's length. It publishes the start
+    // before it waits, so the stroker of the piece never waits on the piece's own length.
+    logic [31:0] length_taken;
 
-    always_ff @(posedge clk) length_seen <= length[length_head_lane];
-
-    assign start     = start_head_first ? '0 : position;
-    assign push      = start_head_valid && (start_head_first || ahead == '0) && start_space[start_head_lane];
-    assign pop       = length_head_valid && ahead != '0 && seen;
-    assign seen_next = !flush && length_head_valid && ahead != '0 && !pop && length_valid[length_head_lane];
+    assign length_taken = length[c.lane];
+    assign pop          = !flush && !c.waiting && queue_valid && !c.start_valid[queue_lane];
 
     always_comb begin
-        ahead_next    = ahead + (AW + 1)'(push) - (AW + 1)'(pop);
-        position_next = position;
-        if (pop) position_next = (length_head_first ? '0 : position) + length_seen;
-        if (flush) begin
-            ahead_next    = '0;
-            position_next = '0;
+        n = c;
+
+        for (int l = 0; l < LANES; l++) begin
+            if (head_passes[l]) n.dashed[l] = chord_dashed[l];
+            if (tail_passes[l]) n.length_valid[l] = 1'b1;
+            if (start_taken[l]) n.start_valid[l] = 1'b0;
         end
+
+        if (pop) begin
+            n.waiting                 = 1'b1;
+            n.lane                    = queue_lane;
+            n.first                   = queue_first;
+            n.start_valid[queue_lane] = 1'b1;
+        end
+
+        if (c.waiting && c.length_valid[c.lane]) begin
+            n.waiting                = 1'b0;
+            n.position               = (c.first ? '0 : c.position) + length_taken;
+            n.length_valid[c.lane]   = 1'b0;
+        end
+
+        if (flush) n = '0;
     end
 
 endmodule

@@ -1,7 +1,7 @@
 // Engine domain
 
 module engine_top #(
-    parameter int LANES             = 4,
+    parameter int LANES             = 8,
     parameter int LANE_BUFFER_DEPTH = 1024,
     parameter int UNIT_CYCLES       = 750,
     parameter int CHORD_BITS        = 165,
@@ -83,7 +83,7 @@ module engine_top #(
     input  logic        tx_abort
 );
 
-    localparam int EVENTS = 4 + FLATTEN_SCRUB * LANES + STROKE_SCRUB * LANES + 2 * LANES + 1;
+    localparam int EVENTS = 6 + FLATTEN_SCRUB * LANES + STROKE_SCRUB * LANES;
 
     // Frame control
     logic              frame_start, fetch_done, list_error, fetch_uncorrectable, fetch_corrected;
@@ -142,7 +142,8 @@ module engine_top #(
     logic [15:0]             oq_seq;
     logic                    dash_valid, dash_ready, dash_first;
     logic [LANE_BITS-1:0]    dash_lane;
-    logic                    style_uncorrectable, style_scrub_corrected, style_scrub_uncorrectable;
+    logic                    style_uncorrectable, queue_uncorrectable;
+    logic                    dispatch_scrub_corrected, dispatch_scrub_uncorrectable;
 
     dispatch #(.LANES(LANES)) dispatch (
         .clk, .rst, .flush, .frame_start,
@@ -151,20 +152,34 @@ module engine_top #(
         .lane_valid(piece_valid), .lane_ready(piece_ready), .lane_rec(piece_rec),
         .oq_valid, .oq_ready, .oq_lane, .oq_seq,
         .dash_valid, .dash_ready, .dash_lane, .dash_first,
-        .fetch_done, .style_uncorrectable,
-        .scrub_corrected(style_scrub_corrected), .scrub_uncorrectable(style_scrub_uncorrectable)
+        .fetch_done, .style_uncorrectable, .queue_uncorrectable,
+        .scrub_corrected(dispatch_scrub_corrected), .scrub_uncorrectable(dispatch_scrub_uncorrectable)
     );
 
-    logic [LANES-1:0]                     chord_valid, chord_ready, chord_taken, stroke_valid, stroke_ready;
+    logic [LANES-1:0]                     chord_valid, chord_ready, stroke_valid, stroke_ready;
     logic [LANES-1:0][CHORD_BITS-1:0]     chord_rec;
-    logic [LANES-1:0][111:0]              chord_fields;
     logic [LANES-1:0]                     tail_hold, dash_req_valid, dash_start_valid;
     logic [LANES-1:0][31:0]               dash_start;
+
+    // Offer each record to its stroker lane from the flattening lane's output register. The valid flag and
+    // the kind are voted here, so the chord buffer write enable never depends on a plain flop. The lane's
+    // ready comes from a register as well, so a record leaves the lane the cycle after the stroker takes it
+    // and the next one is offered a cycle later.
+    logic [LANES-1:0]       offered, offered_next, released, released_next, offer, stroke_take, chord_dashed;
+    logic [LANES-1:0][2:0]  offer_kind, offer_kind_next;
+    logic [LANES-1:0][31:0] chord_length;
+
+    tmr_reg #(.WIDTH(5 * LANES)) offer_reg (
+        .clk, .rst,
+        .d({offered_next, released_next, offer_kind_next}),
+        .q({offered, released, offer_kind})
+    );
 
     dispatch_dash_chain #(.LANES(LANES)) dash_chain (
         .clk, .rst, .flush,
         .entry_valid(dash_valid), .entry_ready(dash_ready), .entry_lane(dash_lane), .entry_first(dash_first),
-        .chord_valid, .chord_taken, .chord_rec(chord_fields), .tail_hold,
+        .chord_valid(offered), .chord_taken(stroke_take), .chord_kind(offer_kind), .chord_dashed,
+        .chord_length, .tail_hold,
         .dash_req_valid, .dash_start_valid, .dash_start
     );
 
@@ -184,11 +199,18 @@ module engine_top #(
             .scrub_corrected(stack_scrub_corrected[l]), .scrub_uncorrectable(stack_scrub_uncorrectable[l])
         );
 
+        // Vote the kind of each new record
+        assign offer[l]           = chord_valid[l] && !offered[l] && !released[l];
+        assign offer_kind_next[l] = offer[l] ? chord_rec[l][111:109] : offer_kind[l];
+        assign chord_dashed[l]    = chord_rec[l][105];
+        assign chord_length[l]    = chord_rec[l][31:0];
+
         // Hold a dashed tail while the dash chain has no room for its length
-        assign chord_fields[l] = chord_rec[l][111:0];
-        assign stroke_valid[l] = chord_valid[l] && !tail_hold[l];
-        assign chord_ready[l]  = stroke_ready[l] && !tail_hold[l];
-        assign chord_taken[l]  = chord_ready[l];
+        assign stroke_valid[l]  = offered[l] && !tail_hold[l];
+        assign stroke_take[l]   = stroke_valid[l] && stroke_ready[l];
+        assign offered_next[l]  = !flush && (offer[l] || (offered[l] && !stroke_take[l]));
+        assign released_next[l] = !flush && stroke_take[l];
+        assign chord_ready[l]   = released[l];
 
         stroke_lane stroke (
             .clk, .rst, .flush,
@@ -205,7 +227,7 @@ module engine_top #(
     // In-order merge
     logic             edge_valid, edge_ready, merge_uncorrectable;
     logic [71:0]      edge_code0, edge_code1;
-    logic [2*LANES:0] merge_scrub_corrected, merge_scrub_uncorrectable;
+    logic [1:0]       merge_scrub_corrected, merge_scrub_uncorrectable;
 
     lane_merge #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH)) merge (
         .clk, .rst, .flush, .frame_start,
@@ -216,21 +238,52 @@ module engine_top #(
         .scrub_corrected(merge_scrub_corrected), .scrub_uncorrectable(merge_scrub_uncorrectable)
     );
 
-    // Gather error pulses
-    assign lane_uncorrectable = style_uncorrectable || merge_uncorrectable ||
-                                |stack_uncorrectable || |stroke_uncorrectable;
+    // Gather error pulses and register them, since they come from every lane
+    logic              lane_uncorrectable_next;
+    logic [EVENTS-1:0] corrected_next, uncorrectable_next;
 
-    assign corrected_evt = {fetch_corrected, sram_scrub_corrected, shadow_scrub_corrected, style_scrub_corrected,
-                            stack_scrub_corrected, stroke_scrub_corrected, merge_scrub_corrected};
-    assign uncorrectable_evt = {1'b0, sram_scrub_uncorrectable, shadow_scrub_uncorrectable, style_scrub_uncorrectable,
-                                stack_scrub_uncorrectable, stroke_scrub_uncorrectable, merge_scrub_uncorrectable};
+    assign lane_uncorrectable_next = style_uncorrectable || queue_uncorrectable || merge_uncorrectable ||
+                                     |stack_uncorrectable || |stroke_uncorrectable;
 
-    // Frame records go first, so FRAME_START leads the frame's edges and FRAME_END follows them
-    assign tx_rec_valid    = frame_rec_valid || edge_valid;
-    assign tx_rec_tag      = frame_rec_valid ? frame_rec_tag : 2'd0;
-    assign tx_rec_code0    = frame_rec_valid ? frame_rec_code0 : edge_code0;
-    assign tx_rec_code1    = frame_rec_valid ? frame_rec_code1 : edge_code1;
-    assign frame_rec_ready = tx_rec_ready;
-    assign edge_ready      = tx_rec_ready && !frame_rec_valid;
+    assign corrected_next = {fetch_corrected, sram_scrub_corrected, shadow_scrub_corrected,
+                             dispatch_scrub_corrected, stack_scrub_corrected, stroke_scrub_corrected,
+                             merge_scrub_corrected};
+    assign uncorrectable_next = {1'b0, sram_scrub_uncorrectable, shadow_scrub_uncorrectable,
+                                 dispatch_scrub_uncorrectable, stack_scrub_uncorrectable, stroke_scrub_uncorrectable,
+                                 merge_scrub_uncorrectable};
+
+    tmr_reg #(.WIDTH(2 * EVENTS + 1)) event_reg (
+        .clk, .rst,
+        .d({lane_uncorrectable_next, corrected_next, uncorrectable_next}),
+        .q({lane_uncorrectable, corrected_evt, uncorrectable_evt})
+    );
+
+    // Register the record port. Frame records go first, so FRAME_START leads the frame's edges and
+    // FRAME_END follows them.
+    logic        record_valid, record_load;
+    logic [1:0]  record_tag;
+    logic [71:0] record_code0, record_code1;
+
+    assign record_load     = !record_valid || tx_rec_ready;
+    assign frame_rec_ready = record_load && !rst;
+    assign edge_ready      = record_load && !rst && !frame_rec_valid;
+
+    tmr_reg #(.WIDTH(3)) record_reg (
+        .clk, .rst,
+        .d(record_load ? {frame_rec_valid || edge_valid, frame_rec_valid ? frame_rec_tag : 2'd0}
+                       : {record_valid, record_tag}),
+        .q({record_valid, record_tag})
+    );
+
+    always_ff @(posedge clk)
+        if (record_load) begin
+            record_code0 <= frame_rec_valid ? frame_rec_code0 : edge_code0;
+            record_code1 <= frame_rec_valid ? frame_rec_code1 : edge_code1;
+        end
+
+    assign tx_rec_valid = record_valid;
+    assign tx_rec_tag   = record_tag;
+    assign tx_rec_code0 = record_code0;
+    assign tx_rec_code1 = record_code1;
 
 endmodule

@@ -1,7 +1,7 @@
 // In-order merge of the lane buffers
 
 module lane_merge #(
-    parameter int LANES             = 4,
+    parameter int LANES             = 8,
     parameter int LANE_BUFFER_DEPTH = 1024,
     parameter int OUT_DEPTH         = 8,
     localparam int LANE_BITS        = LANES > 1 ? $clog2(LANES) : 1
@@ -35,12 +35,14 @@ module lane_merge #(
     output logic                   seq_mismatch,
     output logic                   merge_uncorrectable,
 
-    output logic [2*LANES:0]       scrub_corrected,
-    output logic [2*LANES:0]       scrub_uncorrectable
+    // Scrubber pulses, lane buffers in bit 0 and the order queue in bit 1
+    output logic [1:0]             scrub_corrected,
+    output logic [1:0]             scrub_uncorrectable
 );
 
     localparam int PW = $clog2(OUT_DEPTH) + 1;
     localparam int BW = $clog2(LANE_BUFFER_DEPTH);
+    localparam int OW = $clog2(OUT_DEPTH);
 
     if (LANES < 1 || LANES > 8) begin : lane_count_check
         $error("lane_merge takes one to eight lanes");
@@ -53,69 +55,56 @@ module lane_merge #(
     // Buffer pointers, one wrap bit above the buffer index
     logic [LANES-1:0][BW:0] wr_pointer, wr_pointer_next, rd_pointer, rd_pointer_next;
 
-    for (genvar l = 0; l < LANES; l++) begin : pointer
-        tmr_reg #(.WIDTH(2 * BW + 2)) pointer_reg (
-            .clk, .rst,
-            .d({wr_pointer_next[l], rd_pointer_next[l]}),
-            .q({wr_pointer[l], rd_pointer[l]})
-        );
-    end
-
-    // Read tags follow each lane buffer read through the RAM and the multiplexer
-    typedef struct packed {
-        logic                 valid;
-        logic                 generation;
-        logic [LANE_BITS-1:0] lane;
-    } tag_t;
+    tmr_reg #(.WIDTH(LANES * (2 * BW + 2))) pointer_reg (
+        .clk, .rst,
+        .d({wr_pointer_next, rd_pointer_next}),
+        .q({wr_pointer, rd_pointer})
+    );
 
     // Control state, all triplicated
     typedef struct packed {
-        logic [9:0]    oq_wr_pointer;
-        logic [9:0]    oq_rd_pointer;
-        logic          oq_space;
-        logic          oq_busy;
-        logic          next_valid;
+        logic [9:0]           oq_wr_pointer;
+        logic [9:0]           oq_rd_pointer;
+        logic                 oq_space;
+        logic                 oq_busy;
+        logic                 next_valid;
         logic [LANE_BITS-1:0] next_lane;
-        logic [15:0]   next_seq;
-        logic          head_valid;
+        logic [15:0]          next_seq;
+        logic                 head_valid;
         logic [LANE_BITS-1:0] head_lane;
-        logic [15:0]   head_seq;
-        logic [BW:0]   issue_pointer;
-        logic          available;
-        logic          generation;
-        logic [PW-1:0] pending;
-        tag_t [3:0]    tag;
-        logic          done_seen;
-        logic          drained;
-        logic          popped;
-        logic [31:0]   edge_count;
-        logic          mismatch;
-        logic          uncorrectable;
+        logic [15:0]          head_seq;
+        logic [BW:0]          issue_pointer;
+        logic                 available;
+        logic [PW-1:0]        pending;
+        logic [PW-1:0]        in_flight;
+        logic [PW-1:0]        stale;
+        logic [OW:0]          out_wr_pointer;
+        logic [OW:0]          out_rd_pointer;
+        logic                 done_seen;
+        logic                 drained;
+        logic                 popped;
+        logic [31:0]          edge_count;
+        logic                 mismatch;
+        logic                 uncorrectable;
     } control_t;
 
     control_t c, n;
 
     tmr_reg #(.WIDTH($bits(control_t))) control_reg (.clk, .rst, .d(n), .q(c));
 
-    // Lane buffers
-    logic [LANES-1:0]        full, lane_read, lane_rd_valid, lane_rd_corrected, lane_rd_uncorrectable;
-    logic [LANES-1:0][127:0] lane_rd_data;
-    logic [LANES-1:0]        write;
-    logic                    issue;
-
     // Register the space flag, so a write enable is one gate from a flop. The flag leaves room for
     // the write of the current cycle, so a lane buffer holds at most one entry less than its depth.
-    logic [LANES-1:0] space, space_next;
-
-    tmr_reg #(.WIDTH(LANES)) space_reg (.clk, .rst, .d(space_next), .q(space));
+    logic [LANES-1:0] space, space_next, full, write;
 
     // Stage every write for a cycle, so the RAM write enable and address come straight from voters
-    logic [LANES-1:0]        staged, staged_next;
-    logic [LANES-1:0][BW-1:0] staged_addr, staged_addr_next;
-    logic [LANES-1:0][127:0]  staged_data;
+    logic [LANES-1:0]          staged, staged_next;
+    logic [LANES-1:0][BW-1:0]  staged_addr, staged_addr_next;
+    logic [LANES-1:0][127:0]   staged_data;
 
-    tmr_reg #(.WIDTH(LANES * (BW + 1))) staged_reg (
-        .clk, .rst, .d({staged_next, staged_addr_next}), .q({staged, staged_addr})
+    tmr_reg #(.WIDTH(LANES * (BW + 2))) staged_reg (
+        .clk, .rst,
+        .d({space_next, staged_next, staged_addr_next}),
+        .q({space, staged, staged_addr})
     );
 
     for (genvar l = 0; l < LANES; l++) begin : lane
@@ -125,32 +114,33 @@ module lane_merge #(
         assign write[l]            = buf_valid[l] && buf_ready[l];
         assign staged_next[l]      = write[l];
         assign staged_addr_next[l] = wr_pointer[l][BW-1:0];
-        assign lane_read[l]        = issue && c.head_lane == LANE_BITS'(l);
 
         always_ff @(posedge clk)
             if (write[l]) staged_data[l] <= {buf_word1[l], buf_word0[l]};
-
-        ram72_wide #(.DEPTH(LANE_BUFFER_DEPTH), .AW(BW), .WORDS(2)) buffer (
-            .clk, .rst, .scrub_enable(1'b1),
-            .wr_en(staged[l]), .wr_addr(staged_addr[l]), .wr_data(staged_data[l]),
-            .rd_en(lane_read[l]), .rd_addr(c.issue_pointer[BW-1:0]),
-            .rd_valid(lane_rd_valid[l]), .rd_data(lane_rd_data[l]),
-            .rd_corrected(lane_rd_corrected[l]), .rd_uncorrectable(lane_rd_uncorrectable[l]),
-            .scrub_corrected(scrub_corrected[2*l +: 2]), .scrub_uncorrectable(scrub_uncorrectable[2*l +: 2])
-        );
     end
 
+    // Lane buffers, one bank each behind a shared read port
+    logic         issue, rd_ready, rd_valid, rd_corrected, rd_uncorrectable;
+    logic [127:0] rd_data;
+
+    ram72 #(.DEPTH(LANE_BUFFER_DEPTH), .AW(BW), .WORDS(2), .BANKS(LANES)) buffer (
+        .clk, .rst, .scrub_enable(1'b1),
+        .wr_en(staged), .wr_addr(staged_addr), .wr_data(staged_data),
+        .rd_en(issue), .rd_bank(c.head_lane), .rd_addr(c.issue_pointer[BW-1:0]),
+        .rd_ready, .rd_valid, .rd_data, .rd_corrected, .rd_uncorrectable,
+        .scrub_corrected(scrub_corrected[0]), .scrub_uncorrectable(scrub_uncorrectable[0])
+    );
+
     // Order queue
-    logic        oq_push, oq_read, oq_rd_valid, oq_rd_uncorrectable;
+    logic        oq_push, oq_read, oq_rd_ready, oq_rd_valid, oq_rd_uncorrectable;
     /* verilator lint_off UNUSEDSIGNAL */
     // An entry holds only the lane and the sequence number
     logic [63:0] oq_rd_data;
-    // Corrected reads need no action because the scrubbers repair and count the words
-    logic        oq_rd_corrected;
-    logic [LANES-1:0] lane_rd_corrected_unused;
+    // Corrected reads need no action because the RAM repairs and counts the words
+    logic        oq_rd_corrected, rd_corrected_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign lane_rd_corrected_unused = lane_rd_corrected;
+    assign rd_corrected_unused = rd_corrected;
 
     // Keep room for the entry of the current cycle, as for the lane buffers
     assign oq_ready = !rst && !flush && c.oq_space;
@@ -159,64 +149,42 @@ module lane_merge #(
     ram72 #(.DEPTH(512), .AW(9)) order_queue (
         .clk, .rst, .scrub_enable(1'b1),
         .wr_en(oq_push), .wr_addr(c.oq_wr_pointer[8:0]), .wr_data(64'({oq_lane, oq_seq})),
-        .rd_en(oq_read), .rd_addr(c.oq_rd_pointer[8:0]),
-        .rd_valid(oq_rd_valid), .rd_data(oq_rd_data),
+        .rd_en(oq_read), .rd_bank(1'b0), .rd_addr(c.oq_rd_pointer[8:0]),
+        .rd_ready(oq_rd_ready), .rd_valid(oq_rd_valid), .rd_data(oq_rd_data),
         .rd_corrected(oq_rd_corrected), .rd_uncorrectable(oq_rd_uncorrectable),
-        .scrub_corrected(scrub_corrected[2*LANES]), .scrub_uncorrectable(scrub_uncorrectable[2*LANES])
+        .scrub_corrected(scrub_corrected[1]), .scrub_uncorrectable(scrub_uncorrectable[1])
     );
 
-    // Registered read multiplexer
-    logic [63:0] word0, word1;
-    logic        word_uncorrectable;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Only the lane named by the tag is read in any cycle
-    logic [LANES-1:0] lane_rd_valid_unused;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Output FIFO, sized to the read credit. Every live response is written at the write pointer, and
+    // only an edge advances it, so the write enable depends on voted state alone.
+    logic         live, end_of_piece, out_write, out_pop;
+    logic [127:0] out_storage [OUT_DEPTH];
+    logic [127:0] out_word;
 
-    assign lane_rd_valid_unused = lane_rd_valid;
-
-    always_ff @(posedge clk) begin
-        {word1, word0}     <= lane_rd_data[c.tag[2].lane];
-        word_uncorrectable <= lane_rd_uncorrectable[c.tag[2].lane];
-    end
-
-    // Output FIFO, sized to the read credit
-    logic         out_push, out_pop, out_ready;
-    logic [71:0]  code0, code1;
-    logic [PW-1:0] out_count_unused;
-
-    secded_enc encode0 (.data(word0), .code(code0));
-    secded_enc encode1 (.data(word1), .code(code1));
-
-    dispatch_fifo #(.WIDTH(144), .DEPTH(OUT_DEPTH)) out_fifo (
-        .clk, .rst, .flush,
-        .wr_valid(out_push), .wr_ready(out_ready), .wr_data({code1, code0}),
-        .rd_valid(edge_valid), .rd_ready(edge_ready), .rd_data({edge_code1, edge_code0}),
-        .count(out_count_unused)
-    );
-
-    assign out_pop = edge_valid && edge_ready;
-
-`ifndef SYNTHESIS
-    // The read credit keeps room for every response
     always_ff @(posedge clk)
-        if (out_push) assert (out_ready) else $error("lane_merge: output FIFO overrun");
-`endif
+        if (out_write) out_storage[c.out_wr_pointer[OW-1:0]] <= rd_data;
 
-    // Responses of the current generation belong to the head piece
-    logic live, dropped, end_of_piece, take_next, all_empty;
+    assign out_word = out_storage[c.out_rd_pointer[OW-1:0]];
 
-    assign live         = c.tag[3].valid && c.tag[3].generation == c.generation && !flush;
-    assign dropped      = c.tag[3].valid && !live;
-    assign end_of_piece = live && word1[16];
-    assign out_push     = live && !word1[16];
+    // Encode the edge again on its way out
+    secded_enc encode0 (.data(out_word[63:0]), .code(edge_code0));
+    secded_enc encode1 (.data(out_word[127:64]), .code(edge_code1));
+    assign edge_valid = !rst && !flush && c.out_wr_pointer != c.out_rd_pointer;
+    assign out_pop    = edge_valid && edge_ready;
 
-    // Issue from registered flags only, because the read enable steers the address of every lane RAM.
-    // A read issued with the end-of-piece record carries the old generation and is dropped.
-    assign issue = c.head_valid && c.available && c.pending != PW'(OUT_DEPTH) && !flush;
+    // Responses after the head piece's end-of-piece record belong to it no more
+    assign live         = rd_valid && c.stale == '0 && !flush;
+    assign end_of_piece = live && rd_data[80];
+    assign out_write    = live;
+
+    // Issue from voted state only, because the read enable steers the address of every bank.
+    // A read issued with the end-of-piece record is stale and dropped.
+    logic take_next, all_empty;
+
+    assign issue = c.head_valid && c.available && c.pending != PW'(OUT_DEPTH) && rd_ready && !flush;
 
     assign take_next = c.next_valid && (!c.head_valid || end_of_piece);
-    assign oq_read   = !flush && !c.oq_busy && (!c.next_valid || take_next) &&
+    assign oq_read   = !flush && !c.oq_busy && !c.next_valid && oq_rd_ready &&
                        c.oq_wr_pointer != c.oq_rd_pointer;
 
     always_comb begin
@@ -263,21 +231,23 @@ module lane_merge #(
 
         // Issue reads and track them
         if (issue) n.issue_pointer = c.issue_pointer + 1'b1;
-        n.tag[0] = '{valid: issue, generation: c.generation, lane: c.head_lane};
-        n.tag[1] = c.tag[0];
-        n.tag[2] = c.tag[1];
-        n.tag[3] = c.tag[2];
+        n.in_flight = c.in_flight + PW'(issue) - PW'(rd_valid);
+        if (rd_valid && c.stale != '0) n.stale = c.stale - 1'b1;
+
         // Count a pop a cycle late, which keeps the output handshake off the credit logic
         n.popped  = out_pop;
-        n.pending = c.pending + PW'(issue) - PW'(dropped || end_of_piece) - PW'(c.popped);
+        n.pending = c.pending + PW'(issue) - PW'(rd_valid && !live) - PW'(end_of_piece) - PW'(c.popped);
 
-        if (live && word_uncorrectable) n.uncorrectable = 1'b1;
+        if (out_write && !end_of_piece) n.out_wr_pointer = c.out_wr_pointer + 1'b1;
+        if (out_pop) n.out_rd_pointer = c.out_rd_pointer + 1'b1;
 
-        // Close the head piece
+        if (live && rd_uncorrectable) n.uncorrectable = 1'b1;
+
+        // Close the head piece, leaving every read still in flight stale
         if (end_of_piece) begin
-            n.generation = !c.generation;
+            n.stale      = n.in_flight;
             n.head_valid = 1'b0;
-            if (word1[47:32] != c.head_seq) n.mismatch = 1'b1;
+            if (rd_data[111:96] != c.head_seq) n.mismatch = 1'b1;
         end
         if (take_next) begin
             n.head_valid    = 1'b1;
@@ -301,10 +271,13 @@ module lane_merge #(
             n.drained   = 1'b1;
         end
 
-        // Keep the count through a flush, so an aborted frame reports the edges it sent
+        // Keep the count through a flush, so an aborted frame reports the edges it sent. Reads still in
+        // flight come back stale and keep their credit until then.
         if (flush) begin
             n = '0;
-            n.generation = c.generation;
+            n.in_flight  = c.in_flight - PW'(rd_valid);
+            n.stale      = c.in_flight - PW'(rd_valid);
+            n.pending    = c.in_flight - PW'(rd_valid);
             n.edge_count = c.popped ? c.edge_count + 1'b1 : c.edge_count;
         end
     end

@@ -123,13 +123,18 @@ module list_fetch (
 
     // Datapath registers
     logic [63:0] word;
+    logic [3:0]  opcode;
+    logic [31:0] point;
+    logic [15:0] glyph_number;
     logic        glyph_overrun;
     logic        word_corrected, word_uncorrectable;
-    logic [31:0] current, subpath_start, offset, control1, control2;
-    logic [31:0] current_next, subpath_start_next, offset_next, control1_next, control2_next;
+    logic [31:0] current, subpath_start, offset;
+    logic [31:0] current_next, subpath_start_next, offset_next;
     logic [1:0]  ev_segment_next;
-    logic [127:0] ev_data_next;
     logic        word_load;
+
+    // Each point of an event goes into its own slot as its word arrives, so no slot needs a wide multiplexer
+    logic        slot0_load, slot0_point, slot1_load, slot2_load, slot2_path, slot3_load, slots_clear;
 
     always_ff @(posedge clk) begin
         if (word_load) begin
@@ -141,20 +146,19 @@ module list_fetch (
         current       <= current_next;
         subpath_start <= subpath_start_next;
         offset        <= offset_next;
-        control1      <= control1_next;
-        control2      <= control2_next;
         ev_segment    <= ev_segment_next;
-        ev_data       <= ev_data_next;
+        if (slot0_load) ev_data[31:0]   <= slot0_point ? point : current;
+        if (slot1_load) ev_data[63:32]  <= point;
+        if (slot2_load) ev_data[95:64]  <= slots_clear ? '0 : point;
+        if (slot2_path) ev_data[95:64]  <= {14'd0, word[53:48], word[43:32]};
+        if (slot3_load) ev_data[127:96] <= slots_clear ? '0 : point;
     end
 
     // Word fields
-    logic [3:0]  opcode;
-    logic [31:0] point;
-    logic [15:0] glyph_number;
-
     assign opcode       = word[63:60];
     assign glyph_number = word[47:32];
-    assign point = c.in_glyph ? {word[31:16] + offset[31:16], word[15:0] + offset[15:0]} : word[31:0];
+    // The offset is zero outside a glyph
+    assign point = {word[31:16] + offset[31:16], word[15:0] + offset[15:0]};
 
     // Count words requested and not yet taken from the buffer, at most the buffer depth
     logic       issue;
@@ -217,10 +221,14 @@ module list_fetch (
         current_next       = current;
         subpath_start_next = subpath_start;
         offset_next        = offset;
-        control1_next      = control1;
-        control2_next      = control2;
         ev_segment_next    = ev_segment;
-        ev_data_next       = ev_data;
+        slot0_load         = 1'b0;
+        slot0_point        = 1'b0;
+        slot1_load         = 1'b0;
+        slot2_load         = 1'b0;
+        slot2_path         = 1'b0;
+        slot3_load         = 1'b0;
+        slots_clear        = 1'b0;
 
         // Track requests and the response credit
         if (issue) begin
@@ -273,6 +281,7 @@ module list_fetch (
                         n.sub_open   = 1'b0;
                         n.state      = S_LIST;
                         current_next = '0;
+                        offset_next  = '0;
                     end
                 end
 
@@ -292,16 +301,15 @@ module list_fetch (
                         if (opcode != OP_POINT) begin
                             error = 1'b1;
                         end else if (c.need == 2'd2) begin
-                            control2_next = point;
-                            n.need        = 2'd1;
+                            slot2_load = 1'b1;
+                            n.need     = 2'd1;
                         end else begin
                             emit            = 1'b1;
                             n.ev_kind       = EV_SEGMENT;
                             n.need          = '0;
                             ev_segment_next = c.curve;
-                            ev_data_next    = (c.curve == 2'd2) ?
-                                {32'd0, point, control1, current} :
-                                {point, control2, control1, current};
+                            slot2_load      = c.curve == 2'd2;
+                            slot3_load      = c.curve != 2'd2;
                             current_next    = point;
                         end
                     end else begin
@@ -313,7 +321,7 @@ module list_fetch (
                                 end else begin
                                     emit         = 1'b1;
                                     n.ev_kind    = EV_PATH;
-                                    ev_data_next = {110'd0, word[53:48], word[43:32]};
+                                    slot2_path   = 1'b1;
                                     n.path_open  = 1'b1;
                                     n.sub_open   = 1'b0;
                                     current_next = '0;
@@ -322,7 +330,8 @@ module list_fetch (
                             OP_MOVE: begin
                                 emit               = c.path_open;
                                 n.ev_kind          = EV_MOVE;
-                                ev_data_next       = {96'd0, point};
+                                slot0_load         = 1'b1;
+                                slot0_point        = 1'b1;
                                 n.sub_open         = c.path_open;
                                 current_next       = point;
                                 subpath_start_next = point;
@@ -335,14 +344,17 @@ module list_fetch (
                                         n.sub_open         = 1'b1;
                                         subpath_start_next = current;
                                     end
+                                    slot0_load  = 1'b1;
+                                    slot1_load  = 1'b1;
+                                    slot2_load  = 1'b1;
+                                    slot3_load  = 1'b1;
+                                    slots_clear = 1'b1;
                                     if (opcode == OP_LINE) begin
                                         emit            = 1'b1;
                                         n.ev_kind       = EV_SEGMENT;
                                         ev_segment_next = 2'd1;
-                                        ev_data_next    = {64'd0, point, current};
                                         current_next    = point;
                                     end else begin
-                                        control1_next = point;
                                         n.curve       = (opcode == OP_QUAD) ? 2'd2 : 2'd3;
                                         n.need        = (opcode == OP_QUAD) ? 2'd1 : 2'd2;
                                     end
@@ -410,10 +422,11 @@ module list_fetch (
             // End the glyph's subpath and resume the list
             S_GLYPH_END:
                 if (slot_free) begin
-                    emit       = 1'b1;
-                    n.ev_kind  = EV_BREAK;
-                    n.sub_open = 1'b0;
-                    n.in_glyph = 1'b0;
+                    emit        = 1'b1;
+                    n.ev_kind   = EV_BREAK;
+                    n.sub_open  = 1'b0;
+                    n.in_glyph  = 1'b0;
+                    offset_next = '0;
                     if (c.list_left == '0) begin
                         n.state = S_END;
                     end else begin

@@ -1,7 +1,7 @@
 // Stroke engine device top
 
 module sarria_top #(
-    parameter int LANES             = 4,
+    parameter int LANES             = 8,
     parameter int LANE_BUFFER_DEPTH = 1024
 ) (
     // Input link
@@ -168,10 +168,7 @@ module sarria_top #(
     );
 
     // Bring the link_tx down level into the engine domain through three voted chains
-    logic [2:0] tx_down_chains;
-
-    sync_bit #(.WIDTH(3)) tx_down_sync (.clk(clk_engine), .d({3{tx_down}}), .q(tx_down_chains));
-    tmr_vote #(.WIDTH(1)) tx_down_vote (.a(tx_down_chains[0]), .b(tx_down_chains[1]), .c(tx_down_chains[2]), .q(tx_abort));
+    tmr_sync #(.WIDTH(1)) tx_down_sync (.clk(clk_engine), .d(tx_down), .q(tx_abort));
 
     // Status pins
     assign output_invalid = !out_valid;

@@ -1,7 +1,7 @@
 # Engine unit testbenches; products go to build/engine/
 
 HERE  := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
-LANES ?= 4
+LANES ?= 8
 DEPTH ?= 1024
 SIZE  := --lanes=$(LANES) --depth=$(DEPTH)
 

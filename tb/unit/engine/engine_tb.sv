@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module engine_tb #(
-    parameter int LANES             = 4,
+    parameter int LANES             = 8,
     parameter int LANE_BUFFER_DEPTH = 1024
 );
 
@@ -146,15 +146,15 @@ module engine_tb #(
             if (dut.dash_valid && dut.dash_ready)
                 $display("%0t dash entry lane %0d first %0d", $time, dut.dash_lane, dut.dash_first);
             for (int l = 0; l < LANES; l++) begin
-                if (dut.dash_chain.length_push[l])
-                    $display("%0t length lane %0d %0d", $time, l, dut.chord_fields[l][31:0]);
+                if (dut.dash_chain.tail_passes[l])
+                    $display("%0t length lane %0d %0d", $time, l, dut.chord_length[l]);
                 if (dut.dash_start_valid[l])
                     $display("%0t start lane %0d %0d", $time, l, dut.dash_start[l]);
-                if (dut.chord_valid[l] && dut.chord_taken[l] && dut.chord_fields[l][111:109] == 3'd0)
-                    $display("%0t head lane %0d seq %0d dashed %0d", $time, l, dut.chord_fields[l][86:71],
-                             dut.chord_fields[l][105]);
+                if (dut.stroke_take[l] && dut.offer_kind[l] == 3'd0)
+                    $display("%0t head lane %0d seq %0d dashed %0d", $time, l, dut.chord_rec[l][86:71],
+                             dut.chord_rec[l][105]);
             end
-            if (dut.dash_chain.pop) $display("%0t pop lane %0d", $time, dut.dash_chain.length_head_lane);
+            if (dut.dash_chain.pop) $display("%0t cursor takes lane %0d", $time, dut.dash_chain.queue_lane);
         end
 
     // Checks
@@ -182,20 +182,20 @@ module engine_tb #(
 
     // Print where a stuck frame stopped
     task automatic show_state();
-        $display("state: fetch %0d, dispatch %0d record %0d, merge head %0d lane %0d seq %0d, oq %0d/%0d",
-                 dut.fetch.c.state, dut.dispatch.c.state, dut.dispatch.c.record,
+        $display("state: fetch %0d, dispatch %0d piece open %0d, merge head %0d lane %0d seq %0d, oq %0d/%0d",
+                 dut.fetch.c.state, dut.dispatch.c.state, dut.dispatch.c.piece_open,
                  dut.merge.c.head_valid, dut.merge.c.head_lane, dut.merge.c.head_seq,
                  dut.merge.c.oq_rd_pointer, dut.merge.c.oq_wr_pointer);
-        $display("lanes: piece valid %b ready %b, chord valid %b ready %b, hold %b, buffer valid %b ready %b",
-                 dut.piece_valid, dut.piece_ready, dut.chord_valid, dut.chord_ready, dut.tail_hold,
+        $display("lanes: piece valid %b ready %b, chord valid %b offered %b, hold %b, buffer valid %b ready %b",
+                 dut.piece_valid, dut.piece_ready, dut.chord_valid, dut.offered, dut.tail_hold,
                  dut.buf_valid, dut.buf_ready);
         for (int l = 0; l < LANES; l++)
             $display("lane %0d buffer pointers %0d %0d", l, dut.merge.wr_pointer[l], dut.merge.rd_pointer[l]);
         $display("lane 0 flatten state %0d, stroke state %h", dut.lane[0].flatten.state, dut.lane[0].stroke.state);
-        $display("dash chain: start head %0d lane %0d, length head %0d lane %0d, ahead %0d, lengths %b, requests %b",
-                 dut.dash_chain.start_head_valid, dut.dash_chain.start_head_lane,
-                 dut.dash_chain.length_head_valid, dut.dash_chain.length_head_lane, dut.dash_chain.ahead,
-                 dut.dash_chain.length_valid, dut.dash_req_valid);
+        $display("dash chain: cursor waiting %0d lane %0d, queue %0d/%0d, starts %b, lengths %b, requests %b",
+                 dut.dash_chain.c.waiting, dut.dash_chain.c.lane, dut.dash_chain.rd_pointer,
+                 dut.dash_chain.wr_pointer, dut.dash_chain.c.start_valid, dut.dash_chain.c.length_valid,
+                 dut.dash_req_valid);
         $fflush;
     endtask
 
@@ -326,6 +326,7 @@ module engine_tb #(
         check(starts == 1 && start_frame == 16'(frame), "one FRAME_START with the frame number");
         check(ends == 1 && end_word[15:0] == 16'(frame), "one FRAME_END with the frame number");
         check(end_word[16] == expect_valid[0], "FRAME_END valid bit as the model says");
+        if (end_word[16] != expect_valid[0]) $display("engine_tb: FRAME_END cause %0d", end_word[23:20]);
         check(code_errors == 0, "every record codeword is clean");
         if (expect_valid != 0) begin
             check(edges_outside == 0, "edges only between FRAME_START and FRAME_END");

@@ -62,6 +62,60 @@ def library():
     return words
 
 
+def depth_bounds(limit):
+    """Smallest bend of each depth: a curve has depth d when bounds[d - 1] <= bend < bounds[d]"""
+    return [-(-((limit - 12 * d) << (2 * d)) // 256) for d in range(11)]
+
+
+def chord_bound():
+    """Curves of chosen depth around the 512-chord piece bound, each ending where it starts"""
+    quad_bounds, cubic_bounds = depth_bounds(3072), depth_bounds(1024)
+    origin = (-32000, -32000)
+
+    def control(bend):
+        # Bend 2 (a + b) for a control point offset by a in x and b in y, each within the coordinate range
+        half = (bend + 1) // 2
+        return origin[0] + min(half, 60000), origin[1] + max(half - 60000, 0)
+
+    def bent_quad(depth, last=False):
+        bend = quad_bounds[depth] - 2 if last else quad_bounds[depth - 1] if depth else 0
+        return quad(control(bend), origin)
+
+    def bent_cubic(depth):
+        return cubic(control(cubic_bounds[depth - 1] if depth else 0), origin, origin)
+
+    words = path(0, 3) + move(origin)
+    # 5 + 256 + 128 + 64 + 32 + 16 + 8 + 2 + 1 = 512 fits, eight segments
+    words += sum((bent_quad(d) for d in (8, 7, 6, 5, 4, 3, 1)), []) + line(origin)
+    words += line((origin[0] + 16, origin[1])) + line(origin)
+    # 511 + 2 = 513 cuts before the last quadratic
+    words += sum((bent_quad(d) for d in (8, 7, 6, 5, 4, 3, 1, 1)), [])
+    # Largest bend of each depth against the smallest of the next
+    words += sum((bent_quad(d) for d in (8, 7, 6, 5, 4)), []) + bent_quad(2, last=True) + bent_quad(3)
+    words += sum((bent_quad(d) for d in (8, 7, 6, 5, 4)), []) + bent_quad(3) + bent_quad(3)
+    # Cubics, one of depth 9 that is a piece of its own
+    words += sum((bent_cubic(d) for d in (8, 7, 6, 5, 4, 3, 2, 1, 0)), [])
+    words += bent_cubic(9) + line((origin[0], origin[1] + 16)) + bent_cubic(9) + bent_cubic(9) + close()
+    # A huge curve as the whole subpath, dashed
+    words += path(1, 4) + move(origin) + quad((32000, 32000), origin)
+    words += move(origin) + cubic((32000, 32000), (-32000, -32000), origin) + close()
+    return words
+
+
+def piece_bound():
+    """The cubic of 512 chords that only fits a piece of its own, alone and between other segments"""
+    low, high = (-32768, -32768), (32752, 32752)
+
+    def big_cubic():
+        return cubic(high, low, high)
+
+    words = path(0, 12) + move(low) + big_cubic() + close()
+    words += move((0, 0)) + zigzag(3) + line(low) + big_cubic() + zigzag(3, high) + close()
+    words += move(low) + big_cubic() + line(low) + big_cubic() + big_cubic()
+    words += move((100, 100)) + zigzag(9, (100, 100)) + line(low) + big_cubic()
+    return words
+
+
 def cases():
     rng = random.Random(11)
     cut = []
@@ -107,6 +161,8 @@ def cases():
         "fd_no_end": (path(0, 1) + move((3, 3)) + zigzag(12), False),
         "fd_after_end": (path(0, 1) + zigzag(3) + end() + [0xB << 60] + line((1, 1)), False),
         "fd_long": (long_list + end(), False),
+        "fd_chord_bound": (chord_bound() + end(), False),
+        "piece_bound": (piece_bound() + end(), False),
     }
     bad = {
         "fd_err_opcode": (path(0, 1) + zigzag(10) + [0xA << 60] + zigzag(3), False),

@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module fetch_dispatch_tb #(
-    parameter int LANES = 4
+    parameter int LANES = 8
 );
 
     localparam int MAX_REC   = 200000;
@@ -40,7 +40,7 @@ module fetch_dispatch_tb #(
     logic         oq_valid, oq_ready;
     logic [LANE_BITS-1:0] oq_lane;
     logic [15:0]  oq_seq;
-    logic         fetch_done, style_uncorrectable, scrub_corrected, scrub_uncorrectable;
+    logic         fetch_done, style_uncorrectable, queue_uncorrectable, scrub_corrected, scrub_uncorrectable;
     logic         dash_valid, dash_ready, dash_first;
     logic [LANE_BITS-1:0] dash_lane;
 
@@ -60,7 +60,7 @@ module fetch_dispatch_tb #(
         .lane_valid, .lane_ready, .lane_rec,
         .oq_valid, .oq_ready, .oq_lane, .oq_seq,
         .dash_valid, .dash_ready, .dash_lane, .dash_first,
-        .fetch_done, .style_uncorrectable, .scrub_corrected, .scrub_uncorrectable
+        .fetch_done, .style_uncorrectable, .queue_uncorrectable, .scrub_corrected, .scrub_uncorrectable
     );
 
     // SRAM image and read port model, responses in order after a random latency
@@ -132,24 +132,30 @@ module fetch_dispatch_tb #(
         end
     endtask
 
-    // Check every lane choice against the FIFO counts that the two-stage tree saw
-    localparam int CW = $clog2(16) + 1;
+    // Check every lane choice: the sweep sees each lane's queue once, and since only reads change the queues
+    // during the sweep, the chosen lane must hold no more entries than any lane held when the sweep began
+    localparam int QW = 6;
 
-    logic [LANES-1:0][CW-1:0] counts_before, counts_earlier;
-    int                       choices = 0, wrong_choices = 0;
+    int sweep_start [LANES];
+    int choices = 0, wrong_choices = 0;
+
+    function automatic int queue_used(input int lane);
+        return int'(7'(dispatch.committed[lane] - dispatch.rd_pointer[lane]));
+    endfunction
 
     always_ff @(posedge clk) begin
-        counts_before  <= dispatch.lane_count;
-        counts_earlier <= counts_before;
-        if (!rst && dispatch.c.state == 2'd2 && dispatch.n.state == 2'd3) begin
-            int chosen;
-            chosen = 0;
-            for (int l = 1; l < LANES; l++)
-                if (counts_earlier[l] < counts_earlier[chosen]) chosen = l;
+        if (!rst && dispatch.c.state == 3'd2 && dispatch.c.sweep == '0)
+            for (int l = 0; l < LANES; l++) sweep_start[l] <= queue_used(l);
+        if (!rst && dispatch.c.state == 3'd2 && dispatch.n.state != 3'd2) begin
+            int chosen, least;
+            chosen = int'(dispatch.n.lane);
+            least  = 1 << QW;
+            for (int l = 0; l < LANES; l++) if (sweep_start[l] < least) least = sweep_start[l];
             choices <= choices + 1;
-            if (int'(dispatch.n.lane) != chosen) begin
+            if (queue_used(chosen) > least || queue_used(chosen) > (1 << QW) - 12) begin
                 if (wrong_choices == 0)
-                    $display("lane choice: lane %0d taken, lane %0d has the most free entries", dispatch.n.lane, chosen);
+                    $display("lane choice: lane %0d holds %0d entries, lane queues held %0d or fewer", chosen,
+                             queue_used(chosen), least);
                 wrong_choices <= wrong_choices + 1;
             end
         end
@@ -236,7 +242,7 @@ module fetch_dispatch_tb #(
         end
         if (flip_expected == 1) check(corrected_pulses >= 1, "corrected word counted");
         check(uncorrectable_pulses == 0 || flip_expected == 2, "no unexpected fetch_uncorrectable");
-        check(style_uncorrectable == 1'b0, "no style_uncorrectable");
+        check(style_uncorrectable == 1'b0 && queue_uncorrectable == 1'b0, "no style_uncorrectable or queue_uncorrectable");
 
         compared     = 0;
         extra        = 0;
@@ -298,7 +304,7 @@ module fetch_dispatch_tb #(
         else
             check(!mismatch && compared == expected_count, "every record matches the model in order");
         $display("fetch_dispatch_tb: %0d pieces, %0d records compared, %0d past the model", seen_pieces, compared, extra);
-        check(wrong_choices == 0, $sformatf("%0d lane choices take the most free entries, lowest index on a tie", choices));
+        check(wrong_choices == 0, $sformatf("%0d lane choices take the lane with the most free entries", choices));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "fetch_dispatch_tb failed");

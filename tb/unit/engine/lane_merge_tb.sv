@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module lane_merge_tb #(
-    parameter int LANES             = 4,
+    parameter int LANES             = 8,
     parameter int LANE_BUFFER_DEPTH = 1024
 );
 
@@ -26,7 +26,7 @@ module lane_merge_tb #(
     logic [71:0]            edge_code0, edge_code1;
     logic                   frame_drained, seq_mismatch, merge_uncorrectable;
     logic [31:0]            frame_edge_count;
-    logic [2*LANES:0]       scrub_corrected, scrub_uncorrectable;
+    logic [1:0]             scrub_corrected, scrub_uncorrectable;
 
     lane_merge #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH)) dut (
         .clk, .rst, .flush, .frame_start,
@@ -226,6 +226,29 @@ module lane_merge_tb #(
         check(mismatch_pulses == 0 && uncorrectable_pulses == 0 && decode_errors == 0, {name, ": no mismatch or error"});
     endtask
 
+    // Frame of equal pieces of six edges on the planned lanes
+    task automatic plan_six_edge_pieces(input int count);
+        plan_frame(count, 1, -1);
+        foreach (pieces[p]) pieces[p].edges = 6;
+        expected.delete();
+        foreach (pieces[p]) begin
+            pieces[p].first_edge = expected.size();
+            for (int e = 0; e < 6; e++) expected.push_back({$urandom(), $urandom(), 16'($urandom())});
+        end
+        uncorrectable_pulses = 0;
+    endtask
+
+    // Flip bits of one stored codeword through the RAM's upset hook
+    task automatic inject(input int bank, input int address, input int word, input logic [71:0] mask);
+        @(negedge clk);
+        dut.buffer.inject_bank    = bank;
+        dut.buffer.inject_address = address;
+        dut.buffer.inject_word    = word;
+        dut.buffer.inject_mask    = mask;
+        dut.buffer.inject_request = 1'b1;
+        @(negedge clk);
+    endtask
+
     initial begin
         int cycles;
         void'($urandom(7));
@@ -260,23 +283,12 @@ module lane_merge_tb #(
             logic [BW-1:0] target;
             only_lane     = ERROR_LANE;
             stall_percent = 10;
-            plan_frame(60, 1, -1);
-            foreach (pieces[p]) pieces[p].edges = 6;
-            expected.delete();
-            foreach (pieces[p]) begin
-                pieces[p].first_edge = expected.size();
-                for (int e = 0; e < 6; e++) expected.push_back({$urandom(), $urandom(), 16'($urandom())});
-            end
-            uncorrectable_pulses = 0;
+            plan_six_edge_pieces(60);
             hold_output = 1'b1;
             start_frame();
             while ((BW + 1)'(dut.wr_pointer[ERROR_LANE] - dut.rd_pointer[ERROR_LANE]) < (BW + 1)'(300)) @(negedge clk);
             target = BW'(dut.rd_pointer[ERROR_LANE] + (BW + 1)'(150));
-            dut.lane[ERROR_LANE].buffer.word[0].ram.store[target][17] =
-                !dut.lane[ERROR_LANE].buffer.word[0].ram.store[target][17];
-            if (errors == 2)
-                dut.lane[ERROR_LANE].buffer.word[0].ram.store[target][40] =
-                    !dut.lane[ERROR_LANE].buffer.word[0].ram.store[target][40];
+            inject(ERROR_LANE, target, 0, errors == 2 ? (72'd1 << 17) | (72'd1 << 40) : 72'd1 << 17);
             hold_output = 1'b0;
             finish_frame(cycles);
             same = received.size() == expected.size();
@@ -285,6 +297,29 @@ module lane_merge_tb #(
                 check(same && uncorrectable_pulses == 0, "a single-bit error in a lane buffer word is corrected");
             else
                 check(uncorrectable_pulses == 1, $sformatf("a double-bit error in a lane buffer word pulses merge_uncorrectable (%0d pulses)", uncorrectable_pulses));
+        end
+
+        // Single-bit errors in many stored words, in both words of an entry, stall the reads while they are corrected
+        begin
+            bit same;
+            int injected;
+            only_lane     = ERROR_LANE;
+            stall_percent = 0;
+            plan_six_edge_pieces(80);
+            hold_output = 1'b1;
+            start_frame();
+            while ((BW + 1)'(dut.wr_pointer[ERROR_LANE] - dut.rd_pointer[ERROR_LANE]) < (BW + 1)'(400)) @(negedge clk);
+            injected = 0;
+            for (int k = 0; k < 200; k += 3) begin
+                inject(ERROR_LANE, BW'(dut.rd_pointer[ERROR_LANE] + (BW + 1)'(k)), k % 2, 72'd1 << (k % 72));
+                injected++;
+            end
+            hold_output = 1'b0;
+            finish_frame(cycles);
+            same = received.size() == expected.size();
+            foreach (received[i]) if (i < expected.size() && received[i] != expected[i]) same = 1'b0;
+            check(same && uncorrectable_pulses == 0,
+                  $sformatf("%0d corrected words leave unchanged and in order, %0d cycles", injected, cycles));
         end
         only_lane = -1;
 

@@ -13,14 +13,17 @@ RUNNERS = ["run_fetch_dispatch.py", "run_lane_merge.py", "run_engine.py"]
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=4, help="number of lanes (1 to 8)")
+    parser.add_argument("--lanes", type=int, default=8, help="number of lanes (1 to 8)")
     parser.add_argument("--depth", type=int, default=1024, help="lane buffer depth (512 or 1024)")
+    parser.add_argument("--build", help="folder for the products, build/engine unless given")
     args = parser.parse_args()
 
     passed = failed = 0
     for runner in RUNNERS:
         print(f"== {runner}, {args.lanes} lanes of {args.depth} entries", flush=True)
         command = [sys.executable, os.path.join(HERE, runner), f"--lanes={args.lanes}", f"--depth={args.depth}"]
+        if args.build:
+            command.append(f"--build={args.build}")
         process = subprocess.Popen(command, stdout=subprocess.PIPE,
                                    stderr=subprocess.STDOUT, text=True)
         last = None

@@ -17,7 +17,7 @@ from sarria_model.case import load_case  # noqa: E402
 from run_fetch_dispatch import sram_image  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "engine", "engine")
-LANES = 4
+LANES = 8
 DEPTH = 1024
 
 
@@ -105,13 +105,15 @@ def main():
     parser.add_argument("--only", help="run only cases whose name contains this text")
     parser.add_argument("--stall", type=int, default=20,
                         help="percentage of cycles in which each testbench handshake holds off")
-    parser.add_argument("--lanes", type=int, default=4, help="number of lanes (1 to 8)")
+    parser.add_argument("--lanes", type=int, default=8, help="number of lanes (1 to 8)")
     parser.add_argument("--depth", type=int, default=1024, help="lane buffer depth (512 or 1024)")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "engine"), help="folder for the products")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
 
     global BUILD, LANES, DEPTH
     LANES, DEPTH = args.lanes, args.depth
-    BUILD = os.path.join(ROOT, "build", "engine", f"engine_l{LANES}_d{DEPTH}")
+    BUILD = os.path.join(args.build, f"engine_l{LANES}_d{DEPTH}")
 
     binary = build()
     selected = cases(args.tags.split(","))

@@ -17,7 +17,7 @@ from sarria_model.case import load_case  # noqa: E402
 import fetch_cases  # noqa: E402
 
 BUILD = os.path.join(ROOT, "build", "engine", "fetch_dispatch")
-LANES = 4
+LANES = 8
 SOURCES = [
     "rtl/common/tmr_copy.sv", "rtl/common/tmr_vote.sv", "rtl/common/tmr_reg.sv",
     "rtl/common/secded_enc.sv", "rtl/common/secded_dec.sv", "rtl/common/ram72.sv",
@@ -98,13 +98,15 @@ def run_case(binary, directory, name, buffer, seed, extra=()):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--only", help="run only cases whose name contains this text")
-    parser.add_argument("--lanes", type=int, default=4, help="number of lanes (1 to 8)")
+    parser.add_argument("--lanes", type=int, default=8, help="number of lanes (1 to 8)")
     parser.add_argument("--depth", type=int, default=1024, help="lane buffer depth, unused here")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "engine"), help="folder for the products")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
 
     global BUILD, LANES
     LANES = args.lanes
-    BUILD = os.path.join(ROOT, "build", "engine", f"fetch_dispatch_l{LANES}")
+    BUILD = os.path.join(args.build, f"fetch_dispatch_l{LANES}")
 
     binary = build()
     directed_root = os.path.join(BUILD, "cases")

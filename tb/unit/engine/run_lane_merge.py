@@ -11,18 +11,20 @@ ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
 SOURCES = [
     "rtl/common/tmr_copy.sv", "rtl/common/tmr_vote.sv", "rtl/common/tmr_reg.sv",
     "rtl/common/secded_enc.sv", "rtl/common/secded_dec.sv", "rtl/common/ram72.sv",
-    "rtl/common/ram72_wide.sv", "rtl/engine/dispatch_fifo.sv", "rtl/engine/lane_merge.sv",
+    "rtl/engine/lane_merge.sv",
     "tb/unit/engine/lane_merge_tb.sv",
 ]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=4, help="number of lanes (1 to 8)")
+    parser.add_argument("--lanes", type=int, default=8, help="number of lanes (1 to 8)")
     parser.add_argument("--depth", type=int, default=1024, help="lane buffer depth (512 or 1024)")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "engine"), help="folder for the products")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
 
-    build = os.path.join(ROOT, "build", "engine", f"lane_merge_l{args.lanes}_d{args.depth}")
+    build = os.path.join(args.build, f"lane_merge_l{args.lanes}_d{args.depth}")
     print(f"building lane_merge_tb with Verilator, {args.lanes} lanes of {args.depth} entries", flush=True)
     os.makedirs(os.path.join(build, "obj"), exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "--assert", "-Wno-fatal", "-Wno-lint",
