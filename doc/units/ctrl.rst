@@ -25,10 +25,18 @@ Operation
 
 After a device reset the controller writes a zero codeword to each of the
 1,048,576 words at one word per clock, which takes 10.49 ms. ``fill_done``
-rises when the last fill write has been issued, and until then no word is
-taken from the link_rx FIFO and no read is issued. The flag behind
-``fill_done`` is reset only by ``rst_device``, so an sram reset alone does not
-repeat the fill. An sram reset during the fill restarts it from word 0.
+rises when the last fill write has been issued, and until then no list or
+glyph word and no read is issued. The flag behind ``fill_done`` is reset only
+by ``rst_device``, so an sram reset alone does not repeat the fill. An sram
+reset during the fill restarts it from word 0.
+
+Link words are taken from the link_rx FIFO during the fill as well, and each
+word taken before ``fill_done`` rises is marked early in the word buffer. An
+early header is granted and then poisoned at once, as an uncorrectable header
+is, and the rest of its load is discarded, because no load is open. A list or
+glyph load sent before the fill ends is therefore poisoned and counted once,
+whatever its length, and a load whose header comes after the fill is written
+normally.
 
 The link_rx FIFO is emptied into a two-entry word buffer, and the FIFO's
 ready depends on the buffer's voted flags alone. Each entry keeps its tag as
@@ -198,11 +206,6 @@ nothing else is written.
    * - ``sram_dq_out``, capture flops
      - 72 each
      - One bit of a codeword is wrong, and SECDED corrects it.
-   * - QSPI inputs (``sck``, ``cs_n``, ``io``, two stages)
-     - 6 each
-     - One sample is wrong. On SCK or CS# this adds or loses a clock edge or
-       ends the transaction, so a write can store a shifted value or a read
-       return shifted data. On IO one nibble of that transaction is wrong.
    * - ``qspi_io_out``
      - 4
      - The host reads one wrong nibble.
@@ -211,6 +214,11 @@ nothing else is written.
      - The pad drives for one reg clock while the host drives, which can
        corrupt one command, address or data bit, or stops driving for one
        clock of a read.
+
+The QSPI inputs are not in the table. They are sampled by fabric flops, so
+each is sampled by three chains and voted (see `QSPI target`_), because one
+wrong sample of SCK or CS# would add or lose a clock edge and shift a
+register write.
 
 An upset in ``sram_a`` or ``sram_we_n`` during a list write is therefore not
 masked and not detected. Folding the address and a list generation number
@@ -301,11 +309,12 @@ Register port
 QSPI target
 ~~~~~~~~~~~
 
-``qspi_sck``, ``qspi_cs_n`` and ``qspi_io`` are captured by an input flop
-(meant for the I/O cell) and a second flop, and a rising edge of SCK is found
-by comparing the second flop with a third. The data nibble is taken from the
-second flop of ``qspi_io`` in the cycle the edge is found. After a reset the
-target waits for ``qspi_cs_n`` high before it accepts a command.
+``qspi_sck``, ``qspi_cs_n`` and ``qspi_io`` are sampled by a ``tmr_sync``
+(three two-flop chains and a voter), and a rising edge of SCK is found by
+comparing the voted SCK with a ``tmr_reg`` one clock behind it. The data
+nibble is taken from the voted ``qspi_io`` in the cycle the edge is found.
+After a reset the target waits for ``qspi_cs_n`` high before it accepts a
+command.
 
 A read nibble is loaded into the output flop on the clock after the edge is
 found, so it reaches the pin between 40 and 60 ns after the SCK rising edge
@@ -350,9 +359,10 @@ Arming and WITHDRAW
 
 ``RUN``, a generation bit that flips at every arm, the pending WITHDRAW and
 the three configuration values cross to the engine side through a filtered
-level crossing (``reg_level_sync``): a two-flop synchronizer, one more flop,
-and a triplicated register that takes the value only when the two samples
-agree. This also masks an upset in a synchronizer flop. ``armed_frame``,
+level crossing (``reg_level_sync``): a ``tmr_sync``, one more flop, and a
+triplicated register that takes the value only when the two samples agree.
+The filter drops a sample taken while a multi-bit value changes, and the
+voter masks an upset in a synchronizer flop. ``armed_frame``,
 ``watchdog_period`` and ``frame_time_limit`` come from that register.
 
 The engine side decides whether the frame starts or WITHDRAW succeeds, so the
@@ -824,8 +834,10 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
    * - Testbench
      - What it covers
    * - ``tb_sram_ctrl``
-     - Zero fill of all 1M words with no link word taken; a list queued
-       during the fill; list and glyph writes with the buffer protocol;
+     - Zero fill of all 1M words with nothing but zeros written; a short
+       list, a glyph load and a list still arriving when the fill ends, each
+       granted and poisoned with none of its words written; list and glyph
+       writes with the buffer protocol;
        600 reads interleaved with list writes under random stalls; scrubber
        correction and counting; a list written while the scrubber, placed a
        few words away, corrects every word (with a correctable error planted
@@ -871,12 +883,12 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
      - Checks
      - Notable figures
    * - ``tb_sram_ctrl``
-     - 81 passed, 0 failed
+     - 88 passed, 0 failed
      - fill 10.49 ms; single read answered 173 ns after the request is
-       taken; 11 list writes issued right after a scrub read of the same word
+       taken; 8 list writes issued right after a scrub read of the same word
    * - ``tb_reg_port``
      - 186 passed, 0 failed
-     - 1,248 read nibbles launched at most 59.0 ns after their edge, setup at
+     - 1,424 read nibbles launched at most 59.0 ns after their edge, setup at
        least 26.0 ns; slowest register answered in 15 reg clocks, with the
        engine's counter answers delayed to 14 engine clocks
    * - ``tb_frame_ctrl``

@@ -12,7 +12,7 @@ module reg_level_sync #(
 
     logic [WIDTH-1:0] synced, previous;
 
-    sync_bit #(.WIDTH(WIDTH)) chain (.clk, .d, .q(synced));
+    tmr_sync #(.WIDTH(WIDTH), .RESET(RESET)) chain (.clk, .d, .q(synced));
 
     always_ff @(posedge clk) previous <= synced;
 

@@ -33,26 +33,17 @@ module reg_qspi (
     localparam logic [7:0] CMD_WRITE = 8'h02;
     localparam logic [7:0] CMD_READ  = 8'h0B;
 
-    // Capture the pins, meant for the I/O cells
-    logic       sck_pin, cs_pin;
-    logic [3:0] io_pin;
-
-    always_ff @(posedge clk) begin
-        sck_pin <= qspi_sck;
-        cs_pin  <= qspi_cs_n;
-        io_pin  <= qspi_io_in;
-    end
-
-    // Take the second sample and find the rising edge of SCK
+    // Sample every pin in three chains and vote, because the pins reach fabric flops and a single upset sample
+    // would add or hide an SCK edge
     logic       sck_now, sck_before, cs_now, rise;
     logic [3:0] io_now;
 
-    always_ff @(posedge clk) begin
-        sck_now    <= sck_pin;
-        sck_before <= sck_now;
-        cs_now     <= cs_pin;
-        io_now     <= io_pin;
-    end
+    tmr_sync #(.WIDTH(6), .RESET(6'b010000)) pin_sync (
+        .clk, .d({qspi_sck, qspi_cs_n, qspi_io_in}), .q({sck_now, cs_now, io_now})
+    );
+
+    // Find the rising edge of SCK
+    tmr_reg #(.WIDTH(1)) sck_reg (.clk, .rst, .d(sck_now), .q(sck_before));
 
     assign rise = sck_now && !sck_before && !cs_now;
 

@@ -120,16 +120,19 @@ module sram_ctrl #(
     endfunction
 
     logic [1:0]       entry_full, entry_full_next;
+    logic [1:0]       entry_early, entry_early_next;
     logic [1:0][5:0]  entry_kind, entry_kind_next;
     logic [1:0][7:0]  entry_syndrome, entry_syndrome_next;
     logic [7:0]       word_syndrome;
     logic [1:0][71:0] entry_code;
     logic             entry_write, entry_read, word_load, head_pop, head_full;
     logic [5:0]       head_kind;
+    logic             head_early;
     logic [71:0]      head_code;
 
     // Decide a clock ahead whether the buffer will have room; the pop in the first clock of an engine reset
-    // only adds a word to the buffer
+    // only adds a word to the buffer. Words are taken during the zero fill too, and each is marked early, so
+    // that a load of any length sent before the fill ends is poisoned and none of it is written.
     logic accepting;
 
     assign rx_word_ready = accepting && !rst;
@@ -149,11 +152,13 @@ module sram_ctrl #(
 
     always_comb begin
         entry_full_next     = entry_full;
+        entry_early_next    = entry_early;
         entry_kind_next     = entry_kind;
         entry_syndrome_next = entry_syndrome;
         if (head_pop) entry_full_next[entry_read] = 1'b0;
         if (word_load) begin
             entry_full_next[entry_write]     = 1'b1;
+            entry_early_next[entry_write]    = !filled;
             entry_kind_next[entry_write]     = classify(rx_word_tag);
             entry_syndrome_next[entry_write] = word_syndrome;
         end
@@ -164,19 +169,20 @@ module sram_ctrl #(
 
     assign entry_taken = entry_full | (word_load ? 2'(1 << entry_write) : 2'b00);
 
-    tmr_reg #(.WIDTH(33)) word_reg (
+    tmr_reg #(.WIDTH(35)) word_reg (
         .clk, .rst,
-        .d({entry_full_next, entry_kind_next, entry_syndrome_next, entry_write ^ word_load, entry_read ^ head_pop,
-            !(&entry_taken) && filled_next && !engine_rst_seen}),
-        .q({entry_full, entry_kind, entry_syndrome, entry_write, entry_read, accepting})
+        .d({entry_full_next, entry_early_next, entry_kind_next, entry_syndrome_next, entry_write ^ word_load,
+            entry_read ^ head_pop, !(&entry_taken) && !engine_rst_seen}),
+        .q({entry_full, entry_early, entry_kind, entry_syndrome, entry_write, entry_read, accepting})
     );
 
     always_ff @(posedge clk)
         if (word_load) entry_code[entry_write] <= rx_word_code;
 
-    assign head_full = entry_full[entry_read];
-    assign head_kind = entry_kind[entry_read];
-    assign head_code = entry_code[entry_read];
+    assign head_full  = entry_full[entry_read];
+    assign head_kind  = entry_kind[entry_read];
+    assign head_early = entry_early[entry_read];
+    assign head_code  = entry_code[entry_read];
 
     // Buffer protocol crossings
     logic [62:0] message_copies, message_arrived;
@@ -332,9 +338,10 @@ module sram_ctrl #(
                 WP_HEADER:
                     wp_state_next = head_kind[LIST_HDR_WORD] ? WP_LIST_ASK : WP_GLYPH_ASK;
 
+                // Poison a load whose header came during the fill, as for a bad header
                 WP_LIST_ASK: begin
                     wp_frame_next        = header_seen[15:0];
-                    header_bad_next      = header_bad_seen;
+                    header_bad_next      = header_bad_seen || head_early;
                     message_pending_next = 1'b1;
                     message_kind_next    = LIST_REQ;
                     wp_state_next        = WP_LIST_GRANT;
@@ -342,7 +349,7 @@ module sram_ctrl #(
 
                 WP_GLYPH_ASK: begin
                     wp_offset_next       = header_seen;
-                    header_bad_next      = header_bad_seen;
+                    header_bad_next      = header_bad_seen || head_early;
                     message_pending_next = 1'b1;
                     message_kind_next    = GLYPH_REQ;
                     wp_state_next        = WP_GLYPH_GRANT;

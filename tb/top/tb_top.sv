@@ -1716,6 +1716,20 @@ module tb_top;
         end_test();
     endtask
 
+    // Wait for an expiry of the idle watchdog and return the counts read just after it. The idle watchdog
+    // expires once a period, so the next expiry cannot fall before a frame armed at once.
+    task automatic wait_idle_expiry(input realtime period, output logic [31:0] counts[COUNTERS]);
+        logic [31:0] first[COUNTERS];
+        realtime     deadline;
+        read_counters(first);
+        deadline = $realtime + period + 30000.0;
+        do read_counters(counts);
+        while (counts[WATCHDOG_EXPIRIES] == first[WATCHDOG_EXPIRIES] && $realtime < deadline);
+        check(counts[WATCHDOG_EXPIRIES] == first[WATCHDOG_EXPIRIES] + 1,
+              $sformatf("idle WATCHDOG_EXPIRIES went from %0d to %0d while waiting %.0f us for one expiry",
+                        first[WATCHDOG_EXPIRIES], counts[WATCHDOG_EXPIRIES], (period + 30000.0) / 1000.0));
+    endtask
+
     // Frame watchdog: frames less than a period apart keep the valid flag, a longer gap clears it
     task automatic scenario_watchdog();
         bit          ok;
@@ -1729,7 +1743,6 @@ module tb_top;
             reg_write(REG_WATCHDOG_PERIOD, WATCHDOG_TEST);
             timers_changed = 1'b1;
             write_styles();
-            read_counters(counts_before);
 
             // Start two frames less than a period apart
             for (int i = 0; i < 2; i++) begin
@@ -1739,6 +1752,7 @@ module tb_top;
                 sender.wait_sent();
                 wait_status(bit_mask(STATUS_LIST_WAITING), bit_mask(STATUS_LIST_WAITING), 50000.0, ok, value);
                 check(ok, "list not waiting");
+                if (i == 0) wait_idle_expiry(period, counts_before);
                 arm(frame);
                 armed_at = host.last_rise;
                 if (i == 0) first_armed = armed_at;

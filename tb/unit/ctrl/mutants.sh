@@ -4,7 +4,7 @@
 
 set -u
 root=$(pwd)
-out=$root/build/ctrl/mutants
+out=${MUTANT_DIR:-$root/build/ctrl/mutants}
 missed=0
 
 # name | file | testbench | text to find | replacement
@@ -13,7 +13,7 @@ mutants=(
     "fill_flag_reset|sram_ctrl.sv|tb_sram_ctrl|filled_reg    (.clk, .rst(rst_device)|filled_reg    (.clk, .rst(rst)"
     "start_cycle_message|frame_ctrl.sv|tb_frame_ctrl|end else if (bufmsg_valid \&\& !start) begin|end else if (bufmsg_valid) begin"
     "copy_loses_race|reg_port.sv|tb_reg_port|withdraw_take \&\& !copy_req \&\& !consumed_match|withdraw_take \&\& !consumed_match"
-    "early_launch|reg_qspi.sv|tb_reg_port|assign rise = sck_now \&\& !sck_before \&\& !cs_now;|assign rise = sck_pin \&\& !sck_now \&\& !cs_now;"
+    "early_launch|reg_qspi.sv|tb_reg_port|assign rise = sck_now \&\& !sck_before \&\& !cs_now;|assign rise = pin_sync.copy0.meta_async_reg[5] \&\& !sck_now \&\& !cs_now;"
     "pulse_counter_reset|reg_port.sv|tb_reg_port|.clk, .rst(rst_device), .d({pulse_active_next|.clk, .rst(rst), .d({pulse_active_next"
     "address_pins_from_one_copy|sram_ctrl.sv|tb_sram_ctrl|            sram_a    <= last_addr;|            sram_a    <= last_cmd_reg.q0[19:0];"
     "message_taken_in_sram_reset|sram_ctrl.sv|tb_sram_ctrl|.rd_ready(!message_full \&\& !sram_rst_evt)|.rd_ready(!message_full)"

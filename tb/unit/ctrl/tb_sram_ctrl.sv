@@ -87,11 +87,13 @@ module tb_sram_ctrl;
     int         link_gap_max = 0;
     int         link_gap     = 0;
     int         pops_before_fill = 0;
+    int         headers_before_fill = 0;
 
     always @(posedge clk) begin
         if (rx_word_valid && rx_word_ready) begin
             void'(link_queue.pop_front());
             if (!fill_done) pops_before_fill++;
+            if (!fill_done && (rx_word_tag == TAG_LIST_HDR || rx_word_tag == TAG_GLYPH_HDR)) headers_before_fill++;
         end
         if (link_gap > 0) link_gap--;
         else if (rx_word_valid && rx_word_ready && link_gap_max > 0) link_gap = $urandom_range(link_gap_max);
@@ -281,20 +283,30 @@ module tb_sram_ctrl;
     int          writes_before;
 
     initial begin
-        $display("sram_ctrl: reset and zero fill");
+        $display("sram_ctrl: reset and zero fill, with loads sent during it");
         queue_list(16'd5, 3, words_a);
         push_word(TAG_LIST_DONE, '0);
+        push_word(TAG_GLYPH_HDR, glyph_header(200, 4));
+        for (int i = 0; i < 4; i++) push_word(TAG_GLYPH_WORD, encode(random64()));
+        push_word(TAG_GLYPH_DONE, '0);
         repeat (5) @(posedge clk);
         rst_device = 1'b0;
         rst        = 1'b0;
         rst_engine = 1'b0;
 
-        // The fill runs at one word per clock and pops nothing from the link
+        // Send a list that is still arriving when the fill ends
         check(!fill_done, "fill_done low at the start of the fill");
+        wait (dut.fill_addr == 20'((1 << 20) - 30));
+        link_gap_max = 3;
+        queue_list(16'd6, 100, words_b);
+        push_word(TAG_LIST_DONE, '0);
         wait (fill_done);
-        sram_cycles(5);
-        check(pops_before_fill == 0, $sformatf("link FIFO popped %0d times during the fill", pops_before_fill));
-        check(model.writes == (1 << 20), $sformatf("fill wrote %0d words", model.writes));
+        check(pops_before_fill >= 12, $sformatf("link FIFO popped %0d times during the fill", pops_before_fill));
+        check(headers_before_fill == 3, $sformatf("%0d of 3 headers taken during the fill", headers_before_fill));
+        check(link_queue.size() > 0, "the last list ended before the fill");
+        wait_link_empty(5000);
+        sram_cycles(20);
+        check(model.writes == (1 << 20), $sformatf("%0d writes for the fill and the early loads", model.writes));
         begin
             int nonzero = 0;
             for (int i = 0; i < (1 << 20); i++) if (model.memory[i] != '0) nonzero++;
@@ -302,11 +314,17 @@ module tb_sram_ctrl;
         end
         $display("sram_ctrl: fill took %t", $realtime);
 
-        // A list queued during the fill is taken after it
-        expect_message(LIST_REQ, 2000, seen, "list queued during the fill");
-        check(seen.frame == 16'd5, "request for the list queued during the fill");
-        expect_message(LIST_DONE, 2000, seen, "list queued during the fill completes");
-        check_list_in_sram(2'd0, 16'd5, words_a, "list queued during the fill");
+        // Each load sent before the fill ended is granted and then poisoned
+        expect_message(LIST_REQ, 2000, seen, "short list sent during the fill");
+        check(seen.frame == 16'd5, "request for the short list sent during the fill");
+        expect_message(LIST_POISON, 2000, seen, "short list sent during the fill is poisoned");
+        expect_message(GLYPH_REQ, 2000, seen, "glyph load sent during the fill");
+        expect_message(GLYPH_POISON, 2000, seen, "glyph load sent during the fill is poisoned");
+        expect_message(LIST_REQ, 2000, seen, "list cut by the fill end");
+        check(seen.frame == 16'd6, "request for the list cut by the fill end");
+        expect_message(LIST_POISON, 2000, seen, "list cut by the fill end is poisoned");
+        engine_cycles(50);
+        check(messages.size() == 0, $sformatf("%0d more messages for the loads sent during the fill", messages.size()));
 
         $display("sram_ctrl: list write into a granted buffer");
         next_buffer  = 2'd1;
