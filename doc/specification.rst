@@ -795,9 +795,10 @@ lengths of the subpath's earlier pieces. The last piece's own total then gives
 the subpath length ``S``.
 
 The order queue records the lane of every piece in sequence order. Dispatch
-sends a piece to the lane whose input FIFO has the most free entries (the
-lowest-numbered lane on a tie) and stalls when every input FIFO is full or the
-order queue is full.
+sends a piece to the lane whose input FIFO has the most free entries. On a
+tie it takes the first such lane in round-robin order, starting after the lane
+chosen last. Dispatch stalls when every input FIFO is full or the order queue
+is full.
 
 Ranges of long dashed segments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1342,9 +1343,11 @@ SRAM
 
 The SRAM holds 1,048,576 codewords. After a device reset the SRAM controller
 fills it with zero codewords, which takes about 10.5 ms at one word per cycle,
-and the input link accepts no packet until the fill is done. A list or glyph
-load that arrives before then is poisoned and counted once in
-``LISTS_POISONED``, whatever its length. The scrubber walks
+and writes nothing else until the fill is done. The controller still takes
+the words that the input link delivers during the fill and discards them. A
+list or glyph load whose header arrives before the fill ends is poisoned and
+counted once in ``LISTS_POISONED``, whatever its length, and none of its
+words is written. The scrubber walks
 the whole SRAM in the background. Its read, correction and write-back form one
 locked sequence in the controller's single command queue, so no write can fall
 between its read and its write-back. A reset of the sram domain alone does not

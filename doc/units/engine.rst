@@ -278,7 +278,9 @@ their magnitude sums, then the larger sum (the ``m`` of the flatness test
 divided by 256), and then tries one depth per cycle against a table of the
 bounds ``ceil((T - 12 d) 4^d / 256)``. A curve of depth ``d`` therefore waits
 ``d + 4`` cycles before it is taken, and a depth-8 curve, which has 256
-chords, waits 12.
+chords, waits 12. A segment of a dashed path also waits for its range count
+(below), so it is taken no earlier than seven cycles after it reaches the
+head of the skid buffer.
 
 A segment is degenerate when all its points equal its start point.
 Dispatch keeps the last non-degenerate segment of the subpath, which becomes
@@ -290,9 +292,29 @@ section `Internal records`. The head carries the subpath start point in every
 piece. The sequence number restarts at zero on ``frame_start`` and on
 ``flush``.
 
-Range splitting of long dashed segments is not built. A dashed segment is
-always one piece, however long it is, and every head carries range index 0
-with the final range bit set.
+Ranges
+~~~~~~
+
+A segment of a dashed path whose control-polygon estimate ``E`` is above
+1,024 is split into ``n = ceil(E / 1024)`` range pieces (specification,
+section `Ranges of long dashed segments`). Dispatch forms ``E`` one leg a
+cycle from the event at the head of the skid buffer, with one pair of
+distance units. It registers ``|dx|`` and ``|dy|`` of leg ``k`` while the
+wait count is ``k``, the leg's length a cycle later and the running sum a
+cycle after that. The sum is complete at a count of 5. Dispatch then
+registers ``(E - 1) >> 10``, which is ``n - 1`` and is nonzero exactly when
+the segment is split, and last whether the range index equals it.
+
+A split segment first ends the open piece if that holds a segment. Each range
+piece holds the segment alone. Dispatch writes the segment into the piece
+without taking it from the skid buffer, ends the piece at the next event,
+and takes the segment with its last range, so the one event is written once
+for every range. A triplicated range index counts the ranges and moves on
+as each range piece commits. Only range 0 carries the lead-in and can be the
+subpath's first piece, and only range ``n - 1`` can be its last piece, with
+the first segment and the closed flag. Every head carries the range index in
+bits 43:35 and the final-range bit in bit 44, and a piece that is not a range
+has index 0 and the bit set.
 
 Lane queues
 ~~~~~~~~~~~
@@ -336,9 +358,13 @@ of any entry pulses ``queue_uncorrectable``.
 Lane choice
 ~~~~~~~~~~~
 
-When a piece opens, dispatch sweeps the lanes in order, one per cycle, and
-takes the lane whose queue holds the fewest entries, the lowest index on a
-tie. The sweep takes ``LANES + 2`` cycles. The counts can only fall during the
+When a piece opens, dispatch sweeps the lanes one per cycle, starting with
+the lane after the one it chose last, and takes the first lane whose queue
+holds the fewest entries. Lanes with equal counts therefore take pieces in
+turn. Equal counts are the usual case, because a flattening lane empties its
+queue into its chord buffer at once. When the lowest index won every tie, the
+eight 2,000-pixel lines of ``dashed_lines`` all went to lanes 0 and 1. The
+sweep takes ``LANES + 2`` cycles. The counts can only fall during the
 sweep, because dispatch writes nothing while it sweeps, so the chosen lane
 holds no more entries than any lane held when the sweep began. A piece
 opens only when the chosen lane has room for twelve records. Otherwise the
@@ -421,6 +447,10 @@ the cursor waits, the stroker of a piece never waits for the piece's own
 length, and every other wait is on an earlier piece, so the chain cannot
 deadlock. The cursor also waits while the lane's start register still holds
 the start of the lane's previous dashed piece.
+
+The tail of a range before the last reports a length of zero, so the cursor
+hands every range of a split segment the segment's start and adds the
+segment's length once, with its last range.
 
 A length comes from the tail record of a dashed piece as the stroker lane
 takes it from the flattening lane (the chain notes the dashed bit of each head
@@ -615,10 +645,10 @@ it.
      - 102.0
      -
    * - ``dispatch``
-     - 3,444
-     - 3,304
+     - 3,910
+     - 3,427
      - 12
-     - 103.3
+     - 100.3
      - 879
    * - ``dispatch_dash_chain``
      - 643
@@ -635,14 +665,25 @@ it.
 
 The ``ram72`` share counts LUT4 and CCU2C cells before packing. The
 ``list_fetch`` row is from an earlier run that used an older ``ram72``, and
-it was not repeated. Fetch, dispatch and the dash chain take 5,651 positions
+it was not repeated. Fetch, dispatch and the dash chain take 6,117 positions
 together, against a budget of 3,000, and the merge takes 5,018 against 4,000.
 
-Dispatch meets 100 MHz because the sequencer decodes the head event from
-flops and the curve's larger magnitude sum takes a cycle of its own. Its
-critical path now runs from the lane queue pointers through the choice of the
-next lane read to the read pointer multiplexer (9.69 ns). The merge misses
-100 MHz (94.0 MHz with seed 2). Its critical path runs from the state of the
+The range split and the round-robin lane choice added 466 positions and 123
+flops to dispatch (3,444 and 3,304 before, 103.3 MHz at seed 1). The estimate
+takes one pair of distance units, each of which forms both differences side
+by side and picks the positive one, because a negation after the subtraction
+put the skid buffer multiplexer and two carry chains on the critical path
+(94.6 MHz). The split and the take decision are registered flags, so the
+estimate never reaches the sequencer's decode, and the dashed flag of a path
+is taken from the last style word rather than from the next state. With seed
+2 dispatch misses 100 MHz (93.4 MHz) on the read side of the lane queue, from
+the memory's valid flag through the stale count to a lane output flag, logic
+that the range split does not change. Seed 2 of dispatch before the split was
+not run.
+
+Dispatch meets 100 MHz at seed 1 because the sequencer decodes the head event
+from flops and the curve's larger magnitude sum takes a cycle of its own. The
+merge misses 100 MHz (94.0 MHz with seed 2). Its critical path runs from the state of the
 lane buffer ``ram72`` through ``rd_valid`` and the merge's next-state logic to
 its control register. Two changes that took the issue out of the pointer
 compare and drove the read enable from two voted flags moved the critical
@@ -680,13 +721,18 @@ own folder.
   segments, degenerate segments at every cut position, every subpath rule,
   glyph calls, every list error, ``fd_chord_bound``, whose curves put the
   chord count of a piece at exactly 512, just above it, on both sides of the
-  depth bounds, and past it with a single curve, and ``piece_bound``, whose
+  depth bounds, and past it with a single curve, ``piece_bound``, whose
   cubic of 512 chords stands alone in a subpath, between lines, three times
-  in a row and after a cut at eight segments), and three runs with a
+  in a row and after a cut at eight segments, and ``fd_ranges``, whose dashed
+  lines, quadratics and cubics have estimates of 1,024, 1,025 and up to the
+  largest, 288 ranges, as a subpath's first, middle and last segment, after
+  eight short segments, in a row and before a ``CLOSE``, with solid and
+  zero-sum styles that are never split), and three runs with a
   single-bit data error, a double-bit error and a check-bit error in one list
   word. Every lane choice is checked: the chosen lane must hold no more
   entries than any lane held when the sweep began, and must have room for a
-  piece.
+  piece. When every queue was empty as the sweep began, the chosen lane must
+  be the one after the lane chosen last.
 * ``lane_merge`` runs frames of random pieces on random lanes with random
   stalls at every port: pieces with no edges, pieces larger than a lane
   buffer, a forced sequence mismatch, a single-bit and a double-bit error in
@@ -708,8 +754,7 @@ own folder.
    * - Testbench
      - Result
    * - ``fetch_dispatch``
-     - 55 passed, 3 failed (``cockpit_short``, ``dashes``,
-       ``fd_chord_bound``, see below)
+     - 59 passed, 0 failed
    * - ``lane_merge``
      - 22 passed, 0 failed
    * - ``engine``, short cases
@@ -717,22 +762,19 @@ own folder.
    * - ``engine``, medium cases
      - 6 passed, 0 failed
 
-The runs used the ``ram72`` and the lanes in the tree at the time.
-``cockpit`` (3,622 edges) takes 14,705 cycles from the style copy to
-``FRAME_END``. With the earlier flattening-to-stroker interface, which had a
-combinational ready, and the earlier dispatch it took 13,557 cycles on the
-same lanes.
+The runs used the ``ram72`` and the lanes in the tree at the time, with the
+range split in dispatch and in both lanes. ``cockpit`` (3,622 edges) takes
+5,484 cycles from the style copy to ``FRAME_END``. Before the range split and
+the round-robin lane choice it took 14,705 cycles, and with the earlier
+flattening-to-stroker interface, which had a combinational ready, and the
+earlier dispatch 13,557 cycles.
 
-The three ``fetch_dispatch`` failures come from the model, which now splits
-long dashed segments into ranges (specification, section `Ranges of long
-dashed segments`). Dispatch does not build that yet, so the first piece of a
-dashed segment longer than 64 pixels differs at its head. With the model's
-range splitting switched off, all three cases pass, ``fd_chord_bound`` and
-``piece_bound`` included, so dispatch and the model apply the same chord
-bound. ``piece_bound`` fails, as it must, when the guard that lets a piece
-take its first segment whatever its count is removed from dispatch. Dispatch
-then sends empty pieces in front of the cubic without end, and the run fails
-at record 12 and on its time-out.
+``fd_ranges`` fails against dispatch without the range split, and the check of
+the lane choice among empty queues fails against the lowest-index choice (on
+``fd_long``, at its first piece). ``piece_bound`` fails, as it must, when the
+guard that lets a piece take its first segment whatever its count is removed
+from dispatch. Dispatch then sends empty pieces in front of the cubic without
+end, and the run fails at record 12 and on its time-out.
 
 The long cases and the rate runs were not repeated at this size, and the
 planted bugs of the earlier four-lane runs were not planted again. No

@@ -23,8 +23,9 @@ The lane takes one piece record at a time and answers it as follows.
    * - Piece record
      - Chord records sent
    * - head
-     - one head with the flags, style, attribute and sequence number; the
-       subpath start point only when the piece is the subpath's last
+     - one head with the flags, style, attribute, sequence number, range
+       index and final-range bit; the subpath start point only when the
+       piece is the subpath's last
    * - lead-in
      - the last non-zero chord of the whole segment as a lead-in chord, or
        nothing when the segment makes no non-zero chord
@@ -35,7 +36,7 @@ The lane takes one piece record at a time and answers it as follows.
        stops at that chord
    * - tail
      - one tail, carrying the length sum of the piece's chords for a dashed
-       piece and zero otherwise
+       piece that is a final range, and zero otherwise
 
 Every lead-in chord, chord and first chord carries ``L``, ``nx`` and ``ny``
 in bits 164 to 112. Heads and tails have these bits at zero. Every segment
@@ -45,10 +46,16 @@ dropped and the previous end point is kept.
 The last piece of a closed subpath also carries the closing line. When its
 first segment or tail arrives, and the last segment record of the piece
 ended away from the subpath start point, the lane first sends the chord from
-that end to the start point, as an ordinary chord with its own normal and
-length. The closing chord comes before the first chord and counts in the
+that end to the start point, as a closing chord (kind 5) with its own normal
+and length. The closing chord comes before the first chord and counts in the
 length sum. This follows the bit-exact model, which places the closing chord
 in the flattening lane.
+
+A range of a split segment (specification, section `Ranges of long dashed
+segments`) is flattened like any piece. The lane copies the range index and
+the final-range bit from bits 43:35 and 44 of the piece head into bits 8:0
+and 9 of the chord head, and a range before the last sends a tail with a
+length sum of zero, so the dash chain counts the segment's length once.
 
 Ports
 -----
@@ -99,18 +106,19 @@ Ports
      - 1
      - one-cycle pulse when the stack scrubber finds an uncorrectable word
 
-``in_ready`` is high only while the lane is idle and no chord record waits
-at the output, and never during reset or a flush. ``out_valid`` is low in a
-flush cycle and after it, until the next piece produces a record. Both
-handshakes transfer a record in every cycle in which valid and ready are
-high. ``out_ready`` drives only the output flag, not the ``chord_norm``
-pipeline.
+``in_ready`` is high only while the lane is idle and no record waits at the
+output, and never during reset or a flush. ``out_valid`` is low in a flush
+cycle and after it, until the next piece produces a record. Both handshakes
+transfer a record in every cycle in which valid and ready are high. The lane
+also uses ``out_ready`` to refill the output register in the cycle its record
+leaves, so ``out_ready`` reaches ``chord_norm``'s step register and should
+come from a register or shallow logic.
 
 Subdivision
 -----------
 
-A node is held in four point registers (Q12.12) with its depth. Three
-free-running pipeline stages evaluate it.
+A node is held in four point registers (Q12.12) with its depth. Free-running
+stages evaluate it.
 
 .. list-table::
    :header-rows: 1
@@ -119,29 +127,39 @@ free-running pipeline stages evaluate it.
    * - Stage
      - Registered results
    * - ``EVAL1``
-     - second differences, midpoints ``A``, ``B``, ``C``, rounded end point
+     - sums ``P0 + P2`` and ``P1 + P3``, midpoints ``D`` and ``E``, rounded
+       end point
    * - ``EVAL2``
-     - sums of magnitudes, midpoints ``D``, ``E``, whether the end point
-       differs from the previous chord end
+     - flatness flags, whether the end point differs from the previous chord
+       end
    * - ``EVAL3``
-     - midpoint ``F``; the flatness test selects the next state
+     - the flatness test selects the next state
 
-A node that is not flat goes to ``SPLIT``, which loads the left child and
-starts the push of the right child. A flat node goes to ``LEAF``, which hands
-its chord to ``chord_norm`` and then pops the next node through ``POP`` and
-``POP_WAIT``. A line skips ``EVAL3`` and goes to ``LEAF`` at once.
+The midpoints ``A``, ``B``, ``C`` and ``F`` have no register. ``A``, ``B``
+and ``C`` are formed from the node registers where they are used, and ``F``
+from ``D`` and ``E``. A node that is not flat goes to ``SPLIT``, which loads
+the left child and starts the push of the right child. A flat node goes to
+``LEAF``, which queues its chord for ``chord_norm`` and then pops the next
+node through ``POP`` and ``POP_WAIT``. A line skips ``EVAL3`` and goes to
+``LEAF`` at once.
 
-Both flatness limits are below 4096, so the sum of magnitudes is computed
-only to 13 bits and a flag marks any second difference of 4096 or more. The
-test is still exact. A node of depth 10 or more is flat whatever its points.
+Both flatness limits are below 4096, so a second difference of 4096 or more
+fails at once and only the low 14 bits of each are kept. The lane then uses
+``|u| + |v| = max(|u + v|, |u - v|)`` and tests ``|u + v|`` and ``|u - v|``
+against the limit, which needs two 14-bit adders for each pair and no
+magnitudes. The test is exact. A node of depth 10 or more is flat whatever
+its points. The sums ``P0 + P2`` and ``P1 + P3`` are registered before
+``2 P1`` and ``2 P2`` are subtracted, because synthesis otherwise builds each
+three-operand sum as a tree of full adders in logic, about 90 positions more
+for the lane.
 
 Stack
 -----
 
-The stack is one ``ram72`` of 512 words (two EBRs). An entry takes three
-consecutive words at addresses ``4 p``, ``4 p + 1`` and ``4 p + 2`` for
-entry ``p``, and the lane uses the first 64 addresses. Only the right child
-is stored. Its first point equals the last point of the flat leaf that is
+The stack is one ``ram72`` of 512 words (two EBRs). An entry takes up to three
+consecutive words at addresses ``4 p``, ``4 p + 1`` and ``4 p + 2`` for entry
+``p``, and the lane uses the first 64 addresses. Only the right child is
+stored. Its first point equals the last point of the flat leaf that is
 processed just before it is popped, and the lane takes it from there.
 
 .. list-table:: Stack entry
@@ -153,37 +171,42 @@ processed just before it is popped, and the lane takes it from there.
      - Content
    * - 0
      - 47:0
-     - fourth point: the parent's ``P3`` (cubic only)
+     - last point: the parent's ``P3`` (cubic) or ``P2`` (quadratic)
    * - 0
      - 51:48
      - parent depth; the popped node's depth is one more
    * - 1
      - 47:0
-     - third point: ``C`` (cubic) or the parent's ``P2`` (quadratic)
+     - ``C`` (cubic) or ``B`` (quadratic)
    * - 2
      - 47:0
-     - second point: ``E`` (cubic) or ``B`` (quadratic)
+     - ``E`` (cubic only)
 
 A point holds x in bits 47:24 and y in bits 23:0. Bits not listed are
-written as zero.
+written as zero. A quadratic entry has two words, so its push and pop take
+one cycle less than a cubic one.
 
 The read and write address of the RAM is the voted stack pointer
 concatenated with the voted word index (``stack_word_reg``), with no other
-logic and no flop of the lane in between. Inside ``ram72`` only the
-scrubber's address multiplexer follows. The write enable and the read enable
-are triplicated flags of their own, set from the next state.
+logic and no flop of the lane in between. The write enable and the read
+enable are triplicated flags of their own, set from the next state.
 
 A push writes word 0 in ``SPLIT``, word 1 in the left child's ``EVAL1`` and
-word 2 in its ``EVAL2``, and the pointer is incremented at the end of that
-``EVAL2``. The push costs no cycle, because the parent's midpoints stay in
-the evaluation stages until the end of the left child's ``EVAL1``. The word
-to be written is taken into a data register one cycle ahead (in ``EVAL3``,
-``SPLIT`` and ``EVAL1``), so the lane adds no multiplexer between that
-register and the RAM. A pop decrements the pointer in ``LEAF``, reads
-the three words in three ``POP`` cycles and counts them in during
-``POP_WAIT``. The RAM output is registered and decoded in its own stage,
-three cycles after the read, so no path runs in one cycle from a voter
-through an EBR and the decoder back to a voter.
+word 2 in its ``EVAL2``, and the pointer is incremented after the last word.
+The push costs no cycle, because the node registers hold the parent until
+the end of ``SPLIT`` and ``E`` holds the parent's value through the left
+child's ``EVAL1``. The word to be written is taken into a data register one
+cycle ahead (in ``EVAL3``, ``SPLIT`` and ``EVAL1``), so the lane adds no
+multiplexer in front of the RAM's own write multiplexer and encoder.
+
+A pop decrements the pointer in ``LEAF`` and reads the words back to back in
+``POP``. A read is taken only in a cycle with ``rd_ready`` high, and ``POP``
+repeats a read that was not taken. ``POP_WAIT`` counts the words in as
+``rd_valid`` returns them, in issue order, three cycles after their reads
+when no word needs correction and later when one does. A triplicated counter
+(``reads_out_reg``) holds the number of reads in flight, and ``LEAF`` waits
+until it is zero. A read issued before a flush can then never be counted as
+a word of the next pop, however long the RAM stalls it.
 
 A stack never holds more than 10 entries, because every pushed node has a
 depth from 1 to 10 and no two entries share a depth.
@@ -191,49 +214,79 @@ depth from 1 to 10 and no two entries share a depth.
 Normals and lengths
 -------------------
 
-A chord to be sent goes into a request register that holds its kind and its
-two end points. The difference of the end points is the vector that
-``chord_norm`` takes, and the kind and end points travel with it as a 66-bit
-tag. ``chord_norm`` accepts a chord within three cycles, so the request
-register is free long before the next leaf needs it. The register also holds
-the newest non-zero chord of a lead-in segment and is marked valid only at the
-end of the segment.
+A chord to be sent goes into a request register that holds its kind, its two
+end points and their difference, which is subtracted as the chord is queued.
+The register also holds the newest non-zero chord of a lead-in segment and is
+marked valid only at the end of the segment. ``chord_norm`` takes the chord
+when it is idle and the output register is free or its record leaves in the
+same cycle. The kind and end points then move into the output register, and
+the normal and length follow there as ``chord_norm`` forms them. The next
+leaf can fill the request register at once, so subdivision and the normal
+unit overlap.
 
-A chord leaves ``chord_norm`` 16 cycles after it entered and goes straight
-into the output register when that is empty. ``chord_norm`` sees the empty
-flag of the output register as its ``out_ready``, so its clock enable starts
-at a voter. Heads and tails are written into the output register by the state
-machine. A tail waits until the request register is empty and a triplicated
-counter of chords inside ``chord_norm`` has returned to zero, so it always
-follows the piece's last chord. For the same reason ``chord_norm`` is always
-empty when the next head arrives.
+``chord_norm`` forms one chord at a time on one ``MULT18X18D``, in 17 steps
+(section `Normal and length` of the specification). Its operands come from
+two registers, which take their next values from the multiplier output, the
+seed table or the datapath registers, as decoded one step ahead in a
+triplicated register (``load_reg``). The multiplier path thus holds no logic.
 
-The lengths of the chords of kind 2 (chords and the closing chord) are added
-into the piece's length sum as they leave ``chord_norm``. ``chord_norm`` uses
-three ``MULT18X18D``, which are the only multipliers of the lane.
+.. list-table:: Steps of ``chord_norm``
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Work
+   * - ``IDLE``
+     - take ``|dx|``, ``|dy|``, the signs and the leading one ``e``
+   * - ``PREPARE``
+     - load ``+-2^(15-e)`` and ``|dx|``
+   * - ``SCALE_X``, ``SCALE_Y``
+     - form ``ux`` and ``-uy``
+   * - ``SQUARE_X``, ``SQUARE_Y``, ``SUM``
+     - form ``q`` and ``qh``
+   * - ``SEED``
+     - read ``RSQRT[q >> 23]``
+   * - ``SQUARE_Y0`` to ``NEWTON``
+     - one Newton step, giving ``y1``
+   * - ``NORMAL_X``, ``NORMAL_Y``
+     - form ``nx`` and ``ny``, each written into the output register
+   * - ``LENGTH``, ``DENORM``, ``ROUND``
+     - form ``L`` and write it into the output register
+
+The length step multiplies ``(qh y1) >> 16`` by ``2^(e+1)`` rather than
+shifting ``qh y1`` by ``30 - e``. The two product bits that this drops count
+only for ``e`` of 14 and 15, and are added back before rounding. A magnitude
+of ``2^15`` or more has its low bit cleared, so that halving the scaled value
+truncates toward zero as the specification requires.
+
+A tail waits until the request register is empty, ``chord_norm`` is idle and
+the output register is free, so it always follows the piece's last chord. For
+the same reason ``chord_norm`` is idle when the next head arrives. The
+lengths of the chords of kinds 2 and 5 (chords and the closing chord) are
+added into the piece's length sum as they leave ``chord_norm``. The final-range
+bit is kept in a triplicated flag with the other piece flags.
 
 Flush, reset and errors
 -----------------------
 
 A flush takes effect at the next clock edge. The lane is then idle with an
 empty stack, an empty request register and no output pending, and
-``chord_norm`` drops its chords in flight. A stack read that was issued before
-the flush returns while the lane is idle and is ignored. The lane can take a
-new head in the cycle after the flush.
+``chord_norm`` returns to ``IDLE``. A stack read that was issued before the
+flush returns while the lane is idle and is ignored, and ``reads_out_reg``
+still counts it. The lane can take a new head in the cycle after the flush.
 
 When a popped word is uncorrectable, ``stack_uncorrectable`` pulses and the
 lane waits in ``HALT``, taking no record and starting no chord, until a
-flush. A corrected word needs no action, because the decoder has already
-repaired the data and the scrubber repairs the stored word when it reaches
-it, unless a push overwrites it first. The stack contents survive a reset and never need clearing, because
-every word is written before it is read.
+flush. A corrected word needs no action, because the RAM hands on the
+corrected word and writes it back. The stack contents survive a reset and
+never need clearing, because every word is written before it is read.
 
 Protected state
 ---------------
 
-Every register below is a ``tmr_reg``. The node points, midpoints, second
-differences, chord ends, stack write data, request register, length sum and
-output record are datapath registers.
+Every register below is a ``tmr_reg``. The node points, midpoints, sums,
+chord ends, stack write data, request register, length sum, output record and
+every register of the ``chord_norm`` datapath are datapath registers.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +314,9 @@ output record are datapath registers.
    * - ``depth_reg``
      - 4
      - depth of the current node
-   * - ``pending_reg``
-     - 3
-     - chords inside ``chord_norm`` (at most 6)
+   * - ``reads_out_reg``
+     - 2
+     - stack reads taken and not yet returned
    * - ``role_reg``
      - 2
      - kind of the current segment record
@@ -274,21 +327,25 @@ output record are datapath registers.
    * - ``piece_flag_reg``
      - 5
      - dashed, last, closed, segment seen, closing done
+   * - ``normal_unit.step_reg``
+     - 5
+     - step of ``chord_norm``
+   * - ``normal_unit.load_reg``
+     - 6
+     - operand loads of the next step
 
-Together with the 18 bits of the stack's scrubber and the 18 bits of
-``chord_norm`` the lane holds 68 protected bits.
+Together with the bits of the stack's own control the lane holds 59
+protected bits in the build below (``check_tmr``).
 
 Throughput
 ----------
 
 After a segment record is taken, an inner node of the tree costs 4 cycles
-and a leaf 10 cycles (3 to evaluate, one to hand over the chord, 3 to read
-and 3 to take in the words). The last leaf of a segment needs no pop and
-costs 4. A segment of ``n`` leaves therefore takes ``14 n - 9`` cycles from
-the cycle its record is taken, or about 14 cycles per chord, while the
-stroker lane needs at least 100 cycles for the four or more edges of each
-chord. ``chord_norm`` takes a chord every three cycles, so it never holds a
-curve back.
+and a leaf 10 cycles for a cubic and 8 for a quadratic (3 to evaluate, one to
+hand over the chord, then the reads and the words). ``chord_norm`` takes 17
+cycles for a chord and starts the next one when the output register frees, so
+on curves its period, not the subdivision, sets the rate. The stroker lane
+needs at least 100 cycles for the four or more edges of each chord.
 
 .. list-table:: Measured without stalls
    :header-rows: 1
@@ -299,99 +356,102 @@ curve back.
      - Chords
      - Cycles per chord
    * - case ``curves``
-     - 912
+     - 1,103
      - 59
-     - 15.5
+     - 18.7
    * - case ``screen_sized``
-     - 3,984
+     - 4,832
      - 278
-     - 14.3
+     - 17.4
    * - random curves only, seed 2
-     - 289,336
+     - 348,975
      - 18,888
-     - 15.3
+     - 18.5
 
 The cycles cover the whole testbench run, so they include heads, tails and
 the lead-in and first segments, whose chords are mostly not sent. The limit
-is 20 cycles per chord on curves.
+is 20 cycles per chord on curves. With a normal unit of one chord per cycle,
+as before, the same streams took 15.5, 14.3 and 15.3 cycles per chord.
 
 Resources and timing
 --------------------
 
-``tb/unit/flatten/ooc.sh`` synthesizes the lane with ``synth_ecp5`` and places
-and routes it alone with ``nextpnr-ecp5 --out-of-context`` at 100 MHz, a
-third above the engine clock. Pass seeds as arguments.
+The lane is synthesized and placed out of context at 100 MHz, a third above
+the engine clock, with the project flow. ``tb/unit/flatten/ooc.sh`` does the
+same with other seeds.
 
 .. code-block:: sh
 
+   make ooc OOC_TOP=flatten_lane
    tb/unit/flatten/ooc.sh 1 2 3 4
 
 .. list-table:: Out-of-context result at 100 MHz
    :header-rows: 1
-   :widths: 28 12 12 12 12 24
+   :widths: 30 14 12 10 10 24
 
    * - Lane
-     - LUT4
+     - Positions
      - Flops
      - DP16KD
      - MULT18X18D
-     - Fmax, seeds 1 to 4
-   * - three stack RAMs, lengths only
-     - 4,366
-     - 2,765
-     - 6
-     - 3
-     - 113.0, 114.3, 119.8, 119.4 MHz
-   * - one stack RAM, normals in the record
-     - 3,497
+     - Fmax, seeds 1 to 4 (MHz)
+   * - pipelined normal unit, stack on the first ``ram72``
+     - 3,472
      - 3,413
      - 2
      - 3
-     - 123.6, 119.5, 119.6, 117.0 MHz
+     - 121.2, 108.6, 114.7, 122.9
+   * - iterated normal unit, this build
+     - 3,072
+     - 1,308
+     - 2
+     - 1
+     - 111.1, 114.2, 114.7, 111.9
 
-Both rows were built from the same ``rtl/common`` sources. The LUT4 count is
-the ``TRELLIS_COMB`` figure of nextpnr, in which a carry cell counts as two.
-A synthesis that keeps the hierarchy of the blocks splits the lane as
-follows.
+Positions are the ``TRELLIS_COMB`` cells after packing, in which a carry
+cell counts as two. Counted by hierarchical cell name in the synthesized
+netlist (LUT4 plus two per CCU2C), the lane splits as follows. ``chord_norm``
+alone was synthesized the same way on its own.
 
 .. list-table:: Use by block
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
    * - Part
-     - LUT4
-     - Flops
-     - Other
-   * - lane logic without the blocks below
-     - about 1,930
-     - 1,018 and the copies
-     -
-   * - ``ram72``
-     - about 510
-     - 204
-     - 2 DP16KD
-   * - ``chord_norm`` with its seed table
-     - about 1,000
-     - 2,000
-     - 3 MULT18X18D
+     - Positions before
+     - Positions now
+     - Flops before
+     - Flops now
+   * - ``chord_norm`` alone, seed table included
+     - 997
+     - 761
+     - 2,054
+     - 190
+   * - seed table (``stroke_seed_rom``)
+     - 293
+     - 293
+     - 0
+     - 0
+   * - whole lane, synthesized
+     - 3,322
+     - 2,922
+     - 3,413
+     - 1,308
+   * - of which ``ram72`` (stack)
+     - 507
+     - 476
+     - 245
+     - 197
 
-Most of the flops of ``chord_norm`` carry the 66-bit tag through its 16
-stages. They share the pipeline's clock enable and need no LUT.
+The ``ram72`` figure is that of the shared-corrector version in the tree at
+the time of the build. The lane's own logic without the stack fell from
+2,815 to 2,446 positions. The out-of-context result depends on which
+``ram72`` is in the tree, so the lane meets 2,800 positions only with a stack
+of about 200 positions or less.
 
-The script reads the sources with ``read_slang -DSYNTHESIS
---best-effort-hierarchy``. Without the second option the ``keep_hierarchy``
-attribute of ``tmr_copy`` has no effect, and synthesis merges the three copies
-of every register into one. An inspection of the netlist of the run above
-found that all 68 protected bits keep three copies of equal size and that
-every EBR address and enable pin is driven through logic from ``tmr_copy``
-outputs alone. ``ooc.sh`` itself checks neither.
-
-On seeds 1 and 2 the slowest path runs from the stack write enable voter
-through the ``ram72`` write data multiplexer and the SECDED encoder into an
-EBR data input, or from the stack pointer voter through the scrubber's
-address multiplexer into an EBR address. On seeds 3 and 4 it runs from the
-state voters or the flatness measure through the next-state logic into a
-control register. Every one has under 2 ns of logic and 6.2 to 6.6 ns of
+The slowest paths run from the request register's differences through the
+magnitudes and the leading-one tree into ``e``, and from the node registers
+through the flatness adders. Each has about 3 ns of logic and 6 ns of
 routing.
 
 Verification
@@ -407,7 +467,14 @@ records also come from the model. It ends with ``N passed, M failed``.
 
    python3 tb/unit/flatten/run.py
 
-The runner first checks that every line of ``pieces.hex`` has 35 hex digits
+Before the lane, the runner tests ``chord_norm`` alone (``norm_tb.sv``) on
+about 104,000 chords from ``norm_vectors.py``, whose normals and lengths come
+from the model: every vector with both components within 24, vectors around
+every power of two up to 65535 with all sign combinations, and random
+vectors of every size. It runs them with no gaps and with 40% gaps between
+chords.
+
+The runner then checks that every line of ``pieces.hex`` has 35 hex digits
 and every line of ``chords.hex`` 42, so vectors in an older record format
 fail instead of being read with zero normals. The testbench feeds
 ``pieces.hex`` with random input stalls and random output back-pressure and
@@ -432,10 +499,11 @@ and it stops a run after 200 errors. Its controls are plusargs.
        the next head is offered in the first cycle
    * - ``inject=single``
      - every seventh cycle, one bit of the top stack entry is flipped,
-       stepping through its three words and all 72 bits; the output must not
+       stepping through its three words and all 72 bits, and a word is upset
+       again only after the lane has rewritten it; the output must not
        change
    * - ``inject=double``
-     - two bits of one word of the top stack entry are flipped once;
+     - two bits of one live word of the top stack entry are flipped once;
        ``stack_uncorrectable`` must pulse once, and the piece is flushed
    * - ``seed``
      - random seed
@@ -445,8 +513,12 @@ The runner then compiles the same testbench in Icarus and runs case
 testbench fails on any cycle after reset in which ``in_ready``,
 ``out_valid`` or an error output is unknown.
 
+The testbench upsets stored words through the upset hook of ``ram72``
+(``inject_request`` and its fields), not through the array itself.
+
 The runner also checks its own checks. A copy of one vector file with one
-changed digit must fail, and a build of the lane with a plain flop between
+changed digit must fail, a copy of the ``chord_norm`` vectors with one
+changed length must fail, and a build of the lane with a plain flop between
 the voters and the stack address must fail on the address check.
 
 .. list-table:: Last run
@@ -455,20 +527,27 @@ the voters and the stack address must fail on the address check.
 
    * - Run
      - Result
+   * - ``chord_norm`` alone, 103,736 chords, with and without gaps
+     - all match
    * - 35 short and medium cases
      - all records match
-   * - long cases ``dashed_arcs``, ``dashed_lines``, ``long_paths`` (``--all``)
+   * - 7 long cases (``--all``): ``dashed_arcs``, ``dashed_lines``,
+       ``long_paths`` and the four ``rate_`` cases
      - all records match, 62,872 in ``long_paths``
    * - 7 random streams, with stalls, flushes, resets and upsets
-     - all records match; 21,796 single upsets, all masked; each double
-       upset gives one ``stack_uncorrectable``
+     - all records match; 19,843 single upsets and 19,151 corrected reads,
+       all masked; each double upset gives one ``stack_uncorrectable``
    * - case ``curves`` in Icarus, with resets and flushes
      - all records match, no unknown control output
-   * - changed vector digit, flop on the stack address
-     - both caught
-   * - by hand: chord records of 28 digits, a tail that does not wait for
-       ``chord_norm``, a stack read without correction,
-       ``stack_uncorrectable`` tied low, ``out_valid`` unknown before the
-       first head
-     - caught by the width check, the head check, the record comparison, the
-       double upset check and the four-state check
+   * - changed vector digit, changed ``chord_norm`` length, flop on the
+       stack address
+     - all three caught
+   * - by hand: a tail that does not wait for ``chord_norm``, a pop that
+       ignores ``rd_ready``, a dropped rounding term for ``e = 14`` in
+       ``chord_norm``
+     - caught by the head check, the progress time-out and the
+       ``chord_norm`` comparison
+
+No test shows that ``reads_out_reg`` is needed. A lane without it passes,
+because no run flushes a pop whose reads the RAM is still holding back for
+correction.

@@ -7,16 +7,19 @@ specification, section `Stroking`, bit for bit, and it is checked against the
 model's lane vectors for every case in ``tests/cases``.
 
 Every chord record carries its normal and length, which the flattening lane
-computes with ``chord_norm``, so the stroker lane has no normalizer. A record
-first enters a one-record register, so ``in_ready`` comes from a voter. The
-sequencer then takes one record at a time. It keeps the previous chord (or the
+computes with ``chord_norm``, so the stroker lane has no normalizer. Records
+enter a chord buffer of 512 entries (specification, section `Chord buffer and
+dash chain`), which shares one bank of a ``ram72`` with the lane's copy of the
+style table. The buffer reads ahead into a record register, from which the
+sequencer takes one record at a time. It keeps the previous chord (or the
 lead-in chord) for the next join and the first chord of the subpath for the
 closing join or the start cap, and it issues the vertices of each polygon into
-a four-stage vertex pipeline (selects, operands, sum, saturation). The edge
-former at the end turns vertices into edges, adds the closing edge with the
-last-edge flag, and writes a 16-entry edge queue that drives the lane buffer
-port. The lane never stalls as a whole. The sequencer waits only before it
-starts a polygon or issues an arc point, until the queue has room.
+a three-stage vertex pipeline (selects, operands, sum with saturation). The
+edge former at the end turns vertices into edges, adds the closing edge with
+the last-edge flag, and writes a 16-entry edge queue that drives the lane
+buffer port. The lane never stalls as a whole. The sequencer waits only before
+it starts a polygon or issues an arc point, until the queue has room, and for
+the words it reads from the memory.
 
 Ports
 -----
@@ -36,12 +39,14 @@ Ports
    * - ``flush``
      - in
      - 1
-     - abort: drops every record, vertex and edge in flight and returns to
-       the idle state in the next cycle; no record is accepted in that cycle
+     - abort: empties the chord buffer and drops every record, vertex and edge
+       in flight, and returns to the idle state in the next cycle; no record
+       is accepted in that cycle
    * - ``in_valid``, ``in_ready``
      - in, out
      - 1
-     - chord record handshake; ``in_ready`` is low in reset and during a flush
+     - chord record handshake; ``in_ready`` is high while the chord buffer
+       has room, and low in reset and during a flush
    * - ``in_rec``
      - in
      - 165
@@ -51,7 +56,8 @@ Ports
      - in
      - 1, 8, 64
      - write port of the lane's style table copy, word ``4 s + w`` for word
-       ``w`` of style ``s``
+       ``w`` of style ``s``; must stay low in every cycle in which a record is
+       accepted
    * - ``dash_req_valid``
      - out
      - 1
@@ -72,34 +78,81 @@ Ports
    * - ``style_uncorrectable``
      - out
      - 1
-     - one-cycle pulse when a style word read for a piece is uncorrectable;
-       the engine aborts the frame
+     - one-cycle pulse when a word that the lane reads (a chord buffer entry
+       or a style word) is uncorrectable; the engine aborts the frame
    * - ``scrub_corrected``, ``scrub_uncorrectable``
      - out
      - 1
-     - one-cycle pulses from the style table scrubber, for the counters
+     - one-cycle pulses from the memory's scrub walker, for the counters
 
-The lane accepts a record in the cycle in which the sequencer takes the
-previous one, so ``in_ready`` can stay high while records follow each other.
-Bits 70:64 of a record are ignored.
+Bits 70:64 of a record are ignored. Each lane asks for a dash start once for
+every head whose dashed flag is set, in its own record order. Pieces whose
+style turns out to be solid (a dash count of zero or lengths that sum to zero)
+still take their start position, so the dash chain never waits for a lane.
 
-Each lane asks for a dash start once for every head whose dashed flag is set,
-in its own record order. Pieces whose style turns out to be solid (a dash
-count of zero or lengths that sum to zero) still take their start position, so
-the dash chain never waits for a lane.
+Chord buffer and style table
+----------------------------
+
+The memory is a ``ram72`` of 1,024 entries of two words in a single bank.
+Entries 0 to 511 are the chord buffer, and style word ``4 s + w`` is held in
+word 0 of entry ``512 + 4 s + w``. Word 1 of a style entry is never used and
+takes whatever record bits are at the input when the word is written. Entries
+768 to 1,023 are unused but scrubbed like the others. The chord buffer and the
+table share the encoders, the read port, the corrector and the scrub walker.
+Because the array is 1,024 deep, the memory writes a corrected word back
+through the second port of its block RAMs, so a write-back never waits for the
+write port.
+
+Both writers share the write port, and ``style_we`` selects the address and
+word 0 of the data. The engine writes the table only during the style copy at
+frame start, when every lane is idle and no record is written, so a style word
+never meets a chord record. A simulation assertion checks this in every
+cycle. A record that came with a style word would be lost. A record is packed
+into an entry as follows.
+
+.. list-table:: Chord buffer entry
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Record bits
+   * - 127:120
+     - 108:101 (head flags and style bits 5:2)
+   * - 119:67
+     - 164:112 OR 100:71 (``L``, ``nx`` and ``ny`` of a chord, or style bits
+       1:0, attribute and sequence number of a head in bits 96:67)
+   * - 66:64
+     - 111:109 (kind)
+   * - 63:0
+     - 63:0 (end points, or the start point, final-range bit and range index)
+
+The buffer's write and read pointers, and its full and stored flags, are
+triplicated. An entry is freed when its read is issued, which is safe because
+the array reads the entry in that cycle and the writer can reach it only
+afterwards. The record register is read ahead whenever it is empty or being
+taken and no chord read is in flight. A style read (word 0 of the style, or
+words 2 and 3 for dash lengths) goes first when both want the port. Results
+leave the memory in issue order, so a triplicated bit that records which of
+two reads in flight is older tells the lane which one a result answers. A
+read is issued only in a cycle with ``rd_ready``, so the sequencer also waits
+in its read states while the memory corrects a word.
+
+A flush empties the buffer and clears the record register. Reads that are in
+flight at a flush still return, and the lane drops their results.
 
 Operation
 ---------
 
-A head reads word 0 of its style from the table copy, unless the previous
-piece used the same style and no write has reached the table since. A dashed
-head then takes its start position, sums the dash lengths into the period
-(doubled for an odd count), divides the position before the start by the
-period in 32 steps, and walks the entries from the start of the pattern to the
-one that holds that position. The period register holds the rest of the walk
-once the division has consumed the period. Dash lengths are read from the
-table copy each time an entry begins and are used in the cycle they return,
-so no configuration is held outside SECDED or a voter except word 0.
+A head reads word 0 of its style, unless the previous piece used the same
+style and no write has reached the table since. A dashed head then takes its
+start position ``P`` straight into the divider, sums the dash lengths into the
+period ``M`` (doubled for an odd count), divides ``P`` by ``M`` in 32 steps,
+and walks the entries from the start of the pattern. The walk starts from
+``P mod M``, taken as ``M`` when it is zero and ``P`` is not, and stops at the
+entry that the rest of the walk no longer exceeds, or at the origin at the
+first entry longer than the rest. This finds the entry that holds position
+``P - 1`` without a 32-bit decrement. Dash lengths are read from the table
+copy each time an entry begins and are used in the cycle they return.
 
 A chord record issues the offset products and the cross product with the
 previous chord in the cycle it is taken, and the dot product one cycle later.
@@ -108,19 +161,66 @@ join and whether one is needed, and it emits the join and the body. A lead-in
 chord only becomes the previous chord, and a first-chord record only becomes
 the subpath's first chord when the piece is not the subpath's first piece. The
 tail emits the closing join, or the end cap and then the start cap, or a dot,
-and always ends with the end-of-piece record.
+and always ends with the end-of-piece record. The start cap of a subpath sits
+at the head's start point, which is where its first chord begins.
 
 A dashed chord is walked entry by entry. Its own multiplier pair forms
 ``ny t`` and ``nx t`` for the distances ``t`` of the start and end of each
 on-piece, and the points are ``a`` plus ``(ny t + 2^15) >>> 16`` and
 ``(-nx t + 2^15) >>> 16``. The second is taken as a subtraction whose borrow
-is ``1`` when bits 15:0 of ``nx t`` exceed ``2^15``. A distance of zero gives
-exactly ``a``, and an on-piece that reaches the chord end takes ``b``. The
-distance is ``L`` less the rest of the chord, so the lane keeps no position
-along the chord. An end cap that falls on the end of a chord in the last piece
-of a closed subpath is held back as in the specification. It is emitted as the
-end cap of the previous chord when the next chord starts, or dropped when the
-closing join replaces it.
+is ``1`` when bits 15:0 of ``nx t`` exceed ``2^15``, so only bits 33:15 of
+``nx t`` and whether bits 14:0 are zero are kept. A distance of zero gives
+exactly ``a``, and an on-piece that reaches the chord end takes ``b``. An end
+cap that falls on the end of a chord in the last piece of a closed subpath is
+held back as in the specification. It is emitted as the end cap of the
+previous chord when the next chord starts, or dropped when the closing join
+replaces it.
+
+Ranges
+------
+
+A piece that is a range of a split segment (specification, section `Ranges
+of long dashed segments`) emits only the items whose anchor its range owns.
+The head's range index ``i`` and final-range bit are kept in a triplicated
+register. The lane follows the walk's position from the piece's dash start in
+a 21-bit register, which the walk steps by the length of each step. A
+position ``p`` is owned when ``p >> 10`` equals ``i``, or for the last range
+when it is ``i`` or more. A piece that is not split has ``i = 0`` and is a
+last range, so it owns every position. The tests for the walk position and
+for the end of the current on-interval are registered a cycle ahead of their
+use. Items on the closing chord belong to the last range whatever their
+position.
+
+An end cap that falls on the end of a chord other than the closing chord is
+held in two triplicated flags (held, owned) when a range before the last owns
+it, or when it lies before the last range's own positions. The next record
+settles it. A range before the last emits its own cap when a chord follows
+and drops it otherwise. The last range emits a cap that it does not own when
+no chord follows, because the segment ends there. An emitted held cap takes
+the path of the cap that is held for the closing join, so it is drawn from the
+previous chord as the next chord starts, replaced by the closing join, or
+drawn at the tail. A tail of a piece that is not the subpath's last draws such
+a cap too.
+
+A range ``i`` of 1 or more does not walk the positions before its own. Its
+head takes ``P + 1024 i - 1`` into the divider in place of ``P``, so the walk
+is parked at the entry that holds position ``1024 i - 2`` from the piece's
+start, one unit before the range's first position. A chord that ends at or
+before the jump point ``1024 i - 1`` only adds its length and becomes the
+previous chord. The chord that holds the jump point starts its walk there.
+Every item anchored in the first step lies before the range and is dropped,
+so the range emits exactly the items it owns, including an end cap at
+``1024 i``. A range before the last stops its walk once the position passes
+its own block. A range therefore walks about 1,024 units of pattern whatever
+its index.
+
+The last range can lie wholly past the end of the segment, because the
+estimate is an upper bound. When its closing chord, first chord or tail
+arrives while the walk is still parked, the lane takes the start position
+plus the walk position (the length of the segment) into the divider, walks
+the pattern to that position (``RESUME`` follows the walk), and draws the end
+cap of an on-interval that ends exactly there, before it goes on with the
+record. The head keeps the start position for this in a 32-bit register.
 
 Round joins and round caps find the angle index of both arc ends with seven
 cross products each (the exactness test and six halvings). The lane searches
@@ -131,12 +231,15 @@ exact exactly when ``idx(v)`` is. A cap runs the same two searches and takes
 both of its ends from one of them. Arc points then leave one a cycle through
 the scale pair.
 
-The miter test computes ``ML^2`` and then ``ML^2 den`` on the cross pair. Only
-``0 < den < 2^17`` needs the product, because ``den`` of at least ``2^17``
-always passes (``ML`` is at least 16). The miter vector is divided with a
-restoring divider, 20 steps for each component. Because ``den`` is at least
-517 whenever the miter is used, ``|mv|`` is below ``2^18``, and the vertex
-adders are 20 bits wide.
+The miter test ``ML^2 den >= 2^25`` has a multiplier pair of its own, which
+forms ``ML^2`` from the style and ``ML^2 den`` a cycle after ``den``, so the
+test costs the join no cycles. Only ``0 < den < 2^17`` needs the product,
+because ``den`` of at least ``2^17`` always passes (``ML`` is at least 16).
+The miter vector is divided with a restoring divider, 20 steps for each
+component. The scale pair keeps ``((n0 + n1) >>> 1) W`` at its output through
+both divisions, and the y quotient stays in the divider until the miter point
+is issued. Because ``den`` is at least 517 whenever the miter is used,
+``|mv|`` is below ``2^18``, and the vertex adders are 20 bits wide.
 
 Arithmetic
 ----------
@@ -154,16 +257,18 @@ Arithmetic
        ``((n0 + n1) >>> 1) W`` for the miter
    * - cross pair
      - 2
-     - cross and dot products of normals, the angle search, ``ML^2`` and
-       ``ML^2 den``
+     - cross and dot products of normals, the angle search
    * - dash pair
      - 2
      - ``ny t`` and ``nx t`` for dash points
+   * - miter pair
+     - 2
+     - ``ML^2`` and ``ML^2 den``
 
-Every product has 18-bit signed operands and is registered at the multiplier
-output, and every multiplier operand comes from a register. The dash pair has
-fixed operands, which costs two ``MULT18X18D`` but takes about 100 LUTs of
-operand multiplexers off the cross pair.
+Every product except the miter pair's is registered at the multiplier output,
+and every multiplier operand comes from a register. The dash and miter pairs
+have fixed operands, which costs four ``MULT18X18D`` but keeps their operands
+out of the cross pair's multiplexers.
 
 The table ``T`` is looked up in its first quadrant only (``stroke_arc_rom``,
 ``cos`` and ``sin`` over indices 0 to 63, 130 LUTs). The lane swaps the two
@@ -178,80 +283,105 @@ quadrants 1 and 2. An arc point goes through the scale pair as
 instead of ``2^16``, and the vertex stage negates the result, which equals
 ``(T W + 2^16) >>> 17`` exactly.
 
-No operand has a negation of its own. The vertex stages, the cross pair sum,
+No operand has a negation of its own. The vertex stage, the cross pair sum,
 the miter numerator ``2 |N| + den`` and the dash subtraction all take a
 negated operand as its complement plus a carry into the same adder.
 
-Both generated tables sit in their own kept hierarchy (``stroke_seed_rom``,
-``stroke_arc_rom``), because synthesis would otherwise merge the registers
-around them into a block RAM without SECDED. The hierarchy also keeps each bit
-of ``stroke_arc_rom`` a function of six inputs, because synthesis would
-otherwise merge the quadrant swap into the table and double its size.
+The arc table sits in its own kept hierarchy (``stroke_arc_rom``), because
+synthesis would otherwise merge the registers around it into a block RAM
+without SECDED, and because the hierarchy keeps each bit a function of six
+inputs, where synthesis would otherwise merge the quadrant swap into the table
+and double its size.
 
 Protection
 ----------
 
-The style table copy is a ``ram72`` of 256 words (two DP16KD) with its
-scrubber enabled, and its read address comes from the voted style index and
-entry counter through combinational logic only. Every control register is a
-``tmr_reg``: the one-hot sequencer state (73 states), the record kind, head
-flags, style index, context and return registers, the choice of the second
-chord, the join decision, both angle searches and their step, the arc
-counters, the arc pipeline flags, the divider count, the dash entry, rests,
-flags and period, the style word 0 fields with the arc step, the valid flags
-of the record register and of the four vertex stages, the edge former's two
-pending flags, and the edge queue's pointers and reservation count. The lane
-holds 292 protected bits of its own and the style RAM's scrubber 17.
+The chord buffer and the style table copy are protected by the memory's
+SECDED and scrub walker, and every read address comes from voted state
+through combinational logic only. Every control register is a ``tmr_reg``:
+the one-hot sequencer state (68 states), the record kind, head flags, style
+index, context and return registers, the choice of the second chord, the
+search step, the arc counter and arc pipeline flags, the divider count, the
+dash entry and flags, the range index and final-range bit, the held-cap,
+parked and repositioning flags, the style word 0 fields, the chord buffer pointers and
+flags, the read bookkeeping and the record register's valid flag, the valid
+flags of the three vertex stages, the edge former's two pending flags, and the
+edge queue's pointers and reservation count. The lane holds 231 protected
+bits of its own.
 
-Datapath registers (the record, points, normals, offsets, products, table
-outputs, registered differences, vertices and the edge queue storage) are
-plain flops or LUT RAM. A returning dash length is used in the cycle it
-arrives and is never stored.
+Values computed from plain datapath registers are plain too, because a voter
+cannot mask an upset in their sources: the join decision, the angle search
+results, the arc start and span, the rests of the dash entry and chord, the
+dash period, the walk position, the start position kept for the last range,
+and the ownership and jump tests. An upset in one of them has the effect of an upset in the
+product, length or dash word it came from, which is a wrong edge or a longer
+walk within the piece. Datapath registers (the record, points, normals,
+offsets, products, table outputs, registered differences, vertices and the
+edge queue storage) are plain flops or LUT RAM.
 
-Flush, reset and the style port
--------------------------------
-
-A flush clears the record register, the arc and vertex pipelines, the edge
-former and the edge queue, and returns the sequencer to its idle state. A
-reset does the same and also forgets the held style. The table copy keeps its
-contents through both, and the engine rewrites it at the next frame start. Any
-write to the table copy makes the next head read its style again.
+The attribute and sequence number are taken as the sequencer issues, not
+carried through the vertex stages. The next piece issues its first polygon at
+least five cycles after the end-of-piece record, so its attribute cannot reach
+an edge of the previous piece, and an end-of-piece record waits while another
+is in the vertex stages. Simulation assertions check both.
 
 Timing
 ------
 
-The sequencer is one-hot, and the vertex pipeline registers the selects before
-the operands, the operands before the sum, and the sum before the saturation,
-so the sequencer's decode never reaches an adder. The table index and output
-are registered, so a search step takes six cycles for both searches and an arc
-point leaves the scale pair four cycles after its index. The style RAM read
-enable is a function of the voted state only.
+The vertex pipeline registers the selects before the operands, and the
+operands before the sum, so the sequencer's decode never reaches an adder.
+The table index and output are registered, so a search step takes six cycles
+for both searches and an arc point leaves the scale pair four cycles after its
+index. The memory's read enable leaves out ``rd_ready``, which the memory
+applies itself, so its stall does not loop back through the lane.
 
-The edge queue decouples the lane buffer handshake from the sequencer. Every
-vertex reserves one queue entry when it is issued, and a polygon of ``k``
-vertices writes exactly ``k`` edges. A polygon starts only while at most 11
-entries are reserved, and an arc point is issued only while at most 13 are,
-so the 15 usable entries never overflow. ``buf_ready`` reaches only the read
-pointer and the reservation count. The closing edge is written in the cycle
-after the last vertex and the end-of-piece record in the cycle after it
-reaches the edge former, which never meets another write, because the vertex
-that follows either is the first of a polygon.
-
-Three registered values are used one or more cycles after they are formed:
-the two differences of the dash rests, and the comparison of a dash length
-with the rest of the walk. Simulation assertions check in every cycle that
-the differences match the rests wherever they are used, that the queue never
+Seven registered values are used one or more cycles after they are formed:
+the two differences of the dash rests, the comparison of a dash length with
+the rest of the walk, the two ownership tests, the end of the chord from the
+piece start, and its comparison with the jump point. Simulation assertions
+check in every cycle that the differences match the rests and the ownership
+tests match the position wherever they are used, that the queue never
 takes two writes in one cycle or more entries than were reserved, that no
-reservation passes 15, that every miter fits 18 bits, that every vertex after
-the first has its polygon's kind and attribute, and that every style word
-returns in its wait state.
+reservation passes 15, that every miter fits 18 bits, that the miter test is
+taken from the current ``den``, that every vertex after the first has its
+polygon's kind, that every edge carries its piece's attribute, that every
+style word returns in its wait state, and that no style word is written in
+the cycle of a chord record.
+
+Testbench
+---------
+
+``tb/unit/stroke/run_lane.py`` builds the testbench with Verilator, writes
+the generated cases of ``gen_rate_cases.py``, and compares the lane buffer
+entries of every selected case with the model's vectors, with 30% stalls at
+both ports (``--stall`` changes it). It also runs single and double upsets in
+every style word, single upsets in chord buffer entries while records pass,
+and a flush and a reset in mid-traffic, in ``range_edges`` after 15,000 and
+25,000 entries, among the ranges. One run writes a style word in the
+cycle of a chord record and passes only if the lane's assertion stops the
+simulation. With ``+trace=<file>`` the testbench writes the lane's outputs in
+every cycle, so that two versions of the lane can be compared edge for edge.
+Run the rate cases with
+
+.. code-block:: sh
+
+   python3 tb/unit/stroke/run_lane.py --tags rate --stall 0
+
+``dash_starts`` cuts dashed subpaths into pieces that start at multiples of
+the period and at many other offsets, because the cases in ``tests/cases``
+start almost every dashed piece at the origin. ``range_edges`` splits long
+lines and curves into ranges with patterns whose entries end exactly at range
+ends (periods of 128, 1,024 and 3,072, and on-intervals of one unit), lines
+whose length is a multiple of 1,024, diagonals and curves whose last range
+starts past their end, and closed subpaths whose closing chord follows a split
+segment.
 
 Measured rates
 --------------
 
-Each rate below is one lane with no stall at either port, from the first
-record taken to the last entry written, as printed by the testbench. The
-earlier figures are those of the lane with its own ``chord_norm``.
+Each rate is one lane with no stall at either port, from the first record
+taken to the last entry written, as printed by the testbench. The earlier
+figures are those of the lane with a one-record input register.
 
 .. list-table:: Cycles per edge
    :header-rows: 1
@@ -261,190 +391,105 @@ earlier figures are those of the lane with its own ``chord_norm``.
      - Before
      - Now
    * - collinear lines, bodies only (``rate_bodies``)
-     - 2.57
      - 2.54
+     - 2.66
    * - right-angle zigzag, round joins, W = 160 (``rate_round_joins``)
-     - 7.81
      - 4.80
+     - 4.84
    * - short lines, square caps (``rate_square_caps``)
-     - 2.59
      - 2.42
+     - 2.67
    * - short lines, round caps, W = 160 (``rate_round_caps``)
-     - 6.50
      - 4.13
+     - 4.21
+   * - 200 dotted circles, 20 pixel radius, 1 pixel wide, dash 1 on 11 off
+       (``rate_dotted_circles``)
+     - 11.18
+     - 11.18
    * - ``long_paths`` (eight 40,000-edge paths)
-     - 2.04
      - 1.88
-   * - ``dashed_lines``
-     - 7.53
+     - 1.95
+   * - ``dashed_lines``, split into ranges
      - 7.03
-   * - ``dashed_arcs``
-     - 9.88
+     - 8.15
+   * - ``dashed_arcs``, split into ranges
      - 8.05
+     - 10.39
    * - ``curves`` (small turns with round joins)
-     - 13.57
      - 7.89
+     - 7.91
 
-The budget is 25 cycles per edge and lane. The slowest loads are now dashed
-arcs and round joins at small turns, where one 46-cycle search serves three or
-four edges.
+The budget is 25 cycles per edge and lane. A record arrives three cycles
+after the read that fetches it, so a piece whose style is cached waits about
+three cycles after its head, which the short pieces of the body and cap loads
+show. The dotted circles are bound by the dash walk and are unchanged. The
+two dashed loads were one piece per line or arc before the range split. Each
+range now pays for its head, the read of the period and the 32-step division
+of its start position, and in this testbench one lane strokes every range of
+a segment, so the split buys the spread over lanes and not the rate of one
+lane. Without the jump to the range's own positions (every range walking
+the whole segment) the same loads took 178.45 and 28.76 cycles per edge.
 
 Resources and timing
 --------------------
 
-``tb/unit/stroke/ooc.sh TOP 100 SEED`` synthesizes a unit with
-``synth_ecp5``, checks that every ``tmr_reg`` kept its three copies, and
-places and routes the unit alone with ``nextpnr-ecp5 --85k --package CABGA554
---speed 7 --out-of-context`` at 100 MHz. LUT4, CCU2C and TRELLIS_FF are
-counted by Yosys, TRELLIS_COMB by nextpnr.
+``make ooc OOC_TOP=stroke_lane BUILD=build/<name>`` synthesizes the lane with
+``flow/synth.tcl``, checks that every ``tmr_reg`` kept its three copies, and
+places and routes the lane alone with ``nextpnr-ecp5 --out-of-context`` at
+100 MHz. ``tb/unit/stroke/area.py`` splits the netlist by instance, or with
+``--cones`` charges every LUT to the registers and memories its output
+reaches. LUT positions are LUT4 plus two per CCU2C plus four per
+TRELLIS_DPR16X4.
 
-.. list-table:: ``stroke_lane`` out of context
+.. list-table:: Out-of-context result at 100 MHz
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 30 12 12 10 12 24
 
-   * - Figure
-     - With ``chord_norm``
-     - Without it, before rework
-     - Now
-   * - LUT4
-     - 4,335
-     - 3,562
-     - 3,037
-   * - CCU2C
-     - 477
-     - 393
-     - 285
-   * - TRELLIS_COMB
-     - 5,677
-     - 4,700
+   * - Lane
+     - TRELLIS_COMB
+     - LUT positions
+     - Flops
+     - DP16KD, MULT
+     - Fmax
+   * - one-record input register, one-hot 73 states, 256-word style RAM
      - 3,903
-   * - TRELLIS_FF
-     - 5,658
-     - 2,980
+     - 3,707
      - 2,935
-   * - DP16KD
-     - 2
-     - 2
-     - 2
-   * - MULT18X18D
-     - 7
-     - 4
-     - 6
-   * - TRELLIS_DPR16X4
-     - 25
-     - 25
-     - 25
-   * - Fmax, seeds 1, 2 and 3
-     - 105.4, 101.1, 101.1 MHz
-     - 98.7 MHz (seed 1)
-     - 123.6, 120.0, 123.3 MHz
+     - 2, 6
+     - 119.0 MHz (seed 1)
+   * - chord buffer and style table in two banks of a ``ram72``
+     - 4,373
+     - 4,195
+     - 2,563
+     - 8, 8
+     - 108.4, 109.0 MHz (seeds 1, 2)
+   * - chord buffer and style table in one bank of 1,024 entries
+     - 3,835
+     - 3,657
+     - 2,579
+     - 8, 8
+     - 107.5, 109.8 MHz (seeds 1, 2)
+   * - ranges of split segments, with the jump and the end repositioning
+     - 4,240
+     - 4,034
+     - 2,701
+     - 8, 8
+     - 110.0 MHz (seed 1)
 
-The middle column is the earlier lane with ``chord_norm`` removed and nothing
-else changed. It missed 100 MHz on a dash path that compared the two rests,
-chose the step and subtracted it in one cycle. The rest differences are now
-registered.
+With one bank the ``ram72`` instance takes 807 positions and 363 flops,
+against 1,276 and 347 with two banks, because the second bank's encoders, the
+write-back multiplexers of both banks and the bank read multiplexer are gone.
+The lane's own logic, which now includes the multiplexer of the shared write
+port, takes 2,850 positions against 2,919. The lane is still above its budget
+of 2,600 positions. At seed 1 the critical path runs from the memory's state
+voter through ``rd_valid`` and the read bookkeeping into the style register,
+and at seed 2 through the dash product.
 
-The lane is still half again as large as the 2,000 LUTs that the unit table
-estimates. The largest parts are about 310 voters of the protected bits, the
-one-hot next-state logic, the vertex pipeline, the operand multiplexers of the
-scale and cross pairs, the divider, the dash walk and the first-quadrant
-table.
-
-Testing
--------
-
-``tb/unit/stroke/run_lane.py`` builds ``tb_stroke_lane`` with Verilator,
-writes the model's vectors (``python3 -m sarria_model vectors``) for every case
-in ``tests/cases``, checks that every line of ``chords.hex`` has 42 hex
-digits, and runs each case with 30% random gaps on the record input and 30%
-random back-pressure on the lane buffer port. The testbench loads the style
-table through the style port, answers dash start requests from the model's
-``dash.hex``, and compares every lane buffer entry in order. Further runs flip
-one bit in every style word (output must not change and
-``style_uncorrectable`` must stay low), flip two bits in every style word
-(``style_uncorrectable`` must pulse), and flush or reset the lane after 100
-entries and then feed the whole case again. The script ends with
-``N passed, M failed`` over all runs.
-
-``gen_rate_cases.py`` writes the four rate cases above and ``round_ties``
-into a folder of your choice. ``round_ties`` strokes axis-aligned chords,
-right-angle and 180-degree turns, closed squares and dots with round joins and
-caps at ten odd widths from 1 to 4095, so that arc points land on the table
-entries of magnitude 65536 with both signs, where the rounding of a negative
-component differs from that of its magnitude. No case in ``tests/cases``
-reaches those ties. ``run_lane.py`` writes these cases into its output folder
-and runs those that carry a selected tag (``round_ties`` is short, the rate
-cases are not), unless you give ``--no-generated``. Use ``--tags rate`` to run
-the rate cases.
-
-``tb/unit/stroke/gen_norm_vectors.py`` writes random chord vectors with the
-model's normal and length, and ``tb_chord_norm`` checks ``chord_norm`` against
-them with random stalls at both ports (``run_norm.py``).
-
-Chord normal and length
------------------------
-
-``chord_norm`` computes the left unit normal ``n`` (Q1.16) and the length
-``L`` (1/16 pixel) of a chord vector ``d`` exactly as in the specification,
-section `Normal and length`. The flattening lane instantiates it for every
-chord. It is a pipeline of 16 stages with three ``MULT18X18D``, which are
-shared by phase, so a chord enters once every three cycles and a result leaves
-at most once every three cycles.
-
-.. list-table:: Ports of ``chord_norm``
-   :header-rows: 1
-   :widths: 18 8 10 64
-
-   * - Port
-     - Dir
-     - Width
-     - Function
-   * - ``clk``, ``rst``
-     - in
-     - 1
-     - engine clock and reset
-   * - ``flush``
-     - in
-     - 1
-     - drops every chord in flight; no input is accepted in that cycle
-   * - ``in_valid``, ``in_ready``
-     - in, out
-     - 1
-     - input handshake; ``in_ready`` is asserted one cycle in three and
-       never during reset
-   * - ``dx``, ``dy``
-     - in
-     - 17
-     - signed chord vector, each component from -65535 to 65535
-   * - ``in_tag``
-     - in
-     - ``TAG_WIDTH``
-     - carried unchanged to ``out_tag``
-   * - ``out_valid``, ``out_ready``
-     - out, in
-     - 1
-     - output handshake
-   * - ``nx``, ``ny``
-     - out
-     - 18
-     - signed normal, Q1.16
-   * - ``len``
-     - out
-     - 32
-     - length ``L`` in 1/16 pixel (at most 92,682)
-   * - ``out_tag``
-     - out
-     - ``TAG_WIDTH``
-     - the tag of the chord
-
-A chord appears at the output 16 cycles after it was accepted when
-``out_ready`` stays high. While a result waits with ``out_ready`` low, every
-stage holds, so ``out_ready`` reaches the clock enable of the whole pipeline.
-Drive it from a register or from shallow logic of voted state. A zero vector
-gives ``n = (0, 0)`` and ``L = 0``. The value -65536 is outside the input
-range and gives a meaningless result.
-
-The seed table ``RSQRT`` is kept in logic in its own hierarchy
-(``stroke_seed_rom``), for the reason given above. Alone, ``chord_norm`` uses
-868 LUT4, 1,014 flops and three ``MULT18X18D`` and reaches 150.4 MHz out of
-context (seed 1).
+The range rules add 377 positions and 122 flops. The walk position, the end
+of the chord, the 32-bit start position kept for the last range and the
+registered tests take 77 plain flops, and the range index, final-range bit
+and held-cap, parked and repositioning flags 45 flops in triplicated
+registers. Most of the logic is the adder that forms the start position plus
+the jump point or the walk position for the divider, the step adder shared
+by the walk position and the end-cap test, and the comparisons with the jump
+point and with the range's block.

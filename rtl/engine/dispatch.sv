@@ -53,6 +53,7 @@ module dispatch #(
     localparam int QUEUE      = 1 << QW;
     localparam int PIECE_MAX  = 12;
     localparam int CHORD_ROOM = 512;
+    localparam int RANGE_BITS = 10;
 
     localparam logic [2:0] S_COLLECT = 3'd0;
     localparam logic [2:0] S_STYLE   = 3'd1;
@@ -81,11 +82,14 @@ module dispatch #(
         logic [1:0]           skid_wr;
         logic [1:0]           skid_rd;
         logic                 decoded;
-        logic [1:0]           depth_wait;
+        logic [2:0]           depth_wait;
         logic [3:0]           scan;
         logic                 found;
         logic                 curve_over;
         logic                 piece_open;
+        logic                 range_piece;
+        logic                 piece_final;
+        logic [8:0]           range_index;
         logic [LANE_BITS-1:0] lane;
         logic [QW:0]          head_index;
         logic [QW:0]          wr_index;
@@ -231,6 +235,59 @@ module dispatch #(
 
     assign depth_hit = 20'(bend_most) < limit || c.scan == 4'd10;
 
+    // Estimate the control-polygon length of the head segment from above, one leg a cycle. Leg k is taken
+    // while the wait count is k, its length a cycle later and its sum a cycle after that, so the estimate is
+    // complete at a count of 5 and its range count and last-range test at 7.
+    // Form both differences side by side and pick the positive one, so that no negation follows the subtraction
+    function automatic logic [16:0] distance(input logic [15:0] p, input logic [15:0] q);
+        logic signed [16:0] forward, backward;
+        forward  = 17'(signed'(q)) - 17'(signed'(p));
+        backward = 17'(signed'(p)) - 17'(signed'(q));
+        return forward < 0 ? 17'(backward) : 17'(forward);
+    endfunction
+
+    function automatic logic [16:0] leg_length(input logic [16:0] dx, input logic [16:0] dy);
+        logic [16:0] larger, smaller;
+        larger  = dx > dy ? dx : dy;
+        smaller = dx > dy ? dy : dx;
+        return larger + 17'((18'(smaller) + 18'd1) >> 1);
+    endfunction
+
+    logic [1:0]  leg_index;
+    logic [63:0] leg_points;
+    logic [16:0] leg_dx, leg_dy, leg;
+    logic        leg_used, leg_first, leg_sum_first, leg_sum_used;
+    logic [18:0] estimate;
+    logic        range_over, range_last, split, whole;
+    logic [8:0]  last_range;
+
+    assign leg_index  = c.depth_wait[1:0];
+    assign leg_points = leg_index == 2'd0 ? head_data[63:0]
+                      : leg_index == 2'd1 ? head_data[95:32] : head_data[127:64];
+
+    always_ff @(posedge clk) begin
+        leg_dx    <= distance(leg_points[31:16], leg_points[63:48]);
+        leg_dy    <= distance(leg_points[15:0], leg_points[47:32]);
+        leg_used  <= c.depth_wait[2] == 1'b0 && leg_index != 2'd3 && 2'(leg_index) < head_segment;
+        leg_first <= c.depth_wait == 3'd0;
+
+        leg           <= leg_length(leg_dx, leg_dy);
+        leg_sum_used  <= leg_used;
+        leg_sum_first <= leg_first;
+
+        if (leg_sum_first)     estimate <= leg_sum_used ? 19'(leg) : '0;
+        else if (leg_sum_used) estimate <= estimate + 19'(leg);
+
+        // Split into ranges of 1024 when (E - 1) >> 10 is not zero, which is E above 1024
+        range_over <= estimate != '0 && (estimate - 19'd1) >> RANGE_BITS != '0;
+        last_range <= 9'((estimate - 19'd1) >> RANGE_BITS);
+        range_last <= c.range_index == last_range;
+
+        // Register the split and whether the segment is taken, which keeps the estimate off the take decision
+        split <= c.dashed && range_over;
+        whole <= !(c.dashed && range_over) || c.range_index == last_range;
+    end
+
     logic [10:0] segment_chords;
     logic        chords_over;
 
@@ -277,11 +334,11 @@ module dispatch #(
         return {kind, 3'b000, segment[129:128], 4'b0000, segment[127:0]};
     endfunction
 
-    // Mark every piece as the final range 0, since long dashed segments are not split
     always_comb begin
         case (record_kind)
             R_HEAD:    record = {3'd0, c.first_piece, c.piece_last, c.piece_closed, 6'd0,
-                                 start_point, 51'd0, 1'b1, 9'd0, c.dashed, attribute, c.style, c.seq};
+                                 start_point, 51'd0, c.piece_final, c.range_piece ? c.range_index : 9'd0,
+                                 c.dashed, attribute, c.style, c.seq};
             R_LEADIN:  record = segment_record(R_LEADIN, last_segment);
             R_SEGMENT: record = segment_record(R_SEGMENT, {head_segment, head_data});
             R_FIRST:   record = segment_record(R_FIRST, first_segment);
@@ -397,11 +454,21 @@ module dispatch #(
         end
     end
 
-    // Room for a whole piece in the chosen lane, counting entries not yet read
+    // Room for a whole piece in the chosen lane, counting entries not yet read. The sweep starts after the
+    // last lane chosen, so that lanes with equal room take pieces in turn.
+    function automatic logic [LANE_BITS-1:0] lane_after(input logic [LANE_BITS-1:0] last_lane,
+                                                        input logic [LANE_BITS:0] offset);
+        logic [LANE_BITS+1:0] index;
+        index = (LANE_BITS + 2)'(last_lane) + (LANE_BITS + 2)'(offset) + 1'b1;
+        if (index >= (LANE_BITS + 2)'(LANES)) index = index - (LANE_BITS + 2)'(LANES);
+        if (index >= (LANE_BITS + 2)'(LANES)) index = index - (LANE_BITS + 2)'(LANES);
+        return LANE_BITS'(index);
+    endfunction
+
     logic [LANE_BITS-1:0] sweep_lane;
     logic [QW:0]          sweep_used;
 
-    assign sweep_lane = LANE_BITS'(c.sweep);
+    assign sweep_lane = lane_after(c.lane, c.sweep);
     assign sweep_used = committed[sweep_lane] - rd_pointer[sweep_lane];
 
     assign oq_valid            = c.oq_valid;
@@ -441,18 +508,25 @@ module dispatch #(
 
         case (c.state)
             S_COLLECT:
-                if (c.decoded && (c.found || decoded_kind != EV_SEGMENT || decoded_line)) begin
+                if (c.decoded && (decoded_kind != EV_SEGMENT ||
+                                  ((c.found || decoded_line) && (!c.dashed || c.depth_wait == 3'd7)))) begin
                     case (decoded_kind)
                         EV_SEGMENT:
                             if (!c.piece_open) begin
                                 open_piece = 1'b1;
-                            end else if (c.count == 4'd8 || (c.count != '0 && chords_over)) begin
+                            end else if (c.range_piece || c.count == 4'd8 ||
+                                         (c.count != '0 && (chords_over || split))) begin
                                 n.piece_last   = 1'b0;
                                 n.piece_closed = 1'b0;
                                 finish         = 1'b1;
                             end else begin
-                                // Take the segment and keep the lead-in and first segment
-                                take        = 1'b1;
+                                // Write the segment and keep the lead-in and first segment. A split segment
+                                // is written once per range and taken with its last range.
+                                take        = whole;
+                                if (split) begin
+                                    n.range_piece = 1'b1;
+                                    n.piece_final = range_last;
+                                end
                                 n.wr_index  = c.wr_index + 1'b1;
                                 n.count     = c.count + 1'b1;
                                 n.chords    = c.chords + segment_chords;
@@ -544,26 +618,30 @@ module dispatch #(
                 end
             end
 
-            // Sweep the lanes for the one with the fewest entries, lowest index on a tie
+            // Sweep the lanes for the one with the fewest entries, the first after the last lane on a tie
             // Take one lane's count per cycle, compare it in the next, and open the piece after the last
             S_SELECT: begin
                 n.sweep      = c.sweep + 1'b1;
                 n.sweep_used = sweep_used;
                 if (c.sweep != '0 && c.sweep <= (LANE_BITS + 1)'(LANES) && c.sweep_used < c.best_used) begin
-                    n.best_lane = LANE_BITS'(c.sweep - 1'b1);
+                    n.best_lane = lane_after(c.lane, c.sweep - 1'b1);
                     n.best_used = c.sweep_used;
                 end
                 if (c.sweep == (LANE_BITS + 1)'(LANES + 1)) begin
                     n.sweep     = '0;
                     n.best_used = '1;
                     if (c.best_used <= (QW + 1)'(QUEUE - PIECE_MAX)) begin
-                        n.lane       = c.best_lane;
-                        n.head_index = committed[c.best_lane];
-                        n.wr_index   = committed[c.best_lane] + 1'b1;
-                        n.piece_open = 1'b1;
-                        n.count      = '0;
-                        n.chords     = 11'd5;
-                        n.state      = c.sub_active && c.last_valid ? S_LEADIN : S_COLLECT;
+                        n.lane        = c.best_lane;
+                        n.head_index  = committed[c.best_lane];
+                        n.wr_index    = committed[c.best_lane] + 1'b1;
+                        n.piece_open  = 1'b1;
+                        n.range_piece = 1'b0;
+                        n.piece_final = 1'b1;
+                        n.count       = '0;
+                        n.chords      = 11'd5;
+                        // Only range 0 of a split segment carries the lead-in
+                        n.state       = c.sub_active && c.last_valid && c.range_index == '0 ? S_LEADIN
+                                                                                          : S_COLLECT;
                     end
                 end
             end
@@ -610,6 +688,7 @@ module dispatch #(
                     n.piece_open  = 1'b0;
                     n.first_piece = 1'b0;
                     if (c.piece_last) n.sub_active = 1'b0;
+                    if (c.range_piece) n.range_index = c.piece_final ? 9'd0 : c.range_index + 9'd1;
                     n.state       = S_COLLECT;
                 end
         endcase
@@ -621,8 +700,8 @@ module dispatch #(
         n.curve_over = 12'(c.chords) + 12'(11'd1 << c.scan) > 12'(CHORD_ROOM);
 
         // Count the chords of a curve, trying each depth in turn
-        n.depth_wait = c.depth_wait == 2'd3 ? 2'd3 : c.depth_wait + 1'b1;
-        if (c.depth_wait == 2'd3 && !c.found) begin
+        n.depth_wait = c.depth_wait == 3'd7 ? 3'd7 : c.depth_wait + 1'b1;
+        if (c.depth_wait >= 3'd3 && !c.found) begin
             if (depth_hit) n.found = 1'b1;
             else           n.scan  = c.scan + 1'b1;
         end
@@ -633,8 +712,10 @@ module dispatch #(
         end
         n.decoded = head_valid && !take;
 
-        if (c.state == S_STYLE && n.state == S_COLLECT)
-            n.dashed = (n.dash_nonzero & dash_mask) != '0;
+        // Take the dashed flag straight from the last style word rather than from the next state
+        if (c.state == S_STYLE && style_result && c.style_got == 2'd2)
+            n.dashed = ({queue_rd_data[63:48] != '0, queue_rd_data[47:32] != '0, queue_rd_data[31:16] != '0,
+                         queue_rd_data[15:0] != '0, c.dash_nonzero[3:0]} & dash_mask) != '0;
 
         // Step the skid buffer and register its ready flag
         if (push) n.skid_wr = c.skid_wr + 1'b1;

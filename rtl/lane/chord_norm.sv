@@ -1,208 +1,197 @@
 // Chord normal and length
 
-module chord_norm #(
-    parameter int TAG_WIDTH = 1
-) (
-    input  logic                 clk,
-    input  logic                 rst,
-    input  logic                 flush,
+module chord_norm (
+    input  logic               clk,
+    input  logic               rst,
+    input  logic               flush,
 
-    input  logic                 in_valid,
-    output logic                 in_ready,
-    input  logic signed [16:0]   dx,
-    input  logic signed [16:0]   dy,
-    input  logic [TAG_WIDTH-1:0] in_tag,
+    input  logic               in_valid,
+    output logic               in_ready,
+    input  logic signed [16:0] dx,
+    input  logic signed [16:0] dy,
 
-    output logic                 out_valid,
-    input  logic                 out_ready,
-    output logic signed [17:0]   nx,
-    output logic signed [17:0]   ny,
-    output logic [31:0]          len,
-    output logic [TAG_WIDTH-1:0] out_tag
+    output logic               nx_valid,
+    output logic               ny_valid,
+    output logic               len_valid,
+    output logic signed [17:0] normal,
+    output logic [16:0]        len
 );
 
-    localparam int LAST = 15;
+    // Steps of one chord on the shared multiplier, named after the product formed in each. The
+    // product register alone takes the products of SQUARE_Y, SCALE_T and DENORM.
+    /* verilator lint_off UNUSEDPARAM */
+    localparam logic [4:0] IDLE      = 5'd0;
+    localparam logic [4:0] PREPARE   = 5'd1;
+    localparam logic [4:0] SCALE_X   = 5'd2;
+    localparam logic [4:0] SCALE_Y   = 5'd3;
+    localparam logic [4:0] SQUARE_X  = 5'd4;
+    localparam logic [4:0] SQUARE_Y  = 5'd5;
+    localparam logic [4:0] SUM       = 5'd6;
+    localparam logic [4:0] SEED      = 5'd7;
+    localparam logic [4:0] SQUARE_Y0 = 5'd8;
+    localparam logic [4:0] SCALE_T   = 5'd9;
+    localparam logic [4:0] WEIGHT    = 5'd10;
+    localparam logic [4:0] NEWTON    = 5'd11;
+    localparam logic [4:0] NORMAL_X  = 5'd12;
+    localparam logic [4:0] NORMAL_Y  = 5'd13;
+    localparam logic [4:0] LENGTH    = 5'd14;
+    localparam logic [4:0] DENORM    = 5'd15;
+    localparam logic [4:0] ROUND     = 5'd16;
+    /* verilator lint_on UNUSEDPARAM */
+
+    // Operand register loads
+    localparam logic [2:0] HOLD     = 3'd0;
+    localparam logic [2:0] POWER    = 3'd1;
+    localparam logic [2:0] VECTOR_X = 3'd2;
+    localparam logic [2:0] VECTOR_Y = 3'd3;
+    localparam logic [2:0] SEED_OUT = 3'd4;
+    localparam logic [2:0] Q        = 3'd5;
+    localparam logic [2:0] HIGH     = 3'd6;
+    localparam logic [2:0] W        = 3'd7;
 
     // Control state
-    logic [1:0]    phase, phase_next;
-    logic [LAST:0] valid, valid_next;
-    logic          advance;
+    logic [4:0] step, step_next;
+    logic [2:0] load_a, load_a_next, load_b, load_b_next;
 
-    tmr_reg #(.WIDTH(2))      phase_reg (.clk, .rst, .d(phase_next), .q(phase));
-    tmr_reg #(.WIDTH(LAST+1)) valid_reg (.clk, .rst, .d(valid_next), .q(valid));
+    tmr_reg #(.WIDTH(5)) step_reg (.clk, .rst, .d(step_next), .q(step));
+    tmr_reg #(.WIDTH(6)) load_reg (.clk, .rst, .d({load_a_next, load_b_next}), .q({load_a, load_b}));
 
-    // The three multipliers are shared by phase, so a chord enters only at
-    // phase 0 and every stage then sees the same phase on every pass. Every
-    // stage holds while a result waits, so out_ready reaches every enable and
-    // should come from a register or shallow logic.
-    assign advance  = !valid[LAST] || out_ready;
-    assign in_ready = !rst && !flush && advance && (phase == 2'd0);
+    assign in_ready = step == IDLE && !flush;
 
     always_comb begin
-        phase_next = phase;
-        valid_next = valid;
-        if (advance) begin
-            phase_next = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-            valid_next = {valid[LAST-1:0], in_valid && in_ready};
+        step_next = step;
+        if (step == IDLE) begin
+            if (in_valid) step_next = PREPARE;
+        end else if (step == ROUND) begin
+            step_next = IDLE;
+        end else begin
+            step_next = step + 5'd1;
         end
-        if (flush) valid_next = '0;
+        if (flush) step_next = IDLE;
     end
+
+    // Decode the operand loads of each step one step ahead, so that they come straight from registers
+    always_comb
+        case (step_next)
+            PREPARE:   {load_a_next, load_b_next} = {POWER,    VECTOR_X};
+            SCALE_X:   {load_a_next, load_b_next} = {POWER,    VECTOR_Y};
+            SCALE_Y:   {load_a_next, load_b_next} = {VECTOR_X, VECTOR_X};
+            SQUARE_X:  {load_a_next, load_b_next} = {VECTOR_Y, VECTOR_Y};
+            SEED:      {load_a_next, load_b_next} = {SEED_OUT, SEED_OUT};
+            SQUARE_Y0: {load_a_next, load_b_next} = {Q,        HIGH};
+            WEIGHT:    {load_a_next, load_b_next} = {SEED_OUT, W};
+            NEWTON:    {load_a_next, load_b_next} = {VECTOR_Y, HIGH};
+            NORMAL_X:  {load_a_next, load_b_next} = {VECTOR_X, HOLD};
+            NORMAL_Y:  {load_a_next, load_b_next} = {Q,        HOLD};
+            LENGTH:    {load_a_next, load_b_next} = {POWER,    HIGH};
+            default:   {load_a_next, load_b_next} = {HOLD,     HOLD};
+        endcase
 
     // Datapath registers
-    logic signed [16:0] s0_dx, s0_dy;
-    logic [15:0]        s1_ax, s1_ay, s2_ax, s2_ay;
-    logic               s1_sx, s1_sy, s2_sx, s2_sy, s3_sx, s3_sy;
-    logic [3:0]         s2_e, s3_e, s4_e, s5_e, s6_e, s7_e, s8_e, s9_e, s10_e, s11_e, s12_e, s13_e, s14_e;
-    logic [14:0]        s3_ux, s3_uy;
-    logic signed [15:0] s4_ux, s4_nuy, s5_ux, s5_nuy, s6_ux, s6_nuy, s7_ux, s7_nuy, s8_ux, s8_nuy;
-    logic signed [15:0] s9_ux, s9_nuy, s10_ux, s10_nuy, s11_ux, s11_nuy, s12_ux, s12_nuy;
-    logic [16:0]        s5_qh;
-    logic [16:0]        s6_qh, s7_qh, s8_qh, s9_qh, s10_qh, s11_qh, s12_qh;
-    logic [15:0]        s6_y0, s7_y0, s8_y0, s9_y0, s10_y0;
-    logic [16:0]        s10_w;
+    logic signed [16:0] vector_x, vector_y;
+    logic [3:0]         exponent;
+    logic               negative_x, negative_y;
+    logic signed [17:0] operand_a, operand_b;
+    logic [29:0]        square_x;
+    logic [16:0]        q_high;
+    logic [1:0]         carry;
+    logic signed [35:0] product;
+    logic [32:0]        product_q;
 
-    logic [TAG_WIDTH-1:0] tag [0:LAST];
-
-    // Multipliers and their operand registers
-    logic signed [17:0] op0_a, op0_b, op1_a, op1_b, op2_a, op2_b;
-    logic signed [35:0] prod0, prod1, prod2;
-
-    // Output stage
-    logic signed [17:0] s15_nx, s15_ny;
-    logic [16:0]        s15_len;
-
-    // Find the leading one and the shift
-    function automatic logic [3:0] msb16(input logic [15:0] value);
-        msb16 = 4'd0;
-        for (int b = 0; b < 16; b++)
-            if (value[b]) msb16 = 4'(b);
+    // Take magnitudes and the leading one, halving the field at each level
+    function automatic logic [3:0] leading_one(input logic [15:0] value);
+        logic [7:0] byte_part;
+        logic [3:0] nibble;
+        /* verilator lint_off UNUSEDSIGNAL */
+        // The low bit of the last pair never decides the result
+        logic [1:0] pair;
+        /* verilator lint_on UNUSEDSIGNAL */
+        leading_one[3] = |value[15:8];
+        byte_part      = leading_one[3] ? value[15:8] : value[7:0];
+        leading_one[2] = |byte_part[7:4];
+        nibble         = leading_one[2] ? byte_part[7:4] : byte_part[3:0];
+        leading_one[1] = |nibble[3:2];
+        pair           = leading_one[1] ? nibble[3:2] : nibble[1:0];
+        leading_one[0] = pair[1];
     endfunction
 
-    logic [14:0] shift_x, shift_y;
+    logic [15:0] magnitude_x, magnitude_y;
+    logic        halve;
 
-    always_comb begin
-        if (s2_e == 4'd15) begin
-            shift_x = s2_ax[15:1];
-            shift_y = s2_ay[15:1];
-        end else begin
-            shift_x = 15'(s2_ax << (4'd14 - s2_e));
-            shift_y = 15'(s2_ay << (4'd14 - s2_e));
-        end
-    end
+    assign magnitude_x = 16'(dx[16] ? -dx : dx);
+    assign magnitude_y = 16'(dy[16] ? -dy : dy);
+    assign halve       = magnitude_x[15] || magnitude_y[15];
 
-    // Select multiplier operands by phase
+    // Form +-2^(15-e) to scale the vector and 2^(e+1) to scale the length back
+    logic [4:0]  power_shift;
+    logic        power_negative;
+    logic [17:0] power;
+
+    assign power_shift    = step == LENGTH ? 5'(exponent) + 5'd1 : {1'b0, ~exponent};
+    assign power_negative = step == PREPARE ? negative_x : !negative_y && step == SCALE_X;
+    assign power          = power_negative ? 18'h3ffff << power_shift : 18'h00001 << power_shift;
+
+    // Multiply the operand registers, which take their next values from this product
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The low bits of the sum only carry into the kept ones
+    logic [30:0] square_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] seed;
-    logic [16:0] w_next;
-    logic [15:0] y1;
+    logic [16:0] w;
 
-    stroke_seed_rom seed_rom (.index(s5_qh[16:9]), .seed);
+    assign product    = operand_a * operand_b;
+    assign square_sum = 31'(square_x) + 31'(product_q[29:0]);
+    assign w          = 17'((18'd196608 - product_q[31:14]) >> 1);
 
-    assign w_next = 17'((18'd196608 - 18'(prod0[35:14])) >> 1);
-    assign y1     = prod1[31:16];
-
-    always_ff @(posedge clk) begin
-        if (advance) begin
-            case (phase)
-                2'd0: begin
-                    op0_a <= 18'(shift_x);
-                    op0_b <= 18'(shift_x);
-                    op1_a <= 18'(shift_y);
-                    op1_b <= 18'(shift_y);
-                    op2_a <= 18'(seed);
-                    op2_b <= 18'(seed);
-                end
-                2'd1: begin
-                    op0_a <= 18'(s12_nuy);
-                    op0_b <= 18'(y1);
-                    op1_a <= 18'(s12_ux);
-                    op1_b <= 18'(y1);
-                    op2_a <= 18'(s12_qh);
-                    op2_b <= 18'(y1);
-                end
-                default: begin
-                    op0_a <= 18'(s7_qh);
-                    op0_b <= 18'(prod2[31:16]);
-                    op1_a <= 18'(s10_y0);
-                    op1_b <= 18'(s10_w);
-                    op2_a <= 18'(0);
-                    op2_b <= 18'(0);
-                end
-            endcase
-            prod0 <= op0_a * op0_b;
-            prod1 <= op1_a * op1_b;
-            prod2 <= op2_a * op2_b;
-        end
-    end
-
-    // Pipeline stages
-    logic [35:0] rounded_len;
-    logic [4:0]  len_shift;
-
-    assign len_shift   = 5'd29 - 5'(s14_e);
-    assign rounded_len = (36'(prod2) >> len_shift) + 36'd1;
+    stroke_seed_rom seed_rom (.index(q_high[16:9]), .seed);
 
     always_ff @(posedge clk) begin
-        if (advance) begin
-            s0_dx <= dx;
-            s0_dy <= dy;
-            tag[0] <= in_tag;
-            for (int s = 1; s <= LAST; s++) tag[s] <= tag[s-1];
+        product_q <= product[32:0];
 
-            // Take magnitudes
-            s1_ax <= 16'(s0_dx < 0 ? -s0_dx : s0_dx);
-            s1_ay <= 16'(s0_dy < 0 ? -s0_dy : s0_dy);
-            s1_sx <= s0_dx < 0;
-            s1_sy <= s0_dy < 0;
+        case (load_a)
+            POWER:    operand_a <= power;
+            VECTOR_X: operand_a <= 18'(vector_x);
+            VECTOR_Y: operand_a <= 18'(vector_y);
+            SEED_OUT: operand_a <= 18'(seed);
+            Q:        operand_a <= 18'(q_high);
+            default: ;
+        endcase
+        case (load_b)
+            VECTOR_X: operand_b <= 18'(vector_x);
+            VECTOR_Y: operand_b <= 18'(vector_y);
+            SEED_OUT: operand_b <= 18'(seed);
+            HIGH:     operand_b <= 18'(product[31:16]);
+            W:        operand_b <= 18'(w);
+            default: ;
+        endcase
 
-            s2_ax <= s1_ax;
-            s2_ay <= s1_ay;
-            s2_sx <= s1_sx;
-            s2_sy <= s1_sy;
-            s2_e  <= msb16(s1_ax | s1_ay);
-
-            s3_ux <= shift_x;
-            s3_uy <= shift_y;
-            s3_sx <= s2_sx;
-            s3_sy <= s2_sy;
-            s3_e  <= s2_e;
-
-            // Form u and minus uy with their signs
-            s4_ux  <= s3_sx ? -16'(s3_ux) : 16'(s3_ux);
-            s4_nuy <= s3_sy ? 16'(s3_uy) : -16'(s3_uy);
-            s4_e   <= s3_e;
-
-            s5_qh  <= 17'((31'(prod0) + 31'(prod1)) >> 14);
-            s5_ux  <= s4_ux;
-            s5_nuy <= s4_nuy;
-            s5_e   <= s4_e;
-
-            s6_qh  <= s5_qh;
-            s6_y0  <= seed;
-            s6_ux  <= s5_ux;
-            s6_nuy <= s5_nuy;
-            s6_e   <= s5_e;
-
-            {s7_qh, s7_y0, s7_ux, s7_nuy, s7_e}       <= {s6_qh, s6_y0, s6_ux, s6_nuy, s6_e};
-            {s8_qh, s8_y0, s8_ux, s8_nuy, s8_e}       <= {s7_qh, s7_y0, s7_ux, s7_nuy, s7_e};
-            {s9_qh, s9_y0, s9_ux, s9_nuy, s9_e}       <= {s8_qh, s8_y0, s8_ux, s8_nuy, s8_e};
-            {s10_qh, s10_y0, s10_ux, s10_nuy, s10_e}  <= {s9_qh, s9_y0, s9_ux, s9_nuy, s9_e};
-            s10_w <= w_next;
-            {s11_qh, s11_ux, s11_nuy, s11_e}          <= {s10_qh, s10_ux, s10_nuy, s10_e};
-            {s12_qh, s12_ux, s12_nuy, s12_e}          <= {s11_qh, s11_ux, s11_nuy, s11_e};
-            s13_e <= s12_e;
-            s14_e <= s13_e;
-
-            // Scale the normal and round the length
-            s15_nx  <= 18'(prod0 >>> 14);
-            s15_ny  <= 18'(prod1 >>> 14);
-            s15_len <= 17'(rounded_len >> 1);
-        end
+        case (step)
+            // Clear the low bit of a magnitude when the larger one is 2^15 or more, so that halving the
+            // scaled value truncates toward zero
+            IDLE: begin
+                vector_x   <= 17'({magnitude_x[15:1], magnitude_x[0] && !halve});
+                vector_y   <= 17'({magnitude_y[15:1], magnitude_y[0] && !halve});
+                negative_x <= dx[16];
+                negative_y <= dy[16];
+                exponent   <= leading_one(magnitude_x | magnitude_y);
+            end
+            SCALE_X:  vector_x <= 17'(product >>> 1);
+            SCALE_Y:  vector_y <= 17'(product >>> 1);
+            SQUARE_X: square_x <= product[29:0];
+            SUM:      q_high   <= square_sum[30:14];
+            // The length is (qh y1 + 2^(29-e)) >> (30-e). DENORM scales (qh y1) >> 16 by 2^(e+1), and the
+            // two bits this drops count only for e of 14 and 15, so they are kept here and added back.
+            LENGTH:   carry    <= exponent == 4'd15 ? 2'(product[15]) + 2'(product[14]) :
+                                  exponent == 4'd14 ? 2'(product[15]) : 2'd0;
+            default: ;
+        endcase
     end
 
-    assign out_valid = valid[LAST];
-    assign nx        = s15_nx;
-    assign ny        = s15_ny;
-    assign len       = 32'(s15_len);
-    assign out_tag   = tag[LAST];
+    // Hand each result over in the step that forms it
+    assign nx_valid  = step == NORMAL_X;
+    assign ny_valid  = step == NORMAL_Y;
+    assign len_valid = step == ROUND;
+    assign normal    = product[31:14];
+    assign len       = 17'((19'(product_q[32:14]) + 19'(2 * carry) + 19'd1) >> 1);
 
 endmodule

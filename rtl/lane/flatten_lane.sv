@@ -31,7 +31,7 @@ module flatten_lane
     logic           stack_write, stack_write_next;
     logic           stack_read, stack_read_next;
     logic [3:0]     depth, depth_next;
-    logic [2:0]     pending, pending_next;
+    logic [1:0]     reads_out, reads_out_next;
     logic [1:0]     role, role_next;
     logic           cubic, cubic_next;
     logic           line, line_next;
@@ -44,6 +44,7 @@ module flatten_lane
     logic           closed, closed_next;
     logic           seen_segment, seen_segment_next;
     logic           closing_done, closing_done_next;
+    logic           final_range, final_range_next;
 
     tmr_reg #(.WIDTH(4)) state_reg         (.clk, .rst, .d(state_next),         .q(state_bits));
     tmr_reg #(.WIDTH(4)) stack_pointer_reg (.clk, .rst, .d(stack_pointer_next), .q(stack_pointer));
@@ -51,29 +52,30 @@ module flatten_lane
     tmr_reg #(.WIDTH(1)) stack_write_reg   (.clk, .rst, .d(stack_write_next),   .q(stack_write));
     tmr_reg #(.WIDTH(1)) stack_read_reg    (.clk, .rst, .d(stack_read_next),    .q(stack_read));
     tmr_reg #(.WIDTH(4)) depth_reg         (.clk, .rst, .d(depth_next),         .q(depth));
-    tmr_reg #(.WIDTH(3)) pending_reg       (.clk, .rst, .d(pending_next),       .q(pending));
+    tmr_reg #(.WIDTH(2)) reads_out_reg     (.clk, .rst, .d(reads_out_next),     .q(reads_out));
     tmr_reg #(.WIDTH(2)) role_reg          (.clk, .rst, .d(role_next),          .q(role));
     tmr_reg #(.WIDTH(6)) node_flag_reg (
         .clk, .rst,
         .d({cubic_next, line_next, nonzero_next, lead_valid_next, out_valid_next, request_valid_next}),
         .q({cubic, line, nonzero, lead_valid, out_valid_q, request_valid})
     );
-    tmr_reg #(.WIDTH(5)) piece_flag_reg (
+    tmr_reg #(.WIDTH(6)) piece_flag_reg (
         .clk, .rst,
-        .d({dashed_next, last_next, closed_next, seen_segment_next, closing_done_next}),
-        .q({dashed, last, closed, seen_segment, closing_done})
+        .d({dashed_next, last_next, closed_next, seen_segment_next, closing_done_next, final_range_next}),
+        .q({dashed, last, closed, seen_segment, closing_done, final_range})
     );
 
     assign state = flatten_state_t'(state_bits);
 
     // Datapath registers
-    point_t      node [4];
-    point_t      node_next [4];
-    point_t      mid_a, mid_b, mid_c, mid_d, mid_e, mid_f;
-    logic [51:0] push_word;
-    logic [31:0] end_point, prev_end, start_point, length_sum;
-    logic [1:0]  request_kind;
-    logic [31:0] request_start, request_end;
+    point_t             node [4];
+    point_t             node_next [4];
+    point_t             mid_d, mid_e;
+    logic [51:0]        push_word;
+    logic [31:0]        end_point, prev_end, start_point, length_sum;
+    logic [2:0]         request_kind;
+    logic [31:0]        request_start, request_end;
+    logic signed [16:0] request_dx, request_dy;
 
     function automatic point_t widen(input logic [31:0] packed_point);
         return {packed_point[31:16], 8'd0, packed_point[15:0], 8'd0};
@@ -86,25 +88,23 @@ module flatten_lane
         return {24'(sum_x >>> 1), 24'(sum_y >>> 1)};
     endfunction
 
-    function automatic logic signed [25:0] second_difference(
-        input logic signed [23:0] p, input logic signed [23:0] q, input logic signed [23:0] r
-    );
-        return {{2{p[23]}}, p} - {q[23], q, 1'b0} + {{2{r[23]}}, r};
+    function automatic logic [49:0] outer_sum(input point_t p, input point_t r);
+        return {{p.x[23], p.x} + {r.x[23], r.x}, {p.y[23], p.y} + {r.y[23], r.y}};
     endfunction
 
-    function automatic logic [51:0] second_differences(input point_t p, input point_t q, input point_t r);
-        return {second_difference(p.x, q.x, r.x), second_difference(p.y, q.y, r.y)};
+    // Both flatness limits are under 4096, so a second difference of 4096 or more fails the test at once
+    // and only its low 14 bits are kept, with a flag for the pair that is in range
+    function automatic logic [28:0] second_differences(input logic signed [24:0] outer_x,
+                                                       input logic signed [24:0] outer_y, input point_t q);
+        logic signed [25:0] u, v;
+        u = {outer_x[24], outer_x} - {q.x[23], q.x, 1'b0};
+        v = {outer_y[24], outer_y} - {q.y[23], q.y, 1'b0};
+        return {(u[25:12] == '0 || u[25:12] == '1) && (v[25:12] == '0 || v[25:12] == '1), u[13:0], v[13:0]};
     endfunction
 
-    // Flag a sum of magnitudes of 4096 or more and give the exact sum below that, because
-    // both flatness limits are under 4096
-    function automatic logic [14:0] magnitude_sum(input logic signed [25:0] u, input logic signed [25:0] v);
-        logic        bounded;
-        logic [12:0] abs_u, abs_v;
-        bounded = (u[25:12] == '0 || u[25:12] == '1) && (v[25:12] == '0 || v[25:12] == '1);
-        abs_u = u[25] ? -u[12:0] : u[12:0];
-        abs_v = v[25] ? -v[12:0] : v[12:0];
-        return {!bounded, {1'b0, abs_u} + {1'b0, abs_v}};
+    // Test |u| + |v| <= limit as |u + v| <= limit and |u - v| <= limit, which is the same
+    function automatic logic in_range(input logic signed [13:0] value, input int limit);
+        return value >= 14'(-limit) && value <= 14'(limit);
     endfunction
 
     /* verilator lint_off UNUSEDSIGNAL */
@@ -118,93 +118,95 @@ module flatten_lane
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Evaluate a node in three free-running stages
-    logic signed [25:0] diff1_x, diff1_y, diff2_x, diff2_y;
-    logic [14:0]        measure1, measure2;
+    // Evaluate a node in free-running stages: the outer sums, D, E and the end point, then the flatness
+    // flags. A, B, C and F are formed from registers where they are used.
+    point_t             mid_a, mid_b, mid_c, mid_f;
+    logic signed [24:0] outer1_x, outer1_y, outer2_x, outer2_y;
+    logic               bounded1, bounded2, quad_flat, cubic_flat;
+    logic signed [13:0] diff1_x, diff1_y, diff2_x, diff2_y;
+    logic signed [13:0] sum1, sum2, difference1, difference2;
     point_t             last_point;
 
-    assign last_point = cubic ? node[3] : node[2];
+    // Take the inner points from the node registers, which hold still while a node is evaluated
+    assign {bounded1, diff1_x, diff1_y} = second_differences(outer1_x, outer1_y, node[1]);
+    assign {bounded2, diff2_x, diff2_y} = second_differences(outer2_x, outer2_y, node[2]);
+    assign mid_a       = midpoint(node[0], node[1]);
+    assign mid_b       = midpoint(node[1], node[2]);
+    assign mid_c       = midpoint(node[2], node[3]);
+    assign mid_f       = midpoint(mid_d, mid_e);
+    assign last_point  = cubic ? node[3] : node[2];
+    assign sum1        = diff1_x + diff1_y;
+    assign difference1 = diff1_x - diff1_y;
+    assign sum2        = diff2_x + diff2_y;
+    assign difference2 = diff2_x - diff2_y;
 
     always_ff @(posedge clk) begin
-        {diff1_x, diff1_y} <= second_differences(node[0], node[1], node[2]);
-        {diff2_x, diff2_y} <= second_differences(node[1], node[2], node[3]);
-        mid_a              <= midpoint(node[0], node[1]);
-        mid_b              <= midpoint(node[1], node[2]);
-        mid_c              <= midpoint(node[2], node[3]);
-        end_point          <= round_point(last_point);
+        {outer1_x, outer1_y} <= outer_sum(node[0], node[2]);
+        {outer2_x, outer2_y} <= outer_sum(node[1], node[3]);
+        mid_d                <= midpoint(mid_a, mid_b);
+        mid_e                <= midpoint(mid_b, mid_c);
+        end_point            <= round_point(last_point);
 
-        measure1           <= magnitude_sum(diff1_x, diff1_y);
-        measure2           <= magnitude_sum(diff2_x, diff2_y);
-        mid_d              <= midpoint(mid_a, mid_b);
-        mid_e              <= midpoint(mid_b, mid_c);
-
-        mid_f              <= midpoint(mid_d, mid_e);
+        quad_flat  <= bounded1 && in_range(sum1, QUAD_LIMIT) && in_range(difference1, QUAD_LIMIT);
+        cubic_flat <= bounded1 && in_range(sum1, CUBIC_LIMIT) && in_range(difference1, CUBIC_LIMIT) &&
+                      bounded2 && in_range(sum2, CUBIC_LIMIT) && in_range(difference2, CUBIC_LIMIT);
     end
 
     logic flat;
 
-    assign flat = depth >= 4'(DEPTH_LIMIT) ||
-                  (cubic ? measure1 <= 15'(CUBIC_LIMIT) && measure2 <= 15'(CUBIC_LIMIT)
-                         : measure1 <= 15'(QUAD_LIMIT));
+    assign flat = depth >= 4'(DEPTH_LIMIT) || (cubic ? cubic_flat : quad_flat);
 
-    // Stage the words of the right child. The parent's midpoints stay in the evaluation
-    // stages until the end of the left child's EVAL1, and its P2 in node[2] until the end of
-    // SPLIT, so the three words are taken in EVAL3, SPLIT and EVAL1 and written one cycle later.
+    // Stage the words of the right child. A cubic child keeps P3, C and E, and a quadratic child P2
+    // and B. The node registers hold the parent until the end of SPLIT and E holds its value through
+    // the left child's EVAL1, so the words are taken in EVAL3, SPLIT and EVAL1 and written one cycle later.
     always_ff @(posedge clk)
         case (state)
-            EVAL3:   push_word <= {depth, node[3]};
-            SPLIT:   push_word <= {4'd0, cubic ? mid_c : node[2]};
-            default: push_word <= {4'd0, cubic ? mid_e : mid_b};
+            EVAL3:   push_word <= {depth, last_point};
+            SPLIT:   push_word <= {4'd0, cubic ? mid_c : mid_b};
+            default: push_word <= {4'd0, mid_e};
         endcase
 
     // Subdivision stack
     logic [STACK_AW-1:0] stack_addr;
-    logic                stack_valid, stack_uncorrectable_word;
+    logic                stack_ready, stack_valid, stack_uncorrectable_word;
     /* verilator lint_off UNUSEDSIGNAL */
     // Padding bits of the stack words are written as zero and never read
     logic [63:0]         stack_read_data;
-    // A corrected read needs no action, because the decoder has already repaired the data
+    // A corrected read needs no action, because the RAM has already repaired the data
     logic                stack_corrected;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Address the stack from the voted pointer and word alone, with no flop in between
     assign stack_addr = STACK_AW'({stack_pointer, stack_word});
 
-    ram72 #(.DEPTH(512), .AW(STACK_AW)) stack (
+    // Use a depth above 512 so that the walker writes back through the second port, which saves the write-back
+    // multiplexer in front of the encoder
+    ram72 #(.DEPTH(1024), .AW(STACK_AW + 1)) stack (
         .clk, .rst, .scrub_enable(1'b1),
-        .wr_en(stack_write), .wr_addr(stack_addr), .wr_data({12'd0, push_word}),
-        .rd_en(stack_read), .rd_addr(stack_addr),
+        .wr_en(stack_write), .wr_addr({1'b0, stack_addr}), .wr_data({12'd0, push_word}),
+        .rd_en(stack_read), .rd_bank(1'b0), .rd_addr({1'b0, stack_addr}), .rd_ready(stack_ready),
         .rd_valid(stack_valid), .rd_data(stack_read_data),
         .rd_corrected(stack_corrected), .rd_uncorrectable(stack_uncorrectable_word),
         .scrub_corrected, .scrub_uncorrectable
     );
 
-    // Chord normal and length
-    logic               norm_ready, norm_valid, norm_take;
-    logic signed [16:0] request_dx, request_dy;
-    logic signed [17:0] norm_x, norm_y;
-    logic [1:0]         norm_kind;
-    logic [31:0]        norm_start, norm_end;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // A length never exceeds 17 bits
-    logic [31:0]        norm_length;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // Chord normal and length. A chord leaves the request register when the output register is free,
+    // and its kind and ends wait there for the normal and length.
+    logic               output_free, norm_ready, norm_take, nx_valid, ny_valid, len_valid;
+    logic signed [17:0] norm_value;
+    logic [16:0]        norm_length;
 
-    assign request_dx = {request_end[31], request_end[31:16]} - {request_start[31], request_start[31:16]};
-    assign request_dy = {request_end[15], request_end[15:0]}  - {request_start[15], request_start[15:0]};
+    assign output_free = !out_valid_q || out_ready;
+    assign norm_take   = request_valid && output_free && norm_ready;
 
-    chord_norm #(.TAG_WIDTH(66)) normal_unit (
+    chord_norm normal_unit (
         .clk, .rst, .flush,
-        .in_valid(request_valid), .in_ready(norm_ready),
-        .dx(request_dx), .dy(request_dy), .in_tag({request_kind, request_start, request_end}),
-        .out_valid(norm_valid), .out_ready(!out_valid_q),
-        .nx(norm_x), .ny(norm_y), .len(norm_length), .out_tag({norm_kind, norm_start, norm_end})
+        .in_valid(request_valid && output_free), .in_ready(norm_ready), .dx(request_dx), .dy(request_dy),
+        .nx_valid, .ny_valid, .len_valid, .normal(norm_value), .len(norm_length)
     );
 
-    assign norm_take = norm_valid && !out_valid_q;
-
     // Decide the next control state
-    logic       accept, close_needed, leaf_go, close_go, tail_go, chord_done;
+    logic       accept, close_needed, leaf_go, close_go, tail_go, chord_done, last_word;
     logic [2:0] in_kind;
     logic [1:0] in_shape;
 
@@ -214,10 +216,11 @@ module flatten_lane
     assign in_ready     = state == IDLE && !out_valid_q && !rst && !flush;
     assign accept       = in_valid && in_ready;
     assign close_needed = last && closed && seen_segment && !closing_done && prev_end != start_point;
-    assign leaf_go      = !(nonzero && request_valid);
-    assign chord_done   = nonzero && role == KIND_FIRST[1:0];
+    assign leaf_go      = !(nonzero && request_valid) && reads_out == 2'd0;
     assign close_go     = !request_valid;
-    assign tail_go      = !out_valid_q && !request_valid && pending == 3'd0;
+    assign tail_go      = output_free && !request_valid && norm_ready;
+    assign chord_done   = nonzero && role == KIND_FIRST[1:0];
+    assign last_word    = stack_word == (cubic ? 2'd2 : 2'd1);
 
     assign stack_uncorrectable = state == POP_WAIT && stack_valid && stack_uncorrectable_word;
 
@@ -228,19 +231,20 @@ module flatten_lane
         stack_write_next   = 1'b0;
         stack_read_next    = 1'b0;
         depth_next         = depth;
+        reads_out_next     = reads_out + 2'(stack_read && stack_ready) - 2'(stack_valid);
         role_next          = role;
         cubic_next         = cubic;
         line_next          = line;
         nonzero_next       = end_point != prev_end;
         lead_valid_next    = lead_valid;
-        out_valid_next     = (out_valid_q && !out_ready) || norm_take;
-        request_valid_next = request_valid && !norm_ready;
-        pending_next       = pending + 3'(request_valid && norm_ready) - 3'(norm_take);
+        out_valid_next     = (out_valid_q && !out_ready) || len_valid;
+        request_valid_next = request_valid && !norm_take;
         dashed_next        = dashed;
         last_next          = last;
         closed_next        = closed;
         seen_segment_next  = seen_segment;
         closing_done_next  = closing_done;
+        final_range_next   = final_range;
 
         case (state)
             IDLE:
@@ -259,6 +263,7 @@ module flatten_lane
                             closed_next       = in_rec[134];
                             seen_segment_next = 1'b0;
                             closing_done_next = 1'b0;
+                            final_range_next  = in_rec[44];
                         end
                         KIND_LEAD_IN:
                             state_next = EVAL1;
@@ -278,12 +283,16 @@ module flatten_lane
                     endcase
                 end
 
-            // Write words 1 and 2 of a push while the left child is evaluated
+            // Write the rest of a push while the left child is evaluated
             EVAL1: begin
                 state_next = EVAL2;
                 if (stack_write) begin
-                    stack_write_next = 1'b1;
-                    stack_word_next  = 2'd2;
+                    if (cubic) begin
+                        stack_write_next = 1'b1;
+                        stack_word_next  = 2'd2;
+                    end else begin
+                        stack_pointer_next = stack_pointer + 4'd1;
+                    end
                 end
             end
 
@@ -331,9 +340,11 @@ module flatten_lane
                     end
                 end
 
-            // Read the three words back to back, then count them in
+            // Read the words back to back, repeating a read that the RAM did not take, then count them in
             POP:
-                if (stack_word == 2'd2) begin
+                if (!stack_ready)
+                    stack_read_next = 1'b1;
+                else if (last_word) begin
                     state_next      = POP_WAIT;
                     stack_word_next = 2'd0;
                 end else begin
@@ -346,7 +357,7 @@ module flatten_lane
                     stack_word_next = stack_word + 2'd1;
                     if (stack_uncorrectable_word)
                         state_next = HALT;
-                    else if (stack_word == 2'd2)
+                    else if (last_word)
                         state_next = EVAL1;
                     if (stack_word == 2'd0)
                         depth_next = stack_read_data[51:48] + 4'd1;
@@ -380,7 +391,6 @@ module flatten_lane
             lead_valid_next    = 1'b0;
             out_valid_next     = 1'b0;
             request_valid_next = 1'b0;
-            pending_next       = '0;
         end
     end
 
@@ -406,9 +416,12 @@ module flatten_lane
                     case (stack_word)
                         2'd0: begin
                             node_next[0] = last_point;
-                            node_next[3] = stack_read_data[47:0];
+                            if (cubic) node_next[3] = stack_read_data[47:0];
+                            else       node_next[2] = stack_read_data[47:0];
                         end
-                        2'd1:    node_next[2] = stack_read_data[47:0];
+                        2'd1:
+                            if (cubic) node_next[2] = stack_read_data[47:0];
+                            else       node_next[1] = stack_read_data[47:0];
                         default: node_next[1] = stack_read_data[47:0];
                     endcase
             default: ;
@@ -418,12 +431,14 @@ module flatten_lane
     always_ff @(posedge clk)
         for (int k = 0; k < 4; k++) node[k] <= node_next[k];
 
-    // Track chord ends and queue chords for the normal unit
+    // Track chord ends. The closing chord ends at the subpath start. A segment's chords start at its own
+    // P0, which the root node holds in its first EVAL1, after the closing chord has taken the previous end.
+    logic [31:0] chord_end;
+
+    assign chord_end = state == CLOSE ? start_point : end_point;
+
     always_ff @(posedge clk) begin
-        if (state == IDLE && accept && (in_kind == KIND_LEAD_IN || in_kind == KIND_SEGMENT ||
-                                        (in_kind == KIND_FIRST && !close_needed)))
-            prev_end <= in_rec[31:0];
-        else if (state == CLOSE && close_go)
+        if (state == EVAL1 && depth == 4'd0)
             prev_end <= truncate_point(node[0]);
         else if (state == LEAF && leaf_go && nonzero)
             prev_end <= end_point;
@@ -431,29 +446,41 @@ module flatten_lane
         if (accept && in_kind == KIND_HEAD)
             start_point <= in_rec[127:96];
 
-        if (state == CLOSE && close_go)
-            {request_kind, request_start, request_end} <= {KIND_SEGMENT[1:0], prev_end, start_point};
-        else if (state == LEAF && leaf_go && nonzero)
-            {request_kind, request_start, request_end} <= {role, prev_end, end_point};
+        // Subtract the ends as the chord is queued, which keeps the subtraction out of chord_norm's first step
+        if ((state == CLOSE && close_go) || (state == LEAF && leaf_go && nonzero)) begin
+            request_kind  <= state == CLOSE ? KIND_CLOSING : {1'b0, role};
+            request_start <= prev_end;
+            request_end   <= chord_end;
+            request_dx    <= {chord_end[31], chord_end[31:16]} - {prev_end[31], prev_end[31:16]};
+            request_dy    <= {chord_end[15], chord_end[15:0]}  - {prev_end[15], prev_end[15:0]};
+        end
     end
 
-    // Build output records while the output is free; chords leaving the normal unit go first
-    always_ff @(posedge clk)
-        if (!out_valid_q) begin
-            if (norm_valid)
-                out_rec <= {norm_length[16:0], norm_x, norm_y, 1'b0, norm_kind, 45'd0, norm_start, norm_end};
-            else if (state == IDLE)
-                out_rec <= {53'd0, KIND_HEAD, in_rec[136:134], in_rec[34], in_rec[21:16], in_rec[33:22],
-                            in_rec[15:0], 7'd0, in_rec[135] ? in_rec[127:96] : 32'd0, 32'd0};
-            else if (state == TAIL)
-                out_rec <= {53'd0, KIND_TAIL, 77'd0, dashed ? length_sum : 32'd0};
+    // Build records in the output register. A chord's kind and ends are written when chord_norm
+    // takes it, and its normal and length follow as chord_norm forms them.
+    always_ff @(posedge clk) begin
+        if (accept && in_kind == KIND_HEAD)
+            out_rec[111:0] <= {KIND_HEAD, in_rec[136:134], in_rec[34], in_rec[21:16], in_rec[33:22],
+                               in_rec[15:0], 7'd0, in_rec[135] ? in_rec[127:96] : 32'd0, 22'd0, in_rec[44:35]};
+        else if (norm_take)
+            out_rec[111:0] <= {request_kind, 45'd0, request_start, request_end};
+        else if (state == TAIL && tail_go)
+            out_rec[111:0] <= {KIND_TAIL, 77'd0, dashed && final_range ? length_sum : 32'd0};
+
+        if ((accept && in_kind == KIND_HEAD) || (state == TAIL && tail_go))
+            out_rec[164:112] <= '0;
+        else begin
+            if (len_valid) out_rec[164:148] <= norm_length;
+            if (nx_valid)  out_rec[147:130] <= norm_value;
+            if (ny_valid)  out_rec[129:112] <= norm_value;
         end
+    end
 
     // Sum the lengths of the piece's chords
     always_ff @(posedge clk)
-        if (state == IDLE && accept && in_kind == KIND_HEAD)
+        if (accept && in_kind == KIND_HEAD)
             length_sum <= '0;
-        else if (norm_take && norm_kind == KIND_SEGMENT[1:0])
-            length_sum <= length_sum + norm_length;
+        else if (len_valid && (out_rec[111:109] == KIND_SEGMENT || out_rec[111:109] == KIND_CLOSING))
+            length_sum <= length_sum + 32'(norm_length);
 
 endmodule

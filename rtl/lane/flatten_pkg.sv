@@ -22,6 +22,7 @@ package flatten_pkg;
     localparam logic [2:0] KIND_SEGMENT = 3'd2;
     localparam logic [2:0] KIND_FIRST   = 3'd3;
     localparam logic [2:0] KIND_TAIL    = 3'd4;
+    localparam logic [2:0] KIND_CLOSING = 3'd5;
 
     typedef struct packed {
         logic signed [23:0] x;

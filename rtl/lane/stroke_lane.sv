@@ -33,6 +33,7 @@ module stroke_lane (
     localparam logic [2:0] REC_CHORD = 3'd2;
     localparam logic [2:0] REC_FIRST = 3'd3;
     localparam logic [2:0] REC_TAIL  = 3'd4;
+    localparam logic [2:0] REC_CLOSE = 3'd5;
 
     // Join and cap styles
     localparam logic [1:0] JOIN_MITER = 2'd0;
@@ -51,7 +52,7 @@ module stroke_lane (
     localparam logic [2:0] AFTER_EOP        = 3'd0;
     localparam logic [2:0] AFTER_START      = 3'd1;
     localparam logic [2:0] AFTER_BODY       = 3'd2;
-    localparam logic [2:0] AFTER_DASH_JOIN  = 3'd3;
+    localparam logic [2:0] AFTER_DASH_BEGIN = 3'd3;
     localparam logic [2:0] AFTER_DASH_LOOP  = 3'd4;
     localparam logic [2:0] AFTER_DASH_BODY  = 3'd5;
     localparam logic [2:0] AFTER_DASH_STEP  = 3'd6;
@@ -66,7 +67,7 @@ module stroke_lane (
     localparam logic [1:0] KIND_CAP  = 2'd2;
 
     // Sequencer states, one-hot
-    localparam int STATES = 73;
+    localparam int STATES = 68;
 
     localparam logic [6:0] FETCH = 7'd0;
     localparam logic [6:0] STYLE_READ = 7'd1;
@@ -87,60 +88,55 @@ module stroke_lane (
     localparam logic [6:0] JOIN_PE = 7'd16;
     localparam logic [6:0] JOIN_MV = 7'd17;
     localparam logic [6:0] MITER0 = 7'd18;
-    localparam logic [6:0] MITER1 = 7'd19;
-    localparam logic [6:0] MITER2 = 7'd20;
-    localparam logic [6:0] MITER3 = 7'd21;
-    localparam logic [6:0] MITER4 = 7'd22;
-    localparam logic [6:0] MITER5 = 7'd23;
-    localparam logic [6:0] MITER6 = 7'd24;
-    localparam logic [6:0] MITER_N = 7'd25;
-    localparam logic [6:0] MITER_N1 = 7'd26;
-    localparam logic [6:0] MITER_N2 = 7'd27;
-    localparam logic [6:0] MITER_DIV = 7'd28;
-    localparam logic [6:0] SEARCH_LOAD = 7'd29;
-    localparam logic [6:0] SEARCH_TABLE = 7'd30;
-    localparam logic [6:0] SEARCH_TABLE2 = 7'd31;
-    localparam logic [6:0] SEARCH_ISSUE = 7'd32;
-    localparam logic [6:0] SEARCH_WAIT1 = 7'd33;
-    localparam logic [6:0] SEARCH_WAIT2 = 7'd34;
-    localparam logic [6:0] SEARCH_DECIDE = 7'd35;
-    localparam logic [6:0] SEARCH_DONE = 7'd36;
-    localparam logic [6:0] ARC_RUN = 7'd37;
-    localparam logic [6:0] ARC_DRAIN = 7'd38;
-    localparam logic [6:0] START_BEGIN = 7'd39;
-    localparam logic [6:0] CAP_BEGIN = 7'd40;
-    localparam logic [6:0] CAP_PS = 7'd41;
-    localparam logic [6:0] CAP_PE = 7'd42;
-    localparam logic [6:0] SQUARE0 = 7'd43;
-    localparam logic [6:0] SQUARE1 = 7'd44;
-    localparam logic [6:0] SQUARE2 = 7'd45;
-    localparam logic [6:0] SQUARE3 = 7'd46;
-    localparam logic [6:0] DOT = 7'd47;
-    localparam logic [6:0] DASH_REQUEST = 7'd48;
-    localparam logic [6:0] PERIOD_READ = 7'd49;
-    localparam logic [6:0] PERIOD_WAIT = 7'd50;
-    localparam logic [6:0] PERIOD_DONE = 7'd51;
-    localparam logic [6:0] MODULO_SETUP = 7'd52;
-    localparam logic [6:0] MODULO = 7'd53;
-    localparam logic [6:0] WALK_SETUP = 7'd54;
-    localparam logic [6:0] WALK_READ = 7'd55;
-    localparam logic [6:0] WALK_WAIT = 7'd56;
-    localparam logic [6:0] DASH_BEGIN = 7'd57;
-    localparam logic [6:0] DASH_JOIN = 7'd58;
-    localparam logic [6:0] DASH_LOOP = 7'd59;
-    localparam logic [6:0] DASH_POINT1 = 7'd60;
-    localparam logic [6:0] DASH_POINT2 = 7'd61;
-    localparam logic [6:0] DASH_POINT3 = 7'd62;
-    localparam logic [6:0] DASH_POINT4 = 7'd63;
-    localparam logic [6:0] DASH_POINTS = 7'd64;
-    localparam logic [6:0] DASH_CAPS = 7'd65;
-    localparam logic [6:0] DASH_STEP = 7'd66;
-    localparam logic [6:0] DASH_DONE = 7'd67;
-    localparam logic [6:0] ENTRY_NEXT = 7'd68;
-    localparam logic [6:0] ENTRY_READ = 7'd69;
-    localparam logic [6:0] ENTRY_WAIT = 7'd70;
-    localparam logic [6:0] SEARCH_SPAN = 7'd71;
-    localparam logic [6:0] WALK_DECIDE = 7'd72;
+    localparam logic [6:0] MITER_N = 7'd19;
+    localparam logic [6:0] MITER_N1 = 7'd20;
+    localparam logic [6:0] MITER_N2 = 7'd21;
+    localparam logic [6:0] MITER_DIV = 7'd22;
+    localparam logic [6:0] SEARCH_LOAD = 7'd23;
+    localparam logic [6:0] SEARCH_TABLE = 7'd24;
+    localparam logic [6:0] SEARCH_TABLE2 = 7'd25;
+    localparam logic [6:0] SEARCH_ISSUE = 7'd26;
+    localparam logic [6:0] SEARCH_WAIT1 = 7'd27;
+    localparam logic [6:0] SEARCH_WAIT2 = 7'd28;
+    localparam logic [6:0] SEARCH_DECIDE = 7'd29;
+    localparam logic [6:0] SEARCH_DONE = 7'd30;
+    localparam logic [6:0] ARC_RUN = 7'd31;
+    localparam logic [6:0] ARC_DRAIN = 7'd32;
+    localparam logic [6:0] START_BEGIN = 7'd33;
+    localparam logic [6:0] CAP_BEGIN = 7'd34;
+    localparam logic [6:0] CAP_PS = 7'd35;
+    localparam logic [6:0] CAP_PE = 7'd36;
+    localparam logic [6:0] SQUARE0 = 7'd37;
+    localparam logic [6:0] SQUARE1 = 7'd38;
+    localparam logic [6:0] SQUARE2 = 7'd39;
+    localparam logic [6:0] SQUARE3 = 7'd40;
+    localparam logic [6:0] DOT = 7'd41;
+    localparam logic [6:0] DASH_REQUEST = 7'd42;
+    localparam logic [6:0] PERIOD_READ = 7'd43;
+    localparam logic [6:0] PERIOD_WAIT = 7'd44;
+    localparam logic [6:0] PERIOD_DONE = 7'd45;
+    localparam logic [6:0] MODULO_SETUP = 7'd46;
+    localparam logic [6:0] MODULO = 7'd47;
+    localparam logic [6:0] WALK_SETUP = 7'd48;
+    localparam logic [6:0] WALK_READ = 7'd49;
+    localparam logic [6:0] WALK_WAIT = 7'd50;
+    localparam logic [6:0] DASH_BEGIN = 7'd51;
+    localparam logic [6:0] DASH_JOIN = 7'd52;
+    localparam logic [6:0] DASH_LOOP = 7'd53;
+    localparam logic [6:0] DASH_POINT1 = 7'd54;
+    localparam logic [6:0] DASH_POINT2 = 7'd55;
+    localparam logic [6:0] DASH_POINT3 = 7'd56;
+    localparam logic [6:0] DASH_POINT4 = 7'd57;
+    localparam logic [6:0] DASH_POINTS = 7'd58;
+    localparam logic [6:0] DASH_CAPS = 7'd59;
+    localparam logic [6:0] DASH_STEP = 7'd60;
+    localparam logic [6:0] DASH_DONE = 7'd61;
+    localparam logic [6:0] ENTRY_NEXT = 7'd62;
+    localparam logic [6:0] ENTRY_READ = 7'd63;
+    localparam logic [6:0] ENTRY_WAIT = 7'd64;
+    localparam logic [6:0] SEARCH_SPAN = 7'd65;
+    localparam logic [6:0] WALK_DECIDE = 7'd66;
+    localparam logic [6:0] RESUME = 7'd67;
 
     function automatic logic [STATES-1:0] goto(input logic [6:0] index);
         goto = '0;
@@ -148,30 +144,15 @@ module stroke_lane (
     endfunction
 
     // ------------------------------------------------------------------
-    // Record register
+    // Chord buffer
     // ------------------------------------------------------------------
 
-    // Hold one record, so in_ready comes from a voter and the sequencer never
-    // decodes a record straight from the port
-    logic               record_valid, record_valid_d, record_take, in_take;
-    logic signed [17:0] record_nx, record_ny;
-    logic [16:0]        record_len;
-    logic [104:0]       record_tag;
+    // Pack a record into two words. A head uses neither the normal nor the
+    // length, so its style bits 1:0, attribute and sequence number share
+    // those bits.
+    logic [127:0] pack;
 
-    tmr_reg #(.WIDTH(1)) record_valid_reg (.clk, .rst, .d(record_valid_d), .q(record_valid));
-
-    assign in_ready       = !rst && !flush && (!record_valid || record_take);
-    assign in_take        = in_valid && in_ready;
-    assign record_valid_d = !flush && (in_take || (record_valid && !record_take));
-
-    always_ff @(posedge clk) begin
-        if (in_take) begin
-            record_len <= in_rec[164:148];
-            record_nx  <= in_rec[147:130];
-            record_ny  <= in_rec[129:112];
-            record_tag <= {in_rec[111:71], in_rec[63:0]};
-        end
-    end
+    assign pack = {in_rec[108:101], in_rec[164:112] | {23'd0, in_rec[100:71]}, in_rec[111:109], in_rec[63:0]};
 
     /* verilator lint_off UNUSEDSIGNAL */
     // Bits 70:64 of a record are always zero
@@ -179,9 +160,42 @@ module stroke_lane (
     assign in_rec_unused = in_rec[70:64];
     /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [2:0] record_kind;
+    // Free an entry when its read is issued. The writer cannot reach that
+    // entry before the read, because the array reads it in the same cycle.
+    // The full and stored flags are kept with the pointers, so that the write
+    // enable and the read request are one gate from a voter.
+    logic [9:0] write_pointer, write_pointer_d, read_pointer, read_pointer_d;
+    logic       buffer_write, chord_issue, full, full_d, stored, stored_d;
 
-    assign record_kind = record_tag[104:102];
+    tmr_reg #(.WIDTH(22)) pointer_reg (.clk, .rst, .d({write_pointer_d, read_pointer_d, full_d, stored_d}),
+                                       .q({write_pointer, read_pointer, full, stored}));
+
+    assign in_ready        = !rst && !flush && !full;
+    assign buffer_write    = in_valid && in_ready;
+    assign write_pointer_d = flush ? '0 : write_pointer + 10'(buffer_write);
+    assign read_pointer_d  = flush ? '0 : read_pointer + 10'(chord_issue);
+    assign full_d          = write_pointer_d == {!read_pointer_d[9], read_pointer_d[8:0]};
+    assign stored_d        = write_pointer_d != read_pointer_d;
+
+    // Record register and its fields
+    logic               record_valid, record_valid_d, record_take;
+    logic [127:0]       record;
+    logic [2:0]         record_kind;
+    logic [3:0]         record_flags;
+    logic [5:0]         record_style;
+    logic [11:0]        record_attribute;
+    logic [15:0]        record_sequence;
+    logic signed [17:0] record_nx, record_ny;
+    logic [16:0]        record_len;
+
+    assign record_len       = record[119:103];
+    assign record_nx        = record[102:85];
+    assign record_ny        = record[84:67];
+    assign record_kind      = record[66:64];
+    assign record_flags     = record[127:124];
+    assign record_style     = {record[123:120], record[96:95]};
+    assign record_attribute = record[94:83];
+    assign record_sequence  = record[82:67];
 
     // ------------------------------------------------------------------
     // Control state
@@ -215,18 +229,25 @@ module stroke_lane (
     logic        on_at_start, on_at_start_n, start_seen, start_seen_n;
     logic [19:0] period, period_n;
 
+    // Range of a split segment, and an end cap held at a chord end until the
+    // next record shows whether the segment ends there
+    logic [8:0]  range_index, range_index_n;
+    logic        range_final, range_final_n, held, held_n, held_owned, held_owned_n;
+    logic        parked, parked_n, repositioning, repositioning_n;
+    logic [20:0] piece_position;
+
     // Style of the current piece
     logic [11:0] width;
     logic [1:0]  join_style, cap_style;
     logic [7:0]  miter_limit;
     logic [3:0]  dash_count;
-    logic [33:0] style_q, style_d;
+    logic [27:0] style_q, style_d;
     logic        style_cached, style_cached_d;
     logic [15:0] fetched;
     logic        position_ready, position_ready_d;
 
-    // Vertex stages (selects, operands, sum, saturated vertex) and edge former
-    logic [3:0]  select_flags, select_flags_d, operand_flags, operand_flags_d, sum_flags, sum_flags_d;
+    // Vertex stages (selects, operands, saturated vertex) and edge former
+    logic [3:0]  select_flags, select_flags_d, operand_flags, operand_flags_d;
     logic        vtx_valid, vtx_valid_d, vtx_first, vtx_first_d, vtx_last, vtx_last_d;
     logic        vtx_eop, vtx_eop_d;
     logic        closing_pending, closing_pending_d, eop_pending, eop_pending_d;
@@ -239,38 +260,66 @@ module stroke_lane (
     tmr_reg #(.WIDTH(6))  style_index_reg  (.clk, .rst, .d(style_index_n), .q(style_index));
     tmr_reg #(.WIDTH(8))  context_reg      (.clk, .rst, .d({ctx_n, after_n, entry_return_n}), .q({ctx, after, entry_return}));
     tmr_reg #(.WIDTH(2))  have_reg         (.clk, .rst, .d({have_prev_n, have_first_n}), .q({have_prev, have_first}));
-    tmr_reg #(.WIDTH(3))  decision_reg     (.clk, .rst, .d({cross_neg_n, cross_zero_n, side_n}), .q({cross_neg, cross_zero, side}));
-    tmr_reg #(.WIDTH(17)) search_reg       (.clk, .rst, .d({step_n, j_prev_n, j_c1_n, exact_prev_n, exact_c1_n}),
-                                            .q({step, j_prev, j_c1, exact_prev, exact_c1}));
-    tmr_reg #(.WIDTH(26)) arc_reg          (.clk, .rst, .d({arc_start_n, span_n, walked_n}), .q({arc_start, span, walked}));
+    tmr_reg #(.WIDTH(3))  search_reg       (.clk, .rst, .d(step_n), .q(step));
+    tmr_reg #(.WIDTH(9))  arc_reg          (.clk, .rst, .d(walked_n), .q(walked));
     tmr_reg #(.WIDTH(12)) arc_pipe_reg     (.clk, .rst, .d({arc_valid_n, arc_first_n, arc_last_n}),
                                             .q({arc_valid, arc_first, arc_last}));
     tmr_reg #(.WIDTH(7))  divider_reg      (.clk, .rst, .d({div_count_n, div_second_n}), .q({div_count, div_second}));
     tmr_reg #(.WIDTH(5))  dash_entry_reg   (.clk, .rst, .d({dashed_n, entry_n, entry_off_n}), .q({dashed, entry, entry_off}));
-    tmr_reg #(.WIDTH(33)) dash_rest_reg    (.clk, .rst, .d({entry_rest_n, chord_rest_n}), .q({entry_rest, chord_rest}));
     tmr_reg #(.WIDTH(5))  dash_flag_reg    (.clk, .rst, .d({mid_entry_n, origin_n, pending_n, on_at_start_n, start_seen_n}),
                                             .q({mid_entry, origin, pending, on_at_start, start_seen}));
-    tmr_reg #(.WIDTH(20)) dash_period_reg  (.clk, .rst, .d(period_n), .q(period));
-    tmr_reg #(.WIDTH(34)) style_reg        (.clk, .rst, .d(style_d), .q(style_q));
+    tmr_reg #(.WIDTH(14)) range_reg        (.clk, .rst,
+                                            .d({range_index_n, range_final_n, held_n, held_owned_n, parked_n, repositioning_n}),
+                                            .q({range_index, range_final, held, held_owned, parked, repositioning}));
+    tmr_reg #(.WIDTH(28)) style_reg        (.clk, .rst, .d(style_d), .q(style_q));
     tmr_reg #(.WIDTH(1))  style_cached_reg (.clk, .rst, .d(style_cached_d), .q(style_cached));
     tmr_reg #(.WIDTH(1))  position_reg     (.clk, .rst, .d(position_ready_d), .q(position_ready));
     tmr_reg #(.WIDTH(4))  select_reg       (.clk, .rst, .d(select_flags_d), .q(select_flags));
     tmr_reg #(.WIDTH(4))  operand_reg      (.clk, .rst, .d(operand_flags_d), .q(operand_flags));
-    tmr_reg #(.WIDTH(4))  sum_reg          (.clk, .rst, .d(sum_flags_d), .q(sum_flags));
     tmr_reg #(.WIDTH(4))  vtx_reg          (.clk, .rst, .d({vtx_valid_d, vtx_first_d, vtx_last_d, vtx_eop_d}),
                                             .q({vtx_valid, vtx_first, vtx_last, vtx_eop}));
     tmr_reg #(.WIDTH(2))  edge_reg         (.clk, .rst, .d({closing_pending_d, eop_pending_d}), .q({closing_pending, eop_pending}));
     tmr_reg #(.WIDTH(12)) queue_reg        (.clk, .rst, .d({queue_write_d, queue_read_d, queue_used_d}),
                                             .q({queue_write, queue_read, queue_used}));
 
+    // Compare with a constant bit by bit, which maps to a few LUTs rather than a carry chain
+    function automatic logic at_most(input logic [11:0] value, input logic [11:0] limit);
+        logic result;
+        result = 1'b1;
+        for (int i = 0; i < 12; i++)
+            result = limit[i] ? (!value[i] || result) : (!value[i] && result);
+        return result;
+    endfunction
+
+    // Arc step from the width
+    function automatic logic [5:0] step_for(input logic [11:0] w);
+        if (at_most(w, 12'd20))        return 6'd32;
+        else if (at_most(w, 12'd78))   return 6'd16;
+        else if (at_most(w, 12'd312))  return 6'd8;
+        else if (at_most(w, 12'd1246)) return 6'd4;
+        else                           return 6'd2;
+    endfunction
+
     logic [5:0] arc_step;
+
+    // Values computed from plain datapath registers are plain too, because a
+    // voter cannot mask an upset in their sources
+    always_ff @(posedge clk) begin
+        {cross_neg, cross_zero, side}          <= {cross_neg_n, cross_zero_n, side_n};
+        {j_prev, j_c1, exact_prev, exact_c1}   <= {j_prev_n, j_c1_n, exact_prev_n, exact_c1_n};
+        {arc_start, span}                      <= {arc_start_n, span_n};
+        {entry_rest, chord_rest}               <= {entry_rest_n, chord_rest_n};
+        period                                 <= period_n;
+    end
+
+    // Register the arc step, which the arcs use long after a style load
+    always_ff @(posedge clk) arc_step <= step_for(width);
 
     assign width       = style_q[11:0];
     assign join_style  = style_q[13:12];
     assign cap_style   = style_q[15:14];
-    assign miter_limit = (style_q[23:16] < 8'd16) ? 8'd16 : style_q[23:16];
-    assign arc_step    = style_q[29:24];
-    assign dash_count  = style_q[33:30];
+    assign miter_limit = (style_q[23:20] == '0) ? 8'd16 : style_q[23:16];
+    assign dash_count  = style_q[27:24];
 
     logic head_first, head_last, head_closed, head_dashed;
 
@@ -288,71 +337,121 @@ module stroke_lane (
 
     tmr_reg #(.WIDTH(1)) c1_first_reg (.clk, .rst, .d(c1_first_n), .q(c1_first));
 
-    // Arc step from the width
-    function automatic logic [5:0] step_for(input logic [11:0] w);
-        if (w <= 12'd20)        return 6'd32;
-        else if (w <= 12'd78)   return 6'd16;
-        else if (w <= 12'd312)  return 6'd8;
-        else if (w <= 12'd1246) return 6'd4;
-        else                    return 6'd2;
-    endfunction
-
     // ------------------------------------------------------------------
-    // Style table copy
+    // Chord buffer and style table copy
     // ------------------------------------------------------------------
 
-    logic        style_rd_en, style_rd_valid, style_rd_uncorrectable;
-    logic [7:0]  style_rd_addr;
-    logic [63:0] style_rd_data;
+    // One memory bank holds both, so they share the encoders, the corrector and the scrub walker. The chord
+    // buffer takes entries 0 to 511, and style word 4 s + w sits in word 0 of entry 512 + 4 s + w.
+    logic         read_enable, read_ready, read_valid, read_uncorrectable, style_issue, style_request;
+    logic [9:0]   read_address;
+    logic [127:0] read_data;
+    logic         write_enable;
+    logic [9:0]   write_address;
+    logic [127:0] write_data;
 
     /* verilator lint_off UNUSEDSIGNAL */
     // Corrected words need no action here
-    logic        style_rd_corrected;
+    logic         read_corrected;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Read word 0 for the style, words 2 and 3 for dash lengths
-    assign style_rd_en   = state[STYLE_READ] || state[PERIOD_READ] || state[WALK_READ] || state[ENTRY_READ];
-    assign style_rd_addr = (state[STYLE_READ]) ? {style_index, 2'b00} : {style_index, 1'b1, entry[2]};
+    // Share the write port. The style copy runs at frame start while the lanes are idle, so it never meets
+    // a chord write, and the port takes the style word whenever style_we is high. Word 1 of a style entry is
+    // never used, so it takes the record bits as they come rather than a multiplexer.
+    assign write_enable  = buffer_write || style_we;
+    assign write_address = style_we ? {2'b10, style_addr} : {1'b0, write_pointer[8:0]};
+    assign write_data    = {pack[127:64], style_we ? style_wdata : pack[63:0]};
 
-    ram72 #(.DEPTH(256), .AW(8)) style_ram (
+    ram72 #(.DEPTH(1024), .AW(10), .WORDS(2), .BANKS(1)) memory (
         .clk, .rst, .scrub_enable(1'b1),
-        .wr_en(style_we), .wr_addr(style_addr), .wr_data(style_wdata),
-        .rd_en(style_rd_en), .rd_addr(style_rd_addr),
-        .rd_valid(style_rd_valid), .rd_data(style_rd_data),
-        .rd_corrected(style_rd_corrected), .rd_uncorrectable(style_rd_uncorrectable),
+        .wr_en(write_enable), .wr_addr(write_address), .wr_data(write_data),
+        .rd_en(read_enable), .rd_bank(1'b0), .rd_addr(read_address), .rd_ready(read_ready),
+        .rd_valid(read_valid), .rd_data(read_data),
+        .rd_corrected(read_corrected), .rd_uncorrectable(read_uncorrectable),
         .scrub_corrected, .scrub_uncorrectable
     );
 
-    assign style_uncorrectable = style_rd_valid && style_rd_uncorrectable;
+`ifndef SYNTHESIS
+    // Check that the style copy never meets a chord write
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk)
+        if (!rst)
+            assert (!(style_we && buffer_write))
+                else $error("style copy meets a chord buffer write");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
-    // The lane never holds, so each read state is followed by its wait state
-    // until the word returns three cycles later. Dash lengths are used in
-    // the cycle they return.
-    assign fetched = style_rd_data[16 * entry[1:0] +: 16];
+    // Read word 0 of a style, or words 2 and 3 for dash lengths. A style read
+    // goes first, and the chord buffer reads ahead whenever the record
+    // register is free or being taken and no chord read is in flight.
+    logic chord_pending, chord_pending_d, style_pending, style_pending_d, chord_first, chord_first_d;
+    logic chord_discard, chord_discard_d, style_discard, style_discard_d, chord_result, style_result;
+
+    tmr_reg #(.WIDTH(6)) read_reg (.clk, .rst,
+        .d({chord_pending_d, style_pending_d, chord_first_d, chord_discard_d, style_discard_d, record_valid_d}),
+        .q({chord_pending, style_pending, chord_first, chord_discard, style_discard, record_valid}));
+
+    // The memory takes a read only in a cycle with read_ready, which is left
+    // out of read_enable to keep the memory's stall off its own read path
+    logic style_wanted, chord_wanted;
+
+    assign style_request = state[STYLE_READ] || state[PERIOD_READ] || state[WALK_READ] || state[ENTRY_READ];
+    assign style_wanted  = style_request && !style_pending;
+    assign chord_wanted  = !style_request && !chord_pending && (!record_valid || record_take)
+                           && stored && !flush;
+    assign read_enable   = style_wanted || chord_wanted;
+    assign style_issue   = style_wanted && read_ready;
+    assign chord_issue   = chord_wanted && read_ready;
+    assign read_address  = style_request ? {2'b10, style_index, state[STYLE_READ] ? 2'b00 : {1'b1, entry[2]}}
+                                         : {1'b0, read_pointer[8:0]};
+
+    // Results leave in issue order, so the older of two reads in flight owns the next one
+    assign chord_result = read_valid && chord_pending && (!style_pending || chord_first);
+    assign style_result = read_valid && style_pending && !chord_result;
+
+    always_comb begin
+        chord_pending_d = (chord_pending && !chord_result) || chord_issue;
+        style_pending_d = (style_pending && !style_result) || style_issue;
+        chord_first_d   = chord_first;
+        if (chord_issue) chord_first_d = !(style_pending && !style_result);
+        if (style_issue) chord_first_d = chord_pending && !chord_result;
+
+        // A flush leaves reads in flight, whose results are then dropped
+        chord_discard_d = chord_pending_d && (chord_discard || flush);
+        style_discard_d = style_pending_d && (style_discard || flush);
+
+        record_valid_d = !flush && ((chord_result && !chord_discard) || (record_valid && !record_take));
+    end
+
+    always_ff @(posedge clk)
+        if (chord_result) record <= read_data;
+
+    logic style_valid;
+
+    assign style_valid         = style_result && !style_discard;
+    assign style_uncorrectable = read_valid && read_uncorrectable && !(chord_result ? chord_discard : style_discard);
+
+    // Dash lengths are used in the cycle they return
+    assign fetched = read_data[16 * entry[1:0] +: 16];
 
     always_comb begin
         style_d        = style_q;
         style_cached_d = style_cached;
-        if (style_rd_valid && state[STYLE_WAIT]) begin
-            style_d        = {(style_rd_data[27:24] > 4'd8) ? 4'd8 : style_rd_data[27:24],
-                              step_for(style_rd_data[11:0]), style_rd_data[23:0]};
+        if (style_valid && state[STYLE_WAIT]) begin
+            style_d        = {(read_data[27] && read_data[26:24] != '0) ? 4'd8 : read_data[27:24], read_data[23:0]};
             style_cached_d = 1'b1;
         end
         // Any write to the table copy drops the held style
-        if ((style_rd_en && state[STYLE_READ]) || style_we || flush) style_cached_d = 1'b0;
+        if ((style_issue && state[STYLE_READ]) || style_we || flush) style_cached_d = 1'b0;
     end
 
 `ifndef SYNTHESIS
-    // Check that every returning word meets its wait state, except just after a flush
-    logic [2:0] flush_history;
-
+    // Check that every style word meets its wait state
     /* verilator lint_off SYNCASYNCNET */
-    always_ff @(posedge clk) begin
-        flush_history <= {flush_history[1:0], flush};
-        if (!rst && style_rd_valid && flush_history == '0 && !flush)
+    always_ff @(posedge clk)
+        if (!rst && style_valid)
             assert (state[STYLE_WAIT] || state[PERIOD_WAIT] || state[WALK_WAIT] || state[ENTRY_WAIT])
                 else $error("style word returned outside its wait state");
-    end
     /* verilator lint_on SYNCASYNCNET */
 `endif
 
@@ -367,7 +466,6 @@ module stroke_lane (
     logic signed [15:0] prev_bx, prev_by;
     logic signed [17:0] prev_nx, prev_ny;
     logic signed [13:0] prev_ox, prev_oy;
-    logic signed [15:0] first_ax, first_ay;
     logic signed [17:0] first_nx, first_ny;
     logic signed [13:0] first_ox, first_oy;
     logic signed [15:0] start_x, start_y;
@@ -450,11 +548,12 @@ module stroke_lane (
     // Dash pair: the normal times the distance along the chord
     logic [16:0]        dash_distance, dash_end;
     /* verilator lint_off UNUSEDSIGNAL */
-    // The products fit 34 bits, and the x point rounds away the low 15
+    // The products fit 34 bits. The x point rounds away the low 15 bits, and
+    // the y point needs only whether they are zero.
     logic signed [35:0] dash_x_full, dash_y_full;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [18:0]        dash_x_product;
-    logic [33:0]        dash_y_product;
+    logic [19:0]        dash_y_product;
 
     assign dash_x_full = cur_ny * signed'({1'b0, dash_distance});
     assign dash_y_full = cur_nx * signed'({1'b0, dash_distance});
@@ -462,7 +561,7 @@ module stroke_lane (
     always_ff @(posedge clk) begin
         dash_distance  <= dash_end;
         dash_x_product <= dash_x_full[33:15];
-        dash_y_product <= dash_y_full[33:0];
+        dash_y_product <= {dash_y_full[33:15], dash_y_full[14:0] != '0};
     end
 
     // Unit vector table. The first quadrant is looked up, then swapped and
@@ -546,28 +645,45 @@ module stroke_lane (
 
     logic signed [19:0] den;
     logic               den_positive, den_large;
+    logic signed [19:0] den_n;
+
+    assign den_n = 20'sd65536 + 20'(cross_r >>> 16);
+
+    // Miter limit test ML^2 den >= 2^25 on a multiplier pair of its own, whose
+    // operands change only with the style and the join. Only 0 < den < 2^17
+    // needs the product, because a larger den always passes (ML is at least 16).
+    logic [15:0] miter_square;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only the bits at and above 2^25 are tested
+    logic [32:0] miter_product;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        miter_pass;
+
+    assign miter_product = miter_square * den[16:0];
+
+    always_ff @(posedge clk) begin
+        miter_square <= miter_limit * miter_limit;
+        miter_pass   <= miter_product[32:25] != '0;
+    end
+
+    // Mean normal of the join
     logic signed [18:0] normal_sum_x, normal_sum_y;
     logic signed [17:0] average_x, average_y;
 
     assign normal_sum_x = 19'(prev_nx) + 19'(c1_nx);
     assign normal_sum_y = 19'(prev_ny) + 19'(c1_ny);
-
-    // Register the mean normal, which is used two states after the join starts
-    always_ff @(posedge clk) begin
-        average_x <= 18'(normal_sum_x >>> 1);
-        average_y <= 18'(normal_sum_y >>> 1);
-    end
+    assign average_x    = 18'(normal_sum_x >>> 1);
+    assign average_y    = 18'(normal_sum_y >>> 1);
 
     // Restoring division, one quotient bit a cycle. The miter divides
     // 2 |N| + den by 2 den in 20 steps, and the dash start takes the position
     // modulo the period in 32 steps.
-    logic               div_load, div_load_position, div_load_period, div_step, div_finish;
+    logic               div_load, div_load_period, div_step, div_finish;
     logic [31:0]        div_low;
     logic [19:0]        div_rem;
     logic [18:0]        div_quotient;
     logic [19:0]        div_divisor;
     logic               div_negative, div_negative_n;
-    logic signed [30:0] miter_ny;
     logic [17:0]        miter_x, miter_y;
     logic               miter_x_neg, miter_y_neg;
 
@@ -580,29 +696,38 @@ module stroke_lane (
     logic               div_fits;
     logic [19:0]        div_last;
     logic signed [30:0] div_source;
-    logic [31:0]        position_before;
 
     // Compare the fetched entry with the rest of the walk. The remainder is
-    // the entry less the rest, less one more unless the start is the origin.
+    // the entry less the rest.
     logic signed [20:0] walk_excess;
     logic [15:0]        walk_remainder;
 
     always_ff @(posedge clk)
         if (state[WALK_WAIT]) begin
             walk_excess    <= 21'(period) - 21'(fetched);
-            walk_remainder <= 16'(({fetched, 1'b1} + {~period[15:0], origin}) >> 1);
+            walk_remainder <= fetched - period[15:0];
         end
 
-    // Register the dash start, which the sequencer uses a cycle later
-    logic [31:0]        dash_position;
+    // Take the dash start straight into the divider, which the sequencer
+    // tests a cycle later
+    logic               position_take, reposition, position_load;
+    logic [31:0]        dash_origin;
+    logic [18:0]        jump_point;
+    logic [20:0]        walk_offset;
 
     assign dash_req_valid   = state[DASH_REQUEST] && !position_ready;
-    assign position_ready_d = !flush && (state[DASH_REQUEST] && !position_ready && dash_start_valid);
+    assign position_take    = dash_req_valid && dash_start_valid;
+    assign position_ready_d = !flush && (position_take || reposition);
+    assign position_load    = state[DASH_REQUEST] && position_ready;
 
-    always_ff @(posedge clk)
-        if (dash_req_valid && dash_start_valid) dash_position <= dash_start;
+    // A range after the first starts its walk a unit before its own positions, and the last range
+    // walks again to the end of its segment when that lies before them
+    assign jump_point  = {range_index - 9'd1, 10'h3FF};
+    assign walk_offset = repositioning ? piece_position : range_index != '0 ? 21'(jump_point) : 21'd0;
 
-    assign div_source      = div_second ? miter_ny : scale_p0;
+    // The scale pair keeps its operands through both divisions, so the y
+    // product is still at its output for the second
+    assign div_source      = div_second ? scale_p1 : scale_p0;
     assign div_negative_n  = div_source[30];
     assign div_numerator   = 30'(({29'(div_source ^ {31{div_negative_n}}), div_negative_n, 1'b1}
                                   + {31'(den), div_negative_n}) >> 1);
@@ -610,7 +735,6 @@ module stroke_lane (
     assign div_difference  = 22'(div_trial) - 22'(div_divisor);
     assign div_fits        = !div_difference[21];
     assign div_last        = {div_quotient[18:0], div_fits};
-    assign position_before = (dash_position == 32'd0) ? 32'd0 : dash_position - 32'd1;
 
     always_ff @(posedge clk) begin
         if (div_load) begin
@@ -619,9 +743,8 @@ module stroke_lane (
             div_divisor  <= 20'({den[17:0], 1'b0});
             div_negative <= div_negative_n;
             div_quotient <= '0;
-            if (!div_second) miter_ny <= scale_p1;
-        end else if (div_load_position) begin
-            div_low <= position_before;
+        end else if (position_load) begin
+            div_low <= dash_origin + 32'(walk_offset);
             div_rem <= '0;
         end else if (div_load_period) begin
             div_divisor <= period;
@@ -630,16 +753,18 @@ module stroke_lane (
             div_rem      <= div_fits ? div_difference[19:0] : div_trial[19:0];
             div_quotient <= {div_quotient[17:0], div_fits};
         end
-        if (div_finish) begin
-            if (div_second) begin
-                miter_y     <= div_last[17:0];
-                miter_y_neg <= div_negative ^ !side;
-            end else begin
-                miter_x     <= div_last[17:0];
-                miter_x_neg <= div_negative ^ !side;
-            end
+        if (div_finish && !div_second) begin
+            miter_x     <= div_last[17:0];
+            miter_x_neg <= div_negative ^ !side;
         end
     end
+
+    always_ff @(posedge clk)
+        if (position_take) dash_origin <= dash_start;
+
+    // The y component stays in the divider until the miter point is issued
+    assign miter_y     = div_quotient[17:0];
+    assign miter_y_neg = div_negative ^ !side;
 
     // ------------------------------------------------------------------
     // Vertex generator
@@ -665,8 +790,8 @@ module stroke_lane (
 
     // Register the selects first, so the sequencer's decode does not reach the adders
     logic [1:0]         select_base, select_off, select_extra, select_kind;
-    logic [11:0]        select_attribute, operand_attribute, sum_attribute, vtx_attribute, polygon_attribute;
-    logic [15:0]        select_sequence, operand_sequence, sum_sequence, vtx_sequence;
+    logic [11:0]        polygon_attribute;
+    logic [15:0]        eop_sequence;
     logic               select_sigma_en, select_sigma_neg, select_tau_en, select_tau_neg;
 
     always_ff @(posedge clk) begin
@@ -674,12 +799,25 @@ module stroke_lane (
         select_off       <= off_sel;
         select_extra     <= extra_sel;
         select_kind      <= emit_kind;
-        select_attribute <= attribute;
-        select_sequence  <= piece_sequence;
         select_sigma_en  <= sigma_en;
         select_sigma_neg <= sigma_neg;
         select_tau_en    <= tau_en;
         select_tau_neg   <= tau_neg;
+    end
+
+    // Take the attribute with the first vertex of each polygon and the sequence
+    // number with the end-of-piece record. The next piece issues its first
+    // polygon at least five cycles after the end-of-piece record, when every
+    // edge of the previous piece has been written.
+    logic eop_in_flight;
+
+    assign eop_in_flight = (select_flags[3] && select_flags[0]) || (operand_flags[3] && operand_flags[0])
+                        || (vtx_valid && vtx_eop) || eop_pending;
+
+    always_ff @(posedge clk) begin
+        if (vtx_valid && vtx_eop)    polygon_attribute <= '0;
+        else if (emit && emit_first) polygon_attribute <= attribute;
+        if (emit && emit_eop)        eop_sequence      <= piece_sequence;
     end
 
     logic signed [17:0] base_x, base_y;
@@ -766,8 +904,7 @@ module stroke_lane (
     logic signed [13:0] operand_term_x, operand_term_y;
     logic signed [18:0] operand_extra_x, operand_extra_y;
     logic               operand_term_carry, operand_extra_x_carry, operand_extra_y_carry;
-    logic signed [19:0] sum_x, sum_y;
-    logic [1:0]         operand_kind, sum_kind, vtx_kind;
+    logic [1:0]         operand_kind, vtx_kind;
     logic [15:0]        vtx_x, vtx_y;
 
     always_ff @(posedge clk) begin
@@ -781,22 +918,12 @@ module stroke_lane (
         operand_extra_x_carry <= extra_x_carry;
         operand_extra_y_carry <= extra_y_carry;
         operand_kind          <= select_kind;
-        operand_attribute     <= select_attribute;
-        operand_sequence      <= select_sequence;
 
-        sum_x <= add_carry(add_carry(20'(operand_base_x), 20'(operand_term_x), operand_term_carry),
-                           20'(operand_extra_x), operand_extra_x_carry);
-        sum_y <= add_carry(add_carry(20'(operand_base_y), 20'(operand_term_y), operand_term_carry),
-                           20'(operand_extra_y), operand_extra_y_carry);
-        sum_kind      <= operand_kind;
-        sum_attribute <= operand_attribute;
-        sum_sequence  <= operand_sequence;
-
-        vtx_x         <= saturate(sum_x);
-        vtx_y         <= saturate(sum_y);
-        vtx_kind      <= sum_kind;
-        vtx_attribute <= sum_attribute;
-        vtx_sequence  <= sum_sequence;
+        vtx_x    <= saturate(add_carry(add_carry(20'(operand_base_x), 20'(operand_term_x), operand_term_carry),
+                                       20'(operand_extra_x), operand_extra_x_carry));
+        vtx_y    <= saturate(add_carry(add_carry(20'(operand_base_y), 20'(operand_term_y), operand_term_carry),
+                                       20'(operand_extra_y), operand_extra_y_carry));
+        vtx_kind <= operand_kind;
     end
 
     // ------------------------------------------------------------------
@@ -806,7 +933,6 @@ module stroke_lane (
     logic        load_edge;
     logic [15:0] first_x, first_y, last_x, last_y;
     logic [1:0]  polygon_kind;
-    logic [15:0] eop_sequence;
     logic        reserve, dequeue, room_polygon, room_arc;
 
     // Every vertex reserves one queue entry when the sequencer issues it, and
@@ -833,8 +959,7 @@ module stroke_lane (
 
         select_flags_d  = {emit, emit_first, emit_last, emit_eop};
         operand_flags_d = select_flags;
-        sum_flags_d     = operand_flags;
-        {vtx_valid_d, vtx_first_d, vtx_last_d, vtx_eop_d} = sum_flags;
+        {vtx_valid_d, vtx_first_d, vtx_last_d, vtx_eop_d} = operand_flags;
 
         if (flush) begin
             queue_write_d      = '0;
@@ -842,12 +967,21 @@ module stroke_lane (
             queue_used_d       = '0;
             select_flags_d[3]  = 1'b0;
             operand_flags_d[3] = 1'b0;
-            sum_flags_d[3]     = 1'b0;
             vtx_valid_d        = 1'b0;
         end
     end
 
 `ifndef SYNTHESIS
+    // Follow the attribute of each vertex through the stages for the checks below
+    logic [11:0] attribute_stage [3];
+    logic [11:0] attribute_check;
+
+    always_ff @(posedge clk) begin
+        attribute_stage[0] <= attribute;
+        for (int i = 1; i < 3; i++) attribute_stage[i] <= attribute_stage[i - 1];
+        if (vtx_valid && vtx_first) attribute_check <= attribute_stage[2];
+    end
+
     // Check the miter width, the write schedule and the reservations in every cycle out of reset
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk)
@@ -860,24 +994,37 @@ module stroke_lane (
                 else $error("edge queue holds more entries than were reserved");
             assert (!(reserve && queue_used == 4'd15))
                 else $error("edge queue reserved beyond its 15 entries");
-            assert (!load_edge || (vtx_kind == polygon_kind && vtx_attribute == polygon_attribute))
-                else $error("vertex kind or attribute differs from its polygon");
+            assert (!load_edge || vtx_kind == polygon_kind)
+                else $error("vertex kind differs from its polygon");
+            assert (!(emit && emit_first && vtx_valid && vtx_eop))
+                else $error("polygon issued as an end-of-piece record clears the attribute");
+            assert (!(load_edge || closing_pending) || polygon_attribute == attribute_check)
+                else $error("edge written with the attribute of another piece");
+            assert (!state[MITER0]
+                    || miter_pass == (34'(miter_limit) * 34'(miter_limit) * 34'(den[16:0]) >= 34'd33554432))
+                else $error("miter limit test taken before its product");
         end
     /* verilator lint_on SYNCASYNCNET */
 `endif
 
+    // Clear the edge fields when an end-of-piece record reaches the former, so
+    // that its entry is written with zero edge bits and needs no masking
     always_ff @(posedge clk) begin
-        if (vtx_valid && !vtx_eop) begin
+        if (vtx_valid && vtx_eop) begin
+            last_x       <= '0;
+            last_y       <= '0;
+            first_x      <= '0;
+            first_y      <= '0;
+            polygon_kind <= '0;
+        end else if (vtx_valid) begin
             last_x <= vtx_x;
             last_y <= vtx_y;
             if (vtx_first) begin
-                first_x           <= vtx_x;
-                first_y           <= vtx_y;
-                polygon_kind      <= vtx_kind;
-                polygon_attribute <= vtx_attribute;
+                first_x      <= vtx_x;
+                first_y      <= vtx_y;
+                polygon_kind <= vtx_kind;
             end
         end
-        if (vtx_valid && vtx_eop) eop_sequence <= vtx_sequence;
     end
 
     // The end-of-piece flag, its sequence number and edge bits 79:0. Each
@@ -886,14 +1033,12 @@ module stroke_lane (
     // the kind and attribute of the polygon.
     logic [96:0] queue_data;
     logic [96:0] queue [16];
+    logic        take_first;
 
-    always_comb begin
-        if (eop_pending)
-            queue_data = {1'b1, eop_sequence, 80'd0};
-        else
-            queue_data = {1'b0, 16'd0, last_x, last_y, closing_pending ? first_x : vtx_x, closing_pending ? first_y : vtx_y,
-                          polygon_attribute, polygon_kind, 1'b0, closing_pending};
-    end
+    assign take_first = closing_pending || eop_pending;
+    assign queue_data = {eop_pending, eop_pending ? eop_sequence : 16'd0, last_x, last_y,
+                         take_first ? first_x : vtx_x, take_first ? first_y : vtx_y,
+                         polygon_attribute, polygon_kind, 1'b0, closing_pending};
 
     always_ff @(posedge clk)
         if (closing_pending || load_edge || eop_pending) queue[queue_write] <= queue_data;
@@ -946,6 +1091,68 @@ module stroke_lane (
 
     assign entry_next       = (entry + 3'd1 == 3'(dash_count)) ? 3'd0 : entry + 3'd1;
 
+    // Position of the walk from the piece's dash start. A range owns the
+    // positions of its own 1,024 block, and the last range every one from
+    // its block on, so a piece that is not split owns them all.
+    logic        own_here, own_cap, closing, owned_here, owned_cap;
+
+    // Compare a block with the range index by one subtraction
+    function automatic logic [11:0] block_offset(input logic [10:0] block, input logic [8:0] index);
+        return {1'b0, block} - 12'(index);
+    endfunction
+
+    function automatic logic owns(input logic [10:0] block, input logic [8:0] index, input logic last_range);
+        logic [11:0] offset;
+        offset = block_offset(block, index);
+        return !offset[11] && (last_range || offset == '0);
+    endfunction
+
+    logic [11:0] here_offset;
+
+    assign here_offset = block_offset(piece_position[20:10], range_index);
+
+    // The end of an on-interval within the chord is where the next step ends, so the step's sum serves both
+    logic [20:0] step_end;
+
+    assign step_end = piece_position + (entry_ends_first ? 21'(entry_rest) : 21'(chord_rest));
+
+    // Register both tests. No state uses them in the cycle after the position or the rest changes.
+    always_ff @(posedge clk) begin
+        own_here <= !here_offset[11] && (range_final || here_offset == '0);
+        own_cap  <= owns(step_end[20:10], range_index, range_final);
+    end
+
+    // A range whose walk is parked at its jump point skips every chord that
+    // ends before the point, and a range before the last stops past its own
+    // positions
+    logic [20:0] chord_end;
+    logic        before_jump, past_range;
+
+    always_ff @(posedge clk) begin
+        chord_end   <= piece_position + 21'(cur_len);
+        before_jump <= chord_end <= 21'(jump_point);
+    end
+
+    assign past_range = !range_final && !here_offset[11] && here_offset != '0;
+
+    // The last range owns the closing chord whatever its position
+    assign closing    = rec_kind == REC_CLOSE;
+    assign owned_here = closing || own_here;
+    assign owned_cap  = closing || own_cap;
+
+`ifndef SYNTHESIS
+    // Check the registered ownership tests where they are used
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk)
+        if (!rst && (state[DASH_POINTS] || state[DASH_CAPS]))
+            assert (own_here == owns(piece_position[20:10], range_index, range_final) &&
+                    (!entry_ends_first ||
+                     own_cap == owns(11'((piece_position + 21'(entry_rest)) >> 10), range_index, range_final)))
+                else $error("registered ownership tests are stale");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
+
     // Distances of the on-piece start and end for the dash pair
     assign dash_end = cur_len - (state[DASH_POINT1] ? chord_rest : entry_ends_first ? 17'(chord_excess) : 17'd0);
 
@@ -959,7 +1166,7 @@ module stroke_lane (
         case (after)
             AFTER_START:     continue_state = goto(START_BEGIN);
             AFTER_BODY:      continue_state = goto(BODY0);
-            AFTER_DASH_JOIN: continue_state = goto(DASH_JOIN);
+            AFTER_DASH_BEGIN: continue_state = goto(DASH_BEGIN);
             AFTER_DASH_LOOP: continue_state = goto(DASH_LOOP);
             AFTER_DASH_BODY: continue_state = goto(BODY0);
             AFTER_DASH_STEP: continue_state = goto(DASH_STEP);
@@ -995,7 +1202,6 @@ module stroke_lane (
         table_index = {quadrant_prev, j_prev | bit_of(step)};
 
         div_load          = 1'b0;
-        div_load_position = 1'b0;
         div_load_period   = 1'b0;
         div_step          = 1'b0;
         div_finish        = 1'b0;
@@ -1033,6 +1239,13 @@ module stroke_lane (
         on_at_start_n  = on_at_start;
         start_seen_n   = start_seen;
         period_n       = period;
+        range_index_n  = range_index;
+        range_final_n  = range_final;
+        held_n         = held;
+        held_owned_n   = held_owned;
+        parked_n       = parked;
+        repositioning_n = repositioning;
+        reposition     = 1'b0;
 
         // Shift the arc point pipeline
         arc_valid_n = {arc_valid[2:0], 1'b0};
@@ -1053,16 +1266,28 @@ module stroke_lane (
                 if (record_valid) begin
                     rec_kind_n = record_kind;
                     ctx_n      = CTX_JOIN;
+
+                    // Settle a held cap. A range before the last emits its own cap when a chord
+                    // follows, and the last range the cap of the segment end when no chord follows.
+                    if (held && record_kind != REC_LEAD) begin
+                        held_n = 1'b0;
+                        if (held_owned == (record_kind == REC_CHORD)) pending_n = 1'b1;
+                    end
+
                     case (record_kind)
                         REC_HEAD: begin
-                            head_flags_n  = record_tag[101:98];
-                            style_index_n = record_tag[97:92];
+                            head_flags_n  = record_flags;
+                            style_index_n = record_style;
+                            range_index_n = record[8:0];
+                            range_final_n = record[9];
                             have_prev_n   = 1'b0;
                             have_first_n  = 1'b0;
                             pending_n     = 1'b0;
+                            held_n        = 1'b0;
+                            parked_n      = 1'b0;
                             dashed_n      = 1'b0;
-                            if (style_cached && record_tag[97:92] == style_index)
-                                state_n = goto(record_tag[98] ? DASH_REQUEST : FETCH);
+                            if (style_cached && record_style == style_index)
+                                state_n = goto(record_flags[0] ? DASH_REQUEST : FETCH);
                             else
                                 state_n = goto(STYLE_READ);
                         end
@@ -1078,13 +1303,22 @@ module stroke_lane (
                             state_n     = goto(CHORD2);
                         end
                     endcase
+
+                    // The last range of a segment that ended before its jump point finds the dash
+                    // entry at the segment end before it goes on
+                    if (parked && range_final && dashed && width != 12'd0 &&
+                            (record_kind == REC_CLOSE || record_kind == REC_FIRST || record_kind == REC_TAIL)) begin
+                        reposition      = 1'b1;
+                        repositioning_n = 1'b1;
+                        state_n         = goto(DASH_REQUEST);
+                    end
                 end
 
             state[STYLE_READ]:
-                state_n = goto(STYLE_WAIT);
+                if (style_issue) state_n = goto(STYLE_WAIT);
 
             state[STYLE_WAIT]:
-                if (style_rd_valid) state_n = goto(head_dashed ? DASH_REQUEST : FETCH);
+                if (style_valid) state_n = goto(head_dashed ? DASH_REQUEST : FETCH);
 
             // Cross and dot products with the previous chord
             state[CHORD1]: begin
@@ -1219,38 +1453,7 @@ module stroke_lane (
 
             // Miter limit test, ML^2 den >= 2^25
             state[MITER0]:
-                if (!den_positive) begin
-                    state_n = goto(JOIN_PE);
-                end else if (den_large) begin
-                    state_n = goto(MITER_N);
-                end else begin
-                    cross_issue = 1'b1;
-                    cross_sub_n = 1'b0;
-                    cross_a0_n  = 18'(miter_limit);
-                    cross_b0_n  = 18'(miter_limit);
-                    cross_a1_n  = '0;
-                    cross_b1_n  = '0;
-                    state_n     = goto(MITER1);
-                end
-
-            state[MITER1]: state_n = goto(MITER2);
-            state[MITER2]: state_n = goto(MITER3);
-
-            state[MITER3]: begin
-                cross_issue = 1'b1;
-                cross_sub_n = 1'b0;
-                cross_a0_n  = 18'(cross_r[16:0]);
-                cross_b0_n  = 18'(den[16:0]);
-                cross_a1_n  = '0;
-                cross_b1_n  = '0;
-                state_n     = goto(MITER4);
-            end
-
-            state[MITER4]: state_n = goto(MITER5);
-            state[MITER5]: state_n = goto(MITER6);
-
-            state[MITER6]:
-                state_n = goto((cross_r >= 37'sd33554432) ? MITER_N : JOIN_PE);
+                state_n = goto((den_positive && (den_large || miter_pass)) ? MITER_N : JOIN_PE);
 
             // Miter vector N = ((n0 + n1) >>> 1) W
             state[MITER_N]: begin
@@ -1381,8 +1584,11 @@ module stroke_lane (
             state[TAIL]: begin
                 after_n   = AFTER_EOP;
                 pending_n = 1'b0;
-                if (!head_last || width == 12'd0) begin
+                if (width == 12'd0 || (!head_last && !pending)) begin
                     state_n = goto(EOP);
+                end else if (!head_last) begin
+                    ctx_n   = CTX_END;
+                    state_n = goto(CAP_BEGIN);
                 end else if (!have_prev && !have_first) begin
                     ctx_n   = CTX_DOT;
                     state_n = goto(DOT);
@@ -1479,9 +1685,11 @@ module stroke_lane (
                     state_n = goto(EOP);
                 end
 
+            // Hold an end-of-piece record while another is in the vertex stages,
+            // because both take their sequence number from one register
             state[EOP]: begin
                 emit_eop = 1'b1;
-                if (room_polygon) begin
+                if (room_polygon && !eop_in_flight) begin
                     emit    = 1'b1;
                     state_n = goto(FETCH);
                 end
@@ -1490,9 +1698,7 @@ module stroke_lane (
             // Dash start of a dashed piece, then the period
             state[DASH_REQUEST]: begin
                 if (position_ready) begin
-                    div_load_position = 1'b1;
-                    origin_n    = dash_position == 32'd0;
-                    mid_entry_n = dash_position != 32'd0;
+                    parked_n = !repositioning && range_index != '0;
                     entry_n  = 3'd0;
                     period_n = '0;
                     state_n  = goto((dash_count == 4'd0) ? FETCH : PERIOD_READ);
@@ -1500,10 +1706,10 @@ module stroke_lane (
             end
 
             state[PERIOD_READ]:
-                state_n = goto(PERIOD_WAIT);
+                if (style_issue) state_n = goto(PERIOD_WAIT);
 
             state[PERIOD_WAIT]:
-                if (style_rd_valid) begin
+                if (style_valid) begin
                     period_n = period + 20'(fetched);
                     entry_n  = entry_next;
                     state_n  = goto((entry_next == 3'd0) ? PERIOD_DONE : PERIOD_READ);
@@ -1518,7 +1724,10 @@ module stroke_lane (
                     state_n = goto(MODULO_SETUP);
                 end
 
+            // The position was loaded as the dash walk began
             state[MODULO_SETUP]: begin
+                origin_n        = div_low == 32'd0;
+                mid_entry_n     = div_low != 32'd0;
                 div_load_period = 1'b1;
                 div_count_n     = '0;
                 state_n         = goto(MODULO);
@@ -1530,9 +1739,12 @@ module stroke_lane (
                 if (div_count == 6'd31) state_n = goto(WALK_SETUP);
             end
 
-            // Walk the entries up to the one that holds the position before the start
+            // Walk the entries up to the one that holds the position before the
+            // start. The walk runs on the position itself modulo the period, taken
+            // as the period when it is zero, and stops where the rest of the walk
+            // no longer exceeds the entry, or at the origin where it falls short.
             state[WALK_SETUP]: begin
-                period_n     = div_rem;
+                if (div_rem != '0 || origin) period_n = div_rem;
                 entry_n      = 3'd0;
                 entry_off_n  = 1'b0;
                 start_seen_n = 1'b0;
@@ -1540,10 +1752,10 @@ module stroke_lane (
             end
 
             state[WALK_READ]:
-                state_n = goto(WALK_WAIT);
+                if (style_issue) state_n = goto(WALK_WAIT);
 
             state[WALK_WAIT]:
-                if (style_rd_valid) begin
+                if (style_valid) begin
                     if (!start_seen && fetched != 16'd0) begin
                         start_seen_n  = 1'b1;
                         on_at_start_n = !entry_off;
@@ -1553,7 +1765,7 @@ module stroke_lane (
 
             // The comparison was registered in the wait state
             state[WALK_DECIDE]:
-                if (!walk_excess[20]) begin
+                if (!walk_excess[20] && (walk_excess != '0 || origin)) begin
                     period_n    = 20'(walk_excess);
                     entry_n     = entry_next;
                     entry_off_n = !entry_off;
@@ -1561,7 +1773,7 @@ module stroke_lane (
                 end else begin
                     entry_rest_n = walk_remainder;
                     dashed_n     = 1'b1;
-                    state_n      = goto(FETCH);
+                    state_n      = goto(repositioning ? RESUME : FETCH);
                 end
 
             // Walk a dashed chord through the pattern
@@ -1570,11 +1782,26 @@ module stroke_lane (
                 if (pending) begin
                     pending_n = 1'b0;
                     ctx_n     = CTX_END;
-                    after_n   = AFTER_DASH_JOIN;
+                    after_n   = AFTER_DASH_BEGIN;
                     state_n   = goto(CAP_BEGIN);
+                end else if (past_range || (parked && before_jump)) begin
+                    state_n = goto(DASH_DONE);
+                end else if (parked) begin
+                    // Start the walk at the jump point inside this chord
+                    chord_rest_n = 17'(chord_end - 21'(jump_point));
+                    parked_n     = 1'b0;
+                    state_n      = goto(DASH_JOIN);
                 end else begin
                     state_n = goto(DASH_JOIN);
                 end
+            end
+
+            // An on-interval that ends exactly at the segment end gives the last range a cap there
+            state[RESUME]: begin
+                repositioning_n = 1'b0;
+                parked_n        = 1'b0;
+                if (entry_rest == 16'd0 && !entry_off && !origin && have_prev) pending_n = 1'b1;
+                state_n = goto(rec_kind == REC_TAIL ? TAIL : CHORD2);
             end
 
             state[DASH_JOIN]: begin
@@ -1582,7 +1809,7 @@ module stroke_lane (
                 if (entry_rest == 16'd0) begin
                     entry_return_n = FROM_JOIN;
                     state_n        = goto(ENTRY_NEXT);
-                end else if (have_prev && !entry_off && mid_entry && join_needed) begin
+                end else if (have_prev && !entry_off && mid_entry && join_needed && owned_here) begin
                     after_n = AFTER_DASH_LOOP;
                     state_n = goto(JOIN_P);
                 end else begin
@@ -1591,7 +1818,7 @@ module stroke_lane (
             end
 
             state[DASH_LOOP]:
-                if (chord_rest == 17'd0) begin
+                if (chord_rest == 17'd0 || past_range) begin
                     state_n = goto(DASH_DONE);
                 end else if (entry_rest == 16'd0) begin
                     entry_return_n = FROM_LOOP;
@@ -1613,9 +1840,12 @@ module stroke_lane (
             state[DASH_POINT3]: state_n = goto(DASH_POINT4);
             state[DASH_POINT4]: state_n = goto(DASH_POINTS);
 
+            // Leave the start cap and body to the range that owns their position
             state[DASH_POINTS]: begin
                 ctx_n = CTX_START;
-                if (!mid_entry && !origin) begin
+                if (!owned_here) begin
+                    state_n = goto(DASH_CAPS);
+                end else if (!mid_entry && !origin) begin
                     after_n = AFTER_DASH_BODY;
                     state_n = goto(CAP_BEGIN);
                 end else begin
@@ -1624,9 +1854,17 @@ module stroke_lane (
             end
 
             // End cap when the on-interval ends within this chord
+            // Hold a cap at the end of a chord other than the closing chord while only
+            // the next record shows whether it ends the segment and which range owns it
             state[DASH_CAPS]: begin
                 ctx_n = CTX_DASH_END;
-                if (entry_ends_first && entry_ends_here && head_last && head_closed) begin
+                if (entry_ends_first && entry_ends_here && !closing && !(owned_cap && range_final)) begin
+                    held_n       = owned_cap || range_final;
+                    held_owned_n = owned_cap;
+                    state_n      = goto(DASH_STEP);
+                end else if (entry_ends_first && !owned_cap) begin
+                    state_n = goto(DASH_STEP);
+                end else if (entry_ends_first && entry_ends_here && head_last && head_closed) begin
                     pending_n = 1'b1;
                     state_n   = goto(DASH_STEP);
                 end else if (entry_ends_first) begin
@@ -1660,10 +1898,10 @@ module stroke_lane (
             end
 
             state[ENTRY_READ]:
-                state_n = goto(ENTRY_WAIT);
+                if (style_issue) state_n = goto(ENTRY_WAIT);
 
             state[ENTRY_WAIT]:
-                if (style_rd_valid) begin
+                if (style_valid) begin
                     entry_rest_n = fetched;
                     state_n      = goto((entry_return == FROM_JOIN) ? DASH_JOIN : DASH_LOOP);
                 end
@@ -1703,6 +1941,9 @@ module stroke_lane (
         if (flush) begin
             state_n     = goto(FETCH);
             arc_valid_n = '0;
+            held_n      = 1'b0;
+            parked_n    = 1'b0;
+            repositioning_n = 1'b0;
         end
     end
 
@@ -1718,30 +1959,45 @@ module stroke_lane (
     endfunction
 
     function automatic logic signed [17:0] along_back(input logic signed [15:0] origin_value,
-                                                      input logic [33:0] product);
-        return 18'(({18'(origin_value), 1'b1} + {~product[33:16], !(product[15] && product[14:0] != '0)}) >> 1);
+                                                      input logic [19:0] product);
+        return 18'(({18'(origin_value), 1'b1} + {~product[19:2], !(product[1] && product[0])}) >> 1);
     endfunction
 
+    logic stroked;
+
+    assign stroked = rec_kind == REC_CHORD || rec_kind == REC_CLOSE;
+
     always_ff @(posedge clk) begin
+        // Step the walk position with the dash walk
+        if (state[FETCH] && record_valid && record_kind == REC_HEAD)
+            piece_position <= '0;
+        else if (state[DASH_BEGIN] && !pending && parked)
+            piece_position <= before_jump ? chord_end : 21'(jump_point);
+        else if (state[DASH_STEP])
+            piece_position <= step_end;
+
         if (state[FETCH] && record_valid) begin
             if (record_kind == REC_HEAD) begin
-                attribute      <= record_tag[91:80];
-                piece_sequence <= record_tag[79:64];
-                start_x        <= record_tag[63:48];
-                start_y        <= record_tag[47:32];
+                attribute      <= record_attribute;
+                piece_sequence <= record_sequence;
+                start_x        <= record[63:48];
+                start_y        <= record[47:32];
             end else if (record_kind != REC_TAIL) begin
-                cur_ax   <= record_tag[63:48];
-                cur_ay   <= record_tag[47:32];
-                cur_bx   <= record_tag[31:16];
-                cur_by   <= record_tag[15:0];
+                cur_ax   <= record[63:48];
+                cur_ay   <= record[47:32];
+                cur_bx   <= record[31:16];
+                cur_by   <= record[15:0];
                 cur_nx   <= record_nx;
                 cur_ny   <= record_ny;
                 cur_len  <= record_len;
-                point1_x <= 18'(signed'(record_tag[63:48]));
-                point1_y <= 18'(signed'(record_tag[47:32]));
-                point2_x <= 18'(signed'(record_tag[31:16]));
-                point2_y <= 18'(signed'(record_tag[15:0]));
             end
+        end
+
+        if (state[CHORD2] && rec_kind != REC_TAIL) begin
+            point1_x <= 18'(cur_ax);
+            point1_y <= 18'(cur_ay);
+            point2_x <= 18'(cur_bx);
+            point2_y <= 18'(cur_by);
         end
 
         if (state[CHORD4] && rec_kind != REC_TAIL) begin
@@ -1750,9 +2006,9 @@ module stroke_lane (
         end
 
         if (state[CHORD5]) begin
-            den          <= 20'sd65536 + 20'(cross_r >>> 16);
-            den_positive <= 20'sd65536 + 20'(cross_r >>> 16) > 0;
-            den_large    <= 20'sd65536 + 20'(cross_r >>> 16) >= 20'sd131072;
+            den          <= den_n;
+            den_positive <= !den_n[19] && den_n != '0;
+            den_large    <= !den_n[19] && den_n[18:17] != '0;
         end
 
         // Dash points, exact at the chord ends
@@ -1771,14 +2027,14 @@ module stroke_lane (
             end
         end
 
-        // The start cap of the subpath sits at the first chord's start
+        // The start cap of the subpath sits at its start point, where the first chord begins
         if (state[START_BEGIN]) begin
-            point1_x <= 18'(first_ax);
-            point1_y <= 18'(first_ay);
+            point1_x <= 18'(start_x);
+            point1_y <= 18'(start_y);
         end
 
         // Keep the chord for the next join and the end of the subpath
-        if ((state[CHORD5] && (rec_kind == REC_LEAD || (rec_kind == REC_CHORD && width == 12'd0)))
+        if ((state[CHORD5] && (rec_kind == REC_LEAD || (stroked && width == 12'd0)))
                 || (state[BODY3] && !dashed) || state[DASH_DONE]) begin
             prev_bx <= cur_bx;
             prev_by <= cur_by;
@@ -1789,11 +2045,9 @@ module stroke_lane (
         end
 
         if ((state[CHORD5] && rec_kind == REC_FIRST && !head_first)
-                || (((state[CHORD5] && rec_kind == REC_CHORD && width == 12'd0)
+                || (((state[CHORD5] && stroked && width == 12'd0)
                      || (state[BODY3] && !dashed) || state[DASH_DONE])
                     && head_first && !have_first)) begin
-            first_ax <= cur_ax;
-            first_ay <= cur_ay;
             first_nx <= cur_nx;
             first_ny <= cur_ny;
             first_ox <= cur_ox;

@@ -116,6 +116,27 @@ def piece_bound():
     return words
 
 
+def ranges():
+    """Dashed segments around the range length, split segments at every place in a subpath"""
+    low, high = (-32768, -32768), (32767, 32767)
+    words = path(1, 21) + move((0, 0))
+    # Estimates of 1024 (whole), 1025 (two ranges) and 700 + 350 (two ranges)
+    words += line((1024, 0)) + line((2049, 0)) + line((2049, 700)) + line((2749, 1400)) + close()
+    # Split first segment, with the subpath ended by the next move
+    words += move((100, 100)) + line((4196, 100))
+    # The largest estimate, 288 ranges, closed
+    words += move(low) + cubic(high, (-32768, 32767), (32767, -32768)) + close()
+    # Eight short segments, a split quadratic, three more, a split line with a degenerate one before it
+    words += move((0, 0)) + zigzag(8) + quad((3000, 3000), (0, 6000)) + zigzag(3, (0, 6000))
+    words += line((96, 6000)) + line((96, 6000)) + line((96, -6000)) + close()
+    # Two split segments in a row, ending the path
+    words += move((0, 0)) + line((0, 3000)) + cubic((500, 3000), (1000, 3500), (1000, 5000))
+    # Long segments of a solid style and of dashes that sum to zero are not split
+    words += path(0, 22) + move(low) + line(high) + close()
+    words += path(2, 23) + move(low) + line(high) + line((0, 0))
+    return words
+
+
 def cases():
     rng = random.Random(11)
     cut = []
@@ -163,6 +184,7 @@ def cases():
         "fd_long": (long_list + end(), False),
         "fd_chord_bound": (chord_bound() + end(), False),
         "piece_bound": (piece_bound() + end(), False),
+        "fd_ranges": (ranges() + end(), False),
     }
     bad = {
         "fd_err_opcode": (path(0, 1) + zigzag(10) + [0xA << 60] + zigzag(3), False),

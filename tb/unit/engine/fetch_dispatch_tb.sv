@@ -139,6 +139,9 @@ module fetch_dispatch_tb #(
     int sweep_start [LANES];
     int choices = 0, wrong_choices = 0;
 
+    // When every queue was empty as the sweep began, every lane ties and the lane after the last one chosen wins
+    int last_choice = 0, tie_choices = 0, wrong_ties = 0;
+
     function automatic int queue_used(input int lane);
         return int'(7'(dispatch.committed[lane] - dispatch.rd_pointer[lane]));
     endfunction
@@ -148,10 +151,23 @@ module fetch_dispatch_tb #(
             for (int l = 0; l < LANES; l++) sweep_start[l] <= queue_used(l);
         if (!rst && dispatch.c.state == 3'd2 && dispatch.n.state != 3'd2) begin
             int chosen, least;
+            bit all_empty;
             chosen = int'(dispatch.n.lane);
             least  = 1 << QW;
             for (int l = 0; l < LANES; l++) if (sweep_start[l] < least) least = sweep_start[l];
             choices <= choices + 1;
+            all_empty = 1'b1;
+            for (int l = 0; l < LANES; l++) if (sweep_start[l] != 0) all_empty = 1'b0;
+            if (all_empty) begin
+                tie_choices <= tie_choices + 1;
+                if (chosen != (last_choice + 1) % LANES) begin
+                    if (wrong_ties == 0)
+                        $display("lane choice: lane %0d taken on a tie of empty queues, lane %0d chosen last", chosen,
+                                 last_choice);
+                    wrong_ties <= wrong_ties + 1;
+                end
+            end
+            last_choice <= chosen;
             if (queue_used(chosen) > least || queue_used(chosen) > (1 << QW) - 12) begin
                 if (wrong_choices == 0)
                     $display("lane choice: lane %0d holds %0d entries, lane queues held %0d or fewer", chosen,
@@ -305,6 +321,7 @@ module fetch_dispatch_tb #(
             check(!mismatch && compared == expected_count, "every record matches the model in order");
         $display("fetch_dispatch_tb: %0d pieces, %0d records compared, %0d past the model", seen_pieces, compared, extra);
         check(wrong_choices == 0, $sformatf("%0d lane choices take the lane with the most free entries", choices));
+        check(wrong_ties == 0, $sformatf("%0d choices among empty queues take the lane after the last one", tie_choices));
 
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "fetch_dispatch_tb failed");

@@ -121,24 +121,26 @@ module flatten_tb
             errors++;
             $display("flatten_tb: ERROR cycle %0d stack pointer %0d", cycle, voted_pointer);
         end
-        if (in_valid && in_ready && in_rec[139:137] == 3'd0 && (dut.pending != 3'd0 || dut.request_valid)) begin
+        if (in_valid && in_ready && in_rec[139:137] == 3'd0 && (dut.normal_unit.step != 4'd0 || dut.request_valid)) begin
             errors++;
-            $display("flatten_tb: ERROR cycle %0d head taken with chords in the normal unit", cycle);
+            $display("flatten_tb: ERROR cycle %0d head taken with a chord in the normal unit", cycle);
         end
     end
 
-    // Flip stored bits through the array model
-    task automatic flip(input int address, input int position);
-        dut.stack.store[address][position] = ~dut.stack.store[address][position];
+    // Flip stored bits through the upset hook of the RAM. A word is upset again only after the lane has
+    // rewritten it, so two single upsets never meet in one word.
+    bit dirty [512];
+
+    task automatic flip(input int address, input logic [71:0] mask);
+        dut.stack.inject_bank    = 0;
+        dut.stack.inject_word    = 0;
+        dut.stack.inject_address = address;
+        dut.stack.inject_mask    = mask;
+        dut.stack.inject_request = 1'b1;
+        dirty[address] = 1'b1;
     endtask
 
-    logic [71:0] probe_code;
-    logic [63:0] probe_data;
-    logic        probe_corrected, probe_uncorrectable;
-    logic [7:0]  probe_syndrome;
-
-    secded_dec probe (.code(probe_code), .data(probe_data), .corrected(probe_corrected),
-                      .uncorrectable(probe_uncorrectable), .syndrome(probe_syndrome));
+    always @(posedge clk) if (dut.stack.wr_en[0]) dirty[dut.stack.wr_addr[0]] = 1'b0;
 
     // Upset one live stack word at a time, stepping through the three words of an entry and all bits
     int next_flip = 0, double_at = -1;
@@ -149,19 +151,16 @@ module flatten_tb
             word     = next_flip % 3;
             position = (next_flip / 3) % 72;
             address  = 4 * (int'(voted_pointer) - 1) + word;
-            probe_code = dut.stack.store[address];
-            #1;
-            if (probe_syndrome == 8'd0) begin
-                flip(address, position);
+            if (!dirty[address]) begin
+                flip(address, 72'd1 << position);
                 injected++;
                 next_flip++;
             end
         end else if (inject == "double" && injected == 0 && cycle >= double_at) begin
-            word     = $urandom_range(2);
+            word     = $urandom_range(dut.cubic ? 2 : 1);
             position = $urandom_range(70);
             address  = 4 * (int'(voted_pointer) - 1) + word;
-            flip(address, position);
-            flip(address, position + 1);
+            flip(address, 72'd3 << position);
             injected++;
             $display("flatten_tb: cycle %0d double error in stack word %0d bits %0d and %0d",
                      cycle, address, position, position + 1);

@@ -41,19 +41,22 @@ RANDOM_RUNS = [
 ]
 
 
-def build(build_dir, sources, label):
+NORM_SOURCES = SOURCES[1:4] + ["rtl/lane/stroke_seed_rom.sv", "rtl/lane/chord_norm.sv", "tb/unit/flatten/norm_tb.sv"]
+
+
+def build(build_dir, sources, label, top="flatten_tb"):
     """Verilate the testbench into build_dir and return the binary"""
     print(f"run: verilating {label}", flush=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "2", "-Wno-fatal",
-               "-I" + os.path.join(ROOT, "rtl/lane"), "--top-module", "flatten_tb",
-               "-Mdir", os.path.join(build_dir, "obj"), "-o", "flatten_tb"] + sources
+               "-I" + os.path.join(ROOT, "rtl/lane"), "--top-module", top,
+               "-Mdir", os.path.join(build_dir, "obj"), "-o", top] + sources
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     with open(os.path.join(build_dir, "verilate.log"), "w") as log:
         log.write(result.stdout + result.stderr)
     if result.returncode != 0:
         print(result.stderr[-3000:])
         return None
-    return os.path.join(build_dir, "obj", "flatten_tb")
+    return os.path.join(build_dir, "obj", top)
 
 
 def check_width(vectors):
@@ -88,6 +91,21 @@ def simulate(binary, vectors, settings, log_path, simulator=()):
     return passed, (summary[-2] if len(summary) >= 2 else output.strip()[-200:])
 
 
+def run_norm(binary, vectors, settings, log_path):
+    """Run the chord_norm testbench and return (passed, summary line)"""
+    try:
+        result = subprocess.run([binary, f"+vectors={vectors}"] + settings.split(), capture_output=True,
+                                text=True, timeout=600)
+        output, returncode = result.stdout + result.stderr, result.returncode
+    except subprocess.TimeoutExpired:
+        output, returncode = "time-out", -1
+    with open(log_path, "w") as log:
+        log.write(output)
+    closing = re.findall(r"^(\d+) passed, (\d+) failed$", output, re.M)
+    summary = [line for line in output.splitlines() if line.startswith("norm_tb: ")]
+    return returncode == 0 and closing == [("1", "0")], (summary[-1] if summary else output.strip()[-200:])
+
+
 def case_list(pattern):
     """Cases whose tags include short or medium, or every case with --all"""
     cases = []
@@ -113,6 +131,32 @@ def main():
     def record(name, passed, detail):
         results.append(passed)
         print(f"run: {'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
+
+    # Normal and length of single chords against the model
+    norm_dir = os.path.join(args.build, "norm")
+    os.makedirs(norm_dir, exist_ok=True)
+    norm_binary = build(norm_dir, NORM_SOURCES, "chord_norm", top="norm_tb")
+    vectors = os.path.join(norm_dir, "vectors.txt")
+    made = subprocess.run([sys.executable, os.path.join(ROOT, "tb/unit/flatten/norm_vectors.py"), "--out", vectors,
+                           "--seed", str(args.seed)], capture_output=True, text=True)
+    if norm_binary is None or made.returncode != 0:
+        record("chord_norm", False, "see norm/verilate.log" if norm_binary is None else made.stderr.strip()[-300:])
+    else:
+        for gap in (0, 40):
+            passed, detail = run_norm(norm_binary, vectors, f"+seed={args.seed} +gap={gap}",
+                                      os.path.join(norm_dir, f"norm_tb_gap{gap}.log"))
+            record(f"chord_norm, {gap}% gaps", passed, detail)
+
+        # The chord_norm testbench must reject a wrong expected length
+        with open(vectors) as handle:
+            lines = handle.read().splitlines()
+        middle = len(lines) // 2
+        lines[middle] = lines[middle][:-1] + ("0" if lines[middle][-1] != "0" else "1")
+        broken = os.path.join(norm_dir, "broken.txt")
+        with open(broken, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        passed, detail = run_norm(norm_binary, broken, "+seed=2", os.path.join(norm_dir, "norm_tb_broken.log"))
+        record("wrong expected length is caught", not passed, detail)
 
     binary = build(args.build, SOURCES, "flatten_lane")
     if binary is None:

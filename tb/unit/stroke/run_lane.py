@@ -15,6 +15,8 @@ COMMON = ["tmr_vote", "tmr_copy", "tmr_reg", "secded_enc", "secded_dec", "ram72"
 LANE = ["stroke_arc_rom", "stroke_lane"]
 CHORD_DIGITS = 42
 RESULT = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
+CLASH_ERROR = "style copy meets a chord buffer write"
+RATE = re.compile(r"^tb_stroke_lane: (\d+) edges in (\d+) cycles, ([0-9.]+) cycles per edge$", re.M)
 
 
 def build(out):
@@ -49,18 +51,27 @@ def vectors(case, out):
     return True
 
 
-def simulate(binary, directory, seed, extra, timeout):
+def simulate(binary, directory, seed, extra, timeout, expect_error=None):
     command = [binary, f"+dir={directory}", f"+verilator+seed+{seed}"] + extra
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         return False, "time-out"
     text = result.stdout + result.stderr
+
+    # A run built to break a rule passes only when the simulation stops on that rule
+    if expect_error is not None:
+        caught = expect_error in text and result.returncode != 0
+        return caught, f"{'stopped' if caught else 'did not stop'} on \"{expect_error}\""
+
     counts = RESULT.findall(text)
     if not counts:
         return False, "no result line"
     passed, failed = (int(v) for v in counts[-1])
     detail = f"{passed} passed, {failed} failed"
+    rates = RATE.findall(text)
+    if rates:
+        detail += f", {rates[-1][2]} cycles per edge"
     failures = [line for line in text.splitlines() if line.startswith("FAIL")]
     if failures:
         detail += "; " + failures[0]
@@ -78,6 +89,8 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "stroke", "lane"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--stall", type=int, default=30,
+                        help="percentage of cycles without a record offered or a lane buffer write taken")
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
@@ -113,14 +126,24 @@ def main():
     runs = []
     for name in names:
         runs.append((name, name, []))
+    # A style write in the cycle of a chord write, which must stop the simulation
+    for name in [n for n in ("joins",) if n in names]:
+        runs.append((f"{name}+style_clash", name, ["+style_clash=10"]))
     # Upsets in the style table copy on two cases
     for name in [n for n in ("joins", "caps") if n in names]:
         runs.append((f"{name}+single_errors", name, ["+flips=1"]))
         runs.append((f"{name}+double_errors", name, ["+flips=2"]))
+    # Upsets in the chord buffer while records pass
+    for name in [n for n in ("cockpit", "dashes") if n in names]:
+        runs.append((f"{name}+chord_errors", name, ["+chord_flips=1"]))
     # A flush and a reset in mid-traffic, then the whole case again
     for name in [n for n in ("joins", "dashes", "long_subpath") if n in names]:
         runs.append((f"{name}+flush", name, ["+flush_at=100"]))
         runs.append((f"{name}+reset", name, ["+reset_at=100"]))
+    # The same among the ranges of split segments, well into the case
+    for name in [n for n in ("range_edges",) if n in names]:
+        runs.append((f"{name}+flush", name, ["+flush_at=15000"]))
+        runs.append((f"{name}+reset", name, ["+reset_at=25000"]))
 
     passed = failed = 0
     generated = {}
@@ -131,8 +154,9 @@ def main():
         if not generated[name]:
             ok, detail = False, "model vectors failed"
         else:
-            ok, detail = simulate(binary, directory, args.seed, extra + ["+stall_in=30", "+stall_out=30"],
-                                  args.timeout)
+            stalls = [f"+stall_in={args.stall}", f"+stall_out={args.stall}"]
+            expect_error = CLASH_ERROR if any(a.startswith("+style_clash") for a in extra) else None
+            ok, detail = simulate(binary, directory, args.seed, extra + stalls, args.timeout, expect_error)
         print(f"run_lane: {'PASS' if ok else 'FAIL'} {label}: {detail}", flush=True)
         passed += ok
         failed += not ok

@@ -2,6 +2,9 @@
 
 module tb_stroke_lane;
 
+    // Style words sit above the chord buffer in the lane's one memory bank
+    localparam int STYLE_BASE = 512;
+
     logic clk = 1'b0;
     logic rst = 1'b1;
     logic flush = 1'b0;
@@ -38,7 +41,8 @@ module tb_stroke_lane;
 
     string dir;
     int    stall_in = 30, stall_out = 30, flips = 0, timeout_cycles = 0;
-    int    flush_at = 0, reset_at = 0;
+    int    flush_at = 0, reset_at = 0, chord_flips = 0, chord_flips_done = 0, corrected_seen = 0;
+    int    style_clash = 0;
 
     function automatic void read_vectors();
         int fd, n, line;
@@ -101,10 +105,17 @@ module tb_stroke_lane;
                  dir, chords.size(), expect0.size());
     endfunction
 
-    // Flip bits in the stored codewords of the style table copy
-    function automatic void flip_bit(int address, int position);
-        dut.style_ram.store[address][position] = !dut.style_ram.store[address][position];
-    endfunction
+    // Flip bits in stored codewords through the memory's upset hook
+    task automatic flip_bits(int address, int word, logic [71:0] mask);
+        dut.memory.inject_bank    = 0;
+        dut.memory.inject_address = address;
+        dut.memory.inject_word    = word;
+        dut.memory.inject_mask    = mask;
+        dut.memory.inject_request = 1'b1;
+        @(posedge clk);
+        #1;
+        if (dut.memory.inject_request) $fatal(1, "upset hook did not take the request");
+    endtask
 
     int sent = 0, received = 0, passed = 0, failed = 0;
     int first_cycle = -1, last_cycle = 0, edges = 0;
@@ -150,6 +161,7 @@ module tb_stroke_lane;
     always_ff @(posedge clk) begin
         cycles <= cycles + 1;
         if (style_uncorrectable) uncorrectable_seen <= uncorrectable_seen + 1;
+        if (dut.read_valid && dut.read_corrected) corrected_seen <= corrected_seen + 1;
         if (restart) begin
             received <= 0;
             passed   <= 0;
@@ -184,6 +196,8 @@ module tb_stroke_lane;
         void'($value$plusargs("stall_in=%d", stall_in));
         void'($value$plusargs("stall_out=%d", stall_out));
         void'($value$plusargs("flips=%d", flips));
+        void'($value$plusargs("chord_flips=%d", chord_flips));
+        void'($value$plusargs("style_clash=%d", style_clash));
         read_vectors();
         timeout_cycles = 2000 + 200 * (chords.size() + expect0.size());
         void'($value$plusargs("flush_at=%d", flush_at));
@@ -199,8 +213,9 @@ module tb_stroke_lane;
         if (flips > 0) begin
             for (int i = 0; i < 256; i++) begin
                 automatic int first_bit = $urandom_range(71);
-                flip_bit(i, first_bit);
-                if (flips > 1) flip_bit(i, (first_bit + 1 + $urandom_range(70)) % 72);
+                automatic logic [71:0] mask = 72'd1 << first_bit;
+                if (flips > 1) mask[(first_bit + 1 + $urandom_range(70)) % 72] = 1'b1;
+                flip_bits(STYLE_BASE + i, 0, mask);
             end
             $display("tb_stroke_lane: %0d bit(s) flipped in every style word", flips);
         end
@@ -222,6 +237,53 @@ module tb_stroke_lane;
             rst <= 1'b0;
             if (reset_at > 0) load_styles();
             loaded <= 1'b1;
+        end
+    end
+
+    // Flip one bit in every other record that enters the chord buffer, at most one per entry
+    initial begin
+        automatic logic [9:0] last_flipped = '1;
+        wait (loaded);
+        while (chord_flips > 0 && received < expect0.size()) begin
+            @(posedge clk);
+            #1;
+            if (dut.write_pointer != dut.read_pointer && dut.write_pointer - 10'd1 != last_flipped
+                    && $urandom_range(1) == 1) begin
+                last_flipped = dut.write_pointer - 10'd1;
+                flip_bits(int'(last_flipped[8:0]), $urandom_range(1), 72'd1 << $urandom_range(71));
+                chord_flips_done++;
+            end
+        end
+    end
+
+    // Record the lane's outputs in every cycle, to compare two builds edge for edge
+    int    trace_file = 0;
+    string trace_path;
+
+    initial if ($value$plusargs("trace=%s", trace_path)) begin
+        trace_file = $fopen(trace_path, "w");
+        if (trace_file == 0) $fatal(1, "cannot open %s", trace_path);
+    end
+
+    always_ff @(posedge clk)
+        if (trace_file != 0)
+            $fdisplay(trace_file, "%0d %b%b%b%b%b%b%b %016h %016h", cycles, rst, flush, in_ready, buf_valid,
+                      dash_req_valid, style_uncorrectable, scrub_corrected || scrub_uncorrectable,
+                      buf_valid ? buf_word0 : 64'd0, buf_valid ? buf_word1 : 64'd0);
+
+    // Write a style word in the cycle of a chord write, which the lane's assertion must catch
+    initial begin
+        wait (loaded);
+        if (style_clash > 0) begin
+            wait (sent >= style_clash);
+            @(negedge clk);
+            while (!(in_valid && in_ready)) @(negedge clk);
+            style_we    = 1'b1;
+            style_addr  = 8'd0;
+            style_wdata = styles[0];
+            $display("tb_stroke_lane: style word written with a chord record");
+            @(negedge clk);
+            style_we = 1'b0;
         end
     end
 
@@ -260,6 +322,14 @@ module tb_stroke_lane;
             if (uncorrectable_seen != 0) begin
                 $display("FAIL style_uncorrectable seen %0d times", uncorrectable_seen);
                 failed = failed + 1;
+            end
+            if (chord_flips > 0) begin
+                $display("tb_stroke_lane: %0d chord buffer upsets, %0d corrected reads", chord_flips_done,
+                         corrected_seen);
+                if (corrected_seen == 0) begin
+                    $display("FAIL no corrected read after chord buffer upsets");
+                    failed = failed + 1;
+                end
             end
             if (dash_index != starts.size()) begin
                 $display("FAIL %0d of %0d dash starts taken", dash_index, starts.size());
