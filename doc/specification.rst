@@ -1527,8 +1527,12 @@ Rates and margins
        clocks of command and address
      - 0.41 ms per full style table
 
-The 14 ms bound counts from the moment the list is complete, and assumes that
-the previous frame has finished, that ``RUN`` was armed in time and that the
+A frame's rate is its edge count divided by the time from the end of its
+``FRAME_START`` packet to the end of its last ``EDGES`` packet, both at the
+output pins. Its latency is the time from the end of the list's last packet
+at the input pins to the end of the frame's last ``EDGES`` packet at the
+output pins. The 14 ms bound applies to the latency, which starts when the
+list is complete. It assumes that the previous frame has finished, that ``RUN`` was armed in time and that the
 frame keeps every lane busy. A frame whose paths are mostly a single
 subpath of one or two pieces cannot spread over the lanes and runs slower.
 
@@ -1586,10 +1590,12 @@ the later change to the stroker lanes (a dash phase offset and stroke
 alignment, at most a tenth of each stroker lane), so the units share 60,600.
 
 The plan is built bottom-up from the first build's netlist (four lanes,
-synthesized with ``synth_ecp5 -nowidelut``). A unit's positions are its
+synthesized whole by the flow of doc/flow.rst). A unit's positions are its
 LUT4 cells plus two per CCU2C and four per 16x4 LUT RAM, counted by
 hierarchical name, with the flops of its ``tmr_copy`` instances included.
-Packing adds about 5% to the sum, which the totals include. Figures are per
+Packing added 6.3% to the sum in the first build and 5.3% in the
+eight-lane build, so every budget, which counts after packing, is compared
+with the sum before packing times 1.063. Figures are per
 instance, and the eight-lane column multiplies the lanes and grows the merge,
 dispatch and dash chain.
 
@@ -1760,9 +1766,15 @@ the measured figure of every unit beside its budget.
      - 59%
 
 The plan does not reach 75% of the LUT positions. It is limited by the
-stroker lane, whose datapath around six multipliers (about 2,500 positions)
-is larger than its whole budget once the chord buffer is added, and by the
-links, whose eight-lane receivers and transmitters keep per-lane state. The
-flops reach their budget. The design goes to eight lanes at the best figure
-that the measured savings give, and runs/area_plan.rst records it.
+stroker lane, whose datapath around its multipliers is larger than its whole
+budget once the chord buffer is added, and by the links, whose eight-lane
+receivers and transmitters keep per-lane state. The plan also counted a
+saving of 150 to 250 positions on every memory of one bank, which the
+rebuilt ``ram72`` does not give (review row W1).
+
+As built, the eight-lane design packs into 81,916 LUT positions (97.9%) and
+49,963 flops (59.7%), with 178 of 208 block RAMs and 72 of 156 multipliers.
+The flops meet their budget and the LUT positions do not, and the 2,100
+positions for the later change are not available. runs/area_plan.rst sets
+every unit's figure beside its budget, with the causes.
 

@@ -19,7 +19,7 @@ step "read"
 
 # Flatten the lanes into the top, keeping the tmr_copy instances as synthesis did
 flatten
-opt_clean -purge
+opt_clean
 autoname
 hierarchy -check
 check -noinit
