@@ -20,11 +20,13 @@ DEVICE    := --85k --package CABGA554 --speed 7
 NEXTPNR   := nextpnr-ecp5 $(DEVICE) --threads 1
 
 # Placement and routing
-SEED          ?= 1
-SEEDS         ?= 1 2 3 4
-PLACER        ?= heap
-REGION_STRIPE ?= 4
-PNR_DIR       ?= $(BUILD)
+SEED                ?= 1
+SEEDS               ?= 1 2 3 4
+PLACER              ?= static
+ROUTER              ?= router2
+REGION_STRIPE       ?= 4
+REGION_FIRST_COLUMN ?= 2
+PNR_DIR             ?= $(BUILD)
 
 PYTHON := python3
 TOOLS  := yosys nextpnr-ecp5 ecppack verilator iverilog
@@ -132,12 +134,12 @@ pack-check: netlist pins
 	exit $$status
 
 # Placement and routing, first without regions to choose each copy's stripe, then with them
-PNR_COMMAND = $(NEXTPNR) -q --json $(SYNTH).pnr.json --lpf $(LPF) --seed $(SEED) \
-    --placer $(PLACER) --pre-place flow/pre_place.py --pre-route flow/pre_route.py --write $(ROUTED).routed.json \
+PNR_COMMAND = $(NEXTPNR) -q --json $(SYNTH).pnr.json --lpf $(LPF) --seed $(SEED) --placer $(PLACER) \
+    --router $(ROUTER) --pre-place flow/pre_place.py --pre-route flow/pre_route.py --write $(ROUTED).routed.json \
     --report $(ROUTED).report.json --detailed-timing-report --textcfg $(ROUTED).config -l $(ROUTED).pnr.log
 
 pnr: netlist pins
-	$(MAKE) --no-print-directory pnr-run PNR_DIR=$(BUILD) SEED=$(SEED)
+	$(MAKE) --no-print-directory pnr-run PNR_DIR=$(PNR_DIR) SEED=$(SEED)
 
 pnr-run:
 	@mkdir -p $(PNR_DIR)
@@ -149,32 +151,36 @@ pnr-run:
 	@$(CACHED) --stamps $(PNR_DIR)/stamps route --time $(ROUTED).pnr.seconds \
 	    --inputs $(SYNTH).pnr.json $(LPF) $(ROUTED).free.json flow/pre_place.py flow/pre_route.py \
 	    --outputs $(ROUTED).routed.json $(ROUTED).report.json $(ROUTED).config -- \
-	    env REGION_STRIPE=$(REGION_STRIPE) REGION_FIRST_PASS=$(ROUTED).free.json $(PNR_COMMAND)
+	    sh -c 'env REGION_STRIPE=$(REGION_STRIPE) REGION_FIRST_COLUMN=$(REGION_FIRST_COLUMN) \
+	    REGION_FIRST_PASS=$(ROUTED).free.json $(PNR_COMMAND); status=$$?; \
+	    grep -q "^Info: Program finished normally" $(ROUTED).pnr.log && \
+	    ! grep "^ERROR: " $(ROUTED).pnr.log | grep -qv "Max frequency for clock\|Hold/min time violation" || \
+	    exit $$status; [ $$status -eq 0 ] || echo "pnr: routed with timing errors, which check_timing reports"'
 	@status=0; \
 	$(PYTHON) scripts/check_timing.py --clocks $(CLOCKS) --log $(ROUTED).pnr.log --command $(ROUTED).pnr.cmd \
 	    --report $(ROUTED).report.json || status=1; \
 	$(PYTHON) scripts/check_regions.py --netlist $(SYNTH).json --routed $(ROUTED).routed.json \
-	    --stripe $(REGION_STRIPE) || status=1; \
+	    --stripe $(REGION_STRIPE) --first-column $(REGION_FIRST_COLUMN) || status=1; \
 	$(PYTHON) scripts/check_crossings.py --routed $(ROUTED).routed.json --report $(ROUTED).report.json \
 	    --clocks $(CLOCKS) --output $(ROUTED).crossings.txt || status=1; \
 	$(PYTHON) scripts/utilization.py --report $(ROUTED).report.json --routed $(ROUTED).routed.json \
 	    --seconds $(ROUTED).pnr.seconds --output $(ROUTED).utilization.txt \
-	    --png $(ROUTED).placement.png || status=1; \
+	    --png $(ROUTED).placement.png --stripe $(REGION_STRIPE) --first-column $(REGION_FIRST_COLUMN) || status=1; \
 	exit $$status
 
 pnr-seeds: netlist pins
 	-$(MAKE) --no-print-directory -k -j 4 $(addprefix seed-,$(SEEDS))
-	@$(PYTHON) scripts/seed_summary.py --build $(BUILD) --top $(TOP) --committed $(SEED) --seeds $(SEEDS) \
-	    --output $(BUILD)/seeds.txt
+	@$(PYTHON) scripts/seed_summary.py --build $(PNR_DIR) --top $(TOP) --committed $(SEED) --seeds $(SEEDS) \
+	    --output $(PNR_DIR)/seeds.txt
 
 seed-%:
-	@mkdir -p $(BUILD)/seed$*
-	@$(MAKE) --no-print-directory pnr-run PNR_DIR=$(BUILD)/seed$* SEED=$* > $(BUILD)/seed$*/run.out 2>&1; \
-	status=$$?; echo $$status > $(BUILD)/seed$*/status; echo "seed $*: exit status $$status"; exit $$status
+	@mkdir -p $(PNR_DIR)/seed$*
+	@$(MAKE) --no-print-directory pnr-run PNR_DIR=$(PNR_DIR)/seed$* SEED=$* > $(PNR_DIR)/seed$*/run.out 2>&1; \
+	status=$$?; echo $$status > $(PNR_DIR)/seed$*/status; echo "seed $*: exit status $$status"; exit $$status
 
 bitstream: pnr
-	@$(CACHED) --stamps $(BUILD)/stamps bitstream --inputs $(SYNTH).config --outputs $(SYNTH).bit -- \
-	    ecppack --compress $(SYNTH).config $(SYNTH).bit
+	@$(CACHED) --stamps $(PNR_DIR)/stamps bitstream --inputs $(ROUTED).config --outputs $(ROUTED).bit -- \
+	    ecppack --compress $(ROUTED).config $(ROUTED).bit
 
 # Out-of-context timing of one lane of each kind
 ooc-flatten:
@@ -201,7 +207,7 @@ mutate: tools
 	@$(PYTHON) scripts/mutate.py run --table tests/mutations/table.csv --build $(BUILD)/mutants
 
 # CI runs its stage chains side by side; each chain stops at its first failing stage
-CI_CHAINS ?= lint,test sim synth,pack-check mutate
+CI_CHAINS ?= lint,test sim synth,pack-check,inject-sample mutate
 
 ci:
 	@mkdir -p $(BUILD)/ci; rm -f $(BUILD)/ci/*; \
@@ -233,3 +239,31 @@ PROBE_DEFINES ?=
 
 probe:
 	$(MAKE) --no-print-directory -k pins synth pack-check pnr $(PROBE_SETTINGS)
+
+# Full-length rate runs at the pins, outside CI
+RATE_JOBS ?= 6
+
+.PHONY: rate
+
+rate:
+	$(MAKE) --no-print-directory -f tb/rate/Makefile -j $(RATE_JOBS)
+
+# Fault injection at the pins: every triplicated flop of the netlist and every bit of every ram72 instance
+INJECT_BUILD       ?= build/inject
+INJECT_JOBS        ?= 8
+INJECT_SAMPLE      ?= 300
+INJECT_SAMPLE_JOBS ?= 4
+INJECT_SEED        ?= 1
+INJECT_PLANT       ?=
+INJECT_FLAGS       ?=
+INJECT              = $(PYTHON) scripts/inject.py $(SYNTH).json --build $(INJECT_BUILD) \
+                      $(if $(INJECT_PLANT),--plant $(INJECT_PLANT)) $(INJECT_FLAGS)
+
+.PHONY: inject inject-sample
+
+inject: netlist
+	@$(INJECT) --jobs $(INJECT_JOBS)
+
+inject-sample: netlist
+	@$(INJECT) --jobs $(INJECT_SAMPLE_JOBS) --chunks 8 --sample $(INJECT_SAMPLE) --seed $(INJECT_SEED) \
+	    --parts flops,rams,sram

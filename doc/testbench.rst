@@ -931,20 +931,28 @@ the results.
    make inject BUILD=build/inject       # the whole campaign, eight runs at a time
    make inject-sample                   # 300 flops and one bit of every RAM
    make inject-sample INJECT_PLANT=engine.control.buffer_state_reg
+   make inject-sample INJECT_FLAGS=--plant-corrector
 
 Both targets depend on ``netlist``, so they synthesize first when the netlist
 is out of date. ``INJECT_JOBS`` (8) and ``INJECT_SAMPLE_JOBS`` (4) set the
 simulations run at a time, and ``INJECT_SAMPLE`` and ``INJECT_SEED`` the
 sample. The results go to ``build/inject/full/summary.txt`` (or
-``sample/``), one log per simulation run next to it. The script exits
-non-zero when an upset is not masked, a frame fails or a part of the
-campaign cannot run.
+``sample/``), one log per simulation run next to it, and
+``build/inject/copies.csv`` maps every netlist copy to its RTL path. The
+script exits non-zero when an upset is not masked, a frame fails or a part of
+the campaign cannot run.
+
+The last two commands plant a fault to show that the campaign catches it.
+``INJECT_PLANT`` builds the testbench with a copy of ``tmr_vote.sv`` in
+``build/inject/planted`` in which the named register's voter follows copy0
+alone, and adds that copy's flops to the sample. ``--plant-corrector`` takes
+a copy of ``ram72.sv`` whose corrector flips nothing. Both runs must fail.
 
 Every run starts with a device reset and then skips most of the SRAM fill:
 the SRAM model is cleared to zero codewords, as the fill leaves it, and the
 fill address of all three copies of ``fill_addr_reg`` is moved to 64 words
-before the end through their upset hooks. A run then takes 10 to 20 s instead
-of more than three minutes.
+before the end through their upset hooks. A flop run then takes 5 to 20 s
+instead of more than three minutes.
 
 Flops
 ~~~~~
@@ -956,8 +964,8 @@ The script lists the flops with the enumeration of ``check_tmr.py``: every
 ``meta_async_reg`` and ``second`` for a synchronizer copy, whose mask covers
 both stages). The script also runs ``check_tmr.py`` and stops when its counts
 of flops in register and synchronizer copies differ from its own. The netlist
-names are the RTL hierarchy, so ``engine.merge.pointer[2].pointer_reg.copy1``
-is upset through ``tb_inject.dut.engine.merge.pointer[2].pointer_reg.copy1.upset_mask``.
+names are the RTL hierarchy, so ``engine.merge.buffer.multiword.word_reg.copy1``
+is upset through ``tb_inject.dut.engine.merge.buffer.multiword.word_reg.copy1.upset_mask``.
 The include ``build/inject/gen/upset_table.svh`` holds one such reference for
 every copy, and the build fails when a copy of the netlist has no RTL
 counterpart.
@@ -1009,12 +1017,13 @@ The single-bit run places bit positions 0 to 71, each once, into such words
 of every instance, at least four cycles apart, and three more upsets: one
 while the shared corrector stalls the reader (``rd_ready`` low), one into the
 walker's word while its scrub read is in flight, and one into the walker's
-word while it waits to be written back. When no write-back comes within 2,000
-cycles, a lead upset is placed three words ahead of the walker to give it
-one. Each upset is followed until a read or the walker reports it corrected,
-a write replaces the word or the write-back rewrites it. A single upset that
-is reported uncorrectable, or read without a flag, fails, and so does any
-frame that differs from the model.
+word while it waits to be written back. When no stall or write-back comes
+within 2,000 cycles, a primer upset brings one about, in a word in use for a
+stall and three words ahead of the walker for a write-back. Each upset is
+followed until a read or the walker reports it corrected, a write replaces the
+word or the write-back rewrites it. A single upset that is reported
+uncorrectable, or read without a flag, fails, and so does any frame that
+differs from the model.
 
 The double upset runs take one RAM each. Two bits of a word in use are
 flipped in the first frame that writes one, and the frame and the next are
@@ -1026,8 +1035,8 @@ judged as the documents require.
 
    * - RAM
      - Result
-   * - subdivision stacks, stroker memories (chord buffer and styles), lane
-       queues, lane buffers, order queue, shadow style table
+   * - subdivision stacks, stroker lane memories, dispatch lane queues, lane
+       buffers, order queue, shadow style table
      - the frame ends invalid with cause 2; its edges are not judged, since
        the rasterizer discards them
    * - counter RAM (``engine.control.counters.words``)

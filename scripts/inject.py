@@ -1,0 +1,630 @@
+#!/usr/bin/env python3
+"""Fault-injection campaign at the top level"""
+
+import argparse
+import csv
+import random
+import re
+import shutil
+import subprocess
+import sys
+import threading
+import time
+from collections import Counter, defaultdict
+from concurrent.futures import ThreadPoolExecutor, as_completed
+from pathlib import Path
+
+from netlist import SYNC_MODULE, copy_instances, load
+
+ROOT = Path(__file__).resolve().parent.parent
+RTL_DIRS = ["rtl/common", "rtl/link", "rtl/ctrl", "rtl/engine", "rtl/lane", "rtl/top"]
+TB_FILES = ["tb/inject/inject_control.sv", "tb/top/link_code.sv", "tb/top/link_sender.sv",
+            "tb/top/link_receiver.sv", "tb/top/sram_device.sv", "tb/top/register_host.sv", "tb/top/edge_checker.sv",
+            "tb/inject/ram_injector.sv", "tb/inject/tb_inject.sv"]
+
+CAMPAIGN_FLOPS, CAMPAIGN_RAMS, CAMPAIGN_DOUBLE, CAMPAIGN_SRAM = 0, 1, 2, 3
+MEDIUM_CASES = ["curves_large", "degenerate_large", "screen_sized", "long_subpath_large"]
+FRAME_CASES = ",".join(MEDIUM_CASES) + (
+    ",joins,curves,dashes,many_paths,caps,dashed_arcs_short,long_paths_short,miter_limit,cut_dependent,"
+    "dashed_lines_short,long_subpath,closed_open,degenerate,dash_solid,dashes_closed,range_ends,sliver_joins,"
+    "turns_180,empty_pieces,tiny,zero_length,zero_width")
+SRAM_CASES = "many_paths"
+
+# The block RAM runs take the medium cases only, because the short ones leave the upper lanes idle
+RAM_CASES = ",".join(MEDIUM_CASES)
+RESULT = re.compile(r"^INJECT result (\w+) diverged_slot=(-?\d+) first_fail_slot=(-?\d+)")
+
+
+def say(text):
+    print(f"inject: {text}", flush=True)
+
+
+def unit_of(path):
+    """Name the unit a copy or RAM belongs to, with the lanes taken together"""
+    parts = path.split(".")
+    if parts[0] == "engine" and len(parts) > 2 and parts[1].startswith("lane["):
+        return f"engine.lane[*].{parts[2]}"
+    if parts[0] == "engine" and len(parts) > 1:
+        return f"engine.{parts[1]}"
+    return parts[0]
+
+
+# Enumeration of the triplicated flops, as the triplication check counts them
+
+def enumerate_copies(netlist_path):
+    """Return the copies [(netlist instance, kind, width, [mask bits of its flops])] and the RAM instances"""
+    modules, top = load(netlist_path)
+    copies = []
+    for instance, parent, copy, module in copy_instances(modules, top):
+        body = modules[module]
+        synchronizer = SYNC_MODULE.match(module) is not None
+        netnames = body.get("netnames", {})
+        if synchronizer:
+            stages = [netnames["meta_async_reg"]["bits"], netnames["second"]["bits"]]
+        else:
+            stages = [netnames["state"]["bits"]]
+        width = len(stages[0])
+        position = {}
+        for stage, bits in enumerate(stages):
+            for index, bit in enumerate(bits):
+                position[bit] = stage * width + index
+        bits = []
+        for cell_name, cell in body.get("cells", {}).items():
+            if cell["type"] != "TRELLIS_FF":
+                continue
+            q = cell["connections"]["Q"][0]
+            if q not in position:
+                raise SystemExit(f"inject: flop {instance}.{cell_name} drives no bit of the copy's state")
+            bits.append(position[q])
+        if len(set(bits)) != len(bits):
+            raise SystemExit(f"inject: two flops of {instance} hold the same state bit")
+        copies.append((instance, "sync" if synchronizer else "tmr", width, sorted(bits)))
+
+    # Every ram72 instance keeps its syndrome register under its own name
+    rams = sorted(name[:-len(".syndrome3")] for name in top.body.get("netnames", {}) if name.endswith(".syndrome3"))
+    return copies, rams
+
+
+def check_counts(netlist_path, copies, log_path):
+    """Run the triplication check and compare its flop counts with the campaign's"""
+    command = [sys.executable, str(ROOT / "scripts/check_tmr.py"), str(netlist_path)]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    Path(log_path).write_text(result.stdout + result.stderr)
+    registers = re.search(r"(\d+) flops in copies", result.stdout)
+    chains = re.search(r"chains of (\d+) flops", result.stdout)
+    if not registers or not chains:
+        raise SystemExit(f"inject: no flop counts in the output of check_tmr.py, see {log_path}")
+    tmr = sum(len(bits) for _, kind, _, bits in copies if kind == "tmr")
+    sync = sum(len(bits) for _, kind, _, bits in copies if kind == "sync")
+    say(f"check_tmr counts {registers.group(1)} flops in register copies and {chains.group(1)} in synchronizer "
+        f"copies (exit status {result.returncode}); the campaign counts {tmr} and {sync}")
+    if int(registers.group(1)) != tmr or int(chains.group(1)) != sync:
+        raise SystemExit("inject: the campaign's flop count differs from the triplication check's")
+    return tmr, sync
+
+
+def write_table(copies, path):
+    lines = ["// Upset of one bit of one register copy, generated by scripts/inject.py",
+             f"localparam int UPSET_COPIES = {len(copies)};", "",
+             "task automatic upset_copy(input int copy, input int position);",
+             "    case (copy)"]
+    for index, (instance, _, _, _) in enumerate(copies):
+        lines.append(f"        {index}: dut.{instance}.upset_mask[position] = 1'b1;")
+    lines += ["        default: $fatal(1, \"INJECT error: no copy %0d\", copy);", "    endcase", "endtask", "",
+              "function automatic bit upset_taken(input int copy);", "    case (copy)"]
+    for index, (instance, _, _, _) in enumerate(copies):
+        lines.append(f"        {index}: return dut.{instance}.upset_mask == '0;")
+    lines += ["        default: return 1'b0;", "    endcase", "endfunction", ""]
+    text = "\n".join(lines)
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
+# Build and runs
+
+def build(build_dir, binary_dir, jobs, extra_files=()):
+    """Verilate the testbench unless the binary is newer than every input"""
+    binary = binary_dir / "tb_inject"
+    inputs = [ROOT / name for name in TB_FILES] + [build_dir / "gen/upset_table.svh"] + list(extra_files)
+    for directory in RTL_DIRS + ["tb/ecp5"]:
+        inputs += sorted((ROOT / directory).glob("*.sv")) + sorted((ROOT / directory).glob("*.svh"))
+    stamp = binary_dir / "planted.txt"
+    wanted = " ".join(str(path) for path in extra_files)
+    if binary.exists() and stamp.exists() and stamp.read_text() == wanted and \
+            all(binary.stat().st_mtime > path.stat().st_mtime for path in inputs):
+        say(f"{binary} is up to date")
+        return binary
+    packages = sorted(str(path) for directory in RTL_DIRS for path in (ROOT / directory).glob("*_pkg.sv"))
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps", "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "--top-module", "tb_inject", "-Mdir", str(binary_dir / "obj"),
+               "-o", str(binary)]
+    for directory in RTL_DIRS:
+        command += ["-y", str(ROOT / directory), "-I" + str(ROOT / directory)]
+    command += ["-y", str(ROOT / "tb/ecp5"), "-I" + str(build_dir / "gen")]
+    command += [str(path) for path in extra_files] + packages + [str(ROOT / name) for name in TB_FILES]
+    say(f"verilating tb_inject into {binary_dir} on {jobs} cores")
+    start = time.time()
+    binary_dir.mkdir(parents=True, exist_ok=True)
+    with open(binary_dir / "build.log", "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        tail = (binary_dir / "build.log").read_text().splitlines()[-30:]
+        raise SystemExit("inject: verilation failed\n" + "\n".join(tail))
+    stamp.write_text(wanted)
+    say(f"verilated in {time.time() - start:.0f} s")
+    return binary
+
+
+def prepare_cases(build_dir):
+    manifest = build_dir / "cases.txt"
+    sources = list((ROOT / "tests/cases").glob("*/*")) + list((ROOT / "model/sarria_model").glob("*.py"))
+    if manifest.exists() and all(manifest.stat().st_mtime > path.stat().st_mtime for path in sources):
+        return manifest
+    say("running the model for the expected edge streams")
+    result = subprocess.run([sys.executable, str(ROOT / "tb/top/prepare.py"), "--root", str(ROOT),
+                             "--build", str(build_dir), "--extra"] + MEDIUM_CASES,
+                            cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit("inject: tb/top/prepare.py failed\n" + result.stdout + result.stderr)
+    return manifest
+
+
+class Runner:
+    """Start simulation runs, at most jobs at a time, and keep their logs"""
+
+    def __init__(self, binary, manifest, run_dir, jobs):
+        self.binary = binary
+        self.manifest = manifest
+        self.run_dir = run_dir
+        self.pool = ThreadPoolExecutor(max_workers=jobs)
+        self.count = 0
+        self.lock = threading.Lock()
+
+    def submit(self, name, arguments):
+        with self.lock:
+            self.count += 1
+            log = self.run_dir / f"{self.count:04d}_{name}.log"
+        return self.pool.submit(self.run, name, arguments, log)
+
+    def run(self, name, arguments, log):
+        command = [str(self.binary), f"+manifest={self.manifest}", "+verilator+seed+11"] + arguments
+        start = time.time()
+        with open(log, "w") as handle:
+            handle.write(" ".join(command) + "\n")
+            handle.flush()
+            try:
+                status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=4 * 3600).returncode
+            except subprocess.TimeoutExpired:
+                status = -1
+        text = log.read_text()
+        match = None
+        for line in text.splitlines():
+            match = RESULT.match(line) or match
+        verdict = match.group(1) if match and status == 0 else "crashed"
+        fail_slot = -1
+        if match:
+            fail_slot = int(match.group(2)) if int(match.group(2)) >= 0 else int(match.group(3))
+        return {"name": name, "log": log, "text": text, "verdict": verdict, "fail_slot": fail_slot,
+                "status": status, "seconds": time.time() - start}
+
+
+# Flop campaign
+
+def write_schedule(path, flops):
+    with open(path, "w") as handle:
+        for slot, copy, position in sorted((flop[0], flop[1], flop[2]) for flop in flops):
+            handle.write(f"{slot} {copy} {position}\n")
+
+
+def flop_arguments(chunk, schedule, trace, last_slot, limit_ms):
+    arguments = [f"+campaign={CAMPAIGN_FLOPS}", f"+cases={FRAME_CASES}", f"+first_case={chunk}",
+                 f"+last_slot={last_slot}", f"+limit_ms={limit_ms}", "+max_frames=60"]
+    if schedule:
+        arguments.append(f"+schedule={schedule}")
+    if trace:
+        arguments.append(f"+trace_in={trace}")
+    return arguments
+
+
+def run_flops(runner, chunks, limit_ms, rounds_limit, jobs):
+    """Upset every flop of the chunks once; return {flop: verdict}, the runs without upsets and a repeat of one.
+    Each chunk starts its frames at a case of its own and is compared with its own run without upsets."""
+    run_dir = runner.run_dir
+    goldens = {}
+    for chunk, members in enumerate(chunks):
+        if members:
+            last_slot = max(flop[0] for flop in members)
+            goldens[chunk] = runner.submit(f"golden{chunk}", flop_arguments(chunk, None, None, last_slot, limit_ms) +
+                                           [f"+trace_out={run_dir / f'golden{chunk}.trace'}"])
+    goldens = {chunk: future.result() for chunk, future in goldens.items()}
+    for chunk, golden in goldens.items():
+        say(f"run without upsets from case {chunk}: {golden['verdict']} in {golden['seconds']:.0f} s")
+    if any(golden["verdict"] != "pass" for golden in goldens.values()):
+        return {}, goldens, None
+
+    verdicts = {}
+    pending = []
+    children = {}
+    sequence = [0]
+
+    def launch(chunk, group, label, parent=None):
+        sequence[0] += 1
+        schedule = run_dir / f"schedule_{sequence[0]:04d}.txt"
+        write_schedule(schedule, group)
+        future = runner.submit(f"{label}_{sequence[0]:04d}",
+                               flop_arguments(chunk, schedule, run_dir / f"golden{chunk}.trace",
+                                              max(flop[0] for flop in group), limit_ms))
+        pending.append((future, chunk, group, parent))
+        if parent is not None:
+            children[parent]["open"] += 1
+
+    # A run with an empty schedule against a trace shows that the comparison is repeatable
+    first = min(goldens)
+    repeat = runner.submit("repeat", flop_arguments(first, None, run_dir / f"golden{first}.trace",
+                                                    max(flop[0] for flop in chunks[first]), limit_ms))
+    for chunk, members in enumerate(chunks):
+        if members:
+            launch(chunk, members, "chunk")
+    rounds = 0
+    while pending:
+        done = next(as_completed([entry[0] for entry in pending]))
+        _, chunk, group, parent = next(entry for entry in pending if entry[0] is done)
+        pending = [entry for entry in pending if entry[0] is not done]
+        result = done.result()
+        if parent is not None:
+            children[parent]["open"] -= 1
+        if result["verdict"] == "pass":
+            for flop in group:
+                verdicts[flop] = "masked"
+            say(f"{result['name']}: {len(group)} upsets masked ({result['seconds']:.0f} s)")
+        else:
+            # Run the upsets after the first difference again, and split those up to it
+            fail_slot = result["fail_slot"]
+            suspects = [flop for flop in group if fail_slot < 0 or flop[0] <= fail_slot]
+            later = [flop for flop in group if fail_slot >= 0 and flop[0] > fail_slot]
+            say(f"{result['name']}: {result['verdict']} at slot {fail_slot}, {len(suspects)} suspects, "
+                f"{len(later)} upsets to run again ({result['seconds']:.0f} s)")
+            if parent is not None:
+                children[parent]["failed"] = True
+            if later:
+                launch(chunk, later, "rest", parent)
+            if len(suspects) == 1:
+                verdicts[suspects[0]] = "failed"
+                say(f"upset not masked: {suspects[0][3]}.upset_mask[{suspects[0][2]}] at slot {suspects[0][0]}")
+            elif rounds >= rounds_limit:
+                for flop in suspects:
+                    verdicts[flop] = "unresolved"
+            else:
+                rounds += 1
+                key = sequence[0] + 1
+                children[key] = {"open": 0, "failed": False, "suspects": suspects}
+                parts = max(2, min(jobs, len(suspects)))
+                size = (len(suspects) + parts - 1) // parts
+                for start in range(0, len(suspects), size):
+                    launch(chunk, suspects[start:start + size], "split", key)
+
+        # Suspects whose every part passed alone fail only together
+        for key, entry in children.items():
+            if entry["open"] == 0 and not entry.get("closed"):
+                entry["closed"] = True
+                if not entry["failed"]:
+                    say(f"{len(entry['suspects'])} upsets fail only together")
+                    for flop in entry["suspects"]:
+                        verdicts[flop] = "failed together"
+
+    repeat = repeat.result()
+    say(f"repeat of a run without upsets against its trace: {repeat['verdict']}")
+    return verdicts, goldens, repeat
+
+
+# Reports
+
+def parse_ram_records(texts):
+    records = []
+    pattern = re.compile(r"RAMREC ram=(\d+) bit=(\d+) bits=(\d+) mode=(\w+) outcome=(\w+)( .*)?$")
+    for text in texts:
+        for line in text.splitlines():
+            match = pattern.search(line)
+            if match:
+                records.append({"ram": int(match.group(1)), "bit": int(match.group(2)), "bits": int(match.group(3)),
+                                "mode": match.group(4), "outcome": match.group(5),
+                                "wrong": "WRONG" in (match.group(6) or "")})
+    return records
+
+
+def ram_paths(text):
+    paths = {}
+    for line in text.splitlines():
+        match = re.match(r"INJECT ram (\d+) tb_inject\.dut\.(\S+)\.injector ", line)
+        if match:
+            paths[int(match.group(1))] = match.group(2)
+    return paths
+
+
+def frame_lines(text):
+    return [line.strip() for line in text.splitlines() if re.search(r" (PASS|FAIL) \d+ ", line)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="Yosys JSON netlist of the design after synth_ecp5")
+    parser.add_argument("--build", default="build/inject", help="build folder")
+    parser.add_argument("--jobs", type=int, default=8, help="simulation runs at a time (at most 8)")
+    parser.add_argument("--build-jobs", type=int, default=4, help="cores for verilation")
+    parser.add_argument("--sample", type=int, default=0, help="upset this many flops drawn at random, 0 for all")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the sample")
+    parser.add_argument("--plant", help="let the voter of this register follow copy0 alone, to see the campaign fail")
+    parser.add_argument("--plant-corrector", action="store_true",
+                        help="hand every ram72 word on uncorrected, to see the block RAM runs fail")
+    parser.add_argument("--parts", default="flops,rams,double,sram", help="campaigns to run")
+    parser.add_argument("--rounds", type=int, default=200, help="limit of split rounds")
+    parser.add_argument("--spread", type=int, default=1600, help="least slots a run's upsets take")
+    parser.add_argument("--chunks", type=int, default=0,
+                        help="runs the flops are split into, each from a case of its own (default one per case)")
+    parser.add_argument("--build-only", action="store_true", help="stop after verilation")
+    args = parser.parse_args()
+    jobs = max(1, min(args.jobs, 8))
+    parts = set(args.parts.split(","))
+    build_dir = (ROOT / args.build).resolve()
+    (build_dir / "gen").mkdir(parents=True, exist_ok=True)
+    started = time.time()
+
+    # Flops and RAMs of the netlist
+    say(f"reading {args.netlist}")
+    copies, netlist_rams = enumerate_copies(args.netlist)
+    tmr_flops, sync_flops = check_counts(args.netlist, copies, build_dir / "check_tmr.log")
+    write_table(copies, build_dir / "gen/upset_table.svh")
+    with open(build_dir / "copies.csv", "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["index", "netlist instance", "rtl path", "kind", "width", "flops"])
+        for index, (instance, kind, width, bits) in enumerate(copies):
+            writer.writerow([index, instance, f"tb_inject.dut.{instance}", kind, width, len(bits)])
+    flops = [(copy, position, instance) for copy, (instance, _, _, bits) in enumerate(copies) for position in bits]
+    say(f"{len(copies)} copies, {len(flops)} flops, {len(netlist_rams)} ram72 instances in the netlist")
+
+    # Sample, with the planted register's copy0 flops always in it
+    planted = []
+    if args.plant:
+        planted = [flop for flop in flops if flop[2] == f"{args.plant}.copy0"]
+        if not planted:
+            raise SystemExit(f"inject: no copy0 of {args.plant} in the netlist")
+    if args.sample:
+        chosen = random.Random(args.seed).sample(flops, min(args.sample, len(flops)))
+        flops = chosen + [flop for flop in planted if flop not in chosen]
+    random.Random(args.seed).shuffle(flops)
+
+    # Build, with the planted faults in copies of the RTL files in the build folder
+    extra = []
+    binary_dir = build_dir
+    if args.plant or args.plant_corrector:
+        binary_dir = build_dir / "planted"
+        binary_dir.mkdir(parents=True, exist_ok=True)
+    if args.plant:
+        voter = binary_dir / "tmr_vote.sv"
+        text = (ROOT / "rtl/common/tmr_vote.sv").read_text()
+        planted_text = text.replace(
+            "    assign q = (a & b) | (a & c) | (b & c);",
+            "    // Planted fault: one register follows copy0 alone\n"
+            "    bit single;\n\n"
+            f"    initial single = $sformatf(\"%m\") == \"tb_inject.dut.{args.plant}.vote\";\n\n"
+            "    assign q = single ? a : (a & b) | (a & c) | (b & c);")
+        if planted_text == text:
+            raise SystemExit("inject: cannot plant the voter fault, tmr_vote.sv has changed")
+        voter.write_text(planted_text)
+        extra.append(voter)
+    if args.plant_corrector:
+        memory = binary_dir / "ram72.sv"
+        text = (ROOT / "rtl/common/ram72.sv").read_text()
+        planted_text = text.replace("    assign corrected_code = fix_code ^ {check_flip, data_flip};",
+                                    "    // Planted fault: the corrector flips nothing\n"
+                                    "    assign corrected_code = fix_code;")
+        if planted_text == text:
+            raise SystemExit("inject: cannot plant the corrector fault, ram72.sv has changed")
+        memory.write_text(planted_text)
+        extra.append(memory)
+    manifest = prepare_cases(build_dir)
+    binary = build(build_dir, binary_dir, args.build_jobs, extra)
+    if args.build_only:
+        return 0
+
+    run_dir = binary_dir / ("sample" if args.sample else "full")
+    if run_dir.exists():
+        shutil.rmtree(run_dir)
+    run_dir.mkdir(parents=True)
+    runner = Runner(binary, manifest, run_dir, jobs)
+    fill_ms = 10.6
+    texts = []
+    futures = {}
+
+    # A block RAM run without upsets records the words in use; the RAM runs follow it, alongside the flop runs
+    ram_plan = 3 if args.sample else 1
+    ram_frames = 8 if args.sample else 45
+    learned = run_dir / "words_in_use"
+    chain = ThreadPoolExecutor(max_workers=len(netlist_rams) + 2)
+
+    def after_learning(name, arguments):
+        futures["words_in_use"].result()
+        return runner.submit(name, arguments).result()
+
+    if "rams" in parts or "double" in parts:
+        learned.mkdir()
+        futures["words_in_use"] = runner.submit("words_in_use", [
+            f"+campaign={CAMPAIGN_RAMS}", f"+cases={RAM_CASES}", "+ram_plan=0", f"+min_frames={ram_frames}",
+            f"+max_frames={ram_frames}", f"+ram_learn_out={learned}", f"+limit_ms={fill_ms + 8}"])
+    if "rams" in parts:
+        futures["rams"] = chain.submit(after_learning, "rams", [
+            f"+campaign={CAMPAIGN_RAMS}", f"+cases={RAM_CASES}", f"+ram_plan={ram_plan}", f"+sample_seed={args.seed}",
+            f"+ram_learn_in={learned}", f"+max_frames={ram_frames}", f"+limit_ms={fill_ms + 8}"])
+    if "double" in parts and not args.sample:
+        # One run for each RAM, which places the double upset in the first frame that writes a word in use
+        for ram in range(len(netlist_rams)):
+            futures[f"double{ram:02d}"] = chain.submit(after_learning, f"double{ram:02d}", [
+                f"+campaign={CAMPAIGN_DOUBLE}", f"+cases={RAM_CASES}", f"+double_ram={ram}", "+max_frames=30",
+                f"+ram_learn_in={learned}", f"+limit_ms={fill_ms + 8}"])
+    if "sram" in parts:
+        futures["sram"] = runner.submit("sram", [f"+campaign={CAMPAIGN_SRAM}", f"+cases={SRAM_CASES}",
+                                                 f"+limit_ms={fill_ms + 2}"])
+
+    verdicts, goldens, repeat = {}, {}, None
+    # Split the flops into runs that start at different cases, and spread each run's upsets over at least one
+    # frame, a slot being four engine cycles
+    count = args.chunks or len(FRAME_CASES.split(","))
+    chunks = []
+    for index in range(count):
+        members = flops[index::count]
+        stride = max(1, args.spread // max(1, len(members)))
+        chunks.append([(slot * stride, copy, position, instance)
+                       for slot, (copy, position, instance) in enumerate(members)])
+    slot_flops = [flop for chunk in chunks for flop in chunk]
+    if "flops" in parts:
+        verdicts, goldens, repeat = run_flops(runner, chunks, fill_ms + 60 * 0.12, args.rounds, jobs)
+        texts += [golden["text"] for golden in goldens.values()]
+
+    results = {name: future.result() for name, future in futures.items()}
+    for name, result in results.items():
+        say(f"{name}: {result['verdict']} in {result['seconds']:.0f} s, log {result['log']}")
+        texts.append(result["text"])
+
+    # Tables
+    report = []
+    status = 0
+    paths = {}
+    for text in texts:
+        paths.update(ram_paths(text))
+    report.append(f"netlist: {args.netlist}")
+    report.append(f"check_tmr: {tmr_flops} flops in register copies, {sync_flops} in synchronizer copies")
+    report.append(f"campaign: {len(slot_flops)} flops upset" + (f" (sample of {args.sample}, seed {args.seed})"
+                                                                 if args.sample else ""))
+    if args.plant:
+        report.append(f"planted: the voter of {args.plant} follows copy0 alone ({len(planted)} flops)")
+
+    if "flops" in parts:
+        for chunk, golden in goldens.items():
+            if golden["verdict"] != "pass":
+                report.append(f"run without upsets from case {chunk}: {golden['verdict']}, log {golden['log']}")
+                status = 1
+        if repeat is not None and repeat["verdict"] != "pass":
+            report.append(f"repeat of the run without upsets: {repeat['verdict']}, so the comparison is not exact")
+            status = 1
+        table = defaultdict(Counter)
+        for flop in slot_flops:
+            verdict = verdicts.get(flop, "not run")
+            table[unit_of(flop[3])]["injected"] += 1
+            table[unit_of(flop[3])][verdict] += 1
+        report.append("")
+        report.append(f"{'unit':34s} {'injected':>9s} {'masked':>9s} {'failed':>9s} {'other':>9s}")
+        total = Counter()
+        for unit in sorted(table):
+            row = table[unit]
+            other = row["injected"] - row["masked"] - row["failed"]
+            report.append(f"{unit:34s} {row['injected']:9d} {row['masked']:9d} {row['failed']:9d} {other:9d}")
+            total.update(row)
+        other = total["injected"] - total["masked"] - total["failed"]
+        report.append(f"{'total':34s} {total['injected']:9d} {total['masked']:9d} {total['failed']:9d} {other:9d}")
+        failed = sorted(flop for flop in slot_flops if verdicts.get(flop) != "masked")
+        for flop in failed:
+            report.append(f"upset not masked: {flop[3]}.upset_mask[{flop[2]}] ({verdicts.get(flop, 'not run')}, "
+                          f"slot {flop[0]})")
+        if failed:
+            status = 1
+        if args.plant:
+            caught = [flop for flop in failed if flop[3] == f"{args.plant}.copy0"]
+            report.append(f"planted fault: {len(caught)} of its {len(planted)} copy0 flops caught, "
+                          f"{len(failed) - len(caught)} other upsets not masked")
+
+    records = parse_ram_records(texts)
+    if "words_in_use" in results and results["words_in_use"]["verdict"] != "pass":
+        report.append(f"block RAM run without upsets: {results['words_in_use']['verdict']}, so the RAM results "
+                      f"below are void")
+        report += [f"    {line}" for line in frame_lines(results["words_in_use"]["text"]) if " FAIL " in line][:5]
+        status = 1
+    if "rams" in parts or "double" in parts:
+        enrolled = sorted(paths.values())
+        if enrolled != sorted(netlist_rams):
+            report.append(f"ram72 instances: {len(enrolled)} in the simulation, {len(netlist_rams)} in the netlist, "
+                          f"differing: {sorted(set(enrolled) ^ set(netlist_rams))}")
+            status = 1
+        singles = defaultdict(Counter)
+        doubles = defaultdict(Counter)
+        for record in records:
+            path = paths.get(record["ram"], f"ram {record['ram']}")
+            target = doubles if record["bits"] > 1 else singles
+            target[path]["wrong"] += record["wrong"]
+            if record["mode"] == "primer":
+                target[path]["primer"] += 1
+                continue
+            target[path][record["outcome"]] += 1
+            if record["outcome"] != "not_reached":
+                target[path]["injected"] += 1
+            if record["mode"] != "normal" and record["outcome"] != "not_reached":
+                target[path][record["mode"]] += 1
+        if "rams" in parts:
+            bits_seen = defaultdict(set)
+            for record in records:
+                if record["bits"] == 1 and record["outcome"] != "not_reached":
+                    bits_seen[paths.get(record["ram"])].add(record["bit"])
+            report.append("")
+            report.append(f"{'ram72 instance':34s} {'injected':>8s} {'bits':>5s} {'read':>5s} {'scrub':>5s} "
+                          f"{'over':>5s} {'wback':>5s} {'latent':>6s} {'stall':>5s} {'srd':>4s} {'swb':>4s} "
+                          f"{'wrong':>5s} {'primer':>6s}")
+            for path in sorted(set(paths.values())):
+                row = singles[path]
+                report.append(f"{path:34s} {row['injected']:8d} {len(bits_seen[path]):5d} {row['read_corrected']:5d} "
+                              f"{row['scrub_corrected']:5d} {row['overwritten']:5d} {row['written_back']:5d} "
+                              f"{row['latent']:6d} {row['stall']:5d} {row['scrub_read']:4d} {row['write_back']:4d} "
+                              f"{row['wrong']:5d} {row['primer']:6d}")
+                if row["wrong"]:
+                    status = 1
+            result = results["rams"]
+            failed_frames = [line for line in frame_lines(result["text"]) if " FAIL " in line]
+            report.append(f"block RAM run: {result['verdict']}, {len(frame_lines(result['text']))} frames, "
+                          f"{len(failed_frames)} failed")
+            report += [line.strip() for line in result["text"].splitlines() if "INJECT error" in line]
+            report += failed_frames
+            if result["verdict"] != "pass":
+                status = 1
+        if "double" in parts and not args.sample:
+            report.append("")
+            report.append(f"{'ram72 instance':34s} {'placed':>6s} {'reads':>5s} {'frame':>7s} {'cause':>5s} "
+                          f"{'edges':>11s} {'wrong':>5s} {'run':>5s}")
+            pattern = re.compile(r"DOUBLEREC ram=(\d+) placed=(\d) reads=(\d+) detected=(\d) frame_valid=(\d) "
+                                 r"cause=(\d+) edges=(\d+/\d+)(?: (\d+) wrong edges)?")
+            for name, result in sorted(results.items()):
+                if not name.startswith("double"):
+                    continue
+                ram = int(name[len("double"):])
+                rows = [match.groups() for match in map(pattern.search, result["text"].splitlines()) if match]
+                chosen = next((row for row in rows if int(row[2]) > 0), rows[-1] if rows else None)
+                if chosen is None:
+                    report.append(f"{paths.get(ram, name):34s} no frame, run {result['verdict']}")
+                else:
+                    report.append(f"{paths.get(ram, name):34s} {chosen[1]:>6s} {chosen[2]:>5s} "
+                                  f"{'valid' if chosen[4] == '1' else 'invalid':>7s} {chosen[5]:>5s} "
+                                  f"{chosen[6]:>11s} {chosen[7] or '0':>5s} {result['verdict']:>5s}")
+                if result["verdict"] != "pass":
+                    status = 1
+                    for line in result["text"].splitlines():
+                        if " FAIL " in line or "INJECT error" in line or "check failed" in line:
+                            report.append(f"    {line.strip()}")
+    if "sram" in parts:
+        result = results["sram"]
+        flips = sum(1 for line in result["text"].splitlines() if "SRAMREC bit=" in line)
+        report.append("")
+        report.append(f"SRAM model: {flips} bit positions flipped in stored list words, one double upset; run "
+                      f"{result['verdict']}")
+        report += [line for line in frame_lines(result["text"])]
+        if result["verdict"] != "pass":
+            status = 1
+
+    report.append("")
+    report.append(f"campaign time {time.time() - started:.0f} s, {runner.count} simulation runs")
+    text = "\n".join(report) + "\n"
+    (run_dir / "summary.txt").write_text(text)
+    print(text, end="")
+    say(f"summary in {run_dir / 'summary.txt'}; {'PASS' if status == 0 else 'FAIL'}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
