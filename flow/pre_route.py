@@ -2,13 +2,14 @@
 import os
 
 stripe = int(os.environ["REGION_STRIPE"])
+first_column = int(os.environ["REGION_FIRST_COLUMN"])
 
 # Index the flop sites of every stripe
 sites = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "TRELLIS_FF":
         location = ctx.getBelLocation(bel)
-        sites.setdefault(location.x // stripe, []).append((bel, location.x, location.y))
+        sites.setdefault((location.x - first_column) // stripe, []).append((bel, location.x, location.y))
 
 # Move each flop that the placer left outside its stripe to the nearest free legal site inside it
 checked = 0
@@ -21,7 +22,7 @@ for name, cell in ctx.cells:
         continue
     checked += 1
     here = ctx.getBelLocation(cell.bel)
-    if here.x // stripe == target:
+    if (here.x - first_column) // stripe == target:
         continue
     old = cell.bel
     strength = cell.belStrength

@@ -15,6 +15,7 @@ IGNORED = {"TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "TRELLIS_ECLKBUF", "
            "PCSCLKDIV"}
 SYNCHRONIZER = re.compile(r"async_reg")
 FIFO_STORAGE = re.compile(r"(^|\.)storage(\[|_TRELLIS|$)")
+FIFO_LUT_RAM = re.compile(r"(^|\.)storage(\.\d+)*\$DPRAM_COMB\d+$")
 
 
 def main():
@@ -162,11 +163,19 @@ def main():
                     continue
                 crossings.append((cell, port, event, source_event, sorted(members)))
 
+    # Accept FIFO storage in flops or in LUT RAM, whose asynchronous read is launched by the write clock
+    def is_fifo_storage(member):
+        cell = cells[member]
+        if cell["type"] == "TRELLIS_FF":
+            return FIFO_STORAGE.search(member) is not None
+        if cell["type"] == "TRELLIS_COMB" and cell["parameters"].get("MODE") == "DPRAM":
+            return FIFO_LUT_RAM.search(member) is not None
+        return False
+
     # Classify each crossing and bound its delay
     rows = []
     buses = defaultdict(list)
     for cell, port, event, source_event, members in crossings:
-        source_types = {cells[member]["type"] for member in members}
         is_sync = SYNCHRONIZER.search(cell) is not None and cells[cell]["type"] == "TRELLIS_FF"
         if is_sync and port in ("DI", "M"):
             kind = "synchronizer"
@@ -175,7 +184,7 @@ def main():
                 errors.append(f"{cell}: synchronizer without a second stage")
         elif is_sync and port == "LSR":
             kind = "reset synchronizer"
-        elif all(FIFO_STORAGE.search(member) for member in members) and source_types <= {"TRELLIS_FF", "TRELLIS_COMB"}:
+        elif all(is_fifo_storage(member) for member in members):
             kind = "fifo read"
         else:
             kind = "UNSYNCHRONIZED"

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the tmr_copy instances")
     parser.add_argument("--routed", required=True, help="netlist written by nextpnr after routing")
     parser.add_argument("--stripe", type=int, required=True, help="stripe width in columns")
+    parser.add_argument("--first-column", type=int, required=True, help="column where stripe 0 begins")
     args = parser.parse_args()
     errors = []
 
@@ -51,7 +52,7 @@ def main():
         if len(placed[instance]) != flops:
             errors.append(f"{instance}: {len(placed[instance])} placed flops, {flops} after synthesis")
         for name, x in placed[instance]:
-            region = (x // args.stripe) % 3
+            region = (x - args.first_column) // args.stripe % 3
             per_set[region] += 1
             if region != copy:
                 errors.append(f"{name}: column {x} is in set {region}, copy {copy} belongs in set {copy}")
@@ -62,7 +63,8 @@ def main():
     if errors:
         print(f"check_regions: FAIL, {len(errors)} errors")
         return 1
-    print(f"check_regions: PASS, every protected bit has its copies in three sets of {args.stripe}-column stripes")
+    print(f"check_regions: PASS, every protected bit has its copies in three sets of {args.stripe}-column stripes "
+          f"from column {args.first_column}")
     return 0
 
 

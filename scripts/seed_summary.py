@@ -21,10 +21,21 @@ def main():
     results = {}
     for seed in args.seeds:
         folder = Path(args.build) / f"seed{seed}"
-        result = {"fmax": {}, "hold": "-", "seconds": "-", "checks": "not run"}
+        result = {"fmax": {}, "hold": "-", "seconds": "-", "checks": "not run", "luts": "-"}
         status = folder / "status"
         if status.exists():
             result["checks"] = "pass" if status.read_text().strip() == "0" else "FAIL"
+
+        # Take each check's verdict from the run's output, since one failing check fails the whole run
+        output = folder / "run.out"
+        text = output.read_text() if output.exists() else ""
+        for check in ("timing", "regions", "crossings"):
+            verdicts = re.findall(rf"^check_{check}: (PASS|FAIL)", text, re.M)
+            result[check] = verdicts[-1].lower() if verdicts else "-"
+        usage = folder / f"{args.top}.utilization.txt"
+        if usage.exists():
+            share = re.search(r"^LUT4 sites.*?([\d.]+)%$", usage.read_text(), re.M)
+            result["luts"] = f"{share.group(1)}%" if share else "-"
         report = folder / f"{args.top}.report.json"
         if report.exists():
             for clock, value in json.loads(report.read_text()).get("fmax", {}).items():
@@ -44,7 +55,8 @@ def main():
 
     columns = sorted(clocks)
     lines = ["Place and route over seeds (achieved MHz against the constraint)", ""]
-    header = f"{'seed':>6s}  " + "  ".join(f"{clock[-18:]:>18s}" for clock in columns) + "  hold  checks  time s  all met"
+    header = (f"{'seed':>6s}  " + "  ".join(f"{clock[-18:]:>18s}" for clock in columns) +
+              "  hold  regions  crossings   LUTs  checks  time s  all met")
     lines.append(header)
     for seed in args.seeds:
         result = results[seed]
@@ -57,7 +69,8 @@ def main():
                 cells.append(f"{'-':>18s}")
         marker = "*" if seed == args.committed else " "
         lines.append(f"{seed:>5s}{marker}  " + "  ".join(cells) +
-                     f"  {result['hold']:>4s}  {result['checks']:>6s}  {result['seconds']:>6s}  "
+                     f"  {result['hold']:>4s}  {result['regions']:>7s}  {result['crossings']:>9s}  {result['luts']:>5s}"
+                     f"  {result['checks']:>6s}  {result['seconds']:>6s}  "
                      f"{'yes' if result['met'] else 'no'}")
     others = [seed for seed in args.seeds if seed != args.committed and results[seed]["met"]]
     verdict = results[args.committed]["met"] and bool(others)

@@ -14,6 +14,7 @@ SUMMARY = [("LUT4 sites (TRELLIS_COMB)", "TRELLIS_COMB"), ("flip-flops", "TRELLI
 COLOURS = {"TRELLIS_COMB": (40, 110, 200), "TRELLIS_FF": (230, 140, 30), "DP16KD": (200, 40, 40),
            "MULT18X18D": (40, 160, 60), "TRELLIS_IO": (120, 120, 120)}
 COPY_COLOURS = [(230, 60, 160), (60, 200, 200), (160, 90, 230)]
+SET_SHADES = [(252, 228, 240), (226, 246, 246), (238, 230, 252)]
 
 
 def write_png(path, width, height, pixels):
@@ -35,6 +36,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--png", help="placement picture to write")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
+    parser.add_argument("--stripe", type=int, help="region stripe width in columns, to shade the region sets")
+    parser.add_argument("--first-column", type=int, default=0, help="column where stripe 0 begins")
     args = parser.parse_args()
 
     report = json.loads(Path(args.report).read_text())
@@ -86,6 +89,13 @@ def main():
     width = (max(x for x, _, _ in placed) + 1) * args.scale
     height = (max(y for _, y, _ in placed) + 1) * args.scale
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
+
+    # Shade the columns of each region set
+    if args.stripe:
+        for column in range(args.first_column, width // args.scale):
+            shade = SET_SHADES[(column - args.first_column) // args.stripe % 3]
+            for row in pixels:
+                row[column * args.scale:(column + 1) * args.scale] = [shade] * args.scale
     fill = {}
     for x, y, colour in placed:
         slot = fill.get((x, y), 0)
