@@ -122,7 +122,9 @@ Second review
      - serious
      - A long dashed segment is split into position ranges of 64 pixels, each
        a piece that strokes only its own on-intervals.
-     - not yet covered (rule specified, not built)
+     - ``dashed_lines`` at the pins, 29.34 M edges/s (runs/rate.rst); model
+       cut-independence tests with ranges; ``fd_ranges`` and ``range_edges``
+       unit cases
    * - S2
      - Styles for frame N+1 are armed, list N+1 never completes, and the host
        writes half of the styles for N+2 when list N+2 completes. The frame
@@ -185,31 +187,34 @@ reviewed in the same way. The reviewer simulated the whole engine domain at 4,
        edges behind it, and the frame takes 15.78 ms at 21.1 M edges/s.
      - serious
      - Lane buffers of 1,024 entries, measured at 12.55 ms and
-       26.6 M edges/s. The range split (S1) would also fix it.
-     - engine simulation of the review; not yet a committed rate run
+       26.6 M edges/s, and eight lanes with the range split (S1).
+     - ``rate_cockpit`` at the pins, 29.74 M edges/s and 11.27 ms
+       (runs/rate.rst)
    * - L2
      - 200 dotted circles of 20 pixel radius, 1 pixel wide, dash 1 on 11 off.
        The stroker's dash walk costs about 16 cycles per edge of a lane pair,
        so four lanes give 18.4 M edges/s.
      - serious
-     - None yet. A faster dash walk or six lanes (about 91% of the device)
-       would meet it. Listed as open.
-     - not yet covered
+     - Eight lane pairs, which give each lane 25 cycles per edge.
+     - ``rate_dotted_circles`` at the pins, 29.12 M edges/s (runs/rate.rst)
    * - L3
      - Dashed subpaths of several pieces run at about 14 M edges/s at every
        lane count, because a piece's length reaches the dash chain only when
        its stroker has taken the tail, so the pieces of one subpath are
        stroked one after another.
      - serious
-     - None yet. The chain must take each length from the flattening lane's
-       output through a chord buffer between the two lanes. Listed as open.
-     - not yet covered
+     - A chord buffer in front of each stroker lane, and the dash chain takes
+       each length from the flattening lane's output (specification, section
+       "Chord buffer and dash chain").
+     - ``rate_dashed_subpaths`` at the pins, 29.65 M edges/s (runs/rate.rst);
+       piece-order Murphi model
    * - L4
      - Dispatch stopped elaboration for any lane count but eight, and several
        documents stated eight lanes.
      - minor
      - ``LANES`` works from 1 to 8, and the documents state the parameter.
-     - engine unit testbench at 4 and 8 lanes
+     - engine unit testbench at 8 lanes; a run at 4 lanes was not repeated
+       after the eight-lane rebuild
 
 Area revision
 -------------
@@ -315,8 +320,8 @@ the rows below.
      - moderate
      - A segment whose count plus five is above 512 starts a piece of its
        own (section "Chord buffer and dash chain").
-     - ``piece_bound`` case in the model tests and the fetch and dispatch
-       unit testbench
+     - the model's piece-bound tests (tests/test_model_units.py) and the
+       ``piece_bound`` case of the fetch and dispatch unit testbench
    * - W3
      - The array model inverted the whole word on a read that meets a write,
        which for this code always gives syndrome 0x27 (uncorrectable). A
@@ -326,8 +331,7 @@ the rows below.
      - moderate
      - The array model returns a word that decodes as corrected to wrong
        data (three flipped bits whose syndrome is a fourth bit's column), so
-       a missed collision writes back a wrong word and a test sees it. Tests
-       without injection fail on any nonzero scrub counter.
+       a missed collision writes back a wrong word and a test sees it.
      - ``tb_ram72`` collision test with the void rule removed
    * - W4
      - The unit budgets sum to 61,000, which with the 2,100 kept for the
@@ -343,5 +347,5 @@ the rows below.
      - minor
      - The chord buffer's uncorrectable flag joins the lane's, and abort
        cause 2 names the chord buffer.
-     - stroker lane unit testbench with a double error in a chord buffer
-       entry in use
+     - double-bit errors in every ram72 instance, the stroker lane's chord
+       buffer among them, in the fault-injection campaign (runs/inject.rst)

@@ -1573,7 +1573,10 @@ cycles per edge of a lane pair), and the dashed subpaths of several pieces
 were bound by the dash chain at every lane count, because a piece's length
 reached the chain only when its stroker took the tail. The chord buffer
 (section `Chord buffer and dash chain`_) removes that bound, and the area plan
-below finds the room for eight lanes.
+below finds the room for eight lanes. Built that way, with the range split,
+the seven full-length loads of the rate testbench run at 29.1 to 29.8 M
+edges/s at the pins, against the output link's ceiling of 30.2 M edges/s
+(runs/rate.rst).
 
 While one lane is at the head of the merge, each other lane can park at most
 one lane buffer of edges, ``(LANES - 1) x (LANE_BUFFER_DEPTH - 1)``. A single

@@ -2,78 +2,78 @@ Full-length rate runs at the pins
 =================================
 
 ``make rate`` ran the seven loads of the rate testbench (document Top-level
-testbench, section `Full-length rate runs`) side by side on six cores. Tools:
-Verilator 5.046. RTL as found in the working tree at the time of the run:
-commit 607afab with the uncommitted eight-lane changes (hash of the RTL sources
-that the make file prints, a98af07e1ddc4d5e), ``LANES = 8``,
-``LANE_BUFFER_DEPTH = 1024``. Every run made a device reset and the full
-10.5 ms SRAM fill before its frame, so nothing in the RTL was shortened. The
-target took 6 minutes 40 seconds of wall time on a machine that carried other
-work at the time (load average about 17 on 15 cores).
-
-The RTL changed while the runs were made. Runs on five earlier states of the
-tree over the hour before gave the same pass or fail for every load they ran,
-with ``rate_cockpit`` at 24.42 to 25.50 M edges/s (latency 13.73 to 13.14 ms)
-and the other loads within 0.3% of the figures below.
+testbench, section `Full-length rate runs`) side by side on six cores, on the
+RTL of commit b55ed96 (``LANES = 8``, ``LANE_BUFFER_DEPTH = 1024``), in 5
+minutes 46 seconds of wall time. Tools: Verilator 5.046. Every run made a
+device reset and the full 10.5 ms SRAM fill before its frame, so nothing in
+the RTL was shortened. Every load now meets 24 M edges/s and 14 ms.
 
 .. list-table::
    :header-rows: 1
 
    * - Load
      - Edges
-     - Frame time
-     - Rate (M edges/s)
-     - Latency
+     - Rate before the range split (M edges/s)
+     - Rate, b55ed96 (M edges/s)
+     - Latency, b55ed96
      - Result
    * - ``rate_cockpit``
      - 334,664
-     - 13.054 ms
      - 25.64
-     - 13.076 ms
+     - 29.74
+     - 11.272 ms
      - pass
    * - ``long_paths``
      - 319,960
-     - 10.755 ms
+     - 29.75
      - 29.75
      - 10.776 ms
      - pass
    * - ``rate_dashed_subpaths``
      - 107,011
-     - 3.608 ms
      - 29.66
-     - 3.629 ms
+     - 29.65
+     - 3.630 ms
      - pass
    * - ``rate_dashed_arcs``
      - 107,521
-     - 5.998 ms
      - 17.93
-     - 6.019 ms
-     - FAIL, rate
+     - 29.53
+     - 3.663 ms
+     - pass
    * - ``dashed_arcs``
      - 31,504
-     - 1.706 ms
      - 18.47
-     - 1.727 ms
-     - FAIL, rate
+     - 29.25
+     - 1.098 ms
+     - pass
    * - ``rate_dotted_circles``
      - 35,200
-     - 1.209 ms
+     - 29.12
      - 29.12
      - 1.230 ms
      - pass
    * - ``dashed_lines``
      - 16,000
-     - 0.843 ms
      - 18.97
-     - 0.864 ms
-     - FAIL, rate
+     - 29.34
+     - 0.567 ms
+     - pass
 
 Every frame matched the model edge for edge, ended valid with its edge count
-and counted no error. During each frame the next list left the sender at
-106.7 to 108.0 MB/s and was written into the SRAM at 106.8 to 108.4 MB/s, and
-the SRAM scrubber made one read about every 1,035 controller cycles (83 to
-1,264 reads per frame). Every latency is inside 14 ms. Three dashed loads miss
-24 M edges/s.
+and counted no error. During each frame the next list was written into the
+SRAM at 106.7 to 109.1 MB/s, and the SRAM scrubber made 54 to 1,089 reads.
+Every load now runs at 29.1 to 29.8 M edges/s, just under the output link
+ceiling of 30.2 M edges/s, which holds the records back.
+
+The first column comes from the first run of this testbench, on commit 607afab
+with the uncommitted eight-lane changes of that time (hash of the RTL sources
+a98af07e1ddc4d5e), before dispatch split long dashed segments into ranges and
+before it broke lane ties round-robin. Runs on five states of the tree over
+the hour before it gave the same pass or fail for every load they ran, with
+``rate_cockpit`` at 24.42 to 25.50 M edges/s (latency 13.73 to 13.14 ms). The
+sections below describe the causes of that run's three misses, which the
+range split and the lane choice removed.
 
 Long dashed pieces
 ------------------
@@ -123,18 +123,18 @@ against about 8,240 on every other lane. A choice that counts the work a lane
 has already taken (pieces given to it whose end has not yet reached its lane
 buffer) would spread such frames over all lanes.
 
-Loads that pass
----------------
+Loads that passed in the first run
+----------------------------------
 
 ``long_paths``, ``rate_dashed_subpaths`` and ``rate_dotted_circles`` run at
 29.1 to 29.8 M edges/s with the output link holding records back in 57 to 60%
 of the cycles, so they are bound by the output link ceiling of 30.2 M edges/s
 (specification, section `Rates and margins`).
 
-``rate_cockpit`` passes with 6.8% of margin on the rate and 0.92 ms on the
-latency, and its slowest whole 1 ms window ran at 23.8 M edges/s. On the
-earlier states of the tree the margins were as small as 1.7% and 0.27 ms. Its
-lanes wait on the dash chain: the strokers wait for their dash start in 49.8%
+In the first run ``rate_cockpit`` passed with 6.8% of margin on the rate and
+0.92 ms on the latency, and its slowest whole 1 ms window ran at 23.8 M
+edges/s; on the earlier states of the tree the margins were as small as 1.7%
+and 0.27 ms. Its lanes waited on the dash chain: the strokers wait for their dash start in 49.8%
 of the lane cycles, dashed tails are held in 86.2%, and each copy's dashed
 range ring is one piece of 1,365 entries (93 such pieces), longer than a lane
 buffer.
@@ -155,8 +155,8 @@ edges differ from the model`` and ``last edge 0.864 ms after the list``. A
 second copy that asked for more than 100,000 scrub reads and for list writes
 at 110% of 108 MB/s failed with ``no SRAM scrub read while the frame was
 active`` and ``list words written at 108.4 MB/s during the frame``. The rate
-check fails on the three loads above, and the summary counts a load without a
-log as failed.
+check failed on the three loads of the first run, and the summary counts a
+load without a log as failed.
 
 Not checked
 -----------
