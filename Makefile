@@ -233,7 +233,7 @@ ci:
 PROBE_SETTINGS = TOP=flow_probe BUILD=$(PROBE_BUILD) SOURCES="$(sort $(wildcard rtl/common/*.sv)) \
     tests/cases/flow_probe/flow_probe.sv" HEADERS= PINS=tests/cases/flow_probe/pins.csv \
     CLOCKS=tests/cases/flow_probe/clocks.csv LPF=$(PROBE_BUILD)/flow_probe.lpf INTERFACE= PINPLAN= \
-    DEFINES="$(PROBE_DEFINES)" PLACER=static
+    DEFINES="$(PROBE_DEFINES)" PLACER=heap
 PROBE_BUILD   ?= build/flow/probe
 PROBE_DEFINES ?=
 

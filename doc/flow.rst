@@ -193,8 +193,11 @@ without regions the heap placer took 11 s and the static placer 25 s, with
 similar results (clk_sram 138.6 and 135.0 MHz, clk_engine 129.2 and
 133.3 MHz). On the whole design, however, the static placer's strict
 legalisation could not satisfy the stripes at 69% use, while the heap placer
-placed them (runs/pnr_first.rst). The second run therefore uses the heap
-placer (``PLACER=heap``), and the probe keeps the static placer.
+placed them (runs/pnr_first.rst). The probe now uses the heap placer too.
+With the rebuilt ``ram72``, whose voted walker and corrector state the
+stripes spread apart, the static placer gave the probe's clk_sram 83.6 MHz
+(seed 1) and 86.8 MHz (seed 2) against 100, and the heap placer met it with
+every region, timing and crossing check passing (seed 2).
 
 Checks
 ------
