@@ -49,7 +49,9 @@ Targets
        seed, then the timing, region, crossing and utilization checks.
    * - ``make pnr-seeds``
      - The committed seed and three others side by side, one core each, in
-       ``build/flow/seedN/``, and the table ``build/flow/seeds.txt``.
+       ``seedN/`` under ``PNR_DIR``, and the table ``seeds.txt`` there.
+   * - ``make pnr-run``
+     - ``make pnr`` without synthesis, on the netlist already in ``BUILD``.
    * - ``make bitstream``
      - ``make pnr``, then ecppack.
    * - ``make ooc-flatten``, ``make ooc-stroke``
@@ -75,8 +77,9 @@ Targets
      - The whole flow on the probe design in ``tests/cases/flow_probe``.
 
 The usual settings can be overridden on the command line: ``SEED`` (the
-committed seed is 1), ``SEEDS`` (1 2 3 4), ``PLACER`` (heap) and
-``REGION_STRIPE`` (4 columns).
+committed seed is 1), ``SEEDS`` (1 2 3 4), ``PLACER`` (static), ``ROUTER``
+(router2), ``REGION_STRIPE`` (2 columns), ``REGION_FIRST_COLUMN`` (2) and
+``PNR_DIR``, the folder for the placement and routing products (``BUILD``).
 
 Synthesis
 ---------
@@ -157,30 +160,36 @@ a hold violation or an error, and when the nextpnr command carries
 ``--ignore-loops`` or ``--ignore-rel-clk``. nextpnr prints a hold line only
 when it finds violations, so the absence of the line counts as none.
 
-Region constraints
-------------------
+Placement and routing
+---------------------
 
 The three copies of every protected bit are placed in three disjoint sets of
-columns. The fabric is cut into stripes of ``REGION_STRIPE`` (4) columns, and
-stripe ``s`` belongs to set ``s mod 3``, so every 12 columns contain all three
-sets. Copy 0 goes to set 0, copy 1 to set 1 and copy 2 to set 2.
+columns. The logic columns of the LFE5U-85F (2 to 124, the I/O ring takes the
+others) are cut into stripes of ``REGION_STRIPE`` (2) columns from
+``REGION_FIRST_COLUMN`` (2), and stripe ``s`` belongs to set ``s mod 3``, so
+every 6 columns contain all three sets. Copy 0 goes to set 0, copy 1 to set 1
+and copy 2 to set 2.
 
-nextpnr does not handle a region made of separate stripes. On the probe the
-annealing that follows the analytic placement stopped making progress, for the
-heap placer with stripes of 2, 4, 6, 8 and 12 columns and for the static
-placer with 4 and 16 columns, and the runs were stopped after 120 to 300 s.
-The annealer draws moves near the current site until one falls into the
-region, so most likely a flop that the legaliser left outside its stripe never
-finds one. With 16-column stripes the heap placer finished, and with 32
-columns the copies were so far apart that clk_sram failed at 80.5 MHz.
+``make pnr`` places twice, both times with the static placer. A first run
+without regions (``--no-route``) shows where each flop wants to be.
+``flow/pre_place.py`` then makes one rectangular region per stripe, constrains
+each flop of copy ``k`` to the stripe of set ``k`` nearest to its first-run
+column, and binds it to a free flop site of that stripe near its first-run
+position. The second run places the rest of the design around these flops,
+moves them where it gains, and routes with router2.
 
-The flow therefore places twice. A first run of the heap placer without
-regions (``--no-route``) shows where each flop wants to be.
-``flow/pre_place.py`` then makes one rectangular region per stripe and
-constrains each flop of copy ``k`` to the stripe of set ``k`` nearest to its
-first-run column, and the second run places and routes. The placers honour
-rectangles much better, but not fully: on the probe the static placer left 1
-of 273 constrained flops outside its stripe, and the heap placer 3 of 243.
+The binding is needed because the static placer spreads cells without regard
+to regions and only then legalizes. On the whole design its legaliser ran out
+of moves with 12,450 constrained flops (``Unable to find legal placement for
+all cells``). With the copies bound, it treats them as placed, and it still
+moves them during its refinement, only within their regions. The region is
+therefore what holds each copy in its set. Without the constraint, 273 of the
+probe's 405 copies left their stripes.
+
+The placers honour the regions well but not fully. Their annealing checks the
+region of the cell it moves but not of the cell it displaces, so a copy can be
+pushed out of its stripe when another cell takes its site. On the whole design
+60 to 110 of the 12,450 copies end outside their stripes.
 ``flow/pre_route.py`` moves each such flop to the nearest free legal site of
 its stripe before routing. It fails when no site is free, and when more than
 2% of the flops (at least 8) need moving, because that means the placer
@@ -188,16 +197,29 @@ ignored the regions. ``scripts/check_regions.py`` then reads the routed
 netlist and fails unless every flop of every ``copyK`` instance lies in set
 ``K`` and each copy has the flop count of synthesis.
 
-On the probe the static placer kept every flop but one inside its stripe, and
-without regions the heap placer took 11 s and the static placer 25 s, with
-similar results (clk_sram 138.6 and 135.0 MHz, clk_engine 129.2 and
-133.3 MHz). On the whole design, however, the static placer's strict
-legalisation could not satisfy the stripes at 69% use, while the heap placer
-placed them (runs/pnr_first.rst). The probe now uses the heap placer too.
-With the rebuilt ``ram72``, whose voted walker and corrector state the
-stripes spread apart, the static placer gave the probe's clk_sram 83.6 MHz
-(seed 1) and 86.8 MHz (seed 2) against 100, and the heap placer met it with
-every region, timing and crossing check passing (seed 2).
+The stripe width and the placers were chosen on the four-lane design at 69%
+of the LUT positions (runs/pnr_regions.rst). The heap placer legalizes the
+regions but leaves a placement that router2 does not finish, with regions or
+without. With 4-column stripes router2 did not finish on the static placement
+either. Two-column stripes keep every copy within 3 columns of the site the
+first run chose, and router2 then finished. A static first run instead of a
+heap one brought the wirelength cost of the regions down from 25% to 11%.
+Counting the stripes from the first logic column keeps the stripes at the
+edges as wide as the others.
+
+The probe is placed with the heap placer in both runs (``PLACER=heap`` in its
+settings). With a heap first run and a static second run its clk_sram came
+to 83.6 MHz against 100. On a design this small the static placer stops
+spreading as soon as the cells no longer overlap, before the wires have
+pulled the free logic to copies that the first run bound 30 columns away.
+With one placer for both runs either placer meets the probe's clocks.
+
+nextpnr exits with an error when a clock misses its constraint, after it has
+written the routed netlist, the report and the configuration.
+``make pnr`` accepts such a run as routed when the log ends normally and its
+only errors are timing results, so that the region, crossing and utilization
+checks still run. ``check_timing.py`` then fails the target on the same
+errors.
 
 Checks
 ------
@@ -236,7 +258,8 @@ Checks
      - the report lacks its utilization section, or the design needs more of
        a resource than the device has. After routing it also writes a PNG of
        the placement (``sarria_top.placement.png``) with a pure-Python
-       writer, the copies of protected flops in their own colours.
+       writer, the region sets shaded and the copies of protected flops in
+       their own colours.
 
 Every check fails when it cannot run (a missing file, section or tool, an
 unparsed line).
@@ -267,8 +290,8 @@ and bound. A crossing must be one of these:
      - reset input of a flop named ``*async_reg*``
      - delay below the destination period
    * - fifo read
-     - any flop whose sources in the other domain are all FIFO storage flops
-       (named ``storage``, as in ``fifo_async``)
+     - any flop whose sources in the other domain are all FIFO storage, flops
+       or LUT RAM of a memory named ``storage`` (as in ``fifo_async``)
      - delay below the destination period
 
 Anything else fails as unsynchronized. The Gray pointers of ``fifo_async``
@@ -309,8 +332,11 @@ is drawn.
 Run times
 ---------
 
-On this machine the full design takes 20 to 22 minutes to synthesize (1,185 s,
-1,294 s and 1,300 s in three runs): about 680 s to map to gates and flops, of
+With each lane synthesized once, the eight-lane design takes about 5 minutes
+to synthesize (264 s in the CI run of commit 3c3bd50), of which the two lanes
+take under 30 s each, side by side, and the top without them the rest. Whole,
+the first eight-lane design took 20 to 22 minutes (1,185 s, 1,294 s and
+1,300 s in three runs): about 680 s to map to gates and flops, of
 which ``memory_libmap`` takes 190 s, the FSM passes 135 s and ``memory_dff``
 50 s, then about 560 s for the LUT mapping with ABC9 and 50 s to write the
 netlists. Packing takes 25 to 30 s. The probe runs through the whole flow in

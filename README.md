@@ -30,109 +30,103 @@ what else it needs (pytest, and Debian packages if missing) and runs:
 
     make ci
 
-`make ci` lints the RTL with Verilator, runs the pytest suite (model, judge,
-cases), runs the top-level testbench on short frames at the pins, synthesizes
-the whole design, runs the protection check on the netlist, packs it for the
-device with the pin and clock checks, and runs the planted-bug harness. On a
-clean clone of commit 3abcd12 it took 17.5 minutes on this machine: lint 6 s,
-pytest 35 s, top-level testbench 221 s, synthesis 571 s, pack 37 s, planted
-bugs 182 s (five caught).
+`make ci` runs four chains side by side: lint then the pytest suite (model,
+judge, cases); the top-level testbench on short frames at the pins; synthesis
+of the whole design with the protection check, packing with the pin and clock
+checks, then a sample of the fault-injection campaign; and the planted-bug
+harness. On a clean clone of commit 3c3bd50 with an empty HOME it took
+10 minutes 52 seconds on this machine, the time of its longest chain: lint
+9 s and pytest 58 s; top-level testbench 233 s; synthesis 264 s, pack 38 s and
+the injection sample 113 s; planted bugs 650 s (five caught).
 
-Other targets, run outside CI: `make pnr` and `make pnr-seeds` (place and
-route, committed seed 1 and seeds 2 to 4), `make bitstream`, `make model`
-(Murphi models; `make -C model/murphi deps` installs rumur),
-`make ooc-flatten` and `make ooc-stroke` (lanes out of context), and the unit
-testbenches (`make -f tb/unit/<unit>/Makefile`, or `python3
-tb/unit/flatten/run.py` and `python3 tb/unit/stroke/run_lane.py`).
+Other targets, run outside CI: `make rate` (full-length rate runs at the
+pins), `make inject` (the whole fault-injection campaign), `make area` (each
+unit against the area plan), `make pnr` and `make pnr-seeds` (place and route,
+committed seed 1 and seeds 2 to 4), `make bitstream`, `make model` (Murphi
+models; `make -C model/murphi deps` installs rumur), `make ooc OOC_TOP=<unit>`
+(one unit out of context), and the unit testbenches (`make -f
+tb/unit/<unit>/Makefile`, `python3 tb/unit/flatten/run.py`, `python3
+tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 
 ## Status
 
-Synthesis, placement and routing figures come from the RTL of commit ddca802
-(four lane pairs). Test results come from commit 3abcd12, whose RTL differs
-from ddca802 only by the fixes to the aborted-frame edge count, the frame
-start after resets and the link loss window. Each line names its run record.
+The design has eight lane pairs. Synthesis, rate and fault-injection figures
+come from the RTL of commit b55ed96, which later commits change only in
+documents, scripts and test targets. Each line names its run record.
 
 | Item | State |
 |---|---|
-| Specification, interface document, review table | written; review rows name their covering tests |
-| Murphi models of the frame handoff and the piece order | pass (runs/murphi.rst), 7 configurations, largest 4.1 M states |
-| Bit-exact model and geometry judge | pass on every case, cut-independent except the three specified constructions |
+| Specification, interface document, review table | written; review rows V1 to V4 and W1 to W5 of the area revision name their covering tests |
+| Murphi models | pass (runs/murphi.rst): piece order with the chord buffer, flattening-lane lengths and range pieces in 5 configurations (largest 876,156 states), frame handoff in 2 |
+| Bit-exact model and geometry judge | pass on every case, with the range split and the chord-buffer piece bound; cut-independent, ranges included, except the three specified constructions |
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
-| Top-level testbench at the pins | 74 passed, 0 failed (CI of 3abcd12): every short case and the error, reset, handoff and glyph scenarios (doc/testbench.rst) |
-| Synthesis of the whole design | 4 lanes: 57,895 LUT positions (69%), 43,900 flops, 56 DP16KD, 36 MULT18X18D, 129 pins (runs/pnr_first.rst); 8 lanes: 92,497 LUT positions (110%), does not fit (runs/full_design.rst) |
-| Place and route at full size | routed once without regions (static placer, router2, 21 min): engine 40.2 MHz of 75, sram 49.4 of 100, link_rx 68.6 of 100, link_tx 62.8 of 100, reg 67.8 of 50, no hold violation printed; placed with regions (heap) but not routed; crossing check fails (runs/pnr_first.rst) |
-| Rate of 24 M edges/s | met on most loads in engine simulation, missed on some dashed loads (known issues) |
-| Fault injection on every triplicated flop and RAM bit | not built |
-| Line coverage, netlist smoke test, four-state Icarus run | not run |
+| Top-level testbench at the pins | 85 passed, 0 failed in CI: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios (doc/testbench.rst) |
+| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms (runs/rate.rst) |
+| Area | 81,916 LUT positions (97.9%), 49,963 flops (59.7%), 178 of 208 DP16KD, 72 MULT18X18D; the plan's 75% is not met (runs/area_plan.rst) |
+| Protection check on the netlist | passes; the three remaining findings are the single output registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
+| Fault injection | every one of the 16,539 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; double-bit errors detected except in the output link buffer (runs/inject.rst) |
+| Place and route at full size | not routed at eight lanes (runs/area_plan.rst, runs/pnr_eight_lanes.rst) |
+| Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
 ## Known issues
 
 Each is open, with its reason.
 
-1. **Eight lane pairs do not fit.** The lanes as built take about 4,500
-   (flattening) and 3,900 (stroker) LUT positions against estimates of 2,200
-   and 2,000, and the whole eight-lane design needs 110% of the device. The
-   design is built with four lane pairs and 1,024-entry lane buffers
-   (specification, section "Lane count"; review rows L1 to L4). Shrinking
-   the lanes to restore eight is open.
-2. **Rate on dashed loads.** In engine simulation at four lanes: dotted
-   small circles 18.4 M edges/s (row L2, bound by the stroker's dash walk),
-   dashed subpaths of several pieces about 14 M edges/s at any lane count
-   (row L3, the dash chain serializes the pieces of a subpath),
-   `dashed_lines` 13.2 M and `dashed_arcs` 18.5 M edges/s (the range split of
-   row S1 is specified but not built). Full-length rate runs at the pins in
-   Verilator have not been run.
-3. **Range split of long dashed segments (S1)** is specified but not built,
-   and the model does not produce range pieces either.
-4. **RAM control from plain flops.** The netlist check finds RAM write
-   enables or addresses that a plain flop reaches without a voter (FIFO
-   pushes from datapath valid bits, reset synchronizer outputs, a merge
-   register on the order-queue address, LUT RAM data on the output link
-   buffer enable). They are listed in tests/known/check_tmr.txt; CI fails on
-   any new one and on any listed one that disappears.
-5. **Reset synchronizers, single-chain level synchronizers, the SRAM pin
-   flops and the QSPI sampling flops** are not triplicated, so an upset there
-   gives a spurious reset or a one-cycle glitch. The three synchronizer
-   chains of `toggle_sync` sample the same input, and synthesis merges them
-   into one chain (two of the known misses of item 4).
-6. **Regions.** Neither nextpnr placer finishes with regions made of
-   interleaved column stripes. The flow places twice and constrains each copy
-   flop to the nearest stripe of its set, then moves stragglers before
-   routing and checks every copy after routing (doc/flow.rst).
-7. **Unit sizes above the estimates**: flattening lane 3,497 LUT4, stroker lane
-   3,037, input link 5,189, output link 4,610, register port 3,464, SRAM
-   controller 2,544, merge 5,471 (four lanes). Every SECDED block RAM costs
-   about 500 LUTs for its encoder, decoder and scrubber.
-8. **Out-of-context timing below the third of margin**: `sram_ctrl` 117 to
-    119 MHz against 133, `link_rx` parser and deskew 123 to 126 MHz against
-    133. Each meets its own clock.
-9. **Fault injection** on every triplicated flop and every RAM bit at the top
-    level is not built. Unit testbenches inject single and double errors into
-    the stack, style, lane buffer and SRAM words.
-10. **Line coverage, the netlist smoke test and the four-state Icarus run**
-    have not been run. Icarus rejects the named assignment patterns in
-    `dispatch.sv` and `lane_merge.sv`.
+1. **Area above the plan.** The eight-lane design packs into 97.9% of the LUT
+   positions against the 75% of the plan; every unit but the SRAM controller
+   is over its budget, the stroker lane most (4,034 against 2,600, each of
+   eight). The flops, at 59.7%, meet theirs. The 2,100 positions for the
+   later change to the stroker lanes are not available. Causes and the
+   savings made are in runs/area_plan.rst.
+2. **No routed eight-lane design.** At 97.2% a place and route without
+   regions placed but did not route (router2 still had 126,354 overused wires
+   after four iterations). With the three region sets, the static placer had not
+   legalized the design when the run was stopped (runs/pnr_eight_lanes.rst). Seeds 2 to 4, the routed crossing and
+   region checks of the eight-lane design, hold, and the bitstream have not
+   been run.
+3. **Out-of-context timing below the third of margin**: `lane_merge` 96.0 MHz
+   against 100 (its paths run inside `ram72`'s banked write-back), `dispatch`
+   100.3 MHz at seed 1 and 93.4 MHz at seed 2, the output link core 116.9 MHz
+   against 133 (a path through `ram72`'s write multiplexer and encoder). Each
+   meets its own clock out of context.
+4. **Output link buffer double-bit errors are not counted.** The sender ends
+   the frame invalid, but `UNCORRECTABLE_ERRORS`, the `STATUS` flag and status
+   pin 2 stay unchanged, against doc/interface.rst (runs/inject.rst).
+5. **A lane buffer double-bit error lets one wrong edge out** before the frame
+   is aborted, which the interface document allows for an invalid frame.
+6. **Single flops at the pins.** The output register of each SRAM address and
+   control pin stays single, so its upset during a list write misplaces one
+   word unseen (review row V4, residual), and an upset in the SRAM clock's
+   output register can shift the SRAM pipeline unseen (specification,
+   section "Single flops"). Folding the address into the check bits would
+   detect both and is not built. The voter in front of each SRAM pin is not
+   in the SRAM timing budget of doc/interface.rst.
+7. **Memory protection by read port saves area only where banks share an
+   instance.** A single 512-word memory costs 504 positions against 455 in
+   the first `ram72` (review row W1). A word corrected on a functional read
+   stays in error until the walker passes.
+8. **Cut dependence and slivers.** Three sub-1/32-pixel constructions make
+   the output depend on where a path is cut, and wide degenerate joins can
+   round into slivers of small positive area (specification, sections
+   "Pieces and lanes" and "Outline edges").
+9. **Protocol model gaps.** The RTL decides `WITHDRAW` against the copy
+   request in the engine domain, which the frame-handoff model checks for
+   safety only; the piece-order model leaves out first pieces and ranges in
+   its two largest configurations and holds one start and one length per
+   lane where the RTL has two (doc/protocol_models.rst).
+10. **Line coverage, the netlist smoke test and a four-state Icarus run of the
+    whole design** have not been run. The flattening lane's unit testbench
+    has its own four-state Icarus run.
 11. **I/O budgets use assumed figures** (doc/interface.rst, section "I/O
-    timing"). The SRAM read hold margin of 2 ns depends on the output delay
-    of the SRAM clock pin, and the phase conventions of the SRAM clock and the
-    forwarded TX clock are unverified on a device.
-12. **Cut dependence and slivers.** Three sub-1/32-pixel constructions make
-    the output depend on where a path is cut, and wide degenerate joins can
-    round into slivers of small positive area (specification, sections
-    "Pieces and lanes" and "Outline edges").
-13. **Protocol model gaps.** The RTL decides `WITHDRAW` against the copy
-    request in the engine domain, which the frame-handoff model checks for
-    safety only; reg and engine domain resets, CLEAR, DONE and the counters
-    are not modelled (doc/protocol_models.rst).
-14. **Timing closure.** The routed four-lane design fails four of five
-    clocks (runs/pnr_first.rst). The worst paths are a combinational
-    handshake between `list_fetch` and `dispatch` placed far apart, and
-    crossing FIFO words decoded in the cycle they are read (input link to
-    SRAM controller, engine to output link, SRAM to frame control), which
-    also make the crossing check fail. Registering those interfaces is the
-    next step. No routed run with the stripe regions has finished, the
-    static placer cannot legalize them, and seeds 2 to 4 and the bitstream
-    have not been run.
-15. **Not exercised at the top level**: the frame watchdog, the frame time
-    limit, upsets inside the device, and a stalled output link (the output
-    link has no flow control pin).
+    timing"), and the phase conventions of the SRAM clock and the forwarded
+    TX clock are unverified on a device.
+12. **Limits of the campaigns and runs.** Fault injection upsets each flop
+    once at one moment, leaves out LUT RAM, FIFO storage and datapath flops,
+    and runs no glyph frames, resets or link loss. The rate runs use one set
+    of board clock offsets and render no back-to-back frames. The resets of
+    link_tx, sram and engine are reached from the pins some cycles after they
+    end, not in their first cycle, and `withdraw_race` never reaches the case
+    in which `WITHDRAW` wins (doc/testbench.rst).
+13. **Register read margin.** A counter read takes up to 14 engine clocks
+    against about 20 reg clocks that the first word of a QSPI read burst
+    allows at 10 MHz; the top-level testbench measured 15.
