@@ -24,7 +24,7 @@ SEED                ?= 1
 SEEDS               ?= 1 2 3 4
 PLACER              ?= static
 ROUTER              ?= router2
-REGION_STRIPE       ?= 4
+REGION_STRIPE       ?= 2
 REGION_FIRST_COLUMN ?= 2
 PNR_DIR             ?= $(BUILD)
 
@@ -145,7 +145,7 @@ pnr-run:
 	@mkdir -p $(PNR_DIR)
 	@$(CACHED) --stamps $(PNR_DIR)/stamps place-free --inputs $(SYNTH).pnr.json $(LPF) \
 	    --outputs $(ROUTED).free.json -- \
-	    $(NEXTPNR) -q --json $(SYNTH).pnr.json --lpf $(LPF) --seed $(SEED) --placer heap \
+	    $(NEXTPNR) -q --json $(SYNTH).pnr.json --lpf $(LPF) --seed $(SEED) --placer $(PLACER) \
 	    --no-route --write $(ROUTED).free.json -l $(ROUTED).free.log
 	@echo '$(PNR_COMMAND)' > $(ROUTED).pnr.cmd
 	@$(CACHED) --stamps $(PNR_DIR)/stamps route --time $(ROUTED).pnr.seconds \

@@ -115,6 +115,7 @@ but the SRAM controller is over its budget.
 
 A place and route without regions of the netlist of an earlier state of the
 tree (81,331 positions, 97.2%, before the range split) placed with the heap
-placer in 12.3 minutes, but router2 still had 123,699 overused wires after
-three iterations and 25 minutes, and the run was stopped. The 2,100 positions kept for the later
+placer in 12.3 minutes, but router2 still had 126,354 overused wires after
+four iterations (123,699 after the third), and the run was stopped after
+about 25 minutes of routing. The 2,100 positions kept for the later
 change to the stroker lanes are not available.

@@ -11,10 +11,10 @@ from pathlib import Path
 SUMMARY = [("LUT4 sites (TRELLIS_COMB)", "TRELLIS_COMB"), ("flip-flops", "TRELLIS_FF"), ("EBR (DP16KD)", "DP16KD"),
            ("multipliers (MULT18X18D)", "MULT18X18D"), ("pins (TRELLIS_IO)", "TRELLIS_IO"),
            ("PLLs", "EHXPLLL"), ("global clocks (DCCA)", "DCCA")]
-COLOURS = {"TRELLIS_COMB": (40, 110, 200), "TRELLIS_FF": (230, 140, 30), "DP16KD": (200, 40, 40),
-           "MULT18X18D": (40, 160, 60), "TRELLIS_IO": (120, 120, 120)}
-COPY_COLOURS = [(230, 60, 160), (60, 200, 200), (160, 90, 230)]
-SET_SHADES = [(252, 228, 240), (226, 246, 246), (238, 230, 252)]
+COLOURS = {"TRELLIS_COMB": (170, 185, 205), "TRELLIS_FF": (215, 200, 175), "DP16KD": (200, 40, 40),
+           "MULT18X18D": (40, 160, 60), "TRELLIS_IO": (90, 90, 90)}
+COPY_COLOURS = [(220, 0, 120), (0, 150, 170), (110, 40, 200)]
+SET_SHADES = [(255, 214, 234), (200, 240, 244), (226, 212, 252)]
 
 
 def write_png(path, width, height, pixels):
@@ -75,19 +75,21 @@ def main():
             continue
         x, y = (int(part[1:]) for part in bel.split("/")[:2])
         colour = COLOURS.get(cell["type"])
+        layer = 0
         for index in range(3):
             if f".copy{index}." in f".{name}" and cell["type"] == "TRELLIS_FF":
                 colour = COPY_COLOURS[index]
+                layer = 1
         if colour:
-            placed.append((x, y, colour))
+            placed.append((layer, x, y, colour))
     if not args.png:
         print("utilization: error: --routed needs --png")
         return 1
     if not placed:
         print(f"utilization: error: no placed cells in {args.routed}")
         return 1
-    width = (max(x for x, _, _ in placed) + 1) * args.scale
-    height = (max(y for _, y, _ in placed) + 1) * args.scale
+    width = (max(x for _, x, _, _ in placed) + 1) * args.scale
+    height = (max(y for _, _, y, _ in placed) + 1) * args.scale
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
 
     # Shade the columns of each region set
@@ -96,8 +98,9 @@ def main():
             shade = SET_SHADES[(column - args.first_column) // args.stripe % 3]
             for row in pixels:
                 row[column * args.scale:(column + 1) * args.scale] = [shade] * args.scale
+    # Draw the copies last, so a full tile still shows them
     fill = {}
-    for x, y, colour in placed:
+    for _, x, y, colour in sorted(placed, key=lambda item: item[0]):
         slot = fill.get((x, y), 0)
         fill[(x, y)] = slot + 1
         slot %= args.scale * args.scale

@@ -80,8 +80,12 @@ Each is open, with its reason.
    savings made are in runs/area_plan.rst.
 2. **No routed eight-lane design.** At 97.2% a place and route without
    regions placed but did not route (router2 still had 126,354 overused wires
-   after four iterations). With the three region sets, the static placer had not
-   legalized the design when the run was stopped (runs/pnr_eight_lanes.rst). Seeds 2 to 4, the routed crossing and
+   after four iterations). With the three region sets of 4-column stripes the
+   static placer did not legalize in 35 minutes, while the heap placer placed
+   and legalized them in 777 s; its routing had not started when the session
+   ended, and the flow's present setting (2-column stripes, static placer for
+   both placements) has not been run at eight lanes
+   (runs/pnr_eight_lanes.rst). Seeds 2 to 4, the routed crossing and
    region checks of the eight-lane design, hold, and the bitstream have not
    been run.
 3. **Out-of-context timing below the third of margin**: `lane_merge` 96.0 MHz
