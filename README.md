@@ -34,10 +34,10 @@ what else it needs (pytest, and Debian packages if missing) and runs:
 judge, cases); the top-level testbench on short frames at the pins; synthesis
 of the whole design with the protection check, packing with the pin and clock
 checks, then a sample of the fault-injection campaign; and the planted-bug
-harness. On a clean clone of commit 3c3bd50 with an empty HOME it took
-10 minutes 52 seconds on this machine, the time of its longest chain: lint
-9 s and pytest 58 s; top-level testbench 233 s; synthesis 264 s, pack 38 s and
-the injection sample 113 s; planted bugs 650 s (five caught).
+harness. On a clean clone of commit 2df783e with an empty HOME it took
+13 minutes 12 seconds on this machine, the time of its longest chain: lint
+9 s and pytest 68 s; top-level testbench 286 s; synthesis 322 s, pack 42 s
+and the injection sample 131 s; planted bugs 791 s (five caught).
 
 Other targets, run outside CI: `make rate` (full-length rate runs at the
 pins), `make inject` (the whole fault-injection campaign), `make area` (each
