@@ -65,7 +65,7 @@ documents, scripts and test targets. Each line names its run record.
 | Area | 81,916 LUT positions (97.9%), 49,963 flops (59.7%), 178 of 208 DP16KD, 72 MULT18X18D; the plan's 75% is not met (runs/area_plan.rst) |
 | Protection check on the netlist | passes; the three remaining findings are the single output registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
 | Fault injection | every one of the 16,539 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; double-bit errors detected except in the output link buffer (runs/inject.rst) |
-| Place and route at full size | not routed at eight lanes (runs/area_plan.rst, runs/pnr_eight_lanes.rst) |
+| Place and route at full size | not routed at eight lanes (runs/area_plan.rst, runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the three region sets and passed the region check (runs/pnr_regions.rst) |
 | Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
 ## Known issues
