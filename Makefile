@@ -143,8 +143,8 @@ pnr: netlist pins
 
 pnr-run:
 	@mkdir -p $(PNR_DIR)
-	@$(CACHED) --stamps $(PNR_DIR)/stamps place-free --inputs $(SYNTH).pnr.json $(LPF) \
-	    --outputs $(ROUTED).free.json -- \
+	@$(CACHED) --stamps $(PNR_DIR)/stamps place-first --time $(ROUTED).free.seconds \
+	    --inputs $(SYNTH).pnr.json $(LPF) --outputs $(ROUTED).free.json -- \
 	    $(NEXTPNR) -q --json $(SYNTH).pnr.json --lpf $(LPF) --seed $(SEED) --placer $(PLACER) \
 	    --no-route --write $(ROUTED).free.json -l $(ROUTED).free.log
 	@echo '$(PNR_COMMAND)' > $(ROUTED).pnr.cmd
@@ -164,7 +164,7 @@ pnr-run:
 	$(PYTHON) scripts/check_crossings.py --routed $(ROUTED).routed.json --report $(ROUTED).report.json \
 	    --clocks $(CLOCKS) --output $(ROUTED).crossings.txt || status=1; \
 	$(PYTHON) scripts/utilization.py --report $(ROUTED).report.json --routed $(ROUTED).routed.json \
-	    --seconds $(ROUTED).pnr.seconds --output $(ROUTED).utilization.txt \
+	    --seconds $(ROUTED).free.seconds $(ROUTED).pnr.seconds --output $(ROUTED).utilization.txt \
 	    --png $(ROUTED).placement.png --stripe $(REGION_STRIPE) --first-column $(REGION_FIRST_COLUMN) || status=1; \
 	exit $$status
 

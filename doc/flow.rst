@@ -189,7 +189,8 @@ probe's 405 copies left their stripes.
 The placers honour the regions well but not fully. Their annealing checks the
 region of the cell it moves but not of the cell it displaces, so a copy can be
 pushed out of its stripe when another cell takes its site. On the whole design
-60 to 110 of the 12,450 copies end outside their stripes.
+about 1% of the 12,450 copies (93 to 145 on four seeds) end outside their
+stripes.
 ``flow/pre_route.py`` moves each such flop to the nearest free legal site of
 its stripe before routing. It fails when no site is free, and when more than
 2% of the flops (at least 8) need moving, because that means the placer

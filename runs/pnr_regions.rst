@@ -109,10 +109,119 @@ column 2, and router2.
 Runs of the chosen flow
 -----------------------
 
-The committed seed and seeds 2 to 4 of the chosen flow on the four-lane
-netlist had not finished when this record was written, so the routed
-frequencies, hold and crossing results of the chosen flow are not recorded
-here.
+``make pnr-run`` with the committed settings ran on seeds 1 to 4 side by
+side. Every seed routed, and the region check passed on every routed
+netlist::
+
+    check_regions: flops of copies in sets 0, 1, 2: [4150, 4150, 4150]
+    check_regions: PASS, every protected bit has its copies in three sets of 2-column stripes from column 2
+
+The table of ``scripts/seed_summary.py`` (achieved MHz against the
+constraint, run time of both placement runs), shortened::
+
+      seed  clk_engine    clk_reg      clk_sram      input_link.clk  output_link.clk  hold  regions  crossings  time s
+        1*  40.4 / 75.0   67.5 / 50.0  50.9 / 100.0  65.2 / 100.0    59.2 / 100.0        0  pass     fail       2497
+        2   45.6 / 75.0   70.7 / 50.0  50.6 / 100.0  61.4 / 100.0    57.7 / 100.0        0  pass     fail       2571
+        3   42.4 / 75.0   69.4 / 50.0  48.9 / 100.0  62.1 / 100.0    58.8 / 100.0        0  pass     fail       2463
+        4   46.1 / 75.0   66.7 / 50.0  51.5 / 100.0  67.7 / 100.0    51.5 / 100.0        0  pass     fail       2456
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+   * - wirelength after placement
+     - 391,249
+     - 372,039
+     - 378,828
+     - 372,959
+   * - copies moved back
+     - 106
+     - 145
+     - 127
+     - 93
+   * - router2 iterations
+     - 161
+     - 97
+     - 84
+     - 150
+   * - first and second run, s
+     - 877, 1,620
+     - 1,100, 1,470
+     - 1,052, 1,411
+     - 973, 1,482
+
+Utilization is the same on every seed: 57,895 of 83,640 LUT positions
+(69.2%), 43,900 flops (52.5%), 56 DP16KD, 36 MULT18X18D, 129 I/O, 3 PLLs and
+7 global clocks. No hold violation was reported. The placement of seed 1 is
+in pnr_regions_placement.png, where the three sets are shaded in turn every
+2 columns and the copies of each set are drawn in their own colour.
+
+Timing fails on every seed, by about the margin of the run without regions
+(engine 40.2, sram 49.4, link_rx 68.6, link_tx 62.8 and reg 67.8 MHz in
+runs/pnr_first.rst). The worst paths have the causes of that record, a
+unit's FIFO or control state decoded by another unit in the same cycle,
+which the registered interfaces of the eight-lane RTL remove:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Clock
+     - Worst path
+     - Cause
+   * - engine
+     - 21.7 to 24.8 ns, 16 to 19 levels, about 80% routing
+     - The read pointer of the register port's crossing FIFO
+       (``registers.copy_fifo``) goes through the frame control's word decode
+       into ``engine.control.increment_reg`` in one cycle, across 30 to
+       35 columns. On seed 2 the engine reset synchronizer's output crosses
+       the device (6.1 ns in one route) into the merge's scrub address.
+   * - sram
+     - 19.4 to 20.5 ns, 12 to 15 levels
+     - The input link's crossing FIFO read side selects a word and feeds the
+       SRAM write path (``wp_frame_reg``, ``wp_offset_reg``) in the same
+       cycle.
+   * - link_tx
+     - 16.9 to 19.4 ns, 12 to 14 levels
+     - The output link's crossing FIFO word goes through both SECDED decoders
+       into ``stage_uncorrectable`` in one cycle.
+   * - link_rx
+     - 14.8 to 16.3 ns, 6 to 11 levels
+     - The crossing FIFO's write pointer sits 60 rows away from its own
+       increment logic (4.1 to 4.3 ns per route), the lane alignment feeds
+       the parser (seed 2), or the domain reset reaches the deskew queues in
+       one 9.0 ns route (seed 4).
+   * - reg
+     - 14.2 to 15.0 ns
+     - Met on every seed.
+
+Compared with the run without regions, link_tx lost up to 11 MHz (seed 4)
+and link_rx up to 7 MHz (seed 2), while the engine clock was no worse.
+
+``check_crossings.py`` failed on every seed with 1,025 to 1,174 errors, all
+FIFO reads whose routed delay exceeds the destination period (worst 194% to
+205% of the bound), against 1,021 without regions. The cause is the same, a
+FIFO word decoded in the cycle it is read. No unsynchronized crossing was
+found.
+
+Before these runs the crossing check failed on the flow probe with 16
+errors, because the storage of ``fifo_async`` is now LUT RAM (cells
+``storage.0.1$DPRAM_COMB1`` and so on), which the check did not take for FIFO
+storage. It now accepts LUT RAM of a memory named ``storage``. It still
+failed on two bad copies of the probe's routed netlist, one with the LUT RAM
+renamed and one with a read address taken from the write clock.
+
+nextpnr exits with status 1 when a clock misses its constraint, after it has
+written the routed netlist and the report, and the route stage of
+``make pnr`` used to stop there, so the region, crossing and utilization
+checks never ran on a design that fails timing. The stage now goes on when
+the log ends normally and its only errors are timing results, and
+``check_timing.py`` fails the target on those errors.
 
 Not checked
 -----------

@@ -46,9 +46,9 @@ def main():
         if log.exists():
             holds = re.findall(r"(\d+) Hold/min time violations", log.read_text())
             result["hold"] = holds[-1] if holds else "0"
-        seconds = folder / f"{args.top}.pnr.seconds"
-        if seconds.exists():
-            result["seconds"] = f"{float(seconds.read_text()):.0f}"
+        runs = [folder / f"{args.top}.{stage}.seconds" for stage in ("free", "pnr")]
+        if all(path.exists() for path in runs):
+            result["seconds"] = f"{sum(float(path.read_text()) for path in runs):.0f}"
         met = bool(result["fmax"]) and all(achieved >= constraint for achieved, constraint in result["fmax"].values())
         result["met"] = met and result["hold"] == "0" and result["checks"] == "pass"
         results[seed] = result

@@ -32,7 +32,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True)
     parser.add_argument("--routed", help="routed netlist, for the placement picture")
-    parser.add_argument("--seconds", help="file with the place and route time")
+    parser.add_argument("--seconds", nargs="+", help="files with the run times of the placement runs")
     parser.add_argument("--output", required=True)
     parser.add_argument("--png", help="placement picture to write")
     parser.add_argument("--scale", type=int, default=4, help="pixels per tile")
@@ -55,7 +55,12 @@ def main():
     full = [f"{kind} {value['used']} of {value['available']}" for kind, value in sorted(usage.items())
             if value["used"] > value["available"]]
     if args.seconds:
-        lines.append(f"place and route time {float(Path(args.seconds).read_text()):.0f} s")
+        missing = [path for path in args.seconds if not Path(path).is_file()]
+        if missing:
+            print(f"utilization: error: no run time in {', '.join(missing)}")
+            return 1
+        runs = [float(Path(path).read_text()) for path in args.seconds]
+        lines.append(f"place and route time {sum(runs):.0f} s ({', '.join(f'{run:.0f}' for run in runs)} s by run)")
     Path(args.output).write_text("\n".join(lines) + "\n")
     for line in lines:
         print(f"utilization: {line}")
