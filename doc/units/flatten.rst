@@ -117,31 +117,39 @@ come from a register or shallow logic.
 Subdivision
 -----------
 
-A node is held in four point registers (Q12.12) with its depth. Free-running
-stages evaluate it.
+A node is held in four point registers (Q12.12) with its depth, and it is
+split in place while it is evaluated. In a de Casteljau step each register
+``node[k]``, for k from 1 to 3, takes ``mid(node[k-1], node[k])``, so one
+midpoint adder per register does all the splitting.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 43 43
 
-   * - Stage
-     - Registered results
+   * - State
+     - Evaluation (registered results)
+     - Step of the node registers
    * - ``EVAL1``
-     - sums ``P0 + P2`` and ``P1 + P3``, midpoints ``D`` and ``E``, rounded
-       end point
+     - sums ``P0 + P2`` and ``P1 + P3``, copies of ``P1`` and ``P2``, rounded
+       end point, last point
+     - ``node[1..3]`` take ``A``, ``B``, ``C``
    * - ``EVAL2``
-     - flatness flags, whether the end point differs from the previous chord
-       end
+     - flatness flags
+     - ``node[2..3]`` take ``D``, ``E``
    * - ``EVAL3``
      - the flatness test selects the next state
+     - ``node[3]`` takes ``F``
 
-The midpoints ``A``, ``B``, ``C`` and ``F`` have no register. ``A``, ``B``
-and ``C`` are formed from the node registers where they are used, and ``F``
-from ``D`` and ``E``. A node that is not flat goes to ``SPLIT``, which loads
-the left child and starts the push of the right child. A flat node goes to
-``LEAF``, which queues its chord for ``chord_norm`` and then pops the next
-node through ``POP`` and ``POP_WAIT``. A line skips ``EVAL3`` and goes to
-``LEAF`` at once.
+After ``EVAL3`` the registers hold ``(P0, A, D, F)``, the left child of a
+cubic node. A quadratic node holds ``(P0, A, C)`` after ``EVAL2``, since its
+``C`` is the ``D`` of the same adders, and ``node[3]`` is ignored. A node that
+is not flat therefore goes from ``EVAL3`` straight to ``EVAL1`` of its left
+child, with the depth incremented. A flat node goes to ``LEAF``, which queues
+its chord for ``chord_norm`` and then pops the next node through ``POP`` and
+``POP_WAIT``. A line skips ``EVAL3`` and goes to ``LEAF`` at once. The steps
+run whether or not the node is flat, because a leaf needs only its end point
+and last point, which are taken in ``EVAL1``. The flatness stage uses the
+copies of ``P1`` and ``P2``, not the node registers.
 
 Both flatness limits are below 4096, so a second difference of 4096 or more
 fails at once and only the low 14 bits of each are kept. The lane then uses
@@ -156,11 +164,13 @@ for the lane.
 Stack
 -----
 
-The stack is one ``ram72`` of 512 words (two EBRs). An entry takes up to three
-consecutive words at addresses ``4 p``, ``4 p + 1`` and ``4 p + 2`` for entry
-``p``, and the lane uses the first 64 addresses. Only the right child is
-stored. Its first point equals the last point of the flat leaf that is
-processed just before it is popped, and the lane takes it from there.
+The stack is one ``ram72`` of 1,024 words (four EBRs), so that its scrubber
+writes back through the second port and needs no multiplexer in front of the
+encoder. An entry takes up to three consecutive words at addresses ``4 p``,
+``4 p + 1`` and ``4 p + 2`` for entry ``p``, and the lane uses the first 64
+addresses. Only the right child is stored. Its first point equals the last
+point of the flat leaf that is processed just before it is popped, and the
+lane takes it from there.
 
 .. list-table:: Stack entry
    :header-rows: 1
@@ -172,32 +182,35 @@ processed just before it is popped, and the lane takes it from there.
    * - 0
      - 47:0
      - last point: the parent's ``P3`` (cubic) or ``P2`` (quadratic)
-   * - 0
-     - 51:48
-     - parent depth; the popped node's depth is one more
    * - 1
      - 47:0
      - ``C`` (cubic) or ``B`` (quadratic)
    * - 2
      - 47:0
      - ``E`` (cubic only)
+   * - 0 to 2
+     - 51:48
+     - parent depth, read from word 0 only; the popped node's depth is one
+       more
 
-A point holds x in bits 47:24 and y in bits 23:0. Bits not listed are
-written as zero. A quadratic entry has two words, so its push and pop take
-one cycle less than a cubic one.
+A point holds x in bits 47:24 and y in bits 23:0. Bits 63:52 are written as
+zero. A quadratic entry has two words, so its pop takes one cycle less than a
+cubic one.
 
 The read and write address of the RAM is the voted stack pointer
 concatenated with the voted word index (``stack_word_reg``), with no other
-logic and no flop of the lane in between. The write enable and the read
-enable are triplicated flags of their own, set from the next state.
+logic and no flop of the lane in between. The enables are decoded from the
+voted state and node flags. The read enable is high in ``POP``. The write
+enable is high in ``EVAL1`` and ``EVAL2`` of a quadratic or cubic node and in
+``EVAL3`` of a cubic node, where the word index is 0, 1 and 2.
 
-A push writes word 0 in ``SPLIT``, word 1 in the left child's ``EVAL1`` and
-word 2 in its ``EVAL2``, and the pointer is incremented after the last word.
-The push costs no cycle, because the node registers hold the parent until
-the end of ``SPLIT`` and ``E`` holds the parent's value through the left
-child's ``EVAL1``. The word to be written is taken into a data register one
-cycle ahead (in ``EVAL3``, ``SPLIT`` and ``EVAL1``), so the lane adds no
-multiplexer in front of the RAM's own write multiplexer and encoder.
+The write data is the depth and the node's last point (``node[3]`` for a
+cubic, ``node[2]`` otherwise). In ``EVAL1``, ``EVAL2`` and ``EVAL3`` this is
+the parent's last point, ``C`` (or ``B``) and ``E`` in turn, so these writes
+fill the free entry above the stack pointer for every node that is
+evaluated. A node that splits keeps the entry by incrementing the pointer in
+``EVAL3``. A leaf leaves the pointer alone, and its words are overwritten by
+the next node. The push therefore costs no cycle and needs no data register.
 
 A pop decrements the pointer in ``LEAF`` and reads the words back to back in
 ``POP``. A read is taken only in a cycle with ``rd_ready`` high, and ``POP``
@@ -206,7 +219,8 @@ repeats a read that was not taken. ``POP_WAIT`` counts the words in as
 when no word needs correction and later when one does. A triplicated counter
 (``reads_out_reg``) holds the number of reads in flight, and ``LEAF`` waits
 until it is zero. A read issued before a flush can then never be counted as
-a word of the next pop, however long the RAM stalls it.
+a word of the next pop, however long the RAM stalls it. The popped entry is
+written again only in the next ``EVAL1``, after all its words have arrived.
 
 A stack never holds more than 10 entries, because every pushed node has a
 depth from 1 to 10 and no two entries share a depth.
@@ -284,9 +298,9 @@ never need clearing, because every word is written before it is read.
 Protected state
 ---------------
 
-Every register below is a ``tmr_reg``. The node points, midpoints, sums,
-chord ends, stack write data, request register, length sum, output record and
-every register of the ``chord_norm`` datapath are datapath registers.
+Every register below is a ``tmr_reg``. The node points, their copies, the
+sums, chord ends, request register, length sum, output record and every
+register of the ``chord_norm`` datapath are datapath registers.
 
 .. list-table::
    :header-rows: 1
@@ -305,12 +319,6 @@ every register of the ``chord_norm`` datapath are datapath registers.
      - 2
      - word of the entry being written or read, and words received in
        ``POP_WAIT``
-   * - ``stack_write_reg``
-     - 1
-     - write enable of the stack
-   * - ``stack_read_reg``
-     - 1
-     - read enable of the stack
    * - ``depth_reg``
      - 4
      - depth of the current node
@@ -325,8 +333,8 @@ every register of the ``chord_norm`` datapath are datapath registers.
      - cubic, line, non-zero chord, lead-in chord held, output valid,
        request valid
    * - ``piece_flag_reg``
-     - 5
-     - dashed, last, closed, segment seen, closing done
+     - 6
+     - dashed, last, closed, segment seen, closing done, final range
    * - ``normal_unit.step_reg``
      - 5
      - step of ``chord_norm``
@@ -340,7 +348,7 @@ protected bits in the build below (``check_tmr``).
 Throughput
 ----------
 
-After a segment record is taken, an inner node of the tree costs 4 cycles
+After a segment record is taken, an inner node of the tree costs 3 cycles
 and a leaf 10 cycles for a cubic and 8 for a quadratic (3 to evaluate, one to
 hand over the chord, then the reads and the words). ``chord_norm`` takes 17
 cycles for a chord and starts the next one when the output register frees, so
@@ -349,29 +357,30 @@ needs at least 100 cycles for the four or more edges of each chord.
 
 .. list-table:: Measured without stalls
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - Stream
-     - Cycles
      - Chords
-     - Cycles per chord
+     - Cycles, split in ``SPLIT``
+     - Cycles, split in place
    * - case ``curves``
-     - 1,103
      - 59
-     - 18.7
+     - 1,103 (18.7 per chord)
+     - 1,090 (18.5 per chord)
    * - case ``screen_sized``
-     - 4,832
      - 278
-     - 17.4
+     - 4,832 (17.4 per chord)
+     - 4,810 (17.3 per chord)
    * - random curves only, seed 2
-     - 348,975
-     - 18,888
-     - 18.5
+     - 1,328,446
+     - 23,056,061 (17.36 per chord)
+     - 22,958,091 (17.28 per chord)
 
 The cycles cover the whole testbench run, so they include heads, tails and
 the lead-in and first segments, whose chords are mostly not sent. The limit
 is 20 cycles per chord on curves. With a normal unit of one chord per cycle,
-as before, the same streams took 15.5, 14.3 and 15.3 cycles per chord.
+as in the first version of the lane, the first two streams took 15.5 and 14.3
+cycles per chord.
 
 Resources and timing
 --------------------
@@ -382,38 +391,45 @@ same with other seeds.
 
 .. code-block:: sh
 
-   make ooc OOC_TOP=flatten_lane
+   make ooc OOC_TOP=flatten_lane SEED=1
+   make ooc OOC_TOP=flatten_lane SEED=2
    tb/unit/flatten/ooc.sh 1 2 3 4
 
-.. list-table:: Out-of-context result at 100 MHz
+.. list-table:: Out-of-context result at 100 MHz, seeds 1 and 2
    :header-rows: 1
-   :widths: 30 14 12 10 10 24
+   :widths: 34 16 12 10 10 18
 
    * - Lane
      - Positions
      - Flops
      - DP16KD
      - MULT18X18D
-     - Fmax, seeds 1 to 4 (MHz)
-   * - pipelined normal unit, stack on the first ``ram72``
-     - 3,472
-     - 3,413
-     - 2
-     - 3
-     - 121.2, 108.6, 114.7, 122.9
-   * - iterated normal unit, this build
-     - 3,072
-     - 1,308
-     - 2
+     - Fmax (MHz)
+   * - split in ``SPLIT``, enables in flags
+     - 2,970, 2,970
+     - 1,323
+     - 4
      - 1
-     - 111.1, 114.2, 114.7, 111.9
+     - 103.1, 111.3
+   * - split in place, enables in flags
+     - 2,722, 2,680
+     - 1,319
+     - 4
+     - 1
+     - 117.7, 106.7
+   * - split in place, enables decoded
+     - 2,676, 2,676
+     - 1,313
+     - 4
+     - 1
+     - 113.1, 111.8
 
 Positions are the ``TRELLIS_COMB`` cells after packing, in which a carry
-cell counts as two. Counted by hierarchical cell name in the synthesized
-netlist (LUT4 plus two per CCU2C), the lane splits as follows. ``chord_norm``
-alone was synthesized the same way on its own.
+cell counts as two. Both rows were built with the same ``ram72``. Counted by
+hierarchical cell name in the synthesized netlist (LUT4 plus two per CCU2C,
+``tb/unit/stroke/area.py``), the lane splits as follows.
 
-.. list-table:: Use by block
+.. list-table:: Use by block, synthesized
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -422,37 +438,49 @@ alone was synthesized the same way on its own.
      - Positions now
      - Flops before
      - Flops now
-   * - ``chord_norm`` alone, seed table included
-     - 997
-     - 761
-     - 2,054
+   * - lane logic and its protected registers
+     - 1,847
+     - 1,407
+     - 925
+     - 915
+   * - ``chord_norm``, seed table included
+     - 569
+     - 736
      - 190
-   * - seed table (``stroke_seed_rom``)
-     - 293
-     - 293
-     - 0
-     - 0
-   * - whole lane, synthesized
-     - 3,322
-     - 2,922
-     - 3,413
-     - 1,308
-   * - of which ``ram72`` (stack)
-     - 507
-     - 476
-     - 245
-     - 197
+     - 190
+   * - ``ram72`` (stack)
+     - 404
+     - 407
+     - 208
+     - 208
+   * - whole lane
+     - 2,820
+     - 2,550
+     - 1,323
+     - 1,313
 
-The ``ram72`` figure is that of the shared-corrector version in the tree at
-the time of the build. The lane's own logic without the stack fell from
-2,815 to 2,446 positions. The out-of-context result depends on which
-``ram72`` is in the tree, so the lane meets 2,800 positions only with a stack
-of about 200 positions or less.
+The split of logic between ``chord_norm`` and the lane moves from one build
+to the next, because synthesis flattens both, while the total does not.
+``chord_norm`` synthesized alone takes 761 positions, of which the seed
+table (``stroke_seed_rom``) takes 293.
 
-The slowest paths run from the request register's differences through the
-magnitudes and the leading-one tree into ``e``, and from the node registers
-through the flatness adders. Each has about 3 ns of logic and 6 ns of
-routing.
+Splitting in place drops three of the six midpoint adders (``D``, ``E`` and
+``F``), and the stack's write data register with its multiplexer, because
+the write data is taken from ``last_point``, which the lane forms anyway. An
+inner node also costs one cycle less. Decoding the stack enables from the
+voted state drops two triplicated flags and their next-state logic.
+
+The seed table stays in logic. A block RAM would have to carry 64+8 SECDED
+with scrubbing like every memory, and with four seeds in a word it needs a
+syndrome over 72 bits, a corrector and a write-back path, about as large as
+the table. No cheaper exact form was found either. Changing any entry by one
+changes ``y1`` for some ``q`` of its range, so every entry must be exact.
+Near index 32, where the entries step by about 1,000, a linear form over
+segments of eight entries still leaves residuals of up to 279 and the best
+bipartite form up to 834, so a residual table would cost most of the saving.
+
+The slowest path runs from the outer sums through the flatness adders into
+``cubic_flat``, with about 3 ns of logic and 6 ns of routing.
 
 Verification
 ------------
@@ -479,10 +507,11 @@ and every line of ``chords.hex`` 42, so vectors in an older record format
 fail instead of being read with zero normals. The testbench feeds
 ``pieces.hex`` with random input stalls and random output back-pressure and
 compares every chord record, in order, with ``chords.hex``. In every cycle it
-votes the copies of the stack pointer, word index, state and enable registers
+votes the copies of the stack pointer, word index, state and node flags
 itself and checks that the RAM's read and write address equal the voted
-pointer and word, that the enables equal the voted flags, and that a write
-happens only in ``SPLIT``, ``EVAL1`` or ``EVAL2`` and a read only in ``POP``.
+pointer and word, that the RAM is written exactly in ``EVAL1`` and ``EVAL2``
+of a curve and ``EVAL3`` of a cubic, with word 0, 1 and 2, and that it is read
+exactly in ``POP``.
 It also checks that no head is taken while a chord is inside ``chord_norm``,
 and it stops a run after 200 errors. Its controls are plusargs.
 
@@ -518,8 +547,11 @@ The testbench upsets stored words through the upset hook of ``ram72``
 
 The runner also checks its own checks. A copy of one vector file with one
 changed digit must fail, a copy of the ``chord_norm`` vectors with one
-changed length must fail, and a build of the lane with a plain flop between
-the voters and the stack address must fail on the address check.
+changed length must fail, a build of the lane with a plain flop between the
+voters and the stack address must fail on the address check, and a build
+that also writes word 2 of a quadratic entry in ``EVAL3`` must fail on the
+enable check. The last one sends the same records, because the word is
+never read.
 
 .. list-table:: Last run
    :header-rows: 1
@@ -535,16 +567,17 @@ the voters and the stack address must fail on the address check.
        ``long_paths`` and the four ``rate_`` cases
      - all records match, 62,872 in ``long_paths``
    * - 7 random streams, with stalls, flushes, resets and upsets
-     - all records match; 19,843 single upsets and 19,151 corrected reads,
-       all masked; each double upset gives one ``stack_uncorrectable``
+     - all records match; 589,486 single upsets and 584,268 corrected
+       reads, all masked; each double upset gives one
+       ``stack_uncorrectable``
    * - case ``curves`` in Icarus, with resets and flushes
      - all records match, no unknown control output
    * - changed vector digit, changed ``chord_norm`` length, flop on the
-       stack address
-     - all three caught
-   * - by hand: a tail that does not wait for ``chord_norm``, a pop that
-       ignores ``rd_ready``, a dropped rounding term for ``e = 14`` in
-       ``chord_norm``
+       stack address, write of word 2 of a quadratic
+     - all four caught
+   * - by hand, on an earlier version of the lane: a tail that does not
+       wait for ``chord_norm``, a pop that ignores ``rd_ready``, a dropped
+       rounding term for ``e = 14`` in ``chord_norm``
      - caught by the head check, the progress time-out and the
        ``chord_norm`` comparison
 

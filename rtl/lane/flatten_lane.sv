@@ -28,8 +28,6 @@ module flatten_lane
     logic [3:0]     state_bits;
     logic [3:0]     stack_pointer, stack_pointer_next;
     logic [1:0]     stack_word, stack_word_next;
-    logic           stack_write, stack_write_next;
-    logic           stack_read, stack_read_next;
     logic [3:0]     depth, depth_next;
     logic [1:0]     reads_out, reads_out_next;
     logic [1:0]     role, role_next;
@@ -49,8 +47,6 @@ module flatten_lane
     tmr_reg #(.WIDTH(4)) state_reg         (.clk, .rst, .d(state_next),         .q(state_bits));
     tmr_reg #(.WIDTH(4)) stack_pointer_reg (.clk, .rst, .d(stack_pointer_next), .q(stack_pointer));
     tmr_reg #(.WIDTH(2)) stack_word_reg    (.clk, .rst, .d(stack_word_next),    .q(stack_word));
-    tmr_reg #(.WIDTH(1)) stack_write_reg   (.clk, .rst, .d(stack_write_next),   .q(stack_write));
-    tmr_reg #(.WIDTH(1)) stack_read_reg    (.clk, .rst, .d(stack_read_next),    .q(stack_read));
     tmr_reg #(.WIDTH(4)) depth_reg         (.clk, .rst, .d(depth_next),         .q(depth));
     tmr_reg #(.WIDTH(2)) reads_out_reg     (.clk, .rst, .d(reads_out_next),     .q(reads_out));
     tmr_reg #(.WIDTH(2)) role_reg          (.clk, .rst, .d(role_next),          .q(role));
@@ -70,8 +66,7 @@ module flatten_lane
     // Datapath registers
     point_t             node [4];
     point_t             node_next [4];
-    point_t             mid_d, mid_e;
-    logic [51:0]        push_word;
+    point_t             inner1, inner2, leaf_last;
     logic [31:0]        end_point, prev_end, start_point, length_sum;
     logic [2:0]         request_kind;
     logic [31:0]        request_start, request_end;
@@ -118,22 +113,17 @@ module flatten_lane
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Evaluate a node in free-running stages: the outer sums, D, E and the end point, then the flatness
-    // flags. A, B, C and F are formed from registers where they are used.
-    point_t             mid_a, mid_b, mid_c, mid_f;
+    // Evaluate a node in free-running stages: the outer sums and copies of the inner points, then the
+    // flatness flags. The node registers split the node in place meanwhile, so the original points are
+    // used only in the first stage.
+    point_t             last_point;
     logic signed [24:0] outer1_x, outer1_y, outer2_x, outer2_y;
     logic               bounded1, bounded2, quad_flat, cubic_flat;
     logic signed [13:0] diff1_x, diff1_y, diff2_x, diff2_y;
     logic signed [13:0] sum1, sum2, difference1, difference2;
-    point_t             last_point;
 
-    // Take the inner points from the node registers, which hold still while a node is evaluated
-    assign {bounded1, diff1_x, diff1_y} = second_differences(outer1_x, outer1_y, node[1]);
-    assign {bounded2, diff2_x, diff2_y} = second_differences(outer2_x, outer2_y, node[2]);
-    assign mid_a       = midpoint(node[0], node[1]);
-    assign mid_b       = midpoint(node[1], node[2]);
-    assign mid_c       = midpoint(node[2], node[3]);
-    assign mid_f       = midpoint(mid_d, mid_e);
+    assign {bounded1, diff1_x, diff1_y} = second_differences(outer1_x, outer1_y, inner1);
+    assign {bounded2, diff2_x, diff2_y} = second_differences(outer2_x, outer2_y, inner2);
     assign last_point  = cubic ? node[3] : node[2];
     assign sum1        = diff1_x + diff1_y;
     assign difference1 = diff1_x - diff1_y;
@@ -143,28 +133,24 @@ module flatten_lane
     always_ff @(posedge clk) begin
         {outer1_x, outer1_y} <= outer_sum(node[0], node[2]);
         {outer2_x, outer2_y} <= outer_sum(node[1], node[3]);
-        mid_d                <= midpoint(mid_a, mid_b);
-        mid_e                <= midpoint(mid_b, mid_c);
-        end_point            <= round_point(last_point);
+        inner1               <= node[1];
+        inner2               <= node[2];
 
         quad_flat  <= bounded1 && in_range(sum1, QUAD_LIMIT) && in_range(difference1, QUAD_LIMIT);
         cubic_flat <= bounded1 && in_range(sum1, CUBIC_LIMIT) && in_range(difference1, CUBIC_LIMIT) &&
                       bounded2 && in_range(sum2, CUBIC_LIMIT) && in_range(difference2, CUBIC_LIMIT);
     end
 
+    // Keep the end point for the chord and the last point for the next node's P0
+    always_ff @(posedge clk)
+        if (state == EVAL1) begin
+            end_point <= round_point(last_point);
+            leaf_last <= last_point;
+        end
+
     logic flat;
 
     assign flat = depth >= 4'(DEPTH_LIMIT) || (cubic ? cubic_flat : quad_flat);
-
-    // Stage the words of the right child. A cubic child keeps P3, C and E, and a quadratic child P2
-    // and B. The node registers hold the parent until the end of SPLIT and E holds its value through
-    // the left child's EVAL1, so the words are taken in EVAL3, SPLIT and EVAL1 and written one cycle later.
-    always_ff @(posedge clk)
-        case (state)
-            EVAL3:   push_word <= {depth, last_point};
-            SPLIT:   push_word <= {4'd0, cubic ? mid_c : mid_b};
-            default: push_word <= {4'd0, mid_e};
-        endcase
 
     // Subdivision stack
     logic [STACK_AW-1:0] stack_addr;
@@ -179,11 +165,18 @@ module flatten_lane
     // Address the stack from the voted pointer and word alone, with no flop in between
     assign stack_addr = STACK_AW'({stack_pointer, stack_word});
 
+    // Write the words of the right child as the node registers pass them, whether or not the node splits,
+    // to the free entry above the stack pointer
+    logic stack_write, stack_read;
+
+    assign stack_write = !line && (state == EVAL1 || state == EVAL2 || (state == EVAL3 && cubic));
+    assign stack_read  = state == POP;
+
     // Use a depth above 512 so that the walker writes back through the second port, which saves the write-back
     // multiplexer in front of the encoder
     ram72 #(.DEPTH(1024), .AW(STACK_AW + 1)) stack (
         .clk, .rst, .scrub_enable(1'b1),
-        .wr_en(stack_write), .wr_addr({1'b0, stack_addr}), .wr_data({12'd0, push_word}),
+        .wr_en(stack_write), .wr_addr({1'b0, stack_addr}), .wr_data({12'd0, depth, last_point}),
         .rd_en(stack_read), .rd_bank(1'b0), .rd_addr({1'b0, stack_addr}), .rd_ready(stack_ready),
         .rd_valid(stack_valid), .rd_data(stack_read_data),
         .rd_corrected(stack_corrected), .rd_uncorrectable(stack_uncorrectable_word),
@@ -227,9 +220,7 @@ module flatten_lane
     always_comb begin
         state_next         = state;
         stack_pointer_next = stack_pointer;
-        stack_word_next    = stack_word;
-        stack_write_next   = 1'b0;
-        stack_read_next    = 1'b0;
+        stack_word_next    = '0;
         depth_next         = depth;
         reads_out_next     = reads_out + 2'(stack_read && stack_ready) - 2'(stack_valid);
         role_next          = role;
@@ -283,41 +274,26 @@ module flatten_lane
                     endcase
                 end
 
-            // Write the rest of a push while the left child is evaluated
             EVAL1: begin
-                state_next = EVAL2;
-                if (stack_write) begin
-                    if (cubic) begin
-                        stack_write_next = 1'b1;
-                        stack_word_next  = 2'd2;
-                    end else begin
-                        stack_pointer_next = stack_pointer + 4'd1;
-                    end
-                end
+                state_next      = EVAL2;
+                stack_word_next = 2'd1;
             end
 
             EVAL2: begin
                 if (line) state_next = LEAF;
                 else      state_next = EVAL3;
-                if (stack_write)
-                    stack_pointer_next = stack_pointer + 4'd1;
+                stack_word_next = 2'd2;
             end
 
+            // Keep the pushed entry and go on with the left child, which the node registers now hold
             EVAL3:
                 if (flat)
                     state_next = LEAF;
                 else begin
-                    state_next       = SPLIT;
-                    stack_write_next = 1'b1;
-                    stack_word_next  = 2'd0;
+                    state_next         = EVAL1;
+                    stack_pointer_next = stack_pointer + 4'd1;
+                    depth_next         = depth + 4'd1;
                 end
-
-            SPLIT: begin
-                state_next       = EVAL1;
-                depth_next       = depth + 4'd1;
-                stack_write_next = 1'b1;
-                stack_word_next  = 2'd1;
-            end
 
             LEAF:
                 if (leaf_go) begin
@@ -330,8 +306,6 @@ module flatten_lane
                     else if (stack_pointer != 4'd0) begin
                         state_next         = POP;
                         stack_pointer_next = stack_pointer - 4'd1;
-                        stack_read_next    = 1'b1;
-                        stack_word_next    = 2'd0;
                     end else begin
                         // Send the last non-zero chord of a lead-in
                         if (role == KIND_LEAD_IN[1:0] && (lead_valid || nonzero))
@@ -343,22 +317,22 @@ module flatten_lane
             // Read the words back to back, repeating a read that the RAM did not take, then count them in
             POP:
                 if (!stack_ready)
-                    stack_read_next = 1'b1;
-                else if (last_word) begin
-                    state_next      = POP_WAIT;
-                    stack_word_next = 2'd0;
-                end else begin
-                    stack_read_next = 1'b1;
+                    stack_word_next = stack_word;
+                else if (last_word)
+                    state_next = POP_WAIT;
+                else
                     stack_word_next = stack_word + 2'd1;
-                end
 
             POP_WAIT:
-                if (stack_valid) begin
-                    stack_word_next = stack_word + 2'd1;
+                if (!stack_valid)
+                    stack_word_next = stack_word;
+                else begin
                     if (stack_uncorrectable_word)
                         state_next = HALT;
                     else if (last_word)
                         state_next = EVAL1;
+                    if (!last_word)
+                        stack_word_next = stack_word + 2'd1;
                     if (stack_word == 2'd0)
                         depth_next = stack_read_data[51:48] + 4'd1;
                 end
@@ -386,8 +360,6 @@ module flatten_lane
         if (flush) begin
             state_next         = IDLE;
             stack_pointer_next = '0;
-            stack_write_next   = 1'b0;
-            stack_read_next    = 1'b0;
             lead_valid_next    = 1'b0;
             out_valid_next     = 1'b0;
             request_valid_next = 1'b0;
@@ -406,16 +378,23 @@ module flatten_lane
                 node_next[2] = widen(in_shape == 2'd2 || in_shape == 2'd3 ? in_rec[95:64] : in_rec[63:32]);
                 node_next[3] = widen(in_rec[127:96]);
             end
-            SPLIT: begin
-                node_next[1] = mid_a;
-                node_next[2] = mid_d;
-                node_next[3] = mid_f;
+            // Split in place, giving the left child after the third step
+            EVAL1: begin
+                node_next[1] = midpoint(node[0], node[1]);
+                node_next[2] = midpoint(node[1], node[2]);
+                node_next[3] = midpoint(node[2], node[3]);
             end
+            EVAL2: begin
+                node_next[2] = midpoint(node[1], node[2]);
+                node_next[3] = midpoint(node[2], node[3]);
+            end
+            EVAL3:
+                node_next[3] = midpoint(node[2], node[3]);
             POP_WAIT:
                 if (stack_valid)
                     case (stack_word)
                         2'd0: begin
-                            node_next[0] = last_point;
+                            node_next[0] = leaf_last;
                             if (cubic) node_next[3] = stack_read_data[47:0];
                             else       node_next[2] = stack_read_data[47:0];
                         end

@@ -7,13 +7,12 @@ package flatten_pkg;
         EVAL1     = 4'd1,
         EVAL2     = 4'd2,
         EVAL3     = 4'd3,
-        SPLIT     = 4'd4,
-        LEAF      = 4'd5,
-        POP       = 4'd6,
-        POP_WAIT  = 4'd7,
-        CLOSE     = 4'd8,
-        TAIL      = 4'd9,
-        HALT      = 4'd10
+        LEAF      = 4'd4,
+        POP       = 4'd5,
+        POP_WAIT  = 4'd6,
+        CLOSE     = 4'd7,
+        TAIL      = 4'd8,
+        HALT      = 4'd9
     } flatten_state_t;
 
     // Record kinds, shared by piece and chord records

@@ -79,7 +79,7 @@ module flatten_tb
     endfunction
 
     logic [3:0] voted_pointer, voted_state;
-    logic [1:0] voted_word;
+    logic [1:0] voted_word, voted_shape;
     logic       voted_write, voted_read;
 
     assign voted_pointer = vote4(dut.stack_pointer_reg.copy0.state, dut.stack_pointer_reg.copy1.state,
@@ -88,10 +88,13 @@ module flatten_tb
                                  dut.state_reg.copy2.state);
     assign voted_word    = 2'(vote4(4'(dut.stack_word_reg.copy0.state), 4'(dut.stack_word_reg.copy1.state),
                                     4'(dut.stack_word_reg.copy2.state)));
-    assign voted_write   = 1'(vote4(4'(dut.stack_write_reg.copy0.state), 4'(dut.stack_write_reg.copy1.state),
-                                    4'(dut.stack_write_reg.copy2.state)));
-    assign voted_read    = 1'(vote4(4'(dut.stack_read_reg.copy0.state), 4'(dut.stack_read_reg.copy1.state),
-                                    4'(dut.stack_read_reg.copy2.state)));
+    assign voted_shape   = 2'(vote4(4'(dut.node_flag_reg.copy0.state[5:4]), 4'(dut.node_flag_reg.copy1.state[5:4]),
+                                    4'(dut.node_flag_reg.copy2.state[5:4])));
+
+    // Expect writes of the free entry in the evaluation states of a curve and reads in POP
+    assign voted_write = !voted_shape[0] && (voted_state == EVAL1 || voted_state == EVAL2 ||
+                                             (voted_state == EVAL3 && voted_shape[1]));
+    assign voted_read  = voted_state == POP;
 
     // Check the stack ports against the voted state in every cycle
     logic [8:0] voted_addr;
@@ -105,8 +108,7 @@ module flatten_tb
                      cycle, dut.stack.wr_addr, dut.stack.rd_addr, voted_pointer, voted_word);
         end
         if (dut.stack.wr_en !== voted_write || dut.stack.rd_en !== voted_read ||
-            (voted_write && voted_state != SPLIT && voted_state != EVAL1 && voted_state != EVAL2) ||
-            (voted_read && voted_state != POP) || (voted_write && voted_word == 2'd3) ||
+            (voted_write && voted_word != (voted_state == EVAL1 ? 2'd0 : voted_state == EVAL2 ? 2'd1 : 2'd2)) ||
             (voted_read && voted_word == 2'd3)) begin
             errors++;
             $display("flatten_tb: ERROR cycle %0d stack enables %b%b, voted %b%b, word %0d in state %0d",

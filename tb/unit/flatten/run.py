@@ -254,6 +254,28 @@ def main():
             record("address flop is caught", not passed and port_errors > 0,
                    f"{port_errors} address errors reported")
 
+    # The enable check must reject a write of word 2 by a quadratic, which leaves the output unchanged
+    mutant_dir = os.path.join(args.build, "mutant_enable")
+    os.makedirs(mutant_dir, exist_ok=True)
+    original = "(state == EVAL3 && cubic)"
+    if original not in text:
+        record("quadratic write in EVAL3 is caught", False, "write enable decode not found")
+    else:
+        with open(os.path.join(mutant_dir, "flatten_lane.sv"), "w") as handle:
+            handle.write(text.replace(original, "state == EVAL3"))
+        sources = [os.path.join(mutant_dir, "flatten_lane.sv") if s.endswith("flatten_lane.sv")
+                   else s for s in SOURCES]
+        mutant_binary = build(mutant_dir, sources, "flatten_lane writing word 2 of a quadratic")
+        if mutant_binary is None:
+            record("quadratic write in EVAL3 is caught", False, "mutant did not build")
+        else:
+            passed, detail = simulate(mutant_binary, source, "+seed=9",
+                                      os.path.join(mutant_dir, "flatten_tb.log"))
+            with open(os.path.join(mutant_dir, "flatten_tb.log")) as handle:
+                enable_errors = handle.read().count("stack enables")
+            record("quadratic write in EVAL3 is caught", not passed and enable_errors > 0,
+                   f"{enable_errors} enable errors reported")
+
     print(f"{results.count(True)} passed, {results.count(False)} failed")
     return 0 if all(results) else 1
 
