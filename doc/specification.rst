@@ -1456,6 +1456,10 @@ routed design and bounds its delay.
      - engine
      - link_tx reset or TX PLL unlocked
      - ``sync_bit``
+   * - link_tx
+     - engine
+     - corrected and uncorrectable toggles of the output buffer
+     - ``toggle_sync``
    * - link_rx
      - engine
      - PLL lock, alignment, alive toggle, event toggles

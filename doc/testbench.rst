@@ -1043,9 +1043,9 @@ judged as the documents require.
      - the frame ends valid with every edge; the counter in the word may be
        lost
    * - output link buffer (``output_link.core.buffer``)
-     - the frame's ``FRAME_END`` has the valid bit clear; ``STATUS`` and the
-       frame counters are not judged, because the engine does not see the
-       error
+     - the frame's ``FRAME_END`` has the valid bit clear; the frame counters
+       are not judged, because they count the frame as the engine ended it,
+       before the output link reads the word
 
 In every case ``UNCORRECTABLE_ERRORS`` must count, and the ``STATUS`` flag
 and status pin 2 must be set. A double upset that no read meets leaves the

@@ -215,11 +215,12 @@ Receive path
 
 Each lane keeps the last 14 received bits and cuts a 10-bit symbol at its
 current start. While the lane hunts it moves the start one bit per symbol
-until the symbol begins with a comma (K28.1, K28.5 or K28.7). The comma is
-noted when the symbol is cut and acted on in the next cycle, in which no
-symbol is cut. The lane is aligned after three more commas with no invalid
-symbol in between. An aligned lane drops back to hunting after four invalid
-symbols, where each run of four valid symbols forgives one. Each lane keeps
+until the symbol begins with a comma (K28.1, K28.5 or K28.7). The held symbol
+is checked for the comma in the cycle after the cut, in which no symbol is
+cut, and the lane acts on it in that cycle. The lane is aligned after three
+more commas with no invalid symbol in between. An aligned lane drops back to
+hunting after four invalid symbols, where each run of four valid symbols
+forgives one. Each lane keeps
 its own running disparity. A symbol is cut only at starts 6 to 10 of the
 20-bit window, so the selector reads only the low three bits of the start,
 and a simulation assertion in ``link_rx_lane`` checks the range.
@@ -396,11 +397,23 @@ Output link
      - 1
      - link_tx
      - high while link_tx is in reset or its PLL is unlocked
+   * - ``buffer_corrected_toggle``
+     - out
+     - 1
+     - link_tx
+     - flips once for each corrected word of the packet buffer
+   * - ``buffer_uncorrectable_toggle``
+     - out
+     - 1
+     - link_tx
+     - flips once for each uncorrectable word of the packet buffer
 
 The parameter ``FIFO_DEPTH`` (default 8) sets the depth of the record FIFO.
 ``tx_down`` is the output of a reset synchronizer, so it rises as soon as the
 reset or the loss of lock does. Synchronize it with ``sync_bit`` and abort
-the frame on it.
+the frame on it. Turn the two buffer toggles into pulses with ``toggle_sync``
+in the engine domain and count them in ``CORRECTED_ERRORS`` and
+``UNCORRECTABLE_ERRORS``. They are described under `Buffer errors`_.
 
 .. list-table:: Record contents
    :header-rows: 1
@@ -416,6 +429,13 @@ the frame on it.
    * - ``FRAME_END``
      - in ``code0`` data: frame number 15:0, valid 16, abort cause 23:20,
        edge count of the frame 63:32
+
+Only data bits 15:0 of ``code1`` cross into link_tx. Before the record FIFO,
+the check-bit contribution of its data bits 63:16 is XORed into its check
+bits, and those data bits are dropped. The syndrome formed on the link_tx side
+is then the syndrome of the whole codeword, so every error is classed as
+before, and an error in a dropped bit decodes as a corrected bit that is not
+used. The FIFO holds 102 bits per entry instead of 150.
 
 Both codewords are corrected on the link_tx side in two registered stages
 after the output register of the record FIFO. The first forms both syndromes,
@@ -452,20 +472,49 @@ The header and CRC follow the specification, section `Packets`. The
 sequence number starts at zero after each link_tx reset and counts every
 packet.
 
-Edges are packed into a block RAM (``ram72``, 256 words) in two halves of 128
-words, so one packet is sent from one half while the next is filled. An edge
-is five units of 16 bits. It first completes the word of the units carried
-from the edge before, which is written at once, and its remaining units are
-carried. Four carried units are written as a word of their own, and the
-carried units of a closing packet as its last word, padded with zeros. The
-write towards the block RAM is registered. The sender holds the control
-fields of the head packet in voted registers, because they address the block
-RAM reads. A payload word that the block RAM reports as uncorrectable clears
-the valid bit of the next ``FRAME_END`` packet. A packet
-is closed when it holds 64 edges, when the next record is not an edge, or
-when no edge has arrived for 160 link_tx cycles (64 columns). A closed packet
+Edges are packed into a block RAM buffer in two halves of 128 words, so one
+packet is sent from one half while the next is filled. An edge is five units
+of 16 bits. It first completes the word of the units carried from the edge
+before, which is written at once, and its remaining units are carried. Four
+carried units are written as a word of their own, and the carried units of a
+closing packet as its last word, padded with zeros. The write towards the
+block RAM is registered. A packet is closed when it holds 64 edges, when the
+next record is not an edge, or when no edge has arrived for 160 link_tx cycles
+(64 columns), so it fills at most words 0 to 79 of its half. A closed packet
 and each ``FRAME_START`` and ``FRAME_END`` wait in a queue of four for the
-sender, in record order.
+sender, in record order. The sender holds the control fields of the head
+packet in voted registers, because they address the block RAM reads.
+
+The buffer is a ``ram72`` of 1024 words, of which only the first 256 are
+addressed. At that depth ``ram72`` writes its scrub corrections back through a
+second port, so the voted write enable drives the block RAM directly and no
+multiplexer sits in front of the encoder of the write port. The 256-word form
+takes two DP16KD instead of four, but its path from the write enable through
+that multiplexer and the encoder missed 133 MHz.
+
+Buffer errors
+~~~~~~~~~~~~~
+
+The buffer reports each word that passes its corrector, whether the sender
+read it or the scrubber reached it. ``buffer_corrected_toggle`` flips once for
+each corrected word and ``buffer_uncorrectable_toggle`` once for each
+uncorrectable word. Both toggles are triplicated registers in the link_tx
+domain. A word is reported only after a cycle in the corrector, so the flips
+of one toggle are at least two link_tx cycles (20 ns) apart, which is longer
+than one engine cycle (13.3 ns).
+
+A corrected payload word is sent corrected. A payload word that the buffer
+reports as uncorrectable clears the valid bit of the next ``FRAME_END``
+packet. A read does not write its correction back. A word read with a single
+error is therefore reported again when the scrubber reaches it, unless a later
+packet has overwritten it.
+
+Note that ``ram72`` never writes back an uncorrectable word. Such a word is
+reported on every scrub pass, which takes at least 4,096 link_tx cycles
+(41 µs), until a packet overwrites it. Words 80 to 127 of each half and words
+256 to 1023 are never written, so a double upset there is reported once per
+pass until the device is configured again. A link_tx reset clears both
+toggles, which the engine can see as one flip.
 
 Column schedule
 ~~~~~~~~~~~~~~~
@@ -549,7 +598,7 @@ Clock crossings
      - ``sync_bit`` and ``toggle_sync`` at the receiver
      - toggles at least ten link_rx cycles apart
    * - engine to link_tx, records
-     - ``fifo_async``, 8 entries of 150 bits in distributed RAM and an output
+     - ``fifo_async``, 8 entries of 102 bits in distributed RAM and an output
        register
      - as in the building blocks document
    * - ``out_valid``, ``frame_active``, ``input_up`` into link_tx
@@ -558,14 +607,18 @@ Clock crossings
    * - ``tx_down`` to the engine
      - ``sync_bit`` at the receiver
      - level from a reset synchronizer
+   * - buffer toggles to the engine
+     - ``toggle_sync`` at the receiver
+     - flips at least two link_tx cycles apart
 
 Resources
 ---------
 
-The figures are LUT positions after packing (``TRELLIS_COMB`` cells, so a
-``CCU2C`` counts two and a ``TRELLIS_DPR16X4`` six) and flops, from the
-synthesis of each core with ``make synth`` and ``nextpnr-ecp5 --pack-only
---out-of-context``. The budgets are the area plan's.
+The figures are LUT positions after packing (``TRELLIS_COMB`` cells, in which
+a ``CCU2C`` counts two and a ``TRELLIS_DPR16X4`` six) and flops, from the
+out-of-context runs below. The tops ``link_rx`` and ``link_tx`` add only the
+PLL, clock and gearing cells, so the cores are the whole of each unit. The
+budgets are the area plan's.
 
 .. list-table::
    :header-rows: 1
@@ -577,67 +630,124 @@ synthesis of each core with ``make synth`` and ``nextpnr-ecp5 --pack-only
      - DP16KD
      - Budget
    * - ``link_rx_core``
-     - 2,997
-     - 1,531
+     - 2,744
+     - 1,523
      - 45
      - 0
      - 2,300
    * - ``link_tx_core``
-     - 3,070
-     - 1,547
-     - 75
-     - 2
+     - 2,906
+     - 1,529
+     - 63
+     - 4
      - 2,000
 
-Both miss their budgets. In ``link_rx_core`` the eight lanes with their four
-shared decoders take 1,380 positions, the parser 937 (of which the CRC is
-about 320 and the SECDED encoder about 80), the deskew 343 and the record FIFO
-185. In ``link_tx_core`` the sender takes about 800 (CRC about 320, prefetch
-queue about 120), the packer about 730 (packet queue about 180), the block
-RAM 493, the record FIFO 268, the two decode stages about 300 and the four
-encoders with the eight serializers about 380. The figure of the block RAM
-depends on ``ram72``.
+In the whole design, ``make area`` counts 2,504 positions before packing for
+the input link and 2,611 for the output link, against 2,683 and 2,842 before
+these changes, and the packed design takes 81,331 ``TRELLIS_COMB`` instead of
+81,916. Both links still miss their budgets. The savings against the previous
+state of the cores (2,968 and 3,101 positions) came from these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Change
+     - Positions
+     - Reason
+   * - CRC fed with the XOR of CRC and data, at a zero CRC input (both links)
+     - about 330
+     - every CRC bit feeds exactly the outputs of the data bit it meets, so
+       each XOR tree halves
+   * - comma found on the held symbol (input lanes)
+     - about 150
+     - the check on the cut repeated the cut's multiplexers
+   * - 1024-word packet buffer
+     - about 50
+     - the write multiplexer in front of the encoder goes away
+   * - ``code1`` folded to 16 data bits before the record FIFO
+     - about 50
+     - twelve fewer ``TRELLIS_DPR16X4``, while the fold costs what the
+       smaller syndrome saves
+
+The figures are the drops of the groups concerned before packing. They add
+up to more than the net drop of 395 positions before packing (224 in
+``link_rx_core``, 171 in ``link_tx_core``), because other groups moved by a
+few tens of positions each, as they do from one synthesis to the next with
+unrelated changes. In ``link_rx_core`` the eight lanes with their four
+shared decoders take about 1,330 positions before packing, the parser about
+740 (CRC about 170, SECDED encoder about 80), the deskew 282 and the record
+FIFO 152. In ``link_tx_core`` the packer takes
+about 730 (packet queue about 280), the sender about 650 (CRC about 200,
+prefetch queue about 100), the block RAM about 440, the decode stages about
+260, the four encoders with the eight serializers about 400 and the record
+FIFO 144.
 
 Timing
 ------
 
 Each core was placed and routed on its own with ``nextpnr-ecp5
---out-of-context`` at 133 MHz, seed 1, with both of its clocks constrained:
+--out-of-context`` at 133 MHz, a third above its clock, with both of its clocks
+constrained. Seed 1 is the one that ``make ooc`` runs, and seeds 2 and 3 were
+run by hand on the same netlist with ``--seed``:
 
 .. code-block:: sh
 
-   OOC_CLOCKS="clk sram_clk" make ooc OOC_TOP=link_rx_core OOC_MHZ=133 BUILD=build/link/link_rx_core
-   OOC_CLOCKS="clk engine_clk" make ooc OOC_TOP=link_tx_core OOC_MHZ=133 BUILD=build/link/link_tx_core
+   OOC_CLOCKS="clk sram_clk" make ooc OOC_TOP=link_rx_core OOC_MHZ=133 BUILD=build/link/ooc
+   OOC_CLOCKS="clk engine_clk" make ooc OOC_TOP=link_tx_core OOC_MHZ=133 BUILD=build/link/ooc
 
 .. list-table::
    :header-rows: 1
 
    * - Core
      - Clock
-     - Fmax (MHz)
-     - Longest path
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Longest path of the worst seed
    * - ``link_rx_core``
      - ``clk``
-     - 136.4
-     - deskew read pointer, queue heads, column class
+     - 141.3
+     - 143.2
+     - 144.3
+     - deskew read pointer through the queue heads to the column class
    * - ``link_rx_core``
      - ``sram_clk``
-     - 144.2
-     - FIFO read pointer increment
+     - 152.5
+     - 145.4
+     - 152.7
+     - FIFO read pointer, Gray to binary and increment
    * - ``link_tx_core``
      - ``clk``
-     - 116.9
-     - packer write register, ``ram72`` write multiplexer and encoder, block
-       RAM data
+     - 139.6
+     - 139.3
+     - 132.2
+     - packet queue full flag to the packer's push and the queue's write
+       pointer
    * - ``link_tx_core``
      - ``engine_clk``
-     - 153.5
-     - FIFO write pointer increment
+     - 187.7
+     - 169.7
+     - 162.4
+     - FIFO full flag to the write pointer
 
-The output link misses the 133 MHz target on a path inside ``ram72``, whose
-write port encodes the data in the cycle it writes it. The timing check of
-``make ooc`` reports a failure for every run, because the clock table of the
-out-of-context runs names only ``clk`` at 100 MHz.
+The figures are in MHz. Before these changes the ``clk`` of ``link_rx_core``
+reached 132.1, 128.7 and 134.4 MHz on the three seeds, on the same deskew path
+on every seed. The deskew was not changed, so that path gained only from the
+placement of the smaller parser and lanes. The ``clk`` of ``link_tx_core``
+reached 132.7, 129.4 and 129.8 MHz before. An intermediate state with the
+256-word buffer reached 125.9 MHz on seed 2, on the path from the voted write
+enable through the write multiplexer and the encoder to the block RAM, which
+the 1024-word buffer removes. The paths left near 7.5 ns run through the
+packer's decisions, ``ram72``'s write-back enable and the turn of the
+encoders, with routing making up three quarters of each, so they move from
+seed to seed. Note that seed 3 of ``link_tx_core`` still misses 133 MHz by
+0.6%. Seeds 4 and 5 gave 136.3 and 132.5 MHz, the second on ``ram72``'s path
+from the scrub address through the write-back enable to the block RAM
+address.
+
+The timing check of ``make ooc`` reports a failure for every run, because the
+clock table of the out-of-context runs names only ``clk`` at 100 MHz.
 
 Tests
 -----
@@ -668,7 +778,11 @@ Run ``make -f tb/unit/link/Makefile`` from the repository root. Results go to
        to 200 edges, packets closed by the idle rule, single-bit errors
        corrected, a double-bit error marking the frame invalid, a double-bit
        upset of a block RAM word (by the ``ram72`` injection hook) marking the
-       frame invalid, the rate with
+       frame invalid and flipping ``buffer_uncorrectable_toggle``, a
+       single-bit upset of a payload word corrected and flipping
+       ``buffer_corrected_toggle``, single and double upsets of unused words
+       found by the scrubber and flipping their toggle exactly once, one flip
+       for each report of the buffer over the whole run, the rate with
        a full queue (29.8 M edges per second), the loop clock stopped and
        restarted, link_tx, engine and link_rx resets in mid-traffic
 

@@ -72,6 +72,8 @@ module engine_top #(
     input  logic [15:0] frame_time_limit,
     input  logic        shadow_scrub_corrected,
     input  logic        shadow_scrub_uncorrectable,
+    input  logic        tx_buffer_corrected,
+    input  logic        tx_buffer_uncorrectable,
     output logic        heartbeat,
 
     // Output link records
@@ -83,7 +85,7 @@ module engine_top #(
     input  logic        tx_abort
 );
 
-    localparam int EVENTS = 6 + FLATTEN_SCRUB * LANES + STROKE_SCRUB * LANES;
+    localparam int EVENTS = 7 + FLATTEN_SCRUB * LANES + STROKE_SCRUB * LANES;
 
     // Frame control
     logic              frame_start, fetch_done, list_error, fetch_uncorrectable, fetch_corrected;
@@ -245,10 +247,10 @@ module engine_top #(
     assign lane_uncorrectable_next = style_uncorrectable || queue_uncorrectable || merge_uncorrectable ||
                                      |stack_uncorrectable || |stroke_uncorrectable;
 
-    assign corrected_next = {fetch_corrected, sram_scrub_corrected, shadow_scrub_corrected,
+    assign corrected_next = {tx_buffer_corrected, fetch_corrected, sram_scrub_corrected, shadow_scrub_corrected,
                              dispatch_scrub_corrected, stack_scrub_corrected, stroke_scrub_corrected,
                              merge_scrub_corrected};
-    assign uncorrectable_next = {1'b0, sram_scrub_uncorrectable, shadow_scrub_uncorrectable,
+    assign uncorrectable_next = {tx_buffer_uncorrectable, 1'b0, sram_scrub_uncorrectable, shadow_scrub_uncorrectable,
                                  dispatch_scrub_uncorrectable, stack_scrub_uncorrectable, stroke_scrub_uncorrectable,
                                  merge_scrub_uncorrectable};
 

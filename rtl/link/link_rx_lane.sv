@@ -66,15 +66,14 @@ module link_rx_lane (
     /* verilator lint_on SYNCASYNCNET */
 `endif
 
-    // Hold every taken symbol and whether it starts with a comma; symbols are two or three cycles apart, so
-    // each stage below holds at most one
+    // Hold every taken symbol; symbols are two or three cycles apart, so each stage below holds at most one
+    always_ff @(posedge clk)
+        if (take) held_code <= code;
+
+    // Look for the comma on the held symbol rather than on the cut, which would repeat the cut's multiplexers
     logic comma;
 
-    always_ff @(posedge clk)
-        if (take) begin
-            held_code <= code;
-            comma     <= code[6:0] == 7'b1111100 || code[6:0] == 7'b0000011;
-        end
+    assign comma = held_code[6:0] == 7'b1111100 || held_code[6:0] == 7'b0000011;
 
     // Symbol flags: taken in the last cycle, waiting for its turn, in the decoder, decoded in the last cycle
     logic taken, waiting, decoding, decoded, taken_next, waiting_next, decoding_next;

@@ -91,13 +91,13 @@ module link_rx_parser (
     assign crc_low     = column_valid && is_data && (state == HEADER || state == PAYLOAD);
     assign crc_restart = stepping && is_start;
 
-    // Keep the CRC a block of its own; flattened, synthesis merges its XOR trees with the encoder's into a
-    // larger whole
+    // Feed the XOR of the CRC and the data word in as data, with a zero CRC. Each CRC bit feeds exactly the
+    // outputs of its data bit, so the result is the same, and every XOR tree takes 32 inputs instead of 64.
     logic [31:0] crc_data;
 
-    assign crc_data = crc_high ? column_data[63:32] : column_data[31:0];
+    assign crc_data = crc ^ (crc_high ? column_data[63:32] : column_data[31:0]);
 
-    (* keep_hierarchy *) crc32_d32 packet_crc (.crc_in(crc), .data(crc_data), .crc_out(crc_updated));
+    crc32_d32 packet_crc (.crc_in(32'd0), .data(crc_data), .crc_out(crc_updated));
 
     always_ff @(posedge clk) begin
         crc_high <= crc_low;

@@ -19,7 +19,9 @@ module link_tx #(
     input  logic        frame_active,
     input  logic        input_up,
 
-    output logic        tx_down
+    output logic        tx_down,
+    output logic        buffer_corrected_toggle,
+    output logic        buffer_uncorrectable_toggle
 );
 
     // Make the 200 MHz edge clock and a copy a quarter period later for the forwarded clock
@@ -74,7 +76,7 @@ module link_tx #(
     link_tx_core #(.FIFO_DEPTH(FIFO_DEPTH)) core (
         .clk, .rst, .serial_rst, .lane_bits,
         .engine_clk, .engine_rst, .record_valid, .record_ready, .record_tag, .record_code0, .record_code1,
-        .out_valid, .frame_active, .input_up
+        .out_valid, .frame_active, .input_up, .buffer_corrected_toggle, .buffer_uncorrectable_toggle
     );
 
     // Serialize each lane

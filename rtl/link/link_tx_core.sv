@@ -17,21 +17,41 @@ module link_tx_core #(
     input  logic [71:0] record_code1,
     input  logic        out_valid,
     input  logic        frame_active,
-    input  logic        input_up
+    input  logic        input_up,
+
+    output logic        buffer_corrected_toggle,
+    output logic        buffer_uncorrectable_toggle
 );
+
+    // Fold the check bits of data bits 63:16 of the second codeword, which are not used, into its check bits,
+    // so that the crossing stores only 16 of its data bits. The syndrome on the far side stays that of the whole
+    // codeword, and an error in a dropped bit still decodes as a corrected bit.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [71:0] upper_code1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [7:0]  folded_check1;
+
+    secded_enc upper_check (.data({record_code1[63:16], 16'd0}), .code(upper_code1));
+
+    assign folded_check1 = record_code1[71:64] ^ upper_code1[71:64];
 
     // Cross the engine records with three copies of the tag
     logic        head_valid, head_ready;
     logic [1:0]  tag0, tag1, tag2, head_tag;
     logic [71:0] head_code0, head_code1;
+    logic [7:0]  head_check1;
+    logic [15:0] head_data1;
 
-    fifo_async #(.WIDTH(6 + 144), .DEPTH(FIFO_DEPTH)) crossing (
+    fifo_async #(.WIDTH(6 + 72 + 8 + 16), .DEPTH(FIFO_DEPTH)) crossing (
         .wr_clk(engine_clk), .wr_rst(engine_rst),
         .wr_valid(record_valid), .wr_ready(record_ready),
-        .wr_data({record_tag, record_tag, record_tag, record_code0, record_code1}),
+        .wr_data({record_tag, record_tag, record_tag, record_code0, folded_check1, record_code1[15:0]}),
         .rd_clk(clk), .rd_rst(rst),
-        .rd_valid(head_valid), .rd_ready(head_ready), .rd_data({tag0, tag1, tag2, head_code0, head_code1})
+        .rd_valid(head_valid), .rd_ready(head_ready),
+        .rd_data({tag0, tag1, tag2, head_code0, head_check1, head_data1})
     );
+
+    assign head_code1 = {head_check1, 48'd0, head_data1};
 
     tmr_vote #(.WIDTH(2)) tag_vote (.a(tag0), .b(tag1), .c(tag2), .q(head_tag));
 
@@ -130,16 +150,29 @@ module link_tx_core #(
         .valid_enable, .last_frame
     );
 
-    // Build edge packets in block RAM so that the header can carry the count
-    /* verilator lint_off PINCONNECTEMPTY */
-    ram72 #(.DEPTH(256), .AW(8)) buffer (
+    // Build edge packets in block RAM so that the header can carry the count. The buffer takes the 1024-word
+    // form of ram72, whose scrub write-back has a port of its own, so no multiplexer sits between the voted
+    // write enable and the encoder of the write port. It costs two block RAMs more, and only the first 256
+    // words are used.
+    logic ram_rd_corrected, scrub_corrected, scrub_uncorrectable;
+
+    ram72 #(.DEPTH(1024), .AW(10)) buffer (
         .clk, .rst, .scrub_enable(1'b1),
-        .wr_en(ram_wr_en), .wr_addr(ram_wr_addr), .wr_data(ram_wr_data),
-        .rd_en(ram_rd_en), .rd_bank(1'b0), .rd_addr(ram_rd_addr), .rd_ready(ram_rd_ready),
-        .rd_valid(ram_rd_valid), .rd_data(ram_rd_data), .rd_corrected(), .rd_uncorrectable(ram_rd_uncorrectable),
-        .scrub_corrected(), .scrub_uncorrectable()
+        .wr_en(ram_wr_en), .wr_addr({2'b00, ram_wr_addr}), .wr_data(ram_wr_data),
+        .rd_en(ram_rd_en), .rd_bank(1'b0), .rd_addr({2'b00, ram_rd_addr}), .rd_ready(ram_rd_ready),
+        .rd_valid(ram_rd_valid), .rd_data(ram_rd_data),
+        .rd_corrected(ram_rd_corrected), .rd_uncorrectable(ram_rd_uncorrectable),
+        .scrub_corrected, .scrub_uncorrectable
     );
-    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Flip a toggle for each corrected and each uncorrectable buffer word, read or scrubbed. The block RAM
+    // reports a word only after a cycle in its corrector, so flips are at least two cycles apart.
+    tmr_reg #(.WIDTH(2)) buffer_event_reg (
+        .clk, .rst,
+        .d({buffer_corrected_toggle ^ (ram_rd_corrected || scrub_corrected),
+            buffer_uncorrectable_toggle ^ (ram_rd_uncorrectable || scrub_uncorrectable)}),
+        .q({buffer_corrected_toggle, buffer_uncorrectable_toggle})
+    );
 
     // Schedule columns
     logic        column_taken;
@@ -169,6 +202,13 @@ module link_tx_core #(
         .q({fill, low_turn, high_turn})
     );
 
+    // Give the encoders their own copy of the low turn, which keeps the sender's load off their select
+    logic encode_low;
+
+    tmr_reg #(.WIDTH(1)) encode_turn_reg (
+        .clk, .rst(serial_rst), .d(fill_next == 4'd4 || fill_next == 4'd6), .q(encode_low)
+    );
+
     assign send         = fill < 4'd4;
     assign fill_next    = (send ? fill + 4'd10 : fill) - 4'd4;
     assign column_taken = low_turn;
@@ -180,7 +220,7 @@ module link_tx_core #(
 
     tmr_reg #(.WIDTH(8)) disparity_reg (
         .clk, .rst(serial_rst),
-        .d({low_turn ? rd_out : rd_low, high_turn ? rd_out : rd_high}),
+        .d({encode_low ? rd_out : rd_low, high_turn ? rd_out : rd_high}),
         .q({rd_low, rd_high})
     );
 
@@ -188,9 +228,9 @@ module link_tx_core #(
         logic [7:0] data;
         logic       k, rd_in;
 
-        assign data  = low_turn ? column_data[8*i +: 8] : column_data[8*i + 32 +: 8];
-        assign k     = low_turn ? column_k[i] : column_k[i + 4];
-        assign rd_in = low_turn ? rd_low[i] : rd_high[i];
+        assign data  = encode_low ? column_data[8*i +: 8] : column_data[8*i + 32 +: 8];
+        assign k     = encode_low ? column_k[i] : column_k[i + 4];
+        assign rd_in = encode_low ? rd_low[i] : rd_high[i];
 
         enc8b10b encoder (.data, .k, .rd_in, .code(symbols_now[10*i +: 10]), .rd_out(rd_out[i]));
     end

@@ -52,6 +52,14 @@ module link_tx_packer (
         .q({open, closing, half, edges, words, carried, idle_count, half_busy})
     );
 
+    // Keep the idle and edge count limits as flags stepped with their counts, to take the compares off the
+    // record path
+    logic idle_last, idle_last_next, edge_last, edge_last_next;
+
+    tmr_reg #(.WIDTH(2)) limit_reg (
+        .clk, .rst, .d({idle_last_next, edge_last_next}), .q({idle_last, edge_last})
+    );
+
     tmr_reg #(.WIDTH(1 + 1 + 1 + 16)) frame_reg (
         .clk, .rst,
         .d({synced_next, valid_enable_next, corrupt_next, last_frame_next}),
@@ -130,6 +138,8 @@ module link_tx_packer (
         valid_enable_next = valid_enable;
         corrupt_next      = corrupt;
         last_frame_next   = last_frame;
+        idle_last_next    = idle_last;
+        edge_last_next    = edge_last;
         record_ready      = 1'b0;
         write             = 1'b0;
         write_carry       = 1'b0;
@@ -142,8 +152,9 @@ module link_tx_packer (
         if (half_free) half_busy_next[half_free_which] = 1'b0;
 
         if (open && !closing) begin
-            idle_next = idle_count + 8'd1;
-            if (idle_count == IDLE_CYCLES - 8'd1) closing_next = 1'b1;
+            idle_next      = idle_count + 8'd1;
+            idle_last_next = idle_count == IDLE_CYCLES - 8'd2;
+            if (idle_last) closing_next = 1'b1;
         end
 
         if (flush) begin
@@ -162,6 +173,7 @@ module link_tx_packer (
                 open_next            = 1'b0;
                 closing_next         = 1'b0;
                 edges_next           = 7'd0;
+                edge_last_next       = 1'b0;
                 words_next           = 7'd0;
             end
         end else if (record_valid) begin
@@ -171,15 +183,17 @@ module link_tx_packer (
                         record_ready = 1'b1;
                     end else if (open || !half_busy[half]) begin
                         // Complete one word at once and carry the rest
-                        record_ready = 1'b1;
-                        write        = 1'b1;
-                        load_carry   = 1'b1;
-                        open_next    = 1'b1;
-                        idle_next    = 8'd0;
-                        carried_next = carried + 3'd1;
-                        words_next   = words + 7'd1;
-                        edges_next   = edges + 7'd1;
-                        if (edges == 7'd63) closing_next = 1'b1;
+                        record_ready   = 1'b1;
+                        write          = 1'b1;
+                        load_carry     = 1'b1;
+                        open_next      = 1'b1;
+                        idle_next      = 8'd0;
+                        idle_last_next = 1'b0;
+                        carried_next   = carried + 3'd1;
+                        words_next     = words + 7'd1;
+                        edges_next     = edges + 7'd1;
+                        edge_last_next = edges == 7'd62;
+                        if (edge_last) closing_next = 1'b1;
                     end
                 default:
                     if (open) begin

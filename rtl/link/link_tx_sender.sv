@@ -195,8 +195,10 @@ module link_tx_sender (
         end
     end
 
+    // Select the incremented index rather than add the late issue bit, which would ripple through the carry
+    // chain
     assign packet_ready = current && !current_next;
-    assign fetch_next   = packet_ready ? 7'd0 : fetch_index + 7'(issue);
+    assign fetch_next   = packet_ready ? 7'd0 : issue ? fetch_index + 7'd1 : fetch_index;
     assign credit_next  = credit - 4'(issue) + 4'(prefetch_pop);
 
     // Running CRC, datapath. It takes the low half of each header and payload column in the cycle after the
@@ -204,8 +206,13 @@ module link_tx_sender (
     logic [31:0] crc, crc_updated;
     logic        crc_low, crc_high, crc_first, crc_patch;
 
-    crc32_d32 packet_crc (.crc_in(crc_first ? 32'hFFFFFFFF : crc),
-                          .data(crc_high ? column_data[63:32] : column_data[31:0]), .crc_out(crc_updated));
+    // Feed the XOR of the CRC and the data word in as data, with a zero CRC; each CRC bit feeds exactly the
+    // outputs of its data bit, so the result is the same from half the XOR inputs
+    logic [31:0] crc_data;
+
+    assign crc_data = (crc_first ? 32'hFFFFFFFF : crc) ^ (crc_high ? column_data[63:32] : column_data[31:0]);
+
+    crc32_d32 packet_crc (.crc_in(32'd0), .data(crc_data), .crc_out(crc_updated));
 
     always_ff @(posedge clk) begin
         crc_first <= column_taken && state == HEADER;

@@ -138,7 +138,7 @@ module sarria_top #(
     logic        tx_rec_valid, tx_rec_ready, tx_abort;
     logic [1:0]  tx_rec_tag;
     logic [71:0] tx_rec_code0, tx_rec_code1;
-    logic        heartbeat;
+    logic        heartbeat, tx_buffer_corrected, tx_buffer_uncorrectable;
 
     engine_top #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH)) engine (
         .clk(clk_engine), .rst(rst_engine),
@@ -152,23 +152,29 @@ module sarria_top #(
         .frame_active, .out_valid, .input_up, .list_waiting, .glyphs_valid, .copying, .uncorrectable_seen,
         .ctr_req, .ctr_index, .ctr_resp_valid, .ctr_resp_data, .ctr_clear, .ctr_clear_index,
         .watchdog_period, .frame_time_limit, .shadow_scrub_corrected, .shadow_scrub_uncorrectable,
-        .heartbeat,
+        .tx_buffer_corrected, .tx_buffer_uncorrectable, .heartbeat,
         .tx_rec_valid, .tx_rec_ready, .tx_rec_tag, .tx_rec_code0, .tx_rec_code1, .tx_abort
     );
 
     // Output link
-    logic tx_down;
+    logic tx_down, buffer_corrected_toggle, buffer_uncorrectable_toggle;
 
     link_tx output_link (
         .rst_in(rst_link_tx_in), .tx_refclk, .tx_clk, .tx_data,
         .engine_clk(clk_engine), .engine_rst(rst_engine),
         .record_valid(tx_rec_valid), .record_ready(tx_rec_ready), .record_tag(tx_rec_tag),
         .record_code0(tx_rec_code0), .record_code1(tx_rec_code1),
-        .out_valid, .frame_active, .input_up, .tx_down
+        .out_valid, .frame_active, .input_up, .tx_down, .buffer_corrected_toggle, .buffer_uncorrectable_toggle
     );
 
     // Bring the link_tx down level into the engine domain through three voted chains
     tmr_sync #(.WIDTH(1)) tx_down_sync (.clk(clk_engine), .d(tx_down), .q(tx_abort));
+
+    // Count the output buffer's errors in the engine domain
+    toggle_sync tx_corrected_sync (.clk(clk_engine), .rst(rst_engine), .toggle(buffer_corrected_toggle),
+                                   .pulse(tx_buffer_corrected));
+    toggle_sync tx_uncorrectable_sync (.clk(clk_engine), .rst(rst_engine), .toggle(buffer_uncorrectable_toggle),
+                                       .pulse(tx_buffer_uncorrectable));
 
     // Status pins
     assign output_invalid = !out_valid;

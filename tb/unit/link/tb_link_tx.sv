@@ -22,13 +22,41 @@ module tb_link_tx;
     logic [1:0]  record_tag = '0;
     logic [71:0] record_code0 = '0, record_code1 = '0;
     logic        out_valid = 0, frame_active = 0, input_up = 0;
-    logic        tx_down;
+    logic        tx_down, buffer_corrected_toggle, buffer_uncorrectable_toggle;
 
     link_tx dut (
         .rst_in(tx_rst_in), .tx_refclk, .tx_clk, .tx_data,
         .engine_clk, .engine_rst, .record_valid, .record_ready, .record_tag, .record_code0, .record_code1,
-        .out_valid, .frame_active, .input_up, .tx_down
+        .out_valid, .frame_active, .input_up, .tx_down, .buffer_corrected_toggle, .buffer_uncorrectable_toggle
     );
+
+    // Count the buffer's own error reports and the flips of the two toggles, outside link_tx resets
+    int   corrected_reports = 0, uncorrectable_reports = 0, corrected_flips = 0, uncorrectable_flips = 0;
+    logic corrected_level = 0, uncorrectable_level = 0;
+
+    always @(posedge dut.clk) begin
+        if (dut.rst) begin
+            corrected_level     <= buffer_corrected_toggle;
+            uncorrectable_level <= buffer_uncorrectable_toggle;
+        end else begin
+            if (dut.core.buffer.rd_corrected || dut.core.buffer.scrub_corrected) corrected_reports++;
+            if (dut.core.buffer.rd_uncorrectable || dut.core.buffer.scrub_uncorrectable) uncorrectable_reports++;
+            if (buffer_corrected_toggle !== corrected_level) corrected_flips++;
+            if (buffer_uncorrectable_toggle !== uncorrectable_level) uncorrectable_flips++;
+            corrected_level     <= buffer_corrected_toggle;
+            uncorrectable_level <= buffer_uncorrectable_toggle;
+        end
+    end
+
+    // Upset one block RAM word between two edges of the link_tx clock
+    task automatic upset_buffer(input int address, input logic [71:0] mask);
+        @(negedge dut.clk);
+        dut.core.buffer.inject_bank    = 0;
+        dut.core.buffer.inject_address = address;
+        dut.core.buffer.inject_word    = 0;
+        dut.core.buffer.inject_mask    = mask;
+        dut.core.buffer.inject_request = 1'b1;
+    endtask
 
     // Watch the pins
     link_sink sink (.clk_in(tx_clk), .data_in(tx_data));
@@ -181,6 +209,7 @@ module tb_link_tx;
     endtask
 
     localparam int SIZES [8] = '{0, 1, 63, 64, 65, 128, 200, 7};
+    localparam realtime SCRUB_PASS = 45us;
 
     // Wait until the engine queue is empty and the last frame end has reached the pins
     int last_queued = -1, last_ended = -1;
@@ -199,7 +228,7 @@ module tb_link_tx;
     endtask
 
     initial begin
-        int frame, before_edges, before_frames, flips_before;
+        int frame, before_edges, before_frames, flips_before, toggle_before;
         realtime started;
 
         #200;
@@ -249,18 +278,14 @@ module tb_link_tx;
         // Flip two bits of the first payload word in the block RAM right after it is written, so the sender
         // reads it uncorrectable; only edge 0 lies in that word
         $display("uncorrectable block RAM word marks the frame invalid");
+        toggle_before = uncorrectable_flips;
         fork
             queue_frame(frame, 30);
             begin
                 int address;
                 @(posedge dut.clk iff dut.core.ram_wr_en && dut.core.ram_wr_addr[6:0] == 7'd0);
                 address = int'(dut.core.ram_wr_addr);
-                @(negedge dut.clk);
-                dut.core.buffer.inject_bank    = 0;
-                dut.core.buffer.inject_address = address;
-                dut.core.buffer.inject_word    = 0;
-                dut.core.buffer.inject_mask    = 72'h3;
-                dut.core.buffer.inject_request = 1'b1;
+                upset_buffer(address, 72'h3);
             end
         join
         sent_end[frame]     = sent_end[frame] & ~64'h10000;
@@ -268,6 +293,57 @@ module tb_link_tx;
         frame++;
         wait_drained();
         check(frames_checked == 11, "frame with a spoiled block RAM word checked");
+        check(uncorrectable_flips > toggle_before, "uncorrectable buffer read flips its toggle");
+
+        // A single flipped bit in a payload word is corrected on the read, and the frame stays valid. The
+        // frame's second packet goes into the other half and overwrites the uncorrectable word left there.
+        $display("corrected block RAM word keeps the frame");
+        toggle_before = corrected_flips;
+        fork
+            queue_frame(frame, 70);
+            begin
+                int address;
+                @(posedge dut.clk iff dut.core.ram_wr_en && dut.core.ram_wr_addr[6:0] == 7'd2);
+                address = int'(dut.core.ram_wr_addr);
+                upset_buffer(address, 72'h1 << 37);
+            end
+        join
+        frame++;
+        wait_drained();
+        check(frames_checked == 12, "frame with a corrected block RAM word checked");
+        check(corrected_flips > toggle_before, "corrected buffer read flips its toggle");
+
+        // Words 80 to 127 of each half never hold a packet, so only the scrubber reads them. A single error
+        // is written back and seen once, while a double error is seen on every pass until the test undoes it.
+        // A scrub pass over the 1024 words takes at least 4096 cycles.
+        $display("scrubbed single and double errors in unused block RAM words");
+        #(2 * SCRUB_PASS);
+        toggle_before = corrected_flips;
+        upset_buffer(100, 72'h1 << 70);
+        #(2 * SCRUB_PASS);
+        check(corrected_flips == toggle_before + 1,
+              $sformatf("scrubbed single error flips the corrected toggle once, %0d flips",
+                        corrected_flips - toggle_before));
+        toggle_before = uncorrectable_flips;
+        begin
+            int corrected_before;
+            corrected_before = corrected_flips;
+            upset_buffer(228, 72'h5 << 20);
+            fork
+                wait (uncorrectable_flips != toggle_before);
+                #(2 * SCRUB_PASS);
+            join_any
+            disable fork;
+            upset_buffer(228, 72'h5 << 20);
+            #(2 * SCRUB_PASS);
+            check(uncorrectable_flips == toggle_before + 1,
+                  $sformatf("scrubbed double error flips the uncorrectable toggle once, %0d flips",
+                            uncorrectable_flips - toggle_before));
+            check(corrected_flips == corrected_before, "double error flips no corrected toggle");
+        end
+        check(corrected_flips == corrected_reports && uncorrectable_flips == uncorrectable_reports,
+              $sformatf("one flip per buffer report: corrected %0d of %0d, uncorrectable %0d of %0d",
+                        corrected_flips, corrected_reports, uncorrectable_flips, uncorrectable_reports));
 
         $display("rate with no gaps");
         gap_percent = 0;
@@ -358,6 +434,11 @@ module tb_link_tx;
         $display("sink: %0d columns, %0d packets, %0d errors; %0d frames and %0d edges checked",
                  sink.columns_seen, sink.packets_good, sink.errors, frames_checked, edges_checked);
         check(sink.errors == 0, "no protocol errors at the pins");
+        #1000;
+        $display("buffer toggles: corrected %0d flips for %0d reports, uncorrectable %0d flips for %0d reports",
+                 corrected_flips, corrected_reports, uncorrectable_flips, uncorrectable_reports);
+        check(corrected_flips == corrected_reports && uncorrectable_flips == uncorrectable_reports,
+              "one flip per buffer report over the whole run");
         finish_test();
     end
 
