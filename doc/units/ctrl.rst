@@ -344,15 +344,34 @@ The rules that the interface document leaves to the design are these.
   engine clocks, and at 10 MHz the first word of a read is needed 20 reg
   clocks after its request.
 
-The shadow style table is a ``ram72`` of 256 words. A 32-bit write reads the
-word and writes it back with the new half. ``CLEAR`` and a reset mark all 64
-styles as cleared in a triplicated 64-bit flag register instead of writing
-the RAM. A cleared style reads as zero and is copied as zero, and the first
-write to it writes all four of its words. A host read and a host write never
-meet, since the QSPI protocol spaces them by at least 600 ns. One table read
-is in flight at a time, a host access goes ahead of the copy, and a read is
-issued only in a clock with ``rd_ready``, so a word that the RAM's corrector
-holds up delays the next access and nothing else.
+The shadow style table takes the lower 256 words of a 512-word ``ram72``,
+which needs the same two block RAMs as one of 256 words. A 32-bit write reads
+the word, merges the new half into a 64-bit register and writes the register
+back in the next clock. The RAM's write data comes only from that register,
+because a merge in front of the RAM's write encoder is folded into its parity
+trees and costs about 250 LUTs more.
+
+``CLEAR`` and a reset mark all 16 groups of four styles as cleared in a
+triplicated 16-bit flag register instead of writing the RAM. A style in a
+cleared group reads as zero and is copied as zero. The first write to a
+cleared group writes zero to its 16 words, then the addressed word with the
+new half, and clears the group's flag. This takes 18 reg clocks. The next
+host access comes at least 26 reg clocks after a write, since the QSPI
+protocol needs at least 90 ns between two SCK rising edges and six of them
+before a new request, so a host read and a host write never meet.
+
+Word 256 is never written, so it holds zero, and the copy reads it in place
+of a word of a cleared group. The scrubber walks all 512 words. Note that a
+double error in word 256, which no write can repair, makes the copy of every
+word of a cleared group uncorrectable, so frames abort with cause 2 until the
+host has written to every group.
+
+One table read is in flight at a time, a host access goes ahead of the copy,
+and a read is issued only in a clock with ``rd_ready``, so a word that the
+RAM's corrector holds up delays the next access and nothing else. The flag of
+a new host access and the flag of the copy's next word are looked up through
+one multiplexer, so the copy issues no read in the clock a host access
+arrives.
 
 Arming and WITHDRAW
 ~~~~~~~~~~~~~~~~~~~
@@ -788,18 +807,18 @@ blocks take 2,481 (``sram_ctrl``), 2,759 (``frame_ctrl``) and 2,932
      - 109.3 and 102.3, now 104.8 and 104.4 MHz
      - 100 MHz
    * - ``reg_port`` (reg clock)
-     - 4,185, 2,938
-     - 2,835, 2,085
+     - 4,185, 2,497
+     - 2,835, 2,232
      - 20, 47
      - 2, 2
-     - 84.2 and 81.7, now 94.9 and 96.1 MHz
+     - 84.2 and 81.7, now 95.7 and 86.5 MHz
      - 67 MHz
    * - ``reg_port`` (engine clock)
      -
      -
      -
      -
-     - 156.8 and 146.1, now 155.7 and 152.9 MHz
+     - 156.8 and 146.1, now 118.3 and 123.1 MHz
      - 100 MHz
 
 ``sram_ctrl`` meets 133 MHz on seeds 1 to 3 (seed 3 gives 137.3 MHz). Its
@@ -809,16 +828,61 @@ with about two thirds of the delay in routing. ``frame_ctrl`` meets 100 MHz
 with 4% to spare; its worst paths are inside the counter RAM's corrector and
 from the start rule to the buffer state.
 
-The register port, frame control and counters take 5,253 positions
-(``reg_port`` and ``frame_ctrl``), against 4,000 in the area plan. The parts
-that remain large, in positions before packing, are the two SECDED RAMs (the
-256-word style table 500 to 900 in place, as synthesis merges its write
-encoder with the read-modify-write in varying ways, and the 16-word counter RAM
-490), the 64 triplicated cleared-style flags (310, with 192 flops), the QSPI
-target (270), the read multiplexer with ``LAST_FRAME_EDGES`` (160 to 220), the
-decoder of the style copy (240) and its encoder (130 to 150), and the
-triplicated configuration with its filtered crossing. Small changes move the
-packed figure of ``reg_port`` by up to 300 positions for the same reason.
+The present ``reg_port`` figures come from ``synth_ecp5`` with the script of
+``make netlist`` and ``nextpnr-ecp5 --out-of-context --placer static`` with
+both clocks constrained to 67 MHz. The engine clock's Fmax is compared with
+its own target. Its worst reg clock path runs from the copy-done event through
+``RUN``, the style write decision and the cleared-flag lookup to the enable of
+the QSPI word register, 11.6 ns with two thirds in routing. The same flow gives
+these figures for ``reg_port`` before and after its area changes, both built
+against the same shared blocks.
+
+.. list-table:: ``reg_port`` area changes
+   :header-rows: 1
+
+   * - Build
+     - Positions
+     - Flops
+     - Fmax reg clock, seeds 1 and 2
+     - Fmax engine clock, seeds 1 and 2
+   * - before
+     - 3,290
+     - 2,351
+     - 108.5 and 108.3 MHz
+     - 131.7 and 134.9 MHz
+   * - after
+     - 2,497
+     - 2,232
+     - 95.7 and 86.5 MHz
+     - 118.3 and 123.1 MHz
+
+The changes are these, with ``reg_shadow`` alone going from 1,478 to 1,004
+positions.
+
+* The style table is written only from a 64-bit register that holds the
+  merged word (1,478 to 1,207 positions for ``reg_shadow``, with the shared
+  flag lookup below).
+* The cleared flags cover groups of four styles, 16 flags instead of 64 (to
+  1,113).
+* The copy reads the zero word 256 for a cleared group instead of masking the
+  codeword (to 1,004).
+* The QSPI target takes the request address from its address register, which
+  now steps after a burst write request has gone out, instead of keeping a
+  triplicated copy of it (about 60 positions in ``reg_port``).
+
+Synthesis moves these figures by up to 100 positions for small changes, so
+only the sum is firm. The register port, frame control and counters take
+4,812 positions (``reg_port`` and ``frame_ctrl`` with one event input) or
+5,046 with the 22 event inputs of the eight-lane engine, against 4,000 in the
+area plan. The parts that remain large, in positions before packing, are the
+two SECDED RAMs (the style table about 580 with the merge of the new half,
+and the 16-word counter RAM about 560, most of it the corrector, encoders and
+scrubber that every ``ram72`` has), the counter accumulators and their update
+sequence (about 450), the decoder of the style copy (200) and its encoder
+(about 100), the four crossing FIFOs (320), the QSPI target (250), the read
+multiplexer with ``LAST_FRAME_EDGES`` (175), the filtered configuration
+crossing (145), the frame timers and the heartbeat (230) and the buffer
+protocol of ``frame_ctrl`` (about 300).
 
 Tests
 -----
@@ -858,9 +922,12 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        writes while armed; the style copy against a model of the table;
        WITHDRAW before a copy, a sweep of 40 WITHDRAW timings against the
        copy request, and a copy request in exactly the clock the WITHDRAW is
-       decided; ``CLEAR``; ``RESET_CONTROL`` pulse widths, including the reg
-       domain resetting itself; an engine reset during the copy; the read
-       timing of every read nibble at 10 MHz with a 15 ns output delay;
+       decided; ``CLEAR`` and the first writes after it, which must leave the
+       other styles of their group of four reading zero, one of them a burst
+       read back at once; ``RESET_CONTROL`` pulse widths, including the reg
+       domain resetting itself; an engine reset during the copy, with the
+       restarted copy checked word by word; the read timing of every read
+       nibble at 10 MHz with a 15 ns output delay;
        single and burst counter reads with the engine answering 14 engine
        clocks after the request.
    * - ``tb_frame_ctrl``
@@ -887,7 +954,7 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
      - fill 10.49 ms; single read answered 173 ns after the request is
        taken; 8 list writes issued right after a scrub read of the same word
    * - ``tb_reg_port``
-     - 186 passed, 0 failed
+     - 191 passed, 0 failed
      - 1,424 read nibbles launched at most 59.0 ns after their edge, setup at
        least 26.0 ns; slowest register answered in 15 reg clocks, with the
        engine's counter answers delayed to 14 engine clocks

@@ -71,7 +71,6 @@ module reg_qspi (
     logic [27:0] shift_in;
     logic [31:0] next_word, shift_out;
     logic        load, advance, write_now, read_now;
-    logic [15:0] request_addr;
 
     always_comb begin
         phase_next        = phase;
@@ -122,10 +121,7 @@ module reg_qspi (
                 end
 
                 P_WRITE:
-                    if (count == 3'd7) begin
-                        write_now    = 1'b1;
-                        address_next = address + 1'b1;
-                    end
+                    if (count == 3'd7) write_now = 1'b1;
 
                 // The host sampled a nibble on this edge, so launch the next one
                 P_DUMMY, P_READ:
@@ -146,19 +142,23 @@ module reg_qspi (
             endcase
         end
 
+        // Step to the next register of a burst write once the request has gone out with this address
+        if (write_valid) address_next = address + 1'b1;
+
         // Keep a word that answers the newest request
         if (read_done && read_done_tag == tag && !read_now) word_ready_next = 1'b1;
     end
 
-    // Register the requests for the register file
-    tmr_reg #(.WIDTH(20)) request_reg (
+    // Register the requests for the register file. The address register holds the address of a request in
+    // the clock it is made, since the next SCK edge is at least two clocks later.
+    tmr_reg #(.WIDTH(4)) request_reg (
         .clk, .rst,
-        .d({write_now, read_now, read_now ? address_next : address, tag_next}),
-        .q({write_valid, read_valid, request_addr, read_tag})
+        .d({write_now, read_now, tag_next}),
+        .q({write_valid, read_valid, read_tag})
     );
 
-    assign write_addr = request_addr;
-    assign read_addr  = request_addr;
+    assign write_addr = address;
+    assign read_addr  = address;
 
     always_ff @(posedge clk)
         if (write_now) write_data <= {shift_in, io_now};

@@ -413,6 +413,19 @@ module tb_reg_port;
         expect_reg(style_addr(10, 1, 0), 32'h0, "first write after CLEAR keeps the other half zero");
         expect_reg(style_addr(10, 0, 0), 32'h0, "first write after CLEAR keeps the other words zero");
         expect_reg(style_addr(10, 1, 1), 32'h7777_0000, "first write after CLEAR");
+        expect_reg(style_addr(8, 0, 0), 32'h0, "first write after CLEAR keeps style 8 zero");
+        expect_reg(style_addr(11, 3, 1), 32'h0, "first write after CLEAR keeps style 11 zero");
+
+        // Write both halves of a word in a cleared group in one burst, and read them back at once
+        words.delete();
+        words.push_back(32'h1234_5678);
+        words.push_back(32'h9ABC_DEF0);
+        host.write(style_addr(21, 2, 0), words);
+        table_model[4 * 21 + 2] = 64'h9ABC_DEF0_1234_5678;
+        host.read(style_addr(21, 1, 1), 3, words);
+        check(words[0] == 32'h0 && words[1] == 32'h1234_5678 && words[2] == 32'h9ABC_DEF0,
+              "burst write into a cleared group reads back");
+        expect_reg(style_addr(20, 0, 0), 32'h0, "burst write into a cleared group keeps style 20 zero");
 
         $display("reg_port: RESET_CONTROL pulses");
         host.write1(16'h0006, 32'h0000_000F);
@@ -458,6 +471,11 @@ module tb_reg_port;
         start_enable = 1'b0;
         check(copies == 1 && copy_order_errors == 0, "copy restarted from word 0 after the engine reset");
         check(copied[8] == 64'h0000_0222, "restarted copy carries the armed styles");
+        begin
+            int bad = 0;
+            for (int i = 0; i < 256; i++) if (copied[i] != table_model[i]) bad++;
+            check(bad == 0, $sformatf("%0d words of the restarted copy differ from the shadow table", bad));
+        end
         reg_cycles(30);
         expect_reg(16'h0001, 32'h0, "RUN cleared by the restarted copy");
         host.read1(16'h0010, value);
