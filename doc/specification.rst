@@ -155,9 +155,13 @@ The walker follows four rules.
   wrong data.
 * A scrub entry whose words are all correctable is written back while the
   reader is held. An array of more than 512 entries takes the write-back on
-  its second port at once. A smaller array has one port, and the write-back
-  waits while the bank's write port is busy. The writers of such memories
-  pause while their reader is held, so the wait ends.
+  its second port, and waits only while the bank's writer writes an address
+  of the same parity, because the two ports then share a block RAM. A
+  smaller array has one port, and the write-back waits while the bank's
+  write port is busy. The writers of these memories never write one parity
+  or one port in every cycle for long (a FIFO steps its address by one, and
+  a stack writes at most three words in a row) and pause while their reader
+  is held, so the wait ends.
 * A write to the scrub address in any cycle from the scrub read up to and
   including the write-back cancels the write-back, because the entry the
   walker holds is then stale.

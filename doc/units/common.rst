@@ -147,8 +147,9 @@ Protected block RAM
 ``ram72`` holds ``BANKS`` arrays of ``DEPTH`` entries, and an entry is
 ``WORDS`` codewords of 72 bits. Every bank has its own write port, and all
 banks share one read port, so the memories behind one reader share one
-syndrome check and one corrector. Each bank and word has its own encoder at
-the write port. The read path has three stages.
+syndrome check and one corrector. Each bank and word has its own check bit
+network at the write port, and each word has one more for the syndrome (see
+`Check bit networks`_). The read path has three stages.
 
 1. The block RAM of the addressed bank reads the entry on the edge after the
    read is taken. The banks not read clear their outputs, so the read
@@ -339,8 +340,14 @@ entry with an uncorrectable word is left as it is.
 
 * With ``DEPTH`` above 512 each array is a true dual port block RAM of 1024
   by 18 bits, and the write-back uses its second port, so it needs no fabric
-  multiplexer. It is dropped if the walker's address was written after the
-  scrub read, up to and including the write-back cycle.
+  multiplexer. It waits for a cycle in which the writer does not write its
+  bank at an address with the same bit 0 as the walker's address, and the
+  reader waits with it. A write to the same address is one of these, so the
+  two ports never write one address in the same cycle. A writer of
+  consecutive addresses ends the wait within two cycles, and any writer ends
+  it when it pauses, as for the shallower form below. The write-back is
+  dropped if the walker's address was written after the scrub read, up to and
+  including the last cycle of waiting.
 * A shallower array keeps the simple dual port form of 512 by 36 bits, which
   takes half the block RAMs, and the write-back goes through the write port
   with a multiplexer in front of the encoder. It waits for a cycle without a
@@ -392,6 +399,22 @@ An upset in them can change one result, or the word that a write-back
 stores, but never the order of the results or the address that a write-back
 goes to. A reset drops the reads in flight and starts the walker again at
 bank 0, address 0.
+
+Check bit networks
+~~~~~~~~~~~~~~~~~~
+
+``ram72`` forms check bits with its own XOR networks rather than with
+``secded_enc``, because ABC maps the flat XOR trees of ``secded_enc`` to about
+80 LUT4 and shares nothing between the rows of the code. At elaboration the
+data bits are put into groups of four whose columns share two rows, taking
+the row pairs in order and the data bits in order within a pair. This gives
+15 groups, and each group is one LUT that serves both of its rows. Every row
+then takes its groups and the data bits that none of its groups holds, 10 to
+18 terms, and XORs them in sets of four. The groups and the first level of
+sets are kept nets, so that ABC keeps the sharing. An instance has
+``(BANKS + 1) WORDS`` networks, and the savings are given under `Resources`_.
+The code is exactly the Hsiao code of ``secded_enc``, which ``tb_ram72``
+checks against its own encoder on every stored word.
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -671,13 +694,13 @@ The figures below come from ``synth_ecp5`` in the unit synthesis check.
      - Flops
      - Other
    * - ``ram72``, ``DEPTH`` 512
-     - 554
-     - 142
+     - 499
+     - 97
      - 146 plus 51 in copies
      - 2 DP16KD, 7 CCU2C
    * - ``ram72``, ``DEPTH`` 1024, ``WORDS`` 2, ``BANKS`` 8
-     - 2,439
-     - 335
+     - 2,049
+     - 173
      - 594 plus 72 in copies
      - 64 DP16KD, 7 CCU2C
    * - ``secded_dec``
@@ -735,13 +758,37 @@ synchronous reset of the block RAM output. The array carries the
 and 150 LUTs per memory to give a defined result for a read that meets a
 write to the same address, which the callers never make.
 
-Out of context, with ``synth_ecp5`` and nextpnr at seed 1, ``ram72`` reaches
-143 MHz with ``DEPTH`` 512 and 135 MHz with ``DEPTH`` 512 and ``WORDS`` 2,
-both above the 133 MHz target. With ``DEPTH`` 1024, ``WORDS`` 2 and
-``BANKS`` 8 it reaches 107 MHz, above the 100 MHz target of the engine units.
-There the gather register takes the block RAM outputs, and the critical path
-runs from the walker's voter through the write-back enable to the clock
-enable of a block RAM on the far side of the device.
+The check bit networks save LUT positions (LUT4 and two per CCU2C) in every
+shape, as the table below shows for the shapes of ``tb_ram72``. The figures
+come from ``synth_ecp5`` on ``ram72`` alone, so the constant data bits of a
+caller are not removed.
+
+.. list-table:: ``ram72`` positions before packing
+   :header-rows: 1
+
+   * - Shape
+     - With ``secded_enc``
+     - With the networks
+   * - ``DEPTH`` 512
+     - 568
+     - 513
+   * - ``DEPTH`` 512, ``WORDS`` 2
+     - 899
+     - 799
+   * - ``DEPTH`` 1024, ``WORDS`` 2
+     - 755
+     - 646
+   * - ``DEPTH`` 1024, ``WORDS`` 2, ``BANKS`` 8
+     - 2,453
+     - 2,059
+
+Out of context with ``make ooc OOC_TOP=ram72`` at seed 1, the default shape
+takes 523 ``TRELLIS_COMB`` cells after packing (578 with ``secded_enc``) and
+reaches 140.2 MHz (156.9 MHz with ``secded_enc``), above the 133 MHz target. Its critical path runs from the
+stored syndrome through the corrector's weight count to the next state. The
+shape of eight banks of 1,024 by two words is measured inside ``lane_merge``
+(Engine data plane, section `Resources and timing`), where it meets 100 MHz
+at seeds 1 to 3. The other shapes were not run out of context again.
 
 Tests
 -----
@@ -781,7 +828,8 @@ copy of a ``tmr_reg`` and the triplicated bits of ``ram72``) and ``mutants``.
        and in each cycle up to its check; a write in each of the eight cycles
        after a scrub read that finds an error and in each of the seven after
        a read that finds one; reads after a scrub read; writes to the bank
-       during a scrub write-back; 60,000 cycles of random traffic with upsets
+       during a scrub write-back, at consecutive addresses and at addresses
+       of the walker's parity; 60,000 cycles of random traffic with upsets
        checked in issue order, with the latency (three cycles, four with
        eight banks) and ``rd_ready``; the injection hook; scrub disable;
        reset in mid-traffic and a read in the first cycle after it
@@ -807,7 +855,7 @@ The ``mutants`` target copies one block, breaks one rule with a fixed edit,
 and expects its testbench to fail. In ``ram72`` the edits remove the void
 rule of the walker, the cancel of a scrub write-back, the wait for a free
 write port and the stall of the reader, and let a read write its corrected
-entry back. Two more remove the cancel and the same-cycle address check of a
+entry back. Three more remove the cancel, the bit 0 check and the wait of a
 write-back through the second port (built with ``DEPTH`` 1024 and ``WORDS``
 2), and one lets the gather register run on while the reader is held (built
 with eight banks of 256 entries). The others drop the cross reset and the

@@ -104,9 +104,159 @@ module ram72 #(
         assign word             = '0;
     end
 
+    // Build the column of each data bit, as secded_enc does
+    function automatic logic [7:0] code_column(input int position);
+        int rank;
+        int wanted;
+        rank   = 0;
+        wanted = (position < 56) ? 3 : 5;
+        for (int value = 0; value < 256; value++) begin
+            if ($countones(8'(value)) == wanted) begin
+                if (rank == ((position < 56) ? position : position - 56)) return 8'(value);
+                rank++;
+            end
+        end
+        return 8'h00;
+    endfunction
+
+    function automatic logic [64*8-1:0] code_columns();
+        for (int j = 0; j < 64; j++) code_columns[8*j +: 8] = code_column(j);
+    endfunction
+
+    localparam logic [64*8-1:0] COLUMN = code_columns();
+
+    // Pair off data bits into groups of four whose columns share two rows, taking the row pairs in order, so
+    // that one LUT of each group serves both rows
+    function automatic logic [16*64-1:0] group_masks();
+        logic [63:0] taken, members;
+        logic [7:0]  column;
+        int          group, count;
+        group_masks = '0;
+        taken       = '0;
+        group       = 0;
+        for (int a = 0; a < 8; a++)
+            for (int b = a + 1; b < 8; b++) begin
+                members = '0;
+                count   = 0;
+                for (int j = 0; j < 64; j++) begin
+                    column = COLUMN[8*j +: 8];
+                    if (!taken[j] && column[a] && column[b] && group < 16) begin
+                        members[j] = 1'b1;
+                        count++;
+                        if (count == 4) begin
+                            group_masks[64*group +: 64] = members;
+                            taken   = taken | members;
+                            members = '0;
+                            count   = 0;
+                            group++;
+                        end
+                    end
+                end
+            end
+    endfunction
+
+    localparam logic [16*64-1:0] GROUP_MASK = group_masks();
+
+    function automatic int group_count();
+        group_count = 0;
+        for (int g = 0; g < 16; g++)
+            if (GROUP_MASK[64*g +: 64] != '0) group_count++;
+    endfunction
+
+    localparam int SHARED = group_count();
+
+    // Take into a row each group that covers it, and each data bit of the row that no such group holds
+    function automatic logic [7:0] group_rows(input int g);
+        group_rows = 8'hFF;
+        for (int j = 0; j < 64; j++)
+            if (GROUP_MASK[64*g + j]) group_rows = group_rows & COLUMN[8*j +: 8];
+    endfunction
+
+    function automatic bit in_row(input int row, input int term);
+        logic [7:0] bit_row;
+        bit_row = 8'(1 << row);
+        if (term >= 64) return (group_rows(term - 64) & bit_row) != '0;
+        if ((COLUMN[8*term +: 8] & bit_row) == '0) return 1'b0;
+        for (int g = 0; g < SHARED; g++)
+            if (GROUP_MASK[64*g + term] && (group_rows(g) & bit_row) != '0) return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic logic [8*8-1:0] term_counts();
+        term_counts = '0;
+        for (int row = 0; row < 8; row++)
+            for (int t = 0; t < 64 + SHARED; t++)
+                if (in_row(row, t)) term_counts[8*row +: 8] = term_counts[8*row +: 8] + 8'd1;
+    endfunction
+
+    function automatic logic [8*80*7-1:0] row_terms();
+        int count;
+        row_terms = '0;
+        for (int row = 0; row < 8; row++) begin
+            count = 0;
+            for (int t = 0; t < 64 + SHARED; t++)
+                if (in_row(row, t)) begin
+                    row_terms[560*row + 7*count +: 7] = 7'(t);
+                    count++;
+                end
+        end
+    endfunction
+
+    localparam logic [8*8-1:0]    ROW_WIDTH = term_counts();
+    localparam logic [8*80*7-1:0] ROW_TERMS = row_terms();
+
+    // Width of the next level of a row, where every full set of four becomes one LUT and the rest pass
+    function automatic int next_width(input int terms);
+        return terms <= 4 ? 1 : terms / 4 + terms % 4;
+    endfunction
+
+    function automatic logic [31:0] reduce(input logic [31:0] level, input int terms);
+        reduce = '0;
+        if (terms <= 4) begin
+            reduce[0] = ^level;
+        end else begin
+            for (int t = 0; t < terms / 4; t++) reduce[t] = ^level[4*t +: 4];
+            for (int t = 0; t < terms % 4; t++) reduce[terms / 4 + t] = level[4*(terms / 4) + t];
+        end
+    endfunction
+
+    // Check bit networks, one per bank and word at the write ports and one per word for the syndrome. The
+    // shared groups and the first level of each row are kept nets, because ABC maps the flat XOR trees of
+    // secded_enc to about 80 LUT4 and shares no group between rows.
+    localparam int CODERS = (BANKS + 1) * WORDS;
+
+    logic [CODERS-1:0][63:0] coder_data  /* verilator split_var */;
+    logic [CODERS-1:0][7:0]  coder_check /* verilator split_var */;
+
+    for (genvar k = 0; k < CODERS; k++) begin : coder
+        (* keep *) logic [SHARED-1:0] shared;
+        logic [SHARED+63:0]           terms;
+
+        for (genvar g = 0; g < SHARED; g++) begin : group
+            assign shared[g] = ^(coder_data[k] & GROUP_MASK[64*g +: 64]);
+        end
+
+        assign terms = {shared, coder_data[k]};
+
+        for (genvar r = 0; r < 8; r++) begin : row
+            localparam int W0 = int'(ROW_WIDTH[8*r +: 8]);
+            localparam int W1 = next_width(W0);
+            localparam logic [80*7-1:0] INDEX = ROW_TERMS[560*r +: 560];
+
+            logic [W0-1:0]            level0;
+            (* keep *) logic [W1-1:0] level1;
+
+            for (genvar t = 0; t < W0; t++) begin : pick
+                assign level0[t] = terms[INDEX[7*t +: 7]];
+            end
+
+            assign level1            = W1'(reduce(32'(level0), W0));
+            assign coder_check[k][r] = ^level1;
+        end
+    end
+
     // Choose the read of this cycle
     logic          run, read_take, scrub_take, scrub_check, scrub_last;
-    logic [BW-1:0] read_bank;
     logic [AW-1:0] read_addr;
 
     assign run         = !state[0];
@@ -115,7 +265,6 @@ module ram72 #(
     assign scrub_take  = scrub_enable && run && phase == '0 && !rd_en;
     assign scrub_check = phase == PW'(LATENCY - 1);
     assign scrub_last  = phase == PW'(LATENCY);
-    assign read_bank   = rd_en ? rd_bank : scrub_bank;
     assign read_addr   = rd_en ? rd_addr : scrub_addr;
 
     // Compare the writes with the scrub word
@@ -166,14 +315,23 @@ module ram72 #(
         end
     end
 
-    // Hold a write-back through the write port while the bank is written
-    logic write_wait;
+    // Hold a write-back while the writer writes its bank, through the write port at any address and through
+    // the second port at an address of the same parity
+    logic             write_wait;
+    logic [BANKS-1:0] write_parity;
 
-    function automatic logic bank_written(input logic [BW-1:0] bank);
-        return BANKS == 1 ? wr_en[0] : wr_en[bank];
+    for (genvar b = 0; b < BANKS; b++) begin : parity
+        assign write_parity[b] = wr_addr[b][0];
+    end
+
+    function automatic logic bank_conflict(input logic [BW-1:0] number);
+        logic written, odd;
+        written = BANKS == 1 ? wr_en[0] : wr_en[number];
+        odd     = BANKS == 1 ? write_parity[0] : write_parity[number];
+        return written && (!DUAL_PORT || odd == scrub_addr[0]);
     endfunction
 
-    assign write_wait = !DUAL_PORT && !scrub_void && bank_written(scrub_bank);
+    assign write_wait = !scrub_void && bank_conflict(scrub_bank);
 
     // Banks and words
     logic [BANKS-1:0][WORDS-1:0][71:0] bank_code;
@@ -182,15 +340,21 @@ module ram72 #(
         logic bank_read, bank_clear, bank_write_back;
 
         // Clear the outputs of the banks not read, so that the read multiplexer is an OR, and hold them all
-        // while the reader is stalled
-        assign bank_read       = (rd_en || scrub_take) && run && (BANKS == 1 || read_bank == BW'(b));
-        assign bank_clear      = run && !bank_read;
+        // while the reader is stalled. Decode both bank numbers ahead of rd_en, which comes late from the
+        // caller's issue logic and must pass one LUT only on its way to the block RAM resets.
+        logic read_selects, scrub_selects;
 
-        // Compare only this bank's write address, to keep the other banks out of the enable path, and never let
-        // the enables of the two ports exclude each other, or synthesis merges them into one port with a
-        // multiplexer
+        assign read_selects  = BANKS == 1 || rd_bank == BW'(b);
+        assign scrub_selects = scrub_enable && phase == '0 && (BANKS == 1 || scrub_bank == BW'(b));
+        assign bank_read     = run && (rd_en ? read_selects : scrub_selects);
+        assign bank_clear    = run && !bank_read;
+
+        // Compare only bit 0 of this bank's write address, which keeps a same-address write out and leaves one
+        // LUT between the writer's voters and the block RAM enables, where a full compare missed 100 MHz.
+        // Never let the enables of the two ports exclude each other, or synthesis merges them into one port
+        // with a multiplexer.
         if (DUAL_PORT) begin : second_port
-            assign bank_write_back = state == WRITE && !scrub_void && !(wr_en[b] && wr_addr[b] == scrub_addr)
+            assign bank_write_back = state == WRITE && !scrub_void && !(wr_en[b] && wr_addr[b][0] == scrub_addr[0])
                                      && (BANKS == 1 || scrub_bank == BW'(b));
         end else begin : write_port
             assign bank_write_back = state == WRITE && !scrub_void && !wr_en[b]
@@ -208,10 +372,9 @@ module ram72 #(
 `endif
 
             if (DUAL_PORT) begin : dual
-                logic [71:0]   write_code;
                 logic [AW-1:0] port_addr;
 
-                secded_enc encoder (.data(wr_data[b][64*w +: 64]), .code(write_code));
+                assign coder_data[b*WORDS + w] = wr_data[b][64*w +: 64];
 
                 assign port_addr = state == WRITE ? scrub_addr : read_addr;
 
@@ -220,7 +383,7 @@ module ram72 #(
                     if (inject_request && inject_bank == b && inject_word == w && inject_address < DEPTH)
                         store[inject_address] <= store[inject_address] ^ inject_mask;
 `endif
-                    if (wr_en[b]) store[wr_addr[b]] <= write_code;
+                    if (wr_en[b]) store[wr_addr[b]] <= {coder_check[b*WORDS + w], wr_data[b][64*w +: 64]};
                 end
 
                 always_ff @(posedge clk) begin
@@ -238,20 +401,19 @@ module ram72 #(
                 logic          array_we;
                 logic [AW-1:0] array_waddr;
                 logic [63:0]   encoder_data;
-                logic [71:0]   write_code;
 
                 assign array_we     = wr_en[b] || bank_write_back;
                 assign array_waddr  = wr_en[b] ? wr_addr[b] : scrub_addr;
                 assign encoder_data = wr_en[b] ? wr_data[b][64*w +: 64] : code3[w][63:0];
 
-                secded_enc encoder (.data(encoder_data), .code(write_code));
+                assign coder_data[b*WORDS + w] = encoder_data;
 
                 always_ff @(posedge clk) begin
 `ifndef SYNTHESIS
                     if (inject_request && inject_bank == b && inject_word == w && inject_address < DEPTH)
                         store[inject_address] <= store[inject_address] ^ inject_mask;
 `endif
-                    if (array_we) store[array_waddr] <= write_code;
+                    if (array_we) store[array_waddr] <= {coder_check[b*WORDS + w], encoder_data};
                 end
 
                 always_ff @(posedge clk) begin
@@ -302,14 +464,8 @@ module ram72 #(
     logic                  error2;
 
     for (genvar w = 0; w < WORDS; w++) begin : check
-        // Only the check bits of the recoded word are needed
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic [71:0] recoded;
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        secded_enc encoder (.data(stage2_code[w][63:0]), .code(recoded));
-
-        assign syndrome2[w] = recoded[71:64] ^ stage2_code[w][71:64];
+        assign coder_data[BANKS*WORDS + w] = stage2_code[w][63:0];
+        assign syndrome2[w]                = coder_check[BANKS*WORDS + w] ^ stage2_code[w][71:64];
     end
 
     assign error2 = |syndrome2;

@@ -100,6 +100,7 @@ module lane_merge #(
     logic [LANES-1:0]          staged, staged_next;
     logic [LANES-1:0][BW-1:0]  staged_addr, staged_addr_next;
     logic [LANES-1:0][127:0]   staged_data;
+    logic [LANES-1:0][96:0]    staged_fields;
 
     tmr_reg #(.WIDTH(LANES * (BW + 2))) staged_reg (
         .clk, .rst,
@@ -115,13 +116,19 @@ module lane_merge #(
         assign staged_next[l]      = write[l];
         assign staged_addr_next[l] = wr_pointer[l][BW-1:0];
 
+        // Keep only the fields of a lane buffer entry, so the other bits of word 1 cost no flops or encoder
+        // inputs. A stroker lane writes them as zero.
         always_ff @(posedge clk)
-            if (write[l]) staged_data[l] <= {buf_word1[l], buf_word0[l]};
+            if (write[l]) staged_fields[l] <= {buf_word1[l][47:32], buf_word1[l][16:0], buf_word0[l]};
+
+        assign staged_data[l] = {16'd0, staged_fields[l][96:81], 15'd0, staged_fields[l][80:0]};
     end
 
     // Lane buffers, one bank each behind a shared read port
     logic         issue, rd_ready, rd_valid, rd_corrected, rd_uncorrectable;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [127:0] rd_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     ram72 #(.DEPTH(LANE_BUFFER_DEPTH), .AW(BW), .WORDS(2), .BANKS(LANES)) buffer (
         .clk, .rst, .scrub_enable(1'b1),
@@ -157,18 +164,18 @@ module lane_merge #(
 
     // Output FIFO, sized to the read credit. Every live response is written at the write pointer, and
     // only an edge advances it, so the write enable depends on voted state alone.
-    logic         live, end_of_piece, out_write, out_pop;
-    logic [127:0] out_storage [OUT_DEPTH];
-    logic [127:0] out_word;
+    logic        live, end_of_piece, out_write, out_pop;
+    logic [79:0] out_storage [OUT_DEPTH];
+    logic [79:0] out_word;
 
     always_ff @(posedge clk)
-        if (out_write) out_storage[c.out_wr_pointer[OW-1:0]] <= rd_data;
+        if (out_write) out_storage[c.out_wr_pointer[OW-1:0]] <= rd_data[79:0];
 
     assign out_word = out_storage[c.out_rd_pointer[OW-1:0]];
 
     // Encode the edge again on its way out
     secded_enc encode0 (.data(out_word[63:0]), .code(edge_code0));
-    secded_enc encode1 (.data(out_word[127:64]), .code(edge_code1));
+    secded_enc encode1 (.data({48'd0, out_word[79:64]}), .code(edge_code1));
     assign edge_valid = !rst && !flush && c.out_wr_pointer != c.out_rd_pointer;
     assign out_pop    = edge_valid && edge_ready;
 
@@ -193,16 +200,14 @@ module lane_merge #(
             if (wr_pointer[l] != rd_pointer[l]) all_empty = 1'b0;
     end
 
-    // Step the pointers
+    // Step the pointers. A flush empties each buffer by moving its read pointer up to its write pointer,
+    // which costs less than clearing both.
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             wr_pointer_next[l] = wr_pointer[l] + (BW + 1)'(write[l]);
             rd_pointer_next[l] = rd_pointer[l];
             if (live && c.head_lane == LANE_BITS'(l)) rd_pointer_next[l] = rd_pointer[l] + 1'b1;
-            if (flush) begin
-                wr_pointer_next[l] = '0;
-                rd_pointer_next[l] = '0;
-            end
+            if (flush) rd_pointer_next[l] = wr_pointer[l];
         end
     end
 
@@ -249,11 +254,13 @@ module lane_merge #(
             n.head_valid = 1'b0;
             if (rd_data[111:96] != c.head_seq) n.mismatch = 1'b1;
         end
+        // Take the new head's read pointer from voted state rather than from rd_pointer_next, to keep the
+        // result path out of it. With a head open, its end-of-piece record is the one live result this cycle.
         if (take_next) begin
             n.head_valid    = 1'b1;
             n.head_lane     = c.next_lane;
             n.head_seq      = c.next_seq;
-            n.issue_pointer = rd_pointer_next[c.next_lane];
+            n.issue_pointer = rd_pointer[c.next_lane] + (BW + 1)'(c.head_valid && c.next_lane == c.head_lane);
         end
 
         // Note whether the head lane holds an entry past the issue pointer, seeing a write one cycle late.

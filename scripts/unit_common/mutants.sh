@@ -45,7 +45,7 @@ fifo_sources="reset_sync sync_copy sync_bit tmr_reg tmr_copy tmr_vote"
 # Scrubber and corrector rules
 run_mutant no_void ram72 tb_ram72 's/scrub_check \&\& !scrub_void \&\& !scrub_hit);/scrub_check);/' $ram_sources
 run_mutant no_cancel ram72 tb_ram72 's/= state == WRITE \&\& !scrub_void \&\& !wr_en\[b\]$/= state == WRITE \&\& !wr_en[b]/' $ram_sources
-run_mutant no_wait ram72 tb_ram72 "s/assign write_wait = !DUAL_PORT \&\& !scrub_void \&\& bank_written(scrub_bank);/assign write_wait = 1'b0;/" $ram_sources
+run_mutant no_wait ram72 tb_ram72 "s/assign write_wait = !scrub_void \&\& bank_conflict(scrub_bank);/assign write_wait = 1'b0;/" $ram_sources
 run_mutant no_stall ram72 tb_ram72 's/assign rd_ready    = run \&\& !rst;/assign rd_ready    = !rst;/' $ram_sources
 run_mutant read_write_back ram72 tb_ram72 's/state_next = scrub_last \&\& !found_uncorrectable/state_next = !found_uncorrectable/' $ram_sources
 params="-GDEPTH=256 -GAW=8 -GBANKS=8"
@@ -54,7 +54,9 @@ params="-GDEPTH=1024 -GAW=10 -GWORDS=2"
 run_mutant no_cancel_second_port ram72 tb_ram72 \
     's/assign bank_write_back = state == WRITE \&\& !scrub_void \&\& !(wr_en/assign bank_write_back = state == WRITE \&\& !(wr_en/' \
     $ram_sources
-run_mutant no_hit_second_port ram72 tb_ram72 's/ \&\& !(wr_en\[b\] \&\& wr_addr\[b\] == scrub_addr)$//' $ram_sources
+run_mutant no_hit_second_port ram72 tb_ram72 's/ \&\& !(wr_en\[b\] \&\& wr_addr\[b\]\[0\] == scrub_addr\[0\])$//' $ram_sources
+run_mutant no_wait_second_port ram72 tb_ram72 \
+    "s/assign write_wait = !scrub_void \&\& bank_conflict(scrub_bank);/assign write_wait = 1'b0;/" $ram_sources
 params=""
 
 # FIFO reset rules

@@ -575,6 +575,34 @@ module tb_ram72 #(
             check(scrub_fixes == earlier + 1, "walker corrected the word");
             check_clean($sformatf("held write-back %0d", k));
         end
+
+        // A second-port write-back waits while the bank is written at an address of the walker's parity
+        $display("writes to other addresses of the walker's parity during the scrub write-back");
+        for (int k = 0; k < 4; k++) begin
+            int bank, addr, earlier;
+            rd_en   <= 1'b1;
+            rd_bank <= '0;
+            rd_addr <= AW'(k + 1);
+            scrub_enable <= 1'b1;
+            wait_walker_idle();
+            bank    = int'(dut.scrub_bank);
+            addr    = int'(dut.scrub_addr);
+            earlier = scrub_fixes;
+            inject(bank, addr, WORDS - 1, bit_mask(k + 40));
+            rd_en <= 1'b0;
+            wait_scrub_take(bank, addr);
+            scrub_enable <= 1'b0;
+            for (int n = 0; n < 6 + 2 * k; n++) begin
+                wr_en[bank]   <= 1'b1;
+                wr_addr[bank] <= AW'((addr + 2 + 2 * n) % DEPTH);
+                wr_data[bank] <= random_entry();
+                tick();
+            end
+            wr_en[bank] <= 1'b0;
+            idle(8);
+            check(scrub_fixes == earlier + 1, "walker corrected the word after the writes of its parity");
+            check_clean($sformatf("write-back held by writes of its parity %0d", k));
+        end
     endtask
 
     // A write after a corrected functional read stays, since the read writes nothing back
