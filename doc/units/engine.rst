@@ -44,7 +44,7 @@ parameters set the size, and every unit below follows them.
      - list header check, list and glyph reads, SECDED decode, command decode,
        path events
    * - ``dispatch``
-     - event skid buffer, piece cutting with the chord bound, dashed flag
+     - event register, piece cutting with the chord bound, dashed flag
        from the style table, lane choice, lane queues in block RAM, lane
        output registers, order queue and dash chain entries
    * - ``dispatch_dash_chain``
@@ -81,9 +81,9 @@ otherwise decode it, with valid, ready, lane and sequence fields in
    * - Interface
      - Registers
    * - ``list_fetch`` to ``dispatch``
-     - event register in the fetch, two-entry skid buffer in dispatch, whose
-       ready flag is a register that leaves room for the event of the
-       current cycle
+     - event register in the fetch and event register in dispatch, whose
+       ready flag is a register that is high when the dispatch register will
+       be empty
    * - ``dispatch`` to each flattening lane
      - one 140-bit output register per lane, its valid flag triplicated
    * - ``dispatch`` to ``lane_merge`` and the dash chain
@@ -117,7 +117,11 @@ buffer (base ``frame_buffer`` x 0x40000). The header must carry the marker
 0x4C, zero in bits 55 to 36, the frame number of ``frame_number`` and a
 length from 1 to 262,143. Any other header is a list error. The fetch then
 reads the list body from word 1 on and decodes one command per word as the
-specification's section `Commands` describes.
+specification's section `Commands` describes. The fetch keeps no copy of
+``frame_buffer`` and ``frame_number``. It uses them when it requests and
+checks the header, so they must hold until the frame ends, as the voted frame
+register of ``frame_ctrl`` does. In simulation the fetch reports a change
+before the header check as an error.
 
 Requests go out on the read port while fewer than 16 words are requested and
 not yet taken from the 16-entry response buffer, so the buffer always has
@@ -134,7 +138,9 @@ glyph's words, then resumes the list at the word after the call. The list
 words that were already requested behind the call are read and dropped, so a
 glyph call costs about one round trip twice. The directory entry waits one
 extra cycle for its registered range check. Glyph points are translated by
-the call's offset with 16-bit wrap-around.
+the call's offset with 16-bit wrap-around. A glyph word is the glyph's last
+when no further word is left to request, in flight, in the response buffer or
+in the code register, so the fetch counts only the requests of a glyph.
 
 Every consumed word is decoded by ``secded_dec``. A corrected word is used and
 pulses ``fetch_corrected``. An uncorrectable word pulses
@@ -218,11 +224,12 @@ idle. A ``frame_start`` that arrives before the fetch is idle waits.
    * - ``frame_start``
      - in
      - 1
-     - pulse; ``frame_buffer`` and ``frame_number`` are taken with it
+     - pulse that starts a frame
    * - ``frame_buffer``, ``frame_number``
      - in
      - 2, 16
-     - list buffer and frame number of the frame
+     - list buffer and frame number of the frame, which must hold from
+       ``frame_start`` until the frame ends or is flushed
    * - ``glyphs_valid``
      - in
      - 1
@@ -248,7 +255,7 @@ idle. A ``frame_start`` that arrives before the fetch is idle waits.
      - out, in
      - 1
      - path event handshake; ``ev_ready`` is the registered room flag of the
-       dispatch skid buffer
+       dispatch event register
    * - ``ev_kind``, ``ev_segment``, ``ev_data``
      - out
      - 3, 2, 128
@@ -271,22 +278,37 @@ piece of its own. A ``MOVE`` followed by ``CLOSE`` gives a piece with no
 segment, and a ``MOVE`` followed by anything else that ends the subpath gives
 no piece.
 
-Every event at the head of the skid buffer is decoded into flops a cycle
-before the sequencer acts on it, so a line is taken a cycle after it arrives.
-For a curve, dispatch registers the second differences of its points, then
-their magnitude sums, then the larger sum (the ``m`` of the flatness test
-divided by 256), and then tries one depth per cycle against a table of the
-bounds ``ceil((T - 12 d) 4^d / 256)``. A curve of depth ``d`` therefore waits
-``d + 4`` cycles before it is taken, and a depth-8 curve, which has 256
-chords, waits 12. A segment of a dashed path also waits for its range count
-(below), so it is taken no earlier than seven cycles after it reaches the
-head of the skid buffer.
+Dispatch holds one event at a time in its event register and decodes it as it
+enters, so a line can be taken in the cycle after it arrives. The ready flag
+is registered and is high only when the register will be empty, so lines are
+taken every second cycle, as a two-entry skid buffer would take them. An event
+that follows a waiting one (a curve or a dashed segment) enters only after
+that one is taken, which costs a cycle per waiting event.
 
-A segment is degenerate when all its points equal its start point.
-Dispatch keeps the last non-degenerate segment of the subpath, which becomes
-the lead-in of the next piece, and the first non-degenerate segment, which
-goes into the last piece. Each piece leaves as a head, the lead-in if there
-is one, its segments, the first segment if the piece is the last and the
+A curve's chord count comes from the same legs as the range estimate below.
+While the wait count is ``k`` (0 to 2), dispatch registers the signed step
+``P(k+1) - P(k)`` of leg ``k`` beside its magnitudes. The difference of two
+consecutive steps is a second difference (``P2 - 2 P1 + P0`` is the step of
+leg 1 less that of leg 0), so dispatch registers the magnitudes of the x and y
+differences of legs 0 and 1 while the wait count is 2, those of legs 1 and 2
+while it is 3, and each pair's sum a cycle later. From a count of 5 it tries
+one depth per cycle against a table of the bounds
+``ceil((T - 12 d) 4^d / 256)``. A depth is taken when both sums lie below its
+bound, which is the same as the larger sum (the ``m`` of the flatness test
+divided by 256) lying below it, so the larger sum is never formed. The bounds
+of the current and the next depth are held in flops, so the table lookup is a
+cycle ahead of the compare. A curve of depth ``d`` therefore waits ``d + 6``
+cycles before it is taken, and a depth-8 curve, which has 256 chords, waits 14
+cycles. A segment of a dashed path also waits for its range count (below), so
+it is taken no earlier than seven cycles after it enters.
+
+A segment is degenerate when all its points equal its start point. For a line,
+dispatch compares ``P1`` with ``P0`` as it decodes the event. For a curve, it
+notes whether every used leg has a zero step, which is known by a wait count
+of 4. Dispatch keeps the last non-degenerate segment of the subpath, which
+becomes the lead-in of the next piece, and the first non-degenerate segment,
+which goes into the last piece. Each piece leaves as a head, the lead-in if
+there is one, its segments, the first segment if the piece is the last and the
 subpath has one, and a tail, in the 140-bit format of the specification's
 section `Internal records`. The head carries the subpath start point in every
 piece. The sequence number restarts at zero on ``frame_start`` and on
@@ -295,19 +317,19 @@ piece. The sequence number restarts at zero on ``frame_start`` and on
 Ranges
 ~~~~~~
 
-A segment of a dashed path whose control-polygon estimate ``E`` is above
-1,024 is split into ``n = ceil(E / 1024)`` range pieces (specification,
-section `Ranges of long dashed segments`). Dispatch forms ``E`` one leg a
-cycle from the event at the head of the skid buffer, with one pair of
-distance units. It registers ``|dx|`` and ``|dy|`` of leg ``k`` while the
-wait count is ``k``, the leg's length a cycle later and the running sum a
-cycle after that. The sum is complete at a count of 5. Dispatch then
-registers ``(E - 1) >> 10``, which is ``n - 1`` and is nonzero exactly when
-the segment is split, and last whether the range index equals it.
+A segment of a dashed path whose control-polygon estimate ``E`` is above 1,024
+is split into ``n = ceil(E / 1024)`` range pieces (specification, section
+`Ranges of long dashed segments`). Dispatch forms ``E`` one leg a cycle from
+the event register, with one pair of distance units. It registers ``|dx|`` and
+``|dy|`` of leg ``k`` while the wait count is ``k``, the leg's length a cycle
+later and the running sum a cycle after that. The sum is complete at a count
+of 5. Dispatch then registers ``(E - 1) >> 10``, which is ``n - 1`` and is
+nonzero exactly when the segment is split, and last whether the range index
+equals it.
 
 A split segment first ends the open piece if that holds a segment. Each range
 piece holds the segment alone. Dispatch writes the segment into the piece
-without taking it from the skid buffer, ends the piece at the next event,
+without taking it from the event register, ends the piece at the next event,
 and takes the segment with its last range, so the one event is written once
 for every range. A triplicated range index counts the ranges and moves on
 as each range piece commits. Only range 0 carries the lead-in and can be the
@@ -329,8 +351,8 @@ reserves the head's entry and writes the lead-in. Every segment is then
 written as it is taken, and the piece closes with the first segment, the
 tail and, last, the head with its last and closed flags. Only then does the
 lane's committed pointer move past the piece, so the lane never reads a
-piece that is not complete. While a piece is open, the event at the head of
-the skid buffer is written at the write index in every cycle, and only a
+piece that is not complete. While a piece is open, the event in the event
+register is written at the write index in every cycle, and only a
 taken segment advances the index, which keeps the RAM write enable a function
 of voted state. Writes are staged for a cycle on their way to the RAM.
 
@@ -346,14 +368,15 @@ least five cycles for a line.
 Style table and dashed flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The style broadcast (``style_we``, ``style_addr``, ``style_wdata``) writes
-the active style table into the style entries of the lane queue RAM. The
-broadcast runs while the engine is idle, so it never meets a record write,
-and the simulation model reports it if it does. At each ``PATH`` event
-dispatch reads words 0, 2 and 3 of the style. The path is dashed when one of
-the first ``K`` dash lengths is nonzero, with ``K`` from word 0 limited to 8.
-An uncorrectable read of a style word pulses ``style_uncorrectable``, and one
-of any entry pulses ``queue_uncorrectable``.
+The style broadcast (``style_we``, ``style_addr``, ``style_wdata``) writes the
+active style table into the style entries of the lane queue RAM, each word in
+bits 95:32 of its entry, where a head record holds only zeros, to keep the
+write multiplexer small. The broadcast runs while the engine is idle, so it
+never meets a record write, and the simulation model reports it if it does. At
+each ``PATH`` event dispatch reads words 0, 2 and 3 of the style. The path is
+dashed when one of the first ``K`` dash lengths is nonzero, with ``K`` from
+word 0 limited to 8. An uncorrectable read of a style word pulses
+``style_uncorrectable``, and one of any entry pulses ``queue_uncorrectable``.
 
 Lane choice
 ~~~~~~~~~~~
@@ -379,8 +402,9 @@ entries are gone.
 
 Without stalls, the directed case of 300 subpaths of eleven lines (3,602
 words, 600 pieces) takes 16,840 cycles, or 5.1 cycles per segment, where the
-headline rate needs a segment about every 12 cycles. The decode cycle costs
-one cycle per event (13,240 cycles without it).
+headline rate needs a segment about every 12 cycles. Lines are taken every
+second cycle at most, because the ready flag of the event register is a
+register.
 
 .. list-table:: ``dispatch`` ports
    :header-rows: 1
@@ -472,10 +496,13 @@ The lane buffers are one ``ram72`` with a bank per lane, each bank
 SECDED check and corrector. A bank of 1,024 entries takes eight DP16KD, so
 the eight banks use 64. A stroker lane writes an entry when ``buf_valid`` and
 ``buf_ready`` are high. ``buf_ready`` comes from a register that leaves room
-for the write of the current cycle, so a buffer holds at most
-``LANE_BUFFER_DEPTH`` - 1 entries (1,023 in the device). The entry is staged
-for one cycle and then written, so the RAM write enable and address come
-straight from voters.
+for the write of the current cycle. The entry is staged for one cycle and
+then written, so the RAM write enable and address come straight from voters.
+Only the fields of the entry are staged (word 0, and bits 16:0 and 47:32 of
+word 1), and the other bits of word 1 are written as zero, as a stroker lane
+writes them (specification, `Lane buffer entries`). This keeps 31 inputs off
+each bank's second check bit network and 248 flops out of the staging
+register.
 
 The order queue is a ``ram72`` of 512 entries (two DP16KD). Its ready flag
 also leaves room for one entry. The merge keeps the next order queue entry in
@@ -491,15 +518,21 @@ piece waits one cycle, and a pop from the output FIFO returns its credit a
 cycle late. Results return in issue order after four cycles or more. The
 end-of-piece record ends the head piece: its sequence number is compared with
 the order queue entry (a difference pulses ``seq_mismatch``) and the next head
-starts at its own lane's read pointer. Every read still in flight at that
-moment is counted as stale, and stale results are dropped, so their entries
-are read again for their own piece. A flush leaves the reads in flight stale
-in the same way. A lane buffer entry is freed as soon as its read returns.
+starts at its own lane's read pointer. That pointer is taken from voted
+state, one more than the stored pointer when the new head is on the lane of
+the old one, so the result path does not reach it. Every read still in
+flight at that moment is counted as stale, and stale results are dropped, so
+their entries are read again for their own piece. A flush leaves the reads in
+flight stale in the same way, and it empties each lane buffer by moving the
+read pointer up to the write pointer. A lane buffer entry is freed as soon as
+its read returns.
 
 Every result of the head piece is written into the output FIFO at its write
 pointer, and only an edge advances the pointer, so the FIFO's write enable
-depends on voted state alone. The FIFO holds data words, which are encoded
-again with ``secded_enc`` as they leave.
+depends on voted state alone. The FIFO holds the 80 bits of the edge, 20
+LUT RAMs, and they are encoded again with ``secded_enc`` as they leave, with
+bits 63:16 of the second codeword zero. An end-of-piece record never leaves,
+so its flag and sequence number need no place in the FIFO.
 
 The merge forwards one edge per cycle inside a piece and needs about six
 cycles to change pieces. The testbench measures 2,520 edges in 400 pieces in
@@ -639,62 +672,163 @@ it.
      - Fmax (MHz)
      - ``ram72`` share
    * - ``list_fetch``
-     - 1,564
-     - 833
+     - 1,508
+     - 722
      - 0
-     - 102.0
+     - 101.4
      -
    * - ``dispatch``
-     - 3,910
-     - 3,427
+     - 3,254
+     - 3,273
      - 12
-     - 100.3
-     - 879
+     - 107.6
+     - 811
    * - ``dispatch_dash_chain``
      - 643
      - 731
      - 0
-     - 110.3
+     - 110.6
      -
    * - ``lane_merge``
+     - 4,319
+     - 2,848
+     - 66
+     - 112.0
+     - 2,340
+
+The ``ram72`` share counts LUT4 and CCU2C cells before packing. Fetch,
+dispatch and the dash chain take 5,405 positions together, against a budget
+of 3,000. The merge takes 4,319 here, and 3,954 before packing in the
+netlist of the whole design (``make area``), against 4,000.
+
+Fetch, dispatch and the dash chain were measured before and after their area
+work on one copy of the tree, so both sides use the same ``ram72``. The
+positions of the three units fell from 5,966 to 5,405 and their flops from
+4,991 to 4,726, and dispatch now meets 100 MHz with both seeds.
+
+.. list-table:: Fetch, dispatch and dash chain, before and after
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Unit
+     - Positions
+     - Flops
+     - Fmax, seed 1 (MHz)
+     - Fmax, seed 2 (MHz)
+   * - ``list_fetch``
+     - 1,564 to 1,508
+     - 833 to 722
+     - 101.7 to 101.4
+     - 104.5 to 103.0
+   * - ``dispatch``
+     - 3,759 to 3,254
+     - 3,427 to 3,273
+     - 95.2 to 107.6
+     - 94.6 to 113.9
+   * - ``dispatch_dash_chain``
+     - 643
+     - 731
+     - 110.6
+     - 108.6
+
+The savings are listed below with their approximate sizes before packing,
+taken from the groups of ``tb/unit/stroke/area.py`` in successive runs.
+Dispatch fell from 3,609 to 3,132 positions before packing, less than the sum
+of the list, because the timing registers below and the ``ram72`` share (764
+to 811) took some back.
+
+* The chord count uses the signed steps of the legs that the range estimate
+  already forms. Two spread units take the place of four second-difference
+  adders and two magnitude sums, and the larger sum is never formed (about
+  390 positions).
+* Dispatch keeps one event register instead of a two-entry skid buffer
+  (about 105 positions and 150 flops). The cost is a cycle for every event
+  that follows a curve or a dashed segment.
+* The degenerate test comes from the zero steps of a curve's legs and from
+  one compare for a line, instead of three compares on every entering event
+  (about 50 positions).
+* Style words sit in bits 95:32 of their entries, the head's slot is taken
+  from the lane's committed pointer, and the dash count replaces its
+  mask (about 30 positions).
+* The fetch reads ``frame_buffer`` and ``frame_number`` from its ports and
+  finds the last word of a glyph from its request state, which removes 37
+  triplicated bits (56 positions and 111 flops).
+
+The two dispatch changes that cost cycles were measured without stalls at a
+read latency of 4. In ``fetch_dispatch``, ``fd_long`` (lines only) still
+takes 16,829 cycles, ``fd_curves`` takes 349 instead of 296,
+``cockpit_short`` 584 instead of 549 and ``dashed_arcs_short`` 582 instead of
+551. In the ``engine`` testbench, ``cockpit`` takes 5,172 cycles instead of
+5,053 and ``glyphs_large`` 3,485 instead of 3,403, and the other medium cases
+change by less than 0.3%, because the lanes, not dispatch, set the pace. The
+full-length rate runs of ``rate_cockpit`` and ``rate_dashed_arcs`` still give
+29.74 and 29.53 M edges/s, with latencies of 11.272 and 3.663 ms.
+
+Three paths limited dispatch before this work. The sweep formed the swept
+lane with an adder in front of the occupancy multiplexer and its subtraction,
+so the swept lane now has a register of its own. The read side chose a lane
+and then selected its read pointer in the same cycle, so the pointer is now
+selected from the registered lane as the read goes out. With the shared
+chord count, the depth table and its compare formed one path, so the bounds
+of the current and the next depth are held in flops. The dash count also
+replaced a shift and a subtraction on the dashed flag's path.
+
+An attempt on the dash chain gated the running sum's operands instead of
+holding the sum, which saved 60 positions but put the length multiplexer in
+front of the adder (101.0 and 98.2 MHz), and it was not kept.
+
+The merge reaches 112.0, 108.7 and 108.2 MHz with seeds 1, 2 and 3. Before the
+changes below it took 5,018 positions and 3,096 flops and reached 101.0 and
+94.0 MHz. Its critical path ran from the lane buffer's ``rd_valid`` through
+the read pointer increment into the new head's issue pointer, and, once that
+was gone, from the staged write address through the same-address compare of
+a second-port write-back to the clock enables of the block RAMs (8.8 ns of
+routing in 10.8 ns, 92.8 MHz at seed 2).
+
+.. list-table:: Lane merge, each row adding to the one above
+   :header-rows: 1
+   :widths: 40 15 15 10 20
+
+   * - Change
+     - Positions before packing
+     - Positions after packing
+     - Flops
+     - Fmax, seeds 1 and 2 (MHz)
+   * - none
+     - 4,784
      - 5,018
      - 3,096
-     - 66
-     - 96.0
-     - 2,979
+     - 101.0, 94.0
+   * - only the fields of a lane buffer entry staged, 80-bit output FIFO,
+       issue pointer from voted state
+     - 4,243
+     - 4,453
+     - 2,848
+     - 99.8, not run
+   * - check bit networks in ``ram72``
+     - 4,111
+     - 4,325
+     - 2,848
+     - 103.7, 100.7
+   * - bank selects decoded ahead of ``rd_en``, bit 0 compare of a
+       second-port write-back, flush moves the read pointers up
+     - 4,105
+     - 4,319
+     - 2,848
+     - 112.0, 108.7
 
-The ``ram72`` share counts LUT4 and CCU2C cells before packing. The
-``list_fetch`` row is from an earlier run that used an older ``ram72``, and
-it was not repeated. Fetch, dispatch and the dash chain take 6,117 positions
-together, against a budget of 3,000, and the merge takes 5,018 against 4,000.
+With the bank selects decoded ahead but the full address compare still in
+place, seed 2 gave 92.8 MHz. The flush change alone saves 12 positions. ABC
+maps equivalent texts of ``ram72`` differently by up to 40 positions, so take
+the last two rows as equal within that margin.
 
-The range split and the round-robin lane choice added 466 positions and 123
-flops to dispatch (3,444 and 3,304 before, 103.3 MHz at seed 1). The estimate
-takes one pair of distance units, each of which forms both differences side
-by side and picks the positive one, because a negation after the subtraction
-put the skid buffer multiplexer and two carry chains on the critical path
-(94.6 MHz). The split and the take decision are registered flags, so the
-estimate never reaches the sequencer's decode, and the dashed flag of a path
-is taken from the last style word rather than from the next state. With seed
-2 dispatch misses 100 MHz (93.4 MHz) on the read side of the lane queue, from
-the memory's valid flag through the stale count to a lane output flag, logic
-that the range split does not change. Seed 2 of dispatch before the split was
-not run.
-
-Dispatch meets 100 MHz at seed 1 because the sequencer decodes the head event
-from flops and the curve's larger magnitude sum takes a cycle of its own. The
-merge misses 100 MHz (94.0 MHz with seed 2). Its critical path runs from the state of the
-lane buffer ``ram72`` through ``rd_valid`` and the merge's next-state logic to
-its control register. Two changes that took the issue out of the pointer
-compare and drove the read enable from two voted flags moved the critical
-path into the ``ram72``, from the staged write address or the scrub walker
-through the write-back enable of a bank to the clock enable of a block RAM's
-second port (8.9 ns of routing in 11.1 ns). They gave 90.3 and 90.8 MHz with
-seeds 1 and 2, worse than without them, and were not kept.
+The critical paths of seeds 1 and 2 now lie in the merge's own next-state
+logic, through the carry chains of the credit counters and of a lane
+buffer's fill compare.
 
 Most of the flops of dispatch are datapath registers: 1,088 in the lane
-output registers, 266 in the skid buffer, 260 for the lead-in and first
-segments and 145 in the staged RAM write. The 1,024 flops of the merge's top
+output registers, 130 in the event register, 260 for the lead-in and first
+segments and 145 in the staged RAM write. The 776 flops of the merge's top
 level are the staged lane buffer writes.
 
 Tests
@@ -727,7 +861,9 @@ own folder.
   lines, quadratics and cubics have estimates of 1,024, 1,025 and up to the
   largest, 288 ranges, as a subpath's first, middle and last segment, after
   eight short segments, in a row and before a ``CLOSE``, with solid and
-  zero-sum styles that are never split), and three runs with a
+  zero-sum styles that are never split, and ``fd_degenerate_curves``, whose
+  quadratics and cubics have all, some or none of their legs at zero at every
+  cut position, in a solid and a dashed subpath), and three runs with a
   single-bit data error, a double-bit error and a check-bit error in one list
   word. Every lane choice is checked: the chosen lane must hold no more
   entries than any lane held when the sweep began, and must have room for a
@@ -754,7 +890,7 @@ own folder.
    * - Testbench
      - Result
    * - ``fetch_dispatch``
-     - 59 passed, 0 failed
+     - 60 passed, 0 failed
    * - ``lane_merge``
      - 22 passed, 0 failed
    * - ``engine``, short cases
@@ -775,6 +911,10 @@ the lane choice among empty queues fails against the lowest-index choice (on
 guard that lets a piece take its first segment whatever its count is removed
 from dispatch. Dispatch then sends empty pieces in front of the cubic without
 end, and the run fails at record 12 and on its time-out.
+``fd_degenerate_curves`` and the short case ``degenerate`` fail when the
+zero test of a curve keeps only its first leg, and ``fd_chord_bound`` fails
+at record 2 when the bound of the next depth is looked up for the current
+depth.
 
 The long cases and the rate runs were not repeated at this size, and the
 planted bugs of the earlier four-lane runs were not planted again. No

@@ -79,9 +79,7 @@ module dispatch #(
     typedef struct packed {
         logic [2:0]           state;
         logic                 ev_ready;
-        logic [1:0]           skid_wr;
-        logic [1:0]           skid_rd;
-        logic                 decoded;
+        logic                 event_full;
         logic [2:0]           depth_wait;
         logic [3:0]           scan;
         logic                 found;
@@ -91,7 +89,6 @@ module dispatch #(
         logic                 piece_final;
         logic [8:0]           range_index;
         logic [LANE_BITS-1:0] lane;
-        logic [QW:0]          head_index;
         logic [QW:0]          wr_index;
         logic [3:0]           count;
         logic [10:0]          chords;
@@ -101,7 +98,7 @@ module dispatch #(
         logic [1:0]           style_step;
         logic [1:0]           style_got;
         logic [3:0]           dash_count;
-        logic [7:0]           dash_nonzero;
+        logic                 dash_hit;
         logic                 sub_active;
         logic                 first_piece;
         logic                 first_valid;
@@ -109,6 +106,7 @@ module dispatch #(
         logic                 piece_last;
         logic                 piece_closed;
         logic [LANE_BITS:0]   sweep;
+        logic [LANE_BITS-1:0] sweep_lane;
         logic [QW:0]          sweep_used;
         logic [LANE_BITS-1:0] best_lane;
         logic [QW:0]          best_used;
@@ -131,109 +129,34 @@ module dispatch #(
     logic                   queue_bad, queue_bad_next;
     logic                   request, request_next;
     logic [LANE_BITS-1:0]   request_lane, request_lane_next;
-    logic [QW:0]            request_pointer, request_pointer_next;
 
-    tmr_reg #(.WIDTH(LANES * (2 * QW + 4) + 10 + LANE_BITS + QW + 1)) queue_reg (
+    tmr_reg #(.WIDTH(LANES * (2 * QW + 4) + 10 + LANE_BITS)) queue_reg (
         .clk, .rst,
         .d({committed_next, rd_pointer_next, out_valid_next, pending_next, in_flight_next, stale_next, queue_bad_next,
-            request_next, request_lane_next, request_pointer_next}),
+            request_next, request_lane_next}),
         .q({committed, rd_pointer, out_valid, pending, in_flight, stale, queue_bad,
-            request, request_lane, request_pointer})
+            request, request_lane})
     );
 
-    // Input skid buffer, two entries in flops with a registered ready
-    logic [132:0] skid0, skid1;
-    logic [132:0] event_word;
-    logic         push, take, head_valid;
-    logic [2:0]   head_kind;
+    // Input event register. Its ready flag is registered and is high only when the register will be empty.
+    // The event is decoded as it enters, so that it can be taken in the next cycle, and a line is then taken
+    // every second cycle, as with a two-entry skid buffer.
+    logic [2:0]   decoded_kind;
     logic [1:0]   head_segment;
     logic [127:0] head_data;
+    logic         push, take, head_valid, decoded_line, line_still;
 
     assign ev_ready   = c.ev_ready;
     assign push       = ev_valid && c.ev_ready;
-    assign head_valid = c.skid_wr != c.skid_rd;
-    assign event_word = c.skid_rd[0] ? skid1 : skid0;
-    assign {head_kind, head_segment, head_data} = event_word;
+    assign head_valid = c.event_full;
 
-    // Degenerate when every point equals the start point, noted as the event enters
-    logic entry_degenerate, skid0_degenerate, skid1_degenerate, degenerate;
-
-    always_comb begin
-        case (ev_segment)
-            2'd1:    entry_degenerate = ev_data[63:32] == ev_data[31:0];
-            2'd2:    entry_degenerate = ev_data[63:32] == ev_data[31:0] && ev_data[95:64] == ev_data[31:0];
-            default: entry_degenerate = ev_data[63:32] == ev_data[31:0] && ev_data[95:64] == ev_data[31:0] &&
-                                        ev_data[127:96] == ev_data[31:0];
-        endcase
-    end
-
-    always_ff @(posedge clk) begin
-        if (push && !c.skid_wr[0]) {skid0, skid0_degenerate} <= {ev_kind, ev_segment, ev_data, entry_degenerate};
-        if (push && c.skid_wr[0])  {skid1, skid1_degenerate} <= {ev_kind, ev_segment, ev_data, entry_degenerate};
-    end
-
-    assign degenerate = c.skid_rd[0] ? skid1_degenerate : skid0_degenerate;
-
-    // Decode the head event into flops a cycle before it is used. The sequencer waits for the decode, which
-    // keeps the skid buffer multiplexer out of the piece counters.
-    logic [2:0] decoded_kind;
-    logic       decoded_line, decoded_degenerate;
-
-    always_ff @(posedge clk) begin
-        decoded_kind       <= head_kind;
-        decoded_line       <= head_segment == 2'd1;
-        decoded_degenerate <= degenerate;
-    end
-
-    // Count the chords of the head segment. A line is one chord, a curve 2^d, with d the smallest depth for
-    // which m / 4^d + 1 + 12 d <= T. With m = 256 x bend this is bend < ceil((T - 12 d) 4^d / 256).
-    function automatic logic [19:0] depth_limit(input int limit, input int depth);
-        longint bound;
-        bound = (longint'(limit) - 64'sd12 * longint'(depth)) << (2 * depth);
-        bound = bound + 64'sd255;
-        bound = bound >>> 8;
-        return bound > 64'sh000F_FFFF ? 20'hFFFFF : 20'(bound);
-    endfunction
-
-    // Take three cycles for the second differences, their magnitude sums and the larger sum, then try one
-    // depth per cycle
-    function automatic logic [18:0] magnitude(input logic signed [17:0] low, input logic signed [17:0] high);
-        return 19'(low < 0 ? -low : low) + 19'(high < 0 ? -high : high);
-    endfunction
-
-    function automatic logic signed [17:0] second_difference(input logic [15:0] p, input logic [15:0] q,
-                                                             input logic [15:0] r);
-        return 18'(signed'(p)) - 18'(signed'(q)) - 18'(signed'(q)) + 18'(signed'(r));
-    endfunction
-
-    logic signed [17:0] first_low, first_high, second_low, second_high;
-    logic [18:0]        first_sum, second_sum, bend_most;
-    logic               cubic_difference, cubic_sum, cubic_bend;
-    logic               depth_hit;
-    logic [19:0]        limit;
-
-    always_ff @(posedge clk) begin
-        first_low        <= second_difference(head_data[15:0], head_data[47:32], head_data[79:64]);
-        first_high       <= second_difference(head_data[31:16], head_data[63:48], head_data[95:80]);
-        second_low       <= second_difference(head_data[47:32], head_data[79:64], head_data[111:96]);
-        second_high      <= second_difference(head_data[63:48], head_data[95:80], head_data[127:112]);
-        cubic_difference <= head_segment == 2'd3;
-
-        first_sum  <= magnitude(first_low, first_high);
-        second_sum <= magnitude(second_low, second_high);
-        cubic_sum  <= cubic_difference;
-
-        bend_most  <= cubic_sum && second_sum > first_sum ? second_sum : first_sum;
-        cubic_bend <= cubic_sum;
-    end
-
-    always_comb begin
-        limit = 20'hFFFFF;
-        for (int d = 0; d < 10; d++)
-            if (c.scan == 4'(d)) limit = cubic_bend ? depth_limit(1024, d) : depth_limit(3072, d);
-    end
-
-    assign depth_hit = 20'(bend_most) < limit || c.scan == 4'd10;
+    always_ff @(posedge clk)
+        if (push) begin
+            {head_segment, head_data} <= {ev_segment, ev_data};
+            decoded_kind <= ev_kind;
+            decoded_line <= ev_segment == 2'd1;
+            line_still   <= ev_data[63:32] == ev_data[31:0];
+        end
 
     // Estimate the control-polygon length of the head segment from above, one leg a cycle. Leg k is taken
     // while the wait count is k, its length a cycle later and its sum a cycle after that, so the estimate is
@@ -244,6 +167,10 @@ module dispatch #(
         forward  = 17'(signed'(q)) - 17'(signed'(p));
         backward = 17'(signed'(p)) - 17'(signed'(q));
         return forward < 0 ? 17'(backward) : 17'(forward);
+    endfunction
+
+    function automatic logic signed [16:0] step(input logic [15:0] p, input logic [15:0] q);
+        return 17'(signed'(q)) - 17'(signed'(p));
     endfunction
 
     function automatic logic [16:0] leg_length(input logic [16:0] dx, input logic [16:0] dy);
@@ -288,6 +215,78 @@ module dispatch #(
         whole <= !(c.dashed && range_over) || c.range_index == last_range;
     end
 
+    // A segment is degenerate when every leg is zero. A line can be taken as soon as it is decoded, so it
+    // compares its two points directly, while a curve has its three legs by a wait count of 4.
+    logic leg_still, curve_still, decoded_degenerate;
+
+    assign leg_still = leg_dx == '0 && leg_dy == '0;
+
+    always_ff @(posedge clk)
+        if (leg_first)     curve_still <= leg_still;
+        else if (leg_used) curve_still <= curve_still && leg_still;
+
+    assign decoded_degenerate = decoded_line ? line_still : curve_still;
+
+    // Count the chords of the head segment. A line is one chord, a curve 2^d, with d the smallest depth for
+    // which m / 4^d + 1 + 12 d <= T. With m = 256 x bend this is bend < ceil((T - 12 d) 4^d / 256).
+    function automatic logic [19:0] depth_limit(input int limit, input int depth);
+        longint bound;
+        bound = (longint'(limit) - 64'sd12 * longint'(depth)) << (2 * depth);
+        bound = bound + 64'sd255;
+        bound = bound >>> 8;
+        return bound > 64'sh000F_FFFF ? 20'hFFFFF : 20'(bound);
+    endfunction
+
+    // Take the second differences from the signed steps of the legs, since P2 - 2 P1 + P0 is the step of leg 1
+    // less that of leg 0. Both magnitude sums are held from a wait count of 5.
+    function automatic logic [17:0] spread(input logic signed [16:0] later, input logic signed [16:0] earlier);
+        logic signed [17:0] forward, backward;
+        forward  = 18'(later) - 18'(earlier);
+        backward = 18'(earlier) - 18'(later);
+        return forward < 0 ? 18'(backward) : 18'(forward);
+    endfunction
+
+    logic signed [16:0] step_x, step_y, prior_x, prior_y;
+    logic [17:0]        bend_x, bend_y;
+    logic [18:0]        bend_sum, first_sum;
+    logic               cubic_bend, depth_hit, scan_step;
+    logic [19:0]        limit, limit_after;
+
+    always_ff @(posedge clk) begin
+        if (c.depth_wait <= 3'd2) begin
+            step_x  <= step(leg_points[31:16], leg_points[63:48]);
+            step_y  <= step(leg_points[15:0], leg_points[47:32]);
+            prior_x <= step_x;
+            prior_y <= step_y;
+        end
+
+        bend_x <= spread(step_x, prior_x);
+        bend_y <= spread(step_y, prior_y);
+
+        if (c.depth_wait == 3'd3 || c.depth_wait == 3'd4) bend_sum <= 19'(bend_x) + 19'(bend_y);
+        if (c.depth_wait == 3'd4) first_sum <= bend_sum;
+        cubic_bend <= head_segment == 2'd3;
+    end
+
+    // Try one depth per cycle from a wait count of 5. A bend below the limit for both triples is the larger
+    // one below it, so the larger sum is never formed.
+    function automatic logic [19:0] scan_limit(input logic cubic, input logic [3:0] depth);
+        scan_limit = 20'hFFFFF;
+        for (int d = 0; d < 10; d++)
+            if (depth == 4'(d)) scan_limit = cubic ? depth_limit(1024, d) : depth_limit(3072, d);
+    endfunction
+
+    // Hold the limits of this depth and the next in flops, which keeps the table off the compare. The scan
+    // steps in every cycle until it finds the depth, so the next limit is always two depths ahead.
+    always_ff @(posedge clk) begin
+        limit_after <= c.depth_wait < 3'd5 ? scan_limit(cubic_bend, 4'd1) : scan_limit(cubic_bend, c.scan + 4'd2);
+        if (scan_step)                limit <= limit_after;
+        else if (c.depth_wait < 3'd5) limit <= scan_limit(cubic_bend, '0);
+    end
+
+    assign depth_hit = (20'(first_sum) < limit && (!cubic_bend || 20'(bend_sum) < limit)) || c.scan == 4'd10;
+    assign scan_step = c.depth_wait >= 3'd5 && !c.found && !depth_hit;
+
     logic [10:0] segment_chords;
     logic        chords_over;
 
@@ -316,15 +315,9 @@ module dispatch #(
     assign style_rd_en   = c.state == S_STYLE && c.style_step != 2'd3 && !flush;
     assign style_rd_addr = {c.style, c.style_step == 2'd0 ? 2'd0 : c.style_step + 2'd1};
 
-    // A style is dashed when one of its first K lengths is nonzero
-    logic [3:0] dash_limit;
-    logic [7:0] dash_mask;
-
-    assign dash_limit = c.dash_count > 4'd8 ? 4'd8 : c.dash_count;
-    assign dash_mask  = 8'((9'd1 << dash_limit) - 9'd1);
-
-    // Record to write. A style word goes into the low word of a style entry. Spare bits mark a record and
-    // carry its lane, so that a read result finds its way.
+    // Record to write. A style word goes into bits 95:32 of a style entry, where a head has only zeros and
+    // fewer sources meet in the multiplexer. Spare bits mark a record and carry its lane, so that a read result
+    // finds its way.
     logic [2:0]   record_kind;
     logic [139:0] record;
     logic         queue_we;
@@ -342,7 +335,7 @@ module dispatch #(
             R_LEADIN:  record = segment_record(R_LEADIN, last_segment);
             R_SEGMENT: record = segment_record(R_SEGMENT, {head_segment, head_data});
             R_FIRST:   record = segment_record(R_FIRST, first_segment);
-            R_STYLE:   record = 140'(style_wdata);
+            R_STYLE:   record = {44'd0, style_wdata, 32'd0};
             default:   record = {R_TAIL, 137'd0};
         endcase
     end
@@ -384,6 +377,17 @@ module dispatch #(
         if (style_we && queue_we) $error("dispatch: style copy meets a record write");
 `endif
 
+    // A style is dashed when one of its first K lengths is nonzero, K being the count of word 0 up to 8
+    logic [7:0] dash_mask;
+
+    always_comb
+        for (int k = 0; k < 8; k++) dash_mask[k] = c.dash_count > 4'(k);
+
+    logic [3:0] length_nonzero;
+
+    assign length_nonzero = {queue_rd_data[95:80] != '0, queue_rd_data[79:64] != '0, queue_rd_data[63:48] != '0,
+                             queue_rd_data[47:32] != '0};
+
     // Read each lane's next record into its output register while the register is free
     logic [LANE_BITS-1:0] read_lane, result_lane;
     logic [LANES-1:0]     wants;
@@ -402,13 +406,12 @@ module dispatch #(
 
     assign request_next         = wants != '0 && !flush;
     assign request_lane_next    = read_lane;
-    assign request_pointer_next = rd_pointer[read_lane];
 
     // Style reads go first
     assign lane_read     = request && !style_rd_en && queue_rd_ready && !flush;
     assign queue_rd_en   = (request || style_rd_en) && queue_rd_ready && !flush;
-    assign read_pointer  = request_pointer;
-    assign queue_rd_addr = style_rd_en ? {2'b10, style_rd_addr} : {1'b0, 3'(request_lane), request_pointer[QW-1:0]};
+    assign read_pointer  = rd_pointer[request_lane];
+    assign queue_rd_addr = style_rd_en ? {2'b10, style_rd_addr} : {1'b0, 3'(request_lane), read_pointer[QW-1:0]};
     assign result_lane   = LANE_BITS'(queue_rd_data[143:140]);
     assign live          = queue_rd_valid && stale == '0 && !flush && queue_rd_data[144];
     assign style_result  = queue_rd_valid && stale == '0 && !flush && !queue_rd_data[144];
@@ -465,11 +468,10 @@ module dispatch #(
         return LANE_BITS'(index);
     endfunction
 
-    logic [LANE_BITS-1:0] sweep_lane;
-    logic [QW:0]          sweep_used;
+    // Keep the swept lane in a register, which keeps the lane adder out of the occupancy subtraction
+    logic [QW:0] sweep_used;
 
-    assign sweep_lane = lane_after(c.lane, c.sweep);
-    assign sweep_used = committed[sweep_lane] - rd_pointer[sweep_lane];
+    assign sweep_used = committed[c.sweep_lane] - rd_pointer[c.sweep_lane];
 
     assign oq_valid            = c.oq_valid;
     assign oq_lane             = c.out_lane;
@@ -508,7 +510,7 @@ module dispatch #(
 
         case (c.state)
             S_COLLECT:
-                if (c.decoded && (decoded_kind != EV_SEGMENT ||
+                if (head_valid && (decoded_kind != EV_SEGMENT ||
                                   ((c.found || decoded_line) && (!c.dashed || c.depth_wait == 3'd7)))) begin
                     case (decoded_kind)
                         EV_SEGMENT:
@@ -592,9 +594,10 @@ module dispatch #(
                     // A segment that opens a subpath begins its first piece
                     if (open_piece) begin
                         if (!c.sub_active) n.first_piece = 1'b1;
-                        n.sweep     = '0;
-                        n.best_used = '1;
-                        n.state     = S_SELECT;
+                        n.sweep      = '0;
+                        n.sweep_lane = lane_after(c.lane, '0);
+                        n.best_used  = '1;
+                        n.state      = S_SELECT;
                     end
                     if (finish) n.state = n.piece_last ? S_FIRST : S_TAIL;
                 end
@@ -605,14 +608,9 @@ module dispatch #(
                 if (style_result) begin
                     n.style_got = c.style_got + 1'b1;
                     case (c.style_got)
-                        2'd0:    n.dash_count = queue_rd_data[27:24];
-                        2'd1:    n.dash_nonzero[3:0] = {queue_rd_data[63:48] != '0, queue_rd_data[47:32] != '0,
-                                                        queue_rd_data[31:16] != '0, queue_rd_data[15:0] != '0};
-                        default: begin
-                            n.dash_nonzero[7:4] = {queue_rd_data[63:48] != '0, queue_rd_data[47:32] != '0,
-                                                   queue_rd_data[31:16] != '0, queue_rd_data[15:0] != '0};
-                            n.state = S_COLLECT;
-                        end
+                        2'd0:    n.dash_count = queue_rd_data[59:56];
+                        2'd1:    n.dash_hit   = (length_nonzero & dash_mask[3:0]) != '0;
+                        default: n.state      = S_COLLECT;
                     endcase
                     if (queue_rd_uncorrectable) n.style_uncorrectable = 1'b1;
                 end
@@ -622,17 +620,18 @@ module dispatch #(
             // Take one lane's count per cycle, compare it in the next, and open the piece after the last
             S_SELECT: begin
                 n.sweep      = c.sweep + 1'b1;
+                n.sweep_lane = lane_after(c.sweep_lane, '0);
                 n.sweep_used = sweep_used;
                 if (c.sweep != '0 && c.sweep <= (LANE_BITS + 1)'(LANES) && c.sweep_used < c.best_used) begin
                     n.best_lane = lane_after(c.lane, c.sweep - 1'b1);
                     n.best_used = c.sweep_used;
                 end
                 if (c.sweep == (LANE_BITS + 1)'(LANES + 1)) begin
-                    n.sweep     = '0;
-                    n.best_used = '1;
+                    n.sweep      = '0;
+                    n.sweep_lane = lane_after(c.lane, '0);
+                    n.best_used  = '1;
                     if (c.best_used <= (QW + 1)'(QUEUE - PIECE_MAX)) begin
                         n.lane        = c.best_lane;
-                        n.head_index  = committed[c.best_lane];
                         n.wr_index    = committed[c.best_lane] + 1'b1;
                         n.piece_open  = 1'b1;
                         n.range_piece = 1'b0;
@@ -671,7 +670,8 @@ module dispatch #(
 
             S_HEAD: begin
                 record_kind = R_HEAD;
-                queue_addr  = {1'b0, 3'(c.lane), c.head_index[QW-1:0]};
+                // The lane's committed pointer stays on the head's slot until the piece commits
+                queue_addr  = {1'b0, 3'(c.lane), committed[c.lane][QW-1:0]};
                 if (!c.oq_valid) begin
                     queue_we = 1'b1;
                     n.state  = S_COMMIT;
@@ -701,7 +701,7 @@ module dispatch #(
 
         // Count the chords of a curve, trying each depth in turn
         n.depth_wait = c.depth_wait == 3'd7 ? 3'd7 : c.depth_wait + 1'b1;
-        if (c.depth_wait >= 3'd3 && !c.found) begin
+        if (c.depth_wait >= 3'd5 && !c.found) begin
             if (depth_hit) n.found = 1'b1;
             else           n.scan  = c.scan + 1'b1;
         end
@@ -710,17 +710,14 @@ module dispatch #(
             n.scan       = '0;
             n.found      = 1'b0;
         end
-        n.decoded = head_valid && !take;
 
         // Take the dashed flag straight from the last style word rather than from the next state
         if (c.state == S_STYLE && style_result && c.style_got == 2'd2)
-            n.dashed = ({queue_rd_data[63:48] != '0, queue_rd_data[47:32] != '0, queue_rd_data[31:16] != '0,
-                         queue_rd_data[15:0] != '0, c.dash_nonzero[3:0]} & dash_mask) != '0;
+            n.dashed = c.dash_hit || (length_nonzero & dash_mask[7:4]) != '0;
 
-        // Step the skid buffer and register its ready flag
-        if (push) n.skid_wr = c.skid_wr + 1'b1;
-        if (take) n.skid_rd = c.skid_rd + 1'b1;
-        n.ev_ready = 2'(n.skid_wr - n.skid_rd) != 2'd2;
+        // Register the ready flag of the event register
+        n.event_full = push || (c.event_full && !take);
+        n.ev_ready   = !n.event_full;
 
         if (frame_start) n.seq = '0;
 

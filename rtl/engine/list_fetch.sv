@@ -61,15 +61,12 @@ module list_fetch (
     typedef struct packed {
         logic [3:0]  state;
         logic        start_pending;
-        logic [1:0]  buffer;
-        logic [15:0] frame;
         logic [19:0] req_addr;
         logic [18:0] req_left;
         logic [4:0]  pending;
         logic [4:0]  discard;
         logic [19:0] list_addr;
         logic [17:0] list_left;
-        logic [18:0] glyph_left;
         logic        in_glyph;
         logic [1:0]  need;
         logic [1:0]  curve;
@@ -196,6 +193,20 @@ module list_fetch (
     assign buffer_pop = buffer_valid && (dropping || (code_space && !switching));
     assign code_load  = buffer_pop && !dropping;
 
+`ifndef SYNTHESIS
+    // Report a frame number or buffer that changes before the header is checked, since the fetch keeps no copy
+    logic [17:0] frame_held;
+    logic        frame_used;
+
+    assign frame_used = !rst && !frame_start && (c.start_pending || c.state == S_HEADER);
+
+    always_ff @(posedge clk) begin
+        if (frame_start) frame_held <= {frame_buffer, frame_number};
+        if (frame_used && {frame_buffer, frame_number} != frame_held)
+            $error("list_fetch: frame_buffer or frame_number changed before the header check");
+    end
+`endif
+
     // Command decode and sequencing
     logic [19:0] header_length;
     logic [17:0] glyph_first;
@@ -249,17 +260,13 @@ module list_fetch (
         if (word_load) n.code_valid = 1'b0;
         if (code_load) n.code_valid = 1'b1;
 
-        if (frame_start) begin
-            n.start_pending = 1'b1;
-            n.buffer        = frame_buffer;
-            n.frame         = frame_number;
-        end
+        if (frame_start) n.start_pending = 1'b1;
 
         case (c.state)
             S_IDLE:
                 if (c.start_pending && c.pending == '0) begin
                     n.start_pending = 1'b0;
-                    n.req_addr      = {c.buffer, 18'd0};
+                    n.req_addr      = {frame_buffer, 18'd0};
                     n.req_left      = 19'd1;
                     n.state         = S_HEADER;
                 end
@@ -267,13 +274,13 @@ module list_fetch (
             // Check the list header
             S_HEADER:
                 if (consume) begin
-                    if (word[63:56] != 8'h4C || word[55:36] != '0 || word[15:0] != c.frame ||
+                    if (word[63:56] != 8'h4C || word[55:36] != '0 || word[15:0] != frame_number ||
                         header_length == '0 || header_length > 20'd262143) begin
                         error = 1'b1;
                     end else begin
-                        n.req_addr   = {c.buffer, 18'd1};
+                        n.req_addr   = {frame_buffer, 18'd1};
                         n.req_left   = 19'(header_length);
-                        n.list_addr  = {c.buffer, 18'd1};
+                        n.list_addr  = {frame_buffer, 18'd1};
                         n.list_left  = 18'(header_length);
                         n.in_glyph   = 1'b0;
                         n.need       = '0;
@@ -288,9 +295,9 @@ module list_fetch (
             // Decode one command word
             S_LIST:
                 if (consume) begin
+                    // A glyph word is the last one when no other is requested, in the buffer or in the code register
                     if (c.in_glyph) begin
-                        n.glyph_left = c.glyph_left - 1'b1;
-                        last_word    = c.glyph_left == 19'd1;
+                        last_word = c.req_left == '0 && c.pending == '0 && !c.code_valid;
                     end else begin
                         n.list_addr = c.list_addr + 1'b1;
                         n.list_left = c.list_left - 1'b1;
@@ -413,7 +420,6 @@ module list_fetch (
                     end else begin
                         n.req_addr   = {2'b11, glyph_first};
                         n.req_left   = glyph_length;
-                        n.glyph_left = glyph_length;
                         n.in_glyph   = 1'b1;
                         n.state      = S_LIST;
                     end

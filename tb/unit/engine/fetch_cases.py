@@ -137,6 +137,29 @@ def ranges():
     return words
 
 
+def degenerate_curves(style):
+    """Curves with all, some or none of their legs at zero, at every cut position"""
+    words = path(style, 7) + move((40, 40))
+    x, y = 40, 40
+    for n in range(20):
+        kind = n % 6
+        if kind == 0:
+            words += quad((x, y), (x, y))                            # degenerate
+        elif kind == 1:
+            words += cubic((x, y), (x, y), (x, y))                   # degenerate
+        elif kind == 2:
+            words += cubic((x, y), (x, y), (x + 16, y))              # first two legs at zero
+            x += 16
+        elif kind == 3:
+            words += cubic((x + 30, y + 30), (x - 30, y + 30), (x, y))   # back at its start
+        elif kind == 4:
+            words += quad((x, y), (x, y + 24))                       # first leg at zero
+            y += 24
+        else:
+            words += quad((x + 20, y - 20), (x, y))                  # back at its start
+    return words + close()
+
+
 def cases():
     rng = random.Random(11)
     cut = []
@@ -185,6 +208,7 @@ def cases():
         "fd_chord_bound": (chord_bound() + end(), False),
         "piece_bound": (piece_bound() + end(), False),
         "fd_ranges": (ranges() + end(), False),
+        "fd_degenerate_curves": (degenerate_curves(0) + degenerate_curves(1) + end(), False),
     }
     bad = {
         "fd_err_opcode": (path(0, 1) + zigzag(10) + [0xA << 60] + zigzag(3), False),
