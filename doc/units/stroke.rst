@@ -100,8 +100,9 @@ takes whatever record bits are at the input when the word is written. Entries
 768 to 1,023 are unused but scrubbed like the others. The chord buffer and the
 table share the encoders, the read port, the corrector and the scrub walker.
 Because the array is 1,024 deep, the memory writes a corrected word back
-through the second port of its block RAMs, so a write-back never waits for the
-write port.
+through the second port of its block RAMs. A write-back waits only while the
+lane writes a chord entry whose address has the same bit 0, and the chord
+buffer steps its write address by one.
 
 Both writers share the write port, and ``style_we`` selects the address and
 word 0 of the data. The engine writes the table only during the style copy at
@@ -137,22 +138,33 @@ two reads in flight is older tells the lane which one a result answers. A
 read is issued only in a cycle with ``rd_ready``, so the sequencer also waits
 in its read states while the memory corrects a word.
 
-A flush empties the buffer and clears the record register. Reads that are in
-flight at a flush still return, and the lane drops their results.
+A flush empties the buffer, by moving the read pointer to the write pointer,
+and clears the record register. Reads that are in flight at a flush still
+return, and the lane drops their results.
 
 Operation
 ---------
 
 A head reads word 0 of its style, unless the previous piece used the same
 style and no write has reached the table since. A dashed head then takes its
-start position ``P`` straight into the divider, sums the dash lengths into the
-period ``M`` (doubled for an odd count), divides ``P`` by ``M`` in 32 steps,
-and walks the entries from the start of the pattern. The walk starts from
-``P mod M``, taken as ``M`` when it is zero and ``P`` is not, and stops at the
-entry that the rest of the walk no longer exceeds, or at the origin at the
-first entry longer than the rest. This finds the entry that holds position
-``P - 1`` without a 32-bit decrement. Dash lengths are read from the table
-copy each time an entry begins and are used in the cycle they return.
+start position ``P`` straight into the divider, sums the ``K`` dash lengths
+into ``S``, divides ``P`` by ``S`` in 32 steps, and walks the entries from the
+start of the pattern. For an odd ``K`` the pattern is ``S`` repeated twice
+with the on and off entries swapped in the second pass, so the lane starts
+the walk in the second pass when the quotient is odd. The walk starts from
+the rest ``P mod S``. When the rest is zero and ``P`` is not, it starts from
+``S`` in the pass before. It stops at the entry that the rest of the walk no
+longer exceeds, or at the origin at the first entry longer than the rest. This
+finds the entry that holds position ``P - 1`` without a 32-bit decrement. Dash
+lengths are read from the table copy each time an entry begins and are used in
+the cycle they return.
+
+The walk needs one adder. The period register, which holds ``S`` while it is
+summed, is loaded with the complement of the rest and then adds each entry,
+with the missing one as the carry of the first entry. Its sign shows whether
+the walk goes on, and the sum of the last step is the rest of the entry. The
+register is cleared when the walk stops, so that the same adder passes the
+length of every later entry to the entry rest.
 
 A chord record issues the offset products and the cross product with the
 previous chord in the cycle it is taken, and the dot product one cycle later.
@@ -163,6 +175,18 @@ the subpath's first chord when the piece is not the subpath's first piece. The
 tail emits the closing join, or the end cap and then the start cap, or a dot,
 and always ends with the end-of-piece record. The start cap of a subpath sits
 at the head's start point, which is where its first chord begins.
+
+The vertex stage takes every base point from one of two point registers.
+Because every chord of a piece starts where the chord before it ended, a join
+and an end cap drawn as the next chord starts sit at the start of that chord
+(point 1), and an end cap drawn at the tail sits at the end of the last chord
+(point 2), since a first-chord record leaves both registers alone. The tail
+loads point 1 with the head's start point for the closing join, the start cap
+and the dot. A simulation assertion compares every vertex of a join or an end
+cap with the end of the previous chord. The tail also loads the current
+chord's normal and offset with those of the subpath's first chord, which is
+the second chord (``c1``) of the closing join and the chord of the start cap,
+so ``c1`` is always the current chord.
 
 A dashed chord is walked entry by entry. Its own multiplier pair forms
 ``ny t`` and ``nx t`` for the distances ``t`` of the start and end of each
@@ -270,6 +294,13 @@ and every multiplier operand comes from a register. The dash and miter pairs
 have fixed operands, which costs four ``MULT18X18D`` but keeps their operands
 out of the cross pair's multiplexers.
 
+The scale pair rounds without an adder. Its output register keeps bits 30:17
+of the product and a round bit, which is bit 16 unless a negative table
+component has zero in bits 15:0, and every term that uses the value adds the
+round bit through its carry, inverted when the term is negated. Offsets keep
+their round bits in the chord registers. The offset of a dot,
+``(W + 1) >> 1``, is ``W >> 1`` with ``W[0]`` as its round bit.
+
 The table ``T`` is looked up in its first quadrant only (``stroke_arc_rom``,
 ``cos`` and ``sin`` over indices 0 to 63, 130 LUTs). The lane swaps the two
 magnitudes for an odd quadrant and takes the signs from the quadrant, so
@@ -300,24 +331,24 @@ The chord buffer and the style table copy are protected by the memory's
 SECDED and scrub walker, and every read address comes from voted state
 through combinational logic only. Every control register is a ``tmr_reg``:
 the one-hot sequencer state (68 states), the record kind, head flags, style
-index, context and return registers, the choice of the second chord, the
-search step, the arc counter and arc pipeline flags, the divider count, the
+index, context and return registers, the search step, the arc counter, the
+arc pipeline flags and the dot's first-point flag, the divider count, the
 dash entry and flags, the range index and final-range bit, the held-cap,
 parked and repositioning flags, the style word 0 fields, the chord buffer pointers and
 flags, the read bookkeeping and the record register's valid flag, the valid
 flags of the three vertex stages, the edge former's two pending flags, and the
-edge queue's pointers and reservation count. The lane holds 231 protected
+edge queue's pointers and reservation count. The lane holds 221 protected
 bits of its own.
 
 Values computed from plain datapath registers are plain too, because a voter
 cannot mask an upset in their sources: the join decision, the angle search
 results, the arc start and span, the rests of the dash entry and chord, the
-dash period, the walk position, the start position kept for the last range,
-and the ownership and jump tests. An upset in one of them has the effect of an upset in the
-product, length or dash word it came from, which is a wrong edge or a longer
-walk within the piece. Datapath registers (the record, points, normals,
-offsets, products, table outputs, registered differences, vertices and the
-edge queue storage) are plain flops or LUT RAM.
+dash period and walk sum, the walk position, the start position kept for the
+last range, and the ownership and jump tests. An upset in one of them has the
+effect of an upset in the product, length or dash word it came from, which is
+a wrong edge or a longer walk within the piece. Datapath registers (the
+record, points, normals, offsets, products, table outputs, registered
+differences, vertices and the edge queue storage) are plain flops or LUT RAM.
 
 The attribute and sequence number are taken as the sequencer issues, not
 carried through the vertex stages. The next piece issues its first polygon at
@@ -333,20 +364,22 @@ operands before the sum, so the sequencer's decode never reaches an adder.
 The table index and output are registered, so a search step takes six cycles
 for both searches and an arc point leaves the scale pair four cycles after its
 index. The memory's read enable leaves out ``rd_ready``, which the memory
-applies itself, so its stall does not loop back through the lane.
+applies itself, so its stall does not loop back through the lane. The miter
+limit is registered before it is squared, because a style load is at least
+seven cycles ahead of the first miter test.
 
-Seven registered values are used one or more cycles after they are formed:
-the two differences of the dash rests, the comparison of a dash length with
-the rest of the walk, the two ownership tests, the end of the chord from the
-piece start, and its comparison with the jump point. Simulation assertions
-check in every cycle that the differences match the rests and the ownership
-tests match the position wherever they are used, that the queue never
-takes two writes in one cycle or more entries than were reserved, that no
-reservation passes 15, that every miter fits 18 bits, that the miter test is
-taken from the current ``den``, that every vertex after the first has its
+Six registered values are used one or more cycles after they are formed: the
+two differences of the dash rests, the two ownership tests, the end of the
+chord from the piece start, and its comparison with the jump point. Simulation
+assertions check in every cycle that the differences match the rests and the
+ownership tests match the position wherever they are used, that the queue
+never takes two writes in one cycle or more entries than were reserved, that
+no reservation passes 15, that every miter fits 18 bits, that the miter test
+is taken from the current ``den``, that every vertex after the first has its
 polygon's kind, that every edge carries its piece's attribute, that every
-style word returns in its wait state, and that no style word is written in
-the cycle of a chord record.
+style word returns in its wait state, that every join and end cap lies at the
+end of the previous chord, and that no style word is written in the cycle of a
+chord record.
 
 Testbench
 ---------
@@ -367,14 +400,15 @@ Run the rate cases with
 
    python3 tb/unit/stroke/run_lane.py --tags rate --stall 0
 
-``dash_starts`` cuts dashed subpaths into pieces that start at multiples of
-the period and at many other offsets, because the cases in ``tests/cases``
-start almost every dashed piece at the origin. ``range_edges`` splits long
-lines and curves into ranges with patterns whose entries end exactly at range
-ends (periods of 128, 1,024 and 3,072, and on-intervals of one unit), lines
-whose length is a multiple of 1,024, diagonals and curves whose last range
-starts past their end, and closed subpaths whose closing chord follows a split
-segment.
+``dots`` draws dots of every cap style at odd and even widths, some of them
+saturated at the corners of the coordinate range. ``dash_starts`` cuts dashed
+subpaths into pieces that start at multiples of the period and at many other
+offsets, because the cases in ``tests/cases`` start almost every dashed piece
+at the origin. ``range_edges`` splits long lines and curves into ranges with
+patterns whose entries end exactly at range ends (periods of 128, 1,024 and
+3,072, and on-intervals of one unit), lines whose length is a multiple of
+1,024, diagonals and curves whose last range starts past their end, and closed
+subpaths whose closing chord follows a split segment.
 
 Measured rates
 --------------
@@ -475,6 +509,12 @@ TRELLIS_DPR16X4.
      - 2,701
      - 8, 8
      - 110.0 MHz (seed 1)
+   * - one adder for the walk, two base points, ``c1`` as the current chord
+     - 3,894
+     - 3,708
+     - 2,621
+     - 8, 8
+     - 114.6, 111.1 MHz (seeds 1, 2)
 
 With one bank the ``ram72`` instance takes 807 positions and 363 flops,
 against 1,276 and 347 with two banks, because the second bank's encoders, the
@@ -493,3 +533,62 @@ registers. Most of the logic is the adder that forms the start position plus
 the jump point or the walk position for the divider, the step adder shared
 by the walk position and the end-cap test, and the comparisons with the jump
 point and with the range's block.
+
+The last two rows were measured with the same ``ram72``. Placed and routed
+again with the present tools, the lane of the row before the last reaches
+103.9 and 107.8 MHz at seeds 1 and 2. The positions in the table below come
+from synthesis alone, one change after the other, and vary by about ten from
+run to run because the memory is flattened into the lane. A change keeps the
+cycles at the ports unless the table says otherwise.
+
+.. list-table:: Savings of the area pass
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Change
+     - Positions
+     - Cycles
+   * - walk sum in the period register, one adder for the sum and the walk
+     - 45
+     - same
+   * - sequence field cleared as a synchronous reset, far dash distance
+       left unmasked
+     - 29
+     - same
+   * - rests, period and remainder cleared as synchronous resets, explicit
+       holds in the sequencer, 11-bit test for the jump point
+     - 32
+     - same
+   * - division by ``S`` with the pass taken from the quotient
+     - 14
+     - fewer for odd ``K``
+   * - base points from two registers instead of four
+     - 64
+     - same
+   * - ``c1`` as the current chord, one-bit return and five-bit divider count
+     - 31
+     - same
+   * - dot flags from the arc counter, dot offset without an adder
+     - 29
+     - same
+   * - chord buffer emptied by moving the read pointer on a flush
+     - 18
+     - same
+   * - entry lengths taken through the period adder
+     - 23
+     - same
+   * - searches and the dot's arc started as synchronous resets
+     - 18
+     - same
+   * - scale pair rounded through the carries of the vertex stage
+     - 19
+     - same
+
+The register on the miter limit adds eight flops and no LUTs. The lane is
+still 1,108 positions above its budget of 2,600. The ``ram72`` instance alone
+takes 786 positions, and each of the 221 protected bits needs a voter, and a
+hold multiplexer where it is held, because the copies have no clock enable. At
+seed 1 the critical path now runs from the vertex stage's flags through the
+end-of-piece wait into the sequencer state, and at seed 2 from the dash entry
+register into the dash flags.
+

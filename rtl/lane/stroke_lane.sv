@@ -58,8 +58,8 @@ module stroke_lane (
     localparam logic [2:0] AFTER_DASH_STEP  = 3'd6;
 
     // Where a dash entry fetch returns to
-    localparam logic [1:0] FROM_JOIN = 2'd0;
-    localparam logic [1:0] FROM_LOOP = 2'd1;
+    localparam logic FROM_JOIN = 1'b0;
+    localparam logic FROM_LOOP = 1'b1;
 
     // Edge kinds
     localparam logic [1:0] KIND_BODY = 2'd0;
@@ -163,7 +163,9 @@ module stroke_lane (
     // Free an entry when its read is issued. The writer cannot reach that
     // entry before the read, because the array reads it in the same cycle.
     // The full and stored flags are kept with the pointers, so that the write
-    // enable and the read request are one gate from a voter.
+    // enable and the read request are one gate from a voter. A flush empties
+    // the buffer by moving the read pointer to the write pointer, which no
+    // record moves in that cycle.
     logic [9:0] write_pointer, write_pointer_d, read_pointer, read_pointer_d;
     logic       buffer_write, chord_issue, full, full_d, stored, stored_d;
 
@@ -172,8 +174,8 @@ module stroke_lane (
 
     assign in_ready        = !rst && !flush && !full;
     assign buffer_write    = in_valid && in_ready;
-    assign write_pointer_d = flush ? '0 : write_pointer + 10'(buffer_write);
-    assign read_pointer_d  = flush ? '0 : read_pointer + 10'(chord_issue);
+    assign write_pointer_d = write_pointer + 10'(buffer_write);
+    assign read_pointer_d  = flush ? write_pointer : read_pointer + 10'(chord_issue);
     assign full_d          = write_pointer_d == {!read_pointer_d[9], read_pointer_d[8:0]};
     assign stored_d        = write_pointer_d != read_pointer_d;
 
@@ -206,7 +208,7 @@ module stroke_lane (
     logic [3:0]  head_flags, head_flags_n;
     logic [5:0]  style_index, style_index_n;
     logic [2:0]  ctx, ctx_n, after, after_n;
-    logic [1:0]  entry_return, entry_return_n;
+    logic        entry_return, entry_return_n;
     logic        have_prev, have_prev_n, have_first, have_first_n;
     logic        cross_neg, cross_neg_n, cross_zero, cross_zero_n;
     logic        side, side_n;
@@ -215,8 +217,9 @@ module stroke_lane (
     logic        exact_prev, exact_prev_n, exact_c1, exact_c1_n;
     logic [7:0]  arc_start, arc_start_n;
     logic [8:0]  span, span_n, walked, walked_n;
-    logic [3:0]  arc_valid, arc_valid_n, arc_first, arc_first_n, arc_last, arc_last_n;
-    logic [5:0]  div_count, div_count_n;
+    logic [3:0]  arc_valid, arc_valid_n;
+    logic        dot_begun, dot_begun_n;
+    logic [4:0]  div_count, div_count_n;
     logic        div_second, div_second_n;
 
     // Dash position: entry index and parity, rest of the entry, rest of the chord
@@ -258,13 +261,12 @@ module stroke_lane (
     tmr_reg #(.WIDTH(3))  rec_kind_reg     (.clk, .rst, .d(rec_kind_n), .q(rec_kind));
     tmr_reg #(.WIDTH(4))  head_flags_reg   (.clk, .rst, .d(head_flags_n), .q(head_flags));
     tmr_reg #(.WIDTH(6))  style_index_reg  (.clk, .rst, .d(style_index_n), .q(style_index));
-    tmr_reg #(.WIDTH(8))  context_reg      (.clk, .rst, .d({ctx_n, after_n, entry_return_n}), .q({ctx, after, entry_return}));
+    tmr_reg #(.WIDTH(7))  context_reg      (.clk, .rst, .d({ctx_n, after_n, entry_return_n}), .q({ctx, after, entry_return}));
     tmr_reg #(.WIDTH(2))  have_reg         (.clk, .rst, .d({have_prev_n, have_first_n}), .q({have_prev, have_first}));
     tmr_reg #(.WIDTH(3))  search_reg       (.clk, .rst, .d(step_n), .q(step));
     tmr_reg #(.WIDTH(9))  arc_reg          (.clk, .rst, .d(walked_n), .q(walked));
-    tmr_reg #(.WIDTH(12)) arc_pipe_reg     (.clk, .rst, .d({arc_valid_n, arc_first_n, arc_last_n}),
-                                            .q({arc_valid, arc_first, arc_last}));
-    tmr_reg #(.WIDTH(7))  divider_reg      (.clk, .rst, .d({div_count_n, div_second_n}), .q({div_count, div_second}));
+    tmr_reg #(.WIDTH(5))  arc_pipe_reg     (.clk, .rst, .d({arc_valid_n, dot_begun_n}), .q({arc_valid, dot_begun}));
+    tmr_reg #(.WIDTH(6))  divider_reg      (.clk, .rst, .d({div_count_n, div_second_n}), .q({div_count, div_second}));
     tmr_reg #(.WIDTH(5))  dash_entry_reg   (.clk, .rst, .d({dashed_n, entry_n, entry_off_n}), .q({dashed, entry, entry_off}));
     tmr_reg #(.WIDTH(5))  dash_flag_reg    (.clk, .rst, .d({mid_entry_n, origin_n, pending_n, on_at_start_n, start_seen_n}),
                                             .q({mid_entry, origin, pending, on_at_start, start_seen}));
@@ -306,10 +308,22 @@ module stroke_lane (
     // voter cannot mask an upset in their sources
     always_ff @(posedge clk) begin
         {cross_neg, cross_zero, side}          <= {cross_neg_n, cross_zero_n, side_n};
-        {j_prev, j_c1, exact_prev, exact_c1}   <= {j_prev_n, j_c1_n, exact_prev_n, exact_c1_n};
-        {arc_start, span}                      <= {arc_start_n, span_n};
-        {entry_rest, chord_rest}               <= {entry_rest_n, chord_rest_n};
-        period                                 <= period_n;
+        {exact_prev, exact_c1}                 <= {exact_prev_n, exact_c1_n};
+    end
+
+    // Start the searches and the dot's arc as synchronous resets
+    always_ff @(posedge clk) begin
+        {j_prev, j_c1}    <= state[SEARCH_LOAD] ? 12'd0 : {j_prev_n, j_c1_n};
+        {arc_start, span} <= state[DOT] ? {8'd0, 9'd256} : {arc_start_n, span_n};
+    end
+
+    // Clear the rests and the period as synchronous resets, which cost no LUTs
+    logic entry_clear, chord_clear, period_clear;
+
+    always_ff @(posedge clk) begin
+        entry_rest <= entry_clear ? 16'd0 : entry_rest_n;
+        chord_rest <= chord_clear ? 17'd0 : chord_rest_n;
+        period     <= period_clear ? 20'd0 : period_n;
     end
 
     // Register the arc step, which the arcs use long after a style load
@@ -327,15 +341,6 @@ module stroke_lane (
     assign head_last   = head_flags[2];
     assign head_closed = head_flags[1];
     assign head_dashed = head_flags[0];
-
-    // The closing join and the start cap of the subpath take the first chord
-    // as c1. The choice is registered from the next record kind and context,
-    // so the chord muxes see one voted bit.
-    logic c1_first, c1_first_n;
-
-    assign c1_first_n = (rec_kind_n == REC_TAIL) && (ctx_n == CTX_JOIN || ctx_n == CTX_START);
-
-    tmr_reg #(.WIDTH(1)) c1_first_reg (.clk, .rst, .d(c1_first_n), .q(c1_first));
 
     // ------------------------------------------------------------------
     // Chord buffer and style table copy
@@ -462,8 +467,8 @@ module stroke_lane (
     logic signed [15:0] cur_ax, cur_ay, cur_bx, cur_by;
     logic signed [17:0] cur_nx, cur_ny;
     logic signed [13:0] cur_ox, cur_oy;
+    logic [1:0]         cur_round, prev_round, first_round;
     logic [16:0]        cur_len;
-    logic signed [15:0] prev_bx, prev_by;
     logic signed [17:0] prev_nx, prev_ny;
     logic signed [13:0] prev_ox, prev_oy;
     logic signed [17:0] first_nx, first_ny;
@@ -475,14 +480,18 @@ module stroke_lane (
     // Ends of a body or the point of a dash cap
     logic signed [17:0] point1_x, point1_y, point2_x, point2_y;
 
-    // Second chord of a join (c1)
+    // Second chord of a join (c1). A tail loads the current chord with the
+    // subpath's first chord, which the closing join and the start cap take
+    // as c1, so no chord multiplexer is needed.
     logic signed [17:0] c1_nx, c1_ny;
     logic signed [13:0] c1_ox, c1_oy;
+    logic [1:0]         c1_round;
 
-    assign c1_nx = c1_first ? first_nx : cur_nx;
-    assign c1_ny = c1_first ? first_ny : cur_ny;
-    assign c1_ox = c1_first ? first_ox : cur_ox;
-    assign c1_oy = c1_first ? first_oy : cur_oy;
+    assign c1_nx    = cur_nx;
+    assign c1_ny    = cur_ny;
+    assign c1_ox    = cur_ox;
+    assign c1_oy    = cur_oy;
+    assign c1_round = cur_round;
 
     // ------------------------------------------------------------------
     // Multiplier pairs
@@ -496,15 +505,14 @@ module stroke_lane (
     logic signed [12:0] scale_b;
     logic signed [30:0] scale_p0, scale_p1;
     logic signed [13:0] scale_x, scale_y;
-    logic               scale_x_negative, scale_y_negative;
+    logic               scale_x_negative, scale_y_negative, scale_x_round, scale_y_round;
 
-    // Round half a product to 1/16 pixel, halves up. The magnitude of a
+    // Round half a product to 1/16 pixel, halves up, as the upper bits and a
+    // round bit that the vertex stage adds as its carry. The magnitude of a
     // negative table component rounds its halves down instead, so that its
     // negation equals the rounded signed product.
-    function automatic logic signed [13:0] half_scale(input logic signed [30:0] product, input logic negative);
-        logic signed [15:0] upper;
-        upper = 16'(signed'(product[30:16])) + 16'(!(negative && product[15:0] == '0));
-        return 14'(upper >>> 1);
+    function automatic logic round_bit(input logic [16:0] low, input logic negative);
+        return low[16] && !(negative && low[15:0] == '0);
     endfunction
 
     // Cross pair: a0 b0 minus or plus a1 b1
@@ -525,8 +533,10 @@ module stroke_lane (
         scale_p0         <= scale_a0 * scale_b;
         scale_p1         <= scale_a1 * scale_b;
         scale_p_negative <= scale_a_negative;
-        scale_x          <= half_scale(scale_p0, scale_p_negative[1]);
-        scale_y          <= half_scale(scale_p1, scale_p_negative[0]);
+        scale_x          <= scale_p0[30:17];
+        scale_y          <= scale_p1[30:17];
+        scale_x_round    <= round_bit(scale_p0[16:0], scale_p_negative[1]);
+        scale_y_round    <= round_bit(scale_p1[16:0], scale_p_negative[0]);
         scale_x_negative <= scale_p_negative[1];
         scale_y_negative <= scale_p_negative[0];
 
@@ -652,6 +662,7 @@ module stroke_lane (
     // Miter limit test ML^2 den >= 2^25 on a multiplier pair of its own, whose
     // operands change only with the style and the join. Only 0 < den < 2^17
     // needs the product, because a larger den always passes (ML is at least 16).
+    logic [7:0]  miter_limit_q;
     logic [15:0] miter_square;
     /* verilator lint_off UNUSEDSIGNAL */
     // Only the bits at and above 2^25 are tested
@@ -661,9 +672,12 @@ module stroke_lane (
 
     assign miter_product = miter_square * den[16:0];
 
+    // Register the limit before it is squared. A style load is at least
+    // seven cycles ahead of the first miter test.
     always_ff @(posedge clk) begin
-        miter_square <= miter_limit * miter_limit;
-        miter_pass   <= miter_product[32:25] != '0;
+        miter_limit_q <= miter_limit;
+        miter_square  <= miter_limit_q * miter_limit_q;
+        miter_pass    <= miter_product[32:25] != '0;
     end
 
     // Mean normal of the join
@@ -697,16 +711,18 @@ module stroke_lane (
     logic [19:0]        div_last;
     logic signed [30:0] div_source;
 
-    // Compare the fetched entry with the rest of the walk. The remainder is
-    // the entry less the rest.
-    logic signed [20:0] walk_excess;
-    logic [15:0]        walk_remainder;
+    // Sum the dash lengths into the period, and during the walk into the
+    // entries walked less the rest. The walk starts from the complement of
+    // the rest and adds the missing one with its first entry, which is the
+    // only one with index 0 because the rest is at most one period. The
+    // register is cleared when the walk stops, so the sum then passes each
+    // fetched entry length to the entry rest.
+    logic        walk_first, walk_stop;
+    logic [19:0] period_sum;
 
-    always_ff @(posedge clk)
-        if (state[WALK_WAIT]) begin
-            walk_excess    <= 21'(period) - 21'(fetched);
-            walk_remainder <= fetched - period[15:0];
-        end
+    assign walk_first = state[WALK_WAIT] && entry == 3'd0;
+    assign walk_stop  = !period[19] && !(period == '0 && origin);
+    assign period_sum = 20'(({period, 1'b1} + {4'd0, fetched, walk_first}) >> 1);
 
     // Take the dash start straight into the divider, which the sequencer
     // tests a cycle later
@@ -739,18 +755,15 @@ module stroke_lane (
     always_ff @(posedge clk) begin
         if (div_load) begin
             div_low      <= {div_numerator[19:0], 12'd0};
-            div_rem      <= 20'(div_numerator[29:20]);
             div_divisor  <= 20'({den[17:0], 1'b0});
             div_negative <= div_negative_n;
             div_quotient <= '0;
         end else if (position_load) begin
             div_low <= dash_origin + 32'(walk_offset);
-            div_rem <= '0;
         end else if (div_load_period) begin
             div_divisor <= period;
         end else if (div_step) begin
             div_low      <= {div_low[30:0], 1'b0};
-            div_rem      <= div_fits ? div_difference[19:0] : div_trial[19:0];
             div_quotient <= {div_quotient[17:0], div_fits};
         end
         if (div_finish && !div_second) begin
@@ -762,6 +775,12 @@ module stroke_lane (
     always_ff @(posedge clk)
         if (position_take) dash_origin <= dash_start;
 
+    // Start the remainder at zero for a dash start
+    always_ff @(posedge clk)
+        if (position_load) div_rem <= '0;
+        else if (div_load) div_rem <= 20'(div_numerator[29:20]);
+        else if (div_step) div_rem <= div_fits ? div_difference[19:0] : div_trial[19:0];
+
     // The y component stays in the divider until the miter point is issued
     assign miter_y     = div_quotient[17:0];
     assign miter_y_neg = div_negative ^ !side;
@@ -770,10 +789,8 @@ module stroke_lane (
     // Vertex generator
     // ------------------------------------------------------------------
 
-    localparam logic [1:0] BASE_POINT1 = 2'd0;
-    localparam logic [1:0] BASE_POINT2 = 2'd1;
-    localparam logic [1:0] BASE_PREVB  = 2'd2;
-    localparam logic [1:0] BASE_START  = 2'd3;
+    localparam logic BASE_POINT1 = 1'b0;
+    localparam logic BASE_POINT2 = 1'b1;
 
     localparam logic [1:0] OFF_C1   = 2'd0;
     localparam logic [1:0] OFF_PREV = 2'd1;
@@ -785,13 +802,15 @@ module stroke_lane (
 
     logic               emit, emit_first, emit_last, emit_eop;
     logic [1:0]         emit_kind;
-    logic [1:0]         base_sel, off_sel, extra_sel;
+    logic               base_sel;
+    logic [1:0]         off_sel, extra_sel;
     logic               sigma_en, sigma_neg, tau_en, tau_neg;
 
     // Register the selects first, so the sequencer's decode does not reach the adders
-    logic [1:0]         select_base, select_off, select_extra, select_kind;
+    logic               select_base;
+    logic [1:0]         select_off, select_extra, select_kind;
     logic [11:0]        polygon_attribute;
-    logic [15:0]        eop_sequence;
+    logic [15:0]        eop_sequence, eop_field;
     logic               select_sigma_en, select_sigma_neg, select_tau_en, select_tau_neg;
 
     always_ff @(posedge clk) begin
@@ -820,15 +839,19 @@ module stroke_lane (
         if (emit && emit_eop)        eop_sequence      <= piece_sequence;
     end
 
+    // Hold the sequence field at zero except in the cycle of the end-of-piece write
+    always_ff @(posedge clk)
+        eop_field <= (vtx_valid && vtx_eop) ? eop_sequence : 16'd0;
+
     logic signed [17:0] base_x, base_y;
     logic signed [13:0] off_x, off_y;
-    logic signed [13:0] dot_offset;
+    logic               off_x_round, off_y_round;
     logic signed [13:0] term_x, term_y;
     logic signed [18:0] extra_x, extra_y;
-    logic               term_carry, extra_x_carry, extra_y_carry;
+    logic               term_carry, term_y_carry, extra_x_carry, extra_y_carry;
 
-    // Register the dot offset, which only changes with the style
-    always_ff @(posedge clk) dot_offset <= 14'((13'(width) + 13'd1) >>> 1);
+    // Offsets are kept as their upper bits and a round bit, which every term that uses them adds as its
+    // carry, negated along with the term. The dot offset (W + 1) >> 1 is W >> 1 with W[0] as its round bit.
 
     // Negate terms as the complement plus a carry into the sum, so no
     // operand needs an adder of its own
@@ -837,26 +860,24 @@ module stroke_lane (
     endfunction
 
     always_comb begin
-        case (select_base)
-            BASE_POINT1: begin base_x = point1_x;     base_y = point1_y;     end
-            BASE_POINT2: begin base_x = point2_x;     base_y = point2_y;     end
-            BASE_PREVB:  begin base_x = 18'(prev_bx); base_y = 18'(prev_by); end
-            default:     begin base_x = 18'(start_x); base_y = 18'(start_y); end
-        endcase
+        base_x = (select_base == BASE_POINT2) ? point2_x : point1_x;
+        base_y = (select_base == BASE_POINT2) ? point2_y : point1_y;
         case (select_off)
-            OFF_C1:   begin off_x = c1_ox;   off_y = c1_oy;      end
-            OFF_PREV: begin off_x = prev_ox; off_y = prev_oy;    end
-            default:  begin off_x = 14'sd0;  off_y = dot_offset; end
+            OFF_C1:   begin off_x = c1_ox;   off_y = c1_oy;            {off_x_round, off_y_round} = c1_round;   end
+            OFF_PREV: begin off_x = prev_ox; off_y = prev_oy;          {off_x_round, off_y_round} = prev_round; end
+            default:  begin off_x = 14'sd0;  off_y = 14'(width[11:1]); {off_x_round, off_y_round} = {1'b0, width[0]}; end
         endcase
 
         // Offset term
-        term_x     = '0;
-        term_y     = '0;
-        term_carry = 1'b0;
+        term_x       = '0;
+        term_y       = '0;
+        term_carry   = 1'b0;
+        term_y_carry = 1'b0;
         if (select_sigma_en) begin
-            term_x     = 14'(complement(19'(off_x), select_sigma_neg));
-            term_y     = 14'(complement(19'(off_y), select_sigma_neg));
-            term_carry = select_sigma_neg;
+            term_x       = 14'(complement(19'(off_x), select_sigma_neg));
+            term_y       = 14'(complement(19'(off_y), select_sigma_neg));
+            term_carry   = select_sigma_neg ^ off_x_round;
+            term_y_carry = select_sigma_neg ^ off_y_round;
         end
 
         // Forward vector, arc point or miter. A miter is less than 2^18
@@ -869,8 +890,8 @@ module stroke_lane (
             EXTRA_ARC: begin
                 extra_x       = complement(19'(scale_x), scale_x_negative);
                 extra_y       = complement(19'(scale_y), scale_y_negative);
-                extra_x_carry = scale_x_negative;
-                extra_y_carry = scale_y_negative;
+                extra_x_carry = scale_x_negative ^ scale_x_round;
+                extra_y_carry = scale_y_negative ^ scale_y_round;
             end
             EXTRA_MITER: begin
                 extra_x       = complement(19'(miter_x), miter_x_neg);
@@ -882,8 +903,8 @@ module stroke_lane (
                 if (select_tau_en) begin
                     extra_x       = complement(19'(off_y), select_tau_neg);
                     extra_y       = complement(19'(off_x), !select_tau_neg);
-                    extra_x_carry = select_tau_neg;
-                    extra_y_carry = !select_tau_neg;
+                    extra_x_carry = select_tau_neg ^ off_y_round;
+                    extra_y_carry = !select_tau_neg ^ off_x_round;
                 end
         endcase
     end
@@ -903,7 +924,7 @@ module stroke_lane (
     logic signed [17:0] operand_base_x, operand_base_y;
     logic signed [13:0] operand_term_x, operand_term_y;
     logic signed [18:0] operand_extra_x, operand_extra_y;
-    logic               operand_term_carry, operand_extra_x_carry, operand_extra_y_carry;
+    logic               operand_term_carry, operand_term_y_carry, operand_extra_x_carry, operand_extra_y_carry;
     logic [1:0]         operand_kind, vtx_kind;
     logic [15:0]        vtx_x, vtx_y;
 
@@ -915,13 +936,14 @@ module stroke_lane (
         operand_extra_x       <= extra_x;
         operand_extra_y       <= extra_y;
         operand_term_carry    <= term_carry;
+        operand_term_y_carry  <= term_y_carry;
         operand_extra_x_carry <= extra_x_carry;
         operand_extra_y_carry <= extra_y_carry;
         operand_kind          <= select_kind;
 
         vtx_x    <= saturate(add_carry(add_carry(20'(operand_base_x), 20'(operand_term_x), operand_term_carry),
                                        20'(operand_extra_x), operand_extra_x_carry));
-        vtx_y    <= saturate(add_carry(add_carry(20'(operand_base_y), 20'(operand_term_y), operand_term_carry),
+        vtx_y    <= saturate(add_carry(add_carry(20'(operand_base_y), 20'(operand_term_y), operand_term_y_carry),
                                        20'(operand_extra_y), operand_extra_y_carry));
         vtx_kind <= operand_kind;
     end
@@ -1036,7 +1058,7 @@ module stroke_lane (
     logic        take_first;
 
     assign take_first = closing_pending || eop_pending;
-    assign queue_data = {eop_pending, eop_pending ? eop_sequence : 16'd0, last_x, last_y,
+    assign queue_data = {eop_pending, eop_field, last_x, last_y,
                          take_first ? first_x : vtx_x, take_first ? first_y : vtx_y,
                          polygon_attribute, polygon_kind, 1'b0, closing_pending};
 
@@ -1130,7 +1152,7 @@ module stroke_lane (
 
     always_ff @(posedge clk) begin
         chord_end   <= piece_position + 21'(cur_len);
-        before_jump <= chord_end <= 21'(jump_point);
+        before_jump <= chord_end[20:10] < 11'(range_index);
     end
 
     assign past_range = !range_final && !here_offset[11] && here_offset != '0;
@@ -1154,7 +1176,7 @@ module stroke_lane (
 
 
     // Distances of the on-piece start and end for the dash pair
-    assign dash_end = cur_len - (state[DASH_POINT1] ? chord_rest : entry_ends_first ? 17'(chord_excess) : 17'd0);
+    assign dash_end = cur_len - (state[DASH_POINT1] ? chord_rest : 17'(chord_excess));
 
     // Sign patterns of the four square corners
     logic [3:0] square_sigma, square_tau;
@@ -1180,7 +1202,7 @@ module stroke_lane (
         emit_last   = 1'b0;
         emit_eop    = 1'b0;
         emit_kind   = KIND_BODY;
-        base_sel    = BASE_PREVB;
+        base_sel    = BASE_POINT1;
         off_sel     = OFF_C1;
         extra_sel   = EXTRA_NONE;
         sigma_en    = 1'b0;
@@ -1206,7 +1228,7 @@ module stroke_lane (
         div_step          = 1'b0;
         div_finish        = 1'b0;
 
-        state_n        = state;
+        state_n        = '0;
         rec_kind_n     = rec_kind;
         head_flags_n   = head_flags;
         style_index_n  = style_index;
@@ -1249,8 +1271,7 @@ module stroke_lane (
 
         // Shift the arc point pipeline
         arc_valid_n = {arc_valid[2:0], 1'b0};
-        arc_first_n = {arc_first[2:0], 1'b0};
-        arc_last_n  = {arc_last[2:0], 1'b0};
+        dot_begun_n = dot_begun;
 
         // Square corners, cap order or dot order, reversed for a start cap
         if (ctx == CTX_DOT) begin
@@ -1262,7 +1283,8 @@ module stroke_lane (
         end
 
         unique case (1'b1)
-            state[FETCH]:
+            state[FETCH]: begin
+                state_n = goto(FETCH);
                 if (record_valid) begin
                     rec_kind_n = record_kind;
                     ctx_n      = CTX_JOIN;
@@ -1313,12 +1335,13 @@ module stroke_lane (
                         state_n         = goto(DASH_REQUEST);
                     end
                 end
+            end
 
             state[STYLE_READ]:
-                if (style_issue) state_n = goto(STYLE_WAIT);
+                state_n = goto(style_issue ? STYLE_WAIT : STYLE_READ);
 
             state[STYLE_WAIT]:
-                if (style_valid) state_n = goto(head_dashed ? DASH_REQUEST : FETCH);
+                state_n = goto(!style_valid ? STYLE_WAIT : head_dashed ? DASH_REQUEST : FETCH);
 
             // Cross and dot products with the previous chord
             state[CHORD1]: begin
@@ -1374,6 +1397,7 @@ module stroke_lane (
 
             // Body from point 1 to point 2
             state[BODY0]: begin
+                state_n = goto(BODY0);
                 emit_first = 1'b1;
                 base_sel   = BASE_POINT1;
                 sigma_en   = 1'b1;
@@ -1415,6 +1439,7 @@ module stroke_lane (
 
             // Join p, Ps, then miter point or arc, then Pe
             state[JOIN_P]: begin
+                state_n = goto(JOIN_P);
                 emit_first = 1'b1;
                 emit_kind  = KIND_JOIN;
                 if (room_polygon) begin
@@ -1474,9 +1499,10 @@ module stroke_lane (
             end
 
             state[MITER_DIV]: begin
+                state_n = goto(MITER_DIV);
                 div_step    = 1'b1;
-                div_count_n = div_count + 6'd1;
-                if (div_count == 6'd19) begin
+                div_count_n = div_count + 5'd1;
+                if (div_count == 5'd19) begin
                     div_finish = 1'b1;
                     if (div_second) begin
                         state_n = goto(JOIN_MV);
@@ -1491,8 +1517,6 @@ module stroke_lane (
             // test, the chord c1 a cycle behind the previous chord
             state[SEARCH_LOAD]: begin
                 step_n   = '0;
-                j_prev_n = '0;
-                j_c1_n   = '0;
                 state_n  = goto(SEARCH_TABLE);
             end
 
@@ -1558,12 +1582,11 @@ module stroke_lane (
 
             // Arc points p + half_scale(T[k], W)
             state[ARC_RUN]: begin
+                state_n = goto(ARC_RUN);
                 table_index = arc_start - walked[7:0];
                 if (walked < span) begin
                     if (room_arc) begin
                         arc_valid_n[0] = 1'b1;
-                        arc_first_n[0] = ctx == CTX_DOT && walked == 9'd0;
-                        arc_last_n[0]  = ctx == CTX_DOT && walked + 9'(arc_step) >= span;
                         walked_n       = walked + 9'(arc_step);
                     end
                 end else begin
@@ -1572,7 +1595,9 @@ module stroke_lane (
             end
 
             state[ARC_DRAIN]:
-                if (arc_valid == 4'b0000) begin
+                if (arc_valid != 4'b0000) begin
+                    state_n = goto(ARC_DRAIN);
+                end else begin
                     case (ctx)
                         CTX_JOIN: state_n = goto(JOIN_PE);
                         CTX_DOT:  state_n = goto(EOP);
@@ -1619,6 +1644,7 @@ module stroke_lane (
             end
 
             state[CAP_PS]: begin
+                state_n = goto(CAP_PS);
                 emit_first = 1'b1;
                 emit_kind  = KIND_CAP;
                 sigma_en   = 1'b1;
@@ -1641,6 +1667,7 @@ module stroke_lane (
             end
 
             state[SQUARE0]: begin
+                state_n = goto(SQUARE0);
                 emit_first = 1'b1;
                 emit_kind  = KIND_CAP;
                 sigma_en   = 1'b1;
@@ -1677,9 +1704,8 @@ module stroke_lane (
                 if (cap_style == CAP_SQUARE) begin
                     state_n = goto(SQUARE0);
                 end else if (cap_style == CAP_ROUND) begin
-                    arc_start_n = 8'd0;
-                    span_n      = 9'd256;
                     walked_n    = 9'd0;
+                    dot_begun_n = 1'b0;
                     state_n     = goto(ARC_RUN);
                 end else begin
                     state_n = goto(EOP);
@@ -1688,6 +1714,7 @@ module stroke_lane (
             // Hold an end-of-piece record while another is in the vertex stages,
             // because both take their sequence number from one register
             state[EOP]: begin
+                state_n = goto(EOP);
                 emit_eop = 1'b1;
                 if (room_polygon && !eop_in_flight) begin
                     emit    = 1'b1;
@@ -1697,32 +1724,29 @@ module stroke_lane (
 
             // Dash start of a dashed piece, then the period
             state[DASH_REQUEST]: begin
+                state_n = goto(DASH_REQUEST);
                 if (position_ready) begin
                     parked_n = !repositioning && range_index != '0;
                     entry_n  = 3'd0;
-                    period_n = '0;
                     state_n  = goto((dash_count == 4'd0) ? FETCH : PERIOD_READ);
                 end
             end
 
             state[PERIOD_READ]:
-                if (style_issue) state_n = goto(PERIOD_WAIT);
+                state_n = goto(style_issue ? PERIOD_WAIT : PERIOD_READ);
 
             state[PERIOD_WAIT]:
-                if (style_valid) begin
-                    period_n = period + 20'(fetched);
+                if (!style_valid) begin
+                    state_n = goto(PERIOD_WAIT);
+                end else begin
+                    period_n = period_sum;
                     entry_n  = entry_next;
                     state_n  = goto((entry_next == 3'd0) ? PERIOD_DONE : PERIOD_READ);
                 end
 
-            // A zero period strokes solid, and an odd count repeats the lengths once
+            // A zero period strokes solid
             state[PERIOD_DONE]:
-                if (period == '0) begin
-                    state_n = goto(FETCH);
-                end else begin
-                    if (dash_count[0]) period_n = {period[18:0], 1'b0};
-                    state_n = goto(MODULO_SETUP);
-                end
+                state_n = goto((period == '0) ? FETCH : MODULO_SETUP);
 
             // The position was loaded as the dash walk began
             state[MODULO_SETUP]: begin
@@ -1735,43 +1759,46 @@ module stroke_lane (
 
             state[MODULO]: begin
                 div_step    = 1'b1;
-                div_count_n = div_count + 6'd1;
-                if (div_count == 6'd31) state_n = goto(WALK_SETUP);
+                div_count_n = div_count + 5'd1;
+                state_n     = goto((div_count == 5'd31) ? WALK_SETUP : MODULO);
             end
 
             // Walk the entries up to the one that holds the position before the
-            // start. The walk runs on the position itself modulo the period, taken
-            // as the period when it is zero, and stops where the rest of the walk
-            // no longer exceeds the entry, or at the origin where it falls short.
+            // start. The walk runs on the position modulo one pass of the lengths,
+            // taken as a whole pass when it is zero, in the pass that the quotient
+            // gives for an odd count. It stops where the rest of the walk no longer
+            // exceeds the entry, or at the origin where it falls short.
             state[WALK_SETUP]: begin
-                if (div_rem != '0 || origin) period_n = div_rem;
+                period_n     = ~((div_rem != '0 || origin) ? div_rem : period);
                 entry_n      = 3'd0;
-                entry_off_n  = 1'b0;
+                entry_off_n  = dash_count[0] && (div_quotient[0] ^ (div_rem == '0 && !origin));
                 start_seen_n = 1'b0;
                 state_n      = goto(WALK_READ);
             end
 
             state[WALK_READ]:
-                if (style_issue) state_n = goto(WALK_WAIT);
+                state_n = goto(style_issue ? WALK_WAIT : WALK_READ);
 
             state[WALK_WAIT]:
-                if (style_valid) begin
+                if (!style_valid) begin
+                    state_n = goto(WALK_WAIT);
+                end else begin
                     if (!start_seen && fetched != 16'd0) begin
                         start_seen_n  = 1'b1;
-                        on_at_start_n = !entry_off;
+                        on_at_start_n = !entry[0];
                     end
-                    state_n = goto(WALK_DECIDE);
+                    period_n     = period_sum;
+                    entry_rest_n = period_sum[15:0];
+                    state_n      = goto(WALK_DECIDE);
                 end
 
-            // The comparison was registered in the wait state
+            // Go on while the entries walked fall short of the rest
             state[WALK_DECIDE]:
-                if (!walk_excess[20] && (walk_excess != '0 || origin)) begin
-                    period_n    = 20'(walk_excess);
+                if (!walk_stop) begin
                     entry_n     = entry_next;
                     entry_off_n = !entry_off;
                     state_n     = goto(WALK_READ);
                 end else begin
-                    entry_rest_n = walk_remainder;
                     dashed_n     = 1'b1;
                     state_n      = goto(repositioning ? RESUME : FETCH);
                 end
@@ -1876,8 +1903,8 @@ module stroke_lane (
             end
 
             state[DASH_STEP]: begin
-                chord_rest_n = entry_ends_first ? 17'(chord_excess) : 17'd0;
-                entry_rest_n = entry_ends_first ? 16'd0 : entry_excess;
+                chord_rest_n = 17'(chord_excess);
+                entry_rest_n = entry_excess;
                 origin_n     = 1'b0;
                 mid_entry_n  = 1'b1;
                 state_n      = goto(DASH_LOOP);
@@ -1898,11 +1925,13 @@ module stroke_lane (
             end
 
             state[ENTRY_READ]:
-                if (style_issue) state_n = goto(ENTRY_WAIT);
+                state_n = goto(style_issue ? ENTRY_WAIT : ENTRY_READ);
 
             state[ENTRY_WAIT]:
-                if (style_valid) begin
-                    entry_rest_n = fetched;
+                if (!style_valid) begin
+                    state_n = goto(ENTRY_WAIT);
+                end else begin
+                    entry_rest_n = period_sum[15:0];
                     state_n      = goto((entry_return == FROM_JOIN) ? DASH_JOIN : DASH_LOOP);
                 end
 
@@ -1912,14 +1941,20 @@ module stroke_lane (
 
         reserve = emit || arc_valid_n[0];
 
+        // The step ends the entry or the chord, whichever comes first
+        entry_clear  = state[DASH_STEP] && entry_ends_first;
+        chord_clear  = state[DASH_STEP] && !entry_ends_first;
+        period_clear = (state[DASH_REQUEST] && position_ready) || (state[WALK_DECIDE] && walk_stop);
+
         // Select the cap point and offset
         if (state[CAP_PS] || state[CAP_PE] || state[SQUARE0] || state[SQUARE1]
                 || state[SQUARE2] || state[SQUARE3] || state[ARC_RUN] || state[ARC_DRAIN]) begin
             case (ctx)
-                CTX_JOIN:  begin base_sel = BASE_PREVB;  off_sel = OFF_PREV; end
-                CTX_END:   begin base_sel = BASE_PREVB;  off_sel = OFF_PREV; end
+                CTX_JOIN:  begin base_sel = BASE_POINT1; off_sel = OFF_PREV; end
+                CTX_END:   begin base_sel = (after == AFTER_DASH_BEGIN) ? BASE_POINT1 : BASE_POINT2;
+                                 off_sel  = OFF_PREV; end
                 CTX_START: begin base_sel = BASE_POINT1; off_sel = OFF_C1;   end
-                CTX_DOT:   begin base_sel = BASE_START;  off_sel = OFF_DOT;  end
+                CTX_DOT:   begin base_sel = BASE_POINT1; off_sel = OFF_DOT;  end
                 default:   begin base_sel = BASE_POINT2; off_sel = OFF_C1;   end
             endcase
         end
@@ -1929,13 +1964,16 @@ module stroke_lane (
             scale_issue      = 1'b1;
             scale_negative_n = {table_x_negative, table_y_negative};
         end
-        // The select stage registers this, and the scaled point is ready a cycle later
+        // The select stage registers this, and the scaled point is ready a cycle later.
+        // A dot is one polygon of arc points, from the first point that leaves to the
+        // one that leaves with no other in flight and none left to issue.
         if ((state[ARC_RUN] || state[ARC_DRAIN]) && arc_valid[3]) begin
-            emit       = 1'b1;
-            emit_first = arc_first[3];
-            emit_last  = arc_last[3];
-            emit_kind  = (ctx == CTX_JOIN) ? KIND_JOIN : KIND_CAP;
-            extra_sel  = EXTRA_ARC;
+            emit        = 1'b1;
+            emit_first  = ctx == CTX_DOT && !dot_begun;
+            emit_last   = ctx == CTX_DOT && arc_valid[2:0] == 3'b000 && !(walked < span);
+            emit_kind   = (ctx == CTX_JOIN) ? KIND_JOIN : KIND_CAP;
+            extra_sel   = EXTRA_ARC;
+            dot_begun_n = 1'b1;
         end
 
         if (flush) begin
@@ -1963,9 +2001,30 @@ module stroke_lane (
         return 18'(({18'(origin_value), 1'b1} + {~product[19:2], !(product[1] && product[0])}) >> 1);
     endfunction
 
-    logic stroked;
+    logic stroked, keep_prev;
 
-    assign stroked = rec_kind == REC_CHORD || rec_kind == REC_CLOSE;
+    assign stroked   = rec_kind == REC_CHORD || rec_kind == REC_CLOSE;
+    assign keep_prev = (state[CHORD5] && (rec_kind == REC_LEAD || (stroked && width == 12'd0)))
+                    || (state[BODY3] && !dashed) || state[DASH_DONE];
+
+`ifndef SYNTHESIS
+    // Joins and end caps take the chord end from the point registers, which holds because every chord of
+    // a piece starts where the one before it ended. Check that in the select stage of every such vertex.
+    logic signed [15:0] check_end_x, check_end_y;
+    logic               check_base;
+
+    always_ff @(posedge clk) begin
+        if (keep_prev) {check_end_x, check_end_y} <= {cur_bx, cur_by};
+        check_base <= emit && (emit_kind == KIND_JOIN || (emit_kind == KIND_CAP && ctx == CTX_END));
+    end
+
+    /* verilator lint_off SYNCASYNCNET */
+    always_ff @(posedge clk)
+        if (!rst && select_flags[3] && check_base)
+            assert (base_x == 18'(check_end_x) && base_y == 18'(check_end_y))
+                else $error("join or end cap away from the end of the previous chord");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     always_ff @(posedge clk) begin
         // Step the walk position with the dash walk
@@ -1990,10 +2049,16 @@ module stroke_lane (
                 cur_nx   <= record_nx;
                 cur_ny   <= record_ny;
                 cur_len  <= record_len;
+            end else begin
+                cur_nx   <= first_nx;
+                cur_ny   <= first_ny;
+                cur_ox    <= first_ox;
+                cur_oy    <= first_oy;
+                cur_round <= first_round;
             end
         end
 
-        if (state[CHORD2] && rec_kind != REC_TAIL) begin
+        if (state[CHORD2] && rec_kind != REC_TAIL && rec_kind != REC_FIRST) begin
             point1_x <= 18'(cur_ax);
             point1_y <= 18'(cur_ay);
             point2_x <= 18'(cur_bx);
@@ -2001,8 +2066,9 @@ module stroke_lane (
         end
 
         if (state[CHORD4] && rec_kind != REC_TAIL) begin
-            cur_ox <= scale_x;
-            cur_oy <= scale_y;
+            cur_ox    <= scale_x;
+            cur_oy    <= scale_y;
+            cur_round <= {scale_x_round, scale_y_round};
         end
 
         if (state[CHORD5]) begin
@@ -2028,20 +2094,18 @@ module stroke_lane (
         end
 
         // The start cap of the subpath sits at its start point, where the first chord begins
-        if (state[START_BEGIN]) begin
+        if (state[TAIL]) begin
             point1_x <= 18'(start_x);
             point1_y <= 18'(start_y);
         end
 
         // Keep the chord for the next join and the end of the subpath
-        if ((state[CHORD5] && (rec_kind == REC_LEAD || (stroked && width == 12'd0)))
-                || (state[BODY3] && !dashed) || state[DASH_DONE]) begin
-            prev_bx <= cur_bx;
-            prev_by <= cur_by;
+        if (keep_prev) begin
             prev_nx <= cur_nx;
             prev_ny <= cur_ny;
-            prev_ox <= cur_ox;
-            prev_oy <= cur_oy;
+            prev_ox    <= cur_ox;
+            prev_oy    <= cur_oy;
+            prev_round <= cur_round;
         end
 
         if ((state[CHORD5] && rec_kind == REC_FIRST && !head_first)
@@ -2050,8 +2114,9 @@ module stroke_lane (
                     && head_first && !have_first)) begin
             first_nx <= cur_nx;
             first_ny <= cur_ny;
-            first_ox <= cur_ox;
-            first_oy <= cur_oy;
+            first_ox    <= cur_ox;
+            first_oy    <= cur_oy;
+            first_round <= cur_round;
         end
     end
 

@@ -68,6 +68,30 @@ def round_ties():
     return words, styles
 
 
+def dots():
+    """Dots of every cap style at odd and even widths, from zero-length lines and from a move and a close"""
+    widths = [1, 2, 3, 15, 64, 161, 1247, 4095]
+    styles, words = [], []
+    for c, cap in enumerate((CAP_BUTT, CAP_ROUND, CAP_SQUARE)):
+        for k, width in enumerate(widths):
+            style = len(widths) * c + k
+            styles += build.style_words(width, join=0, cap=cap)
+            x, y = -30000 + 3000 * k, -24000 + 16000 * c
+            words.append(build.path(style, style))
+            words += build.move((x, y)) + build.line((x, y))
+            words += build.move((x, y + 3000)) + build.close()
+            words += build.move((x + 700, y + 6000)) + build.line((x + 700, y + 6000)) + build.line((x + 700, y + 6000))
+
+    # Square and round dots that saturate at the corners of the coordinate range
+    last = len(widths) - 1
+    for c, (corner, style) in enumerate((((32767, 32767), 2 * len(widths) + last),
+                                         ((-32768, -32768), len(widths) + last),
+                                         ((32767, -32768), 2 * len(widths) + last))):
+        words.append(build.path(style, 100 + c))
+        words += build.move(corner) + build.close()
+    return words, styles
+
+
 def dotted_circles():
     # Closed circles of 20 pixels radius as four cubics, 1 pixel wide, dash 1 on 11 off
     radius, words = 320, [build.path(0, 5)]
@@ -177,7 +201,7 @@ def range_edges():
 
 CASES = {"rate_bodies": (bodies, ["rate"]), "rate_round_joins": (round_joins, ["rate"]),
          "rate_square_caps": (square_caps, ["rate"]), "rate_round_caps": (round_caps, ["rate"]),
-         "round_ties": (round_ties, ["short", "ties"]),
+         "round_ties": (round_ties, ["short", "ties"]), "dots": (dots, ["short", "ties"]),
          "rate_dotted_circles": (dotted_circles, ["rate"]), "dash_starts": (dash_starts, ["short", "dashes"]),
          "range_edges": (range_edges, ["short", "dashes"])}
 
