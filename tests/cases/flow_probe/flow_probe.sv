@@ -81,6 +81,13 @@ module flow_probe (
   tmr_sync u_link_sum_sync (.clk(clk_sram), .d(link_sum[0]), .q(link_sum_sram));
 `endif
 
+  // Register the write word twice, because the link pins and the block RAM lie far apart
+  logic link_sum_stage, link_sum_word;
+  always_ff @(posedge clk_sram) begin
+    link_sum_stage <= link_sum_sram;
+    link_sum_word  <= link_sum_stage;
+  end
+
   // Block RAM in the sram domain
   logic [8:0] wr_addr, rd_addr, rd_addr_used;
   logic [63:0] ram_data;
@@ -97,7 +104,7 @@ module flow_probe (
 
   ram72 #(.DEPTH(512), .AW(9)) u_ram (
     .clk(clk_sram), .rst(rst_sram), .scrub_enable(1'b1),
-    .wr_en(1'b1), .wr_addr(wr_addr), .wr_data({{7{wr_addr}}, link_sum_sram}),
+    .wr_en(1'b1), .wr_addr(wr_addr), .wr_data({{7{wr_addr}}, link_sum_word}),
     .rd_en(1'b1), .rd_addr(rd_addr_used),
     .rd_valid(ram_valid), .rd_data(ram_data), .rd_corrected(), .rd_uncorrectable(),
     .scrub_corrected(), .scrub_uncorrectable()
