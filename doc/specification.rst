@@ -1783,9 +1783,12 @@ receivers and transmitters keep per-lane state. The plan also counted a
 saving of 150 to 250 positions on every memory of one bank, which the
 rebuilt ``ram72`` does not give (review row W1).
 
-As built, the eight-lane design packs into 81,916 LUT positions (97.9%) and
-49,963 flops (59.7%), with 178 of 208 block RAMs and 72 of 156 multipliers.
-The flops meet their budget and the LUT positions do not, and the 2,100
-positions for the later change are not available. runs/area_plan.rst sets
-every unit's figure beside its budget, with the causes.
+As built (commit 9f47ce4), the eight-lane design packs into 73,452 LUT
+positions (87.8%) and 48,561 flops (58.1%), with 180 of 208 block RAMs and
+72 of 156 multipliers, after a second round of savings. The plan expected
+about 83%.
+The flattening lane, the merge and the SRAM controller meet their budgets.
+The flops meet theirs and the LUT positions do not, and the 2,100 positions
+for the later change are not available. runs/area_plan.rst sets every
+unit's figure beside its budget, with the causes.
 

@@ -7,8 +7,9 @@ the synthesized netlist (LUT4 cells, two per CCU2C, four per 16x4 LUT RAM,
 with the flops of its ``tmr_copy`` instances) by hierarchical name, using
 ``scripts/unit_area.py``. Lanes are given per instance. The first build is
 the four-lane netlist of commit ddca802, synthesized whole. The eight-lane
-figures are from the netlist of commit b55ed96, synthesized with each lane
-once (doc/flow.rst), and packed with ``nextpnr-ecp5 --pack-only``.
+figures are from the netlists of commits b55ed96 and 9f47ce4, synthesized
+with each lane once (doc/flow.rst), and packed with ``nextpnr-ecp5
+--pack-only``.
 
 Per unit
 --------
@@ -19,103 +20,164 @@ Per unit
    * - Unit
      - Budget
      - First build
-     - Eight lanes
-     - Flops, first build
-     - Flops, eight lanes
+     - b55ed96
+     - 9f47ce4
+     - Flops, b55ed96
+     - Flops, 9f47ce4
    * - flattening lane (each of 8)
      - 2,800
      - 3,221
      - 2,820
-     - 3,413
+     - 2,508
      - 1,323
+     - 1,313
    * - stroker lane (each of 8)
      - 2,600
      - 3,579
      - 4,034
-     - 2,935
+     - 3,641
      - 2,701
+     - 2,621
    * - merge
      - 4,000
      - 5,714 (four lanes)
      - 4,498
-     - 3,630
+     - 3,954
      - 3,096
+     - 2,848
    * - fetch, dispatch, dash chain
      - 3,000
      - 4,865 (four lanes)
      - 5,642
-     - 2,328
+     - 4,749
      - 4,991
+     - 4,726
    * - SRAM controller
      - 2,500
      - 1,793
      - 1,879
-     - 2,225
+     - 1,910
+     - 2,197
      - 2,197
    * - input link
      - 2,300
      - 5,153
      - 2,683
-     - 2,879
+     - 2,500
      - 1,537
+     - 1,529
    * - output link
      - 2,000
      - 3,944
      - 2,842
-     - 2,331
+     - 2,474
      - 1,559
+     - 1,537
    * - register port, frame control, counters, resets
      - 4,000
      - 6,368
      - 5,402
-     - 5,115
+     - 4,961
      - 4,391
+     - 4,252
 
-The sums before packing are 55,039 positions (four lanes, first build) and
-77,778 positions (eight lanes). Packed, the eight-lane design takes::
+The sums before packing are 55,039 positions (four lanes, first build),
+77,778 (b55ed96) and 69,740 (9f47ce4). Packed, the design of commit 9f47ce4
+takes::
 
-    TRELLIS_COMB   81916 of 83640   97.9%
-    TRELLIS_FF     49963 of 83640   59.7%
-    DP16KD           178 of   208   85.6%
+    TRELLIS_COMB   73452 of 83640   87.8%
+    TRELLIS_FF     48561 of 83640   58.1%
+    DP16KD           180 of   208   86.5%
     MULT18X18D        72 of   156   46.2%
     TRELLIS_IO       129 of   365   35.3%
+
+against 81,916 (97.9%) and 49,963 flops for b55ed96.
+
+Second round
+------------
+
+The second round took 8,464 packed positions out without removing a
+function, a protected bit class or a cycle from the per-edge path of a lane.
+Each unit was measured out of context before and after its change, against
+the same ``ram72``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Unit, out of context
+     - Before
+     - After
+     - Main savings
+   * - ``flatten_lane``
+     - 2,970
+     - 2,676
+     - nodes split in place (three 48-bit midpoint adders and the SPLIT
+       state gone), stack enables decoded from the voted state
+   * - ``stroke_lane``
+     - 4,034
+     - 3,708
+     - walk accumulated in the period register, one divider pass, two base
+       point registers, rounding on the vertex adders' carries, synchronous
+       clears
+   * - ``lane_merge``
+     - 5,018
+     - 4,319
+     - only the used fields of a lane buffer entry staged
+   * - ``ram72`` (512 x 1)
+     - 578
+     - 523
+     - check bits from shared XOR groups, one LUT for two rows (every shape
+       55 to 394 smaller)
+   * - ``dispatch``
+     - 3,759
+     - 3,254
+     - chord count from the range estimate's leg steps, one event register
+   * - ``reg_port``
+     - 3,290
+     - 2,497
+     - registered shadow write word, cleared flags per group of four styles
+   * - link cores (rx, tx)
+     - 2,968, 3,101
+     - 2,744, 2,906
+     - CRC trees on state XOR data, output buffer 1,024 deep
+
+The figures of the table above ``Second round`` count positions before
+packing, which is about 5% below the packed count.
 
 Causes of the remaining overruns
 --------------------------------
 
-The design fits the device but not the plan: 97.9% of the LUT positions
-against 75%, while the flops, at 59.7%, meet their 75%. The eight-lane first
-build needed 92,497 positions (110%), so 10,581 were saved while the chord
-buffers, the range split and the registered interfaces were added. Every unit
-but the SRAM controller is over its budget.
+The design fits the device but not the plan: 87.8% of the LUT positions
+against 75% (10,752 positions over), while the flops, at 58.1%, meet their
+75%. The eight-lane first build needed 92,497 positions (110%). Attempts so
+far: the protection by read port and the registered interfaces of commit
+b55ed96 (to 97.9%), and the second round above (to 87.8%). The flattening
+lane, the merge and the SRAM controller are now within their budgets.
 
-* The stroker lane (4,034 against 2,600) is the largest overrun, 11,472
-  positions over eight lanes. Its own datapath around eight multipliers
-  takes about 3,000, spread over many registers (the largest: the sequencer
-  state 271, the dash divider 226, the dash period 110), and its ram72 with
-  the chord buffer and the style table about 800. The range split added 377
-  per lane. A binary sequencer cost 374 more positions than the one-hot one
-  and was not kept.
-* The flattening lane (2,820 against 2,800) is close. Its normalizer went
-  from 1,015 positions and 2,054 flops to 761 and 190, and its seed table
-  (293) is the largest piece left.
-* Fetch, dispatch and dash chain (5,642 against 3,000): dispatch keeps its
-  eight lane queues and the style table in one ram72 of three words, and the
-  chord-count bound and the range estimate add about 1,000.
-* The register port, frame control and counters (5,402 against 4,000): the
-  shadow style table with its read-modify-write, the counter RAM and the 64
-  triplicated cleared-style flags.
-* The links (2,683 and 2,842 against 2,300 and 2,000) halved, but keep
-  per-lane deskew, 8b/10b and serializer state for eight lanes each.
-* Protection by read port pays off only where an instance has several banks
-  (the merge's lane buffers: 2,322 positions against about 7,400). A single
-  memory of 512 words costs 504 positions in the new ram72 against 455 in
-  the first one, because its syndrome check, corrector and write-back
-  multiplexer are not shared (review row W1).
+* The stroker lane (3,641 against 2,600) is the largest overrun, 8,328
+  positions over eight lanes. Its memory instance (1,024 x 2 words, chord
+  buffer and style table) takes 790 to 840, and its datapath around eight
+  multipliers the rest. Each of its 221 triplicated bits costs a voter and,
+  where it is held, a hold multiplexer, because the copies feed back through
+  the voter so that an upset copy is rewritten at the next edge; a clock
+  enable on the copies would save the multiplexers but let an upset stay in
+  a held copy.
+* Fetch, dispatch and dash chain (4,749 against 3,000): the three-word
+  ``ram72`` of the lane queues and style table (about 800), the voted
+  pointers and sequencer, and the record multiplexer (about 390). A record
+  needs 140 bits, so a two-word entry is not possible.
+* The register port, frame control and counters (4,961 against 4,000): the
+  style table and counter RAMs (about 580 and 560, mostly corrector,
+  encoders and walker), the counter accumulators and update sequence (about
+  450), the copy's decoder and encoder (about 300), four crossing FIFOs
+  (320), the QSPI target (250), the frame timers and heartbeat (230) and the
+  buffer protocol (about 300).
+* The links (2,500 and 2,474 against 2,300 and 2,000) keep per-lane
+  deskew, 8b/10b and serializer state for eight lanes each.
+* Each ``ram72`` carries its own syndrome checks, corrector, encoders and
+  walker. A single memory of 512 words costs 513 positions before packing
+  (review row W1).
 
-A place and route without regions of the netlist of an earlier state of the
-tree (81,331 positions, 97.2%, before the range split) placed with the heap
-placer in 12.3 minutes, but router2 still had 126,354 overused wires after
-four iterations (123,699 after the third), and the run was stopped after
-about 25 minutes of routing. The 2,100 positions kept for the later
-change to the stroker lanes are not available.
+The 2,100 positions kept for the later change to the stroker lanes (review
+row V1) are not available.

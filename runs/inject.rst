@@ -193,6 +193,27 @@ that an aborted frame sends a prefix of its edges would fail it. A double
 upset in the counter RAM lost the frame from ``FRAMES_VALID``, as the word
 held that counter.
 
+Run on commit 9f47ce4
+---------------------
+
+After the output link's buffer errors were wired to the counters and the
+second area round, ``make inject INJECT_JOBS=4`` ran the whole campaign again
+on the netlist of commit 9f47ce4 (78 simulations in 416 s, four at a time).
+It passed::
+
+    check_tmr: 14826 flops in register copies, 1116 in synchronizer copies
+    total                                  15942     15942         0         0
+    output_link.core.buffer                 1     1 invalid     0   1567/1567     1  pass
+    inject: summary in .../build/inject_final/full/summary.txt; PASS
+
+Every one of the 15,942 triplicated flops was masked, including the 24
+copies of the two new toggle synchronizers, every bit 0 to 71 of the 22
+``ram72`` instances was corrected, all 22 double upsets behaved as the
+documents require, and the SRAM run passed. The output link buffer's double
+upset now counts in ``UNCORRECTABLE_ERRORS`` and sets the ``STATUS`` flag
+and status pin 2. The engine still counts that frame in ``FRAMES_VALID``,
+which the campaign does not judge.
+
 Planted faults
 --------------
 
@@ -238,7 +259,8 @@ stage, so it belongs after ``synth`` in its CI chain.
      - 72 in each of 22 instances, all corrected
    * - Double upsets in ``ram72`` instances
      - none at the top level
-     - 22, one failing (output link buffer not counted)
+     - 22, one failing (output link buffer not counted) at b55ed96, all
+       passing at 9f47ce4
    * - SRAM bit positions
      - bit 13 (single), 13 and 40 (double)
      - 0 to 71, and one double

@@ -66,6 +66,14 @@ SRAM at 106.7 to 109.1 MB/s, and the SRAM scrubber made 54 to 1,089 reads.
 Every load now runs at 29.1 to 29.8 M edges/s, just under the output link
 ceiling of 30.2 M edges/s, which holds the records back.
 
+``make rate`` ran again on commit 9f47ce4, after the second area round
+added two cycles to each curve in dispatch and shortened the stroker's walk
+for odd dash counts, in 8 minutes 16 seconds of wall time. All seven loads
+passed, edge for edge against the model, with the same latencies to the
+microsecond as above and rates equal to within 0.01 M edges/s
+(``dashed_arcs`` 29.26, ``rate_dotted_circles`` 29.11). The output link
+ceiling, not the lanes, sets every rate.
+
 The first column comes from the first run of this testbench, on commit 607afab
 with the uncommitted eight-lane changes of that time (hash of the RTL sources
 a98af07e1ddc4d5e), before dispatch split long dashed segments into ranges and
