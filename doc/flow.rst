@@ -175,7 +175,10 @@ without regions (``--no-route``) shows where each flop wants to be.
 ``flow/pre_place.py`` then makes one rectangular region per stripe, constrains
 each flop of copy ``k`` to the stripe of set ``k`` nearest to its first-run
 column, and binds it to a free flop site of that stripe near its first-run
-position. The second run places the rest of the design around these flops,
+position. When that stripe has no free site, as at the right edge of the
+eight-lane design, where 49 copies of seed 1 found their stripe full, the
+flop takes the next stripe of its set, and the script fails only when the
+three nearest are full. The second run places the rest of the design around these flops,
 moves them where it gains, and routes with router2.
 
 The binding is needed because the static placer spreads cells without regard

@@ -36,9 +36,9 @@ for index, (low, high) in enumerate(bounds):
     ctx.createRectangularRegion(f"tmr_stripe{index}", low, 0, high, height - 1)
 
 
-def nearest_stripe(x, copy):
+def stripes_by_distance(x, copy):
     candidates = [index for index in range(stripes) if index % 3 == copy]
-    return min(candidates, key=lambda index: abs((bounds[index][0] + bounds[index][1]) / 2 - x))
+    return sorted(candidates, key=lambda index: abs((bounds[index][0] + bounds[index][1]) / 2 - x))
 
 
 def bind_near(cell, target, x, y):
@@ -64,6 +64,7 @@ def bind_near(cell, target, x, y):
 # full device. Each flop is therefore also bound to a free site of its stripe near its first-pass position.
 # The placer still moves bound cells, so the region is what keeps them in the stripe.
 constrained = [0, 0, 0]
+spilled = 0
 for key, instance in ctx.hierarchy:
     match = copy_instance.search(str(instance.name))
     if match is None or not re.match(r"^(\$paramod\\)?(tmr|sync)_copy\b", str(instance.type)):
@@ -73,14 +74,19 @@ for key, instance in ctx.hierarchy:
         name = str(cell_name)
         bel = placed[name]["attributes"]["NEXTPNR_BEL"]
         x, y = (int(part[1:]) for part in bel.split("/")[:2])
-        target = nearest_stripe(x, copy)
+        # Take the next stripe of the set when the nearest one is full, as happens at the device edges
+        order = stripes_by_distance(x, copy)
+        target = next((index for index in order[:3] if bind_near(ctx.cells[name], index, x, y)), None)
+        if target is None:
+            raise RuntimeError(f"no free flop site in stripes {order[:3]} for {name}")
+        if target != order[0]:
+            spilled += 1
         ctx.constrainCellToRegion(name, f"tmr_stripe{target}")
         ctx.cells[name].setAttr("TMR_STRIPE", str(target))
-        if not bind_near(ctx.cells[name], target, x, y):
-            raise RuntimeError(f"no free flop site in stripe {target} for {name}")
         constrained[copy] += 1
 
 print(f"pre_place: {stripes} stripes of {stripe} columns from column {first_column} to {last_column}, "
-      f"tmr_copy cells per set {constrained}, each bound near its first-pass site")
+      f"tmr_copy cells per set {constrained}, each bound near its first-pass site, "
+      f"{spilled} in a farther stripe of their set because the nearest was full")
 if min(constrained) != max(constrained):
     raise RuntimeError("copy sets differ in size")
