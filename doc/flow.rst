@@ -195,7 +195,8 @@ pushed out of its stripe when another cell takes its site. On the whole design
 about 1% of the 12,450 copies (93 to 145 on four seeds) end outside their
 stripes.
 ``flow/pre_route.py`` moves each such flop to the nearest free legal site of
-its stripe before routing. It fails when no site is free, and when more than
+its stripe before routing, or of another stripe of its set when its own is
+full. It fails when no site is free, and when more than
 2% of the flops (at least 8) need moving, because that means the placer
 ignored the regions. ``scripts/check_regions.py`` then reads the routed
 netlist and fails unless every flop of every ``copyK`` instance lies in set

@@ -13,6 +13,7 @@ for bel in ctx.getBels():
 
 # Move each flop that the placer left outside its stripe to the nearest free legal site inside it
 checked = 0
+spilled = 0
 moved = []
 stranded = []
 for name, cell in ctx.cells:
@@ -26,7 +27,13 @@ for name, cell in ctx.cells:
         continue
     old = cell.bel
     strength = cell.belStrength
-    candidates = sorted(sites[target], key=lambda site: abs(site[1] - here.x) + abs(site[2] - here.y))
+
+    # Try the own stripe first, then the other stripes of its set, since a full stripe has no site left
+    def distance(site):
+        return abs(site[1] - here.x) + abs(site[2] - here.y)
+
+    others = [site for index in sites if index % 3 == target % 3 and index != target for site in sites[index]]
+    candidates = sorted(sites[target], key=distance) + sorted(others, key=distance)
     for bel, x, y in candidates:
         if not ctx.checkBelAvail(bel):
             continue
@@ -34,13 +41,17 @@ for name, cell in ctx.cells:
         ctx.bindBel(bel, cell, strength)
         if ctx.isBelLocationValid(bel, False):
             moved.append(f"{name} {old} -> {bel}")
+            if (x - first_column) // stripe != target:
+                cell.setAttr("TMR_STRIPE", str((x - first_column) // stripe))
+                spilled += 1
             break
         ctx.unbindBel(bel)
         ctx.bindBel(old, cell, strength)
     else:
         stranded.append(name)
 
-print(f"pre_route: {checked} constrained flops, {len(moved)} moved back into their stripes")
+print(f"pre_route: {checked} constrained flops, {len(moved)} moved back into their stripes, "
+      f"{spilled} of them into another stripe of their set because their own was full")
 for line in moved:
     print(f"pre_route: moved {line}")
 
