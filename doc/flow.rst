@@ -105,12 +105,15 @@ than 14 minutes after the mapping had finished and were stopped. The flow
 writes ``sarria_top.stat.txt`` with ``stat`` on the top module alone, and
 ``check_tmr.py`` counts the flops inside the copies.
 
-Wide LUTs are kept (no ``-nowidelut``). The ECP5 slice builds 5- and
-6-input functions from two LUT4s and its PFUMX and L6MUX21 multiplexers at
-about 0.23 ns per level, which is less than the routed LUT4 level that the
-decomposition would otherwise need. Out of context at 100 MHz, a stroker lane
-reached 104.5 MHz with wide LUTs and 96.9 MHz without them, and used 5,677
-against 5,825 LUT4 sites.
+Synthesis leaves out wide LUTs (``-nowidelut``). The ECP5 slice builds 5-
+and 6-input functions from two LUT4s and its PFUMX and L6MUX21 multiplexers
+at about 0.23 ns per level, which is faster than a routed LUT4 level, and
+the first stroker lane reached 104.5 MHz out of context with them against
+96.9 MHz without. On the eight-lane design at 88% of the LUT sites, however,
+the static placer's legaliser never finished with the multiplexer chains in
+the netlist (35 minutes and more on three seeds), and without them it
+legalized in minutes (runs/pnr_eight_lanes.rst). Leaving them out costs 603
+packed positions (0.7%).
 
 The lanes are synthesized once each rather than once per instance. For
 ``sarria_top``, ``make netlist`` first synthesizes ``flatten_lane`` and

@@ -1786,7 +1786,9 @@ rebuilt ``ram72`` does not give (review row W1).
 As built (commit 9f47ce4), the eight-lane design packs into 73,452 LUT
 positions (87.8%) and 48,561 flops (58.1%), with 180 of 208 block RAMs and
 72 of 156 multipliers, after a second round of savings. The plan expected
-about 83%.
+about 83%. Synthesized without wide-LUT multiplexers, as the flow does so
+that the static placer can legalize the design, it takes 74,055 positions
+(88.5%).
 The flattening lane, the merge and the SRAM controller meet their budgets.
 The flops meet theirs and the LUT positions do not, and the 2,100 positions
 for the later change are not available. runs/area_plan.rst sets every

@@ -21,10 +21,11 @@ read_slang {*}$options --best-effort-hierarchy {*}$sources
 hierarchy -top $top
 step "read"
 
-# Map to the device
-synth_ecp5 -top $top -run :map_luts
+# Map to the device without PFU multiplexers. Wide-LUT chains made the static placer's legaliser stall at
+# 88% of the LUT sites, and they cost only about 1% more LUTs to leave out.
+synth_ecp5 -top $top -nowidelut -run :map_luts
 step "mapped to gates and flops"
-synth_ecp5 -top $top -run map_luts:check
+synth_ecp5 -top $top -nowidelut -run map_luts:check
 step "mapped to LUTs"
 
 # Finish without the statistics of synth_ecp5, which take longer than the mapping on thousands of kept copies

@@ -145,6 +145,60 @@ the same ``ram72``:
 The figures of the table above ``Second round`` count positions before
 packing, which is about 5% below the packed count.
 
+Without wide-LUT multiplexers
+-----------------------------
+
+The static placer's legaliser did not finish on the netlist of commit
+9f47ce4 (runs/pnr_eight_lanes.rst), and the flow now synthesizes with
+``-nowidelut``. The same RTL then takes 74,055 packed positions (88.5%,
+603 more) and the same 48,561 flops. Per unit, before packing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Budget
+     - With PFU multiplexers
+     - Without
+   * - flattening lane (each of 8)
+     - 2,800
+     - 2,508
+     - 2,489
+   * - stroker lane (each of 8)
+     - 2,600
+     - 3,641
+     - 3,721
+   * - merge
+     - 4,000
+     - 3,954
+     - 4,107
+   * - fetch, dispatch, dash chain
+     - 3,000
+     - 4,749
+     - 4,774
+   * - SRAM controller
+     - 2,500
+     - 1,910
+     - 1,831
+   * - input link
+     - 2,300
+     - 2,500
+     - 2,677
+   * - output link
+     - 2,000
+     - 2,474
+     - 2,549
+   * - register port, frame control, counters, resets
+     - 4,000
+     - 4,961
+     - 4,709
+   * - sum
+     - 61,000
+     - 69,740
+     - 70,327
+
+The merge is 107 positions over its budget in this form.
+
 Causes of the remaining overruns
 --------------------------------
 
