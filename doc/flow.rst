@@ -111,7 +111,7 @@ at about 0.23 ns per level, which is faster than a routed LUT4 level, and
 the first stroker lane reached 104.5 MHz out of context with them against
 96.9 MHz without. On the eight-lane design at 88% of the LUT sites, however,
 the static placer's legaliser never finished with the multiplexer chains in
-the netlist (35 minutes and more on three seeds), and without them it
+the netlist (stopped after 12 to 35 minutes on three seeds), and without them it
 legalized in minutes (runs/pnr_eight_lanes.rst). Leaving them out costs 603
 packed positions (0.7%).
 

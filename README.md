@@ -34,10 +34,10 @@ what else it needs (pytest, and Debian packages if missing) and runs:
 judge, cases); the top-level testbench on short frames at the pins; synthesis
 of the whole design with the protection check, packing with the pin and clock
 checks, then a sample of the fault-injection campaign; and the planted-bug
-harness. On a clean clone of commit 2df783e with an empty HOME it took
-13 minutes 12 seconds on this machine, the time of its longest chain: lint
-9 s and pytest 68 s; top-level testbench 286 s; synthesis 322 s, pack 42 s
-and the injection sample 131 s; planted bugs 791 s (five caught).
+harness. On a clean clone of commit 8bc36ab with an empty HOME it took
+8 minutes 29 seconds on this machine, the time of its longest chain: lint
+14 s and pytest 54 s; top-level testbench 244 s; synthesis 212 s, pack 29 s
+and the injection sample 112 s; planted bugs 509 s (five caught).
 
 Other targets, run outside CI: `make rate` (full-length rate runs at the
 pins), `make inject` (the whole fault-injection campaign), `make area` (each
@@ -51,8 +51,8 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 ## Status
 
 The design has eight lane pairs. Synthesis, rate and fault-injection figures
-come from the RTL of commit b55ed96, which later commits change only in
-documents, scripts and test targets. Each line names its run record.
+come from the RTL of commit 9f47ce4, which later commits change only in
+documents, scripts and test inputs. Each line names its run record.
 
 | Item | State |
 |---|---|
@@ -62,40 +62,52 @@ documents, scripts and test targets. Each line names its run record.
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
 | Top-level testbench at the pins | 85 passed, 0 failed in CI: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios (doc/testbench.rst) |
 | Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms (runs/rate.rst) |
-| Area | 81,916 LUT positions (97.9%), 49,963 flops (59.7%), 178 of 208 DP16KD, 72 MULT18X18D; the plan's 75% is not met (runs/area_plan.rst) |
+| Area | 74,055 LUT positions (88.5%) as the flow synthesizes it without wide-LUT multiplexers, 73,452 (87.8%) with them; 48,561 flops (58.1%), 180 of 208 DP16KD, 72 MULT18X18D; the plan's 75% is not met, the flops' 75% is (runs/area_plan.rst) |
+| Out-of-context timing of the units | every unit changed in the second area round meets its target on every seed run, except the output link core on 2 of 5 seeds (runs/ooc_units.rst) |
 | Protection check on the netlist | passes; the three remaining findings are the single output registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
-| Fault injection | every one of the 16,539 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; double-bit errors detected except in the output link buffer (runs/inject.rst) |
-| Place and route at full size | not routed at eight lanes (runs/area_plan.rst, runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the three region sets and passed the region check (runs/pnr_regions.rst) |
+| Fault injection | every one of the 15,942 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
+| Place and route at full size | the eight-lane design places with the three region sets (2-column stripes, static placer, synthesis without wide-LUT multiplexers), but router2 did not converge on any of its runs, so no routed eight-lane result exists (runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the regions and passed the region check (runs/pnr_regions.rst) |
 | Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
 ## Known issues
 
 Each is open, with its reason.
 
-1. **Area above the plan.** The eight-lane design packs into 97.9% of the LUT
-   positions against the 75% of the plan; every unit but the SRAM controller
-   is over its budget, the stroker lane most (4,034 against 2,600, each of
-   eight). The flops, at 59.7%, meet theirs. The 2,100 positions for the
-   later change to the stroker lanes are not available. Causes and the
-   savings made are in runs/area_plan.rst.
-2. **No routed eight-lane design.** At 97.2% a place and route without
-   regions placed but did not route (router2 still had 126,354 overused wires
-   after four iterations). With the three region sets of 4-column stripes the
-   static placer did not legalize in 35 minutes, while the heap placer placed
-   and legalized them in 777 s; its routing had not started when the session
-   ended, and the flow's present setting (2-column stripes, static placer for
-   both placements) has not been run at eight lanes
-   (runs/pnr_eight_lanes.rst). Seeds 2 to 4, the routed crossing and
-   region checks of the eight-lane design, hold, and the bitstream have not
-   been run.
-3. **Out-of-context timing below the third of margin**: `lane_merge` 96.0 MHz
-   against 100 (its paths run inside `ram72`'s banked write-back), `dispatch`
-   100.3 MHz at seed 1 and 93.4 MHz at seed 2, the output link core 116.9 MHz
-   against 133 (a path through `ram72`'s write multiplexer and encoder). Each
-   meets its own clock out of context.
-4. **Output link buffer double-bit errors are not counted.** The sender ends
-   the frame invalid, but `UNCORRECTABLE_ERRORS`, the `STATUS` flag and status
-   pin 2 stay unchanged, against doc/interface.rst (runs/inject.rst).
+1. **Area above the plan.** The eight-lane design packs into 88.5% of the
+   LUT positions against the 75% of the plan (11,355 positions over), as
+   the flow synthesizes it without wide-LUT multiplexers (87.8% with them).
+   Two rounds of savings (commits b55ed96 and 9f47ce4) took it from 110% to
+   97.9% and then 87.8%. The stroker lane (3,641 against 2,600, each of
+   eight), fetch and dispatch (4,749 against 3,000), the register port and
+   frame control (4,961 against 4,000) and both links (2,500 against 2,300,
+   2,474 against 2,000) remain over their budgets; the flattening lane, the
+   merge and the SRAM controller are within theirs. The flops, at 58.1%,
+   meet theirs. The 2,100 positions for the later change to the stroker
+   lanes are not available. Causes are in runs/area_plan.rst.
+2. **No routed eight-lane design.** At 88.5% of the LUT positions the
+   design places with the three region sets, but router2's overuse falls to
+   about 53,000 wires after six iterations and then rises on seeds 1 and 2;
+   heap placements stay above 100,000, and the static placer does not
+   legalize the netlist with PFU multiplexers. Routed frequencies, hold, the
+   routed region and crossing checks and the bitstream therefore do not
+   exist for eight lanes, and the placement estimates put the engine clock
+   at 33.9 MHz against 75 (runs/pnr_eight_lanes.rst). The cause is the
+   density, so the design must come down toward the plan's 75%.
+3. **Out-of-context timing.** The output link core misses 133 MHz on seeds
+   3 and 5 of five (132.2 and 132.5 MHz, routes of about 75% of the path),
+   and meets it on the other three (runs/ooc_units.rst). The register port's
+   reg clock fell from 108 to 95.7 and 86.5 MHz on seeds 1 and 2, still
+   above its 67 MHz target.
+4. **Repeated error reports and unrepairable words.** The scrub walker
+   reports an uncorrectable word at every pass until a write replaces it, so
+   a double upset in a word that is never written again (free space of a
+   buffer, or the zero word 256 of the shadow style table) keeps raising
+   `UNCORRECTABLE_ERRORS` and sets the `STATUS` flag again after each clear.
+   A double upset in the shadow table's zero word also makes every copy of
+   a style group that the host has not written since reset uncorrectable,
+   so those frames abort with cause 2 until the device is reconfigured. A
+   link_tx reset clears the output buffer's event toggles, which the engine
+   can count as one event.
 5. **A lane buffer double-bit error lets one wrong edge out** before the frame
    is aborted, which the interface document allows for an invalid frame.
 6. **Single flops at the pins.** The output register of each SRAM address and
@@ -106,9 +118,12 @@ Each is open, with its reason.
    detect both and is not built. The voter in front of each SRAM pin is not
    in the SRAM timing budget of doc/interface.rst.
 7. **Memory protection by read port saves area only where banks share an
-   instance.** A single 512-word memory costs 504 positions against 455 in
-   the first `ram72` (review row W1). A word corrected on a functional read
-   stays in error until the walker passes.
+   instance.** A single 512-word memory costs 513 positions before packing
+   against 455 in the first `ram72` (review row W1). A word corrected on a
+   functional read stays in error until the walker passes. A write-back
+   through the second port of a 1,024-deep memory waits while the writer
+   writes an address of the same parity; that the wait ends rests on the
+   writers' address patterns, which no proof or assertion covers.
 8. **Cut dependence and slivers.** Three sub-1/32-pixel constructions make
    the output depend on where a path is cut, and wide degenerate joins can
    round into slivers of small positive area (specification, sections
@@ -134,3 +149,13 @@ Each is open, with its reason.
 13. **Register read margin.** A counter read takes up to 14 engine clocks
     against about 20 reg clocks that the first word of a QSPI read burst
     allows at 10 MHz; the top-level testbench measured 15.
+14. **Stale normalizer testbench.** `tb/unit/stroke/run_norm.py` and
+    `tb_chord_norm.sv` do not build against the present ports of
+    `chord_norm`, which moved to the flattening lane; the flattening lane's
+    `norm_tb` tests `chord_norm` (103,736 chords). Neither is in CI.
+15. **Assumptions checked only in simulation.** The stroker lane takes its
+    vertex base from two point registers, which relies on every chord of a
+    piece starting where the previous one ended; a simulation assertion
+    checks it in the unit and top-level runs. An SRAM reset in the middle of
+    a glyph now ends the glyph early in fetch; no test covers that case,
+    whose output the flush discards.
