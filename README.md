@@ -34,10 +34,10 @@ what else it needs (pytest, and Debian packages if missing) and runs:
 judge, cases); the top-level testbench on short frames at the pins; synthesis
 of the whole design with the protection check, packing with the pin and clock
 checks, then a sample of the fault-injection campaign; and the planted-bug
-harness. On a clean clone of commit 8bc36ab with an empty HOME it took
-8 minutes 29 seconds on this machine, the time of its longest chain: lint
-14 s and pytest 54 s; top-level testbench 244 s; synthesis 212 s, pack 29 s
-and the injection sample 112 s; planted bugs 509 s (five caught).
+harness. On a clean clone of commit f2ff7ae with an empty HOME it took
+8 minutes 31 seconds on this machine, the time of its longest chain: lint
+15 s and pytest 55 s; top-level testbench 242 s; synthesis 212 s, pack 26 s
+and the injection sample 118 s; planted bugs 511 s (five caught).
 
 Other targets, run outside CI: `make rate` (full-length rate runs at the
 pins), `make inject` (the whole fault-injection campaign), `make area` (each
@@ -52,7 +52,9 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 
 The design has eight lane pairs. Synthesis, rate and fault-injection figures
 come from the RTL of commit 9f47ce4, which later commits change only in
-documents, scripts and test inputs. Each line names its run record.
+documents, flow scripts and settings, and test inputs. Commit 3550c1e made
+synthesis leave out wide-LUT multiplexers, which the area and place and
+route lines take into account. Each line names its run record.
 
 | Item | State |
 |---|---|
