@@ -109,6 +109,11 @@ write address. Dispatch was limited by the lane adder into the occupancy
 subtraction (seed 1) and the read-side lane choice into the read pointer
 (seed 2); both now start from registers.
 
+These runs synthesized with wide-LUT multiplexers, as the flow did then.
+Since commit 3550c1e synthesis leaves them out; ``stroke_lane`` built that
+way reached 111.8 MHz on seed 1 (``make ooc OOC_TOP=stroke_lane SEED=1``),
+against 114.6 MHz with them. The other units were not rerun without them.
+
 Not run: ``flatten_lane``, ``stroke_lane``, ``lane_merge`` and ``dispatch``
 beyond the seeds listed, ``sram_ctrl`` (unchanged in this round), and the
 input link's parser and deskew on their own.
