@@ -16,7 +16,7 @@ TB_FILES := $(addprefix $(TB)/, link_code.sv link_sender.sv link_receiver.sv sra
 SELFTEST_FILES := $(addprefix $(TB)/, link_code.sv link_sender.sv link_receiver.sv edge_checker.sv tb_link_selftest.sv)
 
 VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-             $(addprefix -y , $(RTL_DIRS)) -y $(ROOT)/tb/ecp5 $(addprefix -y , $(EXTRA_Y)) $(addprefix -I, $(RTL_DIRS)) \
+             $(addprefix -y , $(RTL_DIRS)) -y $(ROOT)/tb/ecp5 $(addprefix -y , $(EXTRA_Y)) $(addprefix -I, $(RTL_DIRS)) -I$(TB) \
              --top-module tb_top -Mdir $(BUILD)/obj -o tb_top $(VERILATOR_EXTRA)
 
 # Cases the scenarios use beyond the short ones
@@ -51,7 +51,7 @@ $(BUILD)/cases.txt: $(TB)/prepare.py $(wildcard $(ROOT)/tests/cases/*/*) $(wildc
 	@mkdir -p $(BUILD)
 	python3 $(TB)/prepare.py --root $(ROOT) --build $(BUILD) --extra $(EXTRA_CASES) --reference $(REFERENCE_CASES)
 
-$(BUILD)/obj/tb_top: $(TB_FILES) $(RTL) $(PRIMS)
+$(BUILD)/obj/tb_top: $(TB_FILES) $(wildcard $(TB)/*.svh) $(RTL) $(PRIMS)
 	@mkdir -p $(BUILD)/obj
 	@echo "verilate tb_top"
 	@$(VERILATOR) $(PACKAGES) $(TB_FILES) > $(BUILD)/build.log 2>&1 || (tail -40 $(BUILD)/build.log; exit 1)

@@ -2093,6 +2093,9 @@ module tb_top;
     bit    run_cases = 1'b0;
     real   limit_ms = 60.0;
 
+    `include "scenarios_counts.svh"
+    `include "scenarios_pins.svh"
+
     // Each scenario runs in its own process, which keeps the inlined code of one process small
     localparam int STEP_IDLE    = 0;
     localparam int STEP_STARTUP = 1;
@@ -2106,7 +2109,9 @@ module tb_top;
         "sram_double_upset", "copy_list_complete", "copy_link_loss", "withdraw_race", "loss_last_word",
         "long_loss_no_list", "cut_lists", "sram_reset_at_header", "loss_at_frame_end", "link_tx_reset_at_trailer",
         "dashed_abort", "watchdog", "frame_time_limit", "sequence_mismatch", "tx_pll_loss", "sys_pll_loss",
-        "health_counters", "reset_reg_in_copy", "fill_list", "fill_list_short"
+        "health_counters", "reset_reg_in_copy", "fill_list", "fill_list_short",
+        "crc_count_rx_reset", "gap_count_pll_loss", "buffer_count_tx_reset", "poison_at_sram_reset",
+        "poison_bad_headers", "status_spacing_tx_reset", "sram_io_registers", "reset_n_undriven"
     };
     int    step = STEP_IDLE;
     event  step_start, step_done;
@@ -2468,6 +2473,78 @@ module tb_top;
         -> step_start;
         @(step_done);
     endtask
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 37) begin
+            scenario_crc_count_rx_reset();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 38) begin
+            scenario_gap_count_pll_loss();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 39) begin
+            scenario_buffer_count_tx_reset();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 40) begin
+            scenario_poison_at_sram_reset();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 41) begin
+            scenario_poison_bad_headers();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 42) begin
+            scenario_status_spacing_tx_reset();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 43) begin
+            scenario_sram_io_registers();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 44) begin
+            scenario_reset_n_undriven();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
 
     task automatic run_scenario(input string name);
         foreach (scenario_names[i])

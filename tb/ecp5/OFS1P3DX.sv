@@ -1,0 +1,17 @@
+// Behavioural model of the ECP5 output register with clock enable and asynchronous clear, simulation only
+
+module OFS1P3DX #(
+    parameter GSR = "ENABLED"
+) (
+    input  wire CD,
+    input  wire D,
+    input  wire SP,
+    input  wire SCLK,
+    output reg  Q = 1'b0
+);
+
+    always @(posedge SCLK or posedge CD)
+        if (CD)      Q <= 1'b0;
+        else if (SP) Q <= D;
+
+endmodule
