@@ -95,7 +95,7 @@ pin; the complement pin is the other half of the same pair.
      - in
      - 4
      - LVCMOS33
-     - register port select
+     - register port select, with an internal pull-up
    * - ``qspi_io[3:0]``
      - inout
      - 4
@@ -105,7 +105,7 @@ pin; the complement pin is the other half of the same pair.
      - in
      - 4
      - LVCMOS33
-     - device reset, active low
+     - device reset, active low, with an internal pull-down
    * - ``output_invalid``
      - out
      - 4

@@ -111,8 +111,9 @@ any case.
 
 The LVDS inputs use the on-chip 100 ohm differential termination
 (``DIFFRESISTOR=100``). The SRAM outputs and bidirectional pins use fast slew.
-``reset_n`` and ``qspi_cs_n`` have pull-ups, so an unconnected host leaves the
-device in reset and the register port deselected.
+``reset_n`` has a pull-down, which holds the device in reset while the host
+does not drive it (host powered down, booting or unplugged). ``qspi_cs_n`` has
+a pull-up, which keeps the register port deselected in the same case.
 
 Files and checks
 ----------------
