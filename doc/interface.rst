@@ -127,7 +127,9 @@ Protocol
 The register port is a quad SPI target in mode 0: ``qspi_sck`` idles low and
 both sides sample on its rising edge. Every phase uses all four data lines,
 most significant nibble first. ``qspi_sck`` must not exceed 10 MHz, and each of
-its high and low times must be at least 45 ns.
+its high and low times must be at least 45 ns. ``qspi_cs_n`` must stay high for
+at least 45 ns between transactions, because the port samples it through the
+same two reg-domain flops as ``qspi_sck``.
 
 .. list-table:: Transactions
    :header-rows: 1
@@ -206,7 +208,7 @@ zero and ignore writes. Reads of unmapped addresses return zero.
        bit 3 frame active, bit 4 output valid, bit 5 input link up, bit 6 list
        waiting, bit 7 glyph library valid, bit 8 style copy in progress, bit 9
        uncorrectable error seen (W1C), bits 15:12 abort cause of the last
-       frame
+       frame (0 when it ended valid)
    * - 0x0004
      - ``WATCHDOG_PERIOD``
      - RW
@@ -386,9 +388,9 @@ section `Link physical layer`.
        ``10 n`` to ``10 n + 9``, byte 0 holding edge bits 7:0; padding is zero
    * - 0x12
      - ``FRAME_END``
-     - one word: frame number 15:0, valid 16, abort cause 23:20, edge count
-       63:32 (the edges of the frame sent before this packet, also when the
-       frame was aborted)
+     - one word: frame number 15:0, valid 16, abort cause 23:20 (0 when the
+       frame ended valid), edge count 63:32 (the edges of the frame sent before
+       this packet, also when the frame was aborted)
 
 A status column ``/Q/`` is sent at least every 256 columns between packets,
 followed by an ``/A/`` column, so the rasterizer sees the valid flag at least
@@ -437,11 +439,11 @@ not report I/O register timing to the pins.
 
 The SRAM clock leaves 180 degrees (5 ns) after the controller's clock, through
 an output register like the command pins, so the SRAM samples each command 5 ns
-after it reaches the pins. Read data comes from the second SRAM edge after
-that, and the controller captures it at the fourth controller edge after the
+after it reaches the pins. Read data comes from the first SRAM edge after
+that, and the controller captures it at the third controller edge after the
 command was launched. With the assumed figures below, read data is at the
-input register from 34.7 ns to 42.5 ns after launch, and the capture edge is at
-40 ns. The top-level testbench's SRAM model returns read data shifted by the
+input register from 24.7 ns to 32.5 ns after launch, and the capture edge is at
+30 ns. The top-level testbench's SRAM model returns read data shifted by the
 same 6.5 ns of output delay and flight.
 
 .. list-table:: SRAM at 100 MHz (10 ns)
@@ -454,15 +456,16 @@ same 6.5 ns of output delay and flight.
        which has the same output delay and arrives 5 ns later; SRAM setup
        (assumed 1.5 ns) and hold (assumed 0.5 ns)
      - 3.5 ns setup slack, 4.5 ns hold slack
-   * - read data setup: command launch to SRAM clock 5 ns, two SRAM cycles
-       20 ns, SRAM clock to output (assumed 3.2 ns), output delay of the
-       clock (assumed 4.5 ns), flight back (assumed 1.0 ns), input register
-       setup (assumed 0.5 ns), against the capture edge at 40 ns
-     - 34.7 ns plus 0.5 ns of 40 ns, 4.8 ns slack
-   * - read data hold: the next SRAM edge at 35 ns plus the output delay,
-       SRAM output hold (assumed 1.0 ns) and flight, against the capture edge
-       at 40 ns plus input hold (assumed 0.5 ns)
-     - 42.5 ns against 40.5 ns, 2.0 ns slack; this margin depends on the
+   * - read data setup: command launch to SRAM clock 5 ns, one SRAM cycle
+       10 ns, SRAM clock to output (assumed 3.2 ns), output delay of the
+       clock (assumed 4.5 ns), flight to the SRAM and back (assumed 1.0 ns
+       each), input register setup (assumed 0.5 ns), against the capture edge
+       at 30 ns
+     - 24.7 ns plus 0.5 ns of 30 ns, 4.8 ns slack
+   * - read data hold: the next SRAM edge at 25 ns plus the output delay,
+       SRAM output hold (assumed 1.0 ns) and both flights, against the capture
+       edge at 30 ns plus input hold (assumed 0.5 ns)
+     - 32.5 ns against 30.5 ns, 2.0 ns slack; this margin depends on the
        output delay of the clock pin and must be confirmed on the board
    * - write data: driven two cycles after its command, with the same output
        delay as the command

@@ -288,7 +288,8 @@ Input link packets
    * - 35:16
      - list length in words, 1 to 262,143 (the header is not counted)
    * - 55:36
-     - zero
+     - zero; a header with any of these bits set is poisoned like one with an
+       out-of-range field
    * - 63:56
      - 0x4C
 
@@ -302,7 +303,8 @@ Input link packets
    * - 36:18
      - number of words, 1 to 262,144
    * - 55:37
-     - zero
+     - zero; a header with any of these bits set is poisoned like one with an
+       out-of-range field
    * - 63:56
      - 0x47
 
@@ -689,7 +691,8 @@ built with ``-n``, ``-o`` and ``-f`` at ``a``.
 
 A subpath whose chords all have zero length, but which has at least one
 segment or a ``CLOSE``, is a dot at its start point ``p``, built with
-``n = (0, 65536)`` and the offset and forward vector that follow from it.
+``n = (0, 65536)`` and the offset and forward vector that follow from it. A dot
+is a polygon of kind 2.
 
 * Butt: none.
 * Square: ``p + o - f, p + o + f, p - o + f, p - o - f``.
@@ -1080,12 +1083,13 @@ A glyph load header asks the engine for the library in the same way. The
 engine grants it only when no frame is being rendered and no style copy is in
 progress, and refuses it otherwise; a refused load is discarded and counted.
 No frame starts while a granted load is in progress. A completed load makes
-the library valid. A poisoned load leaves the library invalid until the next
-completed load. A refused load writes nothing and leaves the library as it
-was, valid or not. The library's words survive a reset of any domain other
-than a device reset, and are never filled again after power-up. Its valid
-flag is engine state, so an engine reset makes the library invalid until the
-next completed load, while a reset of another domain leaves the flag as it
+the library valid. A granted load that is poisoned leaves the library invalid
+until the next completed load. A refused load writes nothing and leaves the
+library as it was, valid or not, and so does a load poisoned at its header,
+which is never granted. The library's words survive a reset of any domain
+other than a device reset, and are never filled again after power-up. Its
+valid flag is engine state, so an engine reset makes the library invalid until
+the next completed load, while a reset of another domain leaves the flag as it
 was unless it cuts a load in progress.
 
 Abort
@@ -1120,8 +1124,11 @@ cause, frees the rendered buffer, sets ``DONE`` and returns to idle.
        ``PATH``, glyph error)
 
 After an abort caused by a link_tx reset, the frame-end packet may be lost
-with the rest of the frame. The output link then keeps its valid flag clear
-and sends no edge until the next frame-start packet.
+with the rest of the frame. A packet in flight is cut: the lanes change to
+``/I/`` within one column, so one column can carry K28.5 on some lanes and
+packet data on the others, and the receiver discards the unterminated packet.
+The output link then keeps its valid flag clear and sends no edge until the
+next frame-start packet.
 
 Input link loss
 ~~~~~~~~~~~~~~~

@@ -578,7 +578,8 @@ The sequence is then:
 3. Render until ``frame_drained`` (after ``fetch_done``), then send
    ``FRAME_END`` with the valid bit and ``frame_edge_count``.
 4. On an abort, hold ``flush`` for 8 clocks, then send ``FRAME_END`` with the
-   valid bit clear, the cause and an edge count of zero.
+   valid bit clear, the cause and the count of edges sent so far (zero when
+   the frame aborts before it starts).
 5. Pulse ``frame_done_evt``, free the buffer, count the frame and set or clear
    ``out_valid``.
 

@@ -570,7 +570,10 @@ Reset
 The link_tx domain is reset by ``rst_in`` and held in reset while the PLL is
 unlocked. The lane encoders and serializers are reset only by the loss of
 lock, so during a reset of the rest of the domain the lanes keep sending idle
-columns and the far end stays aligned. A packet in flight is cut. While
+columns and the far end stays aligned. A packet in flight is cut: the lanes
+change to ``/I/`` within one column, so one column can carry K28.5 on some
+lanes and packet data on the others, and the far end discards the
+unterminated packet. While
 link_tx or the engine is in reset the record FIFO is empty and refuses
 records. After a link_tx reset the sequence restarts at zero, output valid is
 clear, and every record other than ``FRAME_START`` is dropped until the next
