@@ -15,6 +15,7 @@ CLOCKS    ?= constraints/clocks.csv
 LPF       ?= constraints/$(TOP).lpf
 INTERFACE ?= doc/interface.rst
 PINPLAN   ?= --check
+REGISTERED_PINS ?= $(if $(filter sarria_top,$(TOP)),sram_(a|ce_n|we_n|dq))
 IODB      := /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
 DEVICE    := --85k --package CABGA554 --speed 7
 NEXTPNR   := nextpnr-ecp5 $(DEVICE) --threads 1
@@ -89,18 +90,18 @@ SYNTH_ENV    = SOURCES="$(SOURCES)" INCLUDES="$(INCLUDES)" DEFINES="$(DEFINES)"
 netlist: tools
 	@mkdir -p $(BUILD) $(PART_DIR)
 ifeq ($(strip $(PARTS)),)
-	@$(CACHED) --stamps $(BUILD)/stamps synth --inputs $(SOURCES) $(HEADERS) flow/synth.tcl \
+	@$(CACHED) --stamps $(BUILD)/stamps synth --inputs $(SOURCES) $(HEADERS) flow/synth.tcl flow/io_cells.v \
 	    --outputs $(SYNTH).json $(SYNTH).netlist.v $(SYNTH).stat.txt -- \
 	    env TOP=$(TOP) OUTPUT=$(SYNTH) $(SYNTH_ENV) yosys -q -l $(SYNTH).synth.log -c flow/synth.tcl
 else
 	@status=0; pids=; for part in $(PARTS); do \
-	    $(CACHED) --stamps $(BUILD)/stamps synth-$$part --inputs $(SOURCES) $(HEADERS) flow/synth.tcl \
+	    $(CACHED) --stamps $(BUILD)/stamps synth-$$part --inputs $(SOURCES) $(HEADERS) flow/synth.tcl flow/io_cells.v \
 	        --outputs $(PART_DIR)/$$part.json -- \
 	        env TOP=$$part OUTPUT=$(PART_DIR)/$$part $(SYNTH_ENV) yosys -q -l $(PART_DIR)/$$part.log \
 	        -c flow/synth.tcl & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	@$(PYTHON) scripts/lane_stub.py $(foreach part,$(PARTS),$(PART_DIR)/$(part).json) --output $(PART_DIR)/stubs.v
-	@$(CACHED) --stamps $(BUILD)/stamps synth-shell --inputs $(SHELL_SOURCES) $(HEADERS) flow/synth.tcl \
+	@$(CACHED) --stamps $(BUILD)/stamps synth-shell --inputs $(SHELL_SOURCES) $(HEADERS) flow/synth.tcl flow/io_cells.v \
 	    --outputs $(PART_DIR)/shell.json -- \
 	    env TOP=$(TOP) OUTPUT=$(PART_DIR)/shell SOURCES="$(SHELL_SOURCES)" INCLUDES="$(INCLUDES)" \
 	    DEFINES="$(DEFINES)" yosys -q -l $(PART_DIR)/shell.log -c flow/synth.tcl
@@ -128,7 +129,8 @@ pack-check: netlist pins
 	    --write $(SYNTH).packed.json --report $(SYNTH).pack.json -l $(SYNTH).pack.log
 	@status=0; \
 	$(PYTHON) scripts/check_pins.py --pins $(PINS) --lpf $(LPF) --netlist $(SYNTH).json \
-	    --packed $(SYNTH).packed.json --iodb $(IODB) --package CABGA554 || status=1; \
+	    --packed $(SYNTH).packed.json --iodb $(IODB) --package CABGA554 \
+	    $(if $(REGISTERED_PINS),--registered '$(REGISTERED_PINS)') || status=1; \
 	$(PYTHON) scripts/check_timing.py --clocks $(CLOCKS) --log $(SYNTH).pack.log || status=1; \
 	$(PYTHON) scripts/utilization.py --report $(SYNTH).pack.json --output $(SYNTH).pack.utilization.txt || status=1; \
 	exit $$status
@@ -239,6 +241,28 @@ PROBE_DEFINES ?=
 
 probe:
 	$(MAKE) --no-print-directory -k pins synth pack-check pnr $(PROBE_SETTINGS)
+
+# SRAM pin timing on a reduced top with the controller, its pads and clocks at the committed pins, outside CI
+SRAM_IO_BUILD    ?= build/flow/sram_io
+SRAM_IO_PINS      = sram_(a|ce_n|we_n|dq)
+
+SRAM_IO_SETTINGS  = TOP=sram_io BUILD=$(SRAM_IO_BUILD) SOURCES="$(sort $(wildcard rtl/common/*.sv)) \
+    rtl/ctrl/sram_ctrl.sv rtl/ctrl/sram_queue.sv rtl/top/top_clocks.sv rtl/top/top_resets.sv \
+    rtl/top/top_sram_pads.sv tests/cases/sram_io/sram_io.sv" HEADERS= PINS=tests/cases/sram_io/pins.csv \
+    CLOCKS=tests/cases/sram_io/clocks.csv LPF=$(SRAM_IO_BUILD)/sram_io.lpf INTERFACE= PINPLAN= \
+    REGISTERED_PINS='$(SRAM_IO_PINS)'
+
+# nextpnr's ECP5 model gives IOLOGIC data inputs 0.1 ns of setup, which its report shows only on a critical path
+IOLOGIC_SETUP ?= 0.1
+
+.PHONY: sram-io
+
+sram-io:
+	@status=0; $(MAKE) --no-print-directory -k pins netlist pack-check pnr $(SRAM_IO_SETTINGS) || status=1; \
+	$(PYTHON) scripts/pin_timing.py --routed $(SRAM_IO_BUILD)/sram_io.routed.json \
+	    --report $(SRAM_IO_BUILD)/sram_io.report.json --ports '$(SRAM_IO_PINS)' --clock '^clk_sram$$' \
+	    --iologic-setup $(IOLOGIC_SETUP) --output $(SRAM_IO_BUILD)/sram_io.pin_timing.txt || status=1; \
+	exit $$status
 
 # Full-length rate runs at the pins, outside CI
 RATE_JOBS ?= 6

@@ -75,6 +75,11 @@ Targets
        the pin and bank plan, doc/pins.rst).
    * - ``make probe``
      - The whole flow on the probe design in ``tests/cases/flow_probe``.
+   * - ``make sram-io``
+     - Outside CI. The SRAM controller with its pads, clocks and resets at
+       the committed pins (``tests/cases/sram_io``) through pack-check and
+       pnr, then the routed delays of its pins from
+       ``scripts/pin_timing.py`` in ``sram_io.pin_timing.txt``.
 
 The usual settings can be overridden on the command line: ``SEED`` (the
 committed seed is 1), ``SEEDS`` (1 2 3 4), ``PLACER`` (static), ``ROUTER``
@@ -85,9 +90,14 @@ Synthesis
 ---------
 
 ``flow/synth.tcl`` reads every ``.sv`` file under ``rtl/`` in sorted order
-with ``read_slang``, the cell library ``cells_bb_ecp5.v`` as a library file
-and the folders of the ``.svh`` files as include paths, then runs
-``synth_ecp5 -top sarria_top``.
+with ``read_slang``, the cell library ``cells_bb_ecp5.v`` and
+``flow/io_cells.v`` as library files and the folders of the ``.svh`` files as
+include paths, then runs ``synth_ecp5 -top sarria_top``. ``cells_bb_ecp5.v``
+does not declare the I/O registers (OFS1P3DX, OFS1P3BX, IFS1P3DX) or the
+bidirectional buffer BB, so ``flow/io_cells.v`` declares them as black boxes
+for slang. ``synth_ecp5`` then maps each I/O register to a ``TRELLIS_FF``
+with the ``syn_useioff`` attribute and each BB to a ``TRELLIS_IO``, and
+nextpnr packs such a flop into the IOLOGIC of the pin it connects to.
 
 ``read_slang`` is used with ``--best-effort-hierarchy``. By default slang
 elaborates the design flat, and the ``keep_hierarchy`` attribute of
@@ -252,6 +262,11 @@ Checks
      - a port bit has not exactly one LOCATE and one IOBUF with an IO_TYPE,
        the LPF constrains a port that does not exist or differs from the pin
        table, or a packed I/O cell sits elsewhere or has other buffer options.
+       With ``--registered`` (``REGISTERED_PINS``, which is
+       ``sram_(a|ce_n|we_n|dq)`` for ``sarria_top``) it also fails when any
+       output, tristate or input path of a matching pin has no flop in the
+       pin's IOLOGIC, when the fabric drives the pad's I or T input, or when
+       the pad's output feeds anything besides its IOLOGIC.
    * - ``check_timing.py``
      - pack-check, pnr
      - see Clocks.

@@ -437,6 +437,12 @@ taken from a timing report of this design: they are typical values for the
 part and the board that the display-unit maker must confirm, and nextpnr does
 not report I/O register timing to the pins.
 
+Every SRAM address, control and data pin has its registers in its own I/O
+cell (IOLOGIC), and the pack check fails when one of them is missing. The
+fabric paths into these registers, voters included, are clk_sram paths that
+nextpnr times. The connection from an I/O register to its pad is fixed, so the
+clock-to-output and input setup figures below are those of the I/O cell.
+
 The SRAM clock leaves 180 degrees (5 ns) after the controller's clock, through
 an output register like the command pins, so the SRAM samples each command 5 ns
 after it reaches the pins. Read data comes from the first SRAM edge after
@@ -467,8 +473,9 @@ same 6.5 ns of output delay and flight.
        edge at 30 ns plus input hold (assumed 0.5 ns)
      - 32.5 ns against 30.5 ns, 2.0 ns slack; this margin depends on the
        output delay of the clock pin and must be confirmed on the board
-   * - write data: driven two cycles after its command, with the same output
-       delay as the command
+   * - write data: driven two cycles after its command from the data and
+       release registers in the same I/O cells, with the same output delay as
+       the command
      - as address and control
 
 .. list-table:: LVDS links at 400 Mb/s (2.5 ns unit interval)

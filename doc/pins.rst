@@ -143,4 +143,6 @@ The flow runs the generator in check mode, which fails when the committed LPF
 differs from the tables. After synthesis, ``scripts/check_pins.py`` compares
 the LPF with the ports of ``sarria_top`` (one LOCATE and one IOBUF with an
 IO_TYPE for every port bit) and with the I/O cells of the design packed by
-nextpnr (site and every buffer option).
+nextpnr (site and every buffer option). It also checks that every SRAM
+address, control and data pin has its output register, and each data pin its
+tristate and input registers, in the pin's own IOLOGIC.

@@ -1260,9 +1260,10 @@ Single flops
 ~~~~~~~~~~~~
 
 A few flops between the pins and the protected logic stay single. They are
-either hard I/O cells, of which a pin has exactly one, or flops that carry one
-bit of a SECDED codeword, where an upset gives a single-bit error that is
-corrected anyway. Each is listed below with the effect of an upset in it.
+either registers in the hard I/O cells, of which a pin has exactly one for each
+direction, or flops that carry one bit of a SECDED codeword, where an upset
+gives a single-bit error that is corrected anyway. Each is listed below with
+the effect of an upset in it.
 
 .. list-table:: Single flops at the pins
    :header-rows: 1
@@ -1271,17 +1272,27 @@ corrected anyway. Each is listed below with the effect of an upset in it.
    * - Flops
      - Effect of an upset
      - Why single
-   * - SRAM write data output (``sram_dq_out``, 72 flops) and the three
-       write data stages before it
+   * - SRAM address and control registers (``sram_a``, ``sram_ce_n``,
+       ``sram_we_n``, one I/O register per pin)
+     - one command goes to a wrong address, is dropped, or changes between
+       read and write; during a list write a valid codeword can land at a
+       wrong address while the intended word keeps an older one, and neither
+       is detected
+     - a hard I/O cell per pin, loaded every clock from the voted command
+       register, so the upset lasts one clock
+   * - SRAM write data output (``sram_dq_out``, 72 I/O registers) and the
+       three write data stages before it
      - one bit of one written codeword is wrong; every read and the scrubber
        correct it and count it
      - a SECDED codeword bit
-   * - SRAM data output enables (``sram_dq_oe``, one per pin)
+   * - SRAM data release registers (``sram_dq_release``, one I/O register
+       per pin)
      - one data pin is left undriven during a write, or drives against the
        SRAM for one cycle during a read; either way one bit of one word is
        wrong, and SECDED corrects it
-     - one enable per pin, so an upset reaches one codeword bit
-   * - SRAM read capture (``dq_capture``, ``dq_word``, 72 flops each)
+     - a hard I/O cell per pin, so an upset reaches one codeword bit
+   * - SRAM read capture (``dq_capture`` in the I/O cells and ``dq_word``,
+       72 each)
      - one bit of one read word is wrong; the decoder corrects it and counts
        it, and a word that already held a single error becomes
        uncorrectable, which a frame that uses it treats as such
@@ -1304,23 +1315,21 @@ corrected anyway. Each is listed below with the effect of an upset in it.
      - a hard I/O cell per pin; its inputs are constants, so the upset lasts
        one cycle
 
-The SRAM clock output is the one single flop whose upset can pass
-undetected. An upset in it is as likely as one in any single flop, and a
-check code that covers the word's address would be needed to detect it.
+An upset in the SRAM clock output, or in an address or ``sram_we_n``
+register during a list write, can pass undetected. A check code that covers
+the word's address would be needed to detect it.
 
-The other pins are not in the list. Each SRAM address and control pin
-(``sram_a``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
-``sram_adv_ld_n``) is driven from a voter of three fabric flops, because an
-upset in a single address or ``sram_we_n`` register during a list write
-would store a valid codeword at a wrong address while the intended word kept
-an older list's valid codeword. The voter adds a LUT and fabric routing
-between the flops and the pin, which the SRAM timing budget of the interface
-document must allow for. The flop that enables all 72 data outputs two cycles
-after a write command is triplicated for the same reason, since an upset in
-it lets a whole word float during a write or drives the bus against the SRAM
-during a read. The QSPI pins are sampled by fabric flops, not I/O registers,
-so each pin is sampled by three chains and voted like any other asynchronous
-level (``tmr_sync``), and the edge detector behind them is a ``tmr_reg``.
+The command behind the address and control registers (``last_cmd_reg``) is
+triplicated, so the I/O register is the only single flop between the protected
+logic and the pin. The voter sits in the clk_sram path into each I/O register,
+which nextpnr times, and not between the register and the pin. ``sram_oe_n``
+and ``sram_adv_ld_n`` have no flop. The flag that releases all 72 data pins
+two cycles after a write command (``oe_pending``) is triplicated as well,
+since an upset in it would let a whole word float during a write or drive the
+bus against the SRAM during a read. The QSPI pins are sampled by fabric
+flops, not I/O registers, so each pin is sampled by three chains and voted
+like any other asynchronous level (``tmr_sync``), and the edge detector
+behind them is a ``tmr_reg``.
 An upset in a single sample would otherwise add or hide an edge of
 ``qspi_sck`` and shift a register write to a wrong address or value.
 

@@ -4,7 +4,6 @@ yosys -import
 set top $::env(TOP)
 set output $::env(OUTPUT)
 set sources [lsort $::env(SOURCES)]
-set cells [exec yosys-config --datdir]/lattice/cells_bb_ecp5.v
 set start [clock seconds]
 
 proc step {label} {
@@ -12,7 +11,10 @@ proc step {label} {
     puts "synth: $label at [expr {[clock seconds] - $start}] s"
 }
 
-set options [list -v $cells --top $top]
+# Declare the device cells to slang. The vendor list lacks the I/O registers and BB, which synth_ecp5 maps to
+# TRELLIS_FF with syn_useioff and TRELLIS_IO.
+set cells [exec yosys-config --datdir]/lattice/cells_bb_ecp5.v
+set options [list -v $cells -v flow/io_cells.v --top $top]
 foreach directory $::env(INCLUDES) { lappend options -I $directory }
 foreach define $::env(DEFINES) { lappend options -D $define }
 

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--packed", required=True, help="netlist written by nextpnr after packing")
     parser.add_argument("--iodb", required=True)
     parser.add_argument("--package", required=True)
+    parser.add_argument("--registered", help="ports whose every bit must be registered in its I/O cell "
+                        "(regular expression on the port name)")
     args = parser.parse_args()
     errors = []
 
@@ -117,6 +119,8 @@ def main():
     for port in sorted(set(ports) - seen):
         errors.append(f"{port}: no I/O cell in the packed design")
     print(f"check_pins: {len(seen)} I/O cells in {args.packed}")
+    if args.registered:
+        errors += check_registers(packed, pad_port, ports, args.registered)
 
     for error in errors:
         print(f"check_pins: error: {error}")
@@ -125,6 +129,67 @@ def main():
         return 1
     print("check_pins: PASS")
     return 0
+
+
+# Register of each path through an I/O cell: the PIO port, the IOLOGIC port and the mode setting that makes it a flop
+REGISTER_PATHS = {
+    "output": ("IOLDO", "IOLDO", "OUTREG.OUTREGMODE"),
+    "tristate": ("IOLTO", "IOLTO", "TSREG.OUTREGMODE"),
+    "input": ("O", "PADDI", "FF.INREGMODE"),
+}
+
+# PIO ports that the fabric drives when a path bypasses the IOLOGIC
+FABRIC_PORTS = {"output": "I", "tristate": "T"}
+
+
+def check_registers(packed, pad_port, ports, pattern):
+    """Return an error for every path of a matching port that has no flop in its IOLOGIC"""
+    errors = []
+    logic_by_bit = defaultdict(list)
+    loads = defaultdict(list)
+    for cell_name, cell in packed["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                for bit in bits:
+                    loads[bit].append(cell_name)
+            if cell["type"] in ("IOLOGIC", "SIOLOGIC"):
+                for bit in bits:
+                    logic_by_bit[bit].append((cell_name, port))
+
+    wanted = {"output": ["output"], "inout": ["output", "tristate", "input"], "input": ["input"]}
+    counts = defaultdict(int)
+    matched = 0
+    for cell_name, cell in sorted(packed["cells"].items()):
+        if cell["type"] != "TRELLIS_IO" or not cell["connections"].get("B"):
+            continue
+        port = pad_port.get(cell["connections"]["B"][0])
+        if port is None or not re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", port)):
+            continue
+        matched += 1
+        for path in wanted[ports[port][1]]:
+            pio_port, logic_port, mode = REGISTER_PATHS[path]
+            bits = cell["connections"].get(pio_port, [])
+            logic = [(name, found) for bit in bits for name, found in logic_by_bit.get(bit, []) if found == logic_port]
+            if len(bits) != 1 or len(logic) != 1:
+                errors.append(f"{port}: the {path} path has no IOLOGIC register at the pin")
+                continue
+            logic_name = logic[0][0]
+            if packed["cells"][logic_name]["parameters"].get(mode, "").strip() != "FF":
+                errors.append(f"{port}: {logic_name} leaves {mode} at "
+                              f"{packed['cells'][logic_name]['parameters'].get(mode)!r}, not FF")
+                continue
+            if path == "input" and set(loads[bits[0]]) != {logic_name}:
+                errors.append(f"{port}: the pad also feeds {sorted(set(loads[bits[0]]) - {logic_name})}")
+                continue
+            if cell["connections"].get(FABRIC_PORTS.get(path, "")):
+                errors.append(f"{port}: the {path} path is driven from the fabric as well")
+                continue
+            counts[path] += 1
+    if matched == 0:
+        errors.append(f"no I/O cell of a port matching {pattern!r}")
+    summary = ", ".join(f"{counts[path]} {path}" for path in REGISTER_PATHS)
+    print(f"check_pins: {matched} pins match {pattern!r}; I/O cell registers: {summary}")
+    return errors
 
 
 if __name__ == "__main__":

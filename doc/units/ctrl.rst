@@ -118,7 +118,7 @@ clocks, which is far above their rate.
 Resets
 ~~~~~~
 
-The controller's output flops are reset only by ``rst_device``. The sram
+The controller's pin registers are reset only by ``rst_device``. The sram
 reset reaches the pins as data, through a stage of triplicated command
 registers that have no reset, so an asynchronous reset can never change an
 address or a write enable in the middle of a clock. A write already launched
@@ -143,14 +143,44 @@ abandoned load is ever sent.
 SRAM pins and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The controller gives the top registered pin signals, meant to be packed into
-the I/O cells: ``sram_a``, ``sram_ce_n``, ``sram_we_n``, ``sram_dq_out`` and
-``sram_dq_oe`` (72 enables, one per pad). Each address and control flop is
-loaded every clock from the voter of a triplicated command register
-(``last_cmd_reg``), and the enables from a voted write-pipeline flag.
-``sram_dq_in`` goes straight into a capture flop. Counting from the
-clock edge E0 on which the output flops launch a command, the controller
-assumes:
+Every SRAM address, control and data pin is registered in its own I/O cell.
+The controller instantiates the registers itself, and ``top_sram_pads``
+connects them to one BB per data bit with nothing in between, because
+nextpnr places a register in the IOLOGIC only when it connects straight to
+the pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Register
+     - Cell
+     - Input and output
+   * - ``address_pin[i].address_register``
+     - OFS1P3DX
+     - ``last_addr``, the voter of ``last_cmd_reg``, drives ``sram_a``
+   * - ``chip_enable_register``, ``write_enable_register``
+     - OFS1P3BX
+     - the voted valid and write bits of ``last_cmd_reg``, gated with
+       ``rst``, drive ``sram_ce_n`` and ``sram_we_n``
+   * - ``data_pin[i].data_register``
+     - OFS1P3DX
+     - ``wdata_hold`` drives ``sram_dq_out`` (the pad's I)
+   * - ``data_pin[i].release_register``
+     - OFS1P3BX
+     - the inverted voted flag ``oe_pending`` drives ``sram_dq_release``
+       (the pad's T), high while the pad is released
+   * - ``data_pin[i].capture_register``
+     - IFS1P3DX
+     - the pad's O (``sram_dq_in``) gives ``dq_capture``
+
+``rst_device`` sets the enable and release registers and clears the others,
+so the SRAM is deselected and the bus released as soon as the device reset
+is asserted. The three registers of a data pin share the IOLOGIC's one
+set/reset line, which is why the data and capture registers take the device
+reset too. The registers keep GSR enabled, so configuration leaves them in the
+same states. Counting from the clock edge E0 on which the output registers
+launch a command, the controller assumes:
 
 * the SRAM samples the command on edge E0 + 1 of its own clock;
 * write data is on the pins from E0 + 2 and is sampled by the SRAM on E0 + 3;
@@ -168,9 +198,9 @@ clocks.
 Single flops at the SRAM and QSPI pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pin has one output register, so the flops in this table are not
-triplicated. Each is loaded every clock from a voted value or from SECDED
-data, so an upset lasts one clock. The unit testbench flips one bit of one
+An I/O cell holds one register for each direction of its pin, so the
+registers in this table are single. Each is loaded every clock from a voted
+value or from SECDED data, so an upset lasts one clock. The unit testbench flips one bit of one
 copy of the command register in six list writes (address bits, the write bit
 and the valid bit) and checks that every word lands at its own address and
 nothing else is written.
@@ -199,11 +229,11 @@ nothing else is written.
      - A command is dropped, with the effects of a lost write or of a read of
        the undriven bus, or an idle clock becomes a read whose data nobody
        takes but which can meet the data of a write on the bus.
-   * - ``sram_dq_oe``
+   * - ``sram_dq_release``
      - 72
      - One bit is left undriven in a write, or driven in a read's data clock.
        The written or captured word has one wrong bit, which SECDED corrects.
-   * - ``sram_dq_out``, capture flops
+   * - ``sram_dq_out``, ``dq_capture``
      - 72 each
      - One bit of a codeword is wrong, and SECDED corrects it.
    * - ``qspi_io_out``
@@ -242,20 +272,22 @@ Ports
    * - ``rst_device``
      - in
      - 1
-     - device reset synchronized to ``clk``; clears the fill flag and the pin
-       flops, and drives ``sram_oe_n``
+     - device reset synchronized to ``clk``; clears the fill flag, sets or
+       clears the pin registers, and drives ``sram_oe_n``
    * - ``sram_a``, ``sram_ce_n``, ``sram_we_n``
      - out
      - 20, 1, 1
-     - registered SRAM command pins
+     - SRAM command pins from I/O registers
    * - ``sram_oe_n``, ``sram_adv_ld_n``
      - out
      - 1
      - ``rst_device`` and a constant low, without a flop
-   * - ``sram_dq_out``, ``sram_dq_oe``, ``sram_dq_in``
+   * - ``sram_dq_out``, ``sram_dq_release``, ``sram_dq_in``
      - out, out, in
      - 72
-     - registered write data, per-pad output enables, raw read data
+     - write data and per-pad release (high while released) from I/O
+       registers, for I and T of each BB, and the BB's O, which the input
+       registers capture
    * - ``fill_done``
      - out
      - 1

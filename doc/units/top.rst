@@ -200,11 +200,13 @@ domains but not the fill flag, because the SRAM keeps its contents.
 Pads
 ----
 
-``top_sram_pads`` drives every data bit through its own tristate
-(``sram_dq[i] = dq_oe[i] ? dq_out[i] : 'z``), which Yosys maps to one
-``TRELLIS_IO`` per bit with its own enable. The data, enable and capture
-flops are the pin flops of ``sram_ctrl``. ``top_qspi_pads`` does the same for
-``qspi_io``.
+``top_sram_pads`` places one BB per data bit and connects its I, T and O
+straight to the data, release and capture registers that ``sram_ctrl``
+instantiates, so that nextpnr packs all three into the pin's IOLOGIC. No logic
+may be added between them and the BB. ``top_qspi_pads`` drives each bit of
+``qspi_io`` through its own tristate (``qspi_io[i] = io_oe[i] ? io_out[i] :
+'z``), which Yosys maps to one ``TRELLIS_IO`` per bit, and the QSPI flops stay
+in the fabric.
 
 Crossings at the top
 --------------------

@@ -21,8 +21,7 @@ module sram_ctrl #(
     output logic        sram_oe_n,
     output logic        sram_adv_ld_n,
     output logic [71:0] sram_dq_out,
-    (* keep *)
-    output logic [71:0] sram_dq_oe,
+    output logic [71:0] sram_dq_release,
     input  logic [71:0] sram_dq_in,
 
     output logic        fill_done,
@@ -587,32 +586,29 @@ module sram_ctrl #(
         .clk, .rst, .d({fetch_tag_next, scrub_tag_next}), .q({fetch_tag, scrub_tag})
     );
 
-    // Pin registers, one flop each, loaded every clock from the voted command
+    // Pin registers in the I/O cells, loaded every clock from the voted command
     logic [71:0] wdata_issue, wdata_launch, wdata_hold;
     logic        pin_write, oe_pending;
+    logic        ce_n_next, we_n_next;
 
     // The sram reset gates the command as data, so the pins change only on a clock edge
-    /* verilator lint_off SYNCASYNCNET */
-    always_ff @(posedge clk or posedge rst_device)
-        if (rst_device) begin
-            sram_a    <= '0;
-            sram_ce_n <= 1'b1;
-            sram_we_n <= 1'b1;
-        end else begin
-            sram_a    <= last_addr;
-            sram_ce_n <= !(last_valid && !rst);
-            sram_we_n <= !(last_valid && last_write && !rst);
-        end
+    assign ce_n_next = !(last_valid && !rst);
+    assign we_n_next = !(last_valid && last_write && !rst);
+
+    for (genvar i = 0; i < 20; i++) begin : address_pin
+        OFS1P3DX address_register (.SCLK(clk), .CD(rst_device), .SP(1'b1), .D(last_addr[i]), .Q(sram_a[i]));
+    end
+
+    // Preset the enables, so that the device reset and configuration leave the SRAM deselected
+    OFS1P3BX chip_enable_register  (.SCLK(clk), .PD(rst_device), .SP(1'b1), .D(ce_n_next), .Q(sram_ce_n));
+    OFS1P3BX write_enable_register (.SCLK(clk), .PD(rst_device), .SP(1'b1), .D(we_n_next), .Q(sram_we_n));
 
     // Follow the write on the pins with voted flags, and drive its data two clocks after the command
+    /* verilator lint_off SYNCASYNCNET */
     tmr_reg #(.WIDTH(2)) oe_reg (
         .clk, .rst(rst_device), .d({last_valid && last_write && !rst, pin_write}), .q({pin_write, oe_pending})
     );
     /* verilator lint_on SYNCASYNCNET */
-
-    always_ff @(posedge clk or posedge rst_device)
-        if (rst_device) sram_dq_oe <= '0;
-        else            sram_dq_oe <= {72{oe_pending}};
 
     // Hold OE# with the device reset and ADV/LD# low without a flop, so an upset cannot reach either
     assign sram_oe_n     = rst_device;
@@ -622,16 +618,20 @@ module sram_ctrl #(
         wdata_issue  <= cmd_wdata;
         wdata_launch <= wdata_issue;
         wdata_hold   <= wdata_launch;
-        sram_dq_out  <= wdata_hold;
     end
 
-    // Capture read data
+    // Drive, release and capture each data pin in its own I/O cell. The three registers of a pin share the
+    // cell's one set/reset line, so the data and capture registers are cleared by the device reset as well.
     logic [71:0] dq_capture, dq_word;
 
-    always_ff @(posedge clk) begin
-        dq_capture <= sram_dq_in;
-        dq_word    <= dq_capture;
+    for (genvar i = 0; i < 72; i++) begin : data_pin
+        OFS1P3DX data_register    (.SCLK(clk), .CD(rst_device), .SP(1'b1), .D(wdata_hold[i]), .Q(sram_dq_out[i]));
+        OFS1P3BX release_register (.SCLK(clk), .PD(rst_device), .SP(1'b1), .D(!oe_pending),   .Q(sram_dq_release[i]));
+        IFS1P3DX capture_register (.SCLK(clk), .CD(rst_device), .SP(1'b1), .D(sram_dq_in[i]),  .Q(dq_capture[i]));
     end
+
+    always_ff @(posedge clk)
+        dq_word <= dq_capture;
 
     // Check the scrubbed word over three clocks: hold it, register its syndrome, then classify it and form the
     // corrected codeword by flipping the bit that the syndrome names

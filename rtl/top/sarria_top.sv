@@ -71,7 +71,7 @@ module sarria_top #(
     );
 
     // SRAM controller
-    logic [71:0] dq_out, dq_oe, dq_in;
+    logic [71:0] dq_out, dq_release, dq_in;
     logic        rd_req_valid, rd_req_ready, rd_resp_valid, rd_resp_ready, sram_rst_evt;
     logic [19:0] rd_req_addr;
     logic [71:0] rd_resp_code;
@@ -88,7 +88,7 @@ module sarria_top #(
     sram_ctrl sram (
         .clk(clk_sram), .rst(rst_sram), .rst_device(rst_sram_device),
         .sram_a, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld_n,
-        .sram_dq_out(dq_out), .sram_dq_oe(dq_oe), .sram_dq_in(dq_in),
+        .sram_dq_out(dq_out), .sram_dq_release(dq_release), .sram_dq_in(dq_in),
         .fill_done(fill_done_unused),
         .rx_word_valid, .rx_word_ready, .rx_word_tag, .rx_word_code,
         .clk_engine, .rst_engine,
@@ -100,7 +100,7 @@ module sarria_top #(
     );
 
     top_sram_pads sram_pads (
-        .sram_dq, .dq_out, .dq_oe, .dq_in, .clk_sram_pin, .sram_clk
+        .sram_dq, .dq_out, .dq_release, .dq_in, .clk_sram_pin, .sram_clk
     );
 
     // Register port

@@ -10,7 +10,8 @@ CTRL   := $(wildcard $(ROOT)/rtl/ctrl/*.sv)
 TB     := $(ROOT)/tb/unit/ctrl
 MODELS := $(TB)/sram_model.sv $(TB)/qspi_host.sv
 
-VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(TB) -I$(ROOT)/rtl/common
+VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -I$(TB) -I$(ROOT)/rtl/common \
+                   -y $(ROOT)/tb/ecp5
 
 TESTS := tb_sram_ctrl tb_frame_ctrl tb_reg_port
 
@@ -31,7 +32,8 @@ $(TESTS):
 lint:
 	for top in sram_ctrl frame_ctrl reg_port; do \
 	    echo "lint $$top"; \
-	    verilator --lint-only -Wall -y $(ROOT)/rtl/common $(CTRL) --top-module $$top || exit 1; \
+	    verilator --lint-only -Wall -y $(ROOT)/rtl/common -y $(ROOT)/tb/ecp5 $(ROOT)/tb/ecp5/lint.vlt $(CTRL) \
+	        --top-module $$top || exit 1; \
 	done
 
 mutants:

@@ -41,7 +41,7 @@ module tb_sram_ctrl;
     // Device under test
     logic [19:0] sram_a;
     logic        sram_ce_n, sram_we_n, sram_oe_n, sram_adv_ld_n;
-    logic [71:0] sram_dq_out, sram_dq_oe, bus;
+    logic [71:0] sram_dq_out, sram_dq_release, bus;
     logic        fill_done;
     logic        rx_word_valid = 1'b0, rx_word_ready;
     logic [2:0]  rx_word_tag = '0;
@@ -61,7 +61,7 @@ module tb_sram_ctrl;
 
     sram_ctrl #(.SCRUB_INTERVAL(SCRUB_INTERVAL)) dut (
         .clk, .rst, .rst_device,
-        .sram_a, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld_n, .sram_dq_out, .sram_dq_oe, .sram_dq_in(bus),
+        .sram_a, .sram_ce_n, .sram_we_n, .sram_oe_n, .sram_adv_ld_n, .sram_dq_out, .sram_dq_release, .sram_dq_in(bus),
         .fill_done,
         .rx_word_valid, .rx_word_ready, .rx_word_tag, .rx_word_code,
         .clk_engine, .rst_engine,
@@ -74,7 +74,7 @@ module tb_sram_ctrl;
 
     sram_model model (
         .clk, .a(sram_a), .ce_n(sram_ce_n), .we_n(sram_we_n), .oe_n(sram_oe_n), .adv_ld_n(sram_adv_ld_n),
-        .fpga_dq(sram_dq_out), .fpga_oe(sram_dq_oe), .bus
+        .fpga_dq(sram_dq_out), .fpga_oe(~sram_dq_release), .bus
     );
 
     // Input link FIFO stand-in

@@ -117,8 +117,7 @@ Each is open, with its reason.
    word unseen (review row V4, residual), and an upset in the SRAM clock's
    output register can shift the SRAM pipeline unseen (specification,
    section "Single flops"). Folding the address into the check bits would
-   detect both and is not built. The voter in front of each SRAM pin is not
-   in the SRAM timing budget of doc/interface.rst.
+   detect both and is not built.
 7. **Memory protection by read port saves area only where banks share an
    instance.** A single 512-word memory costs 513 positions before packing
    against 455 in the first `ram72` (review row W1). A word corrected on a
