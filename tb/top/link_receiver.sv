@@ -73,6 +73,16 @@ module link_receiver (
     realtime     status_time = 0.0;
     event        status_seen;
 
+    // Spacing of /Q/ and /A/ in received columns and packets cut short, kept while errors are tolerated
+    longint status_column = -1, align_column = -1;
+    longint widest_status_gap = 0, widest_align_gap = 0;
+    longint packets_cut = 0, cut_after_status = -1, packet_column = -1;
+
+    function automatic void restart_spacing();
+        widest_status_gap = 0;
+        widest_align_gap  = 0;
+    endfunction
+
     // Packet being received
     bit          in_packet = 1'b0;
     logic [63:0] words[$];
@@ -80,6 +90,12 @@ module link_receiver (
     logic [15:0] expected_sequence;
     longint      packets = 0, edges = 0, frame_starts = 0, frame_ends = 0;
     realtime     last_frame_start = 0.0, last_frame_end = 0.0;
+
+    // Column of the /T/ that ends the packet being received, once its header is in
+    function automatic longint packet_end_column();
+        if (!in_packet || words.size() == 0) return -1;
+        return packet_column + longint'(words[0][15:8]) + 4;
+    endfunction
 
     // Symbol alignment and decoding per lane
     logic [9:0]  shift[8];
@@ -206,6 +222,8 @@ module link_receiver (
         link_up        = 1'b0;
         in_packet      = 1'b0;
         sequence_known = 1'b0;
+        status_column  = -1;
+        align_column   = -1;
     endfunction
 
     // A column holds lane i's {control, value} in bits 9i+8 to 9i
@@ -245,6 +263,8 @@ module link_receiver (
             end
             link_up        = 1'b1;
             since_align    = 0;
+            status_column  = -1;
+            align_column   = -1;
             last_status    = $realtime;
             expect_align   = 1'b0;
             sequence_known = 1'b0;
@@ -291,13 +311,17 @@ module link_receiver (
             if (in_packet) packet_error("/A/ inside a packet");
             if (since_align > align_limit) error($sformatf("/A/ %0d columns after the previous one", since_align));
             since_align = 0;
+            if (align_column >= 0 && columns - align_column > widest_align_gap)
+                widest_align_gap = columns - align_column;
+            align_column = columns;
         end else if (any_align) begin
             link_down("/A/ not on every lane");
         end else if (all_control(column, K28_5)) begin
             if (in_packet) packet_error("/I/ inside a packet");
         end else if (all_control(column, K27_7)) begin
             if (in_packet) packet_error("/S/ inside a packet");
-            in_packet = 1'b1;
+            in_packet     = 1'b1;
+            packet_column = columns;
             words.delete();
         end else if (all_control(column, K29_7)) begin
             if (!in_packet) error("/T/ outside a packet");
@@ -305,6 +329,9 @@ module link_receiver (
             in_packet = 1'b0;
         end else if (status_form) begin
             if (in_packet) packet_error("/Q/ inside a packet");
+            if (status_column >= 0 && columns - status_column > widest_status_gap)
+                widest_status_gap = columns - status_column;
+            status_column = columns;
             take_status(data);
         end else begin
             error($sformatf("column of mixed symbols %h", data));
@@ -321,6 +348,8 @@ module link_receiver (
     endtask
 
     task automatic packet_error(input string what);
+        packets_cut++;
+        cut_after_status = status_column < 0 ? -1 : columns - status_column;
         error(what);
         in_packet = 1'b0;
         words.delete();
