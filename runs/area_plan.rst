@@ -216,7 +216,10 @@ lane, the merge and the SRAM controller are now within their budgets.
   where it is held, a hold multiplexer, because the copies feed back through
   the voter so that an upset copy is rewritten at the next edge; a clock
   enable on the copies would save the multiplexers but let an upset stay in
-  a held copy.
+  a held copy. A third attempt (runs/ooc_stroke_third_round.rst) moved the
+  mean normal's sums onto the cross pair and both miter products onto one
+  multiplier, and took the lane out of context from 3,721 to 3,661 positions
+  before packing (3,907 to 3,839 packed), still 1,061 over.
 * Fetch, dispatch and dash chain (4,749 against 3,000): the three-word
   ``ram72`` of the lane queues and style table (about 800), the voted
   pointers and sequencer, and the record multiplexer (about 390). A record

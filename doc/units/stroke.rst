@@ -207,7 +207,11 @@ A piece that is a range of a split segment (specification, section `Ranges
 of long dashed segments`) emits only the items whose anchor its range owns.
 The head's range index ``i`` and final-range bit are kept in a triplicated
 register. The lane follows the walk's position from the piece's dash start in
-a 21-bit register, which the walk steps by the length of each step. A
+a 19-bit register, which the walk steps by the length of each step. Only a
+split segment tests the position, and its length is at most ``E`` (294,909)
+plus the rounding of its chords, well below ``2^19``. The position of a
+longer piece wraps, which is harmless because such a piece owns every
+position. A
 position ``p`` is owned when ``p >> 10`` equals ``i``, or for the last range
 when it is ``i`` or more. A piece that is not split has ``i = 0`` and is a
 last range, so it owns every position. The tests for the walk position and
@@ -260,9 +264,17 @@ forms ``ML^2`` from the style and ``ML^2 den`` a cycle after ``den``, so the
 test costs the join no cycles. Only ``0 < den < 2^17`` needs the product,
 because ``den`` of at least ``2^17`` always passes (``ML`` is at least 16).
 The miter vector is divided with a restoring divider, 20 steps for each
-component. The scale pair keeps ``((n0 + n1) >>> 1) W`` at its output through
-both divisions, and the y quotient stays in the divider until the miter point
-is issued. Because ``den`` is at least 517 whenever the miter is used,
+component. The cross pair forms the sums ``n0 + n1`` of the miter in the two
+cycles after the dot product (CHORD3 and CHORD4), with the unused operand of
+each product set to one, and the halved sums are shifted into two registers
+three cycles later. The join decision is kept in a register at CHORD5, since
+the sums then replace the dot product at the cross pair's output. The scale
+pair forms ``((n0 + n1) >>> 1) W`` for x on its first multiplier for the
+first division. The mean registers shift once more as that division is
+loaded, and the same multiplier forms the y product during the first
+division. The divider therefore has one source and no adder for the sums. The
+y quotient stays in the divider until the miter point is issued. Because
+``den`` is at least 517 whenever the miter is used,
 ``|mv|`` is below ``2^18``, and the vertex adders are 20 bits wide.
 
 Arithmetic
@@ -278,10 +290,11 @@ Arithmetic
    * - scale pair
      - 2
      - ``n W`` for offsets, ``|T[k]| W`` for arc points,
-       ``((n0 + n1) >>> 1) W`` for the miter
+       ``((n0 + n1) >>> 1) W`` for the miter (first multiplier only)
    * - cross pair
      - 2
-     - cross and dot products of normals, the angle search
+     - cross and dot products of normals, the sums ``n0 + n1`` for the
+       miter, the angle search
    * - dash pair
      - 2
      - ``ny t`` and ``nx t`` for dash points
@@ -341,7 +354,8 @@ edge queue's pointers and reservation count. The lane holds 221 protected
 bits of its own.
 
 Values computed from plain datapath registers are plain too, because a voter
-cannot mask an upset in their sources: the join decision, the angle search
+cannot mask an upset in their sources: the join decision, the mean normals
+and the delay that takes them, the angle search
 results, the arc start and span, the rests of the dash entry and chord, the
 dash period and walk sum, the walk position, the start position kept for the
 last range, and the ownership and jump tests. An upset in one of them has the
@@ -375,7 +389,9 @@ assertions check in every cycle that the differences match the rests and the
 ownership tests match the position wherever they are used, that the queue
 never takes two writes in one cycle or more entries than were reserved, that
 no reservation passes 15, that every miter fits 18 bits, that the miter test
-is taken from the current ``den``, that every vertex after the first has its
+is taken from the current ``den``, that both mean normals equal the halved
+sums of the join's normals where the scale pair takes them, that every vertex
+after the first has its
 polygon's kind, that every edge carries its piece's attribute, that every
 style word returns in its wait state, that every join and end cap lies at the
 end of the previous chord, and that no style word is written in the cycle of a
@@ -515,6 +531,19 @@ TRELLIS_DPR16X4.
      - 2,621
      - 8, 8
      - 114.6, 111.1 MHz (seeds 1, 2)
+   * - the same, synthesized without wide-LUT multiplexers
+     - 3,907
+     - 3,721
+     - 2,621
+     - 8, 8
+     - 111.8, 112.2 MHz (seeds 1, 2)
+   * - normal sums on the cross pair, both miter products on one multiplier,
+       19-bit walk position (without wide-LUT multiplexers)
+     - 3,839
+     - 3,661
+     - 2,658
+     - 8, 8
+     - 107.9, 111.7 MHz (seeds 1, 2)
 
 With one bank the ``ram72`` instance takes 807 positions and 363 flops,
 against 1,276 and 347 with two banks, because the second bank's encoders, the
@@ -584,11 +613,22 @@ cycles at the ports unless the table says otherwise.
      - 19
      - same
 
-The register on the miter limit adds eight flops and no LUTs. The lane is
-still 1,108 positions above its budget of 2,600. The ``ram72`` instance alone
-takes 786 positions, and each of the 221 protected bits needs a voter, and a
-hold multiplexer where it is held, because the copies have no clock enable. At
-seed 1 the critical path now runs from the vertex stage's flags through the
-end-of-piece wait into the sequencer state, and at seed 2 from the dash entry
-register into the dash flags.
+The register on the miter limit adds eight flops and no LUTs.
+
+Moving the sums of the normals onto the cross pair removes the two 19-bit
+adders of the mean normal. Forming the y product of the miter on the first
+scale multiplier during the x division removes the 31-bit multiplexer in
+front of the divider and the mean normal's input to the second multiplier.
+Together they save 57 positions and add 41 plain flops (the two mean
+registers, the delay and the kept join decision). The narrower walk position
+shortens two adders and the block comparisons by 10 carry positions, and the
+total moves by 3 because the LUT count varies by about ten from run to run.
+
+The lane is still 1,061 positions above its budget of 2,600. The ``ram72``
+instance alone takes about 710 positions in this build, the arc table 238
+(seven LUT4 for each of its 34 six-input bits without wide-LUT multiplexers),
+and each of the 221 protected bits needs a voter, and a hold multiplexer where
+it is held, because the copies have no clock enable. At seed 1 the critical
+path runs from the memory's state voter into the dash flags, and at seed 2
+from the read bookkeeping into the chord buffer pointers.
 

@@ -237,7 +237,7 @@ module stroke_lane (
     logic [8:0]  range_index, range_index_n;
     logic        range_final, range_final_n, held, held_n, held_owned, held_owned_n;
     logic        parked, parked_n, repositioning, repositioning_n;
-    logic [20:0] piece_position;
+    logic [18:0] piece_position;
 
     // Style of the current piece
     logic [11:0] width;
@@ -540,13 +540,18 @@ module stroke_lane (
         scale_x_negative <= scale_p_negative[1];
         scale_y_negative <= scale_p_negative[0];
 
-        if (cross_issue) begin
-            cross_a0     <= cross_a0_n;
-            cross_b0     <= cross_b0_n;
-            cross_a1     <= cross_a1_n;
-            cross_b1     <= cross_b1_n;
-            cross_sub_op <= cross_sub_n;
-        end
+        if (cross_issue) cross_sub_op <= cross_sub_n;
+
+        // Set the idle operand of each product to one while the pair adds the
+        // normals, as a synchronous set rather than a multiplexer input
+        if (state[CHORD4])    cross_a0 <= 18'sd1;
+        else if (cross_issue) cross_a0 <= cross_a0_n;
+        if (state[CHORD3])    cross_b0 <= 18'sd1;
+        else if (cross_issue) cross_b0 <= cross_b0_n;
+        if (state[CHORD3])    cross_a1 <= 18'sd1;
+        else if (cross_issue) cross_a1 <= cross_a1_n;
+        if (state[CHORD4])    cross_b1 <= 18'sd1;
+        else if (cross_issue) cross_b1 <= cross_b1_n;
         cross_p0    <= cross_a0 * cross_b0;
         cross_p1    <= cross_a1 * cross_b1;
         cross_sub_p <= cross_sub_op;
@@ -680,14 +685,24 @@ module stroke_lane (
         miter_pass    <= miter_product[32:25] != '0;
     end
 
-    // Mean normal of the join
-    logic signed [18:0] normal_sum_x, normal_sum_y;
-    logic signed [17:0] average_x, average_y;
+    // Mean normal of the join. The cross pair adds the normals after the dot
+    // product, x issued in CHORD3 and y in CHORD4, and both sums are shifted
+    // into a pair of registers three cycles later. At the x division's load the
+    // pair shifts once more, so that average_low holds y for the second
+    // division and the scale pair forms both products on one multiplier.
+    logic [3:0]         mean_delay;
+    logic               mean_take;
+    logic signed [17:0] average_low, average_high;
 
-    assign normal_sum_x = 19'(prev_nx) + 19'(c1_nx);
-    assign normal_sum_y = 19'(prev_ny) + 19'(c1_ny);
-    assign average_x    = 18'(normal_sum_x >>> 1);
-    assign average_y    = 18'(normal_sum_y >>> 1);
+    assign mean_take = mean_delay[3] || mean_delay[2] || (state[MITER_N2] && !div_second);
+
+    always_ff @(posedge clk) begin
+        mean_delay <= {mean_delay[2:0], state[CHORD3]};
+        if (mean_take) begin
+            average_high <= 18'(cross_r >>> 1);
+            average_low  <= average_high;
+        end
+    end
 
     // Restoring division, one quotient bit a cycle. The miter divides
     // 2 |N| + den by 2 den in 20 steps, and the dash start takes the position
@@ -729,7 +744,7 @@ module stroke_lane (
     logic               position_take, reposition, position_load;
     logic [31:0]        dash_origin;
     logic [18:0]        jump_point;
-    logic [20:0]        walk_offset;
+    logic [18:0]        walk_offset;
 
     assign dash_req_valid   = state[DASH_REQUEST] && !position_ready;
     assign position_take    = dash_req_valid && dash_start_valid;
@@ -739,11 +754,10 @@ module stroke_lane (
     // A range after the first starts its walk a unit before its own positions, and the last range
     // walks again to the end of its segment when that lies before them
     assign jump_point  = {range_index - 9'd1, 10'h3FF};
-    assign walk_offset = repositioning ? piece_position : range_index != '0 ? 21'(jump_point) : 21'd0;
+    assign walk_offset = repositioning ? piece_position : range_index != '0 ? jump_point : 19'd0;
 
-    // The scale pair keeps its operands through both divisions, so the y
-    // product is still at its output for the second
-    assign div_source      = div_second ? scale_p1 : scale_p0;
+    // The scale pair forms the y product during the x division
+    assign div_source      = scale_p0;
     assign div_negative_n  = div_source[30];
     assign div_numerator   = 30'(({29'(div_source ^ {31{div_negative_n}}), div_negative_n, 1'b1}
                                   + {31'(den), div_negative_n}) >> 1);
@@ -1025,6 +1039,11 @@ module stroke_lane (
             assert (!state[MITER0]
                     || miter_pass == (34'(miter_limit) * 34'(miter_limit) * 34'(den[16:0]) >= 34'd33554432))
                 else $error("miter limit test taken before its product");
+            assert (!state[MITER_N] || average_low == 18'((19'(prev_nx) + 19'(c1_nx)) >>> 1))
+                else $error("mean normal x differs from the chords of the join");
+            assert (!(state[MITER_DIV] && !div_second)
+                    || average_low == 18'((19'(prev_ny) + 19'(c1_ny)) >>> 1))
+                else $error("mean normal y differs from the chords of the join");
         end
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -1079,11 +1098,16 @@ module stroke_lane (
     assign record_take = state[FETCH] && record_valid;
 
     // Whether a join is needed and on which side
-    logic dot_negative, join_needed, side_left;
+    logic dot_negative, join_needed, join_kept, side_left;
 
     assign dot_negative = cross_r[36];
     assign join_needed  = !(cross_zero && !dot_negative);
     assign side_left    = cross_neg || (cross_zero && dot_negative);
+
+    // Keep the decision for a dashed chord, because the normal sums replace
+    // the dot product on the cross pair after CHORD5
+    always_ff @(posedge clk)
+        if (state[CHORD5]) join_kept <= join_needed;
 
     // Dash step: whether the entry ends within the chord, and where
     logic               entry_ends_first, entry_ends_here;
@@ -1118,44 +1142,48 @@ module stroke_lane (
     // its block on, so a piece that is not split owns them all.
     logic        own_here, own_cap, closing, owned_here, owned_cap;
 
-    // Compare a block with the range index by one subtraction
-    function automatic logic [11:0] block_offset(input logic [10:0] block, input logic [8:0] index);
-        return {1'b0, block} - 12'(index);
+    // Compare a block with the range index by one subtraction. Positions are
+    // 19 bits wide, because only a split segment tests them, and its length is
+    // at most E = 294,909 (specification, section `Ranges of long dashed
+    // segments`) plus the rounding of its chords. A piece that is not split
+    // owns every position, so a wrap past 2^19 does not change its edges.
+    function automatic logic [9:0] block_offset(input logic [8:0] block, input logic [8:0] index);
+        return {1'b0, block} - {1'b0, index};
     endfunction
 
-    function automatic logic owns(input logic [10:0] block, input logic [8:0] index, input logic last_range);
-        logic [11:0] offset;
+    function automatic logic owns(input logic [8:0] block, input logic [8:0] index, input logic last_range);
+        logic [9:0] offset;
         offset = block_offset(block, index);
-        return !offset[11] && (last_range || offset == '0);
+        return !offset[9] && (last_range || offset == '0);
     endfunction
 
-    logic [11:0] here_offset;
+    logic [9:0] here_offset;
 
-    assign here_offset = block_offset(piece_position[20:10], range_index);
+    assign here_offset = block_offset(piece_position[18:10], range_index);
 
     // The end of an on-interval within the chord is where the next step ends, so the step's sum serves both
-    logic [20:0] step_end;
+    logic [18:0] step_end;
 
-    assign step_end = piece_position + (entry_ends_first ? 21'(entry_rest) : 21'(chord_rest));
+    assign step_end = piece_position + (entry_ends_first ? 19'(entry_rest) : 19'(chord_rest));
 
     // Register both tests. No state uses them in the cycle after the position or the rest changes.
     always_ff @(posedge clk) begin
-        own_here <= !here_offset[11] && (range_final || here_offset == '0);
-        own_cap  <= owns(step_end[20:10], range_index, range_final);
+        own_here <= !here_offset[9] && (range_final || here_offset == '0);
+        own_cap  <= owns(step_end[18:10], range_index, range_final);
     end
 
     // A range whose walk is parked at its jump point skips every chord that
     // ends before the point, and a range before the last stops past its own
     // positions
-    logic [20:0] chord_end;
+    logic [18:0] chord_end;
     logic        before_jump, past_range;
 
     always_ff @(posedge clk) begin
-        chord_end   <= piece_position + 21'(cur_len);
-        before_jump <= chord_end[20:10] < 11'(range_index);
+        chord_end   <= piece_position + 19'(cur_len);
+        before_jump <= chord_end[18:10] < range_index;
     end
 
-    assign past_range = !range_final && !here_offset[11] && here_offset != '0;
+    assign past_range = !range_final && !here_offset[9] && here_offset != '0;
 
     // The last range owns the closing chord whatever its position
     assign closing    = rec_kind == REC_CLOSE;
@@ -1167,9 +1195,9 @@ module stroke_lane (
     /* verilator lint_off SYNCASYNCNET */
     always_ff @(posedge clk)
         if (!rst && (state[DASH_POINTS] || state[DASH_CAPS]))
-            assert (own_here == owns(piece_position[20:10], range_index, range_final) &&
+            assert (own_here == owns(piece_position[18:10], range_index, range_final) &&
                     (!entry_ends_first ||
-                     own_cap == owns(11'((piece_position + 21'(entry_rest)) >> 10), range_index, range_final)))
+                     own_cap == owns(9'((piece_position + 19'(entry_rest)) >> 10), range_index, range_final)))
                 else $error("registered ownership tests are stale");
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -1357,10 +1385,16 @@ module stroke_lane (
                 state_n     = goto(CHORD3);
             end
 
-            state[CHORD3]:
-                state_n = goto(CHORD4);
+            // Sums of the normals for the miter
+            state[CHORD3]: begin
+                cross_issue = 1'b1;
+                cross_sub_n = 1'b0;
+                state_n     = goto(CHORD4);
+            end
 
             state[CHORD4]: begin
+                cross_issue  = 1'b1;
+                cross_sub_n  = 1'b0;
                 cross_neg_n  = cross_r[36];
                 cross_zero_n = cross_is_zero;
                 state_n      = goto(CHORD5);
@@ -1483,8 +1517,7 @@ module stroke_lane (
             // Miter vector N = ((n0 + n1) >>> 1) W
             state[MITER_N]: begin
                 scale_issue  = 1'b1;
-                scale_a0_n   = average_x;
-                scale_a1_n   = average_y;
+                scale_a0_n   = average_low;
                 div_second_n = 1'b0;
                 state_n      = goto(MITER_N1);
             end
@@ -1500,6 +1533,8 @@ module stroke_lane (
 
             state[MITER_DIV]: begin
                 state_n = goto(MITER_DIV);
+                scale_issue = !div_second;
+                scale_a0_n  = average_low;
                 div_step    = 1'b1;
                 div_count_n = div_count + 5'd1;
                 if (div_count == 5'd19) begin
@@ -1815,7 +1850,7 @@ module stroke_lane (
                     state_n = goto(DASH_DONE);
                 end else if (parked) begin
                     // Start the walk at the jump point inside this chord
-                    chord_rest_n = 17'(chord_end - 21'(jump_point));
+                    chord_rest_n = 17'(chord_end - jump_point);
                     parked_n     = 1'b0;
                     state_n      = goto(DASH_JOIN);
                 end else begin
@@ -1836,7 +1871,7 @@ module stroke_lane (
                 if (entry_rest == 16'd0) begin
                     entry_return_n = FROM_JOIN;
                     state_n        = goto(ENTRY_NEXT);
-                end else if (have_prev && !entry_off && mid_entry && join_needed && owned_here) begin
+                end else if (have_prev && !entry_off && mid_entry && join_kept && owned_here) begin
                     after_n = AFTER_DASH_LOOP;
                     state_n = goto(JOIN_P);
                 end else begin
@@ -2031,7 +2066,7 @@ module stroke_lane (
         if (state[FETCH] && record_valid && record_kind == REC_HEAD)
             piece_position <= '0;
         else if (state[DASH_BEGIN] && !pending && parked)
-            piece_position <= before_jump ? chord_end : 21'(jump_point);
+            piece_position <= before_jump ? chord_end : jump_point;
         else if (state[DASH_STEP])
             piece_position <= step_end;
 
