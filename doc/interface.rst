@@ -245,7 +245,7 @@ zero and ignore writes. Reads of unmapped addresses return zero.
      - ``LISTS_POISONED``
      - RO, W clears
      - 0
-     - lists and glyph loads poisoned
+     - lists and glyph loads poisoned or refused, each once
    * - 0x0014
      - ``GLYPH_LOADS_REFUSED``
      - RO, W clears
@@ -323,7 +323,9 @@ lock resets the sram, engine and reg domains together.
    * - link_rx, link_tx, sram
      - nothing
      - every register and counter; the events that the reset causes are
-       counted (a link_rx reset counts one link loss)
+       counted (a link_rx reset counts one link loss, and a reset of link_rx
+       or sram one poisoned list for each list or load it cuts or empties
+       from the link FIFO)
 
 Style table
 ~~~~~~~~~~~
@@ -394,7 +396,9 @@ section `Link physical layer`.
 
 A status column ``/Q/`` is sent at least every 256 columns between packets,
 followed by an ``/A/`` column, so the rasterizer sees the valid flag at least
-every 8.5 us. ``/Q/`` lane 1 carries the output valid flag in bit 0, frame
+every 8.5 us. The link sends ``/Q/`` and ``/A/`` first after a link_tx
+reset, so across a reset from ``RESET_CONTROL`` the two come within about
+260 columns, inside the 340 columns of the specification. ``/Q/`` lane 1 carries the output valid flag in bit 0, frame
 active in bit 1 and input link up in bit 2. Lanes 2 and 3 carry the last frame
 number, low byte first. Lanes 4 to 7 are zero.
 

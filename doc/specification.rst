@@ -215,7 +215,8 @@ The column rate is 40 MHz on each link.
      - output link status (see the interface document)
 
 A transmitter sends at least one ``/A/`` every 340 columns, and only between
-packets. A receiver aligns each lane on the K28.5 comma, then deskews the
+packets. This holds across a reset of the transmitter's logic, after which it
+sends ``/Q/`` and ``/A/`` first. A receiver aligns each lane on the K28.5 comma, then deskews the
 lanes by lining up their ``/A/`` symbols. It tolerates a skew of up to one
 symbol between lanes.
 
@@ -316,7 +317,9 @@ CRC, a sequence gap, a packet longer than its header says, a ``LIST_DATA`` or
 out-of-range field, more words than the header announced, a new start packet,
 a loss of the input link, a reset of the link_rx or sram domain, or an
 overflow of the crossing FIFO. A glyph load that would run past the end of the
-library is poisoned at its header.
+library is poisoned at its header. Every poisoned list or load is counted once
+in ``LISTS_POISONED``, also when it is refused at its header or lost before
+the engine has seen it.
 
 Commands
 ~~~~~~~~
@@ -1421,7 +1424,8 @@ crossing FIFO is emptied when either side is reset.
        (abort cause 1) until lanes align again
    * - link_tx
      - the frame being sent is aborted (cause 6); valid stays clear until
-       the next frame start
+       the next frame start; ``/Q/`` and ``/A/`` are the first columns sent
+       after the reset
    * - sram
      - the list or load being written is poisoned, the current frame is
        aborted (cause 4), pending reads are dropped; SRAM contents and the
@@ -1482,7 +1486,11 @@ routed design and bounds its delay.
      - ``toggle_sync``
    * - link_rx
      - engine
-     - PLL lock, alignment, alive toggle, event toggles
+     - PLL lock, alignment, alive toggle, event toggles, domain reset
+     - ``sync_bit``
+   * - sram
+     - engine
+     - header-taken toggle
      - ``sync_bit``
    * - sram
      - engine

@@ -327,6 +327,11 @@ Ports
      - out
      - 1
      - one pulse per word found by the SRAM scrubber
+   * - ``header_taken_toggle``
+     - out
+     - 1
+     - sram domain; flips once for each ``LIST_HDR`` or ``GLYPH_HDR`` word
+       taken from the link_rx FIFO, cleared only by ``rst_device``
 
 The tag encoding follows link_rx: 0 ``LIST_HDR``, 1 ``LIST_WORD``,
 2 ``LIST_DONE``, 3 ``GLYPH_HDR``, 4 ``GLYPH_WORD``, 5 ``GLYPH_DONE``,
@@ -671,9 +676,78 @@ own corrected words. ``UNCORRECTABLE_ERRORS`` adds every bit of
 ``uncorrectable_evt`` plus ``fetch_uncorrectable``, ``lane_uncorrectable``, an
 uncorrectable copy word and the counter RAM's own uncorrectable words, and any
 of these sets ``uncorrectable_seen``.
-``LISTS_POISONED`` counts poisoned loads as the buffer protocol sees them;
-``rx_evt_poison_toggle`` is not used, because counting it too would count the
-same load twice. ``heartbeat`` toggles every 2^24 engine clocks.
+``LISTS_POISONED`` adds the poisoned loads of the buffer protocol and the
+lists and loads lost before the engine took their request (see `Poisoned
+lists`_). ``heartbeat`` toggles every 2^24 engine clocks.
+
+Poisoned lists
+~~~~~~~~~~~~~~
+
+A list or glyph load that the engine has granted is counted by the buffer
+table above, once, whichever way it ends. ``frame_ctrl`` also counts the
+ones that never reach the engine as a request, from three toggles that are
+cleared only by the device reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Toggle
+     - Domain
+     - Flips for
+   * - ``rx_evt_refused_toggle``
+     - link_rx
+     - a list or load refused before its header entered the FIFO
+   * - ``rx_evt_header_toggle``
+     - link_rx
+     - a header record accepted by the FIFO
+   * - ``sram_header_taken_toggle``
+     - sram
+     - a header word taken from the FIFO by the SRAM controller
+
+Each refused pulse adds one to ``LISTS_POISONED``. Two signed 5-bit voted
+counts follow the headers in between. ``in_fifo`` rises with each header
+pulse and falls with each header-taken pulse. ``in_sram`` rises with each
+header-taken pulse and falls with each ``LIST_REQ`` or ``GLYPH_REQ`` that
+``frame_ctrl`` takes. Both saturate at -16 and 15.
+
+The FIFO is emptied by a reset of either side, so ``frame_ctrl`` watches
+``rst_link_rx`` or ``rst_sram`` through a ``reset_sync`` and a ``tmr_sync``
+in the engine clock. In the clock after that view falls, ``in_fifo`` is added
+to ``LISTS_POISONED`` if it is above zero, and cleared. An sram reset also
+clears the word buffer, the pending message, the message FIFO and a held
+message, so in the clock after ``sram_rst_evt`` falls ``in_sram`` is added in
+the same way, and cleared. A granted load is no longer in either count, so it
+is never counted twice.
+
+The rebase is exact when every pulse from before the reset has arrived and
+none from after it has. The first holds because no header is accepted or
+taken while the FIFO is in reset, and every reset lasts at least 16 reg
+clocks (24 engine clocks), against at most four engine clocks from a flip to
+its pulse. A loss of lock lasts longer still. The second holds for these
+reasons:
+
+* After an sram reset, link_rx refuses headers until 16 link_rx cycles after
+  its own view of the reset falls. The first header pulse after the reset
+  therefore arrives at least 220 ns after ``rst_sram`` falls, and the first
+  header-taken pulse later still. The FIFO rebase comes at most five engine
+  clocks (67 ns) after ``rst_sram`` falls and the ``in_sram`` rebase at most
+  nine (120 ns).
+* After a link_rx reset the lanes must find their commas and an ``/A/`` and
+  deskew, and a header needs an ``/S/``, a packet header and its first
+  payload column after that, which takes well over 300 ns against the 67 ns
+  of the FIFO rebase.
+
+An engine reset clears ``LISTS_POISONED``, both counts and the three
+receivers, which start from the toggles' present levels. A header that is in
+the FIFO or the SRAM controller at that moment, or that link_rx accepts
+during the engine reset, is missing from one count, so the next pulse for it
+leaves that count below zero. The list itself goes on normally, since the
+sram side asks again for a header still in its word buffer. The count stays
+below zero until its next rebase, which adds nothing for it and clears it. A
+list lost at that rebase is then missed once for each such header, which can
+be only the few headers that the FIFO and the word buffer held at the engine
+reset.
 
 Ports
 ~~~~~
@@ -690,6 +764,12 @@ Ports
      - Function
    * - ``cw_uncorrectable`` (in)
      - qualifies ``cw_valid``: the style word is uncorrectable
+   * - ``rx_evt_refused_toggle``, ``rx_evt_header_toggle`` (in)
+     - link_rx toggles, turned into pulses by ``toggle_sync``
+   * - ``sram_header_taken_toggle`` (in)
+     - sram toggle, turned into pulses by ``toggle_sync``
+   * - ``rst_link_rx``, ``rst_sram`` (in)
+     - the link_rx and sram domain resets as levels, asynchronous
    * - ``uncorrectable_seen`` (out)
      - sticky error flag for ``STATUS`` bit 9 and status pin 2
    * - ``heartbeat`` (out)
@@ -767,8 +847,17 @@ Crossings
      - ``reset_sync``, ``sync_bit``
    * - link_rx
      - engine
-     - PLL lock, alignment, alive, CRC and sequence events
+     - PLL lock, alignment, alive, CRC and sequence events, refused loads,
+       accepted headers
      - three ``sync_bit`` chains voted; ``toggle_sync``
+   * - sram
+     - engine
+     - headers taken
+     - toggle, ``toggle_sync``
+   * - link_rx, sram
+     - engine
+     - link_rx or sram reset, as the FIFO-reset view
+     - ``reset_sync``, ``sync_bit``
 
 Protocol model
 --------------
@@ -942,7 +1031,8 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        list; a link_rx reset while a grant is on its way; an sram reset in
        mid-list with a header offered in the first clock after it; an engine
        reset in mid-list with reads in flight and a read in the first clock
-       after it; a device reset repeating the fill; six upsets, each in one
+       after it; one header-taken flip for each header word taken over the
+       whole run; a device reset repeating the fill; six upsets, each in one
        copy of the command register at the clock it takes a list write (two
        address bits in the list, two that point outside it, the write bit
        and the valid bit), with the list checked word by word and every
@@ -974,7 +1064,11 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        refused and poisoned; an sram reset cutting a list; the watchdog;
        counter sums and clears, three clears in consecutive clocks; 3,000
        clocks of random error events and CRC errors with counter reads in
-       between, checked to the exact count; an engine reset in mid-frame.
+       between, checked to the exact count; refused loads, headers lost in
+       the link FIFO at a link_rx reset and in the SRAM controller at an sram
+       reset, three lost to one sram reset, and a granted poisoned list and a
+       completed list that later resets do not count again; an engine reset
+       in mid-frame.
 
 .. list-table:: Results
    :header-rows: 1
@@ -983,7 +1077,7 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
      - Checks
      - Notable figures
    * - ``tb_sram_ctrl``
-     - 88 passed, 0 failed
+     - 89 passed, 0 failed
      - fill 10.49 ms; single read answered 173 ns after the request is
        taken; 8 list writes issued right after a scrub read of the same word
    * - ``tb_reg_port``
@@ -992,16 +1086,17 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        least 26.0 ns; slowest register answered in 15 reg clocks, with the
        engine's counter answers delayed to 14 engine clocks
    * - ``tb_frame_ctrl``
-     - 435 passed, 0 failed
+     - 452 passed, 0 failed
      - race sweep: 5 frames took the first list, 4 found it replaced, 1
        completion arrived in the start clock; slowest counter read answered
        14 engine clocks after the request
 
-``tb/unit/ctrl/mutants.sh`` plants nine bugs in copies of the sources (no scrub
+``tb/unit/ctrl/mutants.sh`` plants eleven bugs in copies of the sources (no scrub
 lock, the fill flag on the sram reset, a message taken in the start clock,
 WITHDRAW winning over a copy request in the same clock, read data launched one
 clock early, the reset pulse counter on the reg reset, the SRAM address pins
 fed from one copy of the command register, a buffer message taken while the
-sram reset is reported, and an event lost in the clock its counter's
-accumulator is taken) and checks that the testbenches catch each one. All
-nine are caught.
+sram reset is reported, an event lost in the clock its counter's
+accumulator is taken, headers lost in the link FIFO left uncounted, and a
+header-taken toggle that never flips) and checks that the testbenches catch
+each one. All eleven are caught.

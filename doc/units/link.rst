@@ -81,7 +81,12 @@ Input link
      - in
      - 1
      - asynchronous
-     - device reset, active high
+     - domain reset, active high
+   * - ``rst_device_in``
+     - in
+     - 1
+     - asynchronous
+     - device reset, active high; clears the event toggles
    * - ``rx_clk``
      - in
      - 1
@@ -152,18 +157,34 @@ Input link
      - 1
      - link_rx
      - flips once for each sequence gap
-   * - ``poison_toggle``
+   * - ``refused_toggle``
      - out
      - 1
      - link_rx
-     - flips once for each list or load that is poisoned
+     - flips once for each list or load refused before its header enters the
+       record FIFO
+   * - ``header_toggle``
+     - out
+     - 1
+     - link_rx
+     - flips once for each ``LIST_HDR`` or ``GLYPH_HDR`` record the FIFO
+       accepts
+   * - ``rst_out``
+     - out
+     - 1
+     - link_rx
+     - the link_rx domain reset as a level; asserted without a clock
 
 The parameter ``FIFO_DEPTH`` (default 16) sets the depth of the record FIFO,
 whose output register holds one more record. Synchronize the levels with ``sync_bit`` and turn the toggles into pulses
-with ``toggle_sync`` in the receiving domain. Toggle flips are at least ten
-link_rx cycles apart. Events that come closer are merged into one flip.
-``alive_toggle`` stops when the forwarded clock stops, because the link_rx
-clock then stops too.
+with ``toggle_sync`` in the receiving domain. The flips of ``crc_error_toggle``,
+``sequence_gap_toggle`` and ``refused_toggle`` are at least ten link_rx cycles
+apart, and events that come closer are merged into one flip. The headers of
+two lists are at least five columns apart, so ``header_toggle`` needs no such
+hold-off. The four event toggles are cleared only by ``rst_device_in`` and keep
+their level through a link_rx reset or a loss of lock, so the receiver needs
+no re-basing. ``alive_toggle`` is reset with the domain and stops when the
+forwarded clock stops, because the link_rx clock then stops too.
 
 Records
 ~~~~~~~
@@ -285,7 +306,8 @@ number when the ``/T/`` column arrives.
      - poisoned
    * - a list header with a wrong marker or a field out of range, a glyph
        load that runs past the end of the library
-     - the list or load is never opened and its words are dropped
+     - the list or load is never opened and its words are dropped,
+       ``refused_toggle`` flips
    * - a data packet with nothing open
      - its words are dropped
 
@@ -294,6 +316,22 @@ its own sequence field cannot be trusted. The next start packet is then
 accepted with any number, as after a link loss. ``POISON`` is pushed as soon
 as the FIFO accepts it. A record that would overtake a waiting ``POISON`` is
 dropped, and its list or load is poisoned too.
+
+``refused_toggle`` counts only the lists and loads whose header never enters
+the FIFO, which are invisible to the engine otherwise. It flips once for each
+of these:
+
+* a start packet whose first payload word fails the list or glyph-load header
+  check,
+* a good header that arrives while the sram domain is seen in reset, or in the
+  16 link_rx cycles after that,
+* a header that the FIFO refuses, or that is dropped because a ``POISON``
+  waits.
+
+A list or load that is poisoned after its header entered the FIFO flips
+nothing here. The engine counts it from ``header_toggle``, the SRAM
+controller's header count and the buffer protocol (see the control plane
+page, section `Poisoned lists`).
 
 From the pins to the record FIFO a word takes one symbol time (25 ns) to
 arrive, then nine to eleven link_rx cycles through the gearing, the lane's
@@ -308,7 +346,14 @@ The link_rx domain is reset by ``rst_in`` and held in reset while the PLL is
 unlocked. A reset of either link_rx or sram empties the record FIFO, and no
 record is offered or accepted while either is in reset. After a link_rx reset
 the sequence is unknown and the first record is a ``POISON``. A reset of the
-sram domain alone poisons the open list or load.
+sram domain alone poisons the open list or load. The parser sees the sram
+reset through a ``reset_sync`` and holds that view for 16 link_rx cycles after
+it falls, refusing every header meanwhile. No header therefore enters the FIFO
+until the engine has counted what the reset lost.
+
+The device reset reaches each link on ``rst_device_in`` and is synchronized
+there by a ``reset_sync`` of its own, which asserts without a clock. It alone
+clears the event toggles of both links.
 
 Output link
 -----------
@@ -326,7 +371,12 @@ Output link
      - in
      - 1
      - asynchronous
-     - device reset, active high
+     - domain reset, active high
+   * - ``rst_device_in``
+     - in
+     - 1
+     - asynchronous
+     - device reset, active high; clears the buffer toggles
    * - ``tx_refclk``
      - in
      - 1
@@ -499,7 +549,8 @@ The buffer reports each word that passes its corrector, whether the sender
 read it or the scrubber reached it. ``buffer_corrected_toggle`` flips once for
 each corrected word and ``buffer_uncorrectable_toggle`` once for each
 uncorrectable word. Both toggles are triplicated registers in the link_tx
-domain. A word is reported only after a cycle in the corrector, so the flips
+domain, cleared only by the device reset, so a link_tx reset or a loss of
+lock never flips them. A word is reported only after a cycle in the corrector, so the flips
 of one toggle are at least two link_tx cycles (20 ns) apart, which is longer
 than one engine cycle (13.3 ns).
 
@@ -513,8 +564,7 @@ Note that ``ram72`` never writes back an uncorrectable word. Such a word is
 reported on every scrub pass, which takes at least 4,096 link_tx cycles
 (41 µs), until a packet overwrites it. Words 80 to 127 of each half and words
 256 to 1023 are never written, so a double upset there is reported once per
-pass until the device is configured again. A link_tx reset clears both
-toggles, which the engine can see as one flip.
+pass until the device is configured again.
 
 Column schedule
 ~~~~~~~~~~~~~~~
@@ -529,7 +579,11 @@ sender chooses in this order:
 3. An idle column.
 
 A packet is at most 84 columns long, so ``/Q/`` and ``/A/`` come at least
-every 245 columns.
+every 245 columns. A link_tx reset leaves the status due, so the first
+columns the sender loads after it are ``/Q/`` and ``/A/``. A reset from
+``RESET_CONTROL`` lasts 16 reg clocks (about 13 columns, during which the
+lanes send idle columns), so the spacing across it stays at about 260
+columns at most.
 
 Four encoders serve the eight lanes in turns. The sender loads a column one
 cycle before a column is sent. Lanes 4 to 7 of it are encoded in the next
@@ -597,9 +651,16 @@ Clock crossings
    * - sram reset into link_rx
      - ``reset_sync``
      - none needed
+   * - device reset into link_rx and link_tx
+     - ``reset_sync``
+     - none needed
    * - link_rx levels and toggles to the engine
      - ``sync_bit`` and ``toggle_sync`` at the receiver
-     - toggles at least ten link_rx cycles apart
+     - event toggles at least ten link_rx cycles apart, ``header_toggle``
+       at least twelve
+   * - link_rx domain reset to the engine
+     - ``reset_sync`` at the receiver
+     - level
    * - engine to link_tx, records
      - ``fifo_async``, 8 entries of 102 bits in distributed RAM and an output
        register
@@ -773,7 +834,12 @@ Run ``make -f tb/unit/link/Makefile`` from the repository root. Results go to
        lost packet, list cut by a new start, extra word, long packet, wrong
        marker, glyph load past the end, FIFO overflow, forwarded clock stopped
        and restarted, link_rx reset, sram reset in mid-list and between two
-       packets of a list
+       packets of a list, headers during an sram reset and in the 16 cycles
+       after it; one ``refused_toggle`` flip for each refused list or load and
+       none for a list poisoned after its header entered the FIFO, one
+       ``header_toggle`` flip for each header taken on the sram side, and no
+       flip of an event toggle while the domain is in reset (the CRC toggle
+       is brought to one before the link_rx reset)
    * - ``tb_link_tx``
      - the output pins looped into ``link_rx`` and watched by a behavioural
        receiver that checks framing, CRC, sequence, the status and align
@@ -785,9 +851,11 @@ Run ``make -f tb/unit/link/Makefile`` from the repository root. Results go to
        single-bit upset of a payload word corrected and flipping
        ``buffer_corrected_toggle``, single and double upsets of unused words
        found by the scrubber and flipping their toggle exactly once, one flip
-       for each report of the buffer over the whole run, the rate with
-       a full queue (29.8 M edges per second), the loop clock stopped and
-       restarted, link_tx, engine and link_rx resets in mid-traffic
+       for each report of the buffer over the whole run and none inside a
+       link_tx reset, the rate with a full queue (29.8 M edges per second),
+       the loop clock stopped and restarted, link_tx, engine and link_rx
+       resets in mid-traffic, and ``/Q/`` and ``/A/`` loaded within two
+       columns of the end of a link_tx reset
 
 The ``xcheck`` target runs both links looped together in Icarus, four-state,
 and checks that no output of either link is unknown once they are up. It
@@ -797,7 +865,9 @@ saw unknown bits, and the history is now cleared in reset.
 The ``mutants`` target breaks one rule at a time in a copy of the RTL and
 expects a testbench or the synthesis check to fail. The edits ignore the CRC,
 ignore the sequence, drop the sram reset from the poison rules, skip the
-deskew, keep the output link synchronized after a reset, send the status
-column late, put a wrong edge count in the header, ignore an uncorrectable
-block RAM read and take an IDDRX2F ``SCLK`` from the PLL. All nine are
-caught.
+deskew, clear an input event toggle with the link_rx reset, drop the 16-cycle
+hold of the sram reset, keep the output link synchronized after a reset, send
+the status column late, put a wrong edge count in the header, ignore an
+uncorrectable block RAM read, clear the buffer toggles with the link_tx
+reset, leave the status not due after a link_tx reset and take an IDDRX2F
+``SCLK`` from the PLL. All thirteen are caught.

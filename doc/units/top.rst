@@ -193,6 +193,10 @@ reset for 16 reg cycles for each ``RESET_CONTROL`` bit.
    * - reg device
      - ``reset_n`` low only
      - ``top_resets``; clears the reset pulse counter in ``reg_port``
+   * - link device
+     - ``reset_n`` low only
+     - ``link_rx`` and ``link_tx`` (a ``reset_sync`` each); clears their
+       event toggles
 
 A loss of the system PLL lock therefore resets the sram, engine and reg
 domains but not the fill flag, because the SRAM keeps its contents.

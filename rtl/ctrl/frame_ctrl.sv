@@ -15,10 +15,11 @@ module frame_ctrl #(
     input  logic              rx_alive_toggle,
     input  logic              rx_evt_crc_toggle,
     input  logic              rx_evt_seq_toggle,
-    // Poisoned loads are counted from the buffer protocol, which sees every load that reached the SRAM
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  logic              rx_evt_poison_toggle,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic              rx_evt_refused_toggle,
+    input  logic              rx_evt_header_toggle,
+    input  logic              rst_link_rx,
+    input  logic              rst_sram,
+    input  logic              sram_header_taken_toggle,
 
     input  logic              bufmsg_valid,
     output logic              bufmsg_ready,
@@ -563,6 +564,48 @@ module frame_ctrl #(
         buffer_state_next = {state[2], state[1], state[0]};
     end
 
+    // Count the headers between the link and the buffer protocol: in_fifo from the link's push to the SRAM
+    // controller's take, in_sram from there to the engine's take of the request
+    logic header_pushed, header_taken, header_refused, request_taken;
+
+    toggle_sync header_sync  (.clk, .rst, .toggle(rx_evt_header_toggle),     .pulse(header_pushed));
+    toggle_sync taken_sync   (.clk, .rst, .toggle(sram_header_taken_toggle), .pulse(header_taken));
+    toggle_sync refused_sync (.clk, .rst, .toggle(rx_evt_refused_toggle),    .pulse(header_refused));
+
+    assign request_taken = bufmsg_valid && bufmsg_ready && (bufmsg_kind == LIST_REQ || bufmsg_kind == GLYPH_REQ);
+
+    // See a reset of the FIFO, which either side's reset empties
+    logic fifo_rst_async, fifo_in_reset, fifo_was_in_reset, fifo_rebase, sram_rebase;
+
+    reset_sync fifo_reset_view (.clk, .rst_in(rst_link_rx || rst_sram), .rst_out(fifo_rst_async));
+    tmr_sync   fifo_reset_sync (.clk, .d(fifo_rst_async), .q(fifo_in_reset));
+
+    tmr_reg #(.WIDTH(1)) fifo_reset_reg (.clk, .rst, .d(fifo_in_reset), .q(fifo_was_in_reset));
+
+    assign fifo_rebase = fifo_was_in_reset && !fifo_in_reset;
+    assign sram_rebase = trigger[4] && !sram_rst_evt;
+
+    // Step both counts, and at the end of each reset take what is left in them as lost. The counts saturate,
+    // so that a count below zero, which an engine reset can leave, never wraps into a large loss.
+    logic signed [4:0] in_fifo, in_fifo_next, in_sram, in_sram_next;
+    logic        [5:0] lost;
+
+    function automatic logic signed [4:0] step_count(input logic signed [4:0] count, input logic up, input logic down);
+        if (up && !down && count != 5'sd15)       return count + 5'sd1;
+        else if (down && !up && count != -5'sd16) return count - 5'sd1;
+        else                                      return count;
+    endfunction
+
+    always_comb begin
+        in_fifo_next = step_count(fifo_rebase ? 5'sd0 : in_fifo, header_pushed, header_taken);
+        in_sram_next = step_count(sram_rebase ? 5'sd0 : in_sram, header_taken, request_taken);
+        lost         = 6'(header_refused);
+        if (fifo_rebase && in_fifo > 5'sd0) lost += 6'(in_fifo);
+        if (sram_rebase && in_sram > 5'sd0) lost += 6'(in_sram);
+    end
+
+    tmr_reg #(.WIDTH(10)) in_flight_reg (.clk, .rst, .d({in_fifo_next, in_sram_next}), .q({in_fifo, in_sram}));
+
     // Output valid flag and the sticky error flag
     logic       any_uncorrectable, clear_seen;
     logic [1:0] counter_corrected, counter_uncorrectable;
@@ -585,6 +628,7 @@ module frame_ctrl #(
 
     logic                 valid_event, aborted_event, link_event, crc_counted, seq_counted, watchdog_event;
     logic [1:0]           dropped_q, poisoned_q, refused_q;
+    logic [5:0]           lost_q;
     logic [SUM_WIDTH-1:0] corrected_next, uncorrectable_next, corrected_q, uncorrectable_q;
     logic [COUNTERS-1:0][7:0] increment;
 
@@ -601,12 +645,12 @@ module frame_ctrl #(
         uncorrectable_next = SUM_WIDTH'(uncorrectable_sum);
     end
 
-    tmr_reg #(.WIDTH(12 + 2 * SUM_WIDTH)) increment_reg (
+    tmr_reg #(.WIDTH(18 + 2 * SUM_WIDTH)) increment_reg (
         .clk, .rst,
         .d({finish && finish_valid, finish && !finish_valid, link_loss, crc_event, seq_event, watchdog_expired,
-            dropped, poisoned, refused, corrected_next, uncorrectable_next}),
+            dropped, poisoned, refused, lost, corrected_next, uncorrectable_next}),
         .q({valid_event, aborted_event, link_event, crc_counted, seq_counted, watchdog_event,
-            dropped_q, poisoned_q, refused_q, corrected_q, uncorrectable_q})
+            dropped_q, poisoned_q, refused_q, lost_q, corrected_q, uncorrectable_q})
     );
 
     always_comb begin
@@ -614,7 +658,7 @@ module frame_ctrl #(
         increment[FRAMES_VALID]         = 8'(valid_event);
         increment[FRAMES_ABORTED]       = 8'(aborted_event);
         increment[LISTS_DROPPED]        = 8'(dropped_q);
-        increment[LISTS_POISONED]       = 8'(poisoned_q);
+        increment[LISTS_POISONED]       = 8'(poisoned_q) + 8'(lost_q);
         increment[GLYPH_LOADS_REFUSED]  = 8'(refused_q);
         increment[CORRECTED_ERRORS]     = 8'(corrected_q);
         increment[UNCORRECTABLE_ERRORS] = 8'(uncorrectable_q);

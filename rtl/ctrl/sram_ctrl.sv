@@ -56,7 +56,8 @@ module sram_ctrl #(
     input  logic [1:0]  grant_buffer,
 
     output logic        scrub_corrected_evt,
-    output logic        scrub_uncorrectable_evt
+    output logic        scrub_uncorrectable_evt,
+    output logic        header_taken_toggle
 );
 
     localparam logic [2:0] LIST_REQ     = 3'd0;
@@ -689,6 +690,13 @@ module sram_ctrl #(
 
     toggle_sync corrected_sync     (.clk(clk_engine), .rst(rst_engine), .toggle(corrected_toggle),     .pulse(scrub_corrected_evt));
     toggle_sync uncorrectable_sync (.clk(clk_engine), .rst(rst_engine), .toggle(uncorrectable_toggle), .pulse(scrub_uncorrectable_evt));
+
+    // Flip a toggle for each list or glyph-load header taken from the link; only the device reset clears it
+    tmr_reg #(.WIDTH(1)) header_toggle_reg (
+        .clk, .rst(rst_device),
+        .d(header_taken_toggle ^ (word_load && (rx_word_tag == TAG_LIST_HDR || rx_word_tag == TAG_GLYPH_HDR))),
+        .q(header_taken_toggle)
+    );
 
     // Queue read responses, then pass them through a two-entry buffer, so the queue pop depends on registers
     // alone and the crossing FIFO's ready only steps that buffer

@@ -18,7 +18,11 @@ module engine_top #(
     input  logic        rx_alive_toggle,
     input  logic        rx_evt_crc_toggle,
     input  logic        rx_evt_seq_toggle,
-    input  logic        rx_evt_poison_toggle,
+    input  logic        rx_evt_refused_toggle,
+    input  logic        rx_evt_header_toggle,
+    input  logic        rst_link_rx,
+    input  logic        rst_sram,
+    input  logic        sram_header_taken_toggle,
 
     // SRAM controller
     output logic        rd_req_valid,
@@ -104,7 +108,7 @@ module engine_top #(
     frame_ctrl #(.EVENTS(EVENTS), .UNIT_CYCLES(UNIT_CYCLES)) control (
         .clk, .rst,
         .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle,
-        .rx_evt_poison_toggle,
+        .rx_evt_refused_toggle, .rx_evt_header_toggle, .rst_link_rx, .rst_sram, .sram_header_taken_toggle,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
         .grant_valid, .grant_ready, .grant_ok, .grant_buffer, .sram_rst_evt,
         .armed, .armed_frame, .copy_req, .cw_valid, .cw_ready, .cw_addr, .cw_data, .cw_uncorrectable,

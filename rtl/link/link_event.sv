@@ -5,6 +5,7 @@ module link_event #(
 ) (
     input  logic clk,
     input  logic rst,
+    input  logic rst_device,
     input  logic event_in,
     output logic toggle
 );
@@ -14,11 +15,14 @@ module link_event #(
     logic       seen, pending, pending_next, toggle_next;
     logic [3:0] wait_count, wait_next;
 
-    tmr_reg #(.WIDTH(7)) state_reg (
+    tmr_reg #(.WIDTH(6)) state_reg (
         .clk, .rst,
-        .d({event_in, pending_next, toggle_next, wait_next}),
-        .q({seen, pending, toggle, wait_count})
+        .d({event_in, pending_next, wait_next}),
+        .q({seen, pending, wait_count})
     );
+
+    // Keep the toggle through the domain reset, since the receiver would count its return to zero
+    tmr_reg #(.WIDTH(1)) toggle_reg (.clk, .rst(rst_device), .d(toggle_next), .q(toggle));
 
     always_comb begin
         pending_next = pending || seen;

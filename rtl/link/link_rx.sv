@@ -4,6 +4,7 @@ module link_rx #(
     parameter int FIFO_DEPTH = 16
 ) (
     input  logic        rst_in,
+    input  logic        rst_device_in,
     input  logic        rx_clk,
     input  logic [7:0]  rx_data,
 
@@ -20,7 +21,9 @@ module link_rx #(
     output logic        alive_toggle,
     output logic        crc_error_toggle,
     output logic        sequence_gap_toggle,
-    output logic        poison_toggle
+    output logic        refused_toggle,
+    output logic        header_toggle,
+    output logic        rst_out
 );
 
     // Recover the 200 MHz edge clock from the forwarded clock, with no phase shift
@@ -50,10 +53,14 @@ module link_rx #(
     // Divide by two for the 100 MHz link_rx clock
     CLKDIVF #(.DIV("2.0")) divider (.CLKI(edge_clk), .RST(!pll_locked), .ALIGNWD(1'b0), .CDIVX(clk));
 
-    // Hold the domain in reset while the PLL is unlocked
-    logic rst;
+    // Hold the domain in reset while the PLL is unlocked. The event toggles see only the device reset, which
+    // asserts without a clock.
+    logic rst, rst_device;
 
     reset_sync domain_reset (.clk, .rst_in(rst_in || !pll_locked), .rst_out(rst));
+    reset_sync device_reset (.clk, .rst_in(rst_device_in),         .rst_out(rst_device));
+
+    assign rst_out = rst;
 
     // Gear each lane down to four bits a cycle
     logic [31:0] lane_bits;
@@ -67,9 +74,10 @@ module link_rx #(
 
     // Decode, deskew, parse and cross into the sram domain
     link_rx_core #(.FIFO_DEPTH(FIFO_DEPTH)) core (
-        .clk, .rst, .lane_bits, .pll_locked,
+        .clk, .rst, .rst_device, .lane_bits, .pll_locked,
         .sram_clk, .sram_rst, .word_valid, .word_ready, .word_tag, .word_code,
-        .lanes_aligned, .link_up, .alive_toggle, .crc_error_toggle, .sequence_gap_toggle, .poison_toggle
+        .lanes_aligned, .link_up, .alive_toggle, .crc_error_toggle, .sequence_gap_toggle, .refused_toggle,
+        .header_toggle
     );
 
 endmodule

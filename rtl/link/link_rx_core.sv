@@ -5,6 +5,7 @@ module link_rx_core #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_device,
     input  logic [31:0] lane_bits,
     input  logic        pll_locked,
 
@@ -20,7 +21,8 @@ module link_rx_core #(
     output logic        alive_toggle,
     output logic        crc_error_toggle,
     output logic        sequence_gap_toggle,
-    output logic        poison_toggle
+    output logic        refused_toggle,
+    output logic        header_toggle
 );
 
     // Lanes, each pair sharing one decoder in alternate turns
@@ -76,10 +78,20 @@ module link_rx_core #(
     assign lanes_aligned = (&lane_aligned) && deskewed;
     assign link_up       = pll_locked && lanes_aligned;
 
-    // See a reset of the sram domain here
-    logic sram_in_reset;
+    // See a reset of the sram domain here, and hold it for 16 cycles after it ends, so that no header enters
+    // the FIFO until the engine has counted what the reset lost
+    logic       sram_reset_seen, sram_in_reset;
+    logic [4:0] sram_hold;
 
-    reset_sync sram_reset_seen (.clk, .rst_in(sram_rst), .rst_out(sram_in_reset));
+    reset_sync sram_reset_view (.clk, .rst_in(sram_rst), .rst_out(sram_reset_seen));
+
+    tmr_reg #(.WIDTH(5)) sram_hold_reg (
+        .clk, .rst,
+        .d(sram_reset_seen ? 5'd16 : sram_hold - 5'(sram_hold != 5'd0)),
+        .q(sram_hold)
+    );
+
+    assign sram_in_reset = sram_reset_seen || sram_hold != 5'd0;
 
     // Register the link state for the parser, which keeps the lanes' alignment out of its poison decision
     logic link_was_up;
@@ -90,14 +102,14 @@ module link_rx_core #(
     logic        push_valid, push_ready;
     logic [2:0]  push_tag;
     logic [71:0] push_code;
-    logic        crc_error_event, sequence_gap_event, poison_event;
+    logic        crc_error_event, sequence_gap_event, refused_event, header_event;
 
     link_rx_parser parser (
         .clk, .rst,
         .column_valid, .column_data, .column_start, .column_end, .column_payload,
         .link_up(link_was_up), .sram_in_reset,
         .push_valid, .push_ready, .push_tag, .push_code,
-        .crc_error_event, .sequence_gap_event, .poison_event
+        .crc_error_event, .sequence_gap_event, .refused_event, .header_event
     );
 
     // Cross into the sram domain with three copies of the tag, voted on the far side
@@ -113,9 +125,12 @@ module link_rx_core #(
     tmr_vote #(.WIDTH(3)) tag_vote (.a(tag0), .b(tag1), .c(tag2), .q(word_tag));
 
     // Report events and liveness
-    link_event crc_error_flag    (.clk, .rst, .event_in(crc_error_event),    .toggle(crc_error_toggle));
-    link_event sequence_gap_flag (.clk, .rst, .event_in(sequence_gap_event), .toggle(sequence_gap_toggle));
-    link_event poison_flag       (.clk, .rst, .event_in(poison_event),       .toggle(poison_toggle));
+    link_event crc_error_flag    (.clk, .rst, .rst_device, .event_in(crc_error_event),    .toggle(crc_error_toggle));
+    link_event sequence_gap_flag (.clk, .rst, .rst_device, .event_in(sequence_gap_event), .toggle(sequence_gap_toggle));
+    link_event refused_flag      (.clk, .rst, .rst_device, .event_in(refused_event),      .toggle(refused_toggle));
+
+    // Flip for each header the FIFO takes; headers are at least five columns apart, so no hold-off is needed
+    tmr_reg #(.WIDTH(1)) header_toggle_reg (.clk, .rst(rst_device), .d(header_toggle ^ header_event), .q(header_toggle));
 
     logic [5:0] alive_count;
 

@@ -19,7 +19,8 @@ module link_rx_parser (
 
     output logic        crc_error_event,
     output logic        sequence_gap_event,
-    output logic        poison_event
+    output logic        refused_event,
+    output logic        header_event
 );
 
     // Record tags
@@ -127,7 +128,7 @@ module link_rx_parser (
         end
 
     // Step the packet and stream state for each column
-    logic       want_push, poison_now, packet_failed, gap;
+    logic       want_push, poison_now, packet_failed, gap, header_failed;
     logic [2:0] want_tag;
 
     always_comb begin
@@ -149,6 +150,7 @@ module link_rx_parser (
         poison_now           = 1'b0;
         packet_failed        = 1'b0;
         gap                  = 1'b0;
+        header_failed        = 1'b0;
 
         if (stepping)
             case (state)
@@ -185,6 +187,8 @@ module link_rx_parser (
                                 want_tag       = LIST_HDR;
                                 stream_next    = LIST;
                                 remaining_next = column_data[34:16];
+                            end else begin
+                                header_failed  = 1'b1;
                             end
                         end else if (first_word && starts && glyphs) begin
                             if (glyph_header_good) begin
@@ -192,6 +196,8 @@ module link_rx_parser (
                                 want_tag       = GLYPH_HDR;
                                 stream_next    = GLYPH;
                                 remaining_next = column_data[36:18];
+                            end else begin
+                                header_failed  = 1'b1;
                             end
                         end else if ((stream == LIST && lists) || (stream == GLYPH && glyphs)) begin
                             if (remaining == '0) begin
@@ -247,7 +253,7 @@ module link_rx_parser (
     end
 
     // Poison the open stream on any failure, including a push the FIFO refused
-    logic push_is_poison, overflow, poison_accepted, poison_stream, drop, push_data, push_poison;
+    logic push_is_poison, push_is_header, overflow, poison_accepted, poison_stream, drop, push_data, push_poison;
 
     assign overflow        = push_valid && !push_ready && !push_is_poison;
     assign poison_accepted = push_valid && push_ready && push_is_poison;
@@ -255,11 +261,12 @@ module link_rx_parser (
                              (poison_now || packet_failed || gap || !link_up || sram_in_reset || overflow);
 
     // Drop a record that would pass a waiting poison, which also leaves its stream closed; a poison that the FIFO
-    // takes at this edge is no longer waiting
-    logic poison_waiting;
+    // takes at this edge is no longer waiting. A header is refused while the sram domain is seen in reset.
+    logic poison_waiting, header_wanted;
 
     assign poison_waiting = poison_pending && !poison_accepted;
-    assign drop           = want_push && (poison_waiting || poison_stream || overflow);
+    assign header_wanted  = want_push && (want_tag == LIST_HDR || want_tag == GLYPH_HDR);
+    assign drop           = want_push && (poison_waiting || poison_stream || overflow || sram_in_reset);
     assign push_data      = want_push && !drop;
     assign push_poison    = poison_pending && !push_data && !push_valid;
 
@@ -288,15 +295,16 @@ module link_rx_parser (
         push_code <= (push_poison || want_tag == LIST_DONE || want_tag == GLYPH_DONE) ? 72'd0 : encoded;
     end
 
-    tmr_reg #(.WIDTH(2)) push_reg (
+    tmr_reg #(.WIDTH(3)) push_reg (
         .clk, .rst,
-        .d({push_data || push_poison, push_poison}),
-        .q({push_valid, push_is_poison})
+        .d({push_data || push_poison, push_poison, push_data && header_wanted}),
+        .q({push_valid, push_is_poison, push_is_header})
     );
 
-    // Report events
+    // Report events; a list or load is refused here only if its header never enters the FIFO
     assign crc_error_event    = packet_failed;
     assign sequence_gap_event = gap;
-    assign poison_event       = poison_stream || overflow || drop;
+    assign refused_event      = header_failed || (header_wanted && drop) || (overflow && push_is_header);
+    assign header_event       = push_valid && push_ready && push_is_header;
 
 endmodule

@@ -4,6 +4,7 @@ module link_tx #(
     parameter int FIFO_DEPTH = 8
 ) (
     input  logic        rst_in,
+    input  logic        rst_device_in,
     input  logic        tx_refclk,
     output logic        tx_clk,
     output logic [7:0]  tx_data,
@@ -56,11 +57,13 @@ module link_tx #(
     CLKDIVF #(.DIV("2.0")) clock_divider (.CLKI(clock_edge_clk), .RST(!pll_locked), .ALIGNWD(1'b0), .CDIVX(clock_lane_clk));
 
     // Hold the domain in reset while the PLL is unlocked; the serializer is reset only then, so the lanes keep
-    // sending idle columns through a reset of the rest of the domain and the far end stays aligned
-    logic rst, serial_rst;
+    // sending idle columns through a reset of the rest of the domain and the far end stays aligned. The buffer
+    // event toggles see only the device reset.
+    logic rst, serial_rst, rst_device;
 
     reset_sync domain_reset (.clk, .rst_in(rst_in || !pll_locked), .rst_out(rst));
-    reset_sync serial_reset (.clk, .rst_in(!pll_locked), .rst_out(serial_rst));
+    reset_sync serial_reset (.clk, .rst_in(!pll_locked),           .rst_out(serial_rst));
+    reset_sync device_reset (.clk, .rst_in(rst_device_in),         .rst_out(rst_device));
 
     assign tx_down = rst;
 
@@ -74,7 +77,7 @@ module link_tx #(
     logic [31:0] lane_bits;
 
     link_tx_core #(.FIFO_DEPTH(FIFO_DEPTH)) core (
-        .clk, .rst, .serial_rst, .lane_bits,
+        .clk, .rst, .serial_rst, .rst_device, .lane_bits,
         .engine_clk, .engine_rst, .record_valid, .record_ready, .record_tag, .record_code0, .record_code1,
         .out_valid, .frame_active, .input_up, .buffer_corrected_toggle, .buffer_uncorrectable_toggle
     );

@@ -6,6 +6,7 @@ module link_tx_core #(
     input  logic        clk,
     input  logic        rst,
     input  logic        serial_rst,
+    input  logic        rst_device,
     output logic [31:0] lane_bits,
 
     input  logic        engine_clk,
@@ -166,9 +167,10 @@ module link_tx_core #(
     );
 
     // Flip a toggle for each corrected and each uncorrectable buffer word, read or scrubbed. The block RAM
-    // reports a word only after a cycle in its corrector, so flips are at least two cycles apart.
+    // reports a word only after a cycle in its corrector, so flips are at least two cycles apart. Only the
+    // device reset clears the toggles, since the engine would count their return to zero.
     tmr_reg #(.WIDTH(2)) buffer_event_reg (
-        .clk, .rst,
+        .clk, .rst(rst_device),
         .d({buffer_corrected_toggle ^ (ram_rd_corrected || scrub_corrected),
             buffer_uncorrectable_toggle ^ (ram_rd_uncorrectable || scrub_uncorrectable)}),
         .q({buffer_corrected_toggle, buffer_uncorrectable_toggle})

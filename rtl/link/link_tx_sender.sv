@@ -89,14 +89,15 @@ module link_tx_sender (
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Protected state; a payload word that the block RAM could not correct spoils the frame, whose end
-    // packet then goes out marked invalid
+    // packet then goes out marked invalid. A reset leaves status due, so that the lanes, which keep sending
+    // through it, carry /Q/ and /A/ first.
     logic [2:0]  state, state_next;
     logic [6:0]  words_left, words_left_next;
     logic [15:0] sequence_number, sequence_next;
     logic [7:0]  since_status, since_status_next;
     logic        spoiled, spoiled_next;
 
-    tmr_reg #(.WIDTH(3 + 7 + 16 + 8 + 1)) state_reg (
+    tmr_reg #(.WIDTH(3 + 7 + 16 + 8 + 1), .RESET({3'd0, 7'd0, 16'd0, STATUS_DUE, 1'b0})) state_reg (
         .clk, .rst,
         .d({state_next, words_left_next, sequence_next, since_status_next, spoiled_next}),
         .q({state, words_left, sequence_number, since_status, spoiled})

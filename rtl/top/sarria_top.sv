@@ -37,7 +37,7 @@ module sarria_top #(
 
     // Clocks and resets
     logic clk_sram, clk_engine, clk_reg, clk_sram_pin, sys_locked;
-    logic rst_link_rx_in, rst_link_tx_in, rst_sram, rst_engine, rst_reg, rst_sram_device, rst_reg_device;
+    logic rst_device_in, rst_link_rx_in, rst_link_tx_in, rst_sram, rst_engine, rst_reg, rst_sram_device, rst_reg_device;
     logic [4:0] rst_req;
 
     top_clocks clocks (
@@ -47,7 +47,7 @@ module sarria_top #(
     top_resets resets (
         .reset_n, .sys_locked, .rst_req,
         .clk_sram, .clk_engine, .clk_reg,
-        .rst_link_rx_in, .rst_link_tx_in, .rst_sram, .rst_engine, .rst_reg, .rst_sram_device, .rst_reg_device
+        .rst_device_in, .rst_link_rx_in, .rst_link_tx_in, .rst_sram, .rst_engine, .rst_reg, .rst_sram_device, .rst_reg_device
     );
 
     // Input link
@@ -55,19 +55,20 @@ module sarria_top #(
     logic [2:0]  rx_word_tag;
     logic [71:0] rx_word_code;
     logic        rx_pll_locked, rx_aligned, rx_alive_toggle, rx_evt_crc_toggle, rx_evt_seq_toggle;
-    logic        rx_evt_poison_toggle;
+    logic        rx_evt_refused_toggle, rx_evt_header_toggle, rst_link_rx;
     /* verilator lint_off UNUSEDSIGNAL */
     // The engine forms its own link state from the lock, alignment and alive toggle
     logic        rx_link_up_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
     link_rx input_link (
-        .rst_in(rst_link_rx_in), .rx_clk, .rx_data,
+        .rst_in(rst_link_rx_in), .rst_device_in, .rx_clk, .rx_data,
         .sram_clk(clk_sram), .sram_rst(rst_sram),
         .word_valid(rx_word_valid), .word_ready(rx_word_ready), .word_tag(rx_word_tag), .word_code(rx_word_code),
         .pll_locked(rx_pll_locked), .lanes_aligned(rx_aligned), .link_up(rx_link_up_unused),
         .alive_toggle(rx_alive_toggle), .crc_error_toggle(rx_evt_crc_toggle),
-        .sequence_gap_toggle(rx_evt_seq_toggle), .poison_toggle(rx_evt_poison_toggle)
+        .sequence_gap_toggle(rx_evt_seq_toggle), .refused_toggle(rx_evt_refused_toggle),
+        .header_toggle(rx_evt_header_toggle), .rst_out(rst_link_rx)
     );
 
     // SRAM controller
@@ -79,7 +80,7 @@ module sarria_top #(
     logic [2:0]  bufmsg_kind;
     logic [1:0]  bufmsg_buffer, grant_buffer;
     logic [15:0] bufmsg_frame;
-    logic        sram_scrub_corrected, sram_scrub_uncorrectable;
+    logic        sram_scrub_corrected, sram_scrub_uncorrectable, sram_header_taken_toggle;
     /* verilator lint_off UNUSEDSIGNAL */
     // The controller itself holds the link_rx FIFO until the fill is done
     logic        fill_done_unused;
@@ -96,7 +97,8 @@ module sarria_top #(
         .sram_rst_evt,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
         .grant_valid, .grant_ready, .grant_ok, .grant_buffer,
-        .scrub_corrected_evt(sram_scrub_corrected), .scrub_uncorrectable_evt(sram_scrub_uncorrectable)
+        .scrub_corrected_evt(sram_scrub_corrected), .scrub_uncorrectable_evt(sram_scrub_uncorrectable),
+        .header_taken_toggle(sram_header_taken_toggle)
     );
 
     top_sram_pads sram_pads (
@@ -142,7 +144,8 @@ module sarria_top #(
 
     engine_top #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH)) engine (
         .clk(clk_engine), .rst(rst_engine),
-        .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle, .rx_evt_poison_toggle,
+        .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle,
+        .rx_evt_refused_toggle, .rx_evt_header_toggle, .rst_link_rx, .rst_sram, .sram_header_taken_toggle,
         .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_resp_valid, .rd_resp_ready, .rd_resp_code,
         .sram_rst_evt, .sram_scrub_corrected, .sram_scrub_uncorrectable,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
@@ -160,7 +163,7 @@ module sarria_top #(
     logic tx_down, buffer_corrected_toggle, buffer_uncorrectable_toggle;
 
     link_tx output_link (
-        .rst_in(rst_link_tx_in), .tx_refclk, .tx_clk, .tx_data,
+        .rst_in(rst_link_tx_in), .rst_device_in, .tx_refclk, .tx_clk, .tx_data,
         .engine_clk(clk_engine), .engine_rst(rst_engine),
         .record_valid(tx_rec_valid), .record_ready(tx_rec_ready), .record_tag(tx_rec_tag),
         .record_code0(tx_rec_code0), .record_code1(tx_rec_code1),

@@ -9,6 +9,7 @@ module top_resets (
     input  logic       clk_engine,
     input  logic       clk_reg,
 
+    output logic       rst_device_in,
     output logic       rst_link_rx_in,
     output logic       rst_link_tx_in,
     output logic       rst_sram,
@@ -23,7 +24,9 @@ module top_resets (
 
     assign device = !reset_n;
 
-    // The links synchronize their own resets and add their own PLL lock
+    // The links synchronize their own resets and add their own PLL lock, and take the device reset alone for
+    // their event toggles
+    assign rst_device_in  = device;
     assign rst_link_rx_in = device || rst_req[0];
     assign rst_link_tx_in = device || rst_req[1];
 

@@ -51,12 +51,16 @@ run_mutant crc_ignored link_rx_parser tb_link_rx "s/crc_good_next = column_data\
 run_mutant sequence_ignored link_rx_parser tb_link_rx "s/end else if (sequence_known \&\& !sequence_match) begin/end else if (1'b0) begin/"
 run_mutant no_sram_reset_poison link_rx_parser tb_link_rx "s/ || !link_up || sram_in_reset || overflow);/ || !link_up || overflow);/"
 run_mutant deskew_ignores_align link_rx_deskew tb_link_rx "s/assign push\[i\] = lane_valid\[i\] \&\& (deskewed || armed\[i\] || lane_align\[i\]);/assign push[i] = lane_valid[i];/"
+run_mutant event_toggle_domain_reset link_event tb_link_rx "s/toggle_reg (.clk, .rst(rst_device),/toggle_reg (.clk, .rst,/"
+run_mutant no_sram_reset_hold link_rx_core tb_link_rx "s/sram_reset_seen ? 5'd16 :/sram_reset_seen ? 5'd0 :/"
 
 # Output link
 run_mutant synced_after_reset link_tx_packer tb_link_tx "s/synced_next       = synced;/synced_next       = 1'b1;/"
 run_mutant status_late link_tx_sender tb_link_tx "s/STATUS_DUE = 8'd160;/STATUS_DUE = 8'd200;/"
 run_mutant edge_count_off link_tx_sender tb_link_tx "s/(kind == EDGE) ? {1'b0, edges} : 8'd0/(kind == EDGE) ? {1'b0, edges - 7'd1} : 8'd0/"
 run_mutant ram_error_ignored link_tx_sender tb_link_tx "s/spoiled_next      = spoiled || (ram_rd_valid \&\& ram_rd_uncorrectable);/spoiled_next      = spoiled;/"
+run_mutant buffer_toggle_domain_reset link_tx_core tb_link_tx "s/        .clk, .rst(rst_device),/        .clk, .rst,/"
+run_mutant status_not_due_after_reset link_tx_sender tb_link_tx "s/16'd0, STATUS_DUE, 1'b0}/16'd0, 8'd0, 1'b0}/"
 
 # Clocking, caught by the synthesis check
 run_mutant sclk_from_pll link_rx synth "s/\.SCLK(clk), \.ECLK(edge_clk), \.RST(rst), \.ALIGNWD/.SCLK(pll_clkop), .ECLK(edge_clk), .RST(rst), .ALIGNWD/"

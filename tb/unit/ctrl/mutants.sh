@@ -18,6 +18,8 @@ mutants=(
     "address_pins_from_one_copy|sram_ctrl.sv|tb_sram_ctrl|            sram_a    <= last_addr;|            sram_a    <= last_cmd_reg.q0[19:0];"
     "message_taken_in_sram_reset|sram_ctrl.sv|tb_sram_ctrl|.rd_ready(!message_full \&\& !sram_rst_evt)|.rd_ready(!message_full)"
     "event_lost_at_update|frame_counters.sv|tb_frame_ctrl|total      = (W + 1)'(taken[i] ? '0 : count) + (W + 1)'(increment[i]);|total      = taken[i] ? '0 : (W + 1)'(count) + (W + 1)'(increment[i]);"
+    "fifo_loss_not_counted|frame_ctrl.sv|tb_frame_ctrl|if (fifo_rebase \&\& in_fifo > 5'sd0) lost += 6'(in_fifo);|if (1'b0) lost += 6'(in_fifo);"
+    "header_taken_not_flipped|sram_ctrl.sv|tb_sram_ctrl|.d(header_taken_toggle ^ (word_load \&\&|.d(header_taken_toggle ^ (1'b0 \&\&"
 )
 
 for entry in "${mutants[@]}"; do

@@ -34,7 +34,9 @@ module tb_frame_ctrl;
 
     // Device under test
     logic              rx_pll_locked = 1'b0, rx_aligned = 1'b0, rx_alive_toggle = 1'b0;
-    logic              rx_evt_crc_toggle = 1'b0, rx_evt_seq_toggle = 1'b0, rx_evt_poison_toggle = 1'b0;
+    logic              rx_evt_crc_toggle = 1'b0, rx_evt_seq_toggle = 1'b0, rx_evt_refused_toggle = 1'b0;
+    logic              rx_evt_header_toggle = 1'b0, sram_header_taken_toggle = 1'b0;
+    logic              rst_link_rx = 1'b0, rst_sram = 1'b0;
     logic              bufmsg_valid = 1'b0, bufmsg_ready;
     logic [2:0]        bufmsg_kind = '0;
     logic [1:0]        bufmsg_buffer = '0;
@@ -715,6 +717,109 @@ module tb_frame_ctrl;
             expect_counter(6, uncorrectable_total, "uncorrectable events under load");
             expect_counter(8, crc_total, "CRC errors under load");
             clear_counter(31);
+        end
+
+        $display("frame_ctrl: poisoned lists counted at the link and across resets");
+        begin
+            logic [1:0] buffer;
+
+            // Re-base both counts with nothing in flight; the requests sent above came with no header toggles
+            rst_link_rx = 1'b1;
+            rst_sram    = 1'b1;
+            sram_rst_evt = 1'b1;
+            cycles(30);
+            rst_link_rx = 1'b0;
+            rst_sram    = 1'b0;
+            cycles(8);
+            sram_rst_evt = 1'b0;
+            cycles(10);
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0, "counts re-based");
+            clear_counter(3);
+
+            // Two loads refused by link_rx
+            rx_evt_refused_toggle = !rx_evt_refused_toggle;
+            cycles(10);
+            rx_evt_refused_toggle = !rx_evt_refused_toggle;
+            cycles(10);
+            expect_counter(3, 2, "loads refused by link_rx");
+
+            // A header in the FIFO when link_rx is reset
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(10);
+            rst_link_rx = 1'b1;
+            cycles(30);
+            rst_link_rx = 1'b0;
+            cycles(10);
+            expect_counter(3, 3, "header lost in the FIFO by a link_rx reset");
+
+            // A header taken by the SRAM controller when the sram domain is reset, its request not yet taken
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(6);
+            sram_header_taken_toggle = !sram_header_taken_toggle;
+            cycles(10);
+            rst_sram     = 1'b1;
+            cycles(3);
+            sram_rst_evt = 1'b1;
+            cycles(30);
+            rst_sram = 1'b0;
+            cycles(8);
+            sram_rst_evt = 1'b0;
+            cycles(10);
+            expect_counter(3, 4, "header lost in the SRAM controller by an sram reset");
+
+            // Two headers in the FIFO and one in the controller, all lost to one sram reset
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(6);
+            sram_header_taken_toggle = !sram_header_taken_toggle;
+            cycles(6);
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(6);
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(6);
+            rst_sram     = 1'b1;
+            cycles(3);
+            sram_rst_evt = 1'b1;
+            cycles(30);
+            rst_sram = 1'b0;
+            cycles(8);
+            sram_rst_evt = 1'b0;
+            cycles(10);
+            expect_counter(3, 7, "three headers lost by one sram reset");
+
+            // A granted list that is poisoned is counted once, by the buffer protocol
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(6);
+            sram_header_taken_toggle = !sram_header_taken_toggle;
+            cycles(6);
+            send(LIST_REQ, 2'd0, 16'd85);
+            drain_messages();
+            send(LIST_POISON, last_grant, 16'd85);
+            drain_messages();
+            expect_counter(3, 8, "granted list poisoned");
+            rst_link_rx = 1'b1;
+            rst_sram    = 1'b1;
+            cycles(3);
+            sram_rst_evt = 1'b1;
+            cycles(30);
+            rst_link_rx = 1'b0;
+            rst_sram    = 1'b0;
+            cycles(8);
+            sram_rst_evt = 1'b0;
+            cycles(10);
+            expect_counter(3, 8, "nothing more counted for a granted list at the next resets");
+
+            // A completed list, then both resets
+            rx_evt_header_toggle = !rx_evt_header_toggle;
+            cycles(6);
+            sram_header_taken_toggle = !sram_header_taken_toggle;
+            cycles(6);
+            complete_list(16'd86, buffer);
+            rst_link_rx = 1'b1;
+            cycles(30);
+            rst_link_rx = 1'b0;
+            cycles(10);
+            expect_counter(3, 8, "completed list not counted");
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0, "nothing left in flight");
         end
 
         $display("frame_ctrl: engine reset in the middle of a frame");

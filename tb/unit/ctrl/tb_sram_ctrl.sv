@@ -57,7 +57,7 @@ module tb_sram_ctrl;
     logic [15:0] bufmsg_frame;
     logic        grant_valid = 1'b0, grant_ready, grant_ok = 1'b0;
     logic [1:0]  grant_buffer = '0;
-    logic        scrub_corrected_evt, scrub_uncorrectable_evt;
+    logic        scrub_corrected_evt, scrub_uncorrectable_evt, header_taken_toggle;
 
     sram_ctrl #(.SCRUB_INTERVAL(SCRUB_INTERVAL)) dut (
         .clk, .rst, .rst_device,
@@ -69,7 +69,7 @@ module tb_sram_ctrl;
         .sram_rst_evt,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
         .grant_valid, .grant_ready, .grant_ok, .grant_buffer,
-        .scrub_corrected_evt, .scrub_uncorrectable_evt
+        .scrub_corrected_evt, .scrub_uncorrectable_evt, .header_taken_toggle
     );
 
     sram_model model (
@@ -88,13 +88,18 @@ module tb_sram_ctrl;
     int         link_gap     = 0;
     int         pops_before_fill = 0;
     int         headers_before_fill = 0;
+    int         headers_taken = 0, header_flips = 0;
+    logic       header_level = 1'b0;
 
     always @(posedge clk) begin
         if (rx_word_valid && rx_word_ready) begin
             void'(link_queue.pop_front());
             if (!fill_done) pops_before_fill++;
             if (!fill_done && (rx_word_tag == TAG_LIST_HDR || rx_word_tag == TAG_GLYPH_HDR)) headers_before_fill++;
+            if (rx_word_tag == TAG_LIST_HDR || rx_word_tag == TAG_GLYPH_HDR) headers_taken++;
         end
+        if (!rst_device && header_taken_toggle != header_level) header_flips++;
+        header_level <= header_taken_toggle;
         if (link_gap > 0) link_gap--;
         else if (rx_word_valid && rx_word_ready && link_gap_max > 0) link_gap = $urandom_range(link_gap_max);
         if (link_queue.size() != 0 && link_gap == 0 && !rst) begin
@@ -657,6 +662,9 @@ module tb_sram_ctrl;
         check(model.undriven_writes == 0, $sformatf("%0d writes without driven data", model.undriven_writes));
 
         // A device reset may cut a write in flight, which the new fill overwrites
+        check(header_flips == headers_taken && headers_taken > 0,
+              $sformatf("one header toggle flip per header taken: %0d flips, %0d headers", header_flips, headers_taken));
+
         $display("sram_ctrl: device reset repeats the fill");
         writes_before = model.writes;
         @(posedge clk);

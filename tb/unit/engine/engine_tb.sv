@@ -52,7 +52,8 @@ module engine_tb #(
     engine_top #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH), .UNIT_CYCLES(750)) dut (
         .clk, .rst,
         .rx_pll_locked(1'b1), .rx_aligned(1'b1), .rx_alive_toggle,
-        .rx_evt_crc_toggle(1'b0), .rx_evt_seq_toggle(1'b0), .rx_evt_poison_toggle(1'b0),
+        .rx_evt_crc_toggle(1'b0), .rx_evt_seq_toggle(1'b0), .rx_evt_refused_toggle(1'b0),
+        .rx_evt_header_toggle(1'b0), .rst_link_rx(1'b0), .rst_sram(1'b0), .sram_header_taken_toggle(1'b0),
         .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_resp_valid, .rd_resp_ready, .rd_resp_code,
         .sram_rst_evt(1'b0), .sram_scrub_corrected(1'b0), .sram_scrub_uncorrectable(1'b0),
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,

@@ -79,6 +79,13 @@ module link_sink (
 
     function automatic void form_columns();
         bit all_ready;
+        // Keep nothing until every lane is locked, so that no lane lines up on an /A/ the others missed
+        if (!deskewed)
+            for (int i = 0; i < 8; i++)
+                if (!locked[i]) begin
+                    for (int j = 0; j < 8; j++) symbols[j].delete();
+                    return;
+                end
         all_ready = 1;
         for (int i = 0; i < 8; i++) if (symbols[i].size() == 0) all_ready = 0;
         if (!all_ready) return;

@@ -8,7 +8,7 @@ module tb_link_rx;
     localparam logic [2:0] LIST_HDR = 3'd0, LIST_WORD = 3'd1, LIST_DONE = 3'd2;
     localparam logic [2:0] GLYPH_HDR = 3'd3, GLYPH_WORD = 3'd4, GLYPH_DONE = 3'd5, POISON = 3'd6;
 
-    logic        rst_in = 1;
+    logic        rst_in = 1, rst_device_in = 1;
     logic        rx_clk;
     logic [7:0]  rx_data;
     logic        sram_clk = 0, sram_rst = 1;
@@ -16,7 +16,7 @@ module tb_link_rx;
     logic [2:0]  word_tag;
     logic [71:0] word_code;
     logic        pll_locked, lanes_aligned, link_up;
-    logic        alive_toggle, crc_error_toggle, sequence_gap_toggle, poison_toggle;
+    logic        alive_toggle, crc_error_toggle, sequence_gap_toggle, refused_toggle, header_toggle, rst_out;
 
     link_source source (.clk_out(rx_clk), .data_out(rx_data));
 
@@ -42,7 +42,7 @@ module tb_link_rx;
     int  open_stream = -1, open_kind = 0, next_index = 0, open_length = 0;
     bit  stream_broken = 0;
     int  completed [$], poisoned [$];
-    int  records = 0, stall_percent = 20;
+    int  records = 0, headers_seen = 0, stall_percent = 20;
 
     always @(posedge sram_clk) begin
         if (word_valid && word_ready) begin
@@ -57,6 +57,7 @@ module tb_link_rx;
                     if (word_tag == GLYPH_HDR) open_stream = 1000 + int'(word_data[17:0]) / 64;
                     next_index    = 0;
                     stream_broken = 0;
+                    headers_seen++;
                 end
                 LIST_WORD, GLYPH_WORD: begin
                     check(open_stream >= 0 && (word_tag == LIST_WORD) == (open_kind == 1),
@@ -83,11 +84,14 @@ module tb_link_rx;
         if (sram_rst) open_stream = -1;
     end
 
-    // Count event flips
-    int crc_flips = 0, gap_flips = 0, poison_flips = 0;
-    always @(crc_error_toggle) if (!$isunknown(crc_error_toggle)) crc_flips++;
-    always @(sequence_gap_toggle) if (!$isunknown(sequence_gap_toggle)) gap_flips++;
-    always @(poison_toggle) if (!$isunknown(poison_toggle)) poison_flips++;
+    // Count event flips, and any flip while the link_rx domain is in reset
+    int crc_flips = 0, gap_flips = 0, refused_flips = 0, header_flips = 0, reset_flips = 0;
+    always @(crc_error_toggle) if (!rst_device_in) crc_flips++;
+    always @(sequence_gap_toggle) if (!rst_device_in) gap_flips++;
+    always @(refused_toggle) if (!rst_device_in) refused_flips++;
+    always @(header_toggle) if (!rst_device_in) header_flips++;
+    always @(crc_error_toggle, sequence_gap_toggle, refused_toggle, header_toggle)
+        if (rst_out && !rst_device_in) reset_flips++;
 
     // Send a list or glyph load as packets of up to 200 words
     logic [15:0] sequence_number = 16'd500;
@@ -157,6 +161,7 @@ module tb_link_rx;
         int      flips_before;
 
         #100;
+        rst_device_in = 0;
         rst_in   = 0;
         sram_rst = 0;
         // Choose the link offset and the lane skews; the second set moves every column to another phase
@@ -181,6 +186,7 @@ module tb_link_rx;
         send_stream(0, 2, 1, clean);
         wait_sent();
         check(listed(completed, 1) && listed(completed, 1002) && listed(completed, 2), "clean streams complete");
+        check(header_flips == 3 && refused_flips == 0, $sformatf("three headers taken, %0d flips", header_flips));
 
         $display("bad CRC");
         flips_before = crc_flips;
@@ -231,6 +237,7 @@ module tb_link_rx;
         check(!listed(completed, 12) && listed(poisoned, 12), "list with a long packet is poisoned");
 
         $display("wrong marker and glyph load past the end");
+        flips_before = refused_flips;
         damage = clean; damage.wrong_marker = 1;
         send_stream(0, 13, 50, damage);
         send_stream(1, 1000 + 4095, 100, clean);
@@ -238,8 +245,10 @@ module tb_link_rx;
         wait_sent();
         check(!listed(completed, 13) && !listed(completed, 1000 + 4095), "bad headers open nothing");
         check(listed(completed, 1003), "next load completes");
+        check(refused_flips == flips_before + 2, $sformatf("two refusals, %0d", refused_flips - flips_before));
 
         $display("FIFO overflow");
+        flips_before = refused_flips;
         stall_percent = 100;
         send_stream(0, 14, 300, clean);
         wait_sent();
@@ -248,6 +257,7 @@ module tb_link_rx;
         wait_sent();
         check(!listed(completed, 14) && listed(poisoned, 14), "overflowed list is poisoned");
         check(listed(completed, 15), "next list completes");
+        check(refused_flips == flips_before, "a list poisoned after its header entered the FIFO is not refused");
 
         $display("forwarded clock stops in mid-list");
         send_stream(0, 16, 800, clean);
@@ -265,6 +275,14 @@ module tb_link_rx;
         check(link_up, "link up again");
 
         $display("link_rx reset in mid-list");
+        // Leave the CRC toggle at one, so that clearing it would show
+        if (!crc_error_toggle) begin
+            damage = clean; damage.bad_crc_packet_1 = 1;
+            send_stream(0, 27, 300, damage);
+            wait_sent();
+        end
+        check(crc_error_toggle, "CRC toggle stands at one before the reset");
+        flips_before = crc_flips;
         send_stream(0, 18, 800, clean);
         #6000;
         rst_in = 1;
@@ -274,6 +292,7 @@ module tb_link_rx;
         send_stream(0, 19, 200, clean);
         wait_sent();
         check(!listed(completed, 18), "list cut by a link_rx reset never completes");
+        check(crc_flips == flips_before && crc_error_toggle, "no CRC error counted for the reset");
         check(listed(completed, 19), "list after the reset completes");
 
         $display("sram reset in mid-list");
@@ -289,6 +308,25 @@ module tb_link_rx;
         check(!listed(completed, 20), "list cut by an sram reset never completes");
         check(listed(completed, 21), "list after the sram reset completes");
 
+        $display("header during an sram reset and its hold");
+        flips_before = refused_flips;
+        @(negedge sram_clk);
+        sram_rst = 1;
+        send_stream(0, 24, 20, clean);
+        wait_sent();
+        check(refused_flips == flips_before + 1, "header during the sram reset refused");
+        // End the reset as the packet header goes out, so that the list header reaches the parser within the
+        // 16-cycle hold
+        send_stream(0, 25, 20, clean);
+        wait (source.columns.size() <= 24);
+        sram_rst = 0;
+        wait_sent();
+        check(refused_flips == flips_before + 2, "header in the 16 cycles after the sram reset refused");
+        check(!listed(completed, 24) && !listed(completed, 25), "refused lists open nothing");
+        send_stream(0, 26, 20, clean);
+        wait_sent();
+        check(listed(completed, 26), "list after the hold completes");
+
         $display("sram reset between two packets of a list");
         damage = clean; damage.sram_reset_after = 0;
         send_stream(0, 22, 600, damage);
@@ -297,8 +335,10 @@ module tb_link_rx;
         check(!listed(completed, 22), "list open over an sram reset never completes");
         check(listed(completed, 23), "list after the sram reset completes");
 
-        $display("%0d records, %0d complete, %0d poisoned, events: %0d CRC, %0d gap, %0d poison",
-                 records, completed.size(), poisoned.size(), crc_flips, gap_flips, poison_flips);
+        $display("%0d records, %0d complete, %0d poisoned, events: %0d CRC, %0d gap, %0d refused, %0d header",
+                 records, completed.size(), poisoned.size(), crc_flips, gap_flips, refused_flips, header_flips);
+        check(header_flips == headers_seen, $sformatf("%0d header flips for %0d headers taken", header_flips, headers_seen));
+        check(reset_flips == 0, $sformatf("event toggles kept through link_rx resets, %0d flips", reset_flips));
         finish_test();
     end
 

@@ -15,7 +15,7 @@ module tb_link_tx;
     always #5.0 sram_clk = ~sram_clk;
 
     // Output link
-    logic        tx_rst_in = 1, engine_rst = 1;
+    logic        tx_rst_in = 1, device_rst_in = 1, engine_rst = 1;
     logic        tx_clk;
     logic [7:0]  tx_data;
     logic        record_valid = 0, record_ready;
@@ -25,17 +25,22 @@ module tb_link_tx;
     logic        tx_down, buffer_corrected_toggle, buffer_uncorrectable_toggle;
 
     link_tx dut (
-        .rst_in(tx_rst_in), .tx_refclk, .tx_clk, .tx_data,
+        .rst_in(tx_rst_in), .rst_device_in(device_rst_in), .tx_refclk, .tx_clk, .tx_data,
         .engine_clk, .engine_rst, .record_valid, .record_ready, .record_tag, .record_code0, .record_code1,
         .out_valid, .frame_active, .input_up, .tx_down, .buffer_corrected_toggle, .buffer_uncorrectable_toggle
     );
 
-    // Count the buffer's own error reports and the flips of the two toggles, outside link_tx resets
+    // Count the buffer's own error reports and the flips of the two toggles outside link_tx resets, and any
+    // flip inside one
     int   corrected_reports = 0, uncorrectable_reports = 0, corrected_flips = 0, uncorrectable_flips = 0;
+    int   reset_flips = 0;
     logic corrected_level = 0, uncorrectable_level = 0;
 
     always @(posedge dut.clk) begin
         if (dut.rst) begin
+            if (!device_rst_in && (buffer_corrected_toggle !== corrected_level ||
+                                   buffer_uncorrectable_toggle !== uncorrectable_level))
+                reset_flips++;
             corrected_level     <= buffer_corrected_toggle;
             uncorrectable_level <= buffer_uncorrectable_toggle;
         end else begin
@@ -67,12 +72,14 @@ module tb_link_tx;
     logic        word_valid;
     logic [2:0]  word_tag;
     logic [71:0] word_code;
-    logic        pll_locked, lanes_aligned, link_up, alive_toggle, crc_error_toggle, sequence_gap_toggle, poison_toggle;
+    logic        pll_locked, lanes_aligned, link_up, alive_toggle, crc_error_toggle, sequence_gap_toggle;
+    logic        refused_toggle, header_toggle, rx_in_reset;
 
     link_rx loop (
-        .rst_in(rx_rst_in), .rx_clk(tx_clk && rx_clock_on), .rx_data(tx_data),
+        .rst_in(rx_rst_in), .rst_device_in(device_rst_in), .rx_clk(tx_clk && rx_clock_on), .rx_data(tx_data),
         .sram_clk, .sram_rst, .word_valid, .word_ready(1'b1), .word_tag, .word_code,
-        .pll_locked, .lanes_aligned, .link_up, .alive_toggle, .crc_error_toggle, .sequence_gap_toggle, .poison_toggle
+        .pll_locked, .lanes_aligned, .link_up, .alive_toggle, .crc_error_toggle, .sequence_gap_toggle,
+        .refused_toggle, .header_toggle, .rst_out(rx_in_reset)
     );
 
     int crc_flips = 0;
@@ -228,10 +235,11 @@ module tb_link_tx;
     endtask
 
     initial begin
-        int frame, before_edges, before_frames, flips_before, toggle_before;
+        int frame, before_edges, before_frames, flips_before, toggle_before, columns_after_reset;
         realtime started;
 
         #200;
+        device_rst_in = 0;
         tx_rst_in  = 0;
         rx_rst_in  = 0;
         sram_rst   = 0;
@@ -389,6 +397,13 @@ module tb_link_tx;
         check(tx_down && !record_ready, "link_tx reset seen, records refused");
         tx_rst_in = 0;
         wait (!tx_down);
+        columns_after_reset = 0;
+        while (dut.core.sender.state != 3'd1) begin
+            @(posedge dut.clk);
+            if (dut.core.column_taken) columns_after_reset++;
+        end
+        check(columns_after_reset <= 2,
+              $sformatf("status and align columns first after the reset, at column %0d", columns_after_reset));
         sink.packets.delete();
         sink.restart();
         sink.enabled = 1;
@@ -439,6 +454,7 @@ module tb_link_tx;
                  corrected_flips, corrected_reports, uncorrectable_flips, uncorrectable_reports);
         check(corrected_flips == corrected_reports && uncorrectable_flips == uncorrectable_reports,
               "one flip per buffer report over the whole run");
+        check(reset_flips == 0, $sformatf("buffer toggles kept through link_tx resets, %0d flips", reset_flips));
         finish_test();
     end
 

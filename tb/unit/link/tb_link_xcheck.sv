@@ -12,7 +12,8 @@ module tb_link_xcheck;
     logic        word_valid;
     logic [2:0]  word_tag;
     logic [71:0] word_code;
-    logic        pll_locked, lanes_aligned, link_up, alive_toggle, crc_error_toggle, sequence_gap_toggle, poison_toggle;
+    logic        pll_locked, lanes_aligned, link_up, alive_toggle, crc_error_toggle, sequence_gap_toggle;
+    logic        refused_toggle, header_toggle, rx_in_reset;
     int          passed = 0, failed = 0;
 
     always #20.0 tx_refclk = ~tx_refclk;
@@ -20,15 +21,16 @@ module tb_link_xcheck;
     always #5.0 sram_clk = ~sram_clk;
 
     link_tx transmit (
-        .rst_in, .tx_refclk, .tx_clk, .tx_data,
+        .rst_in, .rst_device_in(rst_in), .tx_refclk, .tx_clk, .tx_data,
         .engine_clk, .engine_rst, .record_valid(1'b0), .record_ready, .record_tag(2'd0),
         .record_code0(72'd0), .record_code1(72'd0), .out_valid(1'b0), .frame_active(1'b0), .input_up(1'b0), .tx_down
     );
 
     link_rx receive (
-        .rst_in, .rx_clk(tx_clk), .rx_data(tx_data),
+        .rst_in, .rst_device_in(rst_in), .rx_clk(tx_clk), .rx_data(tx_data),
         .sram_clk, .sram_rst, .word_valid, .word_ready(1'b1), .word_tag, .word_code,
-        .pll_locked, .lanes_aligned, .link_up, .alive_toggle, .crc_error_toggle, .sequence_gap_toggle, .poison_toggle
+        .pll_locked, .lanes_aligned, .link_up, .alive_toggle, .crc_error_toggle, .sequence_gap_toggle,
+        .refused_toggle, .header_toggle, .rst_out(rx_in_reset)
     );
 
     task check_known(input logic value, input string name);
@@ -63,7 +65,9 @@ module tb_link_xcheck;
             check_known(alive_toggle, "alive_toggle");
             check_known(crc_error_toggle, "crc_error_toggle");
             check_known(sequence_gap_toggle, "sequence_gap_toggle");
-            check_known(poison_toggle, "poison_toggle");
+            check_known(refused_toggle, "refused_toggle");
+            check_known(header_toggle, "header_toggle");
+            check_known(rx_in_reset, "rst_out");
         end
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) $fatal(1, "unknown values after reset");

@@ -107,9 +107,7 @@ Each is open, with its reason.
    `UNCORRECTABLE_ERRORS` and sets the `STATUS` flag again after each clear.
    A double upset in the shadow table's zero word also makes every copy of
    a style group that the host has not written since reset uncorrectable,
-   so those frames abort with cause 2 until the device is reconfigured. A
-   link_tx reset clears the output buffer's event toggles, which the engine
-   can count as one event.
+   so those frames abort with cause 2 until the device is reconfigured.
 5. **A lane buffer double-bit error lets one wrong edge out** before the frame
    is aborted, which the interface document allows for an invalid frame.
 6. **Single flops at the pins.** The output register of each SRAM address and
