@@ -61,7 +61,9 @@ three runs end at about the same time.
      - Shortened fill: ``startup``, ``fill_list_short``, half of the short
        cases, ``stalls``, ``bad_crc``, ``sequence_gap``, ``frame_match``,
        ``refused_writes``, ``withdraw``, ``newest_list``,
-       ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
+       ``crc_count_rx_reset``, ``gap_count_pll_loss``,
+       ``buffer_count_tx_reset``, ``poison_at_sram_reset``,
+       ``poison_bad_headers``, ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
        ``sram_reset_at_header``, ``cut_equals_uncut``, ``cut_lists``,
        ``copy_list_complete``, ``withdraw_race``, ``watchdog``,
        ``frame_time_limit``, ``sequence_mismatch``.
@@ -71,7 +73,8 @@ three runs end at about the same time.
        ``copy_link_loss``, ``loss_last_word``, ``long_loss_no_list``,
        ``loss_at_frame_end``, the reset scenarios,
        ``link_tx_reset_at_trailer``, ``reset_reg_in_copy``,
-       ``tx_pll_loss``, ``sys_pll_loss``.
+       ``tx_pll_loss``, ``sys_pll_loss``, ``status_spacing_tx_reset``,
+       ``sram_io_registers`` and, last, ``reset_n_undriven``.
 
 The whole target, the build included, took 4 minutes 40 seconds and 5 minutes
 31 seconds of wall time in two runs on a shared machine (load average 11 to
@@ -194,7 +197,9 @@ Models
        edges, frame ends and link changes to the checker, and it keeps the
        status columns, the times at which the valid flag rose and fell, and
        for every ``FRAME_END`` the valid flag of the first status column
-       after it.
+       after it. It also keeps the widest spacing between ``/Q/`` columns and
+       between ``/A/`` columns, in columns, through tolerated errors, and the
+       column at which a packet is cut, counted from the last ``/Q/``.
    * - ``sram_device.sv``
      - Pipelined synchronous SRAM of 1M words of 72 bits with random
        contents at time zero, a write log, a count of the commands it takes
@@ -513,6 +518,56 @@ clear.
        and counter reads its reset value and the input link comes up. A list
        sent then renders at once, so the fill is not repeated, and the cut
        frame does not end valid.
+   * - ``crc_count_rx_reset``
+     - Twice, so one round finds the link_rx event toggle at 1: a
+       ``LIST_START`` packet with a bad CRC adds one to ``CRC_ERRORS`` and
+       ``LISTS_POISONED``, then ``RESET_CONTROL`` bit 0 resets link_rx.
+       After the link is up again ``CRC_ERRORS`` has not changed and
+       ``LINK_LOSSES`` rose by one.
+   * - ``gap_count_pll_loss``
+     - Twice: a list whose second packet skips a sequence number adds one to
+       ``SEQUENCE_GAPS``, then ``rx_clk`` stops for 20 us. After the relock
+       ``SEQUENCE_GAPS`` has not changed and ``LINK_LOSSES`` rose by one.
+   * - ``buffer_count_tx_reset``
+     - Twice: a single upset in one unused word of the output link's buffer
+       RAM and a double upset in another, made through the RAM's simulation
+       upset hook while the engine is idle, add one to ``CORRECTED_ERRORS``
+       and one to ``UNCORRECTABLE_ERRORS`` (the double upset is undone once
+       counted); a link_tx reset then changes neither.
+   * - ``poison_at_sram_reset``
+     - With ``RUN`` clear, a control list of 20 words completes. Then eight
+       lists of 10 to 30 words in one ``LIST_START`` packet each, whose last
+       column arrives from 0.4 us before to 0.1 us after the end of an sram
+       reset pulse: each list that does not complete raises
+       ``LISTS_POISONED`` by exactly one, and one that completes does not.
+   * - ``poison_bad_headers``
+     - ``LIST_START`` headers with the marker 0x4D, a length of 0, a length
+       of 262,144 and bit 48 set, and ``GLYPH_START`` headers for 10 words at
+       library word 262,140 and for 0 words, each with five payload words:
+       nothing opens and ``LISTS_POISONED`` rises by exactly one for each.
+   * - ``status_spacing_tx_reset``
+     - A frame of 400 vertical lines of width 40 streams ``EDGES`` packets
+       while ``RESET_CONTROL`` bit 1 resets link_tx 90 to 168 columns after
+       a ``/Q/``, measured at the pins where the packet is cut, eight times.
+       No two ``/Q/`` columns and no two ``/A/`` columns are more than 340
+       columns apart across the reset.
+   * - ``sram_io_registers``
+     - An ``io_cell_probe`` bound into every ``OFS1P3DX``, ``OFS1P3BX``,
+       ``IFS1P3DX`` and ``BB`` enters the cell into a table, with no instance
+       names. During a glyph load and two frames, every ``sram_a``,
+       ``sram_ce_n`` and ``sram_we_n`` pin equals the Q of an output
+       register, every ``sram_dq`` pad has a BB whose T and I follow the Q of
+       output registers, and every ``sram_dq`` bit is the D of an
+       ``IFS1P3DX``, 1 ns after every rising edge of ``sram_clk``. Every pin
+       must also change at least once.
+   * - ``reset_n_undriven``
+     - The pull of ``reset_n`` is read from ``constraints/pins.csv`` and the
+       LPF, which must agree, and modelled on the pin; the host releases its
+       driver. The device is then in reset: ``output_invalid`` is high, the
+       status pins read 0000, the register port does not answer, no SRAM
+       command is issued and no frame or valid flag appears. With
+       ``reset_n`` driven again the device fills the SRAM (shortened) and
+       works. It runs last in ``run_c``.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
