@@ -349,3 +349,67 @@ the rows below.
        cause 2 names the chord buffer.
      - double-bit errors in every ram72 instance, the stroker lane's chord
        buffer among them, in the fault-injection campaign (runs/inject.rst)
+
+Domain-reset counts
+-------------------
+
+Event toggles kept through their own domain's reset, ``/Q/`` first after a
+link_tx reset, and the count of lists and loads that never reach the engine
+(doc/units/ctrl.rst, section "Poisoned lists") were reviewed from the
+documents after the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - List B waits in the word buffer for its grant at an engine reset, is
+       asked again and completes, so ``in_sram`` reads -1. At a later sram
+       reset with list C's header in the word buffer the rebase adds
+       -1 + 1 = 0 and C is not counted. The same holds for ``in_fifo``.
+     - minor
+     - None yet. The exception and its bound are stated in the specification
+       (section "Input link packets"). Keeping both counts and their
+       receivers through an engine reset and decrementing ``in_sram`` on a
+       grant would remove it.
+     - not covered; README known issues
+   * - X2
+     - A glyph load that the engine refuses is counted in
+       ``GLYPH_LOADS_REFUSED`` only, while the counter table said
+       ``LISTS_POISONED`` counts loads "poisoned or refused".
+     - minor
+     - The counter table and the specification say which counter takes a
+       load refused by the engine and which one a load refused by the link.
+     - ``poison_bad_headers`` (link refusals)
+   * - X3
+     - An sram reset with ``LIST_DONE`` in the message FIFO, or a link_rx
+       reset before the ``/T/`` check of the last packet, poisons a list whose
+       last word was written, against "before its last word has been
+       written".
+     - minor
+     - The specification poisons a list whose completion has not reached
+       the engine, which is what the design does.
+     - ``reset_sram``, ``reset_link_rx``
+   * - X4
+     - An 84-column packet that starts as ``/Q/`` falls due, followed by a
+       ``RESET_CONTROL`` link_tx reset at its last column, puts ``/Q/`` about
+       258 columns after the one before, against "at least every 256 columns".
+     - minor
+     - The interface document bounds one spacing across a link_tx reset at 260
+       columns, inside the 340 of the specification, and says that a device
+       reset or a TX PLL loss stops status columns.
+     - ``status_spacing_tx_reset``
+   * - X5
+     - An sram reset asserting in the link_rx clock in which a header is
+       pushed reaches the refusal and header toggles through different flops
+       from the same asynchronous nets, so both or neither can flip, and the
+       list is counted twice or not at all.
+     - minor
+     - None yet; stated in doc/units/ctrl.rst. One registered accept
+       decision per header from a synchronized copy would remove it.
+     - not covered; README known issues

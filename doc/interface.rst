@@ -245,7 +245,9 @@ zero and ignore writes. Reads of unmapped addresses return zero.
      - ``LISTS_POISONED``
      - RO, W clears
      - 0
-     - lists and glyph loads poisoned or refused, each once
+     - lists and glyph loads poisoned, each once, including those that the
+       input link refuses at their header; a load that the engine refuses is
+       counted in ``GLYPH_LOADS_REFUSED`` only
    * - 0x0014
      - ``GLYPH_LOADS_REFUSED``
      - RO, W clears
@@ -396,9 +398,11 @@ section `Link physical layer`.
 
 A status column ``/Q/`` is sent at least every 256 columns between packets,
 followed by an ``/A/`` column, so the rasterizer sees the valid flag at least
-every 8.5 us. The link sends ``/Q/`` and ``/A/`` first after a link_tx
-reset, so across a reset from ``RESET_CONTROL`` the two come within about
-260 columns, inside the 340 columns of the specification. ``/Q/`` lane 1 carries the output valid flag in bit 0, frame
+every 8.5 us. A link_tx reset from ``RESET_CONTROL`` can lengthen one
+spacing to at most 260 columns, because the lanes send ``/I/`` through the
+reset (12.8 columns) and the link sends ``/Q/`` and ``/A/`` first after it.
+A device reset or a TX PLL loss stops status columns while it lasts. ``/Q/``
+lane 1 carries the output valid flag in bit 0, frame
 active in bit 1 and input link up in bit 2. Lanes 2 and 3 carry the last frame
 number, low byte first. Lanes 4 to 7 are zero.
 

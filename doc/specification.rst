@@ -215,8 +215,10 @@ The column rate is 40 MHz on each link.
      - output link status (see the interface document)
 
 A transmitter sends at least one ``/A/`` every 340 columns, and only between
-packets. This holds across a reset of the transmitter's logic, after which it
-sends ``/Q/`` and ``/A/`` first. A receiver aligns each lane on the K28.5 comma, then deskews the
+packets. This holds across a reset of the transmitter's logic from
+``RESET_CONTROL``, after which it sends ``/Q/`` and ``/A/`` first. While the
+logic is held in reset by the device reset, or the PLL is unlocked, no ``/A/``
+is sent. A receiver aligns each lane on the K28.5 comma, then deskews the
 lanes by lining up their ``/A/`` symbols. It tolerates a skew of up to one
 symbol between lanes.
 
@@ -311,7 +313,7 @@ Input link packets
 
 The words of a list or glyph load follow the header in order, packet after
 packet. A list or load is poisoned, and never completes, when any of the
-following happens before its last word has been written: a packet with a bad
+following happens before its completion has reached the engine: a packet with a bad
 CRC, a sequence gap, a packet longer than its header says, a ``LIST_DATA`` or
 ``GLYPH_DATA`` packet without a start, a header with a wrong marker byte or an
 out-of-range field, more words than the header announced, a new start packet,
@@ -319,7 +321,12 @@ a loss of the input link, a reset of the link_rx or sram domain, or an
 overflow of the crossing FIFO. A glyph load that would run past the end of the
 library is poisoned at its header. Every poisoned list or load is counted once
 in ``LISTS_POISONED``, also when it is refused at its header or lost before
-the engine has seen it.
+the engine has seen it. A list or load counts from the moment its header
+passes the input link's header check, and one that a reset loses is counted
+when that reset ends (for an RX PLL loss, at relock). A load that the engine
+refuses is counted in ``GLYPH_LOADS_REFUSED`` only. After an engine reset, a
+header that the link FIFO or the SRAM controller held at that moment can make
+the next reset of link_rx or sram miss one lost list.
 
 Commands
 ~~~~~~~~
@@ -1486,12 +1493,20 @@ routed design and bounds its delay.
      - ``toggle_sync``
    * - link_rx
      - engine
-     - PLL lock, alignment, alive toggle, event toggles, domain reset
+     - PLL lock, alignment
      - ``sync_bit``
+   * - link_rx
+     - engine
+     - alive, CRC error, sequence gap, refusal and header toggles
+     - ``toggle_sync``
+   * - link_rx, sram
+     - engine
+     - link_rx or sram domain in reset (record FIFO emptied)
+     - ``reset_sync`` and ``tmr_sync``
    * - sram
      - engine
      - header-taken toggle
-     - ``sync_bit``
+     - ``toggle_sync``
    * - sram
      - engine
      - sram domain in reset

@@ -729,7 +729,7 @@ reasons:
 
 * After an sram reset, link_rx refuses headers until 16 link_rx cycles after
   its own view of the reset falls. The first header pulse after the reset
-  therefore arrives at least 220 ns after ``rst_sram`` falls, and the first
+  therefore arrives at least 180 ns after ``rst_sram`` falls, and the first
   header-taken pulse later still. The FIFO rebase comes at most five engine
   clocks (67 ns) after ``rst_sram`` falls and the ``in_sram`` rebase at most
   nine (120 ns).
@@ -737,6 +737,25 @@ reasons:
   deskew, and a header needs an ``/S/``, a packet header and its first
   payload column after that, which takes well over 300 ns against the 67 ns
   of the FIFO rebase.
+
+A header in the record FIFO's output register, on the sram side, is emptied
+with the FIFO and is still in ``in_fifo``, because a header is taken only
+when the SRAM controller loads it. A header in the receive pipeline ahead of
+the parser when link_rx is reset is lost with the link's data and is not
+counted. Flips of the two link_rx toggles come at least ten link_rx cycles
+apart for the header toggle (a start packet has at least five columns), and
+at most two refusals fall within ten cycles, which ``link_event`` keeps as one
+flip and one pending, so no refusal is merged. Two header-taken flips are at
+least three sram clocks apart, because a header waits at the head of the
+word buffer for its grant and at least one other record separates two
+headers.
+
+A refusal and an acceptance are decided from ``push_ready`` and the sram
+reset view, whose assertion is asynchronous in the link_rx clock. When an
+sram reset asserts in the clock in which a header is pushed, the flops of
+the two toggles can resolve that clock differently, so the list can be
+counted twice or not at all. Registering one accept decision per header from
+a synchronized copy of both signals would remove this, and is not built.
 
 An engine reset clears ``LISTS_POISONED``, both counts and the three
 receivers, which start from the toggles' present levels. A header that is in
