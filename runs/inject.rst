@@ -214,6 +214,27 @@ upset now counts in ``UNCORRECTABLE_ERRORS`` and sets the ``STATUS`` flag
 and status pin 2. The engine still counts that frame in ``FRAMES_VALID``,
 which the campaign does not judge.
 
+Run on commit 8f30964
+---------------------
+
+The SRAM pin registers moved into the I/O cells, the link event toggles now
+survive their own domain's reset, ``frame_ctrl`` follows headers between the
+link FIFO and the engine in two voted counts, and the stroker lane shares its
+cross pair for the mean normal. ``make inject`` (eight at a time) ran the whole
+campaign on the netlist of commit 8f30964, 78 simulations in 611 s, and
+passed::
+
+    check_tmr: 14919 flops in register copies, 1158 in synchronizer copies
+    total                                  16077     16077         0         0
+    output_link.core.buffer                 1     1 invalid     0   1567/1567     1  pass
+    inject: summary in .../build/inject/full/summary.txt; PASS
+
+Every one of the 16,077 triplicated flops was masked, the new counts and
+toggle synchronizers among them, every bit 0 to 71 of the 22 ``ram72``
+instances was corrected, all 22 double upsets behaved as the documents
+require, and the SRAM run passed. The SRAM pin registers, now in the I/O
+cells, are single as before and not upset by the campaign.
+
 Planted faults
 --------------
 

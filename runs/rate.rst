@@ -74,6 +74,14 @@ microsecond as above and rates equal to within 0.01 M edges/s
 (``dashed_arcs`` 29.26, ``rate_dotted_circles`` 29.11). The output link
 ceiling, not the lanes, sets every rate.
 
+``make rate`` ran once more on commit 8f30964, after the SRAM pin registers
+moved into the I/O cells, the link and poisoned-list counting changes and the
+third stroker lane round, in about 9 minutes 24 seconds of wall time beside
+the fault-injection campaign. All seven loads passed with the same edge
+counts, latencies (0.567 to 11.272 ms) and rates (29.11 to 29.75 M edges/s)
+as on commit 9f47ce4, so the pin sequence and the lanes' cycles are
+unchanged.
+
 The first column comes from the first run of this testbench, on commit 607afab
 with the uncommitted eight-lane changes of that time (hash of the RTL sources
 a98af07e1ddc4d5e), before dispatch split long dashed segments into ranges and
