@@ -50,24 +50,24 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 
 ## Status
 
-The design has eight lane pairs. Synthesis, rate and fault-injection figures
-come from the RTL of commit 9f47ce4, which later commits change only in
-documents, flow scripts and settings, and test inputs. Commit 3550c1e made
-synthesis leave out wide-LUT multiplexers, which the area and place and
-route lines take into account. Each line names its run record.
+The design has eight lane pairs. Synthesis, rate, fault-injection and
+top-level testbench figures come from the RTL of commit 8f30964, which later
+commits change only in documents, run records and the README. The flow
+synthesizes without wide-LUT multiplexers. Each line names its run record.
 
 | Item | State |
 |---|---|
-| Specification, interface document, review table | written; review rows V1 to V4 and W1 to W5 of the area revision name their covering tests |
+| Specification, interface document, review table | written; review rows V1 to V4 and W1 to W5 of the area revision name their covering tests; rows X1 to X5 of the domain-reset counts review, X1 and X5 open |
 | Murphi models | pass (runs/murphi.rst): piece order with the chord buffer, flattening-lane lengths and range pieces in 5 configurations (largest 876,156 states), frame handoff in 2 |
 | Bit-exact model and geometry judge | pass on every case, with the range split and the chord-buffer piece bound; cut-independent, ranges included, except the three specified constructions |
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
-| Top-level testbench at the pins | 85 passed, 0 failed in CI: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios (doc/testbench.rst) |
-| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms (runs/rate.rst) |
-| Area | 74,055 LUT positions (88.5%) as the flow synthesizes it without wide-LUT multiplexers, 73,452 (87.8%) with them; 48,561 flops (58.1%), 180 of 208 DP16KD, 72 MULT18X18D; the plan's 75% is not met, the flops' 75% is (runs/area_plan.rst) |
+| Top-level testbench at the pins | 93 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst) |
+| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4 and 8f30964 (runs/rate.rst) |
+| Area | 73,632 LUT positions (88.0%), 48,825 flops (58.4%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst) |
 | Out-of-context timing of the units | every unit changed in the second area round meets its target on every seed run, except the output link core on 2 of 5 seeds (runs/ooc_units.rst) |
-| Protection check on the netlist | passes; the three remaining findings are the single output registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
-| Fault injection | every one of the 15,942 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
+| Protection check on the netlist | passes; the three remaining findings are the single I/O-cell registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
+| SRAM pin registers | every address, control, data output, output enable and data input register is in its pin's IOLOGIC, which the pack check requires; a reduced top routed at the committed pins has 2.24 ns or more of setup slack into them (runs/sram_io_registers.rst) |
+| Fault injection | every one of the 16,077 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
 | Place and route at full size | the eight-lane design places with the three region sets (2-column stripes, static placer, synthesis without wide-LUT multiplexers), but router2 did not converge on any of its runs, so no routed eight-lane result exists (runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the regions and passed the region check (runs/pnr_regions.rst) |
 | Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
@@ -75,17 +75,19 @@ route lines take into account. Each line names its run record.
 
 Each is open, with its reason.
 
-1. **Area above the plan.** The eight-lane design packs into 88.5% of the
-   LUT positions against the 75% of the plan (11,355 positions over), as
-   the flow synthesizes it without wide-LUT multiplexers (87.8% with them).
-   Two rounds of savings (commits b55ed96 and 9f47ce4) took it from 110% to
-   97.9% and then 87.8%. The stroker lane (3,641 against 2,600, each of
-   eight), fetch and dispatch (4,749 against 3,000), the register port and
-   frame control (4,961 against 4,000) and both links (2,500 against 2,300,
-   2,474 against 2,000) remain over their budgets; the flattening lane, the
-   merge and the SRAM controller are within theirs. The flops, at 58.1%,
-   meet theirs. The 2,100 positions for the later change to the stroker
-   lanes are not available. Causes are in runs/area_plan.rst.
+1. **Area above the plan, missed by three attempts.** The eight-lane design
+   packs into 73,632 LUT positions (88.0%) against the 75% of the plan
+   (10,902 positions over). Three rounds of savings took it from 110% to
+   97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the stroker
+   lane's shared cross pair (commit ef1767d, 60 positions a lane), to the
+   present figure. Before packing, the stroker lane (3,661 against 2,600,
+   each of eight), fetch and dispatch (4,798 against 3,000), the register
+   port and frame control (4,848 against 4,000), both links (2,697 against
+   2,300, 2,526 against 2,000) and the merge (4,113 against 4,000) remain
+   over their budgets; the flattening lane and the SRAM controller are
+   within theirs. The flops, at 58.4%, meet theirs. The 2,100 positions for
+   the later change to the stroker lanes are not available. Causes are in
+   runs/area_plan.rst and runs/ooc_stroke_third_round.rst.
 2. **No routed eight-lane design.** At 88.5% of the LUT positions the
    design places with the three region sets, but router2's overuse falls to
    about 53,000 wires after six iterations and then rises on seeds 1 and 2;
@@ -111,7 +113,7 @@ Each is open, with its reason.
 5. **A lane buffer double-bit error lets one wrong edge out** before the frame
    is aborted, which the interface document allows for an invalid frame.
 6. **Single flops at the pins.** The output register of each SRAM address and
-   control pin stays single, so its upset during a list write misplaces one
+   control pin, now in its I/O cell, stays single, so its upset during a list write misplaces one
    word unseen (review row V4, residual), and an upset in the SRAM clock's
    output register can shift the SRAM pipeline unseen (specification,
    section "Single flops"). Folding the address into the check bits would
@@ -158,3 +160,13 @@ Each is open, with its reason.
     checks it in the unit and top-level runs. An SRAM reset in the middle of
     a glyph now ends the glyph early in fetch; no test covers that case,
     whose output the flush discards.
+16. **Two inexact cases of `LISTS_POISONED`.** After an engine reset, a
+    header that the link FIFO or the SRAM controller held at that moment
+    leaves a count below zero, so the next reset of link_rx or sram can miss
+    one lost list for each such header (review row X1). An sram reset that
+    asserts in the link_rx clock in which a header is pushed can flip both
+    or neither of the refusal and header toggles, which counts that list
+    twice or not at all (review row X5). Both are stated in
+    doc/units/ctrl.rst with the changes that would remove them, which are
+    not built. The frame number that the first `/Q/` after a link_tx reset
+    carries is not stated in the documents.
