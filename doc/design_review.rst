@@ -410,6 +410,8 @@ documents after the RTL was written.
        from the same asynchronous nets, so both or neither can flip, and the
        list is counted twice or not at all.
      - minor
-     - None yet; stated in doc/units/ctrl.rst. One registered accept
-       decision per header from a synchronized copy would remove it.
+     - The parser's view of the sram reset is registered, which removes the
+       case for the refusal at the push. The FIFO's ``push_ready`` still
+       falls asynchronously; stated in doc/units/ctrl.rst. One registered
+       accept decision per header would remove it.
      - not covered; README known issues

@@ -750,12 +750,13 @@ least three sram clocks apart, because a header waits at the head of the
 word buffer for its grant and at least one other record separates two
 headers.
 
-A refusal and an acceptance are decided from ``push_ready`` and the sram
-reset view, whose assertion is asynchronous in the link_rx clock. When an
-sram reset asserts in the clock in which a header is pushed, the flops of
-the two toggles can resolve that clock differently, so the list can be
-counted twice or not at all. Registering one accept decision per header from
-a synchronized copy of both signals would remove this, and is not built.
+The parser takes the sram reset view from a voted register, so the refusal
+of a header and its push see one level. Whether the FIFO accepts a pushed
+header is still judged from ``push_ready``, which falls asynchronously when
+an sram reset asserts. If that happens in the clock in which a header is
+pushed, the flops of the two toggles can resolve that clock differently, so
+the list can be counted twice or not at all. Registering one accept decision
+per header would remove this, and is not built.
 
 An engine reset clears ``LISTS_POISONED``, both counts and the three
 receivers, which start from the toggles' present levels. A header that is in

@@ -91,7 +91,8 @@ module link_rx_core #(
         .q(sram_hold)
     );
 
-    assign sram_in_reset = sram_reset_seen || sram_hold != 5'd0;
+    // Register the view, so the parser's refusal and push decisions take one synchronous level
+    tmr_reg #(.WIDTH(1)) sram_view_reg (.clk, .rst, .d(sram_reset_seen || sram_hold != 5'd0), .q(sram_in_reset));
 
     // Register the link state for the parser, which keeps the lanes' alignment out of its poison decision
     logic link_was_up;

@@ -297,7 +297,7 @@ module link_rx_parser (
 
     tmr_reg #(.WIDTH(3)) push_reg (
         .clk, .rst,
-        .d({push_data || push_poison, push_poison, push_data && header_wanted}),
+        .d({push_data || push_poison, push_poison, header_wanted}),
         .q({push_valid, push_is_poison, push_is_header})
     );
 
@@ -305,6 +305,6 @@ module link_rx_parser (
     assign crc_error_event    = packet_failed;
     assign sequence_gap_event = gap;
     assign refused_event      = header_failed || (header_wanted && drop) || (overflow && push_is_header);
-    assign header_event       = push_valid && push_ready && push_is_header;
+    assign header_event       = push_valid && push_ready && push_is_header && !push_is_poison;
 
 endmodule

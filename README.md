@@ -164,9 +164,9 @@ Each is open, with its reason.
     header that the link FIFO or the SRAM controller held at that moment
     leaves a count below zero, so the next reset of link_rx or sram can miss
     one lost list for each such header (review row X1). An sram reset that
-    asserts in the link_rx clock in which a header is pushed can flip both
-    or neither of the refusal and header toggles, which counts that list
-    twice or not at all (review row X5). Both are stated in
+    asserts in the link_rx clock in which the FIFO is offered a header can
+    flip both or neither of the refusal and header toggles, which counts that
+    list twice or not at all (review row X5). Both are stated in
     doc/units/ctrl.rst with the changes that would remove them, which are
     not built. The frame number that the first `/Q/` after a link_tx reset
     carries is not stated in the documents.
