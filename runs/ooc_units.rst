@@ -117,3 +117,60 @@ against 114.6 MHz with them. The other units were not rerun without them.
 Not run: ``flatten_lane``, ``stroke_lane``, ``lane_merge`` and ``dispatch``
 beyond the seeds listed, ``sram_ctrl`` (unchanged in this round), and the
 input link's parser and deskew on their own.
+
+Units changed for the domain-reset counts
+-----------------------------------------
+
+The link cores, ``frame_ctrl`` and ``sram_ctrl`` changed for the event
+toggles, the ``/Q/`` reset value and the poisoned-list counts, and
+``sram_ctrl`` for the I/O-cell pin registers. Each was rerun with ``make ooc
+OOC_TOP=<unit> OOC_MHZ=<target> SEED=<n> PLACER=static``, synthesized without
+wide-LUT multiplexers as the flow now does. The "before" column is commit
+5ebaff7 built the same way, so it is the first out-of-context run of these
+units without wide-LUT multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Target
+     - MHz at 5ebaff7 (seeds 1, 2)
+     - MHz now (seeds)
+   * - ``link_rx_core``
+     - 133
+     - not run
+     - 137.7 (seed 1, commit 8f17508); 122.2 on commit 8f30964
+   * - ``link_tx_core``
+     - 133
+     - 117.9, 119.2
+     - 129.3, 117.3
+   * - ``frame_ctrl``
+     - 100
+     - 95.2, 94.9
+     - 96.1, 95.2
+
+On commit 8f30964 the link_rx core's worst path ran from the record FIFO's
+full flag through the parser's drop decision, which then also took the sram
+reset view, into ``push_reg``. Commit 8f17508 registers that view and takes
+the header flag before the drop, and the worst path is now the FIFO full flag
+into the refusal event (7.26 ns).
+
+The output link core and ``frame_ctrl`` miss their targets without wide-LUT
+multiplexers before and after the change, by about the same margin, so the
+miss comes from the synthesis setting of commit 3550c1e, not from this
+change. ``frame_ctrl``'s worst path runs from ``buffer_frame_reg`` through
+the buffer table's next state into ``waiting_reg`` (10.4 ns, 74% routing),
+and the output link core's from the record FIFO's write pointer through
+``record_ready`` into the write pointer (5.9 to 8.5 ns).
+
+The lanes' other kind and the two engine units that the second area round
+changed were rerun the same way on seed 1 only, on commit 8f17508:
+``flatten_lane`` 107.2 MHz, ``lane_merge`` 102.4 MHz and ``dispatch``
+101.5 MHz against 100, so they meet the target without wide-LUT
+multiplexers, with less margin than the third the plan asks for.
+
+Not run: ``sram_ctrl`` alone, whose out-of-context synthesis now stops at
+the protection check, because its three known findings (the single SRAM
+enable and address pin registers) are listed for ``sarria_top`` only; the
+reduced top of runs/sram_io_registers.rst reached 107.8 MHz on ``clk_sram``
+against 100. ``link_rx_core`` on seed 2 and beyond.

@@ -51,7 +51,7 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 ## Status
 
 The design has eight lane pairs. Synthesis, rate, fault-injection and
-top-level testbench figures come from the RTL of commit 8f30964, which later
+top-level testbench figures come from the RTL of commit 8f17508, which later
 commits change only in documents, run records and the README. The flow
 synthesizes without wide-LUT multiplexers. Each line names its run record.
 
@@ -63,8 +63,8 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
 | Top-level testbench at the pins | 93 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst) |
 | Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4 and 8f30964 (runs/rate.rst) |
-| Area | 73,632 LUT positions (88.0%), 48,825 flops (58.4%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst) |
-| Out-of-context timing of the units | every unit changed in the second area round meets its target on every seed run, except the output link core on 2 of 5 seeds (runs/ooc_units.rst) |
+| Area | 73,631 LUT positions (88.0%), 48,828 flops (58.4%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst) |
+| Out-of-context timing of the units | the lanes, merge, dispatch and input link core meet their targets without wide-LUT multiplexers; `frame_ctrl` (95 to 96 MHz against 100) and the output link core (117 to 129 MHz against 133) miss theirs since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst) |
 | Protection check on the netlist | passes; the three remaining findings are the single I/O-cell registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
 | SRAM pin registers | every address, control, data output, output enable and data input register is in its pin's IOLOGIC, which the pack check requires; a reduced top routed at the committed pins has 2.24 ns or more of setup slack into them (runs/sram_io_registers.rst) |
 | Fault injection | every one of the 16,077 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
@@ -76,8 +76,8 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 Each is open, with its reason.
 
 1. **Area above the plan, missed by three attempts.** The eight-lane design
-   packs into 73,632 LUT positions (88.0%) against the 75% of the plan
-   (10,902 positions over). Three rounds of savings took it from 110% to
+   packs into 73,631 LUT positions (88.0%) against the 75% of the plan
+   (10,901 positions over). Three rounds of savings took it from 110% to
    97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the stroker
    lane's shared cross pair (commit ef1767d, 60 positions a lane), to the
    present figure. Before packing, the stroker lane (3,661 against 2,600,
@@ -97,11 +97,15 @@ Each is open, with its reason.
    exist for eight lanes, and the placement estimates put the engine clock
    at 33.9 MHz against 75 (runs/pnr_eight_lanes.rst). The cause is the
    density, so the design must come down toward the plan's 75%.
-3. **Out-of-context timing.** The output link core misses 133 MHz on seeds
-   3 and 5 of five (132.2 and 132.5 MHz, routes of about 75% of the path),
-   and meets it on the other three (runs/ooc_units.rst). The register port's
-   reg clock fell from 108 to 95.7 and 86.5 MHz on seeds 1 and 2, still
-   above its 67 MHz target.
+3. **Out-of-context timing.** Synthesized without wide-LUT multiplexers, as
+   the flow now does, `frame_ctrl` reaches 95 to 96 MHz against 100 and the
+   output link core 117 to 129 MHz against 133, on seeds 1 and 2, before and
+   after the domain-reset changes (runs/ooc_units.rst); both met their
+   targets with wide-LUT multiplexers. The lanes, the merge (102.4 MHz),
+   dispatch (101.5 MHz) and the input link core meet theirs without them,
+   the merge and dispatch with little margin (seed 1 only). The register port's reg
+   clock fell from 108 to 95.7 and 86.5 MHz on seeds 1 and 2, still above its
+   67 MHz target.
 4. **Repeated error reports and unrepairable words.** The scrub walker
    reports an uncorrectable word at every pass until a write replaces it, so
    a double upset in a word that is never written again (free space of a
