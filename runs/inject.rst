@@ -235,6 +235,11 @@ instances was corrected, all 22 double upsets behaved as the documents
 require, and the SRAM run passed. The SRAM pin registers, now in the I/O
 cells, are single as before and not upset by the campaign.
 
+On commit 8f17508, which registers link_rx's view of the sram reset, the
+whole campaign ran again in 326 s and passed: 16,080 triplicated flops
+(14,922 in register copies, 1,158 in synchronizer copies) masked, every
+``ram72`` bit corrected, all 22 double upsets and the SRAM run as before.
+
 Planted faults
 --------------
 
