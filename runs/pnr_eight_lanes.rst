@@ -204,3 +204,64 @@ are drawn in their own colour.
 Not run or not reached: a routed eight-lane netlist, and with it the routed
 frequencies, hold, the routed region and crossing checks, seeds 3 and 4 of
 the committed form, and the bitstream.
+
+After the domain-reset changes
+------------------------------
+
+``make pnr SEED=1`` ran on the netlist of commit 8f30964 (SRAM pin
+registers in the I/O cells, the link event and poisoned-list changes, the
+third stroker lane round; 73,632 packed LUT positions, 48,825 flops) with the
+committed flow: static placer, three region sets of 2-column stripes,
+router2. The run was stopped by a time limit of 100 minutes in router2's
+seventh iteration. The machine carried the rate, injection and
+out-of-context runs at the same time for part of it.
+
+The first placement without regions took 1,963 s (wire length 613,247), the
+placement with regions ended at a wire length of 770,930. Every SRAM pin
+register was packed into its pin's I/O cell (IOLOGIC 40 and SIOLOGIC 72 of
+the device, the SRAM's 94 registers and clock output among them). Estimates
+of the second placement, before routing, against the run of commit 9f47ce4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Target (MHz)
+     - 9f47ce4
+     - 8f30964
+   * - engine
+     - 75
+     - 33.86
+     - 38.37
+   * - sram
+     - 100
+     - 73.69
+     - 71.84
+   * - link_rx
+     - 100
+     - 58.49
+     - 60.24
+   * - link_tx
+     - 100
+     - 69.43
+     - 91.55
+   * - reg
+     - 50
+     - 70.58
+     - 69.26
+
+Router2's overused wires by iteration::
+
+    130,758, 98,247, 82,202, 74,840, 73,764 (5), 75,132 (6)
+
+It turned after five iterations at about 74,000 overused wires, above the
+53,000 of the run on commit 9f47ce4, at 5 to 6 minutes an iteration. The
+cause is the same density (88.0% of the LUT positions); the 0.5% fewer
+positions made no difference that this run shows, and the placement's wire
+length was higher than before.
+
+No routed netlist, routed frequencies, hold, routed region and crossing
+checks or bitstream came out of this run, and nextpnr wrote no report and no
+placed netlist before it was stopped, so no placement picture exists for it.
+The routed figures of the SRAM pin paths come from the reduced top of
+runs/sram_io_registers.rst only.
