@@ -71,7 +71,7 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 | Protection check on the netlist | passes; the three remaining findings are the single I/O-cell registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
 | SRAM pin registers | every address, control, data output, output enable and data input register is in its pin's IOLOGIC, which the pack check requires; a reduced top routed at the committed pins has 2.24 ns or more of setup slack into them (runs/sram_io_registers.rst) |
 | Fault injection | every one of the 16,080 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
-| Place and route at full size | the eight-lane design places with the three region sets (2-column stripes, static placer, synthesis without wide-LUT multiplexers), but router2 did not converge on any of its runs, so no routed eight-lane result exists (runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the regions and passed the region check (runs/pnr_regions.rst) |
+| Place and route at full size | the eight-lane design places with the three region sets (2-column stripes, static placer, synthesis without wide-LUT multiplexers), but router2 did not converge on any of its runs, the last on commit 8f30964, so no routed eight-lane result exists (runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the regions and passed the region check (runs/pnr_regions.rst) |
 | Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
 ## Known issues
@@ -91,15 +91,17 @@ Each is open, with its reason.
    within theirs. The flops, at 58.4%, meet theirs. The 2,100 positions for
    the later change to the stroker lanes are not available. Causes are in
    runs/area_plan.rst and runs/ooc_stroke_third_round.rst.
-2. **No routed eight-lane design.** At 88.5% of the LUT positions the
-   design places with the three region sets, but router2's overuse falls to
-   about 53,000 wires after six iterations and then rises on seeds 1 and 2;
-   heap placements stay above 100,000, and the static placer does not
-   legalize the netlist with PFU multiplexers. Routed frequencies, hold, the
-   routed region and crossing checks and the bitstream therefore do not
-   exist for eight lanes, and the placement estimates put the engine clock
-   at 33.9 MHz against 75 (runs/pnr_eight_lanes.rst). The cause is the
-   density, so the design must come down toward the plan's 75%.
+2. **No routed eight-lane design.** At 88% of the LUT positions the design
+   places with the three region sets, but router2 does not converge: on
+   commit 9f47ce4 its overuse fell to about 53,000 wires after six
+   iterations and then rose on seeds 1 and 2, and on commit 8f30964 it
+   turned at about 74,000 after five (seed 1); heap placements stay above
+   100,000. Routed frequencies, hold, the routed region and crossing checks
+   and the bitstream therefore do not exist for eight lanes, so the changes
+   of commits 46e3aad, 8f30964 and 8f17508 are in the RTL, the netlist and
+   the packed design but in no routed layout. The placement estimates put
+   the engine clock at 38.4 MHz against 75 (runs/pnr_eight_lanes.rst). The
+   cause is the density, so the design must come down toward the plan's 75%.
 3. **Out-of-context timing.** Synthesized without wide-LUT multiplexers, as
    the flow now does, `frame_ctrl` reaches 95 to 96 MHz against 100 and the
    output link core 117 to 129 MHz against 133, on seeds 1 and 2, before and
