@@ -199,6 +199,62 @@ The static placer's legaliser did not finish on the netlist of commit
 
 The merge is 107 positions over its budget in this form.
 
+Third round and the domain-reset changes
+----------------------------------------
+
+Commit 8f17508 adds the stroker lane's shared cross pair (third round), the
+SRAM pin registers in the I/O cells (167 flops leave the fabric) and the
+link and poisoned-list counting (+116 positions and +135 flops before
+packing). ``make synth area pack-check`` on it gives 73,631 packed LUT
+positions (88.0%) and 48,828 flops (58.4%). Per unit, before packing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Budget
+     - Commit 9f47ce4
+     - Commit 8f17508
+   * - flattening lane (each of 8)
+     - 2,800
+     - 2,489
+     - 2,489
+   * - stroker lane (each of 8)
+     - 2,600
+     - 3,721
+     - 3,661
+   * - merge
+     - 4,000
+     - 4,107
+     - 4,110
+   * - fetch, dispatch, dash chain
+     - 3,000
+     - 4,774
+     - 4,775
+   * - SRAM controller
+     - 2,500
+     - 1,831
+     - 1,842
+   * - input link
+     - 2,300
+     - 2,677
+     - 2,693
+   * - output link
+     - 2,000
+     - 2,549
+     - 2,533
+   * - register port, frame control, counters, resets
+     - 4,000
+     - 4,709
+     - 4,854
+   * - sum
+     - 61,000
+     - 70,327
+     - 70,007
+
+The plan's 75% (62,730 positions) is missed by 10,901 after three rounds of
+savings, and stays in the README's known issues with this figure.
+
 Causes of the remaining overruns
 --------------------------------
 

@@ -84,9 +84,9 @@ Each is open, with its reason.
    97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the stroker
    lane's shared cross pair (commit ef1767d, 60 positions a lane), to the
    present figure. Before packing, the stroker lane (3,661 against 2,600,
-   each of eight), fetch and dispatch (4,798 against 3,000), the register
-   port and frame control (4,848 against 4,000), both links (2,697 against
-   2,300, 2,526 against 2,000) and the merge (4,113 against 4,000) remain
+   each of eight), fetch and dispatch (4,775 against 3,000), the register
+   port and frame control (4,854 against 4,000), both links (2,693 against
+   2,300, 2,533 against 2,000) and the merge (4,110 against 4,000) remain
    over their budgets; the flattening lane and the SRAM controller are
    within theirs. The flops, at 58.4%, meet theirs. The 2,100 positions for
    the later change to the stroker lanes are not available. Causes are in
