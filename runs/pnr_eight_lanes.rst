@@ -262,6 +262,12 @@ length was higher than before.
 
 No routed netlist, routed frequencies, hold, routed region and crossing
 checks or bitstream came out of this run, and nextpnr wrote no report and no
-placed netlist before it was stopped, so no placement picture exists for it.
+placed netlist before it was stopped. The same two placements were then made
+on the netlist of commit 8f17508 without routing (``nextpnr-ecp5 ... --seed 1
+--placer static --no-route``, the second with ``flow/pre_place.py`` and the
+first pass's sites), ending at a wire length of 701,379 with the estimates
+engine 34.70, sram 71.11, link_rx 53.80, link_tx 74.98 and reg 60.28 MHz.
+Its placement is in pnr_eight_lanes_8f17508_placement.png, drawn by
+``scripts/utilization.py`` as before.
 The routed figures of the SRAM pin paths come from the reduced top of
 runs/sram_io_registers.rst only.
