@@ -129,7 +129,12 @@ both sides sample on its rising edge. Every phase uses all four data lines,
 most significant nibble first. ``qspi_sck`` must not exceed 10 MHz, and each of
 its high and low times must be at least 45 ns. ``qspi_cs_n`` must stay high for
 at least 45 ns between transactions, because the port samples it through the
-same two reg-domain flops as ``qspi_sck``.
+same two reg-domain flops as ``qspi_sck``. After a read it must stay high for
+at least 100 ns, and the host must not drive ``qspi_io`` before then, because
+the port releases ``qspi_io`` only after it has seen ``qspi_cs_n`` high. That
+takes up to two reg cycles to see the edge and one to clear the output enable
+register, so the release comes up to 60 ns plus the output delay after
+``qspi_cs_n`` rises (75 ns with the assumed 15 ns output delay).
 
 .. list-table:: Transactions
    :header-rows: 1
