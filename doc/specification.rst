@@ -76,7 +76,10 @@ Every unit is built from the blocks below, which live in ``rtl/common``.
    * - ``fifo_async``
      - Flop-based dual-clock FIFO with Gray pointers. Each pointer is
        triplicated, each copy is synchronized on its own and the three are
-       voted after synchronization. Emptied when either side is reset.
+       voted after synchronization. Emptied when either side is reset. Each
+       side sees the other side's reset through a synchronizer, so its
+       handshake changes only at its own clock edges unless its own reset
+       asserts.
    * - ``fifo_sync``
      - Single-clock FIFO with triplicated pointers.
    * - ``sync_bit``
@@ -324,9 +327,8 @@ in ``LISTS_POISONED``, also when it is refused at its header or lost before
 the engine has seen it. A list or load counts from the moment its header
 passes the input link's header check, and one that a reset loses is counted
 when that reset ends (for an RX PLL loss, at relock). A load that the engine
-refuses is counted in ``GLYPH_LOADS_REFUSED`` only. After an engine reset, a
-header that the link FIFO or the SRAM controller held at that moment can make
-the next reset of link_rx or sram miss one lost list.
+refuses is counted in ``GLYPH_LOADS_REFUSED`` only. A loss counted while the
+engine domain is in reset is cleared with the other event counters.
 
 Commands
 ~~~~~~~~

@@ -522,9 +522,9 @@ outputs and the reader never decodes a word that the write clock launched. The
 write and read pointers are Gray coded with one wrap bit, and each is held as
 three ``tmr_copy`` instances (``wr_pointer.copy0`` to ``copy2`` and
 ``rd_pointer.copy0`` to ``copy2``). The read pointer counts the words moved
-into the output register. Each copy crosses in its own ``sync_bit`` chain
-(``wr_sync<n>`` and ``rd_sync<n>``), and the three results are voted in the
-receiving domain. The storage address and write enable come from the voted
+into the output register. Each copy crosses in its own synchronizer chain
+(``wr_sync<n>`` and ``rd_sync<n>``, with a third stage ``wr_late<n>`` for the
+write pointer), and the three results are voted in the receiving domain. The storage address and write enable come from the voted
 pointers through logic only.
 
 .. list-table:: ``fifo_async`` ports
@@ -576,22 +576,35 @@ pointers through logic only.
      - ``WIDTH``
      - oldest word
 
-A reset of either side empties the FIFO. Each side runs a ``reset_sync`` on
-the OR of both resets, so its pointer is cleared as soon as either reset
-rises, and it is released on its own second clock edge after both have
-fallen. ``wr_ready`` and ``rd_valid`` are low during that whole time, so no
-transfer is accepted while the logic on either side is in reset. After
+A reset of either side empties the FIFO. Each side takes its own reset
+through a ``reset_sync``, so its pointer is cleared and its handshake output
+falls as soon as that reset rises. It takes the other side's reset through a
+``tmr_sync`` as a level, so it follows that reset two to three of its own
+clock edges later, and ``wr_ready`` and ``rd_valid`` change only at their own
+clock edges unless their own side's reset asserts. Logic that samples one of
+them therefore sees one level in a clock, however the other domain is reset.
+A side is released on its second clock edge after its own reset falls and the
+second or third after the other side's reset falls. A word written in the
+clocks before the write side sees a read-side reset is lost with the rest,
+and a word offered by the read side in the clocks before it sees a write-side
+reset is a word written before that reset.
+
+The write pointer crosses in three stages instead of two, so that the read
+side sees a write-side reset no later than the cleared pointer and never
+reads past it into stale storage. Each reset must stay high for at least
+three clock periods of the other side plus four of its own, which every
+domain reset of the design does (the shortest is 16 reg clocks). After
 ``wr_rst`` falls, ``wr_ready`` can rise after the second write-clock edge, so
 a write offered in the first cycle after the reset is held off for two
 cycles.
 
 A written word appears at the read side after the write edge plus at most
-four read-clock edges, one more than with a combinational output. An entry is
-freed when its word moves into the output register, and the write side sees
-it after at most three write-clock edges, so the FIFO holds up to ``DEPTH``
-plus one words. With the reader always ready, one word passes per read cycle.
-``rd_ready`` reaches the read pointer and the enable of the output register in
-the same cycle, but no further.
+five read-clock edges, one for the output register and one for the third
+pointer stage. An entry is freed when its word moves into the output
+register, and the write side sees it after at most three write-clock edges,
+so the FIFO holds up to ``DEPTH`` plus one words. With the reader always
+ready, one word passes per read cycle. ``rd_ready`` reaches the read pointer
+and the enable of the output register in the same cycle, but no further.
 
 .. list-table:: Crossings inside ``fifo_async``
    :header-rows: 1
@@ -600,8 +613,8 @@ the same cycle, but no further.
    * - Path
      - Synchronizer
      - Bound
-   * - ``wr_copy<n>`` to ``rd_sync<n>``
-     - two flops
+   * - ``wr_copy<n>`` to ``wr_sync<n>`` and ``wr_late<n>`` of the read side
+     - two flops, then a third
      - skew between bits of one pointer at most one read period
    * - ``rd_copy<n>`` to ``rd_sync<n>`` of the write side
      - two flops
@@ -610,9 +623,9 @@ the same cycle, but no further.
      - none, protected by the pointer
      - at most one read period, since a word is read no earlier than two read
        edges after it was written
-   * - ``wr_rst`` or ``rd_rst`` to the other side's ``reset_sync``
-     - two flops, asynchronous assert
-     - none needed
+   * - ``wr_rst`` to ``wr_reset_view`` and ``rd_rst`` to ``rd_reset_view``
+     - ``tmr_sync``, two flops in each of three chains
+     - none needed; the reset must last as given above
 
 Single-clock FIFO
 ~~~~~~~~~~~~~~~~~

@@ -332,6 +332,11 @@ Ports
      - 1
      - sram domain; flips once for each ``LIST_HDR`` or ``GLYPH_HDR`` word
        taken from the link_rx FIFO, cleared only by ``rst_device``
+   * - ``header_left_toggle``
+     - out
+     - 1
+     - sram domain; flips once for each header word that leaves the word
+       buffer, cleared only by ``rst_device``
 
 The tag encoding follows link_rx: 0 ``LIST_HDR``, 1 ``LIST_WORD``,
 2 ``LIST_DONE``, 3 ``GLYPH_HDR``, 4 ``GLYPH_WORD``, 5 ``GLYPH_DONE``,
@@ -685,7 +690,7 @@ Poisoned lists
 
 A list or glyph load that the engine has granted is counted by the buffer
 table above, once, whichever way it ends. ``frame_ctrl`` also counts the
-ones that never reach the engine as a request, from three toggles that are
+ones that never reach the engine as a request, from four toggles that are
 cleared only by the device reset:
 
 .. list-table::
@@ -704,35 +709,55 @@ cleared only by the device reset:
    * - ``sram_header_taken_toggle``
      - sram
      - a header word taken from the FIFO by the SRAM controller
+   * - ``sram_header_left_toggle``
+     - sram
+     - a header word that leaves the SRAM controller's word buffer, which
+       only a granted request lets it do
 
-Each refused pulse adds one to ``LISTS_POISONED``. Two signed 5-bit voted
+Each refused pulse adds one to ``LISTS_POISONED``. Three signed 5-bit voted
 counts follow the headers in between. ``in_fifo`` rises with each header
 pulse and falls with each header-taken pulse. ``in_sram`` rises with each
 header-taken pulse and falls with each ``LIST_REQ`` or ``GLYPH_REQ`` that
-``frame_ctrl`` takes. Both saturate at -16 and 15.
+``frame_ctrl`` takes. ``granted`` rises with that take and falls with each
+header-left pulse. The counts and the four ``toggle_sync`` receivers are
+reset by ``rst_device`` alone, the device reset synchronized in the engine
+clock, so they run on through an engine reset.
+
+An engine reset empties the grant FIFO and makes the SRAM controller drop a
+grant it holds, and the controller then asks again for a header that is still
+in its word buffer. In the clock after the engine reset ends, ``granted`` is
+therefore added to ``in_sram`` and cleared. A header that left the word buffer
+before the SRAM controller saw the engine reset has already taken its pulse
+off ``granted``: the controller sees the reset within three sram clocks, the
+pulse arrives at most four engine clocks after the flip, and the reset lasts
+at least 16 reg clocks (24 engine clocks).
 
 The FIFO is emptied by a reset of either side, so ``frame_ctrl`` watches
 ``rst_link_rx`` or ``rst_sram`` through a ``reset_sync`` and a ``tmr_sync``
 in the engine clock. In the clock after that view falls, ``in_fifo`` is added
 to ``LISTS_POISONED`` if it is above zero, and cleared. An sram reset also
-clears the word buffer, the pending message, the message FIFO and a held
-message, so in the clock after ``sram_rst_evt`` falls ``in_sram`` is added in
-the same way, and cleared. A granted load is no longer in either count, so it
-is never counted twice.
+clears the word buffer, so ``frame_ctrl`` watches ``rst_sram`` alone in the
+same way, and in the clock after that view falls it adds ``in_sram`` and
+clears both ``in_sram`` and ``granted``. A header whose grant is outstanding
+at an sram reset belongs to a buffer in the ``WRITING`` state, which the
+table counts at ``sram_rst_evt``, so ``granted`` is not added. A granted load
+is in none of the counts, so it is never counted twice. The views and the
+registers that find their falling edges are reset by ``rst_device`` as well.
+An increment that comes while the engine is in reset is cleared with the
+other event counters.
 
 The rebase is exact when every pulse from before the reset has arrived and
 none from after it has. The first holds because no header is accepted or
 taken while the FIFO is in reset, and every reset lasts at least 16 reg
-clocks (24 engine clocks), against at most four engine clocks from a flip to
+clocks (24 engine clocks), against at most five engine clocks from a flip to
 its pulse. A loss of lock lasts longer still. The second holds for these
 reasons:
 
 * After an sram reset, link_rx refuses headers until 16 link_rx cycles after
   its own view of the reset falls. The first header pulse after the reset
   therefore arrives at least 180 ns after ``rst_sram`` falls, and the first
-  header-taken pulse later still. The FIFO rebase comes at most five engine
-  clocks (67 ns) after ``rst_sram`` falls and the ``in_sram`` rebase at most
-  nine (120 ns).
+  header-taken pulse later still. Both rebases come at most five engine
+  clocks (67 ns) after ``rst_sram`` falls.
 * After a link_rx reset the lanes must find their commas and an ``/A/`` and
   deskew, and a header needs an ``/S/``, a packet header and its first
   payload column after that, which takes well over 300 ns against the 67 ns
@@ -748,26 +773,17 @@ at most two refusals fall within ten cycles, which ``link_event`` keeps as one
 flip and one pending, so no refusal is merged. Two header-taken flips are at
 least three sram clocks apart, because a header waits at the head of the
 word buffer for its grant and at least one other record separates two
-headers.
+headers, and the same holds for two header-left flips.
 
-The parser takes the sram reset view from a voted register, so the refusal
-of a header and its push see one level. Whether the FIFO accepts a pushed
-header is still judged from ``push_ready``, which falls asynchronously when
-an sram reset asserts. If that happens in the clock in which a header is
-pushed, the flops of the two toggles can resolve that clock differently, so
-the list can be counted twice or not at all. Registering one accept decision
-per header would remove this, and is not built.
-
-An engine reset clears ``LISTS_POISONED``, both counts and the three
-receivers, which start from the toggles' present levels. A header that is in
-the FIFO or the SRAM controller at that moment, or that link_rx accepts
-during the engine reset, is missing from one count, so the next pulse for it
-leaves that count below zero. The list itself goes on normally, since the
-sram side asks again for a header still in its word buffer. The count stays
-below zero until its next rebase, which adds nothing for it and clears it. A
-list lost at that rebase is then missed once for each such header, which can
-be only the few headers that the FIFO and the word buffer held at the engine
-reset.
+Each header is judged once, also when a reset asserts in the clock that moves
+it. The FIFO's ``wr_ready`` and ``rd_valid`` change only at their own clock
+edges unless their own side is reset (doc/units/common.rst, section
+`Dual-clock FIFO`). link_rx takes whether a header was offered and whether
+the FIFO was ready into one voted register, which only the device reset
+clears, and flips either the header toggle or the refusal toggle from it
+(doc/units/link.rst). The SRAM controller registers a header's pop before
+the flop of its toggle samples it, and a header it takes is also in the
+FIFO count that the same sram reset adds.
 
 Ports
 ~~~~~
@@ -786,8 +802,11 @@ Ports
      - qualifies ``cw_valid``: the style word is uncorrectable
    * - ``rx_evt_refused_toggle``, ``rx_evt_header_toggle`` (in)
      - link_rx toggles, turned into pulses by ``toggle_sync``
-   * - ``sram_header_taken_toggle`` (in)
-     - sram toggle, turned into pulses by ``toggle_sync``
+   * - ``sram_header_taken_toggle``, ``sram_header_left_toggle`` (in)
+     - sram toggles, turned into pulses by ``toggle_sync``
+   * - ``rst_device`` (in)
+     - the device reset in the engine clock; clears the header counts, their
+       receivers and the reset views of section `Poisoned lists`_
    * - ``rst_link_rx``, ``rst_sram`` (in)
      - the link_rx and sram domain resets as levels, asynchronous
    * - ``uncorrectable_seen`` (out)

@@ -343,13 +343,24 @@ Reset
 ~~~~~
 
 The link_rx domain is reset by ``rst_in`` and held in reset while the PLL is
-unlocked. A reset of either link_rx or sram empties the record FIFO, and no
-record is offered or accepted while either is in reset. After a link_rx reset
+unlocked. A reset of either link_rx or sram empties the record FIFO. The FIFO
+sees an sram reset two to three link_rx clocks after it asserts, through a
+synchronizer, so ``push_ready`` falls at a clock edge, and a record accepted
+in those clocks is lost with the rest. After a link_rx reset
 the sequence is unknown and the first record is a ``POISON``. A reset of the
 sram domain alone poisons the open list or load. The parser sees the sram
 reset through a ``reset_sync`` and holds that view for 16 link_rx cycles after
 it falls, refusing every header meanwhile. No header therefore enters the FIFO
 until the engine has counted what the reset lost.
+
+Each header offered to the FIFO is judged once. In the clock after the offer a
+voted register takes whether a header was offered and ``push_ready``, and
+``header_toggle`` flips if the FIFO took it, ``refused_toggle`` if it did not.
+Headers that the parser refuses itself reach the same register through a
+flop. The register and the refusal flag's state are cleared only by the device
+reset, so a decision made before a link_rx reset is still reported, and one
+sample of ``push_ready`` decides even when a link_rx reset makes it fall
+between clock edges.
 
 The device reset reaches each link on ``rst_device_in`` and is synchronized
 there by a ``reset_sync`` of its own, which asserts without a clock. It alone

@@ -189,14 +189,18 @@ reset for 16 reg cycles for each ``RESET_CONTROL`` bit.
      - ``top_resets``
    * - sram device
      - ``reset_n`` low only
-     - ``top_resets``; clears the SRAM fill flag in ``sram_ctrl``
+     - ``top_resets``; clears the SRAM fill flag and the header toggles in
+       ``sram_ctrl``
+   * - engine device
+     - ``reset_n`` low only
+     - ``top_resets``; clears the header counts of ``frame_ctrl``
    * - reg device
      - ``reset_n`` low only
      - ``top_resets``; clears the reset pulse counter in ``reg_port``
    * - link device
      - ``reset_n`` low only
      - ``link_rx`` and ``link_tx`` (a ``reset_sync`` each); clears their
-       event toggles
+       event toggles and link_rx's header decision
 
 A loss of the system PLL lock therefore resets the sram, engine and reg
 domains but not the fill flag, because the SRAM keeps its contents.

@@ -30,11 +30,18 @@ module fifo_async #(
         return binary;
     endfunction
 
-    // Reset both sides when either side is reset
-    logic wr_side_rst, rd_side_rst;
+    // Reset both sides when either side is reset. Each side takes the other side's reset through a
+    // synchronizer, so that its handshake changes only at its own clock edges unless its own reset asserts.
+    logic wr_own_rst, rd_own_rst, rd_rst_seen, wr_rst_seen, wr_side_rst, rd_side_rst;
 
-    reset_sync wr_side_reset (.clk(wr_clk), .rst_in(wr_rst || rd_rst), .rst_out(wr_side_rst));
-    reset_sync rd_side_reset (.clk(rd_clk), .rst_in(rd_rst || wr_rst), .rst_out(rd_side_rst));
+    reset_sync wr_side_reset (.clk(wr_clk), .rst_in(wr_rst), .rst_out(wr_own_rst));
+    reset_sync rd_side_reset (.clk(rd_clk), .rst_in(rd_rst), .rst_out(rd_own_rst));
+
+    tmr_sync #(.RESET(1'b1)) rd_reset_view (.clk(wr_clk), .d(rd_rst), .q(rd_rst_seen));
+    tmr_sync #(.RESET(1'b1)) wr_reset_view (.clk(rd_clk), .d(wr_rst), .q(wr_rst_seen));
+
+    assign wr_side_rst = wr_own_rst || rd_rst_seen;
+    assign rd_side_rst = rd_own_rst || wr_rst_seen;
 
     // Write pointer, three copies
     logic [AW:0] wr_gray_next, wr_gray0, wr_gray1, wr_gray2, wr_gray, wr_binary;
@@ -67,10 +74,20 @@ module fifo_async #(
     end
     tmr_vote #(.WIDTH(AW + 1)) rd_seen_vote (.a(rd_seen0), .b(rd_seen1), .c(rd_seen2), .q(rd_seen));
 
+    // Give the write pointer a third stage, so that the read side sees a write-side reset no later than the
+    // cleared pointer and never reads the stale words that the cleared pointer would point past
+    logic [AW:0] wr_early0, wr_early1, wr_early2;
+
     if (1) begin : wr_sync
-        sync_copy #(.WIDTH(AW + 1)) copy0 (.clk(rd_clk), .rst(1'b0), .d(wr_gray0), .sync_async_reg(wr_seen0));
-        sync_copy #(.WIDTH(AW + 1)) copy1 (.clk(rd_clk), .rst(1'b0), .d(wr_gray1), .sync_async_reg(wr_seen1));
-        sync_copy #(.WIDTH(AW + 1)) copy2 (.clk(rd_clk), .rst(1'b0), .d(wr_gray2), .sync_async_reg(wr_seen2));
+        sync_copy #(.WIDTH(AW + 1)) copy0 (.clk(rd_clk), .rst(1'b0), .d(wr_gray0), .sync_async_reg(wr_early0));
+        sync_copy #(.WIDTH(AW + 1)) copy1 (.clk(rd_clk), .rst(1'b0), .d(wr_gray1), .sync_async_reg(wr_early1));
+        sync_copy #(.WIDTH(AW + 1)) copy2 (.clk(rd_clk), .rst(1'b0), .d(wr_gray2), .sync_async_reg(wr_early2));
+    end
+
+    if (1) begin : wr_late
+        tmr_copy #(.WIDTH(AW + 1)) copy0 (.clk(rd_clk), .rst(1'b0), .d(wr_early0), .q(wr_seen0));
+        tmr_copy #(.WIDTH(AW + 1)) copy1 (.clk(rd_clk), .rst(1'b0), .d(wr_early1), .q(wr_seen1));
+        tmr_copy #(.WIDTH(AW + 1)) copy2 (.clk(rd_clk), .rst(1'b0), .d(wr_early2), .q(wr_seen2));
     end
     tmr_vote #(.WIDTH(AW + 1)) wr_seen_vote (.a(wr_seen0), .b(wr_seen1), .c(wr_seen2), .q(wr_seen));
 

@@ -9,6 +9,7 @@ module frame_ctrl #(
 ) (
     input  logic              clk,
     input  logic              rst,
+    input  logic              rst_device,
 
     input  logic              rx_pll_locked,
     input  logic              rx_aligned,
@@ -20,6 +21,7 @@ module frame_ctrl #(
     input  logic              rst_link_rx,
     input  logic              rst_sram,
     input  logic              sram_header_taken_toggle,
+    input  logic              sram_header_left_toggle,
 
     input  logic              bufmsg_valid,
     output logic              bufmsg_ready,
@@ -564,47 +566,68 @@ module frame_ctrl #(
         buffer_state_next = {state[2], state[1], state[0]};
     end
 
-    // Count the headers between the link and the buffer protocol: in_fifo from the link's push to the SRAM
-    // controller's take, in_sram from there to the engine's take of the request
-    logic header_pushed, header_taken, header_refused, request_taken;
+    // Follow the headers between the link and the buffer protocol in three counts: in_fifo from the link's
+    // push to the SRAM controller's take, in_sram from there to the engine's take of the request, and granted
+    // from that take until the header leaves the SRAM controller's word buffer. The counts and their receivers
+    // see only the device reset, so an engine reset leaves them exact.
+    logic header_pushed, header_taken, header_refused, header_left, request_taken;
 
-    toggle_sync header_sync  (.clk, .rst, .toggle(rx_evt_header_toggle),     .pulse(header_pushed));
-    toggle_sync taken_sync   (.clk, .rst, .toggle(sram_header_taken_toggle), .pulse(header_taken));
-    toggle_sync refused_sync (.clk, .rst, .toggle(rx_evt_refused_toggle),    .pulse(header_refused));
+    toggle_sync header_sync  (.clk, .rst(rst_device), .toggle(rx_evt_header_toggle),     .pulse(header_pushed));
+    toggle_sync taken_sync   (.clk, .rst(rst_device), .toggle(sram_header_taken_toggle), .pulse(header_taken));
+    toggle_sync refused_sync (.clk, .rst(rst_device), .toggle(rx_evt_refused_toggle),    .pulse(header_refused));
+    toggle_sync left_sync    (.clk, .rst(rst_device), .toggle(sram_header_left_toggle),  .pulse(header_left));
 
     assign request_taken = bufmsg_valid && bufmsg_ready && (bufmsg_kind == LIST_REQ || bufmsg_kind == GLYPH_REQ);
 
-    // See a reset of the FIFO, which either side's reset empties
-    logic fifo_rst_async, fifo_in_reset, fifo_was_in_reset, fifo_rebase, sram_rebase;
+    // See the resets that empty the FIFO (either side's) and the word buffer (sram), and the end of an engine
+    // reset, after which the SRAM controller asks again for a header whose grant the reset lost
+    logic fifo_rst_async, fifo_in_reset, sram_rst_async, sram_in_reset;
+    logic fifo_was_in_reset, sram_was_in_reset, engine_was_in_reset;
+    logic fifo_rebase, sram_rebase, engine_rebase;
 
     reset_sync fifo_reset_view (.clk, .rst_in(rst_link_rx || rst_sram), .rst_out(fifo_rst_async));
-    tmr_sync   fifo_reset_sync (.clk, .d(fifo_rst_async), .q(fifo_in_reset));
+    reset_sync sram_reset_view (.clk, .rst_in(rst_sram),                .rst_out(sram_rst_async));
+    tmr_sync #(.WIDTH(2)) reset_view_sync (.clk, .d({fifo_rst_async, sram_rst_async}), .q({fifo_in_reset, sram_in_reset}));
 
-    tmr_reg #(.WIDTH(1)) fifo_reset_reg (.clk, .rst, .d(fifo_in_reset), .q(fifo_was_in_reset));
+    tmr_reg #(.WIDTH(3)) reset_view_reg (
+        .clk, .rst(rst_device),
+        .d({fifo_in_reset, sram_in_reset, rst}),
+        .q({fifo_was_in_reset, sram_was_in_reset, engine_was_in_reset})
+    );
 
-    assign fifo_rebase = fifo_was_in_reset && !fifo_in_reset;
-    assign sram_rebase = trigger[4] && !sram_rst_evt;
+    assign fifo_rebase   = fifo_was_in_reset && !fifo_in_reset;
+    assign sram_rebase   = sram_was_in_reset && !sram_in_reset;
+    assign engine_rebase = engine_was_in_reset && !rst;
 
-    // Step both counts, and at the end of each reset take what is left in them as lost. The counts saturate,
-    // so that a count below zero, which an engine reset can leave, never wraps into a large loss.
-    logic signed [4:0] in_fifo, in_fifo_next, in_sram, in_sram_next;
+    // Step the counts, and at the end of each reset take what is left in them as lost. A header whose grant
+    // an engine reset lost goes back to in_sram, since it will be asked for again.
+    logic signed [4:0] in_fifo, in_fifo_next, in_sram, in_sram_next, granted, granted_next;
+    logic signed [5:0] in_sram_all;
     logic        [5:0] lost;
 
-    function automatic logic signed [4:0] step_count(input logic signed [4:0] count, input logic up, input logic down);
-        if (up && !down && count != 5'sd15)       return count + 5'sd1;
-        else if (down && !up && count != -5'sd16) return count - 5'sd1;
-        else                                      return count;
+    function automatic logic signed [4:0] step_count(input logic signed [5:0] count, input logic up, input logic down);
+        logic signed [5:0] stepped;
+        stepped = count + 6'(up) - 6'(down);
+        if (stepped > 6'sd15)       return 5'sd15;
+        else if (stepped < -6'sd16) return -5'sd16;
+        else                        return 5'(stepped);
     endfunction
 
     always_comb begin
-        in_fifo_next = step_count(fifo_rebase ? 5'sd0 : in_fifo, header_pushed, header_taken);
-        in_sram_next = step_count(sram_rebase ? 5'sd0 : in_sram, header_taken, request_taken);
+        in_sram_all  = 6'(in_sram) + (engine_rebase ? 6'(granted) : 6'sd0);
+        in_fifo_next = step_count(fifo_rebase ? 6'sd0 : 6'(in_fifo), header_pushed, header_taken);
+        in_sram_next = step_count(sram_rebase ? 6'sd0 : in_sram_all, header_taken, request_taken);
+        granted_next = step_count((sram_rebase || engine_rebase) ? 6'sd0 : 6'(granted), request_taken, header_left);
         lost         = 6'(header_refused);
-        if (fifo_rebase && in_fifo > 5'sd0) lost += 6'(in_fifo);
-        if (sram_rebase && in_sram > 5'sd0) lost += 6'(in_sram);
+        if (fifo_rebase && in_fifo > 5'sd0)     lost += 6'(in_fifo);
+        if (sram_rebase && in_sram_all > 6'sd0) lost += 6'(in_sram_all);
     end
 
-    tmr_reg #(.WIDTH(10)) in_flight_reg (.clk, .rst, .d({in_fifo_next, in_sram_next}), .q({in_fifo, in_sram}));
+    tmr_reg #(.WIDTH(15)) in_flight_reg (
+        .clk, .rst(rst_device),
+        .d({in_fifo_next, in_sram_next, granted_next}),
+        .q({in_fifo, in_sram, granted})
+    );
 
     // Output valid flag and the sticky error flag
     logic       any_uncorrectable, clear_seen;

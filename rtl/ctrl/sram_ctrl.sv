@@ -57,7 +57,8 @@ module sram_ctrl #(
 
     output logic        scrub_corrected_evt,
     output logic        scrub_uncorrectable_evt,
-    output logic        header_taken_toggle
+    output logic        header_taken_toggle,
+    output logic        header_left_toggle
 );
 
     localparam logic [2:0] LIST_REQ     = 3'd0;
@@ -696,6 +697,16 @@ module sram_ctrl #(
         .clk, .rst(rst_device),
         .d(header_taken_toggle ^ (word_load && (rx_word_tag == TAG_LIST_HDR || rx_word_tag == TAG_GLYPH_HDR))),
         .q(header_taken_toggle)
+    );
+
+    // Flip another for each header that leaves the word buffer, which only a granted request can do. The pop
+    // is registered first, so that the device-reset flop samples a flop when the sram reset asserts.
+    logic header_popped;
+
+    tmr_reg #(.WIDTH(1)) header_pop_reg (.clk, .rst, .d(head_pop && head_full && head_is_header), .q(header_popped));
+
+    tmr_reg #(.WIDTH(1)) header_left_reg (
+        .clk, .rst(rst_device), .d(header_left_toggle ^ header_popped), .q(header_left_toggle)
     );
 
     // Queue read responses, then pass them through a two-entry buffer, so the queue pop depends on registers

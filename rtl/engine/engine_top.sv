@@ -11,6 +11,7 @@ module engine_top #(
 ) (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_device,
 
     // Input link status
     input  logic        rx_pll_locked,
@@ -23,6 +24,7 @@ module engine_top #(
     input  logic        rst_link_rx,
     input  logic        rst_sram,
     input  logic        sram_header_taken_toggle,
+    input  logic        sram_header_left_toggle,
 
     // SRAM controller
     output logic        rd_req_valid,
@@ -106,9 +108,10 @@ module engine_top #(
     logic [71:0]       frame_rec_code0, frame_rec_code1;
 
     frame_ctrl #(.EVENTS(EVENTS), .UNIT_CYCLES(UNIT_CYCLES)) control (
-        .clk, .rst,
+        .clk, .rst, .rst_device,
         .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle,
         .rx_evt_refused_toggle, .rx_evt_header_toggle, .rst_link_rx, .rst_sram, .sram_header_taken_toggle,
+        .sram_header_left_toggle,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
         .grant_valid, .grant_ready, .grant_ok, .grant_buffer, .sram_rst_evt,
         .armed, .armed_frame, .copy_req, .cw_valid, .cw_ready, .cw_addr, .cw_data, .cw_uncorrectable,

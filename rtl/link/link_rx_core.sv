@@ -103,14 +103,14 @@ module link_rx_core #(
     logic        push_valid, push_ready;
     logic [2:0]  push_tag;
     logic [71:0] push_code;
-    logic        crc_error_event, sequence_gap_event, refused_event, header_event;
+    logic        crc_error_event, sequence_gap_event, header_offered, header_refused;
 
     link_rx_parser parser (
         .clk, .rst,
         .column_valid, .column_data, .column_start, .column_end, .column_payload,
         .link_up(link_was_up), .sram_in_reset,
         .push_valid, .push_ready, .push_tag, .push_code,
-        .crc_error_event, .sequence_gap_event, .refused_event, .header_event
+        .crc_error_event, .sequence_gap_event, .header_offered, .header_refused
     );
 
     // Cross into the sram domain with three copies of the tag, voted on the far side
@@ -125,10 +125,25 @@ module link_rx_core #(
 
     tmr_vote #(.WIDTH(3)) tag_vote (.a(tag0), .b(tag1), .c(tag2), .q(word_tag));
 
+    // Decide once per header whether the FIFO took it, and flip either the header or the refusal toggle from
+    // that one decision. A link_rx reset makes push_ready fall between edges, so no other flop may judge it.
+    // The decision and the refusal flag see only the device reset, so a decision made before a link_rx reset
+    // is still reported.
+    logic offered, taken, refused_early, header_event, refused_event;
+
+    tmr_reg #(.WIDTH(3)) header_decision_reg (
+        .clk, .rst(rst_device),
+        .d({header_offered, push_ready, header_refused}),
+        .q({offered, taken, refused_early})
+    );
+
+    assign header_event  = offered && taken;
+    assign refused_event = refused_early || (offered && !taken);
+
     // Report events and liveness
     link_event crc_error_flag    (.clk, .rst, .rst_device, .event_in(crc_error_event),    .toggle(crc_error_toggle));
     link_event sequence_gap_flag (.clk, .rst, .rst_device, .event_in(sequence_gap_event), .toggle(sequence_gap_toggle));
-    link_event refused_flag      (.clk, .rst, .rst_device, .event_in(refused_event),      .toggle(refused_toggle));
+    link_event refused_flag      (.clk, .rst(rst_device), .rst_device, .event_in(refused_event), .toggle(refused_toggle));
 
     // Flip for each header the FIFO takes; headers are at least five columns apart, so no hold-off is needed
     tmr_reg #(.WIDTH(1)) header_toggle_reg (.clk, .rst(rst_device), .d(header_toggle ^ header_event), .q(header_toggle));

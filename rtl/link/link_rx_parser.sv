@@ -19,8 +19,8 @@ module link_rx_parser (
 
     output logic        crc_error_event,
     output logic        sequence_gap_event,
-    output logic        refused_event,
-    output logic        header_event
+    output logic        header_offered,
+    output logic        header_refused
 );
 
     // Record tags
@@ -295,16 +295,19 @@ module link_rx_parser (
         push_code <= (push_poison || want_tag == LIST_DONE || want_tag == GLYPH_DONE) ? 72'd0 : encoded;
     end
 
-    tmr_reg #(.WIDTH(3)) push_reg (
+    // Register a refusal here as well, so that the link's decision register samples flops only
+    logic refused_here;
+
+    tmr_reg #(.WIDTH(4)) push_reg (
         .clk, .rst,
-        .d({push_data || push_poison, push_poison, header_wanted}),
-        .q({push_valid, push_is_poison, push_is_header})
+        .d({push_data || push_poison, push_poison, header_wanted && push_data, header_failed || (header_wanted && drop)}),
+        .q({push_valid, push_is_poison, push_is_header, refused_here})
     );
 
-    // Report events; a list or load is refused here only if its header never enters the FIFO
+    // Report events. A header offered to the FIFO is judged by the caller, in one registered decision.
     assign crc_error_event    = packet_failed;
     assign sequence_gap_event = gap;
-    assign refused_event      = header_failed || (header_wanted && drop) || (overflow && push_is_header);
-    assign header_event       = push_valid && push_ready && push_is_header && !push_is_poison;
+    assign header_offered     = push_valid && push_is_header;
+    assign header_refused     = refused_here;
 
 endmodule

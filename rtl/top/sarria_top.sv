@@ -37,7 +37,8 @@ module sarria_top #(
 
     // Clocks and resets
     logic clk_sram, clk_engine, clk_reg, clk_sram_pin, sys_locked;
-    logic rst_device_in, rst_link_rx_in, rst_link_tx_in, rst_sram, rst_engine, rst_reg, rst_sram_device, rst_reg_device;
+    logic rst_device_in, rst_link_rx_in, rst_link_tx_in, rst_sram, rst_engine, rst_reg;
+    logic rst_sram_device, rst_engine_device, rst_reg_device;
     logic [4:0] rst_req;
 
     top_clocks clocks (
@@ -47,7 +48,8 @@ module sarria_top #(
     top_resets resets (
         .reset_n, .sys_locked, .rst_req,
         .clk_sram, .clk_engine, .clk_reg,
-        .rst_device_in, .rst_link_rx_in, .rst_link_tx_in, .rst_sram, .rst_engine, .rst_reg, .rst_sram_device, .rst_reg_device
+        .rst_device_in, .rst_link_rx_in, .rst_link_tx_in, .rst_sram, .rst_engine, .rst_reg, .rst_sram_device,
+        .rst_engine_device, .rst_reg_device
     );
 
     // Input link
@@ -80,7 +82,7 @@ module sarria_top #(
     logic [2:0]  bufmsg_kind;
     logic [1:0]  bufmsg_buffer, grant_buffer;
     logic [15:0] bufmsg_frame;
-    logic        sram_scrub_corrected, sram_scrub_uncorrectable, sram_header_taken_toggle;
+    logic        sram_scrub_corrected, sram_scrub_uncorrectable, sram_header_taken_toggle, sram_header_left_toggle;
     /* verilator lint_off UNUSEDSIGNAL */
     // The controller itself holds the link_rx FIFO until the fill is done
     logic        fill_done_unused;
@@ -98,7 +100,7 @@ module sarria_top #(
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
         .grant_valid, .grant_ready, .grant_ok, .grant_buffer,
         .scrub_corrected_evt(sram_scrub_corrected), .scrub_uncorrectable_evt(sram_scrub_uncorrectable),
-        .header_taken_toggle(sram_header_taken_toggle)
+        .header_taken_toggle(sram_header_taken_toggle), .header_left_toggle(sram_header_left_toggle)
     );
 
     top_sram_pads sram_pads (
@@ -143,9 +145,10 @@ module sarria_top #(
     logic        heartbeat, tx_buffer_corrected, tx_buffer_uncorrectable;
 
     engine_top #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH)) engine (
-        .clk(clk_engine), .rst(rst_engine),
+        .clk(clk_engine), .rst(rst_engine), .rst_device(rst_engine_device),
         .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle,
         .rx_evt_refused_toggle, .rx_evt_header_toggle, .rst_link_rx, .rst_sram, .sram_header_taken_toggle,
+        .sram_header_left_toggle,
         .rd_req_valid, .rd_req_ready, .rd_req_addr, .rd_resp_valid, .rd_resp_ready, .rd_resp_code,
         .sram_rst_evt, .sram_scrub_corrected, .sram_scrub_uncorrectable,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,

@@ -16,6 +16,7 @@ module top_resets (
     output logic       rst_engine,
     output logic       rst_reg,
     output logic       rst_sram_device,
+    output logic       rst_engine_device,
     output logic       rst_reg_device
 );
 
@@ -34,8 +35,9 @@ module top_resets (
     reset_sync engine_reset  (.clk(clk_engine),  .rst_in(device || !sys_locked || rst_req[3]), .rst_out(rst_engine));
     reset_sync reg_reset     (.clk(clk_reg),     .rst_in(device || !sys_locked || rst_req[4]), .rst_out(rst_reg));
 
-    // The SRAM fill flag and the reg-domain reset pulse counter see only the device reset
-    reset_sync sram_device_reset (.clk(clk_sram), .rst_in(device), .rst_out(rst_sram_device));
-    reset_sync reg_device_reset  (.clk(clk_reg),  .rst_in(device), .rst_out(rst_reg_device));
+    // The SRAM fill flag, the header counts and the reg-domain reset pulse counter see only the device reset
+    reset_sync sram_device_reset   (.clk(clk_sram),   .rst_in(device), .rst_out(rst_sram_device));
+    reset_sync engine_device_reset (.clk(clk_engine), .rst_in(device), .rst_out(rst_engine_device));
+    reset_sync reg_device_reset    (.clk(clk_reg),    .rst_in(device), .rst_out(rst_reg_device));
 
 endmodule
