@@ -63,7 +63,8 @@ three runs end at about the same time.
        ``refused_writes``, ``withdraw``, ``newest_list``,
        ``crc_count_rx_reset``, ``gap_count_pll_loss``,
        ``buffer_count_tx_reset``, ``poison_at_sram_reset``,
-       ``poison_bad_headers``, ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
+       ``poison_bad_headers``, ``lost_list_sram_after_engine_reset``,
+       ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
        ``sram_reset_at_header``, ``cut_equals_uncut``, ``cut_lists``,
        ``copy_list_complete``, ``withdraw_race``, ``watchdog``,
        ``frame_time_limit``, ``sequence_mismatch``.
@@ -74,7 +75,8 @@ three runs end at about the same time.
        ``loss_at_frame_end``, the reset scenarios,
        ``link_tx_reset_at_trailer``, ``reset_reg_in_copy``,
        ``tx_pll_loss``, ``sys_pll_loss``, ``status_spacing_tx_reset``,
-       ``sram_io_registers`` and, last, ``reset_n_undriven``.
+       ``sram_io_registers``, ``lost_list_link_rx_after_engine_reset`` and,
+       last, ``reset_n_undriven``.
 
 The whole target, the build included, took 4 minutes 40 seconds and 5 minutes
 31 seconds of wall time in two runs on a shared machine (load average 11 to
@@ -211,6 +213,13 @@ Models
      - Reads the model's edge stream and judges one frame at a time.
    * - ``tb_top.sv``
      - Board, device, test bookkeeping and scenarios.
+   * - ``list_header_probe.sv``
+     - Bound by module type into ``link_rx_core`` and ``sram_ctrl``. It notes
+       when a list header enters the link FIFO and is taken by the SRAM
+       controller, when the engine takes a ``LIST_REQ``, when a grant arrives
+       and when the link_rx, sram and engine resets assert, so that the
+       ``lost_list_*`` scenarios can log where each header was. It reads
+       internal signal names and judges nothing.
    * - ``tb_link_selftest.sv``
      - Self-test of the link models.
    * - ``tb_smoke.sv``
@@ -545,6 +554,31 @@ clear.
        of 262,144 and bit 48 set, and ``GLYPH_START`` headers for 10 words at
        library word 262,140 and for 0 words, each with five payload words:
        nothing opens and ``LISTS_POISONED`` rises by exactly one for each.
+   * - ``lost_list_sram_after_engine_reset``
+     - With ``RUN`` clear, 32 trials. Each writes an engine reset while the
+       header of a list B enters the link FIFO (16 trials, header 100 ns
+       after the write's last rising edge) or waits in the SRAM controller
+       for its grant (16 trials, 170 ns before that edge). B's
+       ``LIST_START`` packet holds its header and 10 words, and its last
+       word follows in a ``LIST_DATA`` packet 40 columns later, after the
+       engine has seen the input link alive again. B must then wait. An sram
+       reset is written next with a list C of 10 to 30 words in one
+       ``LIST_START`` packet, whose header column leaves the pins 200 to
+       50 ns before the write's last rising edge, in steps of 10 ns. C either
+       completes, with ``LISTS_DROPPED`` up by one and ``LISTS_POISONED``
+       unchanged, or does not, with ``LISTS_POISONED`` up by exactly one and
+       ``LISTS_DROPPED`` unchanged, and a list waits. Both counters are read
+       after the engine reset and again after the sram reset. The scenario
+       starts after a random wait of up to 100 us, so the seed changes the
+       phase of the system clock against ``rx_clk``, and it ends with an
+       engine reset with the link idle.
+   * - ``lost_list_link_rx_after_engine_reset``
+     - The same with a link_rx reset in place of the sram reset. C's header
+       leaves the pins 135 to 97.5 ns before the last rising edge, in steps
+       of 2.5 ns, so it has passed the link's header check when the reset
+       asserts. The link comes back after 16 ``/I/`` and one ``/A/``. The
+       counters follow the same rule, and no list waits afterwards, because
+       the link loss drops the waiting list without counting it.
    * - ``status_spacing_tx_reset``
      - A frame of 400 vertical lines of width 40 streams ``EDGES`` packets
        while ``RESET_CONTROL`` bit 1 resets link_tx 90 to 168 columns after

@@ -2095,6 +2095,7 @@ module tb_top;
 
     `include "scenarios_counts.svh"
     `include "scenarios_pins.svh"
+    `include "scenarios_lost_lists.svh"
 
     // Each scenario runs in its own process, which keeps the inlined code of one process small
     localparam int STEP_IDLE    = 0;
@@ -2111,7 +2112,8 @@ module tb_top;
         "dashed_abort", "watchdog", "frame_time_limit", "sequence_mismatch", "tx_pll_loss", "sys_pll_loss",
         "health_counters", "reset_reg_in_copy", "fill_list", "fill_list_short",
         "crc_count_rx_reset", "gap_count_pll_loss", "buffer_count_tx_reset", "poison_at_sram_reset",
-        "poison_bad_headers", "status_spacing_tx_reset", "sram_io_registers", "reset_n_undriven"
+        "poison_bad_headers", "status_spacing_tx_reset", "sram_io_registers", "reset_n_undriven",
+        "lost_list_sram_after_engine_reset", "lost_list_link_rx_after_engine_reset"
     };
     int    step = STEP_IDLE;
     event  step_start, step_done;
@@ -2541,6 +2543,24 @@ module tb_top;
         @(step_start);
         if (step == STEP_FIRST + 44) begin
             scenario_reset_n_undriven();
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 45) begin
+            scenario_lost_list("lost_list_sram_after_engine_reset", 2, LOST_C_SRAM, LOST_STEP_SRAM);
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 46) begin
+            scenario_lost_list("lost_list_link_rx_after_engine_reset", 0, LOST_C_LINK_RX, LOST_STEP_LINK_RX);
             step = STEP_IDLE;
             -> step_done;
         end
