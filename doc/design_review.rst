@@ -373,11 +373,12 @@ documents after the RTL was written.
        reset with list C's header in the word buffer the rebase adds
        -1 + 1 = 0 and C is not counted. The same holds for ``in_fifo``.
      - minor
-     - None yet. The exception and its bound are stated in the specification
-       (section "Input link packets"). Keeping both counts and their
-       receivers through an engine reset and decrementing ``in_sram`` on a
-       grant would remove it.
-     - not covered; README known issues
+     - The counts and their receivers are cleared only by the device reset.
+       A third count, ``granted``, follows a taken request until its header
+       leaves the word buffer and returns to ``in_sram`` when an engine reset
+       ends, because the SRAM controller then asks again.
+     - ``lost_list_sram_after_engine_reset``,
+       ``lost_list_link_rx_after_engine_reset``
    * - X2
      - A glyph load that the engine refuses is counted in
        ``GLYPH_LOADS_REFUSED`` only, while the counter table said
@@ -410,8 +411,12 @@ documents after the RTL was written.
        from the same asynchronous nets, so both or neither can flip, and the
        list is counted twice or not at all.
      - minor
-     - The parser's view of the sram reset is registered, which removes the
-       case for the refusal at the push. The FIFO's ``push_ready`` still
-       falls asynchronously; stated in doc/units/ctrl.rst. One registered
-       accept decision per header would remove it.
-     - not covered; README known issues
+     - ``fifo_async`` takes the other side's reset through a synchronizer,
+       so ``push_ready`` and ``rd_valid`` change only at their own clock
+       edges unless their own side is reset, and link_rx judges each offered
+       header in one voted register that flips either the header or the
+       refusal toggle.
+     - ``tb_fifo_async`` (handshake changes only at own clock edges, resets
+       at sub-cycle offsets), ``tb_link_rx`` (one toggle per offered header
+       with resets swept around the push); a simulator with one value per
+       signal and edge cannot show the metastable case itself

@@ -698,16 +698,9 @@ each has one below.
 Results on the current RTL
 --------------------------
 
-The CI run on the eight-lane RTL as it stood while it was being rebuilt gave
-84 passed and 1 failed.
-
-``fill_list_short`` fails. A list of four words sent during the SRAM fill
-fits the link_rx crossing FIFO, waits there until the fill ends, and is then
-written and left waiting, so it is neither poisoned nor counted, against the
-specification's section `SRAM`. A list longer than the FIFO (``fill_list``)
-overflows it and is poisoned and counted once, as required. The fix belongs
-in the SRAM controller, which must discard and poison whatever arrives before
-the fill ends rather than hold it.
+``make sim`` on commit 95bdc55 gave 95 passed and 0 failed (self-test 11,
+run_a 4, run_b 42 and run_c 38, cases and scenarios), in 7 minutes 30
+seconds of wall time. The figures below come from its logs.
 
 .. list-table:: Figures measured in the run
    :header-rows: 1
@@ -717,16 +710,16 @@ the fill ends rather than hold it.
      - Measured
      - Bound
    * - watchdog, valid flag clear after ``RUN``
-     - 100.91 us
+     - 101.12 us
      - 99.98 to 109.5 us
    * - time limit, ``FRAME_END`` after ``RUN``
-     - 51.35 us, after 659 edges
+     - 53.38 us, after 780 edges
      - 49.99 to 55 us
    * - TX PLL, ``output_invalid`` after ``tx_refclk`` stops
-     - 160 ns
+     - 140 ns
      - 0.5 us
    * - system PLL, ``output_invalid`` after ``sys_refclk`` stops
-     - 100 ns
+     - 110 ns
      - 0.5 us
    * - waiting frame start after a link_tx or sram reset
      - 20.9 us, 21.0 us

@@ -848,9 +848,19 @@ copy of a ``tmr_reg`` and the triplicated bits of ``ram72``) and ``mutants``.
        reset in mid-traffic and a read in the first cycle after it
    * - ``tb_fifo_async``
      - two unrelated clocks in both speed orders, random stalls, 120 resets
-       of one side at a time in mid-traffic, accesses held through each reset
-       and into the first cycle after it, order and emptying checked, an
-       offered word held until it is taken
+       of one side at a time in mid-traffic, each three periods of the other
+       clock plus four to fourteen of its own, rising and falling between
+       clock edges while the other side's handshake is high; ``wr_ready`` and
+       ``rd_valid`` changing only at their own clock edges or as their own
+       reset asserts; each handshake low from the fourth edge of the other
+       side's reset to the second after it falls and through its own reset;
+       accesses held through each reset, taken at the third edge after the
+       own reset ends and by the fourth after the other side's; every word
+       offered once and in order, none written before a reset offered once
+       the read side has seen it; latency within five read edges,
+       ``DEPTH`` plus one words held, a freed entry seen within three write
+       edges, one word per read cycle; emptying; an offered word held until
+       it is taken
    * - ``tb_fifo_sync``
      - random traffic against a queue with resets
    * - ``tb_tmr``
@@ -871,7 +881,12 @@ write port and the stall of the reader, and let a read write its corrected
 entry back. Three more remove the cancel, the bit 0 check and the wait of a
 write-back through the second port (built with ``DEPTH`` 1024 and ``WORDS``
 2), and one lets the gather register run on while the reader is held (built
-with eight banks of 256 entries). The others drop the cross reset and the
-reset gating of ``wr_ready`` in ``fifo_async``, move one SECDED column,
+with eight banks of 256 entries). In ``fifo_async`` two edits take the other
+side's reset without its synchronizer, two leave it out of one side, and one
+drops the reset gating of ``wr_ready``. The others move one SECDED column,
 change one 8b/10b table entry and change the CRC polynomial. The target
-fails unless every edit is caught.
+fails unless every edit is caught. No edit removes the third stage of the
+write pointer: without metastability both synchronizers of a simulation move
+at the same edge, so the stale read that the stage prevents cannot occur in
+the testbench, and the stage rests on the argument of section
+`Dual-clock FIFO`_ alone.

@@ -364,7 +364,7 @@ that the host sampled the previous nibble on, and ``qspi_io_oe`` rises with
 the first nibble. The request for register n + 1 is made when register n is
 loaded, 800 ns before it is needed. A register that is not ready in time is
 sent as zero. At 10 MHz the slowest register, an engine counter, is ready
-before its first nibble, in 15 of the 20 reg clocks that the first word of a
+before its first nibble, in 17 of the 20 reg clocks that the first word of a
 read has (see `Tests`_).
 
 Register file
@@ -1068,10 +1068,16 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        few words away, corrects every word (with a correctable error planted
        in each); refused glyph load; poison mark and a new header inside a
        list; a link_rx reset while a grant is on its way; an sram reset in
-       mid-list with a header offered in the first clock after it; an engine
+       mid-list with a header offered in the first clock after it, and
+       sixteen more released at different phases of the engine clock; an engine
        reset in mid-list with reads in flight and a read in the first clock
        after it; one header-taken flip for each header word taken over the
-       whole run; a device reset repeating the fill; six upsets, each in one
+       whole run; one header-left flip for each header that leaves the word
+       buffer (a list of 200 words, a granted and a refused glyph load, a
+       list header with an uncorrectable error poisoned at its grant), none
+       ahead of the engine's answer and one per answer over the whole run;
+       both header toggles kept through a 320 ns sram reset and cleared by
+       the device reset; a device reset repeating the fill; six upsets, each in one
        copy of the command register at the clock it takes a list write (two
        address bits in the list, two that point outside it, the write bit
        and the valid bit), with the list checked word by word and every
@@ -1103,11 +1109,19 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        refused and poisoned; an sram reset cutting a list; the watchdog;
        counter sums and clears, three clears in consecutive clocks; 3,000
        clocks of random error events and CRC errors with counter reads in
-       between, checked to the exact count; refused loads, headers lost in
-       the link FIFO at a link_rx reset and in the SRAM controller at an sram
-       reset, three lost to one sram reset, and a granted poisoned list and a
-       completed list that later resets do not count again; an engine reset
-       in mid-frame.
+       between, checked to the exact count; the four header toggles flipped
+       at their own clock edges with their senders' spacing, and link_rx and
+       sram resets of 320 ns; refused loads, headers lost in the link FIFO
+       at a link_rx reset and in the SRAM controller at an sram reset, three
+       lost to one sram reset, and a granted poisoned list and a completed
+       list that later resets do not count again; a header in the FIFO or
+       the word buffer, or pushed and taken during an engine reset, counted
+       once by the next link_rx or sram reset that loses it; a request taken
+       before an engine reset and asked again after it, with the list
+       completing or lost to an sram reset first; a header that leaves the
+       word buffer before the engine reset or one to three sram clocks after
+       it asserts, not counted; refusals before, during and after an engine
+       reset; an engine reset in mid-frame.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1116,26 +1130,31 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
      - Checks
      - Notable figures
    * - ``tb_sram_ctrl``
-     - 89 passed, 0 failed
-     - fill 10.49 ms; single read answered 173 ns after the request is
-       taken; 8 list writes issued right after a scrub read of the same word
+     - 153 passed, 0 failed
+     - fill 10.49 ms; single read answered 187 ns after the request is
+       taken; 8 list writes issued right after a scrub read of the same word;
+       no request offered to the engine while ``sram_rst_evt`` was high
    * - ``tb_reg_port``
-     - 191 passed, 0 failed
+     - 192 passed, 0 failed
      - 1,424 read nibbles launched at most 59.0 ns after their edge, setup at
-       least 26.0 ns; slowest register answered in 15 reg clocks, with the
+       least 26.0 ns; slowest register answered in 17 reg clocks, with the
        engine's counter answers delayed to 14 engine clocks
    * - ``tb_frame_ctrl``
-     - 452 passed, 0 failed
+     - 490 passed, 0 failed
      - race sweep: 5 frames took the first list, 4 found it replaced, 1
        completion arrived in the start clock; slowest counter read answered
        14 engine clocks after the request
 
-``tb/unit/ctrl/mutants.sh`` plants eleven bugs in copies of the sources (no scrub
-lock, the fill flag on the sram reset, a message taken in the start clock,
-WITHDRAW winning over a copy request in the same clock, read data launched one
-clock early, the reset pulse counter on the reg reset, the SRAM address pins
-fed from one copy of the command register, a buffer message taken while the
-sram reset is reported, an event lost in the clock its counter's
-accumulator is taken, headers lost in the link FIFO left uncounted, and a
-header-taken toggle that never flips) and checks that the testbenches catch
-each one. All eleven are caught.
+``tb/unit/ctrl/mutants.sh`` plants fourteen bugs in copies of the sources (no
+scrub lock, the fill flag on the sram reset, a message taken in the start
+clock, WITHDRAW winning over a copy request in the same clock, read data
+launched one clock early, the reset pulse counter on the reg reset, the SRAM
+address pins fed from one copy of the command register, an event lost in the
+clock its counter's accumulator is taken, headers lost in the link FIFO left
+uncounted, a grant lost to an engine reset not returned to ``in_sram``, the
+header counts cleared by the engine reset, a header-taken toggle that never
+flips, a header-left toggle that flips for every word, and a header-left
+toggle cleared by the sram reset) and checks that the testbenches catch each
+one. A message taken while the sram reset is reported is no longer planted,
+because with resets of the documented length the message FIFO holds nothing
+then, so the edit changes no behaviour.

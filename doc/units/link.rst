@@ -353,14 +353,18 @@ reset through a ``reset_sync`` and holds that view for 16 link_rx cycles after
 it falls, refusing every header meanwhile. No header therefore enters the FIFO
 until the engine has counted what the reset lost.
 
-Each header offered to the FIFO is judged once. In the clock after the offer a
-voted register takes whether a header was offered and ``push_ready``, and
-``header_toggle`` flips if the FIFO took it, ``refused_toggle`` if it did not.
-Headers that the parser refuses itself reach the same register through a
-flop. The register and the refusal flag's state are cleared only by the device
-reset, so a decision made before a link_rx reset is still reported, and one
-sample of ``push_ready`` decides even when a link_rx reset makes it fall
-between clock edges.
+Each header is judged once. The parser's push register holds every header
+that passed or failed its check and whether the parser dropped it, and the
+offer to the FIFO and the parser's own refusal are derived from those bits,
+so a reset never gives both. Only the device reset clears that register, so
+during a link_rx reset it can still offer a record, which the FIFO, being in
+reset, refuses. In the clock after the offer a
+second voted register takes the offer, the refusal and ``push_ready``, and
+``header_toggle`` flips if the FIFO took the header, ``refused_toggle`` if the
+parser or the FIFO refused it. That register and the refusal flag's state are
+also cleared only by the device reset, so a header that passed its check
+before a link_rx reset is still reported, and one sample of ``push_ready``
+decides even when a link_rx reset makes it fall between clock edges.
 
 The device reset reaches each link on ``rst_device_in`` and is synchronized
 there by a ``reset_sync`` of its own, which asserts without a clock. It alone
@@ -846,11 +850,17 @@ Run ``make -f tb/unit/link/Makefile`` from the repository root. Results go to
        marker, glyph load past the end, FIFO overflow, forwarded clock stopped
        and restarted, link_rx reset, sram reset in mid-list and between two
        packets of a list, headers during an sram reset and in the 16 cycles
-       after it; one ``refused_toggle`` flip for each refused list or load and
-       none for a list poisoned after its header entered the FIFO, one
-       ``header_toggle`` flip for each header taken on the sram side, and no
-       flip of an event toggle while the domain is in reset (the CRC toggle
-       is brought to one before the link_rx reset)
+       after it, every domain reset 320 ns long; one ``refused_toggle`` flip
+       for each refused list or load and none for a list poisoned after its
+       header entered the FIFO, one ``header_toggle`` flip for each header
+       taken on the sram side, one flip of either toggle for each header the
+       parser pushed or refused, and no flip of the CRC or sequence toggle
+       while the domain is in reset (the CRC toggle is brought to one before
+       the link_rx reset); a third run (``+reset_sweep``) asserts an sram or
+       link_rx reset in quarter-cycle steps from three link_rx cycles before
+       a header's push to four after it, and a link_rx reset the same way
+       around a header that the parser refuses, and expects one toggle flip
+       for each header pushed or refused
    * - ``tb_link_tx``
      - the output pins looped into ``link_rx`` and watched by a behavioural
        receiver that checks framing, CRC, sequence, the status and align

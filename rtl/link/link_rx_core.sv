@@ -106,7 +106,7 @@ module link_rx_core #(
     logic        crc_error_event, sequence_gap_event, header_offered, header_refused;
 
     link_rx_parser parser (
-        .clk, .rst,
+        .clk, .rst, .rst_device,
         .column_valid, .column_data, .column_start, .column_end, .column_payload,
         .link_up(link_was_up), .sram_in_reset,
         .push_valid, .push_ready, .push_tag, .push_code,

@@ -3,6 +3,7 @@
 module link_rx_parser (
     input  logic        clk,
     input  logic        rst,
+    input  logic        rst_device,
 
     input  logic        column_valid,
     input  logic [63:0] column_data,
@@ -253,7 +254,7 @@ module link_rx_parser (
     end
 
     // Poison the open stream on any failure, including a push the FIFO refused
-    logic push_is_poison, push_is_header, overflow, poison_accepted, poison_stream, drop, push_data, push_poison;
+    logic push_is_poison, overflow, poison_accepted, poison_stream, drop, push_data, push_poison;
 
     assign overflow        = push_valid && !push_ready && !push_is_poison;
     assign poison_accepted = push_valid && push_ready && push_is_poison;
@@ -295,19 +296,22 @@ module link_rx_parser (
         push_code <= (push_poison || want_tag == LIST_DONE || want_tag == GLYPH_DONE) ? 72'd0 : encoded;
     end
 
-    // Register a refusal here as well, so that the link's decision register samples flops only
-    logic refused_here;
+    // Only the device reset clears the push register, so that a header that passed or failed its check before
+    // a link_rx reset is still judged; the FIFO refuses whatever the register offers during that reset. The
+    // offer and the refusal come from the same sampled bits, so a reset that asserts in this clock never gives
+    // both.
+    logic header_wanted_held, header_dropped, header_failed_held;
 
-    tmr_reg #(.WIDTH(4)) push_reg (
-        .clk, .rst,
-        .d({push_data || push_poison, push_poison, header_wanted && push_data, header_failed || (header_wanted && drop)}),
-        .q({push_valid, push_is_poison, push_is_header, refused_here})
+    tmr_reg #(.WIDTH(5)) push_reg (
+        .clk, .rst(rst_device),
+        .d({push_data || push_poison, push_poison, header_wanted, drop, header_failed}),
+        .q({push_valid, push_is_poison, header_wanted_held, header_dropped, header_failed_held})
     );
 
     // Report events. A header offered to the FIFO is judged by the caller, in one registered decision.
     assign crc_error_event    = packet_failed;
     assign sequence_gap_event = gap;
-    assign header_offered     = push_valid && push_is_header;
-    assign header_refused     = refused_here;
+    assign header_offered     = header_wanted_held && !header_dropped;
+    assign header_refused     = header_failed_held || (header_wanted_held && header_dropped);
 
 endmodule

@@ -40,7 +40,7 @@ run_mutant() {
 }
 
 ram_sources="secded_enc secded_dec tmr_reg tmr_copy tmr_vote"
-fifo_sources="reset_sync sync_copy sync_bit tmr_reg tmr_copy tmr_vote"
+fifo_sources="reset_sync sync_copy sync_bit tmr_sync tmr_reg tmr_copy tmr_vote"
 
 # Scrubber and corrector rules
 run_mutant no_void ram72 tb_ram72 's/scrub_check \&\& !scrub_void \&\& !scrub_hit);/scrub_check);/' $ram_sources
@@ -60,8 +60,15 @@ run_mutant no_wait_second_port ram72 tb_ram72 \
 params=""
 
 # FIFO reset rules
-run_mutant no_cross_reset fifo_async tb_fifo_async 's/\.rst_in(rd_rst || wr_rst)/.rst_in(rd_rst)/' $fifo_sources
+run_mutant write_side_async_reset fifo_async tb_fifo_async \
+    's/assign wr_side_rst = wr_own_rst || rd_rst_seen;/assign wr_side_rst = wr_own_rst || rd_rst;/' $fifo_sources
+run_mutant read_side_async_reset fifo_async tb_fifo_async \
+    's/assign rd_side_rst = rd_own_rst || wr_rst_seen;/assign rd_side_rst = rd_own_rst || wr_rst;/' $fifo_sources
+run_mutant read_side_ignores_write_reset fifo_async tb_fifo_async \
+    's/assign rd_side_rst = rd_own_rst || wr_rst_seen;/assign rd_side_rst = rd_own_rst;/' $fifo_sources
 run_mutant ready_in_reset fifo_async tb_fifo_async 's/assign wr_ready       = !wr_side_rst \&\& !full;/assign wr_ready       = !full;/' $fifo_sources
+run_mutant write_side_ignores_read_reset fifo_async tb_fifo_async \
+    's/assign wr_side_rst = wr_own_rst || rd_rst_seen;/assign wr_side_rst = wr_own_rst;/' $fifo_sources
 
 # Code tables
 run_mutant secded_column secded_dec tb_secded "s/wanted = (position < 56) ? 3 : 5;/wanted = (position < 55) ? 3 : 5;/" secded_enc

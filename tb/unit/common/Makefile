@@ -26,7 +26,7 @@ RAM72_SRC        := ram72 secded_enc secded_dec tmr_reg tmr_copy tmr_vote
 tb_secded_SRC     := secded_enc secded_dec
 tb_crc32_SRC      := crc32_d64
 tb_8b10b_SRC      := enc8b10b dec8b10b dec8b10b_lookup dec8b10b_check
-tb_fifo_async_SRC := fifo_async reset_sync sync_copy sync_bit tmr_reg tmr_copy tmr_vote
+tb_fifo_async_SRC := fifo_async reset_sync sync_copy sync_bit tmr_sync tmr_reg tmr_copy tmr_vote
 tb_fifo_sync_SRC  := fifo_sync tmr_reg tmr_copy tmr_vote
 tb_tmr_SRC        := tmr_reg tmr_copy tmr_vote toggle_sync sync_bit reset_sync
 

@@ -21,21 +21,28 @@ module tb_frame_ctrl;
 
     int slowest_counter = 0;
 
-    // Clocks and resets
-    logic clk = 1'b0, clk_link = 1'b0;
-    logic rst = 1'b0;
+    // Clocks and resets; the sram clock runs 100 ppm away from the link_rx clock, with another phase
+    logic clk = 1'b0, clk_link = 1'b0, clk_sram = 1'b0;
+    logic rst = 1'b0, rst_device = 1'b0;
 
     always #6.667 clk      = ~clk;
     always #5.0   clk_link = ~clk_link;
 
     initial begin
-        #1 rst = 1'b1;
+        #1.7;
+        forever #(5.0 * (1.0 + 100.0e-6)) clk_sram = ~clk_sram;
+    end
+
+    initial begin
+        #1;
+        rst        = 1'b1;
+        rst_device = 1'b1;
     end
 
     // Device under test
     logic              rx_pll_locked = 1'b0, rx_aligned = 1'b0, rx_alive_toggle = 1'b0;
     logic              rx_evt_crc_toggle = 1'b0, rx_evt_seq_toggle = 1'b0, rx_evt_refused_toggle = 1'b0;
-    logic              rx_evt_header_toggle = 1'b0, sram_header_taken_toggle = 1'b0;
+    logic              rx_evt_header_toggle = 1'b0, sram_header_taken_toggle = 1'b0, sram_header_left_toggle = 1'b0;
     logic              rst_link_rx = 1'b0, rst_sram = 1'b0;
     logic              bufmsg_valid = 1'b0, bufmsg_ready;
     logic [2:0]        bufmsg_kind = '0;
@@ -362,6 +369,58 @@ module tb_frame_ctrl;
         repeat (n) step();
     endtask
 
+    // Flip a header toggle as its sender does: at an edge of the sender's clock, at least ten link_rx cycles
+    // after the last flip of a link_rx toggle or three sram cycles after that of an sram toggle. Then let the
+    // pulse land.
+    localparam int HEADER = 0, REFUSED = 1, TAKEN = 2, LEFT = 3;
+
+    task automatic flip(input int which);
+        if (which == HEADER || which == REFUSED) begin
+            @(posedge clk_link);
+            #0.2;
+            if (which == HEADER) rx_evt_header_toggle = !rx_evt_header_toggle;
+            else                 rx_evt_refused_toggle = !rx_evt_refused_toggle;
+            repeat (10) @(posedge clk_link);
+        end else begin
+            @(posedge clk_sram);
+            #0.2;
+            if (which == TAKEN) sram_header_taken_toggle = !sram_header_taken_toggle;
+            else                sram_header_left_toggle  = !sram_header_left_toggle;
+            repeat (3) @(posedge clk_sram);
+        end
+        cycles(5);
+    endtask
+
+    // Reset link_rx, sram or both for 25 engine clocks, just over the shortest domain reset of 16 reg clocks
+    // (320 ns). The sram reset is reported as the SRAM controller reports it, from three engine clocks after it
+    // asserts to eight after it falls.
+    task automatic domain_reset(input bit link, input bit sram);
+        @(posedge clk_sram);
+        #2.1;
+        rst_link_rx = link;
+        rst_sram    = sram;
+        cycles(3);
+        sram_rst_evt = sram;
+        cycles(22);
+        rst_link_rx = 1'b0;
+        rst_sram    = 1'b0;
+        cycles(8);
+        sram_rst_evt = 1'b0;
+        cycles(10);
+    endtask
+
+    // Reset the engine domain for 24 engine clocks; the buffer messages in flight are lost with the FIFO. Then
+    // wait for the input link to be seen up again, since a list completed before that is poisoned.
+    task automatic engine_reset();
+        step();
+        rst = 1'b1;
+        to_engine.delete();
+        cycles(24);
+        rst = 1'b0;
+        cycles(2);
+        if (link_alive) wait (input_up);
+    endtask
+
     task automatic wait_start();
         int starts_before;
         starts_before = starts;
@@ -404,7 +463,8 @@ module tb_frame_ctrl;
 
     initial begin
         cycles(4);
-        rst = 1'b0;
+        rst        = 1'b0;
+        rst_device = 1'b0;
 
         $display("frame_ctrl: access in the first cycle after reset");
         to_engine.push_back('{kind: LIST_REQ, buffer: 2'd0, frame: 16'd1});
@@ -723,103 +783,182 @@ module tb_frame_ctrl;
         begin
             logic [1:0] buffer;
 
-            // Re-base both counts with nothing in flight; the requests sent above came with no header toggles
-            rst_link_rx = 1'b1;
-            rst_sram    = 1'b1;
-            sram_rst_evt = 1'b1;
-            cycles(30);
-            rst_link_rx = 1'b0;
-            rst_sram    = 1'b0;
-            cycles(8);
-            sram_rst_evt = 1'b0;
-            cycles(10);
-            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0, "counts re-based");
+            // Re-base the counts with nothing in flight; the requests sent above came with no header toggles
+            domain_reset(1'b1, 1'b1);
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0, "counts re-based");
             clear_counter(3);
 
             // Two loads refused by link_rx
-            rx_evt_refused_toggle = !rx_evt_refused_toggle;
-            cycles(10);
-            rx_evt_refused_toggle = !rx_evt_refused_toggle;
-            cycles(10);
+            flip(REFUSED);
+            flip(REFUSED);
             expect_counter(3, 2, "loads refused by link_rx");
 
             // A header in the FIFO when link_rx is reset
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(10);
-            rst_link_rx = 1'b1;
-            cycles(30);
-            rst_link_rx = 1'b0;
-            cycles(10);
+            flip(HEADER);
+            domain_reset(1'b1, 1'b0);
             expect_counter(3, 3, "header lost in the FIFO by a link_rx reset");
 
             // A header taken by the SRAM controller when the sram domain is reset, its request not yet taken
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(6);
-            sram_header_taken_toggle = !sram_header_taken_toggle;
-            cycles(10);
-            rst_sram     = 1'b1;
-            cycles(3);
-            sram_rst_evt = 1'b1;
-            cycles(30);
-            rst_sram = 1'b0;
-            cycles(8);
-            sram_rst_evt = 1'b0;
-            cycles(10);
+            flip(HEADER);
+            flip(TAKEN);
+            domain_reset(1'b0, 1'b1);
             expect_counter(3, 4, "header lost in the SRAM controller by an sram reset");
 
             // Two headers in the FIFO and one in the controller, all lost to one sram reset
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(6);
-            sram_header_taken_toggle = !sram_header_taken_toggle;
-            cycles(6);
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(6);
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(6);
-            rst_sram     = 1'b1;
-            cycles(3);
-            sram_rst_evt = 1'b1;
-            cycles(30);
-            rst_sram = 1'b0;
-            cycles(8);
-            sram_rst_evt = 1'b0;
-            cycles(10);
+            flip(HEADER);
+            flip(TAKEN);
+            flip(HEADER);
+            flip(HEADER);
+            domain_reset(1'b0, 1'b1);
             expect_counter(3, 7, "three headers lost by one sram reset");
 
             // A granted list that is poisoned is counted once, by the buffer protocol
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(6);
-            sram_header_taken_toggle = !sram_header_taken_toggle;
-            cycles(6);
+            flip(HEADER);
+            flip(TAKEN);
             send(LIST_REQ, 2'd0, 16'd85);
             drain_messages();
+            flip(LEFT);
             send(LIST_POISON, last_grant, 16'd85);
             drain_messages();
             expect_counter(3, 8, "granted list poisoned");
-            rst_link_rx = 1'b1;
-            rst_sram    = 1'b1;
-            cycles(3);
-            sram_rst_evt = 1'b1;
-            cycles(30);
-            rst_link_rx = 1'b0;
-            rst_sram    = 1'b0;
-            cycles(8);
-            sram_rst_evt = 1'b0;
-            cycles(10);
+            domain_reset(1'b1, 1'b1);
             expect_counter(3, 8, "nothing more counted for a granted list at the next resets");
 
             // A completed list, then both resets
-            rx_evt_header_toggle = !rx_evt_header_toggle;
-            cycles(6);
-            sram_header_taken_toggle = !sram_header_taken_toggle;
-            cycles(6);
-            complete_list(16'd86, buffer);
-            rst_link_rx = 1'b1;
-            cycles(30);
-            rst_link_rx = 1'b0;
-            cycles(10);
+            flip(HEADER);
+            flip(TAKEN);
+            send(LIST_REQ, 2'd0, 16'd86);
+            drain_messages();
+            buffer = last_grant;
+            flip(LEFT);
+            send(LIST_DONE, buffer, 16'd86);
+            drain_messages();
+            domain_reset(1'b1, 1'b0);
             expect_counter(3, 8, "completed list not counted");
-            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0, "nothing left in flight");
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0, "nothing left in flight");
+        end
+
+        $display("frame_ctrl: header counts across engine resets");
+        begin
+            logic [1:0] buffer;
+
+            // A header in the FIFO over an engine reset, lost to a link_rx reset, then to an sram reset
+            flip(HEADER);
+            engine_reset();
+            expect_counter(3, 0, "engine reset clears LISTS_POISONED");
+            domain_reset(1'b1, 1'b0);
+            expect_counter(3, 1, "header in the FIFO over an engine reset, lost to a link_rx reset");
+            domain_reset(1'b1, 1'b1);
+            expect_counter(3, 1, "that header counted once");
+            flip(HEADER);
+            engine_reset();
+            domain_reset(1'b0, 1'b1);
+            expect_counter(3, 1, "header in the FIFO over an engine reset, lost to an sram reset");
+
+            // A header in the word buffer over an engine reset, which a link_rx reset leaves and an sram reset loses
+            flip(HEADER);
+            flip(TAKEN);
+            engine_reset();
+            domain_reset(1'b1, 1'b0);
+            expect_counter(3, 0, "header in the word buffer over an engine reset survives a link_rx reset");
+            domain_reset(1'b0, 1'b1);
+            expect_counter(3, 1, "header in the word buffer over an engine reset, lost to an sram reset");
+
+            // A header pushed and taken during an engine reset
+            fork
+                engine_reset();
+                begin
+                    cycles(2);
+                    flip(HEADER);
+                    flip(TAKEN);
+                    check(rst, "header pushed and taken during the engine reset");
+                end
+            join
+            domain_reset(1'b0, 1'b1);
+            expect_counter(3, 1, "header pushed and taken during an engine reset, lost to an sram reset");
+
+            // A request taken before an engine reset and asked again after it, then the list completes
+            flip(HEADER);
+            flip(TAKEN);
+            send(LIST_REQ, 2'd0, 16'd100);
+            drain_messages();
+            check(last_grant_ok, "request taken before the engine reset");
+            engine_reset();
+            check(dut.in_sram == 5'sd1 && dut.granted == 5'sd0, "grant lost to the engine reset back in in_sram");
+            send(LIST_REQ, 2'd0, 16'd100);
+            drain_messages();
+            check(last_grant_ok, "request asked again after the engine reset");
+            buffer = last_grant;
+            flip(LEFT);
+            send(LIST_DONE, buffer, 16'd100);
+            drain_messages();
+            check(list_waiting, "list asked again after the engine reset completes");
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0,
+                  "nothing in flight after the list asked again completes");
+            flip(HEADER);
+            flip(TAKEN);
+            domain_reset(1'b1, 1'b1);
+            expect_counter(3, 1, "after a request asked again, the next header lost to an sram reset counted once");
+
+            // A request taken before an engine reset, its header lost to an sram reset before it is asked again
+            flip(HEADER);
+            flip(TAKEN);
+            send(LIST_REQ, 2'd0, 16'd101);
+            drain_messages();
+            engine_reset();
+            domain_reset(1'b0, 1'b1);
+            expect_counter(3, 1, "header whose grant an engine reset lost, then lost to an sram reset, counted once");
+
+            // A header that left the word buffer before the engine reset is not counted again
+            flip(HEADER);
+            flip(TAKEN);
+            send(LIST_REQ, 2'd0, 16'd102);
+            drain_messages();
+            flip(LEFT);
+            engine_reset();
+            flip(HEADER);
+            flip(TAKEN);
+            domain_reset(1'b1, 1'b1);
+            expect_counter(3, 1, "header that left before the engine reset not counted, the next one counted once");
+
+            // The same with the header leaving one to three sram clocks after the engine reset asserts
+            for (int delay = 0; delay < 3; delay++) begin
+                flip(HEADER);
+                flip(TAKEN);
+                send(LIST_REQ, 2'd0, 16'(103 + delay));
+                drain_messages();
+                fork
+                    engine_reset();
+                    begin
+                        wait (rst);
+                        repeat (delay) @(posedge clk_sram);
+                        flip(LEFT);
+                    end
+                join
+                flip(HEADER);
+                flip(TAKEN);
+                domain_reset(1'b0, 1'b1);
+                expect_counter(3, 1, $sformatf("header leaving %0d sram clocks into the engine reset not counted", delay + 1));
+            end
+
+            // Refusals before, during and after an engine reset
+            clear_counter(3);
+            flip(REFUSED);
+            flip(REFUSED);
+            flip(REFUSED);
+            expect_counter(3, 3, "three refusals counted");
+            fork
+                engine_reset();
+                begin
+                    cycles(4);
+                    flip(REFUSED);
+                end
+            join
+            expect_counter(3, 0, "refusal during the engine reset cleared with the counter");
+            flip(REFUSED);
+            flip(REFUSED);
+            expect_counter(3, 2, "refusals after the engine reset counted once each");
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0, "nothing left in flight");
         end
 
         $display("frame_ctrl: engine reset in the middle of a frame");
@@ -833,6 +972,7 @@ module tb_frame_ctrl;
         check(flush, "flush asserted during the engine reset");
         cycles(3);
         check(!frame_active && !list_waiting && !out_valid, "frame, lists and output flag cleared by the reset");
+        cycles(21);
         rst = 1'b0;
         expect_counter(0, 0, "counters cleared by the engine reset");
         render_cycles = 100;

@@ -57,7 +57,7 @@ module tb_sram_ctrl;
     logic [15:0] bufmsg_frame;
     logic        grant_valid = 1'b0, grant_ready, grant_ok = 1'b0;
     logic [1:0]  grant_buffer = '0;
-    logic        scrub_corrected_evt, scrub_uncorrectable_evt, header_taken_toggle;
+    logic        scrub_corrected_evt, scrub_uncorrectable_evt, header_taken_toggle, header_left_toggle;
 
     sram_ctrl #(.SCRUB_INTERVAL(SCRUB_INTERVAL)) dut (
         .clk, .rst, .rst_device,
@@ -69,7 +69,7 @@ module tb_sram_ctrl;
         .sram_rst_evt,
         .bufmsg_valid, .bufmsg_ready, .bufmsg_kind, .bufmsg_buffer, .bufmsg_frame,
         .grant_valid, .grant_ready, .grant_ok, .grant_buffer,
-        .scrub_corrected_evt, .scrub_uncorrectable_evt, .header_taken_toggle
+        .scrub_corrected_evt, .scrub_uncorrectable_evt, .header_taken_toggle, .header_left_toggle
     );
 
     sram_model model (
@@ -88,8 +88,9 @@ module tb_sram_ctrl;
     int         link_gap     = 0;
     int         pops_before_fill = 0;
     int         headers_before_fill = 0;
-    int         headers_taken = 0, header_flips = 0;
-    logic       header_level = 1'b0;
+    int         headers_taken = 0, header_flips = 0, left_flips = 0, flips_in_sram_reset = 0, left_ahead = 0;
+    int         grants_delivered = 0;
+    logic       header_level = 1'b0, left_level = 1'b0;
 
     always @(posedge clk) begin
         if (rx_word_valid && rx_word_ready) begin
@@ -100,6 +101,17 @@ module tb_sram_ctrl;
         end
         if (!rst_device && header_taken_toggle != header_level) header_flips++;
         header_level <= header_taken_toggle;
+
+        // A header leaves the word buffer only after the engine has answered its request
+        if (!rst_device && header_left_toggle != left_level) begin
+            left_flips++;
+            if (left_flips > grants_delivered) left_ahead++;
+        end
+        left_level <= header_left_toggle;
+
+        // Neither header toggle moves while the sram domain alone is in reset
+        if (rst && !rst_device && (header_taken_toggle != header_level || header_left_toggle != left_level))
+            flips_in_sram_reset++;
         if (link_gap > 0) link_gap--;
         else if (rx_word_valid && rx_word_ready && link_gap_max > 0) link_gap = $urandom_range(link_gap_max);
         if (link_queue.size() != 0 && link_gap == 0 && !rst) begin
@@ -148,8 +160,20 @@ module tb_sram_ctrl;
     logic       auto_grant    = 1'b1;
     int         grants_sent   = 0;
 
+    // Send a grant that the test asks for from here as well, so that one process drives the grant port
+    bit grant_now = 1'b0;
+
     always @(posedge clk_engine) begin
-        if (grant_valid && grant_ready) grant_valid <= 1'b0;
+        if (grant_valid && grant_ready) begin
+            grant_valid <= 1'b0;
+            grants_delivered++;
+        end
+        if (grant_now) begin
+            grant_valid  <= 1'b1;
+            grant_ok     <= 1'b1;
+            grant_buffer <= 2'd0;
+            grant_now     = 1'b0;
+        end
         if (bufmsg_valid && bufmsg_ready) begin
             messages.push_back('{kind: bufmsg_kind, buffer: bufmsg_buffer, frame: bufmsg_frame});
             if (auto_grant && (bufmsg_kind == LIST_REQ || bufmsg_kind == GLYPH_REQ)) begin
@@ -276,16 +300,19 @@ module tb_sram_ctrl;
         if (watch_writes && !sram_ce_n && !sram_we_n && sram_a > 20'd120) stray_writes++;
 
     // Measure the sram reset report
-    int evt_after_release = 0;
+    int evt_after_release = 0, messages_in_report = 0;
     logic counting_evt = 1'b0;
 
     always @(posedge clk_engine)
         if (counting_evt && sram_rst_evt) evt_after_release++;
 
+    always @(posedge clk_engine)
+        if (sram_rst_evt && !rst && dut.message_here) messages_in_report++;
+
     // Test sequence
     logic [63:0] words_a[$], words_b[$], words_c[$];
     message_t    seen;
-    int          writes_before;
+    int          writes_before, flips_before;
 
     initial begin
         $display("sram_ctrl: reset and zero fill, with loads sent during it");
@@ -334,11 +361,14 @@ module tb_sram_ctrl;
         $display("sram_ctrl: list write into a granted buffer");
         next_buffer  = 2'd1;
         link_gap_max = 3;
+        flips_before = left_flips;
         queue_list(16'd7, 200, words_a);
         push_word(TAG_LIST_DONE, '0);
         expect_message(LIST_REQ, 2000, seen, "list request");
         check(seen.frame == 16'd7, "list request carries the frame number");
         expect_message(LIST_DONE, 5000, seen, "list completion");
+        check(left_flips == flips_before + 1, $sformatf("%0d header-left flips for a list of 200 words, wanted one",
+                                                        left_flips - flips_before));
         check(seen.buffer == 2'd1 && seen.frame == 16'd7, "completion names buffer 1 and frame 7");
         check(link_queue.size() == 0, "whole list popped before completion");
         check_list_in_sram(2'd1, 16'd7, words_a, "list in buffer 1");
@@ -497,6 +527,7 @@ module tb_sram_ctrl;
             logic [63:0] glyph_words[$];
             int          first = 1000;
             next_glyph_ok = 1'b1;
+            flips_before  = left_flips;
             push_word(TAG_GLYPH_HDR, glyph_header(first, 20));
             for (int i = 0; i < 20; i++) begin
                 glyph_words.push_back(random64());
@@ -505,6 +536,7 @@ module tb_sram_ctrl;
             push_word(TAG_GLYPH_DONE, '0);
             expect_message(GLYPH_REQ, 2000, seen, "glyph request");
             expect_message(GLYPH_DONE, 5000, seen, "glyph completion");
+            check(left_flips == flips_before + 1, "one header-left flip for a granted glyph load");
             begin
                 int bad = 0;
                 for (int i = 0; i < 20; i++)
@@ -515,6 +547,7 @@ module tb_sram_ctrl;
             // A refused load is discarded up to its completion
             next_glyph_ok = 1'b0;
             writes_before = model.writes;
+            flips_before  = left_flips;
             push_word(TAG_GLYPH_HDR, glyph_header(first, 20));
             for (int i = 0; i < 20; i++) push_word(TAG_GLYPH_WORD, encode(random64()));
             push_word(TAG_GLYPH_DONE, '0);
@@ -522,6 +555,7 @@ module tb_sram_ctrl;
             wait_link_empty(5000);
             sram_cycles(50);
             check(messages.size() == 0, "refused load sends no completion");
+            check(left_flips == flips_before + 1, "one header-left flip for a refused glyph load");
             begin
                 int bad = 0;
                 for (int i = 0; i < 20; i++)
@@ -529,6 +563,20 @@ module tb_sram_ctrl;
                 check(bad == 0, "refused load leaves the library untouched");
             end
             next_glyph_ok = 1'b1;
+        end
+
+        $display("sram_ctrl: list header with an uncorrectable error, poisoned at its grant");
+        begin
+            flips_before = left_flips;
+            push_word(TAG_LIST_HDR, list_header(16'd17, 8) ^ (72'd3 << 20));
+            for (int i = 0; i < 8; i++) push_word(TAG_LIST_WORD, encode(random64()));
+            push_word(TAG_LIST_DONE, '0);
+            expect_message(LIST_REQ, 2000, seen, "request for a list with a bad header");
+            expect_message(LIST_POISON, 2000, seen, "list with a bad header poisoned at its grant");
+            wait_link_empty(5000);
+            sram_cycles(50);
+            check(messages.size() == 0, "nothing more for a list with a bad header");
+            check(left_flips == flips_before + 1, "one header-left flip for a header poisoned at its grant");
         end
 
         $display("sram_ctrl: poison mark and a new header inside a list");
@@ -559,17 +607,18 @@ module tb_sram_ctrl;
             queue_list(16'd20, 10, scratch);
             push_word(TAG_LIST_DONE, '0);
             expect_message(LIST_REQ, 2000, seen, "request before the link_rx reset");
-            // The link FIFO empties and link_rx starts a new list
-            link_gap     = 3;
+            // The link FIFO empties, the word it offered included, and link_rx starts a new list. Withdraw that
+            // word just after an edge, so the stand-in does not pop the new list's header for it.
+            @(posedge clk);
+            #1;
+            link_gap      = 3;
+            rx_word_valid = 1'b0;
             link_queue.delete();
             queue_list(16'd21, 10, scratch);
             push_word(TAG_LIST_DONE, '0);
             sram_cycles(10);
-            @(posedge clk_engine);
-            grant_valid  <= 1'b1;
-            grant_ok     <= 1'b1;
-            grant_buffer <= 2'd0;
-            auto_grant    = 1'b1;
+            grant_now  = 1'b1;
+            auto_grant = 1'b1;
             expect_message(LIST_POISON, 2000, seen, "granted list whose header vanished is poisoned");
             expect_message(LIST_REQ, 2000, seen, "new header asks for a buffer");
             check(seen.frame == 16'd21, "request carries the new frame");
@@ -586,11 +635,20 @@ module tb_sram_ctrl;
             next_buffer  = 2'd1;
             link_gap_max = 3;
             library_word = model.memory[20'hC0000 + 20'd1000];
+
+            // Leave both header toggles at one after the next header, so that clearing them would show
+            if (header_taken_toggle || header_left_toggle) begin
+                queue_list(16'd18, 1, scratch);
+                push_word(TAG_LIST_DONE, '0);
+                expect_message(LIST_REQ, 2000, seen, "list that sets the header toggles");
+                expect_message(LIST_DONE, 2000, seen, "list that sets the header toggles completes");
+            end
             queue_list(16'd13, 300, cut_words);
             push_word(TAG_LIST_DONE, '0);
             expect_message(LIST_REQ, 2000, seen, "list before the sram reset");
             wait (dut.wp_offset > 18'd100);
             writes_before = model.writes;
+            check(header_taken_toggle && header_left_toggle, "both header toggles at one before the sram reset");
             @(posedge clk);
             rst = 1'b1;
             sram_cycles(4);
@@ -602,6 +660,10 @@ module tb_sram_ctrl;
             link_queue.delete();
             queue_list(16'd14, 20, scratch);
             push_word(TAG_LIST_DONE, '0);
+
+            // Hold the reset for 16 reg clocks, the shortest domain reset
+            sram_cycles(26);
+            check(header_taken_toggle && header_left_toggle, "both header toggles kept through the sram reset");
             @(posedge clk);
             rst = 1'b0;
             counting_evt = 1'b1;
@@ -622,6 +684,33 @@ module tb_sram_ctrl;
             remember_list(2'd1, 16'd14, scratch);
         end
 
+        // Release sixteen sram resets at different phases of the engine clock, each with a header offered in the
+        // first clock after it, and count the requests that reach the engine while sram_rst_evt is still high
+        $display("sram_ctrl: a list offered in the first clock after each of sixteen sram resets");
+        messages_in_report = 0;
+        begin
+            logic [63:0] scratch[$];
+            next_buffer = 2'd0;
+            for (int k = 0; k < 16; k++) begin
+                @(posedge clk);
+                rst = 1'b1;
+                sram_cycles(32 + k);
+                link_queue.delete();
+                queue_list(16'(40 + k), 4, scratch);
+                push_word(TAG_LIST_DONE, '0);
+                #(1.0 + 2.0 * (k % 4));
+                rst = 1'b0;
+                rx_word_valid = 1'b1;
+                rx_word_tag   = link_queue[0].tag;
+                rx_word_code  = link_queue[0].code;
+                expect_message(LIST_REQ, 2000, seen, $sformatf("request after sram reset %0d", k));
+                check(seen.frame == 16'(40 + k), $sformatf("request after sram reset %0d names its list", k));
+                expect_message(LIST_DONE, 2000, seen, $sformatf("list after sram reset %0d completes", k));
+            end
+            check_list_in_sram(2'd0, 16'd55, scratch, "list after the last of sixteen sram resets");
+            $display("sram_ctrl: %0d requests offered to the engine while sram_rst_evt was high", messages_in_report);
+        end
+
         $display("sram_ctrl: engine reset in the middle of a list, with reads in flight");
         begin
             logic [63:0] scratch[$];
@@ -637,7 +726,7 @@ module tb_sram_ctrl;
             expected_reads.delete();
             engine_cycles(3);
             check(!rd_req_ready, "read port refuses requests during the engine reset");
-            engine_cycles(6);
+            engine_cycles(21);
             messages.delete();
             @(posedge clk_engine);
             rst_engine = 1'b0;
@@ -664,6 +753,11 @@ module tb_sram_ctrl;
         // A device reset may cut a write in flight, which the new fill overwrites
         check(header_flips == headers_taken && headers_taken > 0,
               $sformatf("one header toggle flip per header taken: %0d flips, %0d headers", header_flips, headers_taken));
+        check(left_flips == grants_delivered && left_ahead == 0,
+              $sformatf("one header-left flip per answered request, none ahead of its answer: %0d flips, %0d answers",
+                        left_flips, grants_delivered));
+        check(left_flips == headers_taken, $sformatf("every header taken has left: %0d of %0d", left_flips, headers_taken));
+        check(flips_in_sram_reset == 0, $sformatf("%0d header toggle flips during the sram reset", flips_in_sram_reset));
 
         $display("sram_ctrl: device reset repeats the fill");
         writes_before = model.writes;
@@ -672,6 +766,7 @@ module tb_sram_ctrl;
         rst        = 1'b1;
         sram_cycles(3);
         check(!fill_done, "device reset clears the fill flag");
+        check(!header_taken_toggle && !header_left_toggle, "device reset clears the header toggles");
         rst_device = 1'b0;
         rst        = 1'b0;
         wait (fill_done);

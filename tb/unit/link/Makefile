@@ -10,8 +10,9 @@ VERILATOR_TB := verilator --binary --timing --assert -Wno-fatal -j 1 --timescale
 MODULES := link_rx link_rx_core link_rx_lane link_rx_deskew link_rx_parser link_event link_tx link_tx_core link_tx_packer link_tx_sender
 TESTS   := tb_ecp5 tb_link_rx tb_link_tx
 
-# Run the input link testbench a second time with other lane skews and another clock offset
-test: run_tb_link_rx_second
+# Run the input link testbench a second time with other lane skews and another clock offset, and a third time
+# for the reset sweeps around a header
+test: run_tb_link_rx_second run_tb_link_rx_sweep
 
 .PHONY: all lint test xcheck synth mutants
 
@@ -47,6 +48,14 @@ run_tb_link_rx_second: $(BUILD)/tb_link_rx/tb
 	    grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/tb_link_rx/run_second.log || echo "no summary line"; \
 	    grep -qE '^[0-9]+ passed, 0 failed$$' $(BUILD)/tb_link_rx/run_second.log && test $$status -eq 0 || \
 	    (grep -E 'FAIL|Error' $(BUILD)/tb_link_rx/run_second.log | head -10; echo "tb_link_rx +second_phase FAILED"; exit 1)
+
+.PHONY: run_tb_link_rx_sweep
+run_tb_link_rx_sweep: $(BUILD)/tb_link_rx/tb
+	@echo "run tb_link_rx +reset_sweep"
+	@cd $(ROOT) && $(BUILD)/tb_link_rx/tb +reset_sweep > $(BUILD)/tb_link_rx/run_sweep.log 2>&1; status=$$?; \
+	    grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/tb_link_rx/run_sweep.log || echo "no summary line"; \
+	    grep -qE '^[0-9]+ passed, 0 failed$$' $(BUILD)/tb_link_rx/run_sweep.log && test $$status -eq 0 || \
+	    (grep -E 'FAIL|Error' $(BUILD)/tb_link_rx/run_sweep.log | head -10; echo "tb_link_rx +reset_sweep FAILED"; exit 1)
 
 # Run both links in four-state simulation and look for unknown outputs after reset
 xcheck:

@@ -84,14 +84,37 @@ module tb_link_rx;
         if (sram_rst) open_stream = -1;
     end
 
-    // Count event flips, and any flip while the link_rx domain is in reset
+    // Count event flips, and any flip of the CRC or sequence toggle while the link_rx domain is in reset. The
+    // header and refusal toggles may still report a decision taken before the reset.
     int crc_flips = 0, gap_flips = 0, refused_flips = 0, header_flips = 0, reset_flips = 0;
     always @(crc_error_toggle) if (!rst_device_in) crc_flips++;
     always @(sequence_gap_toggle) if (!rst_device_in) gap_flips++;
     always @(refused_toggle) if (!rst_device_in) refused_flips++;
     always @(header_toggle) if (!rst_device_in) header_flips++;
-    always @(crc_error_toggle, sequence_gap_toggle, refused_toggle, header_toggle)
+    always @(crc_error_toggle, sequence_gap_toggle)
         if (rst_out && !rst_device_in) reset_flips++;
+
+    // Watch the parser's registered header pushes and refusals, each of which must flip exactly one toggle
+    int      offers = 0, parser_refusals = 0;
+    realtime offer_time = 0.0, refusal_time = 0.0;
+
+    always @(posedge dut.core.header_offered) begin
+        offers++;
+        offer_time = $realtime;
+    end
+
+    always @(posedge dut.core.header_refused) begin
+        parser_refusals++;
+        refusal_time = $realtime;
+    end
+
+    // Reset the sram domain for 16 reg clocks (320 ns), the shortest domain reset
+    task automatic sram_reset_pulse();
+        @(negedge sram_clk);
+        sram_rst = 1;
+        #320;
+        sram_rst = 0;
+    endtask
 
     // Send a list or glyph load as packets of up to 200 words
     logic [15:0] sequence_number = 16'd500;
@@ -132,10 +155,7 @@ module tb_link_rx;
                 if (packet == damage.sram_reset_after) begin
                     while (source.columns.size() > 0) #100;
                     #1000;
-                    @(negedge sram_clk);
-                    sram_rst = 1;
-                    repeat (3) @(negedge sram_clk);
-                    sram_rst = 0;
+                    sram_reset_pulse();
                     #1000;
                 end
                 packet++;
@@ -155,6 +175,84 @@ module tb_link_rx;
     endfunction
 
     damage_t clean = '{0, 0, 0, 0, 0, -1, -1, -1};
+
+    // Send one short list right after an even column boundary and reset link_rx or sram a given time later, or
+    // not at all for a negative delay. A wrong marker makes the parser refuse the header. Count the headers
+    // that the parser pushed or refused, and the flips of the header and refusal toggles.
+    task automatic reset_near_header(input bit link_reset, input bit refused, input realtime delay, input int stream,
+                                     output realtime start, output realtime moment, output int pushed,
+                                     output int parser_refused, output int flipped);
+        damage_t damage;
+        int      column, offers_before, refusals_before, flips_before;
+
+        wait_sent();
+        wait (link_up);
+        column = source.columns_sent;
+        wait (source.columns_sent != column && source.columns_sent % 2 == 0);
+        start           = $realtime;
+        moment          = -1.0;
+        offers_before   = offers;
+        refusals_before = parser_refusals;
+        flips_before    = header_flips + refused_flips;
+
+        damage              = clean;
+        damage.wrong_marker = refused;
+        send_stream(0, stream, 3, damage);
+        if (delay >= 0.0) begin
+            #(start + delay - $realtime);
+            moment = $realtime;
+            if (link_reset) rst_in = 1;
+            else            sram_rst = 1;
+            #320;
+            rst_in   = 0;
+            sram_rst = 0;
+        end
+        wait_sent();
+        wait (link_up);
+        #3000;
+        pushed         = offers - offers_before;
+        parser_refused = parser_refusals - refusals_before;
+        flipped        = header_flips + refused_flips - flips_before;
+    endtask
+
+    // Sweep one kind of reset over the clocks around a header's push or refusal in quarter-cycle steps, and
+    // expect one toggle flip for every header that the parser pushed or refused
+    int sweep_stream = 300, sweep_cut = 0, sweep_judged = 0;
+
+    task automatic sweep_reset(input bit link_reset, input bit refused, input string what);
+        realtime start, moment, reference;
+        int      pushed, parser_refused, flipped;
+
+        // Time the header without a reset. The time varies by a cycle or so from list to list, so each offset
+        // is measured again from the push or refusal that the list gets, when it gets one.
+        reset_near_header(link_reset, refused, -1.0, sweep_stream++, start, moment, pushed, parser_refused, flipped);
+        reference = (refused ? refusal_time : offer_time) - start;
+        check(pushed + parser_refused == 1 && flipped == 1, $sformatf("%s: header judged once without a reset", what));
+
+        for (int step = -12; step <= 16; step++) begin
+            realtime offset;
+            string   outcome;
+            reset_near_header(link_reset, refused, reference + 2.5 * step, sweep_stream++, start, moment, pushed,
+                              parser_refused, flipped);
+            if (pushed != 0) begin
+                outcome = "push";
+                offset  = (moment - offer_time) / 10.0;
+            end else if (parser_refused != 0) begin
+                outcome = "refusal";
+                offset  = (moment - refusal_time) / 10.0;
+            end else begin
+                outcome = "expected header";
+                offset  = (moment - start - reference) / 10.0;
+            end
+            if (pushed + parser_refused == 0) sweep_cut++;
+            else                              sweep_judged++;
+            $display("%s: reset %5.2f cycles after the %s, %0d pushed, %0d refused by the parser, %0d flips", what,
+                     offset, outcome, pushed, parser_refused, flipped);
+            check(pushed + parser_refused <= 1 && flipped == pushed + parser_refused,
+                  $sformatf("%s: reset %0.2f cycles after the %s, %0d headers pushed or refused, %0d toggle flips",
+                            what, offset, outcome, pushed + parser_refused, flipped));
+        end
+    endtask
 
     initial begin
         damage_t damage;
@@ -179,6 +277,17 @@ module tb_link_rx;
         wait (link_up);
         check(pll_locked && lanes_aligned, "link up after lock and alignment");
         $display("link up at %0t", $time);
+
+        // Run the reset sweeps on their own, so that the other runs keep their checks apart from them
+        if ($test$plusargs("reset_sweep")) begin
+            $display("sram and link_rx resets around a header's push, and a link_rx reset around a refusal");
+            sweep_reset(0, 0, "sram reset near a push");
+            sweep_reset(1, 0, "link_rx reset near a push");
+            sweep_reset(1, 1, "link_rx reset near a refusal");
+            check(sweep_judged > 0 && sweep_cut > 0, "sweeps cover headers judged and headers lost ahead of the parser");
+            check(reset_flips == 0, $sformatf("CRC and sequence toggles kept through link_rx resets, %0d flips", reset_flips));
+            finish_test();
+        end
 
         $display("clean list and glyph load");
         send_stream(0, 1, 450, clean);
@@ -286,7 +395,7 @@ module tb_link_rx;
         send_stream(0, 18, 800, clean);
         #6000;
         rst_in = 1;
-        #200;
+        #320;
         rst_in = 0;
         wait_sent();
         send_stream(0, 19, 200, clean);
@@ -298,10 +407,7 @@ module tb_link_rx;
         $display("sram reset in mid-list");
         send_stream(0, 20, 800, clean);
         #6000;
-        @(negedge sram_clk);
-        sram_rst = 1;
-        repeat (3) @(negedge sram_clk);
-        sram_rst = 0;
+        sram_reset_pulse();
         wait_sent();
         send_stream(0, 21, 200, clean);
         wait_sent();
@@ -338,7 +444,10 @@ module tb_link_rx;
         $display("%0d records, %0d complete, %0d poisoned, events: %0d CRC, %0d gap, %0d refused, %0d header",
                  records, completed.size(), poisoned.size(), crc_flips, gap_flips, refused_flips, header_flips);
         check(header_flips == headers_seen, $sformatf("%0d header flips for %0d headers taken", header_flips, headers_seen));
-        check(reset_flips == 0, $sformatf("event toggles kept through link_rx resets, %0d flips", reset_flips));
+        check(offers + parser_refusals == header_flips + refused_flips,
+              $sformatf("one flip per header pushed or refused: %0d pushed, %0d refused, %0d flips", offers,
+                        parser_refusals, header_flips + refused_flips));
+        check(reset_flips == 0, $sformatf("CRC and sequence toggles kept through link_rx resets, %0d flips", reset_flips));
         finish_test();
     end
 
