@@ -240,6 +240,12 @@ whole campaign ran again in 326 s and passed: 16,080 triplicated flops
 (14,922 in register copies, 1,158 in synchronizer copies) masked, every
 ``ram72`` bit corrected, all 22 double upsets and the SRAM run as before.
 
+On commit ce14e2d, with the header counts, the reset views of ``fifo_async``
+and link_rx's header decision, the whole campaign ran in 558 s and passed:
+16,371 triplicated flops (15,069 in register copies, 1,302 in synchronizer
+copies) masked, every ``ram72`` bit corrected, all 22 double upsets and the
+SRAM run as before.
+
 Planted faults
 --------------
 

@@ -1157,4 +1157,4 @@ flips, a header-left toggle that flips for every word, and a header-left
 toggle cleared by the sram reset) and checks that the testbenches catch each
 one. A message taken while the sram reset is reported is no longer planted,
 because with resets of the documented length the message FIFO holds nothing
-then, so the edit changes no behaviour.
+then, so the edit changes no behaviour. All fourteen are caught.

@@ -54,23 +54,23 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 ## Status
 
 The design has eight lane pairs. Synthesis, rate, fault-injection and
-top-level testbench figures come from the RTL of commit 8f17508, which later
+top-level testbench figures come from the RTL of commit ce14e2d, which later
 commits change only in documents, run records and the README. The flow
 synthesizes without wide-LUT multiplexers. Each line names its run record.
 
 | Item | State |
 |---|---|
-| Specification, interface document, review table | written; review rows V1 to V4 and W1 to W5 of the area revision name their covering tests; rows X1 to X5 of the domain-reset counts review, X1 and X5 open |
+| Specification, interface document, review table | written; review rows V1 to V4 and W1 to W5 of the area revision and X1 to X5 of the domain-reset counts review name their covering tests |
 | Murphi models | pass (runs/murphi.rst): piece order with the chord buffer, flattening-lane lengths and range pieces in 5 configurations (largest 876,156 states), frame handoff in 2 |
 | Bit-exact model and geometry judge | pass on every case, with the range split and the chord-buffer piece bound; cut-independent, ranges included, except the three specified constructions |
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
-| Top-level testbench at the pins | 93 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst) |
-| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4, 8f30964 and 8f17508 (runs/rate.rst) |
-| Area | 73,631 LUT positions (88.0%), 48,828 flops (58.4%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst) |
-| Out-of-context timing of the units | the lanes, merge, dispatch and input link core meet their targets without wide-LUT multiplexers; `frame_ctrl` (95 to 96 MHz against 100) and the output link core (117 to 129 MHz against 133) miss theirs since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst) |
+| Top-level testbench at the pins | 95 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, lists lost at an sram or link_rx reset after an engine reset, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst, runs/header_counts.rst) |
+| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4, 8f30964, 8f17508, f9b9613 and ce14e2d (runs/rate.rst) |
+| Area | 73,710 LUT positions (88.1%), 49,119 flops (58.7%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst, runs/header_counts.rst) |
+| Out-of-context timing of the units | the lanes, merge and dispatch meet their targets without wide-LUT multiplexers, and the input link core on two of three seeds; `frame_ctrl` (93 to 96 MHz against 100) and the output link core (117 to 129 MHz against 133) miss theirs since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst, runs/header_counts.rst) |
 | Protection check on the netlist | passes; the three remaining findings are the single I/O-cell registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
 | SRAM pin registers | every address, control, data output, output enable and data input register is in its pin's IOLOGIC, which the pack check requires; a reduced top routed at the committed pins has 2.24 ns or more of setup slack into them (runs/sram_io_registers.rst) |
-| Fault injection | every one of the 16,080 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
+| Fault injection | every one of the 16,371 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
 | Place and route at full size | the eight-lane design places with the three region sets (2-column stripes, static placer, synthesis without wide-LUT multiplexers), but router2 did not converge on any of its runs, the last on commit 8f30964, so no routed eight-lane result exists (runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the regions and passed the region check (runs/pnr_regions.rst) |
 | Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
@@ -79,16 +79,18 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 Each is open, with its reason.
 
 1. **Area above the plan, missed by three attempts.** The eight-lane design
-   packs into 73,631 LUT positions (88.0%) against the 75% of the plan
-   (10,901 positions over). Three rounds of savings took it from 110% to
-   97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the stroker
-   lane's shared cross pair (commit ef1767d, 60 positions a lane), to the
-   present figure. Before packing, the stroker lane (3,661 against 2,600,
-   each of eight), fetch and dispatch (4,775 against 3,000), the register
-   port and frame control (4,854 against 4,000), both links (2,693 against
-   2,300, 2,533 against 2,000) and the merge (4,110 against 4,000) remain
-   over their budgets; the flattening lane and the SRAM controller are
-   within theirs. The flops, at 58.4%, meet theirs. The 2,100 positions for
+   packs into 73,710 LUT positions (88.1%, commit ce14e2d) against the 75%
+   of the plan (10,980 positions over). Three rounds of savings took it from
+   110% to 97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the
+   stroker lane's shared cross pair (commit ef1767d, 60 positions a lane),
+   to 88.0% on commit 8f17508; the header counts of commits f9b9613 and
+   ce14e2d added 79. Before packing, the stroker lane (3,661 against 2,600,
+   each of eight), fetch and dispatch (4,797 against 3,000), the register
+   port and frame control (5,040 against 4,000) and both links (2,727
+   against 2,300, 2,537 against 2,000) remain over their budgets; the
+   flattening lane, the SRAM controller and, in this synthesis, the merge
+   (3,947 against 4,000, 4,110 on commit 8f17508) are within theirs. The
+   flops, at 58.7%, meet theirs. The 2,100 positions for
    the later change to the stroker lanes are not available. Causes are in
    runs/area_plan.rst and runs/ooc_stroke_third_round.rst.
 2. **No routed eight-lane design.** At 88% of the LUT positions the design
@@ -98,17 +100,21 @@ Each is open, with its reason.
    turned at about 74,000 after five (seed 1); heap placements stay above
    100,000. Routed frequencies, hold, the routed region and crossing checks
    and the bitstream therefore do not exist for eight lanes, so the changes
-   of commits 46e3aad, 8f30964 and 8f17508 are in the RTL, the netlist and
-   the packed design but in no routed layout. The placement estimates put
+   of commits 46e3aad, 8f30964, 8f17508, f9b9613 and ce14e2d are in the RTL,
+   the netlist and the packed design but in no routed layout. The placement estimates put
    the engine clock at 38.4 MHz against 75 (runs/pnr_eight_lanes.rst). The
    cause is the density, so the design must come down toward the plan's 75%.
 3. **Out-of-context timing.** Synthesized without wide-LUT multiplexers, as
-   the flow now does, `frame_ctrl` reaches 95 to 96 MHz against 100 and the
-   output link core 117 to 129 MHz against 133, on seeds 1 and 2, before and
-   after the domain-reset changes (runs/ooc_units.rst); both met their
-   targets with wide-LUT multiplexers. The lanes, the merge (102.4 MHz),
-   dispatch (101.5 MHz) and the input link core meet theirs without them,
-   the merge and dispatch with little margin (seed 1 only). The register port's reg
+   the flow now does, `frame_ctrl` reaches 95 to 96 MHz against 100 on seeds
+   1 and 2 before and after the domain-reset changes, and 92.95 and 93.9 MHz
+   with the header counts of commit f9b9613, on its buffer-state paths; the
+   output link core reaches 117 to 129 MHz against 133 (runs/ooc_units.rst,
+   runs/header_counts.rst). Both met their targets with wide-LUT
+   multiplexers. The input link core reaches 139.6, 128.5 and 137.7 MHz
+   against 133 on seeds 1 to 3 (commit ce14e2d; 137.7, 136.4 and 128.6 on
+   commit e4fd6c2). The lanes, the merge (102.4 MHz) and dispatch
+   (101.5 MHz) meet theirs without them, the merge and dispatch with little
+   margin (seed 1 only). The register port's reg
    clock fell from 108 to 95.7 and 86.5 MHz on seeds 1 and 2, still above its
    67 MHz target.
 4. **Repeated error reports and unrepairable words.** The scrub walker
@@ -156,9 +162,11 @@ Each is open, with its reason.
     link_tx, sram and engine are reached from the pins some cycles after they
     end, not in their first cycle, and `withdraw_race` never reaches the case
     in which `WITHDRAW` wins (doc/testbench.rst).
-13. **Register read margin.** A counter read takes up to 14 engine clocks
-    against about 20 reg clocks that the first word of a QSPI read burst
-    allows at 10 MHz; the top-level testbench measured 15.
+13. **Register read margin.** A counter read takes up to 14 engine clocks,
+    and the slowest register read up to 17 reg clocks in `tb_reg_port` (15
+    before the third synchronizer stage of `fifo_async`), against the 20 reg
+    clocks that the first word of a QSPI read burst allows at 10 MHz and the
+    register port's 19-clock answer timeout.
 14. **Stale normalizer testbench.** `tb/unit/stroke/run_norm.py` and
     `tb_chord_norm.sv` do not build against the present ports of
     `chord_norm`, which moved to the flattening lane; the flattening lane's
@@ -169,13 +177,22 @@ Each is open, with its reason.
     checks it in the unit and top-level runs. An SRAM reset in the middle of
     a glyph now ends the glyph early in fetch; no test covers that case,
     whose output the flush discards.
-16. **Two inexact cases of `LISTS_POISONED`.** After an engine reset, a
-    header that the link FIFO or the SRAM controller held at that moment
-    leaves a count below zero, so the next reset of link_rx or sram can miss
-    one lost list for each such header (review row X1). An sram reset that
-    asserts in the link_rx clock in which the FIFO is offered a header can
-    flip both or neither of the refusal and header toggles, which counts that
-    list twice or not at all (review row X5). Both are stated in
-    doc/units/ctrl.rst with the changes that would remove them, which are
-    not built. The frame number that the first `/Q/` after a link_tx reset
-    carries is not stated in the documents.
+16. **Frame number of the first `/Q/` after a link_tx reset.** The frame
+    number that the first `/Q/` after a link_tx reset carries in lanes 2 and
+    3 is not stated in the documents.
+17. **A list completing just after an engine reset is poisoned.** After an
+    engine reset `frame_ctrl` reads the input link down until the link's
+    first alive toggle, up to about 0.7 us, and poisons a list whose
+    `LIST_DONE` arrives meanwhile and counts it in `LISTS_POISONED`. The
+    specification's causes of a poisoned list name a loss of the input link,
+    not an engine reset. Found by the first version of the `lost_list_*`
+    scenarios, which now finish list B later (runs/header_counts.rst); not
+    changed.
+18. **Crossing rules that no simulation shows.** A simulator gives each
+    signal one value at a clock edge, so no test shows two flops resolving
+    one asynchronous edge differently, which the single header decision of
+    link_rx and the synchronized reset views of `fifo_async` exist to
+    prevent. The tests check instead that the handshakes change only at
+    their own clock edges. The third stage of the write pointer in
+    `fifo_async` rests on the argument in doc/units/common.rst alone, and no
+    mutant removes it, since no testbench could catch one.
