@@ -326,9 +326,9 @@ library is poisoned at its header. Every poisoned list or load is counted once
 in ``LISTS_POISONED``, also when it is refused at its header or lost before
 the engine has seen it. A list or load counts from the moment its header
 passes the input link's header check, and one that a reset loses is counted
-when that reset ends (for an RX PLL loss, at relock). A load that the engine
-refuses is counted in ``GLYPH_LOADS_REFUSED`` only. A loss counted while the
-engine domain is in reset is cleared with the other event counters.
+when that reset ends (for an RX PLL loss, at relock), or when the engine
+domain leaves reset if it is in reset then. A load that the engine refuses is
+counted in ``GLYPH_LOADS_REFUSED`` only.
 
 Commands
 ~~~~~~~~

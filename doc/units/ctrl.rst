@@ -743,8 +743,10 @@ at an sram reset belongs to a buffer in the ``WRITING`` state, which the
 table counts at ``sram_rst_evt``, so ``granted`` is not added. A granted load
 is in none of the counts, so it is never counted twice. The views and the
 registers that find their falling edges are reset by ``rst_device`` as well.
-An increment that comes while the engine is in reset is cleared with the
-other event counters.
+The counters stay at zero while the engine is in reset, so a loss found then,
+a refusal among them, is added to a voted count that only ``rst_device``
+clears, and that count goes to ``LISTS_POISONED`` in the first clock after the
+engine reset ends.
 
 The rebase is exact when every pulse from before the reset has arrived and
 none from after it has. The first holds because no header is accepted or

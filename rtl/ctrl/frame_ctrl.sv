@@ -629,6 +629,22 @@ module frame_ctrl #(
         .q({in_fifo, in_sram, granted})
     );
 
+    // Hold what is lost while the engine is in reset, because the counters stay at zero until it ends, and
+    // count it in the first clock after
+    logic [5:0] lost_held, lost_counted;
+
+    function automatic logic [5:0] add_losses(input logic [5:0] a, input logic [5:0] b);
+        logic [6:0] sum;
+        sum = 7'(a) + 7'(b);
+        return sum[6] ? 6'd63 : sum[5:0];
+    endfunction
+
+    tmr_reg #(.WIDTH(6)) lost_held_reg (
+        .clk, .rst(rst_device), .d(rst ? add_losses(lost_held, lost) : 6'd0), .q(lost_held)
+    );
+
+    assign lost_counted = add_losses(lost, lost_held);
+
     // Output valid flag and the sticky error flag
     logic       any_uncorrectable, clear_seen;
     logic [1:0] counter_corrected, counter_uncorrectable;
@@ -671,7 +687,7 @@ module frame_ctrl #(
     tmr_reg #(.WIDTH(18 + 2 * SUM_WIDTH)) increment_reg (
         .clk, .rst,
         .d({finish && finish_valid, finish && !finish_valid, link_loss, crc_event, seq_event, watchdog_expired,
-            dropped, poisoned, refused, lost, corrected_next, uncorrectable_next}),
+            dropped, poisoned, refused, lost_counted, corrected_next, uncorrectable_next}),
         .q({valid_event, aborted_event, link_event, crc_counted, seq_counted, watchdog_event,
             dropped_q, poisoned_q, refused_q, lost_q, corrected_q, uncorrectable_q})
     );
