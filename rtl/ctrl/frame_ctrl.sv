@@ -630,8 +630,8 @@ module frame_ctrl #(
     );
 
     // Hold what is lost while the engine is in reset, because the counters stay at zero until it ends, and
-    // count it in the first clock after
-    logic [5:0] lost_held, lost_counted;
+    // count it in the first clock after. The loss is registered first, to keep the sums short.
+    logic [5:0] lost_late, lost_held, lost_counted;
 
     function automatic logic [5:0] add_losses(input logic [5:0] a, input logic [5:0] b);
         logic [6:0] sum;
@@ -639,11 +639,13 @@ module frame_ctrl #(
         return sum[6] ? 6'd63 : sum[5:0];
     endfunction
 
-    tmr_reg #(.WIDTH(6)) lost_held_reg (
-        .clk, .rst(rst_device), .d(rst ? add_losses(lost_held, lost) : 6'd0), .q(lost_held)
+    tmr_reg #(.WIDTH(12)) lost_reg (
+        .clk, .rst(rst_device),
+        .d({lost, rst ? add_losses(lost_held, lost_late) : 6'd0}),
+        .q({lost_late, lost_held})
     );
 
-    assign lost_counted = add_losses(lost, lost_held);
+    assign lost_counted = add_losses(lost_late, lost_held);
 
     // Output valid flag and the sticky error flag
     logic       any_uncorrectable, clear_seen;
