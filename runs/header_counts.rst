@@ -38,7 +38,7 @@ crossed an engine reset, 32 trials each. Failures are trials in which both
 
    * - Test
      - Commit e4fd6c2 (before)
-     - Commit ce14e2d (after)
+     - Commit ce14e2d or later (after)
    * - ``lost_list_sram_after_engine_reset``, seeds 11, 12, 13 and in run_b
      - 14, 12, 13 and 14 of 32 failed
      - 0 of 32 on seeds 11, 12, 13 and in run_b
@@ -76,7 +76,7 @@ Costs
      - After (commit)
    * - Packed LUT positions, flops
      - 73,631, 48,828 (8f17508)
-     - 73,710, 49,119 (ce14e2d)
+     - 73,641, 49,155 (bc0a973)
    * - Slowest register read, ``tb_reg_port``
      - 15 reg clocks
      - 17 reg clocks of the 20 that the first word has at 10 MHz
@@ -88,13 +88,17 @@ Costs
      - 139.6, 128.5, 137.7 MHz (ce14e2d)
    * - ``frame_ctrl`` out of context, seeds 1 and 2 (target 100 MHz)
      - 96.1, 95.2 MHz (8f17508)
-     - 92.95, 93.9 MHz (f9b9613)
+     - 91.35, 97.46 MHz (bc0a973)
 
 The seven rate loads gave the same rates and latencies to the last digit on
-commits f9b9613 and ce14e2d as on 8f17508 (29.11 to 29.75 M edges/s). The
-whole fault-injection campaign passed on ce14e2d with 16,371 flops
-(runs/inject.rst), and ``make sim`` gave 95 passed, 0 failed. The ``frame_ctrl`` paths that miss are the
-buffer-state paths named in runs/ooc_units.rst, not the new counts.
+commits f9b9613, ce14e2d and bc0a973 as on 8f17508 (29.11 to 29.75 M
+edges/s). The whole fault-injection campaign passed on ce14e2d with 16,371
+flops and on bc0a973 with 16,407 (runs/inject.rst), and ``make sim`` gave 95
+passed, 0 failed on both. The ``frame_ctrl`` paths that miss are the
+buffer-state paths named in runs/ooc_units.rst, not the new counts. Commit
+2e492fe, which first held the losses found during an engine reset, summed
+them in one clock and put ``frame_ctrl`` at 88.0 and 92.75 MHz with the sum
+on the critical path; commit bc0a973 registers the loss first.
 
 Found and left
 --------------
