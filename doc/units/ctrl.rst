@@ -740,7 +740,9 @@ clears the word buffer, so ``frame_ctrl`` watches ``rst_sram`` alone in the
 same way, and in the clock after that view falls it adds ``in_sram`` and
 clears both ``in_sram`` and ``granted``. A header whose grant is outstanding
 at an sram reset belongs to a buffer in the ``WRITING`` state, which the
-table counts at ``sram_rst_evt``, so ``granted`` is not added. A granted load
+table counts at ``sram_rst_evt``, so ``granted`` is not added, unless the
+engine is in reset when the view falls. The table has been reset then, so
+``granted`` is added with ``in_sram``. A granted load
 is in none of the counts, so it is never counted twice. The views and the
 registers that find their falling edges are reset by ``rst_device`` as well.
 The counters stay at zero while the engine is in reset, so a loss found then,
@@ -1123,7 +1125,13 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        completing or lost to an sram reset first; a header that leaves the
        word buffer before the engine reset or one to three sram clocks after
        it asserts, not counted; refusals before, during and after an engine
-       reset; an engine reset in mid-frame.
+       reset; headers in the FIFO and the word buffer lost to a link_rx or
+       sram reset that lies inside an engine reset, and three refusals during
+       one, each counted once after the engine reset, whose end is swept from
+       one to eight clocks after the end of the other reset so that the rebase
+       falls inside it, in the clock after it and later; a granted header
+       lost to an sram reset that ends 1 and 20 clocks before the engine
+       reset, counted once; an engine reset in mid-frame.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1142,12 +1150,14 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        least 26.0 ns; slowest register answered in 17 reg clocks, with the
        engine's counter answers delayed to 14 engine clocks
    * - ``tb_frame_ctrl``
-     - 490 passed, 0 failed
+     - 560 passed, 0 failed
      - race sweep: 5 frames took the first list, 4 found it replaced, 1
-       completion arrived in the start clock; slowest counter read answered
-       14 engine clocks after the request
+       completion arrived in the start clock; of 16 rebases in the engine
+       reset sweep, 8 fell inside the engine reset, 2 in the clock after it
+       and 6 later; slowest counter read answered 14 engine clocks after the
+       request
 
-``tb/unit/ctrl/mutants.sh`` plants fourteen bugs in copies of the sources (no
+``tb/unit/ctrl/mutants.sh`` plants sixteen bugs in copies of the sources (no
 scrub lock, the fill flag on the sram reset, a message taken in the start
 clock, WITHDRAW winning over a copy request in the same clock, read data
 launched one clock early, the reset pulse counter on the reg reset, the SRAM
@@ -1155,8 +1165,10 @@ address pins fed from one copy of the command register, an event lost in the
 clock its counter's accumulator is taken, headers lost in the link FIFO left
 uncounted, a grant lost to an engine reset not returned to ``in_sram``, the
 header counts cleared by the engine reset, a header-taken toggle that never
-flips, a header-left toggle that flips for every word, and a header-left
-toggle cleared by the sram reset) and checks that the testbenches catch each
+flips, a header-left toggle that flips for every word, a header-left toggle
+cleared by the sram reset, a loss found during an engine reset that is not
+held for the counters, and a granted header left out of the loss of an sram
+reset that ends inside an engine reset) and checks that the testbenches catch each
 one. A message taken while the sram reset is reported is no longer planted,
 because with resets of the documented length the message FIFO holds nothing
-then, so the edit changes no behaviour. All fourteen are caught.
+then, so the edit changes no behaviour.

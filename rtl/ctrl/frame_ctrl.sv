@@ -600,7 +600,8 @@ module frame_ctrl #(
     assign engine_rebase = engine_was_in_reset && !rst;
 
     // Step the counts, and at the end of each reset take what is left in them as lost. A header whose grant
-    // an engine reset lost goes back to in_sram, since it will be asked for again.
+    // an engine reset lost goes back to in_sram, since it will be asked for again, and an sram reset that ends
+    // within the engine reset loses it with the rest, since the reset buffer table no longer holds it.
     logic signed [4:0] in_fifo, in_fifo_next, in_sram, in_sram_next, granted, granted_next;
     logic signed [5:0] in_sram_all;
     logic        [5:0] lost;
@@ -614,7 +615,7 @@ module frame_ctrl #(
     endfunction
 
     always_comb begin
-        in_sram_all  = 6'(in_sram) + (engine_rebase ? 6'(granted) : 6'sd0);
+        in_sram_all  = 6'(in_sram) + ((engine_rebase || (sram_rebase && rst)) ? 6'(granted) : 6'sd0);
         in_fifo_next = step_count(fifo_rebase ? 6'sd0 : 6'(in_fifo), header_pushed, header_taken);
         in_sram_next = step_count(sram_rebase ? 6'sd0 : in_sram_all, header_taken, request_taken);
         granted_next = step_count((sram_rebase || engine_rebase) ? 6'sd0 : 6'(granted), request_taken, header_left);

@@ -25,6 +25,8 @@ mutants=(
     "header_taken_not_flipped|sram_ctrl.sv|tb_sram_ctrl|.d(header_taken_toggle ^ (word_load \&\&|.d(header_taken_toggle ^ (1'b0 \&\&"
     "header_left_on_every_pop|sram_ctrl.sv|tb_sram_ctrl|.d(head_pop \&\& head_full \&\& head_is_header)|.d(head_pop \&\& head_full)"
     "header_left_cleared_by_sram_reset|sram_ctrl.sv|tb_sram_ctrl|.clk, .rst(rst_device), .d(header_left_toggle ^ header_popped)|.clk, .rst(rst), .d(header_left_toggle ^ header_popped)"
+    "loss_in_engine_reset_not_held|frame_ctrl.sv|tb_frame_ctrl|.d({lost, rst ? add_losses(lost_held, lost_late) : 6'd0})|.d({lost, 6'd0})"
+    "grant_not_lost_in_engine_reset|frame_ctrl.sv|tb_frame_ctrl|(sram_rebase \&\& rst)) ? 6'(granted)|1'b0) ? 6'(granted)"
 )
 
 for entry in "${mutants[@]}"; do

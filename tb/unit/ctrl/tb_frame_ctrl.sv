@@ -409,17 +409,46 @@ module tb_frame_ctrl;
         cycles(10);
     endtask
 
-    // Reset the engine domain for 24 engine clocks; the buffer messages in flight are lost with the FIFO. Then
-    // wait for the input link to be seen up again, since a list completed before that is poisoned.
-    task automatic engine_reset();
+    // Reset the engine domain, for 24 engine clocks unless told; the buffer messages in flight are lost with
+    // the FIFO. Then wait for the input link to be seen up again, since a list completed before that is poisoned.
+    task automatic engine_reset(input int length = 24);
         step();
         rst = 1'b1;
         to_engine.delete();
-        cycles(24);
+        cycles(length);
         rst = 1'b0;
         cycles(2);
         if (link_alive) wait (input_up);
     endtask
+
+    // Reset link_rx or sram inside an engine reset that starts five engine clocks ahead of it and ends the given
+    // number of engine clocks after it
+    task automatic domain_reset_in_engine_reset(input bit link, input bit sram, input int tail);
+        step();
+        rst = 1'b1;
+        to_engine.delete();
+        cycles(5);
+        fork
+            domain_reset(link, sram);
+            begin
+                wait (rst_link_rx || rst_sram);
+                wait (!rst_link_rx && !rst_sram);
+                cycles(tail);
+                rst = 1'b0;
+            end
+        join
+        if (link_alive) wait (input_up);
+    endtask
+
+    // Note where each rebase falls against the end of an engine reset
+    int rebases_in_reset = 0, rebases_at_reset_end = 0, rebases_after_reset = 0;
+
+    always @(negedge clk)
+        if (dut.fifo_rebase || dut.sram_rebase) begin
+            if (rst)                    rebases_in_reset++;
+            else if (dut.engine_rebase) rebases_at_reset_end++;
+            else                        rebases_after_reset++;
+        end
 
     task automatic wait_start();
         int starts_before;
@@ -954,11 +983,85 @@ module tb_frame_ctrl;
                     flip(REFUSED);
                 end
             join
-            expect_counter(3, 0, "refusal during the engine reset cleared with the counter");
+            expect_counter(3, 1, "refusal during the engine reset counted after it");
             flip(REFUSED);
             flip(REFUSED);
-            expect_counter(3, 2, "refusals after the engine reset counted once each");
+            expect_counter(3, 3, "refusals after the engine reset counted once each");
             check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0, "nothing left in flight");
+        end
+
+        $display("frame_ctrl: losses found during an engine reset");
+        begin
+            // Headers in the FIFO, lost to a link_rx reset that ends well inside an engine reset
+            flip(HEADER);
+            flip(HEADER);
+            domain_reset_in_engine_reset(1'b1, 1'b0, 20);
+            expect_counter(3, 2, "headers in the FIFO lost to a link_rx reset inside an engine reset");
+            check(dut.in_fifo == 5'sd0, "FIFO count re-based");
+            cycles(50);
+            expect_counter(3, 2, "those headers counted once");
+
+            // A header in the word buffer and one in the FIFO, lost to an sram reset inside an engine reset
+            flip(HEADER);
+            flip(TAKEN);
+            flip(HEADER);
+            domain_reset_in_engine_reset(1'b0, 1'b1, 20);
+            expect_counter(3, 2, "headers in the word buffer and the FIFO lost to an sram reset inside an engine reset");
+            check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0, "counts re-based");
+            cycles(50);
+            expect_counter(3, 2, "those headers counted once");
+
+            // Three refusals during one engine reset
+            fork
+                engine_reset(60);
+                begin
+                    cycles(4);
+                    repeat (3) flip(REFUSED);
+                    check(rst, "three refusals during the engine reset");
+                end
+            join
+            expect_counter(3, 3, "refusals during an engine reset counted once each after it");
+
+            // Move the end of the engine reset across the rebase, with a refusal held from earlier in the reset
+            rebases_in_reset     = 0;
+            rebases_at_reset_end = 0;
+            rebases_after_reset  = 0;
+            for (int tail = 1; tail <= 8; tail++)
+                for (int sram = 0; sram < 2; sram++) begin
+                    string domain;
+                    domain = sram ? "sram" : "link_rx";
+                    flip(HEADER);
+                    if (sram) flip(TAKEN);
+                    flip(HEADER);
+                    fork
+                        domain_reset_in_engine_reset(!sram, sram, tail);
+                        begin
+                            wait (rst);
+                            flip(REFUSED);
+                        end
+                    join
+                    expect_counter(3, 3, $sformatf("engine reset ending %0d clocks after the %s reset: two headers and a refusal",
+                                                   tail, domain));
+                    check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0, $sformatf("tail %0d: counts re-based", tail));
+                end
+            $display("frame_ctrl: rebases in the engine reset %0d, in the clock after it %0d, later %0d",
+                     rebases_in_reset, rebases_at_reset_end, rebases_after_reset);
+            check(rebases_in_reset > 0 && rebases_at_reset_end > 0 && rebases_after_reset > 0,
+                  "the sweep puts the rebase inside, at the end of and after the engine reset");
+
+            // A granted header lost to an sram reset that ends inside the engine reset, and just before its end
+            for (int tail = 1; tail <= 20; tail += 19) begin
+                flip(HEADER);
+                flip(TAKEN);
+                send(LIST_REQ, 2'd0, 16'(110 + tail));
+                drain_messages();
+                check(last_grant_ok && dut.granted == 5'sd1, $sformatf("tail %0d: request granted", tail));
+                domain_reset_in_engine_reset(1'b0, 1'b1, tail);
+                expect_counter(3, 1, $sformatf("tail %0d: granted header lost to an sram reset inside an engine reset",
+                                               tail));
+                check(dut.in_fifo == 5'sd0 && dut.in_sram == 5'sd0 && dut.granted == 5'sd0,
+                      $sformatf("tail %0d: granted header's counts re-based", tail));
+            end
         end
 
         $display("frame_ctrl: engine reset in the middle of a frame");
