@@ -603,25 +603,28 @@ module frame_ctrl #(
     // an engine reset lost goes back to in_sram, since it will be asked for again, and an sram reset that ends
     // within the engine reset loses it with the rest, since the reset buffer table no longer holds it.
     logic signed [4:0] in_fifo, in_fifo_next, in_sram, in_sram_next, granted, granted_next;
-    logic signed [5:0] in_sram_all;
+    logic signed [4:0] in_sram_all, in_fifo_step, in_sram_step, granted_step;
     logic        [5:0] lost;
 
-    function automatic logic signed [4:0] step_count(input logic signed [5:0] count, input logic up, input logic down);
-        logic signed [5:0] stepped;
-        stepped = count + 6'(up) - 6'(down);
-        if (stepped > 6'sd15)       return 5'sd15;
-        else if (stepped < -6'sd16) return -5'sd16;
-        else                        return 5'(stepped);
+    // Form each step as one signed value, so that the late request take feeds a single adder. The counts
+    // stay within a few headers, so they need no saturation.
+    function automatic logic signed [4:0] step_of(input logic up, input logic down);
+        if (up && !down)      return 5'sd1;
+        else if (down && !up) return -5'sd1;
+        else                  return 5'sd0;
     endfunction
 
     always_comb begin
-        in_sram_all  = 6'(in_sram) + ((engine_rebase || (sram_rebase && rst)) ? 6'(granted) : 6'sd0);
-        in_fifo_next = step_count(fifo_rebase ? 6'sd0 : 6'(in_fifo), header_pushed, header_taken);
-        in_sram_next = step_count(sram_rebase ? 6'sd0 : in_sram_all, header_taken, request_taken);
-        granted_next = step_count((sram_rebase || engine_rebase) ? 6'sd0 : 6'(granted), request_taken, header_left);
+        in_fifo_step = step_of(header_pushed, header_taken);
+        in_sram_step = step_of(header_taken, request_taken);
+        granted_step = step_of(request_taken, header_left);
+        in_sram_all  = (engine_rebase || (sram_rebase && rst)) ? in_sram + granted : in_sram;
+        in_fifo_next = (fifo_rebase ? 5'sd0 : in_fifo) + in_fifo_step;
+        in_sram_next = (sram_rebase ? 5'sd0 : in_sram_all) + in_sram_step;
+        granted_next = ((sram_rebase || engine_rebase) ? 5'sd0 : granted) + granted_step;
         lost         = 6'(header_refused);
         if (fifo_rebase && in_fifo > 5'sd0)     lost += 6'(in_fifo);
-        if (sram_rebase && in_sram_all > 6'sd0) lost += 6'(in_sram_all);
+        if (sram_rebase && in_sram_all > 5'sd0) lost += 6'(in_sram_all);
     end
 
     tmr_reg #(.WIDTH(15)) in_flight_reg (

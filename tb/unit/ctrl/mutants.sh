@@ -20,13 +20,13 @@ mutants=(
     "address_pins_from_one_copy|sram_ctrl.sv|tb_sram_ctrl|.D(last_addr[i]), .Q(sram_a[i])|.D(last_cmd_reg.q0[i]), .Q(sram_a[i])"
     "event_lost_at_update|frame_counters.sv|tb_frame_ctrl|total      = (W + 1)'(taken[i] ? '0 : count) + (W + 1)'(increment[i]);|total      = taken[i] ? '0 : (W + 1)'(count) + (W + 1)'(increment[i]);"
     "fifo_loss_not_counted|frame_ctrl.sv|tb_frame_ctrl|if (fifo_rebase \&\& in_fifo > 5'sd0)     lost += 6'(in_fifo);|if (1'b0) lost += 6'(in_fifo);"
-    "grant_not_returned|frame_ctrl.sv|tb_frame_ctrl|in_sram_all  = 6'(in_sram) + (engine_rebase ? 6'(granted) : 6'sd0);|in_sram_all  = 6'(in_sram);"
+    "grant_not_returned|frame_ctrl.sv|tb_frame_ctrl|in_sram_all  = (engine_rebase|in_sram_all  = (1'b0"
     "counts_cleared_by_engine_reset|frame_ctrl.sv|tb_frame_ctrl|in_flight_reg (\n        .clk, .rst(rst_device),|in_flight_reg (\n        .clk, .rst(rst),"
     "header_taken_not_flipped|sram_ctrl.sv|tb_sram_ctrl|.d(header_taken_toggle ^ (word_load \&\&|.d(header_taken_toggle ^ (1'b0 \&\&"
     "header_left_on_every_pop|sram_ctrl.sv|tb_sram_ctrl|.d(head_pop \&\& head_full \&\& head_is_header)|.d(head_pop \&\& head_full)"
     "header_left_cleared_by_sram_reset|sram_ctrl.sv|tb_sram_ctrl|.clk, .rst(rst_device), .d(header_left_toggle ^ header_popped)|.clk, .rst(rst), .d(header_left_toggle ^ header_popped)"
     "loss_in_engine_reset_not_held|frame_ctrl.sv|tb_frame_ctrl|.d({lost, rst ? add_losses(lost_held, lost_late) : 6'd0})|.d({lost, 6'd0})"
-    "grant_not_lost_in_engine_reset|frame_ctrl.sv|tb_frame_ctrl|(sram_rebase \&\& rst)) ? 6'(granted)|1'b0) ? 6'(granted)"
+    "grant_not_lost_in_engine_reset|frame_ctrl.sv|tb_frame_ctrl|(sram_rebase \&\& rst)) ? in_sram + granted|1'b0) ? in_sram + granted"
 )
 
 for entry in "${mutants[@]}"; do
