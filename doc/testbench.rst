@@ -698,9 +698,9 @@ each has one below.
 Results on the current RTL
 --------------------------
 
-``make sim`` on commit bc0a973 gave 95 passed and 0 failed (self-test 11,
+``make sim`` on commit 5802f74 gave 95 passed and 0 failed (self-test 11,
 run_a 4, run_b 42 and run_c 38, cases and scenarios). The figures below come
-from its logs, and were the same on commits 95bdc55 and ce14e2d.
+from its logs, and were the same on commits 95bdc55, ce14e2d and bc0a973.
 
 .. list-table:: Figures measured in the run
    :header-rows: 1

@@ -76,7 +76,7 @@ Costs
      - After (commit)
    * - Packed LUT positions, flops
      - 73,631, 48,828 (8f17508)
-     - 73,641, 49,155 (bc0a973)
+     - 73,692, 49,155 (5802f74)
    * - Slowest register read, ``tb_reg_port``
      - 15 reg clocks
      - 17 reg clocks of the 20 that the first word has at 10 MHz
@@ -88,17 +88,48 @@ Costs
      - 139.6, 128.5, 137.7 MHz (ce14e2d)
    * - ``frame_ctrl`` out of context, seeds 1 and 2 (target 100 MHz)
      - 96.1, 95.2 MHz (8f17508)
-     - 91.35, 97.46 MHz (bc0a973)
+     - 102.26, 102.32 MHz (5802f74)
 
 The seven rate loads gave the same rates and latencies to the last digit on
-commits f9b9613, ce14e2d and bc0a973 as on 8f17508 (29.11 to 29.75 M
-edges/s). The whole fault-injection campaign passed on ce14e2d with 16,371
-flops and on bc0a973 with 16,407 (runs/inject.rst), and ``make sim`` gave 95
-passed, 0 failed on both. The ``frame_ctrl`` paths that miss are the
-buffer-state paths named in runs/ooc_units.rst, not the new counts. Commit
-2e492fe, which first held the losses found during an engine reset, summed
-them in one clock and put ``frame_ctrl`` at 88.0 and 92.75 MHz with the sum
-on the critical path; commit bc0a973 registers the loss first.
+commits f9b9613, ce14e2d, bc0a973 and 5802f74 as on 8f17508 (29.11 to
+29.75 M edges/s). The whole fault-injection campaign passed on ce14e2d with 16,371
+flops and on bc0a973 and 5802f74 with 16,407 (runs/inject.rst), and ``make
+sim`` gave 95 passed, 0 failed on each. ``frame_ctrl`` went through these states out of context (seeds 1 and 2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Commit
+     - Change
+     - MHz, critical path
+   * - f9b9613
+     - device-reset counts and ``granted``
+     - 92.95, 93.9; buffer state
+   * - 2e492fe
+     - losses found during an engine reset held, summed in one clock
+     - 88.0, 92.75; the sum
+   * - bc0a973
+     - the loss registered before it is held
+     - 91.35, 97.46; buffer state
+   * - 1fad952
+     - ``granted`` added at an sram rebase inside an engine reset
+     - 89.09, 86.77; three chained saturating adders into ``in_sram``
+   * - (not committed)
+     - both steps formed and picked by the request take
+     - 74.59, 76.06; the same adders, longer
+   * - 5802f74
+     - one signed step added to each rebased count, no saturation
+     - 102.26, 102.32; buffer state into ``waiting_reg``, and the request
+       take into ``in_flight_reg``
+
+A unit test of the held losses found one more case: a request taken before
+an engine reset and an sram reset that ends inside it. ``granted`` was
+cleared at the sram rebase without being counted, while the buffer table
+that would have counted the list was itself in reset (counter 0 instead of 1
+when the engine reset ended 20 clocks after the sram reset). Since commit
+1fad952 an sram rebase during an engine reset adds ``granted`` with
+``in_sram``.
 
 Found and left
 --------------

@@ -244,8 +244,9 @@ On commit ce14e2d, with the header counts, the reset views of ``fifo_async``
 and link_rx's header decision, the whole campaign ran in 558 s and passed:
 16,371 triplicated flops (15,069 in register copies, 1,302 in synchronizer
 copies) masked, every ``ram72`` bit corrected, all 22 double upsets and the
-SRAM run as before. On commit bc0a973, which holds losses across an engine
-reset, it ran in 483 s and passed with 16,407 flops (15,105 and 1,302).
+SRAM run as before. On commits bc0a973 and 5802f74, which hold losses across
+an engine reset, it ran in 483 s and 491 s and passed with 16,407 flops
+(15,105 and 1,302).
 
 Planted faults
 --------------

@@ -82,7 +82,7 @@ counts, latencies (0.567 to 11.272 ms) and rates (29.11 to 29.75 M edges/s)
 as on commit 9f47ce4, so the pin sequence and the lanes' cycles are
 unchanged. It ran again on commit 8f17508, which registers link_rx's view of
 the sram reset, in 7 minutes 35 seconds, with the same figures, and on
-commits f9b9613, ce14e2d and bc0a973, whose ``fifo_async`` takes one more
+commits f9b9613, ce14e2d, bc0a973 and 5802f74, whose ``fifo_async`` takes one more
 read clock per crossing (runs/header_counts.rst), in about 9 to 10 minutes
 beside other runs, again with the same figures.
 

@@ -54,7 +54,7 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 ## Status
 
 The design has eight lane pairs. Synthesis, rate, fault-injection and
-top-level testbench figures come from the RTL of commit bc0a973, which later
+top-level testbench figures come from the RTL of commit 5802f74, which later
 commits change only in unit tests, documents, run records and the README. The flow
 synthesizes without wide-LUT multiplexers. Each line names its run record.
 
@@ -65,9 +65,9 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 | Bit-exact model and geometry judge | pass on every case, with the range split and the chord-buffer piece bound; cut-independent, ranges included, except the three specified constructions |
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
 | Top-level testbench at the pins | 95 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, lists lost at an sram or link_rx reset after an engine reset, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst, runs/header_counts.rst) |
-| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4, 8f30964, 8f17508, f9b9613, ce14e2d and bc0a973 (runs/rate.rst) |
-| Area | 73,641 LUT positions (88.0%), 49,155 flops (58.8%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst, runs/header_counts.rst) |
-| Out-of-context timing of the units | the lanes, merge and dispatch meet their targets without wide-LUT multiplexers, and the input link core on two of three seeds; `frame_ctrl` (91 to 98 MHz against 100) and the output link core (117 to 129 MHz against 133) miss theirs since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst, runs/header_counts.rst) |
+| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4, 8f30964, 8f17508, f9b9613, ce14e2d, bc0a973 and 5802f74 (runs/rate.rst) |
+| Area | 73,692 LUT positions (88.1%), 49,155 flops (58.8%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst, runs/header_counts.rst) |
+| Out-of-context timing of the units | the lanes, merge, dispatch and `frame_ctrl` (102.3 MHz on seeds 1 and 2) meet their targets without wide-LUT multiplexers, and the input link core on two of three seeds; the output link core (117 to 129 MHz against 133) misses its target since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst, runs/header_counts.rst) |
 | Protection check on the netlist | passes; the three remaining findings are the single I/O-cell registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
 | SRAM pin registers | every address, control, data output, output enable and data input register is in its pin's IOLOGIC, which the pack check requires; a reduced top routed at the committed pins has 2.24 ns or more of setup slack into them (runs/sram_io_registers.rst) |
 | Fault injection | every one of the 16,407 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
@@ -79,15 +79,15 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 Each is open, with its reason.
 
 1. **Area above the plan, missed by three attempts.** The eight-lane design
-   packs into 73,641 LUT positions (88.0%, commit bc0a973) against the 75%
-   of the plan (10,911 positions over). Three rounds of savings took it from
+   packs into 73,692 LUT positions (88.1%, commit 5802f74) against the 75%
+   of the plan (10,962 positions over). Three rounds of savings took it from
    110% to 97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the
    stroker lane's shared cross pair (commit ef1767d, 60 positions a lane),
    to 73,631 (88.0%) on commit 8f17508; the header counts of commits f9b9613
-   to bc0a973 added 10. Before packing, the stroker lane (3,661 against
-   2,600, each of eight), fetch and dispatch (4,760 against 3,000), the
-   register port and frame control (4,905 against 4,000), both links (2,689
-   against 2,300, 2,536 against 2,000) and the merge (4,101 against 4,000)
+   to 5802f74 added 61. Before packing, the stroker lane (3,661 against
+   2,600, each of eight), fetch and dispatch (4,777 against 3,000), the
+   register port and frame control (4,880 against 4,000), both links (2,718
+   against 2,300, 2,542 against 2,000) and the merge (4,112 against 4,000)
    remain over their budgets; the flattening lane and the SRAM controller
    are within theirs. The flops, at 58.8%, meet theirs. The 2,100 positions for
    the later change to the stroker lanes are not available. Causes are in
@@ -99,17 +99,17 @@ Each is open, with its reason.
    turned at about 74,000 after five (seed 1); heap placements stay above
    100,000. Routed frequencies, hold, the routed region and crossing checks
    and the bitstream therefore do not exist for eight lanes, so the changes
-   of commits 46e3aad, 8f30964, 8f17508 and f9b9613 to bc0a973 are in the RTL,
+   of commits 46e3aad, 8f30964, 8f17508 and f9b9613 to 5802f74 are in the RTL,
    the netlist and the packed design but in no routed layout. The placement estimates put
    the engine clock at 38.4 MHz against 75 (runs/pnr_eight_lanes.rst). The
    cause is the density, so the design must come down toward the plan's 75%.
 3. **Out-of-context timing.** Synthesized without wide-LUT multiplexers, as
-   the flow now does, `frame_ctrl` reaches 95 to 96 MHz against 100 on seeds
-   1 and 2 before and after the domain-reset changes, and 91.4 and 97.5 MHz
-   with the header counts of commit bc0a973, on its buffer-state paths; the
-   output link core reaches 117 to 129 MHz against 133 (runs/ooc_units.rst,
-   runs/header_counts.rst). Both met their targets with wide-LUT
-   multiplexers. The input link core reaches 139.6, 128.5 and 137.7 MHz
+   the flow now does, the output link core reaches 117 to 129 MHz against
+   133 (runs/ooc_units.rst); it met its target with wide-LUT multiplexers.
+   `frame_ctrl`, which reached 95 to 96 MHz against 100 before, reaches
+   102.26 and 102.32 MHz on seeds 1 and 2 since its header counts each add
+   one signed step (commit 5802f74, runs/header_counts.rst), with little
+   margin. The input link core reaches 139.6, 128.5 and 137.7 MHz
    against 133 on seeds 1 to 3 (commit ce14e2d; 137.7, 136.4 and 128.6 on
    commit e4fd6c2). The lanes, the merge (102.4 MHz) and dispatch
    (101.5 MHz) meet theirs without them, the merge and dispatch with little
