@@ -1171,4 +1171,5 @@ held for the counters, and a granted header left out of the loss of an sram
 reset that ends inside an engine reset) and checks that the testbenches catch each
 one. A message taken while the sram reset is reported is no longer planted,
 because with resets of the documented length the message FIFO holds nothing
-then, so the edit changes no behaviour.
+then, so the edit changes no behaviour. All sixteen are caught on commit
+5802f74.
