@@ -34,13 +34,11 @@ what else it needs (pytest, and Debian packages if missing) and runs:
 judge, cases); the top-level testbench on short frames at the pins; synthesis
 of the whole design with the protection check, packing with the pin and clock
 checks, then a sample of the fault-injection campaign; and the planted-bug
-harness. On a clean clone of commit f30a597 with an empty HOME it took
-18 minutes 37 seconds, the time of its longest chain: lint 26 s and pytest
-112 s; top-level testbench 703 s; synthesis 488 s, pack 52 s and the
-injection sample 242 s; planted bugs 1,115 s (five caught), which synthesize
-the design twice. The machine of this run is slower than the one of earlier
-figures: synthesis of the design's shell took 388 s there for commit 4a0368e
-as well, against about 200 s before.
+harness. On a clean clone of commit a078dd1 with an empty HOME it took
+15 minutes 57 seconds, the time of its longest chain: lint 29 s and pytest
+99 s; top-level testbench 614 s; synthesis 407 s, pack 42 s and the
+injection sample 189 s; planted bugs 954 s (five caught), which synthesize
+the design twice.
 
 Other targets, run outside CI: `make rate` (full-length rate runs at the
 pins), `make inject` (the whole fault-injection campaign), `make area` (each
