@@ -408,8 +408,11 @@ spacing to at most 260 columns, because the lanes send ``/I/`` through the
 reset (12.8 columns) and the link sends ``/Q/`` and ``/A/`` first after it.
 A device reset or a TX PLL loss stops status columns while it lasts. ``/Q/``
 lane 1 carries the output valid flag in bit 0, frame
-active in bit 1 and input link up in bit 2. Lanes 2 and 3 carry the last frame
-number, low byte first. Lanes 4 to 7 are zero.
+active in bit 1 and input link up in bit 2. Lanes 2 and 3 carry the frame
+number of the last ``FRAME_START`` or ``FRAME_END`` packet queued for sending,
+low byte first, and zero after a link_tx reset until the next such packet.
+That packet can still be waiting behind the status column. Lanes 4 to 7 are
+zero.
 
 The rasterizer must treat a frame as good only when its ``FRAME_END`` packet
 has the valid bit set and the first status column after that packet shows the

@@ -75,8 +75,8 @@ through a two-entry buffer into the response FIFO, so neither the queue nor
 the credits wait on the FIFO's ready. Up to 7 reads are in flight, which
 sustains about one read per clock on the SRAM side; the engine side takes at
 most one per engine clock. Responses return in request order and carry the
-raw codeword. A single read is answered about 175 ns after its request is
-taken.
+raw codeword. The time from the request of a single read to its answer is
+given with the results of ``tb_sram_ctrl`` below.
 
 The write path handles the tags of link_rx as follows.
 

@@ -620,8 +620,8 @@ balanced data symbol that the far end ignores outside a packet.
      - bit 0 output valid, bit 1 frame active, bit 2 input link up, bits 7:3
        zero
    * - 2, 3
-     - frame number of the last ``FRAME_START`` or ``FRAME_END`` record, low
-       byte on lane 2
+     - frame number (``last_frame`` of the packer, as the interface
+       document states in "Output link"), low byte on lane 2
    * - 4 to 7
      - zero
 

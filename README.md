@@ -174,10 +174,7 @@ Each is open, with its reason.
     checks it in the unit and top-level runs. An SRAM reset in the middle of
     a glyph now ends the glyph early in fetch; no test covers that case,
     whose output the flush discards.
-16. **Frame number of the first `/Q/` after a link_tx reset.** The frame
-    number that the first `/Q/` after a link_tx reset carries in lanes 2 and
-    3 is not stated in the documents.
-17. **A list completing just after an engine reset is poisoned.** After an
+16. **A list completing just after an engine reset is poisoned.** After an
     engine reset `frame_ctrl` reads the input link down until the link's
     first alive toggle, up to about 0.7 us, and poisons a list whose
     `LIST_DONE` arrives meanwhile and counts it in `LISTS_POISONED`. The
@@ -185,7 +182,7 @@ Each is open, with its reason.
     not an engine reset. Found by the first version of the `lost_list_*`
     scenarios, which now finish list B later (runs/header_counts.rst); not
     changed.
-18. **Crossing rules that no simulation shows.** A simulator gives each
+17. **Crossing rules that no simulation shows.** A simulator gives each
     signal one value at a clock edge, so no test shows two flops resolving
     one asynchronous edge differently, which the single header decision of
     link_rx and the synchronized reset views of `fifo_async` exist to
