@@ -642,8 +642,11 @@ Link monitor and timers
 
 ``rx_pll_locked`` and ``rx_aligned`` are synchronized in three chains and
 voted. The input link is up when both are high and ``rx_alive_toggle`` has
-changed within the last 256 engine clocks; after a reset it is down until the
-first change. A loss is counted once per fall.
+changed within the last 256 engine clocks. The monitor is reset by
+``rst_device`` alone, so an engine reset leaves its view of the link as it
+was. After a device reset the link is down until the first change. A loss is
+counted once per fall, except for a fall while the engine is in reset, when
+the counters are held at zero.
 
 The frame time limit and the watchdog count 10 us units of 750 engine clocks
 from the start of the copy. The limit aborts the frame (cause 5) when its

@@ -131,15 +131,17 @@ module frame_ctrl #(
     // Input link
     logic link_loss, crc_event, seq_event;
 
+    // Keep the link monitor on the device reset alone, because an engine reset does not touch the link and
+    // must not make the engine read it down until the next alive toggle
     frame_link_monitor #(.ALIVE_TIMEOUT(ALIVE_TIMEOUT)) link_monitor (
-        .clk, .rst, .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .input_up, .loss(link_loss)
+        .clk, .rst(rst_device), .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .input_up, .loss(link_loss)
     );
 
-    // Note that the link has been up since the reset, so a load granted before the first alive toggle is
-    // not taken for one cut by a loss
+    // Note that the link has been up since the device reset, so a load granted before the first alive toggle
+    // is not taken for one cut by a loss
     logic input_seen;
 
-    tmr_reg #(.WIDTH(1)) input_seen_reg (.clk, .rst, .d(input_seen || input_up), .q(input_seen));
+    tmr_reg #(.WIDTH(1)) input_seen_reg (.clk, .rst(rst_device), .d(input_seen || input_up), .q(input_seen));
 
     toggle_sync crc_sync (.clk, .rst, .toggle(rx_evt_crc_toggle), .pulse(crc_event));
     toggle_sync seq_sync (.clk, .rst, .toggle(rx_evt_seq_toggle), .pulse(seq_event));
