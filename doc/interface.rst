@@ -307,7 +307,8 @@ bits 3 to 9 are engine state. ``LAST_FRAME_EDGES``, the other ``STATUS``
 fields, the registers from ``CONTROL`` to ``FRAME_TIME_LIMIT`` and the shadow
 style table are reg state. A reset of one domain returns only its own state
 to the reset values, as the table below gives it. A loss of the system PLL
-lock resets the sram, engine and reg domains together.
+lock resets the sram, engine and reg domains together, and the input link
+then reads down until its first sign of life.
 
 .. list-table:: Registers after a reset of one domain
    :header-rows: 1
@@ -317,11 +318,10 @@ lock resets the sram, engine and reg domains together.
      - Returns to its reset value
      - Keeps its value
    * - engine
-     - the eleven event counters; ``STATUS`` bits 3 to 9, so the library
-       reads invalid and the input link reads down until its first sign of
-       life
-     - ``LAST_FRAME_EDGES``, ``DONE``, ``REFUSED``, last frame valid, abort
-       cause and every reg register
+     - the eleven event counters; ``STATUS`` bits 3 to 9 except bit 5, so
+       the library reads invalid
+     - ``STATUS`` bit 5 (input link up), ``LAST_FRAME_EDGES``, ``DONE``,
+       ``REFUSED``, last frame valid, abort cause and every reg register
    * - reg
      - ``CONTROL``, ``FRAME_NUMBER``, ``WATCHDOG_PERIOD``,
        ``FRAME_TIME_LIMIT``, the shadow style table, ``DONE``, ``REFUSED``,

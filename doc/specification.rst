@@ -1443,7 +1443,8 @@ crossing FIFO is emptied when either side is reset.
      - the frame, lanes, order queue, merge and list buffer states are reset
        (all buffers free, library invalid); the output link's valid flag
        clears; counters in the engine domain return to zero; the engine's
-       view of the input link is kept
+       view of the input link is kept, except after a loss of the system
+       PLL lock
    * - reg
      - the shadow style table, ``FRAME_NUMBER``, ``RUN`` and the register
        port return to reset values; a frame in progress finishes, except

@@ -643,10 +643,11 @@ Link monitor and timers
 ``rx_pll_locked`` and ``rx_aligned`` are synchronized in three chains and
 voted. The input link is up when both are high and ``rx_alive_toggle`` has
 changed within the last 256 engine clocks. The monitor is reset by
-``rst_device`` alone, so an engine reset leaves its view of the link as it
-was. After a device reset the link is down until the first change. A loss is
-counted once per fall, except for a fall while the engine is in reset, when
-the counters are held at zero.
+``rst_lock`` alone, so an engine reset from ``RESET_CONTROL`` leaves its view
+of the link as it was. After a device reset or a loss of the system PLL lock,
+which stops the engine clock, the link is down until the first change. A
+loss is counted once per fall, except for a fall while the engine is in
+reset, when the counters are held at zero.
 
 The frame time limit and the watchdog count 10 us units of 750 engine clocks
 from the start of the copy. The limit aborts the frame (cause 5) when its
@@ -814,6 +815,9 @@ Ports
    * - ``rst_device`` (in)
      - the device reset in the engine clock; clears the header counts, their
        receivers and the reset views of section `Poisoned lists`_
+   * - ``rst_lock`` (in)
+     - the device reset or a loss of the system PLL lock, in the engine
+       clock; clears the input link monitor
    * - ``rst_link_rx``, ``rst_sram`` (in)
      - the link_rx and sram domain resets as levels, asynchronous
    * - ``uncorrectable_seen`` (out)

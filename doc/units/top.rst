@@ -194,6 +194,9 @@ reset for 16 reg cycles for each ``RESET_CONTROL`` bit.
    * - engine device
      - ``reset_n`` low only
      - ``top_resets``; clears the header counts of ``frame_ctrl``
+   * - engine lock
+     - ``reset_n`` low, system PLL unlocked
+     - ``top_resets``; clears the input link monitor of ``frame_ctrl``
    * - reg device
      - ``reset_n`` low only
      - ``top_resets``; clears the reset pulse counter in ``reg_port``

@@ -10,6 +10,7 @@ module frame_ctrl #(
     input  logic              clk,
     input  logic              rst,
     input  logic              rst_device,
+    input  logic              rst_lock,
 
     input  logic              rx_pll_locked,
     input  logic              rx_aligned,
@@ -131,17 +132,18 @@ module frame_ctrl #(
     // Input link
     logic link_loss, crc_event, seq_event;
 
-    // Keep the link monitor on the device reset alone, because an engine reset does not touch the link and
-    // must not make the engine read it down until the next alive toggle
+    // Keep the link monitor out of the engine reset, which leaves the link running and must not make the
+    // engine read it down until the next alive toggle. A loss of the system PLL lock stops the engine clock,
+    // so rst_lock starts the monitor again from down.
     frame_link_monitor #(.ALIVE_TIMEOUT(ALIVE_TIMEOUT)) link_monitor (
-        .clk, .rst(rst_device), .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .input_up, .loss(link_loss)
+        .clk, .rst(rst_lock), .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .input_up, .loss(link_loss)
     );
 
-    // Note that the link has been up since the device reset, so a load granted before the first alive toggle
-    // is not taken for one cut by a loss
+    // Note that the link has been up since the monitor's reset, so a load granted before the first alive
+    // toggle is not taken for one cut by a loss
     logic input_seen;
 
-    tmr_reg #(.WIDTH(1)) input_seen_reg (.clk, .rst(rst_device), .d(input_seen || input_up), .q(input_seen));
+    tmr_reg #(.WIDTH(1)) input_seen_reg (.clk, .rst(rst_lock), .d(input_seen || input_up), .q(input_seen));
 
     toggle_sync crc_sync (.clk, .rst, .toggle(rx_evt_crc_toggle), .pulse(crc_event));
     toggle_sync seq_sync (.clk, .rst, .toggle(rx_evt_seq_toggle), .pulse(seq_event));

@@ -12,6 +12,7 @@ module engine_top #(
     input  logic        clk,
     input  logic        rst,
     input  logic        rst_device,
+    input  logic        rst_lock,
 
     // Input link status
     input  logic        rx_pll_locked,
@@ -108,7 +109,7 @@ module engine_top #(
     logic [71:0]       frame_rec_code0, frame_rec_code1;
 
     frame_ctrl #(.EVENTS(EVENTS), .UNIT_CYCLES(UNIT_CYCLES)) control (
-        .clk, .rst, .rst_device,
+        .clk, .rst, .rst_device, .rst_lock,
         .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle,
         .rx_evt_refused_toggle, .rx_evt_header_toggle, .rst_link_rx, .rst_sram, .sram_header_taken_toggle,
         .sram_header_left_toggle,

@@ -38,7 +38,7 @@ module sarria_top #(
     // Clocks and resets
     logic clk_sram, clk_engine, clk_reg, clk_sram_pin, sys_locked;
     logic rst_device_in, rst_link_rx_in, rst_link_tx_in, rst_sram, rst_engine, rst_reg;
-    logic rst_sram_device, rst_engine_device, rst_reg_device;
+    logic rst_sram_device, rst_engine_device, rst_engine_lock, rst_reg_device;
     logic [4:0] rst_req;
 
     top_clocks clocks (
@@ -49,7 +49,7 @@ module sarria_top #(
         .reset_n, .sys_locked, .rst_req,
         .clk_sram, .clk_engine, .clk_reg,
         .rst_device_in, .rst_link_rx_in, .rst_link_tx_in, .rst_sram, .rst_engine, .rst_reg, .rst_sram_device,
-        .rst_engine_device, .rst_reg_device
+        .rst_engine_device, .rst_engine_lock, .rst_reg_device
     );
 
     // Input link
@@ -145,7 +145,7 @@ module sarria_top #(
     logic        heartbeat, tx_buffer_corrected, tx_buffer_uncorrectable;
 
     engine_top #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH)) engine (
-        .clk(clk_engine), .rst(rst_engine), .rst_device(rst_engine_device),
+        .clk(clk_engine), .rst(rst_engine), .rst_device(rst_engine_device), .rst_lock(rst_engine_lock),
         .rx_pll_locked, .rx_aligned, .rx_alive_toggle, .rx_evt_crc_toggle, .rx_evt_seq_toggle,
         .rx_evt_refused_toggle, .rx_evt_header_toggle, .rst_link_rx, .rst_sram, .sram_header_taken_toggle,
         .sram_header_left_toggle,

@@ -17,6 +17,7 @@ module top_resets (
     output logic       rst_reg,
     output logic       rst_sram_device,
     output logic       rst_engine_device,
+    output logic       rst_engine_lock,
     output logic       rst_reg_device
 );
 
@@ -39,5 +40,8 @@ module top_resets (
     reset_sync sram_device_reset   (.clk(clk_sram),   .rst_in(device), .rst_out(rst_sram_device));
     reset_sync engine_device_reset (.clk(clk_engine), .rst_in(device), .rst_out(rst_engine_device));
     reset_sync reg_device_reset    (.clk(clk_reg),    .rst_in(device), .rst_out(rst_reg_device));
+
+    // The engine's input link monitor sees the device reset and the system PLL lock, not the engine reset
+    reset_sync engine_lock_reset (.clk(clk_engine), .rst_in(device || !sys_locked), .rst_out(rst_engine_lock));
 
 endmodule

@@ -24,6 +24,9 @@ module tb_frame_ctrl;
     // Clocks and resets; the sram clock runs 100 ppm away from the link_rx clock, with another phase
     logic clk = 1'b0, clk_link = 1'b0, clk_sram = 1'b0;
     logic rst = 1'b0, rst_device = 1'b0;
+    logic rst_lock;
+
+    assign rst_lock = rst_device;
 
     always #6.667 clk      = ~clk;
     always #5.0   clk_link = ~clk_link;

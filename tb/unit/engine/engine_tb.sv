@@ -50,7 +50,7 @@ module engine_tb #(
     logic [71:0] tx_rec_code0, tx_rec_code1;
 
     engine_top #(.LANES(LANES), .LANE_BUFFER_DEPTH(LANE_BUFFER_DEPTH), .UNIT_CYCLES(750)) dut (
-        .clk, .rst,
+        .clk, .rst, .rst_device(rst), .rst_lock(rst),
         .rx_pll_locked(1'b1), .rx_aligned(1'b1), .rx_alive_toggle,
         .rx_evt_crc_toggle(1'b0), .rx_evt_seq_toggle(1'b0), .rx_evt_refused_toggle(1'b0),
         .rx_evt_header_toggle(1'b0), .rst_link_rx(1'b0), .rst_sram(1'b0), .sram_header_taken_toggle(1'b0),
