@@ -595,6 +595,11 @@ glyph load. It takes one buffer message per engine clock.
 A message for a buffer that is not being written is ignored. The grant picks
 the lowest free buffer after freeing a list still being written.
 
+At most one list waits. Its buffer is held in a voted register that a clean
+``LIST_DONE`` sets and that the take or a link loss clears, which keeps the
+start rule off the buffer state logic. A simulation check reports any clock
+in which that register and the buffer states disagree.
+
 Frames
 ~~~~~~
 

@@ -187,19 +187,9 @@ module frame_ctrl #(
     tmr_reg #(.WIDTH(FLUSH_WIDTH)) flush_count_reg  (.clk, .rst, .d(flush_count_next),  .q(flush_count));
     tmr_reg #(.WIDTH(2))           output_flags_reg (.clk, .rst, .d({out_valid_next, seen_next}), .q({out_valid, uncorrectable_seen}));
 
-    // Keep the waiting list in registers; only a completion makes a list wait
+    // Keep the waiting list in registers
     logic        waiting_found, waiting_found_next;
     logic [1:0]  waiting_index, waiting_index_next;
-
-    always_comb begin
-        waiting_found_next = 1'b0;
-        waiting_index_next = '0;
-        for (int b = 0; b < 3; b++)
-            if (buffer_state_next[b] == WAITING) begin
-                waiting_found_next = 1'b1;
-                waiting_index_next = 2'(b);
-            end
-    end
 
     tmr_reg #(.WIDTH(3)) waiting_reg (
         .clk, .rst,
@@ -409,6 +399,19 @@ module frame_ctrl #(
     always_ff @(posedge clk)
         if (copy_word) style_wdata <= cw_data;
 
+    // Judge a list completion from the registered states, because the take, the frame end and a link loss in
+    // the same clock change no buffer that is being written. This keeps the waiting list's update short.
+    logic done_writing, done_clean, list_done_ok;
+
+    assign done_writing = bufmsg_buffer != 2'd3 && buffer_state[bufmsg_buffer] == WRITING;
+    assign done_clean   = !writing_tainted && input_up && buffer_frame[bufmsg_buffer] == bufmsg_frame;
+    assign list_done_ok = bufmsg_valid && !start && !sram_rst_evt && bufmsg_kind == LIST_DONE && done_writing &&
+                          done_clean;
+
+    // Follow the one waiting list: a clean completion replaces it, and the take or a link loss ends it
+    assign waiting_found_next = list_done_ok || (waiting_found && !take_now && !(link_loss && !start));
+    assign waiting_index_next = list_done_ok ? bufmsg_buffer : waiting_index;
+
     // Step the buffers, one event group after another
     logic [1:0] dropped, poisoned, refused;
 
@@ -498,8 +501,8 @@ module frame_ctrl #(
 
                 LIST_DONE: begin
                     bufmsg_ready = 1'b1;
-                    if (bufmsg_buffer != 2'd3 && state[bufmsg_buffer] == WRITING) begin
-                        if (writing_tainted || !input_up || buffer_frame[bufmsg_buffer] != bufmsg_frame) begin
+                    if (done_writing) begin
+                        if (!done_clean) begin
                             state[bufmsg_buffer] = FREE;
                             poisoned             = poisoned + 1'b1;
                         end else begin
@@ -569,6 +572,22 @@ module frame_ctrl #(
 
         buffer_state_next = {state[2], state[1], state[0]};
     end
+
+`ifndef SYNTHESIS
+    // Report a waiting list register that disagrees with the buffer states
+    always_ff @(posedge clk) begin
+        logic found;
+        found = 1'b0;
+        for (int b = 0; b < 3; b++)
+            if (buffer_state[b] == WAITING) begin
+                found = 1'b1;
+                if (!waiting_found || waiting_index != 2'(b))
+                    $error("frame_ctrl: buffer %0d waits but the waiting register holds %b, %0d", b, waiting_found,
+                           waiting_index);
+            end
+        if (waiting_found && !found) $error("frame_ctrl: waiting register set with no buffer waiting");
+    end
+`endif
 
     // Follow the headers between the link and the buffer protocol in three counts: in_fifo from the link's
     // push to the SRAM controller's take, in_sram from there to the engine's take of the request, and granted
