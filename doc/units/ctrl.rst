@@ -1143,7 +1143,20 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        one to eight clocks after the end of the other reset so that the rebase
        falls inside it, in the clock after it and later; a granted header
        lost to an sram reset that ends 1 and 20 clocks before the engine
-       reset, counted once; an engine reset in mid-frame.
+       reset, counted once; an engine reset in mid-frame. Every engine reset
+       must leave ``input_up`` high two clocks after it while the link is
+       alive. ``input_up`` is also checked in every clock through an engine
+       reset and for 280 clocks after it, with the end of the reset swept
+       over all 96 engine clocks of the alive toggle's period. A list and a
+       glyph load requested and completed in the first four clocks after an
+       engine reset, before the next alive toggle, must wait and make the
+       library valid, with ``LISTS_POISONED`` and ``LINK_LOSSES`` at zero.
+       Alignment dropped during an engine reset keeps ``input_up`` low after
+       it, so a list and a glyph load completed then are poisoned and no link
+       loss is counted. Alignment dropped zero to three clocks after an engine
+       reset counts one link loss and poisons the list requested in the first
+       clock. After a device reset ``input_up`` stays low until the first
+       alive toggle and rises within eight clocks of it.
 
 .. list-table:: Results
    :header-rows: 1
@@ -1162,14 +1175,16 @@ into ``build/ctrl`` and runs them. Each prints its steps and ends with
        least 26.0 ns; slowest register answered in 17 reg clocks, with the
        engine's counter answers delayed to 14 engine clocks
    * - ``tb_frame_ctrl``
-     - 560 passed, 0 failed
+     - 755 passed, 0 failed
      - race sweep: 5 frames took the first list, 4 found it replaced, 1
        completion arrived in the start clock; of 16 rebases in the engine
        reset sweep, 8 fell inside the engine reset, 2 in the clock after it
-       and 6 later; slowest counter read answered 14 engine clocks after the
-       request
+       and 6 later; the alive toggle sweep ended the engine reset at 96 of
+       96 phases; after a device reset ending 3 and 43 clocks after an alive
+       toggle, the link was down for 48 and 8 clocks; slowest counter read
+       answered 14 engine clocks after the request
 
-``tb/unit/ctrl/mutants.sh`` plants sixteen bugs in copies of the sources (no
+``tb/unit/ctrl/mutants.sh`` plants eighteen bugs in copies of the sources (no
 scrub lock, the fill flag on the sram reset, a message taken in the start
 clock, WITHDRAW winning over a copy request in the same clock, read data
 launched one clock early, the reset pulse counter on the reg reset, the SRAM
@@ -1179,9 +1194,12 @@ uncounted, a grant lost to an engine reset not returned to ``in_sram``, the
 header counts cleared by the engine reset, a header-taken toggle that never
 flips, a header-left toggle that flips for every word, a header-left toggle
 cleared by the sram reset, a loss found during an engine reset that is not
-held for the counters, and a granted header left out of the loss of an sram
-reset that ends inside an engine reset) and checks that the testbenches catch each
-one. A message taken while the sram reset is reported is no longer planted,
+held for the counters, a granted header left out of the loss of an sram
+reset that ends inside an engine reset, the input link monitor on the engine
+reset, and a waiting list kept at its take) and checks that the testbenches
+catch each one. A message taken while the sram reset is reported is no longer planted,
 because with resets of the documented length the message FIFO holds nothing
-then, so the edit changes no behaviour. All sixteen are caught on commit
-5802f74.
+then, so the edit changes no behaviour. All eighteen are caught on the RTL
+of commit 21990f7. The message taken in the start clock and the waiting list
+kept at its take are caught by the simulation check of the waiting register,
+which stops the run.

@@ -27,6 +27,8 @@ mutants=(
     "header_left_cleared_by_sram_reset|sram_ctrl.sv|tb_sram_ctrl|.clk, .rst(rst_device), .d(header_left_toggle ^ header_popped)|.clk, .rst(rst), .d(header_left_toggle ^ header_popped)"
     "loss_in_engine_reset_not_held|frame_ctrl.sv|tb_frame_ctrl|.d({lost, rst ? add_losses(lost_held, lost_late) : 6'd0})|.d({lost, 6'd0})"
     "grant_not_lost_in_engine_reset|frame_ctrl.sv|tb_frame_ctrl|(sram_rebase \&\& rst)) ? in_sram + granted|1'b0) ? in_sram + granted"
+    "link_monitor_on_engine_reset|frame_ctrl.sv|tb_frame_ctrl|.clk, .rst(rst_lock), .rx_pll_locked|.clk, .rst, .rx_pll_locked"
+    "waiting_kept_at_take|frame_ctrl.sv|tb_frame_ctrl|(waiting_found \&\& !take_now \&\& !(link_loss|(waiting_found \&\& !(link_loss"
 )
 
 for entry in "${mutants[@]}"; do

@@ -413,7 +413,7 @@ module tb_frame_ctrl;
     endtask
 
     // Reset the engine domain, for 24 engine clocks unless told; the buffer messages in flight are lost with
-    // the FIFO. Then wait for the input link to be seen up again, since a list completed before that is poisoned.
+    // the FIFO. The engine keeps its view of the input link, so it must still read the link up.
     task automatic engine_reset(input int length = 24);
         step();
         rst = 1'b1;
@@ -421,7 +421,7 @@ module tb_frame_ctrl;
         cycles(length);
         rst = 1'b0;
         cycles(2);
-        if (link_alive) wait (input_up);
+        if (link_alive) check(input_up, "input link still up after the engine reset");
     endtask
 
     // Reset link_rx or sram inside an engine reset that starts five engine clocks ahead of it and ends the given
@@ -440,7 +440,7 @@ module tb_frame_ctrl;
                 rst = 1'b0;
             end
         join
-        if (link_alive) wait (input_up);
+        if (link_alive) check(input_up, "input link still up after the engine reset around a domain reset");
     endtask
 
     // Note where each rebase falls against the end of an engine reset
@@ -453,10 +453,71 @@ module tb_frame_ctrl;
             else                        rebases_after_reset++;
         end
 
+    // Follow the alive toggle in the engine clock: clocks since its last rise and since its last change, and
+    // the phase at which the last reset ended
+    int   alive_phase = 0, alive_quiet = 0, alive_changes = 0, reset_end_phase = 0, reset_end_quiet = 0;
+    logic alive_level = 1'b0, rst_before = 1'b0;
+
+    always @(negedge clk) begin
+        alive_phase = (rx_alive_toggle && !alive_level) ? 0 : alive_phase + 1;
+        alive_quiet = (rx_alive_toggle != alive_level) ? 0 : alive_quiet + 1;
+        if (rx_alive_toggle != alive_level) alive_changes++;
+        alive_level = rx_alive_toggle;
+        if (rst_before && !rst) begin
+            reset_end_phase = alive_phase;
+            reset_end_quiet = alive_quiet;
+        end
+        rst_before = rst;
+    end
+
+    // Count the clocks in which the engine reads the input link up and down while the watch is on
+    logic link_watch = 1'b0;
+    int   link_up_clocks = 0, link_down_clocks = 0;
+
+    always @(negedge clk)
+        if (link_watch) begin
+            if (input_up) link_up_clocks++;
+            else          link_down_clocks++;
+        end
+
+    // Offer the head of the message queue at once, so that it is taken in the first clock after a reset
+    task automatic offer_now();
+        bufmsg_valid  = 1'b1;
+        bufmsg_kind   = to_engine[0].kind;
+        bufmsg_buffer = to_engine[0].buffer;
+        bufmsg_frame  = to_engine[0].frame;
+    endtask
+
+    // Reset the engine, or the whole device, for at least 24 clocks and release it once the alive toggle has
+    // last risen, or last changed, the given number of clocks before. Watch the link from the reset on.
+    task automatic reset_at_alive_phase(input int clocks, input bit from_rise, input bit device);
+        int waited = 0;
+        step();
+        rst        = 1'b1;
+        rst_device = device;
+        to_engine.delete();
+        link_up_clocks   = 0;
+        link_down_clocks = 0;
+        link_watch       = 1'b1;
+        cycles(24);
+        while ((from_rise ? alive_phase : alive_quiet) != clocks && waited < 300) begin
+            step();
+            waited++;
+        end
+        rst        = 1'b0;
+        rst_device = 1'b0;
+    endtask
+
+    // Give up after 20,000 clocks, so that a frame that never starts fails here and the later steps still run
     task automatic wait_start();
-        int starts_before;
+        int starts_before, waited;
         starts_before = starts;
-        while (starts == starts_before) step();
+        waited        = 0;
+        while (starts == starts_before && waited < 20000) begin
+            step();
+            waited++;
+        end
+        if (starts == starts_before) check(1'b0, "frame never started");
     endtask
 
     task automatic arm(input logic [15:0] frame);
@@ -1088,6 +1149,162 @@ module tb_frame_ctrl;
         complete_list(16'd91, buffer_a);
         arm(16'd91);
         expect_frame_end(1'b1, 4'd0, 16'd91, "frame after the engine reset");
+
+        // Re-base the header counts, since the requests below come with no header toggles
+        domain_reset(1'b1, 1'b1);
+
+        $display("frame_ctrl: input link kept up through engine resets, swept over the alive toggle");
+        begin
+            bit phase_seen [96];
+            int phases_covered = 0;
+            for (int phase = 0; phase < 96; phase++) begin
+                // Watch the link through the reset and past the alive time-out
+                reset_at_alive_phase(phase, 1'b1, 1'b0);
+                cycles(280);
+                link_watch = 1'b0;
+                check(link_down_clocks == 0 && link_up_clocks >= 304,
+                      $sformatf("engine reset ending %0d clocks after an alive rise: input_up low in %0d of %0d clocks",
+                                reset_end_phase, link_down_clocks, link_up_clocks + link_down_clocks));
+                if (reset_end_phase < 96 && !phase_seen[reset_end_phase]) begin
+                    phase_seen[reset_end_phase] = 1'b1;
+                    phases_covered++;
+                end
+            end
+            $display("frame_ctrl: engine reset ended at %0d of 96 phases of the alive toggle", phases_covered);
+            check(phases_covered == 96, "the sweep ends the engine reset at every phase of the alive toggle");
+            expect_counter(7, 0, "no link loss counted over the sweep");
+        end
+
+        $display("frame_ctrl: list and glyph load completed in the first clocks after an engine reset");
+        for (int quiet = 1; quiet <= 31; quiet += 15) begin
+            int changes_at_end, grants_before, waited;
+            grants_before = grant_count;
+            waited        = 0;
+            reset_at_alive_phase(quiet, 1'b0, 1'b0);
+            link_watch     = 1'b0;
+            changes_at_end = alive_changes;
+
+            // Send a list and a glyph load from the first clock on; the reset leaves every buffer free, so the
+            // list gets buffer 0
+            send(LIST_REQ, 2'd0, 16'(140 + quiet));
+            send(LIST_DONE, 2'd0, 16'(140 + quiet));
+            send(GLYPH_REQ, 2'd0, 16'd0);
+            send(GLYPH_DONE, 2'd0, 16'd0);
+            offer_now();
+            while (to_engine.size() != 0 && waited < 40) begin
+                step();
+                waited++;
+            end
+            check(to_engine.size() == 0 && alive_changes == changes_at_end,
+                  $sformatf("reset end +%0d: messages taken in %0d clocks, before the next alive toggle",
+                            reset_end_quiet, waited));
+            $display("frame_ctrl: engine reset ending %0d clocks after an alive toggle: messages taken in %0d clocks",
+                     reset_end_quiet, waited);
+            drain_messages();
+
+            // Check the outcome
+            check(grant_count == grants_before + 2 && last_grant_ok,
+                  $sformatf("reset end +%0d: list and glyph load granted", reset_end_quiet));
+            check(list_waiting, $sformatf("reset end +%0d: list completed after the reset waits", reset_end_quiet));
+            check(glyphs_valid, $sformatf("reset end +%0d: library valid after the load", reset_end_quiet));
+            expect_counter(3, 0, $sformatf("reset end +%0d: LISTS_POISONED still zero", reset_end_quiet));
+            expect_counter(7, 0, $sformatf("reset end +%0d: LINK_LOSSES still zero", reset_end_quiet));
+        end
+
+        $display("frame_ctrl: alignment lost during an engine reset");
+        begin
+            int grants_before;
+            grants_before = grant_count;
+
+            // Drop the alignment in the middle of the reset and keep it down
+            step();
+            rst = 1'b1;
+            to_engine.delete();
+            cycles(8);
+            rx_aligned = 1'b0;
+            cycles(16);
+
+            // Complete a list from the first clock after the reset, then a glyph load
+            link_up_clocks   = 0;
+            link_down_clocks = 0;
+            link_watch       = 1'b1;
+            rst              = 1'b0;
+            send(LIST_REQ, 2'd0, 16'd150);
+            send(LIST_DONE, 2'd0, 16'd150);
+            offer_now();
+            drain_messages();
+            send(GLYPH_REQ, 2'd0, 16'd0);
+            send(GLYPH_DONE, 2'd0, 16'd0);
+            drain_messages();
+            link_watch = 1'b0;
+            check(link_up_clocks == 0 && link_down_clocks > 0,
+                  $sformatf("input_up high in %0d of %0d clocks after the engine reset",
+                            link_up_clocks, link_up_clocks + link_down_clocks));
+            check(grant_count == grants_before + 2, "list and glyph load answered with the link down");
+            check(!list_waiting, "list completed with the link down does not wait");
+            check(!glyphs_valid, "glyph load completed with the link down leaves the library invalid");
+            expect_counter(3, 2, "list and glyph load completed with the link down counted as poisoned");
+            expect_counter(7, 0, "fall during the engine reset not counted");
+            rx_aligned = 1'b1;
+            link_up();
+        end
+
+        $display("frame_ctrl: alignment lost just after an engine reset");
+        for (int delay = 0; delay < 4; delay++) begin
+            int waited;
+            waited = 0;
+
+            // End the reset just after an alive toggle, so that the loss comes before the next one
+            reset_at_alive_phase(2, 1'b0, 1'b0);
+            link_watch = 1'b0;
+
+            // Open a list in the first clock and drop the alignment up to three clocks later
+            send(LIST_REQ, 2'd0, 16'(160 + delay));
+            offer_now();
+            cycles(delay);
+            rx_aligned = 1'b0;
+            while (input_up && waited < 20) begin
+                step();
+                waited++;
+            end
+            check(!input_up, $sformatf("alignment dropped %0d clocks after the reset takes input_up low", delay));
+
+            // Restore the link and complete the list
+            rx_aligned = 1'b1;
+            link_up();
+            check(last_grant_ok && last_grant == 2'd0, $sformatf("delay %0d: list granted", delay));
+            send(LIST_DONE, 2'd0, 16'(160 + delay));
+            drain_messages();
+            check(!list_waiting, $sformatf("delay %0d: list written across the loss does not wait", delay));
+            expect_counter(7, 1, $sformatf("delay %0d: one link loss counted", delay));
+            expect_counter(3, 1, $sformatf("delay %0d: list written across the loss counted as poisoned", delay));
+        end
+
+        $display("frame_ctrl: device reset holds the input link down until the first alive toggle");
+        for (int quiet = 2; quiet <= 42; quiet += 40) begin
+            int changes_at_end, waited, rise_wait;
+            waited    = 0;
+            rise_wait = 0;
+            reset_at_alive_phase(quiet, 1'b0, 1'b1);
+            changes_at_end = alive_changes;
+            while (alive_changes == changes_at_end && waited < 100) begin
+                step();
+                waited++;
+            end
+            link_watch = 1'b0;
+            check(alive_changes != changes_at_end && link_up_clocks == 0 && link_down_clocks > 0,
+                  $sformatf("device reset end +%0d: input_up low up to the next alive toggle, %0d clocks later",
+                            reset_end_quiet, waited));
+            // Allow the toggle synchronizer and the monitor's two registers
+            while (!input_up && rise_wait < 8) begin
+                step();
+                rise_wait++;
+            end
+            check(input_up, $sformatf("reset end +%0d: input_up high %0d clocks after the first alive toggle",
+                                      reset_end_quiet, rise_wait));
+            $display("frame_ctrl: device reset ending %0d clocks after an alive toggle: link down for %0d clocks",
+                     reset_end_quiet, waited + rise_wait);
+        end
 
         check(writes_in_render == 0, "style table written only during the copy");
         $display("frame_ctrl: slowest counter read answered %0d engine clocks after the request", slowest_counter + 1);
