@@ -64,7 +64,7 @@ three runs end at about the same time.
        ``crc_count_rx_reset``, ``gap_count_pll_loss``,
        ``buffer_count_tx_reset``, ``poison_at_sram_reset``,
        ``poison_bad_headers``, ``lost_list_sram_after_engine_reset``,
-       ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
+       ``list_after_engine_reset``, ``sram_double_upset``, ``sram_single_upset``, ``dashed_abort``,
        ``sram_reset_at_header``, ``cut_equals_uncut``, ``cut_lists``,
        ``copy_list_complete``, ``withdraw_race``, ``watchdog``,
        ``frame_time_limit``, ``sequence_mismatch``.
@@ -558,10 +558,8 @@ clear.
      - With ``RUN`` clear, 32 trials. Each writes an engine reset while the
        header of a list B enters the link FIFO (16 trials, header 100 ns
        after the write's last rising edge) or waits in the SRAM controller
-       for its grant (16 trials, 170 ns before that edge). B's
-       ``LIST_START`` packet holds its header and 10 words, and its last
-       word follows in a ``LIST_DATA`` packet 40 columns later, after the
-       engine has seen the input link alive again. B must then wait. An sram
+       for its grant (16 trials, 170 ns before that edge). B's header and
+       its 11 words go in one ``LIST_START`` packet. B must then wait. An sram
        reset is written next with a list C of 10 to 30 words in one
        ``LIST_START`` packet, whose header column leaves the pins 200 to
        50 ns before the write's last rising edge, in steps of 10 ns. C either
@@ -572,6 +570,20 @@ clear.
        starts after a random wait of up to 100 us, so the seed changes the
        phase of the system clock against ``rx_clk``, and it ends with an
        engine reset with the link idle.
+   * - ``list_after_engine_reset``
+     - With ``RUN`` clear and styles loaded, 64 rounds. Each writes an
+       engine reset alone and sends one ``LIST_START`` packet with a header
+       and one or two words, or in every fourth round a ``GLYPH_START`` load
+       of one or two words, whose header column leaves the pins 440 to
+       465 ns after the write's last rising edge, just after the reset ends.
+       The write moves by 10 ns a round against the link's alive toggle, so
+       the rounds cover its whole period of 640 ns. 10 us later ``STATUS``
+       must show the list waiting (the library valid after a load) and the
+       input link up, status pin 0 must be high, and ``LISTS_POISONED`` and
+       ``LINK_LOSSES`` must be zero. Probes in ``frame_ctrl`` time each
+       completion against the first alive toggle after the reset, and at
+       least six rounds, one of them a load, must complete first. The last
+       list is then rendered as an empty frame.
    * - ``lost_list_link_rx_after_engine_reset``
      - The same with a link_rx reset in place of the sram reset. C's header
        leaves the pins 135 to 97.5 ns before the last rising edge, in steps

@@ -1,6 +1,6 @@
 // Lists lost at an sram or link_rx reset after an engine reset
 
-    // Probe points, in the input link and the SRAM controller; they only feed the log
+    // Probe points, in the input link, the SRAM controller and the engine; they only feed the log
     localparam int PROBE_OFFERED      = 0;
     localparam int PROBE_PUSHED       = 1;
     localparam int PROBE_TAKEN        = 2;
@@ -10,12 +10,21 @@
     localparam int PROBE_SRAM_RESET   = 6;
     localparam int PROBE_ENGINE_RESET = 7;
     localparam int PROBE_ENGINE_END   = 8;
-    localparam int PROBE_POINTS       = 9;
+    localparam int PROBE_COMPLETED    = 9;
+    localparam int PROBE_ALIVE        = 10;
+    localparam int PROBE_POINTS       = 11;
 
-    realtime probe_times[PROBE_POINTS][$];
+    // Keep every point's events in one queue, because Verilator keeps only the last push_back into an element
+    // of an array of queues
+    typedef struct {
+        int      point;
+        realtime when;
+    } probe_event_t;
+
+    probe_event_t probe_events[$];
 
     function automatic void probe_note(input int point, input realtime when);
-        probe_times[point].push_back(when);
+        probe_events.push_back('{point, when});
     endfunction
 
     // List headers (tag 0) offered to and taken by the link FIFO, taken by the SRAM controller, list requests
@@ -33,8 +42,8 @@
     bind sram_ctrl list_header_probe #(.POINT(8)) engine_end_probe (.clk(!rst_engine), .seen(1'b1));
 
     function automatic realtime probe_first(input int point, input realtime from);
-        foreach (probe_times[point][i])
-            if (probe_times[point][i] >= from) return probe_times[point][i];
+        foreach (probe_events[i])
+            if (probe_events[i].point == point && probe_events[i].when >= from) return probe_events[i].when;
         return -1.0;
     endfunction
 
@@ -78,12 +87,11 @@
         return PLACE_OTHER;
     endfunction
 
-    // Send a list with the RESET_CONTROL write of a domain, so that its header column leaves the pins `offset` ns
-    // after the write's last rising edge. The packet goes out at a column boundary, and the write starts a
-    // fraction of a column after one, which places the two to the nanosecond. The last `held` words follow in a
-    // LIST_DATA packet 40 columns later.
+    // Send a list in one packet with the RESET_CONTROL write of a domain, so that its header column leaves the
+    // pins `offset` ns after the write's last rising edge. The packet goes out at a column boundary, and the
+    // write starts a fraction of a column after one, which places the two to the nanosecond.
     task automatic send_list_at_reset(input int domain, input real offset, input int frame, input int length,
-                                      input int held, output realtime header_sent, output realtime queued);
+                                      output realtime header_sent, output realtime queued);
         realtime write_length;
         int      columns;
         real     delay;
@@ -105,11 +113,7 @@
                 sender.words.delete();
                 sender.words.push_back({8'h4C, 20'h0, 20'(length), 16'(frame)});
                 for (int i = 0; i < length; i++) sender.words.push_back(i == length - 1 ? {4'hF, 60'h0} : 64'h0);
-                sender.send_packet(PACKET_LIST_START, 0, length + 1 - held, 32'h0, 1'b0);
-                if (held > 0) begin
-                    sender.push_fill(40);
-                    sender.send_packet(PACKET_LIST_DATA, length + 1 - held, held, 32'h0, 1'b0);
-                end
+                sender.send_packet(PACKET_LIST_START, 0, length + 1, 32'h0, 1'b0);
                 repeat (3) @(sender.column_sent);
                 header_sent = $realtime;
             end
@@ -161,11 +165,10 @@
                 frame  = 5100 + 100 * domain + 2 * (LOST_STEPS * variant + step);
                 length = 10 + (7 * step) % 21;
                 offset = first_offset + offset_step * step;
-                foreach (probe_times[i]) probe_times[i].delete();
+                probe_events.delete();
 
-                // Reset the engine with the header of list B in the FIFO or the word buffer. Its last word comes
-                // a microsecond later, after the engine has seen the input link alive again.
-                send_list_at_reset(3, variant == 0 ? LOST_B_FIFO : LOST_B_BUFFER, frame, 11, 1, header_b, queued_b);
+                // Reset the engine with the header of list B in the FIFO or the word buffer
+                send_list_at_reset(3, variant == 0 ? LOST_B_FIFO : LOST_B_BUFFER, frame, 11, header_b, queued_b);
                 rise_b = host.last_rise;
                 wait_until(rise_b + 1500.0);
                 wait_status(bit_mask(STATUS_LIST_WAITING), bit_mask(STATUS_LIST_WAITING), 30000.0, ok, value);
@@ -174,7 +177,7 @@
                 place_b = header_place_engine(queued_b);
 
                 // Reset link_rx or sram with list C on its way in
-                send_list_at_reset(domain, offset, frame + 1, length, 0, header_c, queued_c);
+                send_list_at_reset(domain, offset, frame + 1, length, header_c, queued_c);
                 rise_c    = host.last_rise;
                 reset_end = rise_c + RESET_END;
                 if (domain == 0) begin

@@ -2096,6 +2096,7 @@ module tb_top;
     `include "scenarios_counts.svh"
     `include "scenarios_pins.svh"
     `include "scenarios_lost_lists.svh"
+    `include "scenarios_engine_reset.svh"
 
     // Each scenario runs in its own process, which keeps the inlined code of one process small
     localparam int STEP_IDLE    = 0;
@@ -2113,7 +2114,7 @@ module tb_top;
         "health_counters", "reset_reg_in_copy", "fill_list", "fill_list_short",
         "crc_count_rx_reset", "gap_count_pll_loss", "buffer_count_tx_reset", "poison_at_sram_reset",
         "poison_bad_headers", "status_spacing_tx_reset", "sram_io_registers", "reset_n_undriven",
-        "lost_list_sram_after_engine_reset", "lost_list_link_rx_after_engine_reset"
+        "lost_list_sram_after_engine_reset", "lost_list_link_rx_after_engine_reset", "list_after_engine_reset"
     };
     int    step = STEP_IDLE;
     event  step_start, step_done;
@@ -2561,6 +2562,15 @@ module tb_top;
         @(step_start);
         if (step == STEP_FIRST + 46) begin
             scenario_lost_list("lost_list_link_rx_after_engine_reset", 0, LOST_C_LINK_RX, LOST_STEP_LINK_RX);
+            step = STEP_IDLE;
+            -> step_done;
+        end
+    end
+
+    initial forever begin
+        @(step_start);
+        if (step == STEP_FIRST + 47) begin
+            scenario_list_after_engine_reset();
             step = STEP_IDLE;
             -> step_done;
         end
