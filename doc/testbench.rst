@@ -574,15 +574,16 @@ clear.
      - With ``RUN`` clear and styles loaded, 64 rounds. Each writes an
        engine reset alone and sends one ``LIST_START`` packet with a header
        and one or two words, or in every fourth round a ``GLYPH_START`` load
-       of one or two words, whose header column leaves the pins 440 to
-       465 ns after the write's last rising edge, just after the reset ends.
+       of one or two words, whose header column leaves the pins 290 to
+       315 ns after the write's last rising edge, so that it enters the link
+       FIFO just after the reset ends.
        The write moves by 10 ns a round against the link's alive toggle, so
        the rounds cover its whole period of 640 ns. 10 us later ``STATUS``
        must show the list waiting (the library valid after a load) and the
        input link up, status pin 0 must be high, and ``LISTS_POISONED`` and
        ``LINK_LOSSES`` must be zero. Probes in ``frame_ctrl`` time each
        completion against the first alive toggle after the reset, and at
-       least six rounds, one of them a load, must complete first. The last
+       least 16 rounds, two of them loads, must complete first. The last
        list is then rendered as an empty frame.
    * - ``lost_list_link_rx_after_engine_reset``
      - The same with a link_rx reset in place of the sram reset. C's header
@@ -710,9 +711,11 @@ each has one below.
 Results on the current RTL
 --------------------------
 
-``make sim`` on commit 5802f74 gave 95 passed and 0 failed (self-test 11,
-run_a 4, run_b 42 and run_c 38, cases and scenarios). The figures below come
-from its logs, and were the same on commits 95bdc55, ce14e2d and bc0a973.
+``make sim`` on the RTL of commit 21990f7 gave 96 passed and 0 failed
+(self-test 11, run_a 4, run_b 43 and run_c 38, cases and scenarios). The
+figures below come from its logs. In ``list_after_engine_reset`` 24 of the
+64 completions, 7 of them loads, reached the engine before the first alive
+toggle after the reset.
 
 .. list-table:: Figures measured in the run
    :header-rows: 1
@@ -722,10 +725,10 @@ from its logs, and were the same on commits 95bdc55, ce14e2d and bc0a973.
      - Measured
      - Bound
    * - watchdog, valid flag clear after ``RUN``
-     - 101.12 us
+     - 101.13 us
      - 99.98 to 109.5 us
    * - time limit, ``FRAME_END`` after ``RUN``
-     - 53.38 us, after 780 edges
+     - 53.39 us, after 780 edges
      - 49.99 to 55 us
    * - TX PLL, ``output_invalid`` after ``tx_refclk`` stops
      - 140 ns

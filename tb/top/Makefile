@@ -32,8 +32,8 @@ ARGS_run_a := +verilator+seed+11 +limit_ms=20 \
 ARGS_run_b := +fast_fill +fill_list=short +cases +part=0 +parts=2 +verilator+seed+12 +limit_ms=15 \
               +scenarios=stalls,bad_crc,sequence_gap,frame_match,refused_writes,withdraw,newest_list,$\
               crc_count_rx_reset,gap_count_pll_loss,buffer_count_tx_reset,poison_at_sram_reset,poison_bad_headers,$\
-              lost_list_sram_after_engine_reset,list_after_engine_reset,sram_double_upset,sram_single_upset,dashed_abort,sram_reset_at_header,$\
-              cut_equals_uncut,cut_lists,copy_list_complete,withdraw_race,watchdog,frame_time_limit,sequence_mismatch
+              lost_list_sram_after_engine_reset,list_after_engine_reset,sram_double_upset,sram_single_upset,$\
+              dashed_abort,sram_reset_at_header,cut_equals_uncut,cut_lists,copy_list_complete,withdraw_race,watchdog,frame_time_limit,sequence_mismatch
 ARGS_run_c := +fast_fill +cases +part=1 +parts=2 +verilator+seed+13 +limit_ms=15 \
               +scenarios=glyph_load_during_frame,clock_stop,copy_link_loss,loss_last_word,long_loss_no_list,$\
               loss_at_frame_end,reset_link_rx,reset_link_tx,link_tx_reset_at_trailer,reset_sram,reset_engine,$\

@@ -8,14 +8,15 @@
 
     // link_rx flips its alive toggle every 64 of its clocks, five times in 128 columns, so the toggles keep
     // one phase against a count of 128 columns. The write is moved through a whole toggle interval (640 ns)
-    // against that count in 10 ns steps. The header column leaves the pins once the reset has surely ended.
-    // A completion reaches the engine about 0.5 us after the reset, so only about one round in six lands
-    // ahead of the first toggle.
+    // against that count in 10 ns steps. The header column leaves the pins during the engine reset and
+    // enters the link FIFO just after it, which link_rx allows because the reset does not reach it, so the
+    // completion reaches the engine as early as the link can bring it.
     localparam int  ALIVE_COLUMNS      = 128;
     localparam real ENGINE_SHIFT_STEP  = 10.0;
-    localparam real ENGINE_HEADER      = RESET_END;
+    localparam real ENGINE_HEADER      = 290.0;
     localparam int  ENGINE_ROUNDS      = 64;
-    localparam int  ENGINE_EARLY_MIN   = 6;
+    localparam int  ENGINE_EARLY_MIN   = 16;
+    localparam int  ENGINE_EARLY_LOADS = 2;
     localparam int  ENGINE_GLYPH_WORD  = 262000;
 
     // Write an engine reset `shift` ns after a column that starts a count of 128, and queue a one-packet list or
@@ -107,9 +108,10 @@
         end
         $display("%t   %0d of %0d rounds completed before the first alive toggle, %0d of them glyph loads", $realtime,
                  early_rounds, ENGINE_ROUNDS, early_glyphs);
-        check(early_rounds >= ENGINE_EARLY_MIN && early_glyphs >= 1,
+        check(early_rounds >= ENGINE_EARLY_MIN && early_glyphs >= ENGINE_EARLY_LOADS,
               $sformatf("only %0d rounds, %0d of them glyph loads, completed before the first alive toggle, %s",
-                        early_rounds, early_glyphs, $sformatf("at least %0d and 1 needed", ENGINE_EARLY_MIN)));
+                        early_rounds, early_glyphs,
+                        $sformatf("at least %0d and %0d needed", ENGINE_EARLY_MIN, ENGINE_EARLY_LOADS)));
 
         // Render the last list, which leaves none waiting
         if (ok && value[STATUS_LIST_WAITING]) begin

@@ -12,7 +12,6 @@
     localparam int PROBE_ENGINE_END   = 8;
     localparam int PROBE_COMPLETED    = 9;
     localparam int PROBE_ALIVE        = 10;
-    localparam int PROBE_POINTS       = 11;
 
     // Keep every point's events in one queue, because Verilator keeps only the last push_back into an element
     // of an array of queues
