@@ -139,5 +139,7 @@ sram trials B then completed within about 0.7 us of the end of the engine
 reset and was poisoned, because ``frame_ctrl`` reads the input link down
 until the first alive toggle after its reset and poisons a ``LIST_DONE`` that
 arrives while it does. The specification's causes of a poisoned list name a
-loss of the input link, not an engine reset. The scenarios now send B's last
-word 40 columns later, and the case is listed in the README's known issues.
+loss of the input link, not an engine reset. The scenarios then sent B's
+last word 40 columns later. Since commit 21990f7 the engine keeps its view
+of the input link through an engine reset, and B goes in one packet again
+(runs/engine_reset_link_view.rst).

@@ -246,7 +246,10 @@ and link_rx's header decision, the whole campaign ran in 558 s and passed:
 copies) masked, every ``ram72`` bit corrected, all 22 double upsets and the
 SRAM run as before. On commits bc0a973 and 5802f74, which hold losses across
 an engine reset, it ran in 483 s and 491 s and passed with 16,407 flops
-(15,105 and 1,302).
+(15,105 and 1,302). On commit 21990f7, whose input link monitor takes a
+reset of its own (``rst_engine_lock``), it ran in 249 s and passed with
+16,413 flops (15,105 and 1,308), every ``ram72`` bit corrected, all 22
+double upsets and the SRAM run as before.
 
 Planted faults
 --------------

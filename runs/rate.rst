@@ -84,7 +84,10 @@ unchanged. It ran again on commit 8f17508, which registers link_rx's view of
 the sram reset, in 7 minutes 35 seconds, with the same figures, and on
 commits f9b9613, ce14e2d, bc0a973 and 5802f74, whose ``fifo_async`` takes one more
 read clock per crossing (runs/header_counts.rst), in about 9 to 10 minutes
-beside other runs, again with the same figures.
+beside other runs, again with the same figures. On commit 21990f7, whose
+``frame_ctrl`` keeps its view of the input link through an engine reset and
+follows the waiting list in a register of its own, it gave the same figures
+once more, the longest load taking 311 s of wall time.
 
 The first column comes from the first run of this testbench, on commit 607afab
 with the uncommitted eight-lane changes of that time (hash of the RTL sources

@@ -52,8 +52,9 @@ tb/unit/stroke/run_lane.py`, `python3 tb/unit/engine/run_all.py`).
 ## Status
 
 The design has eight lane pairs. Synthesis, rate, fault-injection and
-top-level testbench figures come from the RTL of commit 5802f74, which later
-commits change only in unit tests, documents, run records and the README. The flow
+top-level testbench figures come from the RTL of commit 21990f7, which later
+commits change only in unit and top-level tests, documents, run records and
+the README. The flow
 synthesizes without wide-LUT multiplexers. Each line names its run record.
 
 | Item | State |
@@ -62,13 +63,13 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 | Murphi models | pass (runs/murphi.rst): piece order with the chord buffer, flattening-lane lengths and range pieces in 5 configurations (largest 876,156 states), frame handoff in 2 |
 | Bit-exact model and geometry judge | pass on every case, with the range split and the chord-buffer piece bound; cut-independent, ranges included, except the three specified constructions |
 | RTL of every unit | built; each unit passes its own testbench against the model's vectors |
-| Top-level testbench at the pins | 95 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, lists lost at an sram or link_rx reset after an engine reset, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst, runs/header_counts.rst) |
-| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4, 8f30964, 8f17508, f9b9613, ce14e2d, bc0a973 and 5802f74 (runs/rate.rst) |
-| Area | 73,692 LUT positions (88.1%), 49,155 flops (58.8%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst, runs/header_counts.rst) |
-| Out-of-context timing of the units | the lanes, merge, dispatch and `frame_ctrl` (102.3 MHz on seeds 1 and 2) meet their targets without wide-LUT multiplexers, and the input link core on two of three seeds; the output link core (117 to 129 MHz against 133) misses its target since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst, runs/header_counts.rst) |
+| Top-level testbench at the pins | 96 passed, 0 failed: every short case and the error, reset, handoff, glyph, watchdog, frame time limit, sequence mismatch, PLL loss, fill and counter scenarios, event counts across domain resets, poisoned-list counts, lists lost at an sram or link_rx reset after an engine reset, lists and glyph loads sent just after an engine reset, status spacing across a link_tx reset, SRAM pin registers and the undriven reset pin (doc/testbench.rst, runs/header_counts.rst, runs/engine_reset_link_view.rst) |
+| Rate of 24 M edges/s and 14 ms | met on all seven full-length loads at the pins: 29.1 to 29.8 M edges/s, latency 0.57 to 11.27 ms, the same on commits 9f47ce4, 8f30964, 8f17508, f9b9613, ce14e2d, bc0a973, 5802f74 and 21990f7 (runs/rate.rst) |
+| Area | 73,682 LUT positions (88.1%), 49,161 flops (58.8%), 180 of 208 DP16KD, 72 MULT18X18D, packed by `make pack-check`; the plan's 75% is not met after three rounds of savings, the flops' 75% is (runs/area_plan.rst, runs/header_counts.rst) |
+| Out-of-context timing of the units | the lanes, merge and dispatch meet their targets without wide-LUT multiplexers, and `frame_ctrl` (106.99, 99.36 and 103.87 MHz against 100) and the input link core on two of three seeds; the output link core (117 to 129 MHz against 133) misses its target since synthesis left out wide-LUT multiplexers (runs/ooc_units.rst, runs/engine_reset_link_view.rst) |
 | Protection check on the netlist | passes; the three remaining findings are the single I/O-cell registers of the SRAM address and control pins (tests/known/check_tmr.txt) |
 | SRAM pin registers | every address, control, data output, output enable and data input register is in its pin's IOLOGIC, which the pack check requires; a reduced top routed at the committed pins has 2.24 ns or more of setup slack into them (runs/sram_io_registers.rst) |
-| Fault injection | every one of the 16,407 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
+| Fault injection | every one of the 16,413 triplicated flops and every bit 0 to 71 in all 22 ram72 instances and the SRAM masked; every double upset detected and counted (runs/inject.rst) |
 | Place and route at full size | the eight-lane design places with the three region sets (2-column stripes, static placer, synthesis without wide-LUT multiplexers), but router2 did not converge on any of its runs, the last on commit 8f30964, so no routed eight-lane result exists (runs/pnr_eight_lanes.rst); the four-lane design of commit ddca802 routed with the regions and passed the region check (runs/pnr_regions.rst) |
 | Line coverage, netlist smoke test, four-state run of the whole design | not run |
 
@@ -77,15 +78,15 @@ synthesizes without wide-LUT multiplexers. Each line names its run record.
 Each is open, with its reason.
 
 1. **Area above the plan, missed by three attempts.** The eight-lane design
-   packs into 73,692 LUT positions (88.1%, commit 5802f74) against the 75%
-   of the plan (10,962 positions over). Three rounds of savings took it from
+   packs into 73,682 LUT positions (88.1%, commit 21990f7) against the 75%
+   of the plan (10,952 positions over). Three rounds of savings took it from
    110% to 97.9% (commit b55ed96), 87.8% (commit 9f47ce4) and, with the
    stroker lane's shared cross pair (commit ef1767d, 60 positions a lane),
    to 73,631 (88.0%) on commit 8f17508; the header counts of commits f9b9613
    to 5802f74 added 61. Before packing, the stroker lane (3,661 against
-   2,600, each of eight), fetch and dispatch (4,777 against 3,000), the
-   register port and frame control (4,880 against 4,000), both links (2,718
-   against 2,300, 2,542 against 2,000) and the merge (4,112 against 4,000)
+   2,600, each of eight), fetch and dispatch (4,755 against 3,000), the
+   register port and frame control (4,884 against 4,000), both links (2,697
+   against 2,300, 2,559 against 2,000) and the merge (4,124 against 4,000)
    remain over their budgets; the flattening lane and the SRAM controller
    are within theirs. The flops, at 58.8%, meet theirs. The 2,100 positions for
    the later change to the stroker lanes are not available. Causes are in
@@ -97,17 +98,16 @@ Each is open, with its reason.
    turned at about 74,000 after five (seed 1); heap placements stay above
    100,000. Routed frequencies, hold, the routed region and crossing checks
    and the bitstream therefore do not exist for eight lanes, so the changes
-   of commits 46e3aad, 8f30964, 8f17508 and f9b9613 to 5802f74 are in the RTL,
+   of commits 46e3aad, 8f30964, 8f17508, f9b9613 to 5802f74 and 978c8af to 21990f7 are in the RTL,
    the netlist and the packed design but in no routed layout. The placement estimates put
    the engine clock at 38.4 MHz against 75 (runs/pnr_eight_lanes.rst). The
    cause is the density, so the design must come down toward the plan's 75%.
 3. **Out-of-context timing.** Synthesized without wide-LUT multiplexers, as
    the flow now does, the output link core reaches 117 to 129 MHz against
    133 (runs/ooc_units.rst); it met its target with wide-LUT multiplexers.
-   `frame_ctrl`, which reached 95 to 96 MHz against 100 before, reaches
-   102.26 and 102.32 MHz on seeds 1 and 2 since its header counts each add
-   one signed step (commit 5802f74, runs/header_counts.rst), with little
-   margin. The input link core reaches 139.6, 128.5 and 137.7 MHz
+   `frame_ctrl` reaches 106.99, 99.36 and 103.87 MHz against 100 on seeds
+   1 to 3 (commit 21990f7, runs/engine_reset_link_view.rst), so it misses
+   on seed 2 by 0.6%, through the request take into the header counts. The input link core reaches 139.6, 128.5 and 137.7 MHz
    against 133 on seeds 1 to 3 (commit ce14e2d; 137.7, 136.4 and 128.6 on
    commit e4fd6c2). The lanes, the merge (102.4 MHz) and dispatch
    (101.5 MHz) meet theirs without them, the merge and dispatch with little
@@ -174,15 +174,7 @@ Each is open, with its reason.
     checks it in the unit and top-level runs. An SRAM reset in the middle of
     a glyph now ends the glyph early in fetch; no test covers that case,
     whose output the flush discards.
-16. **A list completing just after an engine reset is poisoned.** After an
-    engine reset `frame_ctrl` reads the input link down until the link's
-    first alive toggle, up to about 0.7 us, and poisons a list whose
-    `LIST_DONE` arrives meanwhile and counts it in `LISTS_POISONED`. The
-    specification's causes of a poisoned list name a loss of the input link,
-    not an engine reset. Found by the first version of the `lost_list_*`
-    scenarios, which now finish list B later (runs/header_counts.rst); not
-    changed.
-17. **Crossing rules that no simulation shows.** A simulator gives each
+16. **Crossing rules that no simulation shows.** A simulator gives each
     signal one value at a clock edge, so no test shows two flops resolving
     one asynchronous edge differently, which the single header decision of
     link_rx and the synchronized reset views of `fifo_async` exist to
@@ -190,3 +182,10 @@ Each is open, with its reason.
     their own clock edges. The third stage of the write pointer in
     `fifo_async` rests on the argument in doc/units/common.rst alone, and no
     mutant removes it, since no testbench could catch one.
+17. **A link loss inside an engine reset is not counted.** An input link
+    loss whose fall comes while the engine is in reset is not added to
+    `LINK_LOSSES`, while lists lost then are held and counted once the reset
+    ends (doc/units/ctrl.rst, section "Link monitor and timers"). A link
+    still down when the reset ends is read as down, so lists completed
+    then are poisoned and the output stays invalid. Only the count is
+    missing.
