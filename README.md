@@ -34,10 +34,10 @@ what else it needs (pytest, and Debian packages if missing) and runs:
 judge, cases); the top-level testbench on short frames at the pins; synthesis
 of the whole design with the protection check, packing with the pin and clock
 checks, then a sample of the fault-injection campaign; and the planted-bug
-harness. On a clean clone of commit a078dd1 with an empty HOME it took
-15 minutes 57 seconds, the time of its longest chain: lint 29 s and pytest
-99 s; top-level testbench 614 s; synthesis 407 s, pack 42 s and the
-injection sample 189 s; planted bugs 954 s (five caught), which synthesize
+harness. On a clean clone of commit 5194262 with an empty HOME it took
+9 minutes 44 seconds, the time of its longest chain: lint 18 s and pytest
+62 s; top-level testbench 429 s; synthesis 250 s, pack 29 s and the
+injection sample 122 s; planted bugs 580 s (five caught), which synthesize
 the design twice.
 
 Other targets, run outside CI: `make rate` (full-length rate runs at the
